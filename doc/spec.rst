@@ -1,0 +1,748 @@
+Almere-PUM specification
+========================
+
+Almere-PUM estimates the pileup density of each eta ring of calorimeter towers and subtracts it from every tower of the ring. In the Level-1 calorimeter trigger it sits between the link receiver, which delivers one ring of 32 phi towers per beat, and the jet stage, which takes the subtracted towers. One SystemVerilog RTL is hardened twice as a flat block without macros, on ASAP7 at 1.0 GHz and on IHP SG13G2 at 166 MHz. Both builds have the same ports, register map and latency.
+
+Everything seen at the ports and registers is given in the Almere-PUM interface document. This document describes the design behind it.
+
+The RTL is not frozen yet.
+
+Function
+--------
+
+Each beat carries one eta ring of 32 towers, with a first-ring and a last-ring flag. An event is up to 40 rings sent back to back. The block takes one ring in every cycle of ``clk`` without back-pressure, so a 40-ring event takes 40 cycles. For each ring the block
+
+1. ranks the towers in a bitonic sorting network and forms the median,
+2. smooths the median along eta with the neighboring rings of the same event,
+3. multiplies the smoothed density by the area weight of the ring's position in the event,
+4. subtracts the result from every tower, clamping at zero and passing saturated towers unchanged.
+
+The towers wait beside the network in a flop delay line and meet the pileup at the output register. The output beat carries the subtracted towers, the ring's flags and the smoothed density as a 12-bit sideband. The area-weight table, the ring count and three counters are reached through a 32-bit APB3 port.
+
+The Python reference model (``model/pum_model.py``) implements this document bit for bit, for both values of ``PHI_BINS``, and its tests are in ``model/test_model.py``.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 22 14 40
+
+   * - quantity
+     - bits
+     - unit
+     - range
+     - formed as
+   * - tower
+     - 9
+     - count of 0.5 GeV
+     - 0 to 511
+     - input, 511 means saturated
+   * - bin (``PHI_BINS`` 16)
+     - 10
+     - count
+     - 0 to 1022
+     - tower ``2j`` + tower ``2j+1``
+   * - median
+     - 10
+     - half count
+     - 0 to 1022
+     - 32 bins: rank 16 + rank 17. 16 bins: (rank 8 + rank 9) >> 1
+   * - density
+     - 12
+     - eighth of a count
+     - 0 to 4088
+     - previous + 2 * own + next, of medians
+   * - area weight
+     - 8
+     - unsigned 1.7, 0x80 is 1.0
+     - 0 to 255/128
+     - ``AREA_WEIGHT[index]``
+   * - pileup
+     - 10
+     - count
+     - 0 to 1018
+     - (density * weight + 512) >> 10
+   * - output tower
+     - 9
+     - count
+     - 0 to 511
+     - 511 if the input tower is 511, otherwise max(input - pileup, 0)
+
+Ranks are counted from 1, smallest first. A saturated tower enters the ranking and the bin sums as 511. The median with 32 bins is the mean of ranks 16 and 17 in half counts and is exact. With 16 bins the sum of ranks 8 and 9 is in counts of a tower pair, so the shift by one gives the mean per tower in half counts and drops a quarter count where the sum is odd.
+
+The smoother adds the medians with weights 1, 2 and 1. The result, in half counts, is four times the smoothed median, so it is the exact density in eighths of a count and needs no rounding. The largest product is 4088 * 255 + 512 = 1,042,952, which needs 20 bits, and gives a pileup of 1018. The 512 rounds the pileup half up to whole counts.
+
+An output tower of 511 always comes from a saturated input, because an unsaturated tower is at most 510 and the pileup is never negative.
+
+Framing
+-------
+
+The framer works in stage N1 on every beat that the input register accepted. A beat is accepted when ``tower_in_valid`` was high at a ``clk`` edge at which the synchronized core reset was released, and the rule after a core reset below does not drop it.
+
+Link bit
+   A beat is linked when the previous ``clk`` cycle also carried an accepted beat, that beat had ``tower_in_last`` low, and this beat has ``tower_in_first`` low. An empty slot has the link bit low.
+
+Ring index
+   The index is 0 on a first-ring beat. On every other accepted beat it is min(index of the previous accepted beat + 1, ``RING_COUNT`` - 1). This holds for a linked beat, for a beat after a gap inside an open event, and for a stray beat after a closed event. ``RING_COUNT`` is read when the index is formed, at edge 1 of the beat.
+
+Open event
+   An event is open from an accepted first-ring beat with ``tower_in_last`` low until the next accepted beat with ``tower_in_last`` high.
+
+Frame errors
+   ``FRAME_ERRORS`` counts a beat once, however many of these rules it breaks:
+
+   a. the beat is neither a first-ring beat nor linked,
+   b. the beat is not a first-ring beat, and the previous index + 1 is ``RING_COUNT`` or more,
+   c. the beat is a first-ring beat while an event is open.
+
+   An event that ends with its last-ring flag before ``RING_COUNT`` rings is not an error.
+
+After a core reset
+   Beats are dropped until the first accepted beat with ``tower_in_first`` high. A dropped beat gives no output and moves neither ``EVENT_COUNT`` nor ``SATURATION_COUNT``. Each beat dropped this way after the reset has ended counts in ``FRAME_ERRORS`` under rule a.
+
+Counters
+   ``EVENT_COUNT`` counts accepted first-ring beats. ``SATURATION_COUNT`` adds the number of towers equal to 511 in each accepted beat, 0 to 32. All three counters are 32 bits wide and wrap. The framer forms the step of each counter at edge 1 of the beat, and the counters add it at edge 2.
+
+A beat that breaks a rule is still processed and output like any other. Its index selects the area weight, so an event longer than ``RING_COUNT`` rings uses ``AREA_WEIGHT[RING_COUNT - 1]`` for every ring past the last index.
+
+Smoothing window
+~~~~~~~~~~~~~~~~
+
+For ring ``k`` the smoother takes
+
+* previous = median(k-1) if the link bit of ring ``k`` is set, otherwise median(k),
+* next = median(k+1) if the link bit of the slot in the cycle right after ring ``k`` is set, otherwise median(k),
+
+and forms previous + 2 * median(k) + next. A gap, a last-ring flag on ring ``k`` or a first-ring flag on the following beat therefore ends the window, and rings of two events are never mixed.
+
+Cases
+~~~~~
+
+The counter columns give the change caused by the beat. ``n`` is the number of towers of the beat equal to 511, and ``p`` is the index of the previous accepted beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 6 8 10 14
+
+   * - case
+     - beat
+     - ring index
+     - link
+     - events
+     - saturation
+     - frame errors
+   * - first-ring beat, no event open
+     - processed
+     - 0
+     - 0
+     - +1
+     - +n
+     - 0
+   * - linked beat with p + 1 below ``RING_COUNT``
+     - processed
+     - p + 1
+     - 1
+     - 0
+     - +n
+     - 0
+   * - last-ring beat before ``RING_COUNT`` rings (short event)
+     - processed
+     - p + 1
+     - 1
+     - 0
+     - +n
+     - 0
+   * - first-ring beat with last-ring flag (one-ring event)
+     - processed
+     - 0
+     - 0
+     - +1
+     - +n
+     - 0
+   * - first-ring beat in the cycle after a last-ring beat
+     - processed
+     - 0
+     - 0
+     - +1
+     - +n
+     - 0
+   * - linked beat with p + 1 at or above ``RING_COUNT`` (event too long, or ``RING_COUNT`` lowered during the event)
+     - processed
+     - ``RING_COUNT`` - 1
+     - 1
+     - 0
+     - +n
+     - +1 (b)
+   * - beat after a gap inside an open event
+     - processed
+     - min(p + 1, ``RING_COUNT`` - 1)
+     - 0
+     - 0
+     - +n
+     - +1 (a)
+   * - first-ring beat while an event is open, after a gap or right after a beat with last low
+     - processed
+     - 0
+     - 0
+     - +1
+     - +n
+     - +1 (c)
+   * - stray beat after a closed event, in the next cycle or after a gap
+     - processed
+     - min(p + 1, ``RING_COUNT`` - 1)
+     - 0
+     - 0
+     - +n
+     - +1 (a, also when b holds)
+   * - stray beat right after a stray beat with last low
+     - processed
+     - min(p + 1, ``RING_COUNT`` - 1)
+     - 1
+     - 0
+     - +n
+     - +1 only if p + 1 is ``RING_COUNT`` or more (b)
+   * - beat without first-ring flag after a core reset, before any first-ring beat
+     - dropped, no output
+     - none
+     - none
+     - 0
+     - 0
+     - +1 (a)
+   * - beat sampled while the synchronized core reset is asserted
+     - dropped, no output
+     - none
+     - none
+     - 0
+     - 0
+     - 0
+   * - beat in the pipeline when the synchronized core reset asserts
+     - lost, no output
+     - none
+     - none
+     - reset
+     - reset
+     - reset
+
+A stray beat with its last-ring flag low does not open an event, so the beats of a stray run after an event that ended short count once, for the first beat of the run.
+
+Pipeline
+--------
+
+Every stage takes one ring per cycle. The input beat is sampled at edge 0, and each stage register is loaded at the edge given in the table. The 16-bin build keeps every stage and its edge, with its own mapping of network levels to stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 6 41 41
+
+   * - stage
+     - edge
+     - ``PHI_BINS`` 32
+     - ``PHI_BINS`` 16
+   * - input
+     - 0
+     - input register at the pins
+     - input register at the pins
+   * - N1
+     - 1
+     - levels 1 and 2, link bit, ring index, counter steps
+     - pair sums, link bit, ring index, counter steps
+   * - N2
+     - 2
+     - levels 3 and 4
+     - levels 1 and 2
+   * - N3
+     - 3
+     - levels 5 and 6
+     - levels 3 and 4
+   * - N4
+     - 4
+     - levels 7 and 8
+     - level 5
+   * - N5
+     - 5
+     - levels 9 and 10, registered at the half-sorter outputs
+     - level 6, registered at the half-sorter outputs
+   * - N6
+     - 6
+     - half-sorter buses to the corner, level 11 (stride 16), level 12
+     - half-sorter buses to the corner, level 7 (stride 8), level 8
+   * - N7
+     - 7
+     - levels 13 and 14
+     - level 9
+   * - median
+     - 8
+     - level 15 (ranks 16 and 17), rank 16 + rank 17
+     - level 10 (ranks 8 and 9), sum and shift
+   * - look-ahead
+     - 9
+     - median of the next ring arrives, area weight read by ring index
+     - same
+   * - smoother
+     - 10
+     - previous + 2 * own + next
+     - same
+   * - multiply
+     - 11
+     - product and rounding
+     - same
+   * - broadcast
+     - 12
+     - one copy of the pileup for each half of the subtractors
+     - same
+   * - output
+     - 13
+     - subtract, clamp, saturation bypass, output register
+     - same
+
+The output register is loaded at edge 13 and the receiver samples it at edge 14, so the latency is 14 cycles from input beat to output beat (``LATENCY`` in ``pum_pkg``). It is the same in both builds and for both values of ``PHI_BINS``, and it stays within the limit of 16 cycles. No stage is added to close timing. A stage that does not close gives logic to a neighbor that has room, and the broadcast stage has the most.
+
+Sorting network
+~~~~~~~~~~~~~~~
+
+The network is a bitonic sorter of which only the outputs that the median reads are built. With 32 bins, phases 1 to 4 (levels 1 to 10) never compare lanes of different halves, so towers 0 to 15 and towers 16 to 31 are each ranked by a half-sorter of their own, the lower half ascending and the upper half descending. Level 11 compares lane ``i`` with lane ``i + 16``, after which the lower half holds the 16 smallest values. Rank 16 is then the largest value of the lower half and rank 17 the smallest of the upper half. Levels 12 to 15 are written as these two reductions, a maximum tree and a minimum tree of four levels each.
+
+With 16 bins, N1 forms the pair sums, half-sorters of 8 bins take levels 1 to 6, level 7 compares bin ``j`` with bin ``j + 8``, and levels 8 to 10 reduce each half to rank 8 and rank 9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``PHI_BINS``
+     - lane width
+     - levels
+     - compare-exchanges
+     - maximum and minimum units
+   * - 32
+     - 9 bits
+     - 15
+     - 160 in the half-sorters, 16 in level 11
+     - 30
+   * - 16
+     - 10 bits
+     - 10
+     - 48 in the half-sorters, 8 in level 7
+     - 14
+
+Each compare-exchange of 9 bits drives 18 multiplexer selects from one comparator. ``network_median`` in the reference model follows this structure, and its tests check the level counts, that no level before the stride merge crosses the halves, and that the result equals the ranked median.
+
+Density path and delay line
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The median stage registers the median of each ring. In the look-ahead stage a ring holds its own median and the weight that it read, while the median of the ring behind it arrives in the median stage. The smoother stage keeps the median of its ring beside the density, which serves as the previous median of the next ring. The multiply stage forms the 20-bit product and the rounded pileup. The broadcast stage keeps one copy of the pileup for towers 0 to 15 and one for towers 16 to 31, each placed near its subtractors.
+
+The towers wait in a delay line of 12 stages of 288 flops (edges 1 to 12, 3,456 flops) and reach the output stage together with the pileup of their ring. The valid bit, the flags, the link bit and the ring index travel beside it in a control pipeline. Data flops of the network, the density path and the delay line have no reset. The control pipeline has a synchronous reset and no clock gate, so every control output is known after reset.
+
+Units
+-----
+
+Each module is one file in ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - module
+     - clock
+     - content
+   * - ``almere_pum``
+     - both
+     - top, wiring only
+   * - ``pum_pkg``
+     -
+     - ``PHI_BINS`` (32, or 16), ``LATENCY`` = 14, widths, register addresses
+   * - ``pum_framer``
+     - clk
+     - input register, link bit, ring index, event, saturation and framing-error counts
+   * - ``pum_sort_network``
+     - clk
+     - half-sorters, stride merge, reductions up to the median stage
+   * - ``pum_compare_exchange``
+     -
+     - one compare-exchange of two bins
+   * - ``pum_median``
+     - clk
+     - last reduction level (ranks 16 and 17, or 8 and 9) and the median register
+   * - ``pum_eta_smoother``
+     - clk
+     - look-ahead and smoother
+   * - ``pum_area_multiply``
+     - clk
+     - weight select and product
+   * - ``pum_delay_line``
+     - clk
+     - tower delay line with a clock gate for each stage
+   * - ``pum_subtract``
+     - clk
+     - broadcast copies, 32 subtractors, output register
+   * - ``pum_regs``
+     - clk
+     - area table, ring count, counters, request handling, core-ready level
+   * - ``pum_apb_bridge``
+     - pclk
+     - APB slave, request and acknowledge handshake
+   * - ``pum_sync``
+     -
+     - synchronizer wrapper, two flops
+   * - ``pum_reset_sync``
+     -
+     - reset synchronizer wrapper, both edges synchronized, test-mode bypass
+   * - ``pum_clock_gate``
+     -
+     - clock gate wrapper with test enable, one body for each kit
+
+Clocks
+------
+
+``clk`` and ``pclk`` are asynchronous to each other. In the ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run at the shift frequency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ASAP7
+     - IHP SG13G2
+   * - ``clk``, mode ``func``
+     - 1.0 GHz (1.000 ns)
+     - 166 MHz (6.024 ns, 6.0 ns in the SDC)
+   * - ``pclk``, mode ``func``
+     - 200 MHz (5 ns)
+     - 50 MHz (20 ns)
+   * - ``clk`` and ``pclk``, mode ``shift``
+     - 100 MHz
+     - 25 MHz
+   * - ratio of the ``func`` periods, ``pclk`` to ``clk``
+     - 5.0
+     - 3.3
+
+The crossing rules below rely on ``clk`` being more than three times as fast as ``pclk``, which both builds meet.
+
+Resets
+------
+
+Each reset enters its own domain through a ``pum_reset_sync`` of two flops, which synchronizes both the assertion and the release. Inside each domain the reset is synchronous, so every reset path is timed and every flop except the two flops of the reset synchronizer can be a scan flop. ``test_mode`` high passes the reset port straight to the domain.
+
+In this section the n-th edge after a change of a port is counted from the first edge that follows the change, which can still see the old level. A level change at a synchronizer input reaches the logic behind it at the third edge after the change, or the fourth if the first flop resolves to the old level.
+
+Flops with reset are the control pipeline, the framer state, the counters, the registers, the handshake flops and the state of the bridge. Flops without reset are the data flops of the network, the density path, the delay line and the output register, the address, write-data, direction and read-data flops of the bridge, and the flops of every ``pum_sync``. A synchronizer without reset never shows a reset value in place of the level that it carries.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+The synchronized core reset asserts at the third or fourth ``clk`` edge after ``rst_n`` falls, and the ports behave normally until then. At every edge at which it is asserted:
+
+* the control pipeline is cleared, so every ring in flight is lost and ``tower_out_valid``, ``tower_out_first`` and ``tower_out_last`` go low,
+* the input beat is dropped without being counted,
+* the framer state, the three counters, ``RING_COUNT`` and the area table return to their reset values,
+* ``pum_regs`` lowers its acknowledge, clears its armed flag and drives the core-ready level low.
+
+The synchronized core reset is released at the third or fourth ``clk`` edge after ``rst_n`` rises. The input register samples normally from that edge on, and the framer drops beats until the first first-ring beat. The core-ready level rises at the same edge.
+
+On the ``pclk`` side the bridge sees the core-ready level low from the third or fourth ``pclk`` edge after it falls. From then on a new access ends with ``apb_pslverr`` after one wait state and raises no request. A request that is still high is withdrawn. The bridge lowers it, waits until it sees the acknowledge low, and ends the access with ``apb_pslverr``. An access whose acknowledge the bridge saw before the core-ready level fell ends with its own response. A write that ``pum_regs`` performed before the reset is undone by the reset itself, so the error response never hides a write that stays in effect.
+
+``pum_regs`` performs a request only when it is armed, and it is armed only after it has seen the request low since its last reset or its last perform. After a core reset it therefore never performs a request that was already high, which the bridge withdraws when it sees the core-ready level low.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+The bridge's synchronized reset asserts at the third or fourth ``pclk`` edge after ``presetn`` falls. At every edge at which it is asserted the bridge returns to idle, lowers its request and drives ``apb_pready`` and ``apb_pslverr`` low. The address, write data and direction keep their values, because they have no reset and are loaded only when a request starts.
+
+The core keeps running. The tower stream, the counters and the registers are not affected, except that a request that was high when the bridge reset is performed once, intact, or not at all. Its outcome is not reported.
+
+The bridge's reset is released at the third or fourth ``pclk`` edge after ``presetn`` rises. The bridge then raises no request until it has seen the acknowledge low at three consecutive ``pclk`` edges. An access phase in that time waits with ``apb_pready`` low.
+
+Both resets
+~~~~~~~~~~~
+
+Both domains behave as described above, each from its own synchronized reset. After both are released the first access is performed once the bridge has seen the core-ready level high and has counted the acknowledge low for three cycles.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Both resets must be applied with both clocks running.
+
+``presetn`` must be low for at least 4 ``pclk`` periods. A low level of four periods is sampled cleanly by at least three consecutive edges of the first synchronizer flop, so the bridge's reset is asserted at three or more ``pclk`` edges, and one of them clears every flop of the bridge. The three edges are needed by the handshake. A request withdrawn by the reset can still be performed at up to the fourth ``clk`` edge after it falls (one ``clk`` period of path, two synchronizer flops and the perform edge), and the acknowledge then stays high for one ``clk`` period. That is within about 6 ``clk`` periods, less than two ``pclk`` periods in both builds, so any acknowledge of it is visible to the bridge by the fourth ``pclk`` edge after the request fell. With three reset edges the count of low acknowledges starts no earlier than the third ``pclk`` edge after the request fell, so it sees that acknowledge and starts again.
+
+``rst_n`` must be low for at least 4 ``clk`` periods plus 4 ``pclk`` periods. The 4 ``clk`` periods assert the synchronized core reset at three or more ``clk`` edges, and one of them clears every flop of the core. The 4 ``pclk`` periods hold the core-ready level low for at least four ``pclk`` periods less one ``clk`` period, which the bridge's synchronizer captures at two or more edges. The bridge must see it, because otherwise a request that was high during the reset is neither performed nor withdrawn and the access never ends.
+
+Crossings
+---------
+
+All registers are in the ``clk`` domain. The bridge carries each access across as a four-phase handshake, and every level crosses through a ``pum_sync`` of two flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - signal
+     - from
+     - to
+     - crossing
+   * - request
+     - ``pclk``
+     - ``clk``
+     - level, through ``pum_sync``
+   * - acknowledge
+     - ``clk``
+     - ``pclk``
+     - level, through ``pum_sync``
+   * - core-ready
+     - ``clk``
+     - ``pclk``
+     - level, through ``pum_sync``
+   * - address (12), write data (32), direction
+     - ``pclk``
+     - ``clk``
+     - held stable from the start of the request until it is performed
+   * - read data (32), error
+     - ``clk``
+     - ``pclk``
+     - held stable while the acknowledge is high
+   * - ``rst_n``, ``presetn``
+     - port
+     - own domain
+     - through ``pum_reset_sync``
+
+An access runs as follows.
+
+1. At the ``pclk`` edge that samples the access phase (``apb_psel`` and ``apb_penable`` high), with the bridge idle, the core-ready level high and the count after ``presetn`` complete, the bridge loads address, write data and direction, raises the request and keeps ``apb_pready`` low.
+2. ``pum_regs`` performs the access at the ``clk`` edge at which it first sees the synchronized request high while its acknowledge is low and it is armed. It loads the read data and the error, raises the acknowledge and clears its armed flag.
+3. The bridge, at the edge at which it sees the acknowledge high, takes the read data and the error and lowers the request.
+4. ``pum_regs``, at the edge at which it sees the request low, lowers the acknowledge and is armed again.
+5. The bridge, at the edge at which it sees the acknowledge low, drives ``apb_pready`` high for one ``pclk`` cycle with ``apb_pslverr`` and ``apb_prdata``.
+
+The multi-bit paths are launched at least two edges before the receiving logic uses them, and the handshake holds them while they are in use. The constraints give the crossing paths a maximum delay of one ``clk`` period without clock latency and remove their hold checks, and the crossing check of sign-off covers the synchronizers. There are no clock groups.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop except the four flops of the two reset synchronizers. Chains 0 to 7 hold the ``clk`` flops and chain 8 the ``pclk`` flops, so no chain crosses a clock domain and no lockup latch is needed. The flops are swapped to scan flops after the floorplan and stitched by location after the first global placement, so each ``clk`` chain collects the flops of one part of the L. With about 6,330 ``clk`` flops (the total less the ``pclk`` flops) a ``clk`` chain holds about 790 flops, and chain 8 about 90 (estimates). ``scan_out`` is tied low in the RTL and connected when the chains are stitched.
+
+In the ``shift`` mode ``scan_en`` and ``test_mode`` are high by case analysis, every clock gate is open through its test enable, and ``test_mode`` bypasses the reset synchronizers.
+
+Each 288-bit stage register is clock-gated by the valid bit of the ring that it loads, through a ``pum_clock_gate`` with its test enable tied to ``scan_en``. The gate is the kit's integrated clock gate (ASAP7 ``ICGx1_ASAP7_75t_L``, IHP ``sg13g2_slgcp_1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - loaded at edge
+     - enable
+   * - input register, 288 data flops
+     - 0
+     - ``tower_in_valid``
+   * - network stages N1 to N5
+     - 1 to 5
+     - valid bit of the stage before
+   * - delay-line stages 1 to 12
+     - 1 to 12
+     - valid bit of the stage before
+   * - output register, towers and density
+     - 13
+     - valid bit of the broadcast stage
+
+The narrower registers from N6 to the broadcast stage are not gated. The control pipeline and the output valid and flags are never gated.
+
+Floorplan
+---------
+
+The outline is a square box of side ``s`` without its north-west quarter, where the link-receiver block sits. The origin is the south-west corner of the box. The notch is the quarter ``0 <= x <= s/2``, ``s/2 <= y <= s``, and its inner corner is at (``s/2``, ``s/2``). The south-west, south-east and north-east quarters are called the west arm, the corner and the north arm. The notch has no rows and is kept free on every layer. ``s`` is set at RTL freeze from the scan-inserted netlist so that its cells fill 52% of the L. Until then the estimates of the section Budgets apply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - region
+     - content
+   * - west arm
+     - input registers and half-sorter of towers 0 to 15, first half of their delay line
+   * - north arm
+     - input registers, half-sorter, first 8 delay-line stages, subtractors and outputs of towers 16 to 31
+   * - corner
+     - stride merge, reductions, median, smoother, multiply, register file, second half of the delay line of towers 0 to 15 along the south, last 4 delay-line stages of towers 16 to 31 in the east of its northern strip, subtractors and outputs of towers 0 to 15
+   * - south band
+     - APB bridge, synchronizers, reset synchronizers
+
+The half-sorter buses and the pileup broadcast cross the pinch at the inner corner, so the corner region keeps a routing channel there free of delay-line flops.
+
+Pins
+~~~~
+
+Pins on the east edge and on the notch's west-facing edge use the horizontal pin layer (ASAP7 M4, IHP Metal3). Pins on the south edge and on the notch's north-facing edge use the vertical pin layer (ASAP7 M5, IHP Metal2). Within a tower the nine bits, and within every other bus its bits, run from bit 0 in the direction of the order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - edge
+     - pins, in order
+   * - notch, north-facing (``y = s/2``, ``0 <= x <= s/2``)
+     - west to east: ``tower_in_data`` towers 0 to 15, then ``tower_in_last``, ``tower_in_first`` and ``tower_in_valid`` at the inner corner, so that tower 15 is the tower nearest the inner corner
+   * - notch, west-facing (``x = s/2``, ``s/2 <= y <= s``)
+     - south to north: ``tower_in_data`` towers 16 to 31, with tower 16 nearest the inner corner
+   * - east (``x = s``)
+     - south to north: ``tower_out_data`` towers 0 to 15 south of the middle, then ``tower_out_valid``, ``tower_out_first``, ``tower_out_last`` and ``tower_out_density[11:0]`` at the middle, then towers 16 to 31 north of it
+   * - south (``y = 0``)
+     - west to east: ``scan_in`` and ``scan_out`` of chains 0 to 7 in pairs, ``scan_en``, ``test_mode``, ``rst_n``, ``clk`` at ``x`` of about ``0.58 s``, ``pclk``, ``presetn``, ``scan_in[8]`` and ``scan_out[8]``, then ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` in the eastern third
+
+``clk`` sits below the centroid of the L. The three quarters have their centers at ``x = s/4``, ``3s/4`` and ``3s/4``, so the centroid is at ``x = 7s/12``, about ``0.58 s``. The farthest clock sink, at the north-east corner of the L, is then about ``1.42 s`` of Manhattan distance from the pin.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ASAP7
+     - IHP SG13G2
+   * - followpins
+     - M1 and M2
+     - Metal1
+   * - straps
+     - M5 and M6
+     - Metal5 and TopMetal1
+   * - mesh
+     - M8 and M9, power only
+     - none
+   * - supply pins
+     - M9
+     - TopMetal1
+   * - signal routing
+     - M1 to M7
+     - Metal1 to Metal5
+   * - left to the chip
+     - none
+     - TopMetal2, no ring and no strap
+   * - static IR drop, each rail
+     - 3% of the supply
+     - 2% of the supply
+
+The grid covers the L and leaves the notch empty. At the slow corner the IR-drop limits are 19 mV on ASAP7 (0.63 V) and 22 mV on IHP (1.08 V).
+
+Budgets
+-------
+
+The figures in this section are estimates. The flop count and the cell area are replaced by the trial synthesis and, at RTL freeze, by the scan-inserted netlist. The stage delays are replaced by the placed timing of each build.
+
+Flops
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ``PHI_BINS`` 32
+     - ``PHI_BINS`` 16
+   * - input register (288 data, valid, first, last)
+     - 291
+     - 291
+   * - network, N1 to the median register
+     - 1,630
+     - 930
+   * - delay line, 12 stages of 288
+     - 3,456
+     - 3,456
+   * - output register (288 data, 12 density, valid, first, last)
+     - 303
+     - 303
+   * - control pipeline and density path
+     - 180
+     - 180
+   * - area table, ring count, counters, framer state, request handling
+     - 470
+     - 470
+   * - bridge and its synchronizers
+     - 90
+     - 90
+   * - total
+     - 6,420
+     - 5,720
+
+The network count is 5 stages of 288 flops, 16 lanes after level 12, 4 lanes after level 14 and the 10-bit median. With 16 bins it is 5 stages of 160 flops, 8 and 4 lanes of 10 bits and the median.
+
+Box side
+~~~~~~~~
+
+The L has three quarters of the box area, so at 52% utilization the box side is ``s = sqrt(A / (0.75 * 0.52))``, where ``A`` is the cell area. ``A`` is taken with scan flops of 0.36 um2 (ASAP7) and 64 um2 (IHP), and with logic cells of 0.08 um2 and 10 um2 on average. The number of logic cells lies between about 15,000 (the compare-exchanges, the 32 subtractors and the multiplier before scan and repair) and the expected total of about 45,000 cells on ASAP7 and 31,000 on IHP less the flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (``PHI_BINS`` 32)
+     - ASAP7
+     - IHP SG13G2
+   * - scan flops, 6,420
+     - 2,311 um2
+     - 410,880 um2
+   * - logic cells, 15,000
+     - 1,200 um2
+     - 150,000 um2
+   * - logic cells, expected total less flops (38,600 / 24,600)
+     - 3,088 um2
+     - 246,000 um2
+   * - box side at 52%
+     - 95 to 118 um
+     - 1,200 to 1,300 um
+
+Wire and clock budgets use the larger side. On IHP the half-sorter buses in N6 then travel up to ``s/2``, about 650 um, and the clock reaches the far corner of the L over about 1.8 mm.
+
+Stage timing
+~~~~~~~~~~~~
+
+The time left for logic in each stage is the period less the setup uncertainty, a 5% derate, the clock-to-output time and the setup time, at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ASAP7
+     - IHP SG13G2
+   * - period
+     - 1,000 ps
+     - 6,000 ps
+   * - uncertainty, derate, clock-to-output, setup
+     - 30, 50, 60, 30 ps
+     - 180, 300, 400, 270 ps
+   * - left for logic and wire
+     - about 830 ps
+     - about 4,850 ps
+   * - one 9-bit compare-exchange with 18 selects
+     - about 280 ps (LVT)
+     - about 1,400 ps
+   * - one reduction level
+     - about 250 ps
+     - not estimated
+   * - slack of a stage with two compare-exchange levels
+     - about 270 ps
+     - about 2,050 ps
+
+Two network levels therefore fit a stage in both builds, with the wire delay of the IHP build taking most of its slack. The weight read (about 2.2 ns on IHP) and the product with rounding (about 3.5 ns) are in separate stages for that reason. Synthesis maps with LVT cells, and SLVT cells go first to the N6, N7 and multiply paths, within the limit of 25% of ASAP7 cells.
+
+Port timing
+~~~~~~~~~~~
+
+Every stream input is captured by the input register at the pins, and every stream output is launched by the output register at the pins, so a port path holds only the pin wire and buffering.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - ASAP7
+     - IHP SG13G2
+   * - tower input delay
+     - 400 ps, leaving about 570 ps to the input register
+     - 2.4 ns, leaving about 3.4 ns
+   * - tower output delay
+     - 500 ps, leaving about 470 ps from the output register
+     - 3.0 ns, leaving about 2.8 ns
+   * - APB input and output delay, 45% of the ``pclk`` period
+     - 2.25 ns
+     - 9.0 ns
+
+Hand-off abstract
+-----------------
+
+Each build is handed over as a hard macro with GDS, LEF, Liberty at each corner, the final netlist, SPEF and SDC, together with the pin orders of the section Pins and the reference model. The LEF must describe the L and leave the notch free for the link-receiver block. Its ``SIZE`` is the bounding box, and the L outline is given as shapes on the ``OVERLAP`` layer that cover the three quarters of the L. The ``OBS`` shapes cover only the L, with no blockage over the notch, so the receiver can be placed in the notch and routed to the tower input pins from it.
+
+A check that places a dummy block in the notch and routes it to the tower input pins from the abstract is planned for the hand-off step. It is not built and has not been run.
