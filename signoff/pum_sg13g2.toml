@@ -19,3 +19,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# port budgets in scan shift, where the stream and the register interface are idle
+[[timing.port]]
+name = "tower_*"
+modes = ["shift"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0, 45]
+output_pct = [0, 45]
