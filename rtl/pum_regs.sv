@@ -1,0 +1,138 @@
+module pum_regs
+  import pum_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  reset,
+
+  input  logic                                  request,
+  input  logic [ADDRESS_WIDTH-1:0]              request_address,
+  input  logic [DATA_WIDTH-1:0]                 request_write_data,
+  input  logic                                  request_write,
+  output logic                                  acknowledge,
+  output logic [DATA_WIDTH-1:0]                 response_data,
+  output logic                                  response_error,
+  output logic                                  core_ready,
+
+  input  logic                                  event_step,
+  input  logic [SATURATION_STEP_WIDTH-1:0]      saturation_step,
+  input  logic                                  frame_error_step,
+
+  output logic [RING_INDEX_WIDTH-1:0]           ring_count,
+  output logic [RING_MAX-1:0][WEIGHT_WIDTH-1:0] area_weight
+);
+
+  // request handshake
+  logic request_sync;
+  logic armed_q;
+  logic perform;
+
+  pum_sync u_request_sync (
+    .clk(clk),
+    .data_in(request),
+    .data_out(request_sync)
+  );
+
+  // armed again only by a low request, so a request that outlived a reset or a perform is never taken twice
+  assign perform = request_sync & armed_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      core_ready <= 1'b0;
+      armed_q <= 1'b0;
+      acknowledge <= 1'b0;
+    end else begin
+      core_ready <= 1'b1;
+      if (perform) begin
+        armed_q <= 1'b0;
+        acknowledge <= 1'b1;
+      end else if (!request_sync) begin
+        armed_q <= 1'b1;
+        acknowledge <= 1'b0;
+      end
+    end
+  end
+
+  // address decode; the bridge holds the request fields still while the request is high
+  logic [5:0] weight_entry;
+  logic       ring_count_selected;
+  logic       event_count_selected;
+  logic       saturation_count_selected;
+  logic       frame_errors_selected;
+  logic       area_weight_selected;
+  logic       ring_count_legal;
+
+  assign weight_entry = request_address[7:2];
+  assign ring_count_selected = request_address == RING_COUNT_ADDRESS;
+  assign event_count_selected = request_address == EVENT_COUNT_ADDRESS;
+  assign saturation_count_selected = request_address == SATURATION_COUNT_ADDRESS;
+  assign frame_errors_selected = request_address == FRAME_ERRORS_ADDRESS;
+  assign area_weight_selected = request_address[11:8] == AREA_WEIGHT_ADDRESS[11:8] && request_address[1:0] == 2'b00 && weight_entry < 6'(RING_MAX);
+  assign ring_count_legal = request_write_data != '0 && request_write_data <= DATA_WIDTH'(RING_MAX);
+
+  // counters
+  logic [COUNTER_WIDTH-1:0] event_count;
+  logic [COUNTER_WIDTH-1:0] saturation_count;
+  logic [COUNTER_WIDTH-1:0] frame_errors;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      event_count <= '0;
+      saturation_count <= '0;
+      frame_errors <= '0;
+    end else begin
+      event_count <= event_count + COUNTER_WIDTH'(event_step);
+      saturation_count <= saturation_count + COUNTER_WIDTH'(saturation_step);
+      frame_errors <= frame_errors + COUNTER_WIDTH'(frame_error_step);
+    end
+  end
+
+  // read data and error
+  logic [DATA_WIDTH-1:0] read_value;
+  logic                  access_error;
+
+  always_comb begin
+    read_value = '0;
+    access_error = 1'b1;
+    if (ring_count_selected) begin
+      read_value = DATA_WIDTH'(ring_count);
+      access_error = request_write & !ring_count_legal;
+    end else if (event_count_selected) begin
+      read_value = event_count;
+      access_error = request_write;
+    end else if (saturation_count_selected) begin
+      read_value = saturation_count;
+      access_error = request_write;
+    end else if (frame_errors_selected) begin
+      read_value = frame_errors;
+      access_error = request_write;
+    end else if (area_weight_selected) begin
+      read_value = DATA_WIDTH'(area_weight[weight_entry]);
+      access_error = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (perform) begin
+      response_data <= read_value;
+      response_error <= access_error;
+    end
+  end
+
+  // writes take effect at the perform edge
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ring_count <= RING_COUNT_RESET;
+      for (int i = 0; i < RING_MAX; i++) begin
+        area_weight[i] <= AREA_WEIGHT_RESET;
+      end
+    end else if (perform & request_write & !access_error) begin
+      if (ring_count_selected) begin
+        ring_count <= request_write_data[RING_INDEX_WIDTH-1:0];
+      end
+      if (area_weight_selected) begin
+        area_weight[weight_entry] <= request_write_data[WEIGHT_WIDTH-1:0];
+      end
+    end
+  end
+
+endmodule
