@@ -24,7 +24,8 @@ module pum_regs
   // request handshake
   logic request_sync;
   logic armed_q;
-  logic perform;
+  logic capture;
+  logic perform_q;
 
   pum_sync u_request_sync (
     .clk(clk),
@@ -33,26 +34,46 @@ module pum_regs
   );
 
   // armed again only by a low request, so a request that outlived a reset or a perform is never taken twice
-  assign perform = request_sync & armed_q;
+  assign capture = request_sync & armed_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       core_ready <= 1'b0;
       armed_q <= 1'b0;
+      perform_q <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
       core_ready <= 1'b1;
-      if (perform) begin
+      perform_q <= capture;
+      if (capture) begin
         armed_q <= 1'b0;
-        acknowledge <= 1'b1;
       end else if (!request_sync) begin
         armed_q <= 1'b1;
+      end
+      if (perform_q) begin
+        acknowledge <= 1'b1;
+      end else if (!request_sync) begin
         acknowledge <= 1'b0;
       end
     end
   end
 
-  // address decode; the bridge holds the request fields still while the request is high
+  // request fields taken into this clock domain
+  // The bridge holds them still from before the request rises until the acknowledge
+  // returns, so the capture edge, which follows the synchronized request, sees them settled.
+  logic [ADDRESS_WIDTH-1:0] address_q;
+  logic [DATA_WIDTH-1:0]    write_data_q;
+  logic                     write_q;
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      address_q <= request_address;
+      write_data_q <= request_write_data;
+      write_q <= request_write;
+    end
+  end
+
+  // address decode
   logic [5:0] weight_entry;
   logic       ring_count_selected;
   logic       event_count_selected;
@@ -61,13 +82,13 @@ module pum_regs
   logic       area_weight_selected;
   logic       ring_count_legal;
 
-  assign weight_entry = request_address[7:2];
-  assign ring_count_selected = request_address == RING_COUNT_ADDRESS;
-  assign event_count_selected = request_address == EVENT_COUNT_ADDRESS;
-  assign saturation_count_selected = request_address == SATURATION_COUNT_ADDRESS;
-  assign frame_errors_selected = request_address == FRAME_ERRORS_ADDRESS;
-  assign area_weight_selected = request_address[11:8] == AREA_WEIGHT_ADDRESS[11:8] && request_address[1:0] == 2'b00 && weight_entry < 6'(RING_MAX);
-  assign ring_count_legal = request_write_data != '0 && request_write_data <= DATA_WIDTH'(RING_MAX);
+  assign weight_entry = address_q[7:2];
+  assign ring_count_selected = address_q == RING_COUNT_ADDRESS;
+  assign event_count_selected = address_q == EVENT_COUNT_ADDRESS;
+  assign saturation_count_selected = address_q == SATURATION_COUNT_ADDRESS;
+  assign frame_errors_selected = address_q == FRAME_ERRORS_ADDRESS;
+  assign area_weight_selected = address_q[11:8] == AREA_WEIGHT_ADDRESS[11:8] && address_q[1:0] == 2'b00 && weight_entry < 6'(RING_MAX);
+  assign ring_count_legal = write_data_q != '0 && write_data_q <= DATA_WIDTH'(RING_MAX);
 
   // counters
   logic [COUNTER_WIDTH-1:0] event_count;
@@ -95,16 +116,16 @@ module pum_regs
     access_error = 1'b1;
     if (ring_count_selected) begin
       read_value = DATA_WIDTH'(ring_count);
-      access_error = request_write & !ring_count_legal;
+      access_error = write_q & !ring_count_legal;
     end else if (event_count_selected) begin
       read_value = event_count;
-      access_error = request_write;
+      access_error = write_q;
     end else if (saturation_count_selected) begin
       read_value = saturation_count;
-      access_error = request_write;
+      access_error = write_q;
     end else if (frame_errors_selected) begin
       read_value = frame_errors;
-      access_error = request_write;
+      access_error = write_q;
     end else if (area_weight_selected) begin
       read_value = DATA_WIDTH'(area_weight[weight_entry]);
       access_error = 1'b0;
@@ -112,7 +133,7 @@ module pum_regs
   end
 
   always_ff @(posedge clk) begin
-    if (perform) begin
+    if (perform_q) begin
       response_data <= read_value;
       response_error <= access_error;
     end
@@ -125,12 +146,12 @@ module pum_regs
       for (int i = 0; i < RING_MAX; i++) begin
         area_weight[i] <= AREA_WEIGHT_RESET;
       end
-    end else if (perform & request_write & !access_error) begin
+    end else if (perform_q & write_q & !access_error) begin
       if (ring_count_selected) begin
-        ring_count <= request_write_data[RING_INDEX_WIDTH-1:0];
+        ring_count <= write_data_q[RING_INDEX_WIDTH-1:0];
       end
       if (area_weight_selected) begin
-        area_weight[weight_entry] <= request_write_data[WEIGHT_WIDTH-1:0];
+        area_weight[weight_entry] <= write_data_q[WEIGHT_WIDTH-1:0];
       end
     end
   end
