@@ -1,0 +1,75 @@
+include tools/synth.mk
+include tools/flow.mk
+
+FLOW_KITS := asap7 sg13g2
+FLOW_PLATFORM_asap7 := asap7
+FLOW_PLATFORM_sg13g2 := ihp-sg13g2
+PICTURE_PIN_LAYERS_asap7 := M4 M5
+PICTURE_PIN_LAYERS_sg13g2 := Metal2 Metal3
+PICTURE_WIDTH := 440
+
+flow_dir = build/pum_$(1)/flow
+flow_results = $(call flow_dir,$(1))/results/$(FLOW_PLATFORM_$(1))/almere_pum/base
+flow_logs = $(call flow_dir,$(1))/logs/$(FLOW_PLATFORM_$(1))/almere_pum/base
+flow_vars = $(call flow_dir,$(1))/objects/$(FLOW_PLATFORM_$(1))/almere_pum/base/vars.sh
+scan_keep = $(shell python3 flow/wrappers.py rtl/files.f pum_sync pum_reset_sync)
+
+# Steps rerun when the content of their inputs changes, not their dates (flow/stages.py).
+flow_through = python3 flow/stages.py --config flow/$(1)/config.mk --work $(call flow_dir,$(1)) \
+  --netlist build/pum_$(1)/synth/almere_pum.v --sdc constraints/func.sdc --through $(2) \
+  $(FLOW_TOOL_ARGS) "SCAN_KEEP=$(scan_keep)"
+
+# one script in the flow's environment; its output file tells that it ran to the end
+flow_script = rm -f $(3); \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(CURDIR)/$(call flow_dir,$(1)) $(FLOW_TOOL_ARGS) "SCAN_KEEP=$(scan_keep)" run \
+  RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $(2))) $(4) > /dev/null; \
+  test -s $(3) || { tail -20 $(call flow_logs,$(1))/$(basename $(notdir $(2))).log; echo "$(2) did not finish"; exit 1; }
+
+check_floorplan = python3 scripts/check_floorplan.py --kit $(1) --def $(call flow_results,$(1))/$(2).def \
+  --vars $(call flow_vars,$(1)) --netlist build/pum_$(1)/synth/almere_pum.v --scan-keep "$(scan_keep)"
+
+.PHONY: $(addprefix place-,$(FLOW_KITS)) $(addprefix place-report-,$(FLOW_KITS)) \
+  $(addprefix picture-,$(FLOW_KITS)) $(addprefix early-,$(FLOW_KITS)) ci-flow $(addprefix ci-flow-,$(FLOW_KITS))
+
+# floorplan, grid, taps, scan swap, global placement, scan stitching, repair and detailed
+# placement, then the figures of the placed design and the floorplan check
+$(addprefix place-,$(FLOW_KITS)): place-%: synth-%
+	$(call flow_through,$*,3_5_place_dp)
+	@$(MAKE) --no-print-directory place-report-$*
+
+$(addprefix place-report-,$(FLOW_KITS)): place-report-%:
+	@$(call flow_script,$*,flow/report_placement.tcl,$(call flow_dir,$*)/placement.txt,\
+	  REPORT_STAGE=3_place REPORT_FILE=$(CURDIR)/$(call flow_dir,$*)/placement.txt)
+	@$(call flow_script,$*,tools/routability.tcl,$(call flow_dir,$*)/routability.txt,\
+	  REPORT_STAGE=3_place REPORT_FILE=$(CURDIR)/$(call flow_dir,$*)/routability.txt)
+	$(call check_floorplan,$*,3_place)
+	@echo "netlist $$(sha256sum build/pum_$*/synth/almere_pum.v | cut -c1-12)" \
+	  | cat - $(call flow_dir,$*)/placement.txt $(call flow_dir,$*)/routability.txt
+
+$(addprefix picture-,$(FLOW_KITS)): picture-%:
+	@$(call flow_script,$*,flow/picture.tcl,doc/images/pum_$*_placed.png,\
+	  OPENROAD_EXE=$$(command -v openroad) QT_QPA_PLATFORM=offscreen \
+	  PICTURE_DEF=$(CURDIR)/$(call flow_results,$*)/3_place.def "PICTURE_PIN_LAYERS=$(PICTURE_PIN_LAYERS_$*)" \
+	  PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_FILE=$(CURDIR)/doc/images/pum_$*_placed.png)
+	@ls -l doc/images/pum_$*_placed.png
+
+# Both builds through placement, failing on an unconstrained endpoint, a constraint that
+# matches nothing, an unconnected supply pin or an illegal macro. The flow goes on to the
+# legalized placement, a few seconds more, because only legal cells show that none lies in
+# the notch. The placed netlist is then proven equal to the RTL.
+ci-flow: $(addprefix ci-flow-,$(FLOW_KITS))
+
+$(addprefix ci-flow-,$(FLOW_KITS)): ci-flow-%: synth-%
+	$(call flow_through,$*,3_5_place_dp)
+	@$(call flow_script,$*,flow/ci_checks.tcl,$(call flow_dir,$*)/ci_checks.txt,\
+	  CHECK_STAGE=3_place CHECK_SDC=$(CURDIR)/constraints/func.sdc \
+	  CHECK_RESULT=$(CURDIR)/$(call flow_dir,$*)/ci_checks.txt)
+	@! grep -E '$(subst $() ,|,$(strip $(FLOW_NO_MATCH)))' $(call flow_logs,$*)/ci_checks.log \
+	  || { echo "ci-flow: a constraint of constraints/func.sdc matches nothing"; exit 1; }
+	$(call check_floorplan,$*,3_place)
+	$(MAKE) --no-print-directory eq-$* NETLIST=$(call flow_results,$*)/3_place.v
+
+# the constraints and taps of the placed design, by the sign-off command's early run
+$(addprefix early-,$(FLOW_KITS)): early-%:
+	signoff run signoff/pum_$*.toml --early $(call flow_results,$*)/3_place.def --out build/pum_$*/early -j $(FLOW_THREADS)

@@ -1,0 +1,41 @@
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef [split [string trim $::env(ADDITIONAL_LEFS)]] {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# The DEF is flat, and highlights need a window, so each unit becomes a module of its own
+# here and the module view gives it a color. Buffers and unnamed gates keep the top's color.
+set units {
+  delay_towers_0_15 {^u_delay_line\.half\[0\]}
+  delay_towers_16_31 {^u_delay_line\.half\[1\]}
+  sort_network {^u_sort_network\.}
+  median_to_multiply {^u_(median|eta_smoother|area_multiply)\.}
+  framer_and_subtract {^u_(framer|subtract)\.}
+  registers_and_bridge {^u_(regs|apb_bridge|core_reset_sync|apb_reset_sync)\.}
+}
+set block [ord::get_db_block]
+set top [$block getTopModule]
+foreach {unit pattern} $units {
+  set module [odb::dbModule_create $block $unit]
+  odb::dbModInst_create $top $module $unit
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+      $module addInst $inst
+    }
+  }
+}
+
+# cells, the notch and the pins, without the grid
+set options [list -display_option {{Misc/Module view} true} -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false}]
+foreach control {Names Pins Blockages} {
+  lappend options -display_option [list Misc/Instances/$control false]
+}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getType] in {ROUTING CUT} && [$layer getName] ni $::env(PICTURE_PIN_LAYERS)} {
+    lappend options -display_option [list Layers/[$layer getName] false]
+  }
+}
+save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_FILE)

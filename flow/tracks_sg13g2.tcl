@@ -1,0 +1,8 @@
+# The kit's track file steps Metal2 and Metal4 by 0.42 um in x, off the 0.48 um grid of the
+# cell pins, and Metal3 and Metal5 by 0.48 um in y. Every lower layer gets 0.48 um in x and
+# 0.42 um in y.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0

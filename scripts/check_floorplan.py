@@ -1,0 +1,607 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import math
+import os
+import pathlib
+import re
+import sys
+
+KITS = {
+    "asap7": {
+        "signal_layers": ["M1", "M2", "M3", "M4", "M5", "M6", "M7"],
+        "supply_pin_layer": "M9",
+        "forbidden_layers": [],
+        "plain_flop": r"^(DFF|DHL|DLL)",
+        "scan_flop": r"^SDF",
+    },
+    "sg13g2": {
+        "signal_layers": ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"],
+        "supply_pin_layer": "TopMetal1",
+        "forbidden_layers": ["TopVia2", "TopMetal2"],
+        "plain_flop": r"^sg13g2_(df\w+|dlh\w*|dll\w*)$",
+        "scan_flop": r"^sg13g2_sdf",
+    },
+}
+
+# sections of no interest here, skipped to their END
+SKIPPED = {"PROPERTYDEFINITIONS", "REGIONS", "GROUPS", "NONDEFAULTRULES", "SCANCHAINS", "FILLS",
+           "STYLES", "PINPROPERTIES"}
+
+
+class Failure(Exception):
+    pass
+
+
+def lef_files(variables):
+    paths = [variables["TECH_LEF"], variables["SC_LEF"], *variables.get("ADDITIONAL_LEFS", "").split()]
+    return [pathlib.Path(path) for path in paths]
+
+
+def read_lef(paths):
+    layers = []
+    vias = {}
+    sites = {}
+    macros = {}
+    for path in paths:
+        text = path.read_text()
+        for match in re.finditer(r"^LAYER\s+(\S+)(.*?)^END\s+\1", text, flags=re.S | re.M):
+            kind = re.search(r"\bTYPE\s+(\w+)", match.group(2))
+            width = re.search(r"^\s*WIDTH\s+([\d.]+)", match.group(2), flags=re.M)
+            layers.append((match.group(1), kind.group(1) if kind else "", float(width.group(1)) if width else 0))
+        for match in re.finditer(r"^VIA\s+(\S+).*?\n(.*?)^END\s+\1", text, flags=re.S | re.M):
+            vias[match.group(1)] = set(re.findall(r"^\s*LAYER\s+(\S+)", match.group(2), flags=re.M))
+        for match in re.finditer(r"^SITE\s+(\S+)(.*?)^END\s+\1", text, flags=re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            sites[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, flags=re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            kind = re.search(r"^\s*CLASS\s+([\w ]+?)\s*;", match.group(2), flags=re.M)
+            pins = {pin.group(1): pin.group(2) for pin in re.finditer(
+                r"^\s*PIN\s+(\S+)\s.*?DIRECTION\s+(\w+)", match.group(2), flags=re.S | re.M)}
+            macros[match.group(1)] = {
+                "size": (float(size.group(1)), float(size.group(2))),
+                "class": kind.group(1) if kind else "",
+                "pins": pins,
+            }
+    return layers, vias, sites, macros
+
+
+def statements(tokens, start):
+    """Return the token lists of the '- ... ;' statements of a section, and the index after its END."""
+    found = []
+    current = None
+    index = start
+    while index < len(tokens):
+        token = tokens[index]
+        if current is None and token == "END":
+            return found, index + 2
+        if current is None and token == "-":
+            current = []
+        elif current is not None and token == ";":
+            found.append(current)
+            current = None
+        elif current is not None:
+            current.append(token)
+        else:
+            raise Failure(f"DEF: unexpected token {token!r} in a section")
+        index += 1
+    raise Failure("DEF: a section has no END")
+
+
+def parse_def(path):
+    tokens = path.read_text().split()
+    design = {"rows": [], "pins": {}, "components": {}, "blockages": [], "vias": {},
+              "special": [], "nets": [], "connections": {}}
+    index = 0
+    while True:
+        if index >= len(tokens):
+            raise Failure("DEF: the file ends before END DESIGN")
+        keyword = tokens[index]
+        if keyword == "END" and tokens[index + 1] == "DESIGN":
+            break
+        end = tokens.index(";", index)
+        if keyword in ("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TRACKS", "GCELLGRID",
+                       "TECHNOLOGY", "HISTORY"):
+            index = end + 1
+        elif keyword == "UNITS":
+            design["units"] = int(tokens[index + 3])
+            index = end + 1
+        elif keyword == "DIEAREA":
+            design["die"] = [int(token) for token in tokens[index + 1:end] if token not in "()"]
+            if len(design["die"]) != 4:
+                raise Failure("DEF: the die is not a box")
+            index = end + 1
+        elif keyword == "ROW":
+            _, name, site, x, y, orient, _, count_x, _, count_y, _, step_x, step_y = tokens[index:end]
+            design["rows"].append((site, int(x), int(y), int(count_x), int(count_y), int(step_x)))
+            index = end + 1
+        elif keyword in SKIPPED:
+            index += 1
+            while not (tokens[index] == "END" and tokens[index + 1] == keyword):
+                index += 1
+            index += 2
+        elif keyword in ("VIAS", "COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS"):
+            found, index = statements(tokens, end + 1)
+            for statement in found:
+                read_statement(design, keyword, statement)
+        else:
+            raise Failure(f"DEF: cannot read the statement starting with {keyword!r}")
+    if "die" not in design or "units" not in design:
+        raise Failure("DEF: no DIEAREA or UNITS")
+    return design
+
+
+def read_statement(design, section, tokens):
+    name = tokens[0]
+    if section == "VIAS":
+        if "LAYERS" in tokens:
+            at = tokens.index("LAYERS")
+            design["vias"][name] = set(tokens[at + 1:at + 4])
+        else:
+            design["vias"][name] = {tokens[at + 1] for at, token in enumerate(tokens) if token == "RECT"}
+    elif section == "COMPONENTS":
+        master = tokens[1]
+        status = next((token for token in tokens if token in ("PLACED", "FIXED", "COVER", "UNPLACED")), "UNPLACED")
+        where = None
+        if status != "UNPLACED":
+            at = tokens.index(status)
+            where = (int(tokens[at + 2]), int(tokens[at + 3]), tokens[at + 5])
+        design["components"][name] = (master, status, where)
+    elif section == "PINS":
+        use = tokens[tokens.index("USE") + 1] if "USE" in tokens else "SIGNAL"
+        shapes = []
+        pending = []
+        index = 0
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "LAYER":
+                box = [int(value) for value in tokens[index + 2:index + 10] if value not in "()"]
+                if "MASK" in tokens[index + 2:index + 4] or "SPACING" in tokens[index + 2:index + 4] \
+                        or "DESIGNRULEWIDTH" in tokens[index + 2:index + 4]:
+                    raise Failure(f"DEF: pin {name} has a layer option that this check does not read")
+                pending.append((tokens[index + 1], box))
+                index += 9
+                continue
+            if token in ("PLACED", "FIXED", "COVER"):
+                x, y, orient = int(tokens[index + 2]), int(tokens[index + 3]), tokens[index + 5]
+                for layer, box in pending:
+                    shapes.append((layer, transform(box, x, y, orient)))
+                pending = []
+                index += 6
+                continue
+            if token in ("POLYGON", "VIA"):
+                raise Failure(f"DEF: pin {name} has a {token} shape, which this check does not read")
+            index += 1
+        design["pins"][name] = (use, shapes, bool(pending))
+    elif section == "BLOCKAGES":
+        kind = tokens[0] if tokens[0] in ("LAYER", "PLACEMENT") else None
+        if kind is None:
+            raise Failure(f"DEF: cannot read the blockage {' '.join(tokens)}")
+        layer = tokens[1] if kind == "LAYER" else "PLACEMENT"
+        for at, token in enumerate(tokens):
+            if token == "RECT":
+                box = [int(value) for value in tokens[at + 1:at + 9] if value not in "()"]
+                design["blockages"].append((layer, box))
+            if token == "POLYGON":
+                raise Failure("DEF: a blockage is a polygon, which this check does not read")
+    elif section in ("SPECIALNETS", "NETS"):
+        if section == "NETS":
+            index = 1
+            connections = []
+            while index < len(tokens) and tokens[index] == "(":
+                connections.append((tokens[index + 1], tokens[index + 2]))
+                index += 4
+            design["connections"][name] = connections
+        read_wiring(design["special" if section == "SPECIALNETS" else "nets"], name, tokens,
+                    special=section == "SPECIALNETS")
+
+
+def read_wiring(store, name, tokens, special):
+    index = 0
+    while index < len(tokens):
+        if tokens[index] in ("ROUTED", "FIXED", "COVER", "NOSHIELD") and index > 0 and tokens[index - 1] == "+":
+            index += 1
+            while True:
+                layer = tokens[index]
+                index += 1
+                width = 0
+                if special and tokens[index] not in ("(", "+"):
+                    width = int(tokens[index])
+                    index += 1
+                while tokens[index] == "+" and tokens[index + 1] in ("SHAPE", "STYLE", "MASK", "TAPER",
+                                                                    "TAPERRULE"):
+                    index += 3 if tokens[index + 1] != "TAPER" else 2
+                last = None
+                while index < len(tokens) and tokens[index] not in ("NEW", "+"):
+                    if tokens[index] == "(":
+                        close = tokens.index(")", index)
+                        values = tokens[index + 1:close]
+                        x = last[0] if values[0] == "*" else int(values[0])
+                        y = last[1] if values[1] == "*" else int(values[1])
+                        if last is not None:
+                            store.append(("wire", name, layer, width, (last[0], last[1], x, y)))
+                        last = (x, y)
+                        index = close + 1
+                    elif tokens[index] == "RECT":
+                        close = tokens.index(")", tokens.index(")", index) + 1)
+                        values = [int(value) for value in tokens[index + 1:close + 1] if value not in "()"]
+                        store.append(("rect", name, layer, 0, (last[0] + values[0], last[1] + values[1],
+                                                              last[0] + values[2], last[1] + values[3])))
+                        index = close + 1
+                    elif tokens[index] in ("MASK", "VIRTUAL"):
+                        raise Failure(f"DEF: net {name} has {tokens[index]} wiring, which this check does not read")
+                    else:
+                        store.append(("via", name, tokens[index], 0, (last[0], last[1], last[0], last[1])))
+                        index += 1
+                        if index < len(tokens) and tokens[index] in ("N", "S", "E", "W", "FN", "FS", "FE", "FW"):
+                            index += 1
+                if index < len(tokens) and tokens[index] == "NEW":
+                    index += 1
+                    continue
+                break
+        elif tokens[index] == "RECT" and index > 1 and tokens[index - 1] == "+":
+            values = [int(value) for value in tokens[index + 2:index + 10] if value not in "()"]
+            store.append(("rect", name, tokens[index + 1], 0, tuple(values)))
+            index += 10
+        elif tokens[index] == "POLYGON" and tokens[index - 1] == "+":
+            raise Failure(f"DEF: net {name} has a polygon, which this check does not read")
+        else:
+            index += 1
+
+
+def transform(box, x, y, orient):
+    x1, y1, x2, y2 = box
+    corners = {
+        "N": [(x1, y1), (x2, y2)], "S": [(-x1, -y1), (-x2, -y2)],
+        "W": [(-y1, x1), (-y2, x2)], "E": [(y1, -x1), (y2, -x2)],
+        "FN": [(-x1, y1), (-x2, y2)], "FS": [(x1, -y1), (x2, -y2)],
+        "FW": [(y1, x1), (y2, x2)], "FE": [(-y1, -x1), (-y2, -x2)],
+    }[orient]
+    xs = [corner[0] + x for corner in corners]
+    ys = [corner[1] + y for corner in corners]
+    return (min(xs), min(ys), max(xs), max(ys))
+
+
+def read_variables(path):
+    found = {}
+    for line in path.read_text().splitlines():
+        match = re.match(r'export (\w+)="(.*)"$', line)
+        if match:
+            found[match.group(1)] = match.group(2)
+    return {name: value.replace("${FLOW_HOME}", os.environ["FLOW_HOME"]) for name, value in found.items()}
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def netlist_area(path, sizes, scan_map, keep):
+    pattern = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(", re.M)
+    area = 0.0
+    for master, name in pattern.findall(path.read_text()):
+        if master in ("module", "input", "output", "inout", "wire", "assign", "reg"):
+            continue
+        for plain, scan in scan_map:
+            if master.startswith(plain) and not any(fnmatch.fnmatchcase(name.lstrip("\\"), glob) for glob in keep):
+                master = scan + master[len(plain):]
+        if master not in sizes:
+            raise Failure(f"netlist cell {master} has no LEF size")
+        area += sizes[master]["size"][0] * sizes[master]["size"][1]
+    return area
+
+
+def overlaps(box, area):
+    return box[0] < area[2] and box[2] > area[0] and box[1] < area[3] and box[3] > area[1]
+
+
+def check_chains(design, macros, scan, data_pin, check):
+    components = design["components"]
+    net_of = {}
+    loads = {}
+    ports = {}
+    for net, connections in design["connections"].items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                ports[pin] = net
+            else:
+                net_of[(inst, pin)] = net
+            loads.setdefault(net, []).append((inst, pin))
+
+    def outputs(inst):
+        pins = macros[components[inst][0]]["pins"]
+        return [net_of[(inst, pin)] for pin, way in pins.items() if way == "OUTPUT" and (inst, pin) in net_of]
+
+    def next_links(net):
+        # what a net reaches through cells of one input and one output
+        found = []
+        seen = {net}
+        frontier = [net]
+        while frontier:
+            for inst, pin in loads.get(frontier.pop(), []):
+                if inst == "PIN":
+                    if pin.startswith("scan_out["):
+                        found.append(pin)
+                    continue
+                master = components[inst][0]
+                if scan.search(master):
+                    if pin == data_pin:
+                        found.append(inst)
+                    continue
+                pins = macros[master]["pins"]
+                if sorted(pins.values()).count("INPUT") == 1 and len(outputs(inst)) == 1:
+                    following = outputs(inst)[0]
+                    if following not in seen:
+                        seen.add(following)
+                        frontier.append(following)
+        return found
+
+    problems = []
+    lengths = []
+    stitched = set()
+    for chain in range(9):
+        start = ports.get(f"scan_in[{chain}]")
+        links = next_links(start) if start else []
+        flops = []
+        while len(links) == 1 and not links[0].startswith("scan_out["):
+            flop = links[0]
+            if flop in stitched:
+                problems.append(f"chain {chain} meets {unescape(flop)} a second time")
+                break
+            stitched.add(flop)
+            flops.append(flop)
+            links = [link for net in outputs(flop) for link in next_links(net)]
+        if links != [f"scan_out[{chain}]"]:
+            problems.append(f"chain {chain} ends at {links[:3] or 'nothing'} after {len(flops)} flops")
+        apb = [flop for flop in flops if unescape(flop).startswith("u_apb_bridge.")]
+        if (chain == 8) != (len(apb) == len(flops)) or (chain < 8 and apb):
+            problems.append(f"chain {chain} mixes the clk and pclk flops")
+        lengths.append(len(flops))
+    scan_flops = {name for name, (master, _, _) in components.items() if scan.search(master)}
+    if scan_flops - stitched:
+        problems.append(f"{len(scan_flops - stitched)} scan flops on no chain")
+    check("nine chains, each on one clock, holding every scan flop", not problems,
+          "; ".join(problems[:4]) or "lengths " + " ".join(str(length) for length in lengths))
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Hold a placed DEF and the flow's settings to the floorplan and scan targets.")
+    parser.add_argument("--kit", choices=KITS, required=True)
+    parser.add_argument("--def", dest="def_file", type=pathlib.Path, required=True)
+    parser.add_argument("--vars", type=pathlib.Path, required=True, help="vars.sh of the flow")
+    parser.add_argument("--netlist", type=pathlib.Path, help="synthesized netlist, for the starting utilization")
+    parser.add_argument("--scan-keep", default="", help="globs of the flops that stay plain")
+    args = parser.parse_args()
+    kit = KITS[args.kit]
+
+    results = []
+
+    def check(name, passed, detail):
+        results.append((name, passed, detail))
+
+    try:
+        variables = read_variables(args.vars)
+        layers, tech_vias, sites, macros = read_lef(lef_files(variables))
+        design = parse_def(args.def_file)
+    except (Failure, OSError, ValueError, KeyError, IndexError) as error:
+        print(f"check_floorplan: FAIL, cannot read the inputs: {error}")
+        return 1
+
+    units = design["units"]
+    x1, y1, x2, y2 = design["die"]
+    side = x2 - x1
+    half = side // 2
+    notch = (0, half, half, side)
+    layer_names = [name for name, kind, _ in layers]
+    via_layers = dict(tech_vias)
+    via_layers.update(design["vias"])
+    check("die is a square box", x1 == 0 and y1 == 0 and x2 == y2,
+          f"side {side / units:.3f} um, L {0.75 * (side / units) ** 2:.1f} um2")
+
+    # rows and utilization
+    row_area = 0.0
+    row_boxes = []
+    for site, x, y, count_x, count_y, step_x in design["rows"]:
+        width, height = sites[site]
+        box = (x, y, x + count_x * step_x, y + round(height * units) * count_y)
+        row_boxes.append(box)
+        row_area += (box[2] - box[0]) * (box[3] - box[1]) / units / units
+    in_notch = [box for box in row_boxes if overlaps(box, notch)]
+    check("no rows in the notch", not in_notch and bool(row_boxes),
+          f"{len(row_boxes)} rows, {len(in_notch)} in the notch")
+
+    cell_area = 0.0
+    tap_area = 0.0
+    unknown = set()
+    for name, (master, status, where) in design["components"].items():
+        if master not in macros:
+            unknown.add(master)
+            continue
+        width, height = macros[master]["size"]
+        if macros[master]["class"].startswith("CORE WELLTAP") or macros[master]["class"].startswith("ENDCAP"):
+            tap_area += width * height
+        else:
+            cell_area += width * height
+    check("every cell has a LEF view", not unknown, ", ".join(sorted(unknown)[:5]) or "all known")
+    target = float(variables["PUM_UTILIZATION"])
+    placed = 100 * cell_area / row_area
+    check("placed utilization reported", True,
+          f"{placed:.1f}% of the L's rows ({cell_area:.1f} um2 of cells over {row_area:.1f} um2), "
+          f"{100 * (cell_area + tap_area) / row_area:.1f}% with taps")
+    if args.netlist:
+        try:
+            scan_map = [pair.split(":") for pair in variables.get("SCAN_FLOP_MAP", "").split()]
+            start = 100 * netlist_area(args.netlist, macros, scan_map, args.scan_keep.split()) / row_area
+            check(f"starting utilization within {target - 2:g} to {target:g}%", target - 2 <= start <= target,
+                  f"{start:.1f}% of the L's rows for the scan-inserted netlist")
+        except (Failure, OSError) as error:
+            check("starting utilization", False, str(error))
+
+    # the notch
+    blocked = {layer for layer, box in design["blockages"]
+               if box[0] <= notch[0] and box[1] <= notch[1] and box[2] >= notch[2] and box[3] >= notch[3]}
+    wanted = {name for name, kind, _ in layers if kind in ("ROUTING", "CUT")} | {"PLACEMENT"}
+    check("notch blocked for cells and on every routing and cut layer", wanted <= blocked,
+          "missing: " + " ".join(sorted(wanted - blocked)) if wanted - blocked else f"{len(wanted)} blockages")
+
+    placed_in_notch = []
+    macro_cells = []
+    for name, (master, status, where) in design["components"].items():
+        if master in macros and macros[master]["class"].split()[0] in ("BLOCK", "PAD", "RING"):
+            macro_cells.append(name)
+        if where is None:
+            continue
+        width, height = macros.get(master, {"size": (0, 0)})["size"]
+        box = transform((0, 0, round(width * units), round(height * units)), where[0], where[1], "N")
+        if overlaps(box, notch):
+            placed_in_notch.append(unescape(name))
+    check("no cell placed in the notch", not placed_in_notch, ", ".join(placed_in_notch[:5]) or "none")
+    check("no macros", not macro_cells,
+          ", ".join(macro_cells[:5]) or "the block is flat, so macro orientation has nothing to judge")
+
+    wiring_in_notch = []
+    for kind, net, layer, width, box in design["special"] + design["nets"]:
+        if kind == "wire":
+            grow = width // 2
+            box = (min(box[0], box[2]) - grow, min(box[1], box[3]) - grow,
+                   max(box[0], box[2]) + grow, max(box[1], box[3]) + grow)
+        if overlaps(box, notch) or (kind == "via" and box[0] < notch[2] and box[1] > notch[1]):
+            wiring_in_notch.append(f"{net} {layer}")
+    check("no wiring in the notch", not wiring_in_notch, ", ".join(wiring_in_notch[:5]) or "none")
+
+    # layers
+    signal = kit["signal_layers"]
+    lowest, highest = variables.get("MIN_ROUTING_LAYER"), variables.get("MAX_ROUTING_LAYER")
+    check(f"routing layers of the flow within {signal[0]} to {signal[-1]}",
+          lowest in signal and highest in signal, f"{lowest} to {highest}")
+    signal_cuts = set()
+    for name in signal[1:]:
+        position = layer_names.index(name)
+        signal_cuts.add(layer_names[position - 1])
+    stray = set()
+    for kind, net, layer, width, box in design["nets"]:
+        used = via_layers.get(layer, set()) if kind == "via" else {layer}
+        stray |= {item for item in used if item not in signal and item not in signal_cuts
+                  and layer_names.index(item) > layer_names.index(signal[0])}
+    if stray:
+        detail = " ".join(sorted(stray))
+    elif design["nets"]:
+        detail = f"{len(design['nets'])} wire pieces"
+    else:
+        detail = "not routed yet"
+    check("signal wiring within the signal layers", not stray, detail)
+    forbidden = set(kit["forbidden_layers"])
+    touched = set()
+    for kind, net, layer, width, box in design["special"] + design["nets"]:
+        used = via_layers.get(layer, set()) if kind == "via" else {layer}
+        touched |= used & forbidden
+    for name, (use, shapes, unplaced) in design["pins"].items():
+        touched |= {layer for layer, box in shapes} & forbidden
+    if forbidden:
+        check(f"nothing on {' or '.join(sorted(forbidden))}", not touched, " ".join(sorted(touched)) or "none")
+
+    # pins
+    supply_layers = set()
+    sides = {}
+    problems = []
+    for name, (use, shapes, unplaced) in design["pins"].items():
+        if unplaced or not shapes:
+            problems.append(f"{name} is not placed")
+            continue
+        if use in ("POWER", "GROUND"):
+            supply_layers |= {layer for layer, box in shapes}
+            continue
+        layer, box = shapes[0]
+        if layer not in signal:
+            problems.append(f"{name} on {layer}")
+        if box[1] == 0:
+            edge = "south"
+        elif box[2] == side:
+            edge = "east"
+        elif box[3] == half and box[2] <= half:
+            edge = "notch_north"
+        elif box[0] == half and box[1] >= half:
+            edge = "notch_west"
+        else:
+            edge = "elsewhere"
+        sides[name] = (edge, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+    check(f"supply pins on {kit['supply_pin_layer']} alone", supply_layers == {kit["supply_pin_layer"]},
+          " ".join(sorted(supply_layers)) or "no supply pins")
+
+    def bus(name):
+        match = re.match(r"(\w+)\[(\d+)\]$", name)
+        return (match.group(1), int(match.group(2))) if match else (name, None)
+
+    towers = {}
+    near = 0.05 * side
+    for name, (edge, x, y) in sides.items():
+        base, bit = bus(name)
+        if base in ("tower_in_data", "tower_out_data"):
+            tower = bit // 9
+            if base == "tower_in_data":
+                expected = "notch_north" if tower < 16 else "notch_west"
+            else:
+                expected = "east"
+                if (y < half) != (tower < 16):
+                    problems.append(f"{name} on the wrong half of the east edge")
+            along = x if edge in ("south", "notch_north") else y
+            towers.setdefault((base, tower < 16), {}).setdefault(tower, []).append(along)
+        elif base in ("tower_in_valid", "tower_in_first", "tower_in_last"):
+            expected = edge if edge in ("notch_north", "notch_west") else "notch_north"
+            if math.hypot(x - half, y - half) > near:
+                problems.append(f"{name} is {math.hypot(x - half, y - half) / units:.1f} um from the inner corner")
+        elif base in ("tower_out_valid", "tower_out_first", "tower_out_last", "tower_out_density"):
+            expected = "east"
+            if abs(y - half) > near:
+                problems.append(f"{name} is {abs(y - half) / units:.1f} um from the middle of the east edge")
+        else:
+            expected = "south"
+            if name == "clk" and not 0.55 * side <= x <= 0.61 * side:
+                problems.append(f"clk at {x / side:.3f} of the side")
+        if edge != expected:
+            problems.append(f"{name} on {edge}, not {expected}")
+    for (base, low), spans in towers.items():
+        order = sorted(spans)
+        if len(order) != 16 or any(len(spans[tower]) != 9 for tower in order):
+            problems.append(f"{base} has {len(order)} towers of pins")
+            continue
+        for before, after in zip(order, order[1:]):
+            if max(spans[before]) >= min(spans[after]):
+                problems.append(f"{base} tower {after} is not beyond tower {before}")
+    check("every pin on its edge, towers in order, on a signal layer", not problems,
+          "; ".join(problems[:6]) or f"{len(sides)} signal pins")
+
+    # scan
+    plain = re.compile(kit["plain_flop"])
+    scan = re.compile(kit["scan_flop"])
+    keep = args.scan_keep.split()
+    scan_count = 0
+    kept = 0
+    unscanned = []
+    for name, (master, status, where) in design["components"].items():
+        if scan.search(master):
+            scan_count += 1
+        elif plain.search(master):
+            if any(fnmatch.fnmatchcase(unescape(name), glob) for glob in keep):
+                kept += 1
+            else:
+                unscanned.append(unescape(name))
+    check("every flop a scan flop but the synchronizers", not unscanned and scan_count > 0,
+          f"{scan_count} scan flops, {kept} synchronizer flops"
+          + (f"; plain: {', '.join(unscanned[:5])}" if unscanned else ""))
+
+    # chains, traced from each scan input through buffers, inverters and scan flops
+    if design["connections"]:
+        check_chains(design, macros, scan, variables["SCAN_DATA_PIN"], check)
+
+    width = max(len(name) for name, _, _ in results)
+    for name, passed, detail in results:
+        print(f"{'pass' if passed else 'FAIL'}  {name:<{width}}  {detail}")
+    failed = [name for name, passed, _ in results if not passed]
+    print(f"check_floorplan: {len(results) - len(failed)} passed, {len(failed)} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
