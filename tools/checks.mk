@@ -1,0 +1,106 @@
+# project checks that run Poppy (doc/checks.rst)
+CHECKS_DIR ?= build/checks
+CHECKS_THREADS ?= 4
+CHECKS_POPPY = poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS)
+
+# A run passes only on exit 0 together with its PASS line; a run without a verdict line fails.
+checks_verdict = grep -q -E '^$(2) (PASS|FAIL)' $(1) \
+  || { tail -20 $(1); echo "$(2) FAIL: no verdict in $(1)"; exit 1; }
+
+.PHONY: xcheck xcheck-fault scan-sim-asap7 scan-sim-sg13g2 \
+  scan-sim-fault-asap7 scan-sim-fault-sg13g2
+
+# four-state reset check
+# The RTL runs from x at the clocks of each build, busy and idle, with both resets at their
+# minimum lengths.
+XCHECK_SEED ?= 1
+XCHECK_CLOCKS := 1.0/5.0 6.024/20.0
+XCHECK_TRAFFIC := busy idle
+XCHECK_FAULT := tests/faults/xcheck_valid_reset.patch
+
+define xcheck_runs
+mkdir -p $(2); \
+failed=0; \
+for clocks in $(XCHECK_CLOCKS); do \
+  for traffic in $(XCHECK_TRAFFIC); do \
+    log=$(2)/$${traffic}_clk$${clocks%/*}.log; \
+    $(CHECKS_POPPY) -f $(1) tb/pum_reset_x_tb.sv --top pum_reset_x_tb --seed $(XCHECK_SEED) \
+      +clk_ns=$${clocks%/*} +pclk_ns=$${clocks#*/} +traffic=$$traffic > $$log 2>&1 || failed=1; \
+    awk '/^ERROR/ && ++errors > 3 { next } /^(ERROR|xcheck)/' $$log; \
+    grep -q '^xcheck PASS' $$log || failed=1; \
+    $(call checks_verdict,$$log,xcheck) || failed=1; \
+  done; \
+done; \
+test $$failed -eq 0
+endef
+
+xcheck:
+	@$(call xcheck_runs,rtl/files.f,$(CHECKS_DIR)/xcheck)
+
+# the same runs on a copy of the RTL in which tower_out_valid has lost its reset
+xcheck-fault:
+	@rm -rf $(CHECKS_DIR)/xcheck_fault
+	@mkdir -p $(CHECKS_DIR)/xcheck_fault
+	@cp -r rtl $(CHECKS_DIR)/xcheck_fault/rtl
+	@patch -s -p1 -d $(CHECKS_DIR)/xcheck_fault < $(XCHECK_FAULT)
+	@sed 's:^rtl/:$(CHECKS_DIR)/xcheck_fault/rtl/:' rtl/files.f > $(CHECKS_DIR)/xcheck_fault/files.f
+	@if ( $(call xcheck_runs,$(CHECKS_DIR)/xcheck_fault/files.f,$(CHECKS_DIR)/xcheck_fault) ); then \
+	  echo "xcheck-fault FAIL: xcheck passed on $(XCHECK_FAULT)"; exit 1; fi
+	@echo "xcheck-fault PASS: xcheck failed on $(XCHECK_FAULT)"
+
+# scan shift simulation of a stitched netlist
+# The netlist is the placed one unless NETLIST names another, and the chain lengths traced
+# in it are compared with those that the stitching step logged (SCAN_LOG=none leaves that out).
+SCAN_SEED ?= 1
+SCAN_CLOCKS := clk clk clk clk clk clk clk clk pclk
+SCAN_PLATFORM_asap7 := asap7
+SCAN_PLATFORM_sg13g2 := ihp-sg13g2
+SCAN_SHIFT_NS_asap7 := 10.0
+SCAN_SHIFT_NS_sg13g2 := 40.0
+
+# The kit models only the RVT cells of ASAP7, so the other threshold voltages get wrappers of
+# the same function, written to the build folder.
+SCAN_MODEL_FOLDER_asap7 = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_MODELS_asap7 = $(wildcard $(SCAN_MODEL_FOLDER_asap7)/asap7sc7p5t_*_RVT_*.v) $(SCAN_MODEL_FOLDER_asap7)/empty.v
+SCAN_MODELS_sg13g2 = $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v
+
+scan_results = build/pum_$(1)/flow/results/$(SCAN_PLATFORM_$(1))/almere_pum/base
+scan_netlist = $(or $(NETLIST),$(call scan_results,$(1))/3_place.v)
+scan_log = $(or $(SCAN_LOG),build/pum_$(1)/flow/logs/$(SCAN_PLATFORM_$(1))/almere_pum/base/3_4_place_resized.log)
+
+define scan_sim
+mkdir -p $(3); \
+rm -f $(3)/chains.f $(3)/sim.log; \
+for model in $(SCAN_MODELS_$(1)); do \
+  test -f $$model || { echo "scan shift FAIL: no cell models at $$model"; exit 1; }; \
+done; \
+python3 scripts/scan_chains.py --kit $(1) --config flow/$(1)/config.mk --netlist $(2) \
+  --clocks "$(SCAN_CLOCKS)" --stitch-log $(4) --plusargs $(3)/chains.f || exit 1; \
+$(if $(filter asap7,$(1)),python3 scripts/cell_wrappers.py --models $(SCAN_MODELS_asap7) \
+  --suffix _ASAP7_75t_R --as _ASAP7_75t_L _ASAP7_75t_SL --out $(3)/vt_wrappers.v > /dev/null || exit 1;) \
+$(CHECKS_POPPY) -nospecify $(SCAN_MODELS_$(1)) $(if $(filter asap7,$(1)),$(3)/vt_wrappers.v) $(2) \
+  tb/pum_scan_tb.sv --top pum_scan_tb --seed $(SCAN_SEED) -f $(3)/chains.f \
+  +shift_ns=$(SCAN_SHIFT_NS_$(1)) > $(3)/sim.log 2>&1; \
+status=$$?; \
+grep -h -E '^chain [0-9]+: .*wrong|^scan shift' $(3)/sim.log; \
+$(call checks_verdict,$(3)/sim.log,scan shift) || exit 1; \
+test $$status -eq 0 && grep -q '^scan shift PASS' $(3)/sim.log
+endef
+
+$(addprefix scan-sim-,asap7 sg13g2): scan-sim-%:
+	@$(call scan_sim,$*,$(call scan_netlist,$*),$(CHECKS_DIR)/scan_$*,$(call scan_log,$*))
+
+# the same check on two copies of the netlist: one with the scan inputs of two flops
+# swapped, and one with the test enable of a clock gate tied low
+$(addprefix scan-sim-fault-,asap7 sg13g2): scan-sim-fault-%:
+	@mkdir -p $(CHECKS_DIR)/scan_fault_$*
+	@for fault in swap-scan-inputs gate-test-enable; do \
+	  python3 tests/faults/scan_netlist.py --kit $* --fault $$fault --netlist $(call scan_netlist,$*) \
+	    --out $(CHECKS_DIR)/scan_fault_$*/$$fault.v || exit 1; \
+	  if ( $(call scan_sim,$*,$(CHECKS_DIR)/scan_fault_$*/$$fault.v,$(CHECKS_DIR)/scan_fault_$*/$$fault,$(call scan_log,$*)) ); then \
+	    echo "scan-sim-fault-$* FAIL: the check passed with $$fault"; exit 1; fi; \
+	  echo "scan-sim-fault-$* PASS: the check failed with $$fault"; \
+	done
+
+# The TopMetal2 check of scripts/checks.mk reads the GDS with KLayout's Python module:
+# laypnr writes GDS (write_gds) but has no command that reads one.
