@@ -1,0 +1,132 @@
+Project checks
+==============
+
+The sign-off command does not measure every target of the specification. The short checks described here cover the rest: a four-state simulation of the resets, a scan shift simulation through every chain, the ASAP7 threshold-voltage mix, the TopMetal2 wide-line spacing of the IHP layout and the equal latency of both builds. The make targets of the checks that run the simulator are in ``tools/checks.mk``, and the others in ``scripts/checks.mk``. Results and copies go to ``build/checks/``.
+
+Every check prints a last line ``NAME PASS`` or ``NAME FAIL`` and exits non-zero when it fails. A check that cannot run fails in the same way: a missing netlist, GDS, report, cell model or kit file, a line that the script cannot parse, a crash of the simulator or a run without a verdict line is never a pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - check
+     - command
+     - passes when
+     - not covered
+   * - four-state reset
+     - ``make xcheck``
+     - no control output is x or z from the end of each reset synchronizer's delay on, in four runs of the RTL from an unknown state
+     - lost resets that an x-optimistic ``case`` hides, data outputs, netlists, resets after the first
+   * - scan shift
+     - ``make scan-sim-asap7``, ``make scan-sim-sg13g2`` (``NETLIST=`` another netlist)
+     - every scan flop is on exactly one of the 9 chains, each chain is as long as the stitching step logged, and a random pattern leaves each chain after exactly its length with the traced polarity
+     - shift and capture timing, capture itself, the plain synchronizer flops
+   * - threshold-voltage mix
+     - ``make vt-mix`` (``DEF=`` another DEF or netlist)
+     - SLVT cells are at most 25% of the ASAP7 logic cells
+     - weighting by area or leakage
+   * - TopMetal2 spacing
+     - ``make tm2-spacing`` (``GDS=`` another GDS)
+     - no TopMetal2 space under 5 um over a parallel run of more than 50 um beside a part wider than 5 um
+     - every other TopMetal2 rule, and the presence of TopMetal2, which is only reported
+   * - latency
+     - ``make latency-equal``
+     - both sign-off reports give the bench latency, the two are equal, and they are within the specification's limit of 16 cycles
+     - how the sign-off command forms the figure
+
+Four-state reset
+----------------
+
+``tb/pum_reset_x_tb.sv`` runs the RTL of ``rtl/files.f`` with its default parameters in the simulator's four states, so every register starts unknown. It runs once at the clocks of each build (``clk`` 1.0 ns and ``pclk`` 5.0 ns, then 6.024 ns and 20.0 ns) and once busy and once idle at each, four runs in all. ``pclk`` starts at a random phase drawn from the seed (``XCHECK_SEED``, default 1), moved off every ``clk`` edge.
+
+Both resets are low from time 0 for their minimum lengths as the interface document gives them in its section Resets: ``presetn`` for 4 ``pclk`` periods and ``rst_n`` for 4 ``clk`` periods plus 4 ``pclk`` periods, each 1 ps longer, so that neither rises on a clock edge. ``scan_en``, ``test_mode`` and ``scan_in`` are held low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - run
+     - inputs
+   * - busy
+     - Events of 1 to 40 rings with gaps. ``tower_in_first`` and ``tower_in_last`` are x while ``tower_in_valid`` is low, and ``tower_in_data`` is x throughout. APB accesses to every register, read-only ones and illegal addresses, with ``apb_pwdata`` only on writes. Address, direction and write data are x while ``apb_psel`` is low. Both streams start at time 0, during the resets.
+   * - idle
+     - ``tower_in_valid``, ``apb_psel`` and ``apb_penable`` low, every other tower and APB input x.
+
+The synchronized reset of a domain acts at the third or fourth edge after its port falls. ``tower_out_valid``, ``tower_out_first``, ``tower_out_last`` and ``scan_out[7:0]`` are therefore judged from the falling ``clk`` edge after the fourth rising one, and ``apb_pready``, ``apb_pslverr`` and ``scan_out[8]`` from the falling ``pclk`` edge after the fourth rising one. Each is judged at every falling edge of its clock and at every change, until 600 ``clk`` cycles and 100 ``pclk`` cycles have passed after both resets are released. A busy run also fails when it has no output beat or no completed access, or when an access gets no ``apb_pready`` within 200 ``pclk`` cycles.
+
+Not covered:
+
+* A four-state simulation is optimistic where a ``case`` selects on an unknown value, since the default branch then runs. A copy of the RTL in which ``apb_pslverr`` lost its reset passes the check, because the bridge's ``case`` on its unknown state takes the default branch before the reset asserts and clears the flag.
+* Data outputs (``tower_out_data``, ``tower_out_density``, ``apb_prdata``) are not judged, since the interface leaves them unspecified after a reset.
+* Netlists, and resets applied after the first, which the testbench covers.
+
+Scan shift
+----------
+
+``scripts/scan_chains.py`` traces the chains through the netlist first. From each ``scan_in`` port it follows the net through buffers and inverters to the scan data pin of one scan flop (``SCAN_DATA_PIN`` of ``flow/KIT/config.mk``), and from that flop's output to the next, until it reaches ``scan_out``. It counts the inversions on the way. ASAP7's scan flops (SDFH) have only the inverted output, so each of them inverts and a chain of odd length is inverted at its output. The trace fails when
+
+* a chain forks, breaks, meets a flop twice or ends at another chain's ``scan_out``,
+* a scan flop is on no chain, or shifts its own output, which is the state between the scan swap and the stitching,
+* the netlist has no scan flops, as before the scan swap,
+* a flop's clock does not lead through buffers and clock gates to its chain's port (chains 0 to 7 ``clk``, chain 8 ``pclk``), or its scan enable not through buffers to ``scan_en``,
+* a chain holds a falling-edge scan flop, which the testbench does not model,
+* a traced length differs from the line ``scan chain N: M flops`` that ``flow/scan_stitch.tcl`` wrote into the flow's log of the resizing step, ``3_4_place_resized.log`` (``SCAN_LOG=`` names another log, and ``SCAN_LOG=none`` leaves the comparison out).
+
+``tb/pum_scan_tb.sv`` then runs the netlist with the kit's cell models, without delays and from an unknown state. ``scan_en`` and ``test_mode`` are high, both resets are released, every other input is low, and both clocks run at the shift period of the specification (10 ns on ASAP7, 40 ns on IHP), ``pclk`` a quarter period behind ``clk``. A random bit is driven into every chain at each falling edge of its clock, for the longest chain's length plus 200 shifts. Each chain passes when every bit at its ``scan_out`` after its traced length equals the bit driven that many shifts earlier, inverted where the trace found an odd number of inversions. A failing chain is reported with the number of wrong bits and with the delay and polarity at which the pattern does arrive, if there is one.
+
+The IHP cell models contain the scan flops and ``sg13g2_slgcp_1``, a latch that is open while the clock is low and takes the OR of ``GATE`` and ``SCE``, followed by an AND with the clock. The ASAP7 models cover only the RVT cells, including the ``ICGx`` gates, which have the same latch and AND with the OR of ``ENA`` and ``SE``. ``scripts/cell_wrappers.py`` therefore writes LVT and SLVT modules that instantiate the RVT model of the same cell (``build/checks/scan_asap7/vt_wrappers.v``). Without delays, a flop whose clock passes a clock gate or buffers still takes the value that the flop ahead of it held before the edge. This was seen on a small case with 40 buffers in one clock path.
+
+Not covered: shift and hold timing in the shift mode, which sign-off times, the capture cycle, the port timing of the scan pins, and the ten synchronizer flops that stay plain flops and are on no chain. The RVT models stand for the other threshold voltages.
+
+Threshold-voltage mix
+---------------------
+
+``scripts/vt_mix.py`` counts the instances of ASAP7 standard cells by the suffix of their names: ``_ASAP7_75t_SL`` (SLVT), ``_L`` (LVT) and ``_R`` (RVT). From a DEF it counts every component, which must be placed or fixed. From a netlist it counts every instance of a cell of the LEF files. Cells whose LEF class is ``CORE SPACER``, ``CORE WELLTAP``, ``CORE ANTENNACELL`` or ``ENDCAP`` hold no logic (taps, fillers and decaps), so they are left out of the share that is judged. The shares with them are printed beside it. Macros are left out and counted.
+
+The check passes when SLVT cells are at most 25% of the logic cells, the limit of the specification for the product's leakage budget. It fails on a cell that no LEF file describes, a standard cell without one of the three suffixes, an unplaced component or a layout without logic cells. The default layout is the placed DEF, ``build/pum_asap7/flow/results/asap7/almere_pum/base/3_place.def``.
+
+Not covered: area and leakage, since the limit is on the number of cells.
+
+TopMetal2 spacing
+-----------------
+
+``scripts/tm2_spacing.py`` reads the GDS with KLayout's Python module (``$PYTHON_EXE``). It takes the layer of drawn TopMetal2 (134/0) from the kit's layer map and the values of rule TM2.bR (5 um space for lines wider than 5 um over a parallel run of more than 50 um) from the kit's DRC rule values. The drawn shapes are merged, and the parts wider than 5 um are those that survive an opening by 2.5 um. Every space or notch under 5 um whose two edges project onto each other over more than 50 um is a fault when one of its edges bounds such a part. Power straps, rings and pins are measured alike. The script also reports the number of TopMetal2 shapes of every datatype, which the specification expects to be zero, since TopMetal2 belongs to the chip.
+
+The default GDS is ``build/pum_sg13g2/flow/results/ihp-sg13g2/almere_pum/base/6_final.gds`` with the top cell ``almere_pum``. The check fails when the GDS cannot be read or has no such top cell, and when the map or the rule values are missing.
+
+Not covered: every other TopMetal2 rule, which the sign-off DRC checks, and shapes on datatypes other than drawing, which are only counted. The kit's rule deck leaves out inductor areas, and this check does not, since the block draws no inductor. The presence of TopMetal2 does not fail this check. The floorplan check fails on it in the placed DEF.
+
+Latency
+-------
+
+``scripts/latency_equal.py`` reads the figure ``bench_latency_cycles`` from the figures of the two sign-off reports, ``build/signoff/pum_asap7/report.json`` and ``build/signoff/pum_sg13g2/report.json`` (``LATENCY_REPORTS=`` names others). The sign-off command takes it from the testbench's line ``FIGURE latency_cycles``. The limit is the maximum of the goal on that figure in both limits files (16 cycles). The check passes when both figures exist, are whole numbers, are equal and are within the limit. It fails when a report is missing or unreadable, or gives no such figure, which is the case until the bench check of sign-off has run.
+
+Not covered: how the sign-off command forms the figure, and the latency of the netlists.
+
+Fault demonstrations
+--------------------
+
+Each check has a bad input under ``tests/faults/`` and a target that runs the check on it. The target passes only when the check fails on the bad input, and fails when the check passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - command
+     - bad input
+     - what the check reports
+   * - ``make xcheck-fault``
+     - ``xcheck_valid_reset.patch``, applied to a copy of ``rtl/`` in ``build/checks/xcheck_fault/``: ``tower_out_valid`` loses its reset
+     - ``tower_out_valid`` is x from the first judged edge until the core reset is released, in all four runs
+   * - ``make scan-sim-fault-asap7``, ``make scan-sim-fault-sg13g2``
+     - ``scan_netlist.py`` writes two copies of the placed netlist: the scan inputs of the first and the eleventh scan flop of the file swapped, and the test enable of the first clock gate tied low
+     - the swap cuts a loop of flops out of chain 8, which the trace reports as flops on no chain and a length short of the logged one. The closed clock gate holds its flops in shift, and the chains through them never deliver the pattern.
+   * - ``make vt-mix-fault``
+     - ``vt_mix_def.py`` writes a placed DEF of 4 SLVT and 6 LVT cells beside 10 taps
+     - SLVT on 40% of the logic cells, where counting the taps would give 20%
+   * - ``make tm2-spacing-fault``
+     - ``tm2_lines.py`` writes a GDS of two TopMetal2 lines 6 um wide and 60 um long, 4 um apart
+     - one space of 4 um over the length of the lines
+   * - ``make latency-equal-fault``
+     - ``latency_reports.py`` writes three pairs of reports, copies of the ASAP7 report where it exists: latencies of 14 and 15 cycles, 17 in both, and one report without the figure
+     - each pair fails, for the difference, the limit and the missing figure

@@ -1,0 +1,57 @@
+# project checks of the layout and the sign-off figures (doc/checks.rst)
+CHECKS_DIR ?= build/checks
+
+.PHONY: vt-mix vt-mix-fault tm2-spacing tm2-spacing-fault latency-equal latency-equal-fault
+
+# ASAP7 threshold-voltage mix of a placed DEF or a netlist, the placed DEF unless DEF names one
+VT_MIX_SLVT_MAX := 25
+VT_MIX_LEF = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+vt_mix = python3 scripts/vt_mix.py --layout $(1) --lef $(VT_MIX_LEF) --slvt-max $(VT_MIX_SLVT_MAX)
+
+vt-mix:
+	@$(call vt_mix,$(or $(DEF),build/pum_asap7/flow/results/asap7/almere_pum/base/3_place.def))
+
+vt-mix-fault:
+	@mkdir -p $(CHECKS_DIR)/faults
+	@python3 tests/faults/vt_mix_def.py --out $(CHECKS_DIR)/faults/vt_mix.def
+	@if $(call vt_mix,$(CHECKS_DIR)/faults/vt_mix.def); then \
+	  echo "vt-mix-fault FAIL: the check passed on $(CHECKS_DIR)/faults/vt_mix.def"; exit 1; fi
+	@echo "vt-mix-fault PASS: the check failed on $(CHECKS_DIR)/faults/vt_mix.def"
+
+# TopMetal2 wide-line spacing (the kit's TM2.bR) of the IHP GDS, the final one unless GDS
+# names one
+TM2_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+TM2_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+tm2_spacing = "$${PYTHON_EXE:?the Python with the layout module}" scripts/tm2_spacing.py \
+  --gds $(1) --top $(2) --map $(TM2_MAP) --rules $(TM2_RULES)
+
+tm2-spacing:
+	@$(call tm2_spacing,$(or $(GDS),build/pum_sg13g2/flow/results/ihp-sg13g2/almere_pum/base/6_final.gds),almere_pum)
+
+tm2-spacing-fault:
+	@mkdir -p $(CHECKS_DIR)/faults
+	@"$${PYTHON_EXE:?the Python with the layout module}" tests/faults/tm2_lines.py \
+	  --map $(TM2_MAP) --out $(CHECKS_DIR)/faults/tm2_lines.gds
+	@if $(call tm2_spacing,$(CHECKS_DIR)/faults/tm2_lines.gds,tm2_lines); then \
+	  echo "tm2-spacing-fault FAIL: the check passed on $(CHECKS_DIR)/faults/tm2_lines.gds"; exit 1; fi
+	@echo "tm2-spacing-fault PASS: the check failed on $(CHECKS_DIR)/faults/tm2_lines.gds"
+
+# latency of the two builds, from their sign-off reports, against the limits of both
+LATENCY_REPORTS ?= build/signoff/pum_asap7/report.json build/signoff/pum_sg13g2/report.json
+LATENCY_LIMITS := signoff/pum_asap7.limits.toml signoff/pum_sg13g2.limits.toml
+latency_equal = python3 scripts/latency_equal.py --reports $(1) --limits $(LATENCY_LIMITS)
+
+latency-equal:
+	@$(call latency_equal,$(LATENCY_REPORTS))
+
+# doctored copies of the ASAP7 report, or bare figures where it is missing: unequal, over
+# the limit, and one without the figure
+latency-equal-fault:
+	@rm -rf $(CHECKS_DIR)/faults/latency
+	@python3 tests/faults/latency_reports.py --out $(CHECKS_DIR)/faults/latency \
+	  $(if $(wildcard $(firstword $(LATENCY_REPORTS))),--base $(firstword $(LATENCY_REPORTS)))
+	@for pair in unequal over_limit missing; do \
+	  if $(call latency_equal,$(CHECKS_DIR)/faults/latency/$$pair/asap7.json $(CHECKS_DIR)/faults/latency/$$pair/sg13g2.json); then \
+	    echo "latency-equal-fault FAIL: the check passed on the pair $$pair"; exit 1; fi; \
+	done
+	@echo "latency-equal-fault PASS: the check failed on every doctored pair"

@@ -1,0 +1,37 @@
+import subprocess
+import sys
+import time
+
+LEVELS = ["pum_asap7", "pum_sg13g2"]
+
+steps = [("model tests", ["python3", "-m", "pytest", "-q", "-p", "no:cacheprovider", "model"]),
+         ("vector files", ["python3", "model/make_cases.py", "--check"])]
+for level in LEVELS:
+    steps.append((f"{level} lock, design, bench, mutants",
+                  ["signoff", "run", f"signoff/{level}.toml", "--only", "lock,design,bench,mutants",
+                   "--out", f"build/ci/{level}"]))
+steps.append(("flow through placement, constraints, supplies, floorplan, equivalence",
+              ["make", "--no-print-directory", "ci-flow"]))
+for level in LEVELS:
+    kit = level.split("_")[1]
+    steps.append((f"{level} early sign-off of the placed layout",
+                  ["make", "--no-print-directory", f"early-{kit}"]))
+
+passed = 0
+failed = []
+for name, command in steps:
+    start = time.time()
+    print(f"ci: {name}: {' '.join(command)}", flush=True)
+    result = subprocess.run(command)
+    minutes = (time.time() - start) / 60
+    if result.returncode == 0:
+        passed += 1
+        print(f"ci: pass {name} ({minutes:.1f} min)", flush=True)
+    else:
+        failed.append(name)
+        print(f"ci: FAIL {name}, exit {result.returncode} ({minutes:.1f} min)", flush=True)
+
+for name in failed:
+    print(f"ci: failed step: {name}")
+print(f"{passed} passed, {len(failed)} failed")
+sys.exit(1 if failed else 0)
