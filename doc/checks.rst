@@ -106,7 +106,7 @@ Not covered: how the sign-off command forms the figure, and the latency of the n
 Fault demonstrations
 --------------------
 
-Each check has a bad input under ``tests/faults/`` and a target that runs the check on it. The target passes only when the check fails on the bad input, and fails when the check passes.
+Each check has a bad input under ``tests/cases/faults/`` and a target that runs the check on it. The target passes only when the check fails on the bad input, and fails when the check passes.
 
 .. list-table::
    :header-rows: 1

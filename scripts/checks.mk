@@ -13,7 +13,7 @@ vt-mix:
 
 vt-mix-fault:
 	@mkdir -p $(CHECKS_DIR)/faults
-	@python3 tests/faults/vt_mix_def.py --out $(CHECKS_DIR)/faults/vt_mix.def
+	@python3 tests/cases/faults/vt_mix_def.py --out $(CHECKS_DIR)/faults/vt_mix.def
 	@if $(call vt_mix,$(CHECKS_DIR)/faults/vt_mix.def); then \
 	  echo "vt-mix-fault FAIL: the check passed on $(CHECKS_DIR)/faults/vt_mix.def"; exit 1; fi
 	@echo "vt-mix-fault PASS: the check failed on $(CHECKS_DIR)/faults/vt_mix.def"
@@ -30,7 +30,7 @@ tm2-spacing:
 
 tm2-spacing-fault:
 	@mkdir -p $(CHECKS_DIR)/faults
-	@"$${PYTHON_EXE:?the Python with the layout module}" tests/faults/tm2_lines.py \
+	@"$${PYTHON_EXE:?the Python with the layout module}" tests/cases/faults/tm2_lines.py \
 	  --map $(TM2_MAP) --out $(CHECKS_DIR)/faults/tm2_lines.gds
 	@if $(call tm2_spacing,$(CHECKS_DIR)/faults/tm2_lines.gds,tm2_lines); then \
 	  echo "tm2-spacing-fault FAIL: the check passed on $(CHECKS_DIR)/faults/tm2_lines.gds"; exit 1; fi
@@ -48,7 +48,7 @@ latency-equal:
 # the limit, and one without the figure
 latency-equal-fault:
 	@rm -rf $(CHECKS_DIR)/faults/latency
-	@python3 tests/faults/latency_reports.py --out $(CHECKS_DIR)/faults/latency \
+	@python3 tests/cases/faults/latency_reports.py --out $(CHECKS_DIR)/faults/latency \
 	  $(if $(wildcard $(firstword $(LATENCY_REPORTS))),--base $(firstword $(LATENCY_REPORTS)))
 	@for pair in unequal over_limit missing; do \
 	  if $(call latency_equal,$(CHECKS_DIR)/faults/latency/$$pair/asap7.json $(CHECKS_DIR)/faults/latency/$$pair/sg13g2.json); then \

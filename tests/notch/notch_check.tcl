@@ -1,0 +1,61 @@
+set start [clock milliseconds]
+set folder [file join $::env(VIEWS_DIR) notch]
+
+# The kit's technology LEF serves unless it lacks the OVERLAP layer, where the views hold a copy.
+set tech_lef [expr {$::env(NOTCH_TECH_LEF) ne "" ? $::env(NOTCH_TECH_LEF) : $::env(TECH_LEF)}]
+foreach lef [list $tech_lef $::env(SC_LEF) $::env(NOTCH_BLOCK_LEF) [file join $folder receiver.lef]] {
+  read_lef $lef
+}
+read_def [file join $folder notch_top.def]
+set faults {}
+
+# the receiver stays out of the L
+if {[catch {check_placement -verbose -report_file_name [file join $folder placement.rpt]} message]} {
+  lappend faults "placement: $message"
+}
+
+# tower inputs routed from the notch
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set violations 0
+set opens 0
+if {[catch {global_route} message]} {
+  lappend faults "global route: $message"
+} else {
+  set drc [file join $folder drc.rpt]
+  detailed_route -output_drc $drc
+  set report [open $drc]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  set opens [check_wiring]
+  if {$violations > 0} {
+    lappend faults "detailed route: $violations violations in $drc"
+  }
+  if {$opens > 0} {
+    lappend faults "detailed route: $opens open or broken nets"
+  }
+}
+
+# every net has wire
+set unrouted 0
+set nets 0
+foreach net [[ord::get_db_block] getNets] {
+  incr nets
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  lappend faults "$unrouted of $nets nets have no wire"
+}
+write_def [file join $folder notch_top_routed.def]
+
+set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+set verdict "notch check: $nets nets, $unrouted unrouted, $violations violations, $opens opens, [llength $faults] faults, $seconds s"
+puts $verdict
+if {[llength $faults] > 0} {
+  puts [join $faults \n]
+  error "notch check failed"
+}
+set result [open [file join $folder result.txt] w]
+puts $result $verdict
+close $result
