@@ -16,7 +16,7 @@ checks_verdict = grep -q -E '^$(2) (PASS|FAIL)' $(1) \
 XCHECK_SEED ?= 1
 XCHECK_CLOCKS := 1.0/5.0 6.024/20.0
 XCHECK_TRAFFIC := busy idle
-XCHECK_FAULT := tests/faults/xcheck_valid_reset.patch
+XCHECK_FAULT := tests/cases/faults/xcheck_valid_reset.patch
 
 define xcheck_runs
 mkdir -p $(2); \
@@ -95,7 +95,7 @@ $(addprefix scan-sim-,asap7 sg13g2): scan-sim-%:
 $(addprefix scan-sim-fault-,asap7 sg13g2): scan-sim-fault-%:
 	@mkdir -p $(CHECKS_DIR)/scan_fault_$*
 	@for fault in swap-scan-inputs gate-test-enable; do \
-	  python3 tests/faults/scan_netlist.py --kit $* --fault $$fault --netlist $(call scan_netlist,$*) \
+	  python3 tests/cases/faults/scan_netlist.py --kit $* --fault $$fault --netlist $(call scan_netlist,$*) \
 	    --out $(CHECKS_DIR)/scan_fault_$*/$$fault.v || exit 1; \
 	  if ( $(call scan_sim,$*,$(CHECKS_DIR)/scan_fault_$*/$$fault.v,$(CHECKS_DIR)/scan_fault_$*/$$fault,$(call scan_log,$*)) ); then \
 	    echo "scan-sim-fault-$* FAIL: the check passed with $$fault"; exit 1; fi; \
