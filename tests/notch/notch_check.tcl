@@ -1,6 +1,16 @@
 set start [clock milliseconds]
 set folder [file join $::env(VIEWS_DIR) notch]
 
+proc count_lines {file pattern} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set count [regexp -all -line $pattern [read $channel]]
+  close $channel
+  return $count
+}
+
 # The kit's technology LEF serves unless it lacks the OVERLAP layer, where the views hold a copy.
 set tech_lef [expr {$::env(NOTCH_TECH_LEF) ne "" ? $::env(NOTCH_TECH_LEF) : $::env(TECH_LEF)}]
 foreach lef [list $tech_lef $::env(SC_LEF) $::env(NOTCH_BLOCK_LEF) [file join $folder receiver.lef]] {
@@ -11,28 +21,29 @@ set faults {}
 
 # the receiver stays out of the L
 if {[catch {check_placement -verbose -report_file_name [file join $folder placement.rpt]} message]} {
-  lappend faults "placement: $message"
+  lappend faults "placement: $message, see [file join $folder placement.rpt]"
 }
 
 # tower inputs routed from the notch
+# Where an inner edge of the L falls on a gcell boundary (IHP at the origin), the global router
+# sees no room in the pin's gcell. Its overflow is only counted, and the detailed route decides.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set violations 0
-set opens 0
-if {[catch {global_route} message]} {
-  lappend faults "global route: $message"
-} else {
-  set drc [file join $folder drc.rpt]
-  detailed_route -output_drc $drc
-  set report [open $drc]
-  set violations [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-  set opens [check_wiring]
-  if {$violations > 0} {
-    lappend faults "detailed route: $violations violations in $drc"
-  }
-  if {$opens > 0} {
-    lappend faults "detailed route: $opens open or broken nets"
-  }
+set congestion [file join $folder congestion.rpt]
+global_route -allow_congestion -congestion_report_file $congestion
+set overflow [count_lines $congestion {^\s*violation type:}]
+
+set drc [file join $folder drc.rpt]
+detailed_route -output_drc $drc
+set violations [count_lines $drc {^\s*violation type:}]
+if {$violations > 0} {
+  lappend faults "detailed route: $violations violations in $drc"
+}
+
+# open nets, by the place-and-route tool's own check
+source $::env(VIEWS_TOOL_TCL)
+set opens [open_nets]
+if {$opens > 0} {
+  lappend faults "detailed route: $opens open or broken nets"
 }
 
 # every net has wire
@@ -50,7 +61,8 @@ if {$unrouted > 0} {
 write_def [file join $folder notch_top_routed.def]
 
 set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
-set verdict "notch check: $nets nets, $unrouted unrouted, $violations violations, $opens opens, [llength $faults] faults, $seconds s"
+set verdict "notch check: $nets nets, $unrouted without wire, global overflow on $overflow gcell edges,\
+ $violations violations, $opens opens, [llength $faults] faults, $seconds s"
 puts $verdict
 if {[llength $faults] > 0} {
   puts [join $faults \n]

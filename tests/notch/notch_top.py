@@ -27,8 +27,8 @@ def def_figures(text):
     notches = re.findall(r"- PLACEMENT\s+RECT\s*\(\s*(-?\d+) (-?\d+) \)\s*\(\s*(-?\d+) (-?\d+) \)", blockages)
     if len(notches) != 1:
         sys.exit(f"notch top: the block's DEF has {len(notches)} placement blockages, not one notch")
-    rows = re.findall(r"^(?:ROW|TRACKS) .*$", text, re.M)
-    return units, die, [int(word) for word in notches[0]], rows
+    rows_and_tracks = re.findall(r"^(?:ROW|TRACKS) .*$", text, re.M)
+    return units, die, [int(word) for word in notches[0]], rows_and_tracks
 
 
 def main():
@@ -36,7 +36,8 @@ def main():
         description="Write a test top: the block at the origin, a receiver block in its notch whose "
                     "outputs face the tower inputs across a channel, and a net for each tower input.")
     parser.add_argument("--block-lef", type=pathlib.Path, required=True, help="the abstract under test")
-    parser.add_argument("--block-def", type=pathlib.Path, required=True, help="the layout, for notch and tracks")
+    parser.add_argument("--block-def", type=pathlib.Path, required=True,
+                        help="the layout, for its notch, rows and tracks")
     parser.add_argument("--channel", type=decimal.Decimal, required=True, help="um between the blocks")
     parser.add_argument("--inputs", default="tower_in_")
     parser.add_argument("--count", type=int, required=True, help="tower inputs expected")
@@ -48,7 +49,7 @@ def main():
     pins = lef_pins(block_lef, args.inputs)
     if len(pins) != args.count:
         sys.exit(f"notch top: {args.block_lef} has {len(pins)} pins named {args.inputs}*, not {args.count}")
-    units, die, notch, rows = def_figures(args.block_def.read_text())
+    units, die, notch, rows_and_tracks = def_figures(args.block_def.read_text())
 
     def to_units(value):
         return int(value * units)
@@ -92,7 +93,7 @@ def main():
     nets = [f"    - {name} ( u_receiver {name} ) ( u_block {name} ) + USE SIGNAL ;" for name in outputs]
     top = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN notch_top ;",
            f"UNITS DISTANCE MICRONS {units} ;",
-           f"DIEAREA ( {die[0]} {die[1]} ) ( {die[2]} {die[3]} ) ;"] + rows + [
+           f"DIEAREA ( {die[0]} {die[1]} ) ( {die[2]} {die[3]} ) ;"] + rows_and_tracks + [
            "COMPONENTS 2 ;",
            f"    - u_block {block} + FIXED ( 0 0 ) N ;",
            f"    - u_receiver notch_receiver + FIXED ( {receiver[0]} {receiver[1]} ) N ;",

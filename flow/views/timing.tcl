@@ -1,0 +1,29 @@
+source [file join [file dirname [info script]] read_design.tcl]
+set corner $::env(VIEWS_CORNER)
+foreach library $::env($::env(VIEWS_LIBRARIES)) {
+  read_liberty $library
+}
+source [file join $::env(PLATFORM_DIR) setRC.tcl]
+read_sdc $::env(VIEWS_SDC)
+
+# parasitics
+set spef [file join $::env(VIEWS_DIR) ${design}_$corner.spef]
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(VIEWS_RULES)
+  write_spef $spef
+  read_spef $spef
+} else {
+  estimate_parasitics -placement -spef_file $spef
+}
+
+# worst paths of the corner, beside the views
+set report [file join $::env(VIEWS_DIR) work timing_$corner.txt]
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -group_path_count 1 -format end >> $report
+report_checks -path_delay min -group_path_count 1 -format end >> $report
+
+# timing model of the corner
+write_timing_model -library_name ${design}_$corner -cell_name $design \
+  [file join $::env(VIEWS_DIR) ${design}_$corner.lib]
