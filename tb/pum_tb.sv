@@ -1,0 +1,2134 @@
+module pum_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import pum_tb_model::*;
+
+  localparam int LATENCY = 14;
+  localparam int INDEX_EDGE = 1;
+  localparam int WEIGHT_EDGE = 9;
+  localparam int COUNT_EDGES = 3;
+  localparam int RING_MAX = 40;
+
+  localparam int RING_COUNT_ADDRESS = 'h000;
+  localparam int EVENT_COUNT_ADDRESS = 'h004;
+  localparam int SATURATION_COUNT_ADDRESS = 'h008;
+  localparam int FRAME_ERRORS_ADDRESS = 'h00C;
+  localparam int AREA_WEIGHT_ADDRESS = 'h100;
+  localparam int RING_COUNT_RESET = 40;
+  localparam int AREA_WEIGHT_RESET = 'h80;
+  localparam int ALL_REGISTERS = -1;
+
+  localparam longint FOREVER_PS = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  localparam int STREAM = 0;
+  localparam int SEQUENCE = 1;
+  localparam int NOISE = 2;
+
+  // device under test
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         tower_in_valid = 1'b0;
+  logic [287:0] tower_in_data = '0;
+  logic         tower_in_first = 1'b0;
+  logic         tower_in_last = 1'b0;
+  logic         tower_out_valid;
+  logic [287:0] tower_out_data;
+  logic         tower_out_first;
+  logic         tower_out_last;
+  logic [11:0]  tower_out_density;
+  logic         pclk = 1'b0;
+  logic         presetn = 1'b0;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [11:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [8:0]   scan_in = '0;
+  logic [8:0]   scan_out;
+
+  almere_pum dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .tower_in_valid    (tower_in_valid),
+    .tower_in_data     (tower_in_data),
+    .tower_in_first    (tower_in_first),
+    .tower_in_last     (tower_in_last),
+    .tower_out_valid   (tower_out_valid),
+    .tower_out_data    (tower_out_data),
+    .tower_out_first   (tower_out_first),
+    .tower_out_last    (tower_out_last),
+    .tower_out_density (tower_out_density),
+    .pclk              (pclk),
+    .presetn           (presetn),
+    .apb_psel          (apb_psel),
+    .apb_penable       (apb_penable),
+    .apb_pwrite        (apb_pwrite),
+    .apb_paddr         (apb_paddr),
+    .apb_pwdata        (apb_pwdata),
+    .apb_prdata        (apb_prdata),
+    .apb_pready        (apb_pready),
+    .apb_pslverr       (apb_pslverr),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  typedef int int_queue_t [$];
+
+  // run settings
+  string  test_name = "workload";
+  int     seed = 1;
+  real    period_ns = 1.0;
+  real    pclk_ns = 0.0;
+  longint period_ps = 1000;
+  longint pclk_period_ps = 5000;
+  longint pclk_offset_ps = 0;
+  int     watchdog_edges = 40000;
+  bit     trace = 1'b0;
+
+  // clk domain state
+  int unsigned clk_edge = 0;
+  longint      clk_edge_ps = 0;
+  int          core_pins_seen = 0;
+  bit          core_pin_one_back = 1'b0;
+  bit          core_pin_two_back = 1'b0;
+  bit          core_reset_previous = 1'b0;
+  bit          core_judging = 1'b0;
+  int          drive_vector_line = -1;
+  bit          drive_sustained = 1'b0;
+
+  // figures of the sustained workload
+  int          latency_low = 1000;
+  int          latency_high = 0;
+  int          sustained_outputs = 0;
+  int unsigned sustained_first_edge = 0;
+  int unsigned sustained_last_edge = 0;
+  real         sustained_from_ns = 0.0;
+  real         sustained_to_ns = 0.0;
+  int          rings_in_window = 0;
+
+  function automatic real cycles_per_ring();
+    if (sustained_outputs == 0)
+      return 0.0;
+    return real'(sustained_last_edge - sustained_first_edge + 1) / real'(sustained_outputs);
+  endfunction
+
+  // verdict
+  int error_count = 0;
+  int checked_beats = 0;
+  int checked_transfers = 0;
+  int applied_resets = 0;
+  bit run_finished = 1'b0;
+  bit print_figures = 1'b0;
+
+  function automatic void finish_run();
+    if (run_finished)
+      return;
+    run_finished = 1'b1;
+    if (print_figures) begin
+      $display("FIGURE latency_cycles %0d", latency_high);
+      $display("FIGURE cycles_per_ring %0.3f", cycles_per_ring());
+      $display("FIGURE sustained_from_ns %0.3f", sustained_from_ns);
+      $display("FIGURE sustained_to_ns %0.3f", sustained_to_ns);
+    end
+    $display("run %s: %0d output beats (%0d inside a weight write window) and %0d transfers checked, %0d resets, %0d errors",
+             test_name, checked_beats, rings_in_window, checked_transfers, applied_resets, error_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic void report_error(string message);
+    error_count++;
+    if (error_count <= 40)
+      $display("ERROR at %0.3f ns: %s", $realtime, message);
+    if (error_count >= 100)
+      finish_run();
+  endfunction
+
+  // random numbers, one sequence for the stream, one for the test and one for idle inputs
+  bit [63:0] random_state [3];
+
+  function automatic int unsigned random_word(int source);
+    bit [63:0] x;
+
+    x = random_state[source];
+    x ^= x >> 12;
+    x ^= x << 25;
+    x ^= x >> 27;
+    random_state[source] = x;
+    return 32'((x * 64'h2545F4914F6CDD1D) >> 32);
+  endfunction
+
+  function automatic int random_below(int source, int limit);
+    return int'(random_word(source) % 32'(limit));
+  endfunction
+
+  function automatic int random_range(int source, int low, int high);
+    return low + random_below(source, high - low + 1);
+  endfunction
+
+  // time in picoseconds; $realtime goes through a real variable, because inside an expression it was seen
+  // rounded to whole nanoseconds
+  function automatic longint now_ps();
+    real now;
+
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  function automatic bit on_clock_edge(longint t);
+    return (t % (period_ps / 2) == 0) || ((t - pclk_offset_ps) % (pclk_period_ps / 2) == 0);
+  endfunction
+
+  task automatic wait_ps(longint delay);
+    if (delay > 0)
+      #(real'(delay) / 1000.0);
+  endtask
+
+  // waits at least delay and ends off every clock edge
+  task automatic wait_quiet(longint delay);
+    longint target;
+
+    target = now_ps() + delay;
+    while (on_clock_edge(target))
+      target++;
+    wait_ps(target - now_ps());
+  endtask
+
+  task automatic wait_clk(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic wait_pclk(int cycles);
+    repeat (cycles) @(posedge pclk);
+  endtask
+
+  function automatic longint greatest_divisor(longint a, longint b);
+    longint r;
+
+    while (b != 0) begin
+      r = a % b;
+      a = b;
+      b = r;
+    end
+    return a;
+  endfunction
+
+  // settings and clocks
+  task automatic configure();
+    longint common;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (!$value$plusargs("pclk_ns=%f", pclk_ns))
+      pclk_ns = 5.0 * period_ns;
+
+    // even periods in picoseconds, so that every edge lies on the time grid
+    period_ps = 2 * longint'($rtoi(period_ns * 500.0 + 0.5));
+    pclk_period_ps = 2 * longint'($rtoi(pclk_ns * 500.0 + 0.5));
+    if (period_ps < 2 || pclk_period_ps < 3 * period_ps)
+      report_error($sformatf("pclk period %0d ps must be over three clk periods of %0d ps", pclk_period_ps, period_ps));
+
+    random_state[STREAM] = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
+    random_state[SEQUENCE] = 64'hD1B5_4A32_D192_ED03 ^ (64'(seed) * 64'h94D0_49BB_1331_11EB);
+    random_state[NOISE] = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) * 64'hD6E8_FEB8_6659_FD93);
+    for (int i = 0; i < 8; i++) begin
+      void'(random_word(STREAM));
+      void'(random_word(SEQUENCE));
+      void'(random_word(NOISE));
+    end
+
+    // a pclk phase at which no edge of one clock meets an edge of the other
+    common = greatest_divisor(period_ps / 2, pclk_period_ps / 2);
+    pclk_offset_ps = random_below(SEQUENCE, int'(pclk_period_ps));
+    if (common > 1 && pclk_offset_ps % common == 0)
+      pclk_offset_ps += common / 2;
+
+    if (BINS != 32 && BINS != 16)
+      report_error($sformatf("PHI_BINS is %0d, the scoreboard knows 32 and 16", BINS));
+
+    $display("run %s, seed %0d, clk %0d ps, pclk %0d ps, pclk phase %0d ps, PHI_BINS %0d",
+             test_name, seed, period_ps, pclk_period_ps, pclk_offset_ps, BINS);
+  endtask
+
+  task automatic run_clocks();
+    fork
+      forever begin
+        wait_ps(period_ps / 2);
+        clk = ~clk;
+      end
+      begin
+        wait_ps(pclk_offset_ps);
+        forever begin
+          wait_ps(pclk_period_ps / 2);
+          pclk = ~pclk;
+        end
+      end
+    join_none
+  endtask
+
+  // reset pins and what each domain makes of them
+  typedef struct {
+    longint fall_ps;
+    longint rise_ps;
+  } episode_t;
+
+  episode_t core_episodes [$];
+  episode_t apb_episodes [$];
+
+  function automatic void set_core_reset(bit level);
+    episode_t episode;
+
+    if (level === rst_n)
+      return;
+    rst_n = level;
+    if (trace)
+      $display("%0.3f ns: rst_n %b", $realtime, level);
+    if (!level) begin
+      episode.fall_ps = now_ps();
+      episode.rise_ps = FOREVER_PS;
+      core_episodes.push_back(episode);
+      applied_resets++;
+    end else
+      core_episodes[core_episodes.size() - 1].rise_ps = now_ps();
+  endfunction
+
+  function automatic void set_apb_reset(bit level);
+    episode_t episode;
+
+    if (level === presetn)
+      return;
+    presetn = level;
+    if (trace)
+      $display("%0.3f ns: presetn %b", $realtime, level);
+    if (!level) begin
+      episode.fall_ps = now_ps();
+      episode.rise_ps = FOREVER_PS;
+      apb_episodes.push_back(episode);
+      applied_resets++;
+    end else
+      apb_episodes[apb_episodes.size() - 1].rise_ps = now_ps();
+  endfunction
+
+  task automatic pulse_core_reset(longint low_ps);
+    wait_quiet(0);
+    set_core_reset(1'b0);
+    wait_quiet(low_ps);
+    set_core_reset(1'b1);
+  endtask
+
+  task automatic pulse_apb_reset(longint low_ps);
+    wait_quiet(0);
+    set_apb_reset(1'b0);
+    wait_quiet(low_ps);
+    set_apb_reset(1'b1);
+  endtask
+
+  function automatic longint core_reset_minimum();
+    return 4 * period_ps + 4 * pclk_period_ps + 1;
+  endfunction
+
+  function automatic longint apb_reset_minimum();
+    return 4 * pclk_period_ps + 1;
+  endfunction
+
+  // register model: each change is a write or a core reset, seen somewhere from low_ps to high_ps
+  typedef struct {
+    int     id;
+    int     address;
+    longint low_ps;
+    longint high_ps;
+    int     value;
+    bit     cut;
+    longint taken_ps;
+  } change_t;
+
+  change_t changes [$];
+  int      next_change_id = 1;
+  longint  core_reset_edges [$];
+
+  function automatic int reset_value(int address);
+    return (address == RING_COUNT_ADDRESS) ? RING_COUNT_RESET : AREA_WEIGHT_RESET;
+  endfunction
+
+  function automatic int add_change(int address, longint low_ps, longint high_ps, int value);
+    change_t change;
+
+    change.id = next_change_id++;
+    change.address = address;
+    change.low_ps = low_ps;
+    change.high_ps = high_ps;
+    change.value = value;
+    change.cut = 1'b0;
+    change.taken_ps = FOREVER_PS;
+    changes.push_back(change);
+    return change.id;
+  endfunction
+
+  function automatic int change_position(int id);
+    foreach (changes[i])
+      if (changes[i].id == id)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic void remove_change(int id);
+    int i;
+
+    i = change_position(id);
+    if (i >= 0)
+      changes.delete(i);
+  endfunction
+
+  function automatic void close_change(int id, longint high_ps);
+    int i;
+
+    i = change_position(id);
+    if (i >= 0)
+      changes[i].high_ps = high_ps;
+  endfunction
+
+  // values that a register can hold at some time from low_ps to high_ps
+  function automatic int_queue_t register_candidates(int address, longint low_ps, longint high_ps);
+    int_queue_t values;
+    int     settled;
+    longint settled_high;
+    longint settled_low;
+    int     value;
+    bit     known;
+
+    settled = reset_value(address);
+    settled_high = -1;
+    settled_low = -1;
+    foreach (changes[i]) begin
+      if (changes[i].address != address && changes[i].address != ALL_REGISTERS)
+        continue;
+      value = (changes[i].address == ALL_REGISTERS) ? reset_value(address) : changes[i].value;
+      if (changes[i].high_ps < low_ps) begin
+        if (changes[i].high_ps > settled_high || (changes[i].high_ps == settled_high && changes[i].low_ps >= settled_low)) begin
+          settled = value;
+          settled_high = changes[i].high_ps;
+          settled_low = changes[i].low_ps;
+        end
+      end else if (changes[i].low_ps <= high_ps) begin
+        known = 1'b0;
+        foreach (values[j])
+          if (values[j] == value)
+            known = 1'b1;
+        if (!known)
+          values.push_back(value);
+      end
+    end
+    known = 1'b0;
+    foreach (values[j])
+      if (values[j] == settled)
+        known = 1'b1;
+    if (!known)
+      values.push_front(settled);
+    return values;
+  endfunction
+
+  function automatic int weight_address(int index);
+    return AREA_WEIGHT_ADDRESS + 4 * index;
+  endfunction
+
+  // counter model: what each accepted or dropped beat adds, since the last core reset
+  typedef struct {
+    longint sample_ps;
+    int     events;
+    int     saturated;
+    int     errors;
+    int     state;
+  } count_step_t;
+
+  localparam int STEP_COUNTED = 0;
+  localparam int STEP_UNSURE = 1;
+  localparam int STEP_KEPT = 2;
+  localparam int STEP_LOST = 3;
+
+  count_step_t count_steps [$];
+  longint      count_reset_ps = 0;
+  longint      counts_before_reset [3];
+
+  function automatic int step_amount(count_step_t step, int which);
+    if (which == 0)
+      return step.events;
+    if (which == 1)
+      return step.saturated;
+    return step.errors;
+  endfunction
+
+  function automatic void counter_bounds(int which, longint access_ps, longint end_ps, output longint low, output longint high);
+    low = 0;
+    high = 0;
+    foreach (count_steps[i]) begin
+      if (count_steps[i].state != STEP_LOST && count_steps[i].sample_ps <= end_ps)
+        high += step_amount(count_steps[i], which);
+      if ((count_steps[i].state == STEP_COUNTED || count_steps[i].state == STEP_KEPT)
+          && count_steps[i].sample_ps + COUNT_EDGES * period_ps <= access_ps)
+        low += step_amount(count_steps[i], which);
+    end
+
+    // a core reset near the read may have come before or after it
+    if (count_reset_ps >= access_ps - (COUNT_EDGES + 2) * period_ps) begin
+      low = 0;
+      if (counts_before_reset[which] > high)
+        high = counts_before_reset[which];
+    end
+  endfunction
+
+  // a counter read returns the count at one edge, so it must be one of the running sums
+  function automatic bit counter_reachable(int which, longint access_ps, longint end_ps, bit [31:0] value);
+    longint sum;
+    bit     reachable;
+
+    if (count_reset_ps >= access_ps - (COUNT_EDGES + 2) * period_ps)
+      return 1'b1;
+    sum = 0;
+    reachable = 1'b0;
+    foreach (count_steps[i]) begin
+      if (count_steps[i].state == STEP_UNSURE && count_steps[i].sample_ps <= end_ps)
+        return 1'b1;
+      if (count_steps[i].sample_ps + COUNT_EDGES * period_ps > access_ps && sum == longint'(value))
+        reachable = 1'b1;
+      if (count_steps[i].sample_ps > end_ps)
+        break;
+      if (count_steps[i].state != STEP_LOST)
+        sum += step_amount(count_steps[i], which);
+    end
+    return reachable || sum == longint'(value);
+  endfunction
+
+  // scoreboard of the tower stream
+  typedef struct {
+    int unsigned  sample_edge;
+    longint       sample_ps;
+    logic [287:0] data;
+    bit           first;
+    bit           last;
+    bit           linked;
+    bit           finished;
+    bit           optional;
+    bit           sustained;
+    int           index;
+    int           median;
+    int           previous_median;
+    int           next_median;
+    int           count_position;
+  } beat_t;
+
+  beat_t expected [$];
+
+  bit model_gate_open = 1'b0;
+  bit model_event_open = 1'b0;
+  bit model_previous_accepted = 1'b0;
+  bit model_previous_last = 1'b0;
+  int model_previous_index = 0;
+  int model_previous_median = 0;
+
+  logic [287:0] held_data;
+  logic [11:0]  held_density;
+  bit           held_known = 1'b0;
+
+  function automatic void settle_optional(beat_t beat, bit kept);
+    if (beat.count_position >= 0 && beat.count_position < count_steps.size())
+      count_steps[beat.count_position].state = kept ? STEP_KEPT : STEP_LOST;
+  endfunction
+
+  function automatic int beat_density(beat_t beat);
+    return ring_density(beat.previous_median, beat.median, beat.next_median);
+  endfunction
+
+  // does the output at the ports match this beat, with one of the weights it may have read
+  function automatic bit output_matches(beat_t beat, bit record);
+    int_queue_t weights;
+    int         density;
+    longint     read_ps;
+    bit         matched [$];
+    bit         any;
+    bit         uses_new;
+    int         address;
+
+    density = beat_density(beat);
+    if (tower_out_first !== beat.first || tower_out_last !== beat.last || tower_out_density !== 12'(density))
+      return 1'b0;
+    address = weight_address(beat.index);
+    read_ps = beat.sample_ps + WEIGHT_EDGE * period_ps;
+    weights = register_candidates(address, read_ps, read_ps);
+    any = 1'b0;
+    foreach (weights[i]) begin
+      matched.push_back(tower_out_data === subtracted_ring(beat.data, ring_pileup(density, weights[i])));
+      any |= matched[i];
+    end
+    if (!record || weights.size() < 2)
+      return any;
+
+    // inside a write window the new weight, once used, stays
+    rings_in_window++;
+    foreach (changes[i])
+      if (changes[i].address == address && changes[i].low_ps <= read_ps && read_ps <= changes[i].high_ps
+          && changes[i].value != weights[0]) begin
+        uses_new = 1'b0;
+        foreach (weights[j])
+          if (weights[j] == changes[i].value)
+            uses_new = matched[j];
+        if (uses_new && !matched[0] && read_ps < changes[i].taken_ps)
+          changes[i].taken_ps = read_ps;
+        if (matched[0] && !uses_new && changes[i].taken_ps < read_ps)
+          report_error($sformatf("ring sampled at clk edge %0d read the old AREA_WEIGHT[%0d] after an earlier ring read the new one",
+                                 beat.sample_edge, beat.index));
+      end
+    return any;
+  endfunction
+
+  function automatic void explain_mismatch(beat_t beat);
+    int_queue_t weights;
+    int density;
+    int pileup;
+    logic [287:0] want;
+    int tower;
+
+    density = beat_density(beat);
+    weights = register_candidates(weight_address(beat.index), beat.sample_ps + WEIGHT_EDGE * period_ps,
+                                  beat.sample_ps + WEIGHT_EDGE * period_ps);
+    pileup = ring_pileup(density, weights[0]);
+    want = subtracted_ring(beat.data, pileup);
+    tower = first_difference(want, tower_out_data);
+    report_error($sformatf({"output of the beat sampled at clk edge %0d: first %b last %b density %0d, expected first %b last %b ",
+                            "density %0d (medians %0d %0d %0d), index %0d, weight 0x%02h of %0d candidates, pileup %0d, ",
+                            "tower %0d is %0d, expected %0d from %0d"},
+                           beat.sample_edge, tower_out_first, tower_out_last, tower_out_density, beat.first, beat.last,
+                           density, beat.previous_median, beat.median, beat.next_median, beat.index, weights[0],
+                           weights.size(), pileup, tower, (tower >= 0) ? tower_of(tower_out_data, tower) : 0,
+                           (tower >= 0) ? tower_of(want, tower) : 0, (tower >= 0) ? tower_of(beat.data, tower) : 0));
+  endfunction
+
+  function automatic void note_latency(int latency);
+    if (latency < latency_low)
+      latency_low = latency;
+    if (latency > latency_high)
+      latency_high = latency;
+  endfunction
+
+  // output launched at the previous clk edge, as the receiver samples it at this one
+  function automatic void receive_beat();
+    bit found;
+
+    if ($isunknown({tower_out_valid, tower_out_first, tower_out_last}))
+      report_error($sformatf("output valid %b first %b last %b unknown after reset", tower_out_valid, tower_out_first,
+                             tower_out_last));
+
+    while (expected.size() > 0 && expected[0].sample_edge + LATENCY < clk_edge) begin
+      if (expected[0].optional)
+        settle_optional(expected[0], 1'b0);
+      else
+        report_error($sformatf("no output for the beat sampled at clk edge %0d", expected[0].sample_edge));
+      expected.pop_front();
+    end
+
+    if (tower_out_valid === 1'b1) begin
+      if ($isunknown(tower_out_data) || $isunknown(tower_out_density))
+        report_error("output beat with unknown towers or density");
+      if (expected.size() > 0 && expected[0].sample_edge + LATENCY == clk_edge) begin
+        if (!expected[0].finished)
+          report_error("testbench: ring left the scoreboard before its next neighbor was known");
+        if (!output_matches(expected[0], 1'b1))
+          explain_mismatch(expected[0]);
+        if (expected[0].optional)
+          settle_optional(expected[0], 1'b1);
+        note_latency(LATENCY);
+        if (expected[0].sustained) begin
+          if (sustained_outputs == 0) begin
+            sustained_first_edge = clk_edge;
+            sustained_from_ns = $realtime;
+          end
+          sustained_last_edge = clk_edge;
+          sustained_to_ns = $realtime;
+          sustained_outputs++;
+        end
+        checked_beats++;
+        expected.pop_front();
+      end else begin
+        found = 1'b0;
+        foreach (expected[i])
+          if (!found && output_matches(expected[i], 1'b0)) begin
+            note_latency(int'(clk_edge - expected[i].sample_edge));
+            found = 1'b1;
+          end
+        report_error($sformatf("output beat at clk edge %0d that no beat sampled %0d edges before explains%s", clk_edge,
+                               LATENCY, found ? $sformatf(", it matches a beat %0d edges before", latency_low) : ""));
+      end
+      held_data = tower_out_data;
+      held_density = tower_out_density;
+      held_known = 1'b1;
+    end else begin
+      if (expected.size() > 0 && expected[0].sample_edge + LATENCY == clk_edge) begin
+        if (expected[0].optional)
+          settle_optional(expected[0], 1'b0);
+        else
+          report_error($sformatf("no output for the beat sampled at clk edge %0d", expected[0].sample_edge));
+        expected.pop_front();
+      end
+      if (tower_out_first !== 1'b0 || tower_out_last !== 1'b0)
+        report_error($sformatf("first %b last %b while valid is low", tower_out_first, tower_out_last));
+      if (held_known && (tower_out_data !== held_data || tower_out_density !== held_density)) begin
+        report_error("towers or density changed while valid is low");
+        held_data = tower_out_data;
+        held_density = tower_out_density;
+      end
+    end
+  endfunction
+
+  // each edge at which the synchronized core reset acts
+  function automatic void apply_core_reset(bit first_edge);
+    beat_t kept [$];
+
+    // the reset may act one edge later, so the ring launched at this edge may still come out
+    if (first_edge)
+      foreach (expected[i])
+        if (expected[i].sample_edge + LATENCY - 1 == clk_edge) begin
+          kept.push_back(expected[i]);
+          kept[0].optional = 1'b1;
+          kept[0].count_position = -1;
+        end
+    expected = kept;
+
+    model_gate_open = 1'b0;
+    model_event_open = 1'b0;
+    model_previous_accepted = 1'b0;
+    model_previous_last = 1'b0;
+    model_previous_index = 0;
+    model_previous_median = 0;
+
+    if (first_edge) begin
+      for (int which = 0; which < 3; which++) begin
+        longint low;
+        longint high;
+
+        counter_bounds(which, FOREVER_PS, FOREVER_PS, low, high);
+        counts_before_reset[which] = high;
+      end
+      count_steps.delete();
+      count_reset_ps = clk_edge_ps;
+      core_reset_edges.push_back(clk_edge_ps);
+
+      // a request raised before the reset can only have taken effect before it
+      foreach (changes[i])
+        if (changes[i].high_ps == FOREVER_PS && changes[i].low_ps < clk_edge_ps) begin
+          changes[i].high_ps = clk_edge_ps - 1;
+          changes[i].cut = 1'b0;
+        end
+      void'(add_change(ALL_REGISTERS, clk_edge_ps, clk_edge_ps + period_ps, 0));
+    end
+  endfunction
+
+  // input beat sampled at this edge
+  function automatic void model_beat(bit reset_here, bit reset_before);
+    bit           accepted;
+    bit           linked;
+    bit           error;
+    int           median;
+    int           index;
+    int           following;
+    int_queue_t   ring_counts;
+    beat_t        beat;
+    count_step_t  step;
+
+    accepted = 1'b0;
+    linked = 1'b0;
+    median = 0;
+
+    if (tower_in_valid === 1'b1 && !reset_here) begin
+      if (reset_before && !(tower_in_first && tower_in_last))
+        report_error("testbench: the beat at the edge that may release the core reset is not a one-ring event");
+
+      step.sample_ps = clk_edge_ps;
+      step.events = 0;
+      step.saturated = 0;
+      step.errors = 0;
+      step.state = reset_before ? STEP_UNSURE : STEP_COUNTED;
+
+      if (!model_gate_open && !tower_in_first) begin
+        step.errors = 1;
+        count_steps.push_back(step);
+      end else begin
+        accepted = 1'b1;
+        linked = model_previous_accepted && !model_previous_last && !tower_in_first;
+        median = ring_median(tower_in_data);
+
+        ring_counts = register_candidates(RING_COUNT_ADDRESS, clk_edge_ps + INDEX_EDGE * period_ps,
+                                          clk_edge_ps + INDEX_EDGE * period_ps);
+        following = model_previous_index + 1;
+        if (tower_in_first) begin
+          index = 0;
+          error = model_event_open;
+        end else begin
+          index = (following < ring_counts[0]) ? following : ring_counts[0] - 1;
+          error = !linked || following >= ring_counts[0];
+          foreach (ring_counts[i])
+            if (i > 0 && (following >= ring_counts[i] || following >= ring_counts[0]))
+              report_error("testbench: a RING_COUNT write in flight reached a ring whose index depends on it");
+        end
+
+        step.events = tower_in_first;
+        step.saturated = saturated_towers(tower_in_data);
+        step.errors = error;
+
+        beat.sample_edge = clk_edge;
+        beat.sample_ps = clk_edge_ps;
+        beat.data = tower_in_data;
+        beat.first = tower_in_first;
+        beat.last = tower_in_last;
+        beat.linked = linked;
+        beat.finished = 1'b0;
+        beat.optional = reset_before;
+        beat.sustained = drive_sustained;
+        beat.index = index;
+        beat.median = median;
+        beat.previous_median = linked ? model_previous_median : median;
+        beat.next_median = median;
+        beat.count_position = count_steps.size();
+        count_steps.push_back(step);
+
+        if (tower_in_first) begin
+          model_gate_open = 1'b1;
+          model_event_open = !tower_in_last;
+        end else if (tower_in_last)
+          model_event_open = 1'b0;
+      end
+    end
+
+    // the ring before learns its next neighbor
+    if (expected.size() > 0 && !expected[expected.size() - 1].finished) begin
+      expected[expected.size() - 1].next_median = linked ? median : expected[expected.size() - 1].median;
+      expected[expected.size() - 1].finished = 1'b1;
+    end
+
+    if (accepted) begin
+      expected.push_back(beat);
+      model_previous_last = tower_in_last;
+      model_previous_index = index;
+      model_previous_median = median;
+    end
+    model_previous_accepted = accepted;
+  endfunction
+
+  // reference vectors from the model
+  typedef struct {
+    int unsigned  due_edge;
+    logic [303:0] line;
+  } vector_check_t;
+
+  vector_check_t vector_checks [$];
+  logic [291:0]  vector_in [0:4095];
+  logic [303:0]  vector_out [0:4095];
+  int            vector_count = 0;
+  int            vector_position = 0;
+  int            vector_mismatches = 0;
+
+  function automatic void check_vector_output();
+    logic [303:0] line;
+    bit           valid;
+
+    while (vector_checks.size() > 0 && vector_checks[0].due_edge < clk_edge)
+      void'(vector_checks.pop_front());
+    if (vector_checks.size() == 0 || vector_checks[0].due_edge != clk_edge)
+      return;
+    line = vector_checks[0].line;
+    void'(vector_checks.pop_front());
+
+    valid = line[302];
+    if (tower_out_valid !== valid || tower_out_first !== line[301] || tower_out_last !== line[300]
+        || (valid && (tower_out_density !== line[299:288] || tower_out_data !== line[287:0]))) begin
+      vector_mismatches++;
+      report_error($sformatf("reference model vector at clk edge %0d: valid %b first %b last %b density %0d, the model gives %b %b %b %0d",
+                             clk_edge, tower_out_valid, tower_out_first, tower_out_last, tower_out_density, valid,
+                             line[301], line[300], line[299:288]));
+    end
+  endfunction
+
+  // clk domain: receive, reset, model
+  always @(posedge clk) begin
+    bit reset_known;
+    bit reset_here;
+    vector_check_t check;
+
+    clk_edge++;
+    clk_edge_ps = now_ps();
+    reset_known = core_pins_seen >= 2;
+    reset_here = reset_known && !core_pin_two_back;
+
+    if (core_judging) begin
+      receive_beat();
+      check_vector_output();
+    end
+    if (reset_here)
+      apply_core_reset(!core_reset_previous);
+    if (reset_known)
+      model_beat(reset_here, core_reset_previous);
+    if (drive_vector_line >= 0) begin
+      check.due_edge = clk_edge + LATENCY;
+      check.line = vector_out[drive_vector_line];
+      vector_checks.push_back(check);
+    end
+
+    core_judging |= reset_here;
+    core_reset_previous = reset_here;
+    core_pin_two_back = core_pin_one_back;
+    core_pin_one_back = rst_n;
+    if (core_pins_seen < 2)
+      core_pins_seen++;
+
+    if (clk_edge > watchdog_edges) begin
+      report_error($sformatf("watchdog: the run did not end within %0d clk cycles", watchdog_edges));
+      finish_run();
+    end
+  end
+
+  // pclk domain: reset and idle response
+  int unsigned pclk_edge = 0;
+  int          apb_pins_seen = 0;
+  bit          apb_pin_one_back = 1'b0;
+  bit          apb_pin_two_back = 1'b0;
+  bit          apb_reset_previous = 1'b0;
+  bit          apb_reset_before_previous = 1'b0;
+  bit          apb_judging = 1'b0;
+  int          apb_high_edges = 0;
+
+  always @(posedge pclk) begin
+    bit reset_known;
+    bit reset_here;
+
+    pclk_edge++;
+    reset_known = apb_pins_seen >= 2;
+    reset_here = reset_known && !apb_pin_two_back;
+
+    if (apb_judging) begin
+      if ($isunknown({apb_pready, apb_pslverr}))
+        report_error($sformatf("pready %b pslverr %b unknown after reset", apb_pready, apb_pslverr));
+      // the bridge's reset acts at the third or fourth edge after the pin falls
+      if (apb_reset_previous && apb_reset_before_previous && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
+        report_error($sformatf("pready %b pslverr %b while the APB reset is asserted", apb_pready, apb_pslverr));
+      if (apb_pslverr === 1'b1 && apb_pready !== 1'b1)
+        report_error("pslverr high while pready is low");
+      // an APB reset lets the master drop a transfer that the bridge may still answer
+      if (presetn === 1'b1 && apb_high_edges >= 4 && apb_pready === 1'b1 && !(apb_psel === 1'b1 && apb_penable === 1'b1))
+        report_error("pready high outside an access phase");
+    end
+
+    apb_judging |= reset_here;
+    apb_reset_before_previous = apb_reset_previous;
+    apb_reset_previous = reset_here;
+    apb_pin_two_back = apb_pin_one_back;
+    apb_pin_one_back = presetn;
+    apb_high_edges = (presetn === 1'b1) ? apb_high_edges + 1 : 0;
+    if (apb_pins_seen < 2)
+      apb_pins_seen++;
+  end
+
+  // stream generator
+  typedef enum int {
+    TRAFFIC_IDLE,
+    TRAFFIC_EVENTS,
+    TRAFFIC_RANDOM,
+    TRAFFIC_SINGLES,
+    TRAFFIC_VECTORS
+  } traffic_t;
+
+  typedef enum int {
+    PROFILE_TYPICAL,
+    PROFILE_UNIFORM,
+    PROFILE_HOT,
+    PROFILE_FULL,
+    PROFILE_FLAT,
+    PROFILE_MIXED
+  } profile_t;
+
+  traffic_t traffic = TRAFFIC_IDLE;
+  profile_t profile = PROFILE_TYPICAL;
+  bit       stop_requested = 1'b0;
+  bit       sustained = 1'b0;
+  int       event_length = 40;
+  int       random_length_limit = 44;
+  int       idle_percent = 0;
+  int       flat_value = 0;
+  int       event_position = 0;
+  int       event_target = 0;
+  bit       generator_open = 1'b0;
+  bit       must_start_event = 1'b0;
+  int       driven_beats = 0;
+
+  function automatic logic [287:0] random_ring();
+    logic [287:0] ring;
+    int           level;
+    int           roll;
+    int           value;
+    int           pairs [16];
+    int           swap;
+    int           j;
+
+    ring = '0;
+    level = random_below(STREAM, 48);
+    for (int i = 0; i < 16; i++)
+      pairs[i] = i;
+    for (int i = 15; i > 0; i--) begin
+      j = random_below(STREAM, i + 1);
+      swap = pairs[i];
+      pairs[i] = pairs[j];
+      pairs[j] = swap;
+    end
+
+    for (int i = 0; i < TOWERS; i++) begin
+      roll = random_below(STREAM, 100);
+      case (profile)
+        PROFILE_TYPICAL:
+          if (roll < 80)
+            value = level + random_below(STREAM, level / 2 + 3) - level / 4;
+          else if (roll < 96)
+            value = random_below(STREAM, 121);
+          else if (roll < 99)
+            value = random_range(STREAM, 121, 510);
+          else
+            value = SATURATED;
+        PROFILE_UNIFORM:
+          value = random_below(STREAM, 512);
+        PROFILE_HOT:
+          value = (roll < 20) ? 510 : (roll < 30) ? 0 : random_below(STREAM, 511);
+        PROFILE_FULL:
+          value = SATURATED;
+        PROFILE_FLAT:
+          value = flat_value;
+        default:
+          value = (roll < 50) ? SATURATED : random_below(STREAM, 511);
+      endcase
+      ring = ring_with_tower(ring, i, (value < 0) ? 0 : value);
+    end
+
+    // nine saturated pairs set the median to 1022 for either bin count
+    if (profile == PROFILE_HOT)
+      for (int i = 0; i < 9; i++) begin
+        ring = ring_with_tower(ring, 2 * pairs[i], SATURATED);
+        ring = ring_with_tower(ring, 2 * pairs[i] + 1, SATURATED);
+      end
+    return ring;
+  endfunction
+
+  function automatic void plan_random_beat(output bit valid, output bit first, output bit last);
+    int roll;
+
+    valid = 1'b0;
+    first = 1'b0;
+    last = 1'b0;
+    if (random_below(STREAM, 100) < idle_percent)
+      return;
+    valid = 1'b1;
+    roll = random_below(STREAM, 100);
+    if (!generator_open && roll < 10) begin
+      last = random_below(STREAM, 4) == 0;
+    end else if (!generator_open || roll < 4) begin
+      first = 1'b1;
+      event_target = (random_below(STREAM, 100) < 15) ? 1 : random_range(STREAM, 1, random_length_limit);
+      event_position = 1;
+      last = event_target == 1;
+      generator_open = !last;
+    end else if (roll < 6) begin
+      valid = 1'b0;
+      generator_open = 1'b0;
+    end else begin
+      event_position++;
+      last = event_position >= event_target;
+      generator_open = !last;
+    end
+  endfunction
+
+  // the generator starts a new event with this beat
+  function automatic void restart_event(bit last);
+    event_position = last ? 0 : 1;
+    event_target = last ? 1 : random_range(STREAM, 2, random_length_limit);
+    generator_open = !last;
+  endfunction
+
+  // a RING_COUNT write may land near this beat, so only beats whose index does not depend on it are sent
+  function automatic bit ring_count_unsettled(longint sample_ps, output int lowest);
+    int_queue_t counts;
+
+    counts = register_candidates(RING_COUNT_ADDRESS, sample_ps + INDEX_EDGE * period_ps, sample_ps + INDEX_EDGE * period_ps);
+    lowest = counts[0];
+    foreach (counts[i])
+      if (counts[i] < lowest)
+        lowest = counts[i];
+    return counts.size() > 1;
+  endfunction
+
+  always @(negedge clk) begin
+    bit           valid;
+    bit           first;
+    bit           last;
+    logic [287:0] data;
+    int           lowest;
+    longint       sample_ps;
+
+    valid = 1'b0;
+    first = 1'b0;
+    last = 1'b0;
+    data = tower_in_data;
+    drive_vector_line = -1;
+    sample_ps = now_ps() + period_ps / 2;
+
+    case (traffic)
+      TRAFFIC_EVENTS:
+        if (stop_requested && event_position == 0)
+          traffic = TRAFFIC_IDLE;
+        else if (random_below(STREAM, 100) >= idle_percent) begin
+          valid = 1'b1;
+          first = event_position == 0;
+          last = event_position >= event_length - 1;
+          event_position = last ? 0 : event_position + 1;
+        end
+      TRAFFIC_RANDOM:
+        if (stop_requested)
+          traffic = TRAFFIC_IDLE;
+        else
+          plan_random_beat(valid, first, last);
+      TRAFFIC_SINGLES:
+        if (stop_requested)
+          traffic = TRAFFIC_IDLE;
+        else begin
+          valid = 1'b1;
+          first = 1'b1;
+          last = 1'b1;
+        end
+      TRAFFIC_VECTORS:
+        if (vector_position >= vector_count)
+          traffic = TRAFFIC_IDLE;
+        else begin
+          valid = vector_in[vector_position][290];
+          first = vector_in[vector_position][289];
+          last = vector_in[vector_position][288];
+          data = vector_in[vector_position][287:0];
+          drive_vector_line = vector_position;
+          vector_position++;
+        end
+      default: ;
+    endcase
+
+    if (valid && traffic != TRAFFIC_VECTORS) begin
+      data = random_ring();
+
+      // the core reset may release at this edge or the next, so the beat must stand alone
+      if (core_pins_seen >= 2 && core_reset_previous && core_pin_two_back) begin
+        first = 1'b1;
+        last = 1'b1;
+        restart_event(1'b1);
+      end else if (must_start_event && !first) begin
+        first = 1'b1;
+        restart_event(last);
+      end else if (!first && ring_count_unsettled(sample_ps, lowest) && model_previous_index + 1 >= lowest) begin
+        first = 1'b1;
+        restart_event(last);
+      end
+      must_start_event = core_pins_seen >= 2 && core_reset_previous && core_pin_two_back;
+    end
+
+    // flags and towers are read only with valid, so an empty slot carries noise
+    if (!valid && traffic != TRAFFIC_VECTORS) begin
+      first = random_below(STREAM, 2);
+      last = random_below(STREAM, 2);
+      if (random_below(STREAM, 4) == 0)
+        data = random_ring();
+    end
+
+    if (valid)
+      driven_beats++;
+    tower_in_valid = valid;
+    tower_in_first = first;
+    tower_in_last = last;
+    tower_in_data = data;
+    drive_sustained = sustained && valid;
+  end
+
+  task automatic start_traffic(traffic_t kind);
+    stop_requested = 1'b0;
+    event_position = 0;
+    generator_open = 1'b0;
+    traffic = kind;
+  endtask
+
+  task automatic stop_traffic();
+    if (traffic != TRAFFIC_IDLE) begin
+      stop_requested = 1'b1;
+      wait (traffic == TRAFFIC_IDLE);
+      stop_requested = 1'b0;
+    end
+  endtask
+
+  task automatic wait_beats(int count);
+    int target;
+
+    target = driven_beats + count;
+    wait (driven_beats >= target);
+  endtask
+
+  task automatic drain();
+    stop_traffic();
+    wait_clk(LATENCY + 3);
+    wait (expected.size() == 0);
+    wait_clk(2);
+  endtask
+
+  // APB master
+  typedef enum int {
+    RESPONSE_OKAY,
+    RESPONSE_ERROR,
+    RESPONSE_CUT,
+    RESPONSE_HUNG
+  } response_t;
+
+  typedef struct {
+    int          ticket;
+    bit          write;
+    int          address;
+    bit [31:0]   wdata;
+    bit [31:0]   rdata;
+    bit          fails;
+    response_t   response;
+    int          waits;
+    int          change_id;
+    longint      drive_ps;
+    longint      setup_ps;
+    longint      access_ps;
+    longint      end_ps;
+  } transfer_t;
+
+  bit apb_transfer_pending = 1'b0;
+
+  // between transfers the address, data and direction carry noise
+  always @(negedge pclk)
+    if (!apb_transfer_pending) begin
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite = random_below(NOISE, 2);
+      apb_paddr = 12'(random_word(NOISE));
+      apb_pwdata = random_word(NOISE);
+    end
+
+  function automatic bit access_fails(bit write, int address, bit [31:0] data);
+    if (address[1:0] != 2'b00)
+      return 1'b1;
+    if (address == RING_COUNT_ADDRESS)
+      return write && (data < 1 || data > RING_MAX);
+    if (address == EVENT_COUNT_ADDRESS || address == SATURATION_COUNT_ADDRESS || address == FRAME_ERRORS_ADDRESS)
+      return write;
+    if (address >= AREA_WEIGHT_ADDRESS && address < AREA_WEIGHT_ADDRESS + 4 * RING_MAX)
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit stored_register(int address);
+    return address == RING_COUNT_ADDRESS || (address >= AREA_WEIGHT_ADDRESS && address < AREA_WEIGHT_ADDRESS + 4 * RING_MAX);
+  endfunction
+
+  function automatic int stored_value(int address, bit [31:0] data);
+    return (address == RING_COUNT_ADDRESS) ? int'(data) : int'(data[7:0]);
+  endfunction
+
+  // one APB3 transfer; inputs change at falling pclk edges, outputs are sampled at rising ones
+  task automatic apb_transfer(inout transfer_t t);
+    t.response = RESPONSE_CUT;
+    t.waits = 0;
+    t.change_id = 0;
+    t.rdata = '0;
+    apb_transfer_pending = 1'b1;
+    wait (presetn === 1'b1);
+    @(negedge pclk);
+
+    t.drive_ps = now_ps();
+    t.setup_ps = t.drive_ps + pclk_period_ps / 2;
+    t.access_ps = t.setup_ps + pclk_period_ps;
+    t.end_ps = t.drive_ps;
+    if (presetn !== 1'b1) begin
+      apb_transfer_pending = 1'b0;
+      return;
+    end
+
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = t.write;
+    apb_paddr = 12'(t.address);
+    apb_pwdata = t.write ? t.wdata : random_word(NOISE);
+    if (t.write && !t.fails && stored_register(t.address))
+      t.change_id = add_change(t.address, t.access_ps, FOREVER_PS, stored_value(t.address, t.wdata));
+
+    @(posedge pclk);
+    @(negedge pclk);
+    if (presetn === 1'b1) begin
+      apb_penable = 1'b1;
+      forever begin
+        @(posedge pclk);
+        if (apb_pready === 1'b1) begin
+          t.end_ps = now_ps();
+          t.rdata = apb_prdata;
+          t.response = (apb_pslverr === 1'b1) ? RESPONSE_ERROR : RESPONSE_OKAY;
+          if ($isunknown(apb_pslverr) || (!t.write && $isunknown(apb_prdata)))
+            report_error($sformatf("transfer at 0x%03h ends with pslverr %b prdata %h", t.address, apb_pslverr, apb_prdata));
+          break;
+        end
+        t.waits++;
+        if (t.waits > 200) begin
+          t.response = RESPONSE_HUNG;
+          t.end_ps = now_ps();
+          report_error($sformatf("transfer at 0x%03h got no pready in 200 pclk cycles", t.address));
+          break;
+        end
+        @(negedge pclk);
+        if (presetn !== 1'b1)
+          break;
+      end
+    end
+
+    if (t.response == RESPONSE_CUT || t.response == RESPONSE_HUNG) begin
+      t.end_ps = now_ps();
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+    end
+    apb_transfer_pending = 1'b0;
+  endtask
+
+  typedef enum int {
+    CORE_READY,
+    CORE_IN_RESET,
+    CORE_UNSURE
+  } core_view_t;
+
+  // n-th rising edge of each clock after time t
+  function automatic longint clk_edge_after(longint t, int n);
+    longint k;
+
+    k = (t < period_ps / 2) ? 0 : (t - period_ps / 2) / period_ps + 1;
+    return period_ps / 2 + (k + n - 1) * period_ps;
+  endfunction
+
+  function automatic longint pclk_edge_after(longint t, int n);
+    longint first;
+    longint k;
+
+    first = pclk_offset_ps + pclk_period_ps / 2;
+    k = (t < first) ? 0 : (t - first) / pclk_period_ps + 1;
+    return first + (k + n - 1) * pclk_period_ps;
+  endfunction
+
+  // after an APB reset the bridge performs an access at the sixth or seventh edge, and may refuse one from
+  // the release of its reset at the third edge, since a refusal raises no request
+  function automatic void bridge_start(longint access_ps, output longint refuse_ps, output longint perform_ps,
+                                       output longint late_ps);
+    longint third;
+    longint sixth;
+    longint seventh;
+
+    refuse_ps = access_ps;
+    perform_ps = access_ps;
+    late_ps = access_ps;
+    foreach (apb_episodes[i]) begin
+      if (apb_episodes[i].rise_ps == FOREVER_PS || access_ps < apb_episodes[i].fall_ps)
+        continue;
+      third = pclk_edge_after(apb_episodes[i].rise_ps, 3);
+      sixth = pclk_edge_after(apb_episodes[i].rise_ps, 6);
+      seventh = pclk_edge_after(apb_episodes[i].rise_ps, 7);
+      if (access_ps < seventh) begin
+        refuse_ps = (access_ps > third) ? access_ps : third;
+        perform_ps = (access_ps > sixth) ? access_ps : sixth;
+        late_ps = seventh;
+      end
+    end
+  endfunction
+
+  // how the bridge saw the core when it started the access
+  function automatic core_view_t core_view(longint early_ps, longint late_ps, longint end_ps);
+    core_view_t view;
+    longint     refuse_from;
+    longint     refuse_until;
+    longint     perform_from;
+
+    view = CORE_READY;
+    foreach (core_episodes[i]) begin
+      refuse_from = pclk_edge_after(clk_edge_after(core_episodes[i].fall_ps, 5), 4);
+      refuse_until = FOREVER_PS;
+      perform_from = FOREVER_PS;
+      if (core_episodes[i].rise_ps != FOREVER_PS) begin
+        refuse_until = pclk_edge_after(clk_edge_after(core_episodes[i].rise_ps, 3), 3);
+        perform_from = pclk_edge_after(clk_edge_after(core_episodes[i].rise_ps, 5), 4);
+      end
+      if (early_ps >= refuse_from && late_ps < refuse_until)
+        return CORE_IN_RESET;
+      if (end_ps > core_episodes[i].fall_ps && early_ps < perform_from)
+        view = CORE_UNSURE;
+    end
+    return view;
+  endfunction
+
+  function automatic longint core_reset_within(longint from_ps, longint to_ps);
+    foreach (core_reset_edges[i])
+      if (core_reset_edges[i] > from_ps && core_reset_edges[i] <= to_ps)
+        return core_reset_edges[i];
+    return -1;
+  endfunction
+
+  function automatic string response_name(response_t response);
+    case (response)
+      RESPONSE_OKAY: return "okay";
+      RESPONSE_ERROR: return "pslverr";
+      RESPONSE_CUT: return "cut by presetn";
+      default: return "no response";
+    endcase
+  endfunction
+
+  // read data of a transfer that ended without error
+  function automatic void check_read_data(transfer_t t);
+    int_queue_t values;
+    longint     low;
+    longint     high;
+    bit         found;
+    int         which;
+
+    if (t.address == EVENT_COUNT_ADDRESS || t.address == SATURATION_COUNT_ADDRESS || t.address == FRAME_ERRORS_ADDRESS) begin
+      which = (t.address == EVENT_COUNT_ADDRESS) ? 0 : (t.address == SATURATION_COUNT_ADDRESS) ? 1 : 2;
+      counter_bounds(which, t.access_ps, t.end_ps, low, high);
+      if (longint'(t.rdata) < low || longint'(t.rdata) > high)
+        report_error($sformatf("read of 0x%03h returned %0d, expected %0d to %0d", t.address, t.rdata, low, high));
+      else if (!counter_reachable(which, t.access_ps, t.end_ps, t.rdata))
+        report_error($sformatf("read of 0x%03h returned %0d, which the counter never held between %0d and %0d", t.address,
+                               t.rdata, low, high));
+      return;
+    end
+
+    values = register_candidates(t.address, t.access_ps, t.end_ps);
+    found = 1'b0;
+    foreach (values[i])
+      if (t.rdata == 32'(values[i]))
+        found = 1'b1;
+    if (!found)
+      report_error($sformatf("read of 0x%03h returned 0x%08h, expected 0x%08h%s", t.address, t.rdata, values[0],
+                             (values.size() > 1) ? " or another value of a write in flight" : ""));
+
+    // a write cut by presetn was performed once or not at all
+    foreach (changes[i])
+      if (changes[i].cut && changes[i].address == t.address && changes[i].high_ps == FOREVER_PS) begin
+        if (t.rdata == 32'(changes[i].value)) begin
+          changes[i].high_ps = t.end_ps;
+          changes[i].cut = 1'b0;
+        end else begin
+          changes[i].low_ps = FOREVER_PS - 1;
+          changes[i].cut = 1'b0;
+        end
+      end
+  endfunction
+
+  function automatic void judge_transfer(transfer_t t);
+    core_view_t view;
+    longint     reset_ps;
+    longint     early_ps;
+    longint     perform_ps;
+    longint     late_ps;
+    int         fewest_waits;
+    int         most_waits;
+    string      timing;
+    int         i;
+
+    checked_transfers++;
+    if (trace)
+      $display("%0.3f ns: %s 0x%03h data 0x%08h: %s, %0d wait states, prdata 0x%08h", $realtime, t.write ? "write" : "read",
+               t.address, t.wdata, response_name(t.response), t.waits, t.rdata);
+    bridge_start(t.access_ps, early_ps, perform_ps, late_ps);
+    view = core_view(early_ps, late_ps, t.end_ps);
+    fewest_waits = int'((t.end_ps - late_ps) / pclk_period_ps);
+    most_waits = int'((t.end_ps - ((view == CORE_IN_RESET) ? early_ps : perform_ps)) / pclk_period_ps);
+
+    if (t.response == RESPONSE_CUT) begin
+      i = change_position(t.change_id);
+      if (i >= 0 && changes[i].high_ps == FOREVER_PS)
+        changes[i].cut = 1'b1;
+      return;
+    end
+    if (t.response == RESPONSE_HUNG) begin
+      remove_change(t.change_id);
+      return;
+    end
+
+    timing = $sformatf(" (S %0.3f ns, E %0.3f ns, started %0.3f to %0.3f ns)", real'(t.access_ps) / 1000.0,
+                       real'(t.end_ps) / 1000.0, real'(early_ps) / 1000.0, real'(late_ps) / 1000.0);
+    if (view == CORE_IN_RESET && (t.response != RESPONSE_ERROR || fewest_waits > 1 || most_waits < 1))
+      report_error($sformatf("access to 0x%03h while the core is in reset: %s after %0d wait states, expected pslverr after one%s",
+                             t.address, response_name(t.response), t.waits, timing));
+    if (view == CORE_READY && t.response != (t.fails ? RESPONSE_ERROR : RESPONSE_OKAY))
+      report_error($sformatf("%s of 0x%08h at 0x%03h: %s, expected %s%s", t.write ? "write" : "read", t.wdata, t.address,
+                             response_name(t.response), t.fails ? "pslverr" : "okay", timing));
+    if (view == CORE_READY && (fewest_waits > 11 || most_waits < 7))
+      report_error($sformatf("access to 0x%03h took %0d wait states, expected 7 to 11%s", t.address, t.waits, timing));
+    if (view == CORE_UNSURE && t.fails && t.response != RESPONSE_ERROR)
+      report_error($sformatf("access to 0x%03h near a core reset: okay, expected pslverr", t.address));
+    if (t.waits < 1)
+      report_error($sformatf("access to 0x%03h without a wait state", t.address));
+
+    if (!t.write && t.response == RESPONSE_ERROR && t.rdata !== 32'h0)
+      report_error($sformatf("erroring read of 0x%03h returned 0x%08h, expected 0", t.address, t.rdata));
+    if (!t.write && t.response == RESPONSE_OKAY && !t.fails)
+      check_read_data(t);
+
+    // the write takes effect inside the transfer, unless a core reset came first
+    if (t.change_id != 0) begin
+      reset_ps = core_reset_within(t.setup_ps - pclk_period_ps, t.end_ps);
+      if (reset_ps >= 0) begin
+        if (t.access_ps < reset_ps)
+          close_change(t.change_id, reset_ps - 1);
+        else
+          remove_change(t.change_id);
+      end else if (t.response == RESPONSE_OKAY)
+        close_change(t.change_id, t.end_ps);
+      else
+        remove_change(t.change_id);
+    end
+  endfunction
+
+  // one process runs every transfer, in the order asked
+  transfer_t apb_requests [$];
+  transfer_t apb_results [int];
+  int        apb_tickets_issued = 0;
+  int        apb_tickets_done = 0;
+
+  initial
+    forever begin
+      transfer_t t;
+
+      wait (apb_requests.size() > 0);
+      t = apb_requests.pop_front();
+      apb_transfer(t);
+      judge_transfer(t);
+      apb_results[t.ticket] = t;
+      apb_tickets_done++;
+    end
+
+  task automatic access(bit write, int address, bit [31:0] data, output transfer_t t);
+    transfer_t request;
+    int        ticket;
+
+    ticket = apb_tickets_issued++;
+    request.ticket = ticket;
+    request.write = write;
+    request.address = address;
+    request.wdata = data;
+    request.fails = access_fails(write, address, data);
+    apb_requests.push_back(request);
+    wait (apb_tickets_done > ticket);
+    t = apb_results[ticket];
+    apb_results.delete(ticket);
+  endtask
+
+  task automatic write_register(int address, bit [31:0] data);
+    transfer_t t;
+
+    access(1'b1, address, data, t);
+  endtask
+
+  task automatic read_register(int address);
+    transfer_t t;
+
+    access(1'b0, address, '0, t);
+  endtask
+
+  task automatic read_counters();
+    read_register(EVENT_COUNT_ADDRESS);
+    read_register(SATURATION_COUNT_ADDRESS);
+    read_register(FRAME_ERRORS_ADDRESS);
+  endtask
+
+  task automatic read_all_registers();
+    read_register(RING_COUNT_ADDRESS);
+    read_counters();
+    for (int i = 0; i < RING_MAX; i++)
+      read_register(weight_address(i));
+  endtask
+
+  // a cut write is read back, so its outcome is known
+  task automatic settle_cut_writes();
+    int addresses [$];
+
+    foreach (changes[i])
+      if (changes[i].cut && changes[i].high_ps == FOREVER_PS)
+        addresses.push_back(changes[i].address);
+    foreach (addresses[i])
+      read_register(addresses[i]);
+  endtask
+
+  task automatic random_access();
+    int        roll;
+    int        address;
+    bit [31:0] data;
+    transfer_t t;
+
+    roll = random_below(SEQUENCE, 100);
+    if (roll < 30)
+      address = weight_address(random_below(SEQUENCE, RING_MAX));
+    else if (roll < 45)
+      address = RING_COUNT_ADDRESS;
+    else if (roll < 80)
+      address = 4 * random_range(SEQUENCE, 1, 3);
+    else
+      address = random_below(SEQUENCE, 4096);
+    data = random_word(SEQUENCE);
+    if (address == RING_COUNT_ADDRESS && random_below(SEQUENCE, 4) != 0)
+      data = random_range(SEQUENCE, 1, RING_MAX);
+    access(random_below(SEQUENCE, 2) == 0, address, data, t);
+  endtask
+
+  // both resets from power-up, then a settled bridge
+  task automatic start_run();
+    episode_t episode;
+
+    episode.fall_ps = 0;
+    episode.rise_ps = FOREVER_PS;
+    core_episodes.push_back(episode);
+    apb_episodes.push_back(episode);
+    wait_quiet(8 * pclk_period_ps);
+    set_apb_reset(1'b1);
+    wait_quiet(random_below(SEQUENCE, int'(pclk_period_ps)));
+    set_core_reset(1'b1);
+    wait_quiet(4 * period_ps + 8 * pclk_period_ps);
+  endtask
+
+  // vector files
+  function automatic bit readable(string path);
+    int handle;
+
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      report_error($sformatf("cannot read %s", path));
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  function automatic bit load_vectors(string stimulus, string response);
+    string input_path;
+    string output_path;
+
+    input_path = {"tests/cases/", stimulus};
+    output_path = {"tests/cases/", response};
+    if (!readable(input_path) || !readable(output_path))
+      return 1'b0;
+    for (int i = 0; i < 4096; i++) begin
+      vector_in[i] = {4'hF, 288'h0};
+      vector_out[i] = '0;
+    end
+    $readmemh(input_path, vector_in);
+    $readmemh(output_path, vector_out);
+    vector_count = 0;
+    while (vector_count < 4096 && vector_in[vector_count][291:288] != 4'hF)
+      vector_count++;
+    if (vector_count == 0)
+      report_error($sformatf("%s holds no beats", input_path));
+    return vector_count > 0;
+  endfunction
+
+  task automatic play_vectors(string stimulus, string response);
+    if (!load_vectors(stimulus, response))
+      return;
+    vector_position = 0;
+    vector_mismatches = 0;
+    @(posedge clk);
+    traffic = TRAFFIC_VECTORS;
+    wait (traffic == TRAFFIC_IDLE);
+    wait_clk(LATENCY + 3);
+    $display("reference vectors %s: %0d cycles, %0d mismatches", stimulus, vector_count, vector_mismatches);
+  endtask
+
+  // a spare top bit marks lines that the file did not fill
+  task automatic check_count_file(string name);
+    logic [32:0] counts [0:2];
+    transfer_t   t;
+    int          address [3];
+
+    address[0] = EVENT_COUNT_ADDRESS;
+    address[1] = SATURATION_COUNT_ADDRESS;
+    address[2] = FRAME_ERRORS_ADDRESS;
+    if (!readable({"tests/cases/", name}))
+      return;
+    for (int i = 0; i < 3; i++)
+      counts[i] = {1'b1, 32'h0};
+    $readmemh({"tests/cases/", name}, counts);
+    for (int i = 0; i < 3; i++) begin
+      if (counts[i][32])
+        report_error($sformatf("%s has no line %0d", name, i + 1));
+      access(1'b0, address[i], '0, t);
+      if (t.rdata !== counts[i][31:0])
+        report_error($sformatf("counter 0x%03h reads %0d, the reference model gives %0d", address[i], t.rdata, counts[i][31:0]));
+    end
+  endtask
+
+  task automatic load_weight_file(string name);
+    logic [8:0] weights [0:RING_MAX-1];
+
+    if (!readable({"tests/cases/", name}))
+      return;
+    for (int i = 0; i < RING_MAX; i++)
+      weights[i] = 9'h100;
+    $readmemh({"tests/cases/", name}, weights);
+    for (int i = 0; i < RING_MAX; i++) begin
+      if (weights[i][8])
+        report_error($sformatf("%s has no weight %0d", name, i));
+      write_register(weight_address(i), 32'(weights[i][7:0]));
+    end
+  endtask
+
+  // workload: reference vectors, then sustained back-to-back 40-ring events
+  task automatic run_workload();
+    watchdog_edges = 30000;
+    start_run();
+
+    play_vectors("workload_in.hex", $sformatf("workload_out_%0d.hex", BINS));
+    check_count_file("workload_counts.hex");
+    load_weight_file("weighted_weights.hex");
+    play_vectors("workload_in.hex", $sformatf("weighted_out_%0d.hex", BINS));
+
+    profile = PROFILE_TYPICAL;
+    event_length = 40;
+    idle_percent = 0;
+    sustained = 1'b1;
+    start_traffic(TRAFFIC_EVENTS);
+    wait_beats(600);
+    read_counters();
+    wait_beats(1400);
+    sustained = 1'b0;
+    drain();
+    read_counters();
+
+    if (latency_low != LATENCY || latency_high != LATENCY)
+      report_error($sformatf("latency from %0d to %0d cycles, expected %0d", latency_low, latency_high, LATENCY));
+    if (sustained_outputs < 2000 || cycles_per_ring() != 1.0)
+      report_error($sformatf("%0d sustained rings at %0.3f cycles per ring", sustained_outputs, cycles_per_ring()));
+    print_figures = 1'b1;
+  endtask
+
+  // framing: reference cases, random framing, short ring counts, drops after a core reset
+  task automatic run_framing();
+    watchdog_edges = 30000;
+    start_run();
+
+    pulse_core_reset(core_reset_minimum());
+    wait_clk(6);
+    play_vectors("framing_in.hex", $sformatf("framing_out_%0d.hex", BINS));
+    check_count_file("framing_counts.hex");
+
+    profile = PROFILE_TYPICAL;
+    idle_percent = 8;
+    random_length_limit = 44;
+    start_traffic(TRAFFIC_RANDOM);
+    wait_beats(400);
+    read_counters();
+    wait_beats(400);
+
+    write_register(RING_COUNT_ADDRESS, 6);
+    random_length_limit = 9;
+    wait_beats(300);
+    read_counters();
+    write_register(RING_COUNT_ADDRESS, 1);
+    random_length_limit = 3;
+    wait_beats(150);
+    write_register(RING_COUNT_ADDRESS, 40);
+    random_length_limit = 44;
+    idle_percent = 3;
+    wait_beats(500);
+    drain();
+    read_counters();
+
+    // beats without a first-ring flag after a core reset are dropped and counted
+    idle_percent = 20;
+    start_traffic(TRAFFIC_RANDOM);
+    wait_beats(100);
+    pulse_core_reset(core_reset_minimum() + random_below(SEQUENCE, int'(pclk_period_ps)));
+    wait_beats(200);
+    drain();
+    read_counters();
+  endtask
+
+  // saturation, largest values and rounding
+  typedef struct {
+    int flat;
+    int weight;
+  } rounding_case_t;
+
+  task automatic run_saturation();
+    rounding_case_t cases [$];
+    rounding_case_t one;
+
+    watchdog_edges = 30000;
+    start_run();
+
+    write_register(weight_address(0), 'hFF);
+    write_register(weight_address(1), 'hFF);
+    write_register(weight_address(2), 'hFF);
+    write_register(weight_address(3), 'hFF);
+    write_register(weight_address(4), 'h00);
+    write_register(weight_address(5), 'h01);
+    write_register(weight_address(39), 'hFF);
+
+    // density 4088 and pileup 1018, saturated towers kept, others clamped
+    event_length = 4;
+    profile = PROFILE_FULL;
+    start_traffic(TRAFFIC_EVENTS);
+    wait_beats(12);
+    profile = PROFILE_HOT;
+    wait_beats(60);
+    event_length = 6;
+    profile = PROFILE_MIXED;
+    wait_beats(120);
+    event_length = 40;
+    profile = PROFILE_UNIFORM;
+    wait_beats(200);
+    profile = PROFILE_HOT;
+    wait_beats(80);
+    drain();
+    read_counters();
+
+    // one-ring events of equal towers: density 8 * tower, pileup at the rounding steps
+    cases = '{'{1, 64}, '{1, 63}, '{2, 32}, '{2, 31}, '{3, 21}, '{3, 22}, '{4, 16}, '{7, 9}, '{8, 8}, '{9, 7},
+              '{100, 128}, '{127, 129}, '{128, 128}, '{255, 255}, '{510, 255}, '{509, 254}, '{0, 255}, '{511, 255},
+              '{63, 1}, '{64, 1}};
+    profile = PROFILE_FLAT;
+    foreach (cases[i]) begin
+      one = cases[i];
+      write_register(weight_address(0), one.weight);
+      flat_value = one.flat;
+      start_traffic(TRAFFIC_SINGLES);
+      wait_beats(3);
+      stop_traffic();
+    end
+    drain();
+    read_all_registers();
+  endtask
+
+  // register map, reset values, errors
+  task automatic run_registers();
+    int addresses [$];
+
+    watchdog_edges = 40000;
+    start_run();
+
+    read_all_registers();
+
+    // ring count, legal and illegal
+    write_register(RING_COUNT_ADDRESS, 1);
+    read_register(RING_COUNT_ADDRESS);
+    write_register(RING_COUNT_ADDRESS, 0);
+    read_register(RING_COUNT_ADDRESS);
+    write_register(RING_COUNT_ADDRESS, 41);
+    write_register(RING_COUNT_ADDRESS, 'hFFFF_FFFF);
+    write_register(RING_COUNT_ADDRESS, 'h0000_0101);
+    write_register(RING_COUNT_ADDRESS, 'h8000_0028);
+    read_register(RING_COUNT_ADDRESS);
+    write_register(RING_COUNT_ADDRESS, 40);
+    read_register(RING_COUNT_ADDRESS);
+    write_register(RING_COUNT_ADDRESS, 23);
+    read_register(RING_COUNT_ADDRESS);
+
+    // area table, upper bits ignored
+    for (int i = 0; i < RING_MAX; i++)
+      write_register(weight_address(i), {random_word(SEQUENCE)} ^ 32'(i * 37));
+    for (int i = 0; i < RING_MAX; i++)
+      read_register(weight_address(i));
+    write_register(weight_address(7), 'hFFFF_FFFF);
+    write_register(weight_address(8), 'h0000_0000);
+    write_register(weight_address(9), 'hAAAA_AA55);
+    read_register(weight_address(7));
+    read_register(weight_address(8));
+    read_register(weight_address(9));
+
+    // counters move with traffic and ignore writes
+    profile = PROFILE_MIXED;
+    idle_percent = 5;
+    random_length_limit = 30;
+    start_traffic(TRAFFIC_RANDOM);
+    wait_beats(150);
+    write_register(EVENT_COUNT_ADDRESS, 'h1234_5678);
+    read_counters();
+    write_register(SATURATION_COUNT_ADDRESS, 0);
+    write_register(FRAME_ERRORS_ADDRESS, 0);
+    drain();
+    read_counters();
+    write_register(EVENT_COUNT_ADDRESS, 0);
+    write_register(SATURATION_COUNT_ADDRESS, 'hFFFF_FFFF);
+    write_register(FRAME_ERRORS_ADDRESS, 'h5555_5555);
+    read_counters();
+
+    // unaligned and unmapped addresses
+    addresses = '{'h001, 'h002, 'h003, 'h005, 'h00E, 'h101, 'h102, 'h103, 'h19F, 'h010, 'h014, 'h0FC, 'h0F0,
+                  'h1A0, 'h1A4, 'h1FC, 'h200, 'h400, 'h800, 'hFFC, 'hFFF, 'h900, 'h104 | 'h800, 'h0C0};
+    foreach (addresses[i]) begin
+      read_register(addresses[i]);
+      write_register(addresses[i], random_word(SEQUENCE));
+    end
+    for (int i = 0; i < 8; i++) begin
+      read_register(random_range(SEQUENCE, 'h1A0, 'hFFF));
+      write_register(random_range(SEQUENCE, 'h010, 'h0FF), random_word(SEQUENCE));
+    end
+
+    read_all_registers();
+  endtask
+
+  // weight and ring count writes during traffic
+  task automatic run_weights();
+    watchdog_edges = 40000;
+    start_run();
+
+    // every ring reads entry 0, so every cycle tests the window
+    profile = PROFILE_TYPICAL;
+    start_traffic(TRAFFIC_SINGLES);
+    for (int i = 0; i < 10; i++) begin
+      wait_clk(random_range(SEQUENCE, 1, 12));
+      write_register(weight_address(0), random_word(SEQUENCE));
+    end
+    read_register(weight_address(0));
+    stop_traffic();
+
+    // short events revisit each entry every few cycles
+    write_register(RING_COUNT_ADDRESS, 4);
+    event_length = 4;
+    start_traffic(TRAFFIC_EVENTS);
+    for (int i = 0; i < 12; i++) begin
+      wait_clk(random_range(SEQUENCE, 1, 8));
+      write_register(weight_address(random_below(SEQUENCE, 4)), random_word(SEQUENCE));
+    end
+    stop_traffic();
+
+    // full events, any entry
+    write_register(RING_COUNT_ADDRESS, 40);
+    event_length = 40;
+    start_traffic(TRAFFIC_EVENTS);
+    for (int i = 0; i < 16; i++) begin
+      wait_clk(random_range(SEQUENCE, 1, 30));
+      write_register(weight_address(random_below(SEQUENCE, RING_MAX)), random_word(SEQUENCE));
+    end
+
+    // ring count lowered and raised in the middle of events
+    write_register(RING_COUNT_ADDRESS, 10);
+    wait_beats(60);
+    read_register(FRAME_ERRORS_ADDRESS);
+    write_register(RING_COUNT_ADDRESS, 25);
+    wait_beats(45);
+    write_register(RING_COUNT_ADDRESS, 1);
+    wait_beats(45);
+    write_register(RING_COUNT_ADDRESS, 40);
+    wait_beats(80);
+    drain();
+    read_counters();
+    for (int i = 0; i < RING_MAX; i += 3)
+      read_register(weight_address(i));
+  endtask
+
+  // each reset alone and together, in mid-traffic
+  task automatic run_resets();
+    transfer_t t;
+
+    watchdog_edges = 40000;
+    start_run();
+
+    for (int i = 0; i < RING_MAX; i++)
+      write_register(weight_address(i), random_word(SEQUENCE));
+    write_register(RING_COUNT_ADDRESS, 30);
+    profile = PROFILE_TYPICAL;
+    event_length = 30;
+    start_traffic(TRAFFIC_EVENTS);
+    wait_beats(50);
+
+    // core reset alone, accesses during it and in the first cycle after it
+    @(negedge clk);
+    wait_quiet(random_below(SEQUENCE, int'(period_ps)));
+    set_core_reset(1'b0);
+    wait_ps(5 * period_ps + 5 * pclk_period_ps);
+    read_register(weight_address(3));
+    write_register(weight_address(4), 'h11);
+    read_register(RING_COUNT_ADDRESS);
+    @(negedge pclk);
+    wait_quiet(random_below(SEQUENCE, int'(pclk_period_ps)));
+    set_core_reset(1'b1);
+    read_register(weight_address(4));
+    wait_beats(40);
+    read_all_registers();
+    read_counters();
+
+    // APB reset alone, with a write cut in flight, then an access in the first cycle after it
+    write_register(RING_COUNT_ADDRESS, 30);
+    write_register(weight_address(7), 'h20);
+    fork
+      access(1'b1, weight_address(7), 'hC3, t);
+      begin
+        wait_pclk(3);
+        wait_quiet(random_below(SEQUENCE, int'(pclk_period_ps)));
+        set_apb_reset(1'b0);
+      end
+    join
+    wait_quiet(6 * pclk_period_ps);
+    set_apb_reset(1'b1);
+    read_register(weight_address(7));
+    read_register(weight_address(6));
+    read_register(weight_address(8));
+    wait_beats(30);
+
+    // APB reset alone between accesses
+    pulse_apb_reset(apb_reset_minimum() + 3 * pclk_period_ps);
+    read_register(RING_COUNT_ADDRESS);
+    read_counters();
+
+    // core reset while AREA_WEIGHT[5] = 0x90 is in flight: it falls in the setup cycle, so the reset
+    // acts before the register file can see the request, and the write must never land
+    fork
+      access(1'b1, weight_address(5), 'h90, t);
+      begin
+        @(negedge pclk);
+        @(posedge pclk);
+        wait_quiet(pclk_period_ps / 10 + random_below(SEQUENCE, int'(pclk_period_ps / 2)));
+        set_core_reset(1'b0);
+        wait_quiet(core_reset_minimum());
+        set_core_reset(1'b1);
+      end
+    join
+    if (t.response != RESPONSE_ERROR)
+      report_error($sformatf("write of AREA_WEIGHT[5] cut by a core reset ended %s, expected pslverr", response_name(t.response)));
+    read_register(weight_address(5));
+    wait_beats(60);
+    read_register(weight_address(5));
+    write_register(weight_address(6), 'h42);
+    read_register(weight_address(5));
+    read_register(weight_address(6));
+
+    // both resets together
+    write_register(weight_address(9), 'h33);
+    fork
+      pulse_core_reset(core_reset_minimum() + pclk_period_ps);
+      begin
+        wait_quiet(random_below(SEQUENCE, int'(period_ps)));
+        pulse_apb_reset(apb_reset_minimum() + 2 * pclk_period_ps);
+      end
+    join
+    read_register(weight_address(9));
+    wait_beats(40);
+    drain();
+    read_all_registers();
+  endtask
+
+  // resets at their minimum length from random states, and in each pclk cycle of a transfer
+  task automatic reset_during_write(int kind, int cycle);
+    transfer_t t;
+    int        entry;
+
+    entry = random_below(SEQUENCE, RING_MAX);
+    fork
+      access(1'b1, weight_address(entry), random_word(SEQUENCE), t);
+      begin
+        @(negedge pclk);
+        wait_pclk(cycle);
+        wait_quiet(random_below(SEQUENCE, int'(pclk_period_ps)));
+        if (kind == 0)
+          pulse_core_reset(core_reset_minimum());
+        else if (kind == 1)
+          pulse_apb_reset(apb_reset_minimum());
+        else
+          fork
+            pulse_core_reset(core_reset_minimum());
+            begin
+              wait_quiet(random_below(SEQUENCE, int'(2 * pclk_period_ps)));
+              pulse_apb_reset(apb_reset_minimum());
+            end
+          join
+      end
+    join
+    read_register(weight_address(entry));
+    read_register(weight_address((entry + 1) % RING_MAX));
+    settle_cut_writes();
+    read_register(RING_COUNT_ADDRESS);
+    read_register(weight_address(entry));
+  endtask
+
+  task automatic run_reset_min();
+    transfer_t t;
+    int        span;
+
+    watchdog_edges = 60000;
+    start_run();
+
+    // length of an undisturbed transfer
+    access(1'b1, weight_address(0), random_word(SEQUENCE), t);
+    span = t.waits + 2;
+
+    profile = PROFILE_TYPICAL;
+    idle_percent = 10;
+    random_length_limit = 44;
+    start_traffic(TRAFFIC_RANDOM);
+
+    for (int kind = 0; kind < 3; kind++)
+      for (int cycle = 0; cycle <= span; cycle++) begin
+        repeat (random_range(SEQUENCE, 1, 3))
+          random_access();
+        wait_clk(random_range(SEQUENCE, 0, 30));
+        reset_during_write(kind, cycle);
+      end
+
+    // resets at a random phase of random activity
+    for (int i = 0; i < 6; i++) begin
+      fork
+        repeat (6)
+          random_access();
+        begin
+          wait_quiet(random_range(SEQUENCE, 1, 20) * period_ps + random_below(SEQUENCE, int'(period_ps)));
+          case (i % 3)
+            0: pulse_core_reset(core_reset_minimum());
+            1: pulse_apb_reset(apb_reset_minimum());
+            default:
+              fork
+                pulse_core_reset(core_reset_minimum());
+                pulse_apb_reset(apb_reset_minimum());
+              join
+          endcase
+        end
+      join
+      settle_cut_writes();
+      read_counters();
+    end
+
+    drain();
+    read_all_registers();
+  endtask
+
+  initial begin
+    configure();
+    run_clocks();
+
+    case (test_name)
+      "workload": run_workload();
+      "framing": run_framing();
+      "saturation": run_saturation();
+      "registers": run_registers();
+      "weights": run_weights();
+      "resets": run_resets();
+      "reset_min": run_reset_min();
+      default: report_error($sformatf("no run named %s", test_name));
+    endcase
+
+    drain();
+    finish_run();
+  end
+
+endmodule
