@@ -312,7 +312,7 @@ The bridge's synchronized reset asserts at the third or fourth ``pclk`` edge aft
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~
 
-Each domain behaves as it does alone. The first access after both are released is performed once the bridge sees the core out of reset and has completed its count after ``presetn``.
+Each domain behaves as it does alone. The first access after both are released is performed once the bridge sees the core out of reset and has completed its count after ``presetn``. A refusal raises no request, so it does not wait for that count: while the bridge still sees the core in reset, an access phase sampled from the first edge after the bridge's reset is released, the third or fourth ``pclk`` edge after ``presetn`` rises, is refused after one wait state.
 
 Test vectors
 ------------

@@ -440,7 +440,7 @@ The synchronized core reset is released at the third or fourth ``clk`` edge afte
 
 On the ``pclk`` side the bridge sees the core-ready level low from the third or fourth ``pclk`` edge after it falls. From then on a new access ends with ``apb_pslverr`` after one wait state and raises no request. A request that is still high is withdrawn. The bridge lowers it, waits until it sees the acknowledge low, and ends the access with ``apb_pslverr``. An access whose acknowledge the bridge saw before the core-ready level fell ends with its own response. A write that ``pum_regs`` performed before the reset is undone by the reset itself, so the error response never hides a write that stays in effect.
 
-``pum_regs`` performs a request only when it is armed, and it is armed only after it has seen the request low since its last reset or its last perform. After a core reset it therefore never performs a request that was already high, which the bridge withdraws when it sees the core-ready level low.
+``pum_regs`` takes a request only when it is armed, and it is armed only after it has seen the request low since its last reset or its last perform. After a core reset it therefore never performs a request that was already high, which the bridge withdraws when it sees the core-ready level low.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
@@ -461,7 +461,7 @@ Minimum lengths
 
 Both resets must be applied with both clocks running.
 
-``presetn`` must be low for at least 4 ``pclk`` periods. A low level of four periods is sampled cleanly by at least three consecutive edges of the first synchronizer flop, so the bridge's reset is asserted at three or more ``pclk`` edges, and one of them clears every flop of the bridge. The three edges are needed by the handshake. A request withdrawn by the reset can still be performed at up to the fourth ``clk`` edge after it falls (one ``clk`` period of path, two synchronizer flops and the perform edge), and the acknowledge then stays high for one ``clk`` period. That is within about 6 ``clk`` periods, less than two ``pclk`` periods in both builds, so any acknowledge of it is visible to the bridge by the fourth ``pclk`` edge after the request fell. With three reset edges the count of low acknowledges starts no earlier than the third ``pclk`` edge after the request fell, so it sees that acknowledge and starts again.
+``presetn`` must be low for at least 4 ``pclk`` periods. A low level of four periods is sampled cleanly by at least three consecutive edges of the first synchronizer flop, so the bridge's reset is asserted at three or more ``pclk`` edges, and one of them clears every flop of the bridge. The three edges are needed by the handshake. A request withdrawn by the reset can still be taken at up to the fourth ``clk`` edge after it falls (one ``clk`` period of path and two synchronizer flops) and performed at the fifth, and the acknowledge then stays high for one ``clk`` period. It has fallen by the sixth ``clk`` edge, 6 ns on ASAP7 and 36 ns on IHP, before the second ``pclk`` edge after the request fell (10 ns and 40 ns), so any acknowledge of it is visible to the bridge by the fourth ``pclk`` edge after the request fell. The rule rests on ``clk`` being faster than ``pclk`` by at least this ratio, which both builds give. With three reset edges the count of low acknowledges starts no earlier than the third ``pclk`` edge after the request fell, so it sees that acknowledge and starts again.
 
 ``rst_n`` must be low for at least 4 ``clk`` periods plus 4 ``pclk`` periods. The 4 ``clk`` periods assert the synchronized core reset at three or more ``clk`` edges, and one of them clears every flop of the core. The 4 ``pclk`` periods hold the core-ready level low for at least four ``pclk`` periods less one ``clk`` period, which the bridge's synchronizer captures at two or more edges. The bridge must see it, because otherwise a request that was high during the reset is neither performed nor withdrawn and the access never ends.
 
@@ -506,7 +506,7 @@ All registers are in the ``clk`` domain. The bridge carries each access across a
 An access runs as follows.
 
 1. At the ``pclk`` edge that samples the access phase (``apb_psel`` and ``apb_penable`` high), with the bridge idle, the core-ready level high and the count after ``presetn`` complete, the bridge loads address, write data and direction, raises the request and keeps ``apb_pready`` low.
-2. ``pum_regs`` performs the access at the ``clk`` edge at which it first sees the synchronized request high while its acknowledge is low and it is armed. It loads the read data and the error, raises the acknowledge and clears its armed flag.
+2. ``pum_regs`` takes address, write data and direction into its own flops at the ``clk`` edge at which it first sees the synchronized request high while it is armed, and clears its armed flag. It performs the access at the next ``clk`` edge, the perform edge, where it loads the read data and the error and raises the acknowledge.
 3. The bridge, at the edge at which it sees the acknowledge high, takes the read data and the error and lowers the request.
 4. ``pum_regs``, at the edge at which it sees the request low, lowers the acknowledge and is armed again.
 5. The bridge, at the edge at which it sees the acknowledge low, drives ``apb_pready`` high for one ``pclk`` cycle with ``apb_pslverr`` and ``apb_prdata``.
