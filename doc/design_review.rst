@@ -1,7 +1,7 @@
 Almere-PUM design review
 ========================
 
-The plan was reviewed before design work, independently of its writing, by working concrete cases through it, and only faults shown by a failing case were reported. Rows R1 to R10 are those findings, and rows S1 to S4 come from a second reading of the plan while the specification was written. Every fix is now in the Almere-PUM specification or the Almere-PUM interface. A test or run marked planned does not exist yet. Bench runs are named by their ``test`` setting, and run records are in ``runs/``.
+The plan was reviewed before design work, independently of its writing, by working concrete cases through it, and only faults shown by a failing case were reported. Rows R1 to R10 are those findings, and rows S1 to S4 come from a second reading of the plan while the specification was written. Every fix is now in the Almere-PUM specification or the Almere-PUM interface. A test or run marked planned does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -16,69 +16,69 @@ The plan was reviewed before design work, independently of its writing, by worki
      - Latency was counted from the sampling edge of the input to the launch edge of the output, which gives 13. The receiver samples at edge 14, and three spare stages would have taken it to 17, above the limit of 16.
      - serious
      - Latency is 14 cycles beat to beat, for both builds and both ``PHI_BINS`` values.
-     - ``test=workload``, latency of every ring and ``FIGURE latency_cycles`` (planned). ``model/test_model.py``, latency tests for both ``PHI_BINS``.
+     - ``test=workload``, latency of every ring and ``FIGURE latency_cycles``. ``model/test_model.py``, latency tests for both ``PHI_BINS``.
    * - R2
      - The weight read by ring index, the 12 by 8 bit product and the rounding were all in stage 11. On IHP that path is about 5.6 to 6.4 ns against 4.9 ns, and on ASAP7 about 1,000 ps in LVT.
      - serious
      - The weight is read and registered in the look-ahead stage. The multiply stage holds only the product and the rounding.
-     - ``runs/trial_synthesis.rst`` and ``runs/placement.rst``, worst path through the multiply stage at the slow corner in both builds (planned).
+     - ``runs/trial_synthesis.rst`` and ``runs/placement.rst``, worst path through the multiply stage at the slow corner in both builds.
    * - R3
      - Resets went straight into flops with a synchronous reset. ``rst_n`` falling just before a ``clk`` edge changes the input of ``tower_out_valid`` inside its setup window, and ``presetn`` does the same to ``apb_pready``, unseen by timing.
      - serious
      - ``pum_reset_sync`` synchronizes both edges of each reset through two flops, with a test-mode bypass. The minimum lengths count the synchronizer cycles.
-     - ``test=resets`` and ``test=reset_min``, each reset alone and together, in mid-traffic and in each cycle of a transfer (planned). Reset paths timed at sign-off (planned).
+     - ``test=resets`` and ``test=reset_min``, each reset alone and together, in mid-traffic and in each cycle of a transfer. Reset paths timed at sign-off (planned).
    * - R4
      - The output flags rode in the delay line without reset and were loaded through a clock gate, so they stayed unknown after reset until a ring came out.
      - minor
      - Valid, flags, link bit and ring index travel in an ungated control pipeline with a synchronous reset.
-     - Four-state reset simulation, no control output unknown after reset (planned). ``test=resets``, flags low while valid is low (planned).
+     - Four-state reset simulation (``make xcheck``), no control output unknown after reset. Every bench run checks that the flags are low while valid is low.
    * - R5
      - A weight written during an event was said to apply from some ring of that event on. Entry 0 written while ring 10 is in the multiply stage first reaches ring 0 of the next event.
      - minor
      - The rule is given per entry and per edge, with the window in which either value may be used.
-     - ``test=weights``, writes during traffic checked against the window (planned). ``model/test_model.py``, weight read at edge 9.
+     - ``test=weights``, writes during traffic checked against the window. ``model/test_model.py``, weight read at edge 9.
    * - R6
      - The outline estimate was too small for the cells. At a 90 um side the L holds 3,159 um2 at 52%, of which 6,400 scan flops take 2,333 um2, leaving less than the smallest inverter for each remaining cell. The IHP estimate of 1,200 um was short in the same way.
      - minor
      - Estimates of 95 to 120 um and 1,200 to 1,300 um. The side is set at RTL freeze from the scan-inserted netlist, and wire and clock budgets use the larger side.
-     - ``runs/trial_synthesis.rst``, cell count and area in both builds, and ``runs/placement.rst``, placed utilization (planned).
+     - ``runs/trial_synthesis.rst``, cell count and area in both builds, and ``runs/placement.rst``, placed utilization.
    * - R7
      - The 16-bin network has 10 levels and its cross-half level is stride 8, so it cannot use the 32-bin stage boundaries.
      - minor
      - A separate level-to-stage mapping keeps every stage, its edge and the latency.
-     - ``model/test_model.py``, level counts and latency for ``PHI_BINS`` 16. ``test=workload`` with ``PHI_BINS`` 16 against ``workload_out_16.hex`` (planned).
+     - ``model/test_model.py``, level counts and latency for ``PHI_BINS`` 16. The bench's seven runs, including ``workload_out_16.hex``, passed once on a copy of the RTL with ``PHI_BINS`` 16. That copy is not part of CI, because the bench cannot override the package.
    * - R8
      - The north arm held 42% of the cell area in a third of the L, a local utilization of 66% against 47% and 44% in the other regions.
      - minor
      - The last 4 delay-line stages of towers 16 to 31 move to the east of the corner's northern strip.
-     - ``runs/placement.rst``, placed density map of each build (planned).
+     - ``runs/placement.rst``, placed utilization of each part of the L in both builds, and the placed pictures in ``doc/images``.
    * - R9
      - Stage budgets were optimistic. ASAP7 leaves about 830 ps per stage, a compare-exchange with 18 selects takes about 280 ps, and three reduction levels in N7 left about 90 ps.
      - minor
      - N7 holds two levels and level 15 moves to the median stage. SLVT goes first to N6, N7 and the multiply stage.
-     - ``runs/placement.rst``, placed timing of each stage at the slow corner in both builds (planned).
+     - ``runs/placement.rst``, worst paths at placement at the slow corner in both builds.
    * - R10
      - The plan allowed stages to be added before freeze, which the latency limit rules out, as R1 shows.
      - minor
      - No stage is added. A stage that does not close gives logic to a neighbor.
-     - ``test=workload``, latency figure unchanged from the first bench run to release (planned).
+     - ``test=workload``, latency figure unchanged from the first bench run to release.
    * - S1
      - A core reset in the middle of an access leaves the bridge's request high. When the core leaves reset, the register file sees the old request and performs it a second time.
      - serious
      - ``pum_regs`` is armed only after it has seen the request low since its reset or its last perform. The minimum length of ``rst_n`` ensures that the bridge sees the core-ready level low and withdraws the request.
-     - ``test=resets`` and ``test=reset_min``, core reset in each cycle of a transfer (planned).
+     - ``test=resets`` and ``test=reset_min``, core reset in each cycle of a transfer, and the write of 0x90 to ``AREA_WEIGHT[5]`` cut by a core reset.
    * - S2
      - An APB reset during an access can change the address and data while the register file is still sampling them, so a corrupted write can be performed.
      - serious
      - Address, write data and direction sit in flops without reset, loaded only when a request starts. After ``presetn`` the bridge starts no request until it has seen the acknowledge low for 3 ``pclk`` cycles.
-     - ``test=reset_min``, ``presetn`` in each cycle of a transfer (planned). The stability of address and data while the request or the synchronized acknowledge is high cannot be observed at the ports, so it rests on the RTL structure and the crossing check of sign-off (planned).
+     - ``test=reset_min``, ``presetn`` in each cycle of a transfer. The stability of address and data while the request or the synchronized acknowledge is high cannot be observed at the ports, so it rests on the RTL structure and the crossing check of sign-off (planned).
    * - S3
      - The ring index of a beat that is neither a first-ring beat nor linked was undefined, so the model and the RTL could pick different area weights for it.
      - minor
      - Such a beat continues with the previous index + 1, saturating at ``RING_COUNT`` - 1. After a core reset, beats are dropped until the first first-ring beat.
-     - ``test=framing`` with ``framing_in.hex`` (planned). ``model/test_model.py``, every framing case.
+     - ``test=framing`` with ``framing_in.hex``. ``model/test_model.py``, every framing case.
    * - S4
      - The LEF of the hand-off would describe the whole bounding box and claim the notch, where the link-receiver block sits.
      - serious
      - The L outline is given as ``OVERLAP`` shapes, and the notch is kept out of the ``OBS`` shapes.
-     - A check in the hand-off step that places a dummy block in the notch and routes it to the tower inputs (planned, not built).
+     - ``make notch-check-KIT`` places a receiver block in the notch and routes it to all 291 tower inputs of each build's LEF. It fails on a SIZE-only or fully obstructed abstract.
