@@ -3,7 +3,15 @@ export OPENROAD_EXE := /usr/local/bin/laypnr
 
 # Runs repeat exactly only at a fixed thread count.
 FLOW_THREADS := 4
-FLOW_TOOL_ARGS = NUM_CORES=$(FLOW_THREADS)
+
+# laypnr's own bounds on the clock trees, which its tree builder takes beside OpenROAD's
+# options (CTS_ARGS in flow/KIT/config.mk). Without a skew bound it spends skew on timing,
+# and moves the port registers off the mean arrival. The slew aims are at the slow corner,
+# under the limits at the typical one (60 ps and 150 ps).
+CTS_LIMITS_asap7 := -max_skew 30 -max_slew 50
+CTS_LIMITS_sg13g2 := -max_skew 0.2 -max_slew 0.14
+
+flow_tool_args = NUM_CORES=$(FLOW_THREADS) "CTS_LIMITS=$(CTS_LIMITS_$(1))"
 
 # laypnr's warnings for a constraint whose object list matched nothing, which ci-flow
 # treats as errors
