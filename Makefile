@@ -1,34 +1,41 @@
 include tools/synth.mk
 include tools/flow.mk
+include tools/checks.mk
+include scripts/checks.mk
+include flow/views.mk
 
 FLOW_KITS := asap7 sg13g2
 FLOW_PLATFORM_asap7 := asap7
 FLOW_PLATFORM_sg13g2 := ihp-sg13g2
-PICTURE_PIN_LAYERS_asap7 := M4 M5
-PICTURE_PIN_LAYERS_sg13g2 := Metal2 Metal3
+PICTURE_LAYERS_asap7 := M4 M5
+PICTURE_LAYERS_sg13g2 := Metal2 Metal3
+ROUTED_PICTURE_LAYERS_asap7 := M6 M7
+ROUTED_PICTURE_LAYERS_sg13g2 := Metal4 Metal5
 PICTURE_WIDTH := 440
+ROUTED_PICTURE_WIDTH := 400
 
 flow_dir = build/pum_$(1)/flow
 flow_results = $(call flow_dir,$(1))/results/$(FLOW_PLATFORM_$(1))/almere_pum/base
 flow_logs = $(call flow_dir,$(1))/logs/$(FLOW_PLATFORM_$(1))/almere_pum/base
 flow_vars = $(call flow_dir,$(1))/objects/$(FLOW_PLATFORM_$(1))/almere_pum/base/vars.sh
-scan_keep = $(shell python3 flow/wrappers.py rtl/files.f pum_sync pum_reset_sync)
+scan_keep = $(shell python3 flow/wrappers.py rtl/files.f pum_reset_sync)
 
 # Steps rerun when the content of their inputs changes, not their dates (flow/stages.py).
 flow_through = python3 flow/stages.py --config flow/$(1)/config.mk --work $(call flow_dir,$(1)) \
   --netlist build/pum_$(1)/synth/almere_pum.v --sdc constraints/func.sdc --through $(2) \
-  $(FLOW_TOOL_ARGS) "SCAN_KEEP=$(scan_keep)"
+  $(call flow_tool_args,$(1)) "SCAN_KEEP=$(scan_keep)"
 
 # one script in the flow's environment; its output file tells that it ran to the end
 flow_script = rm -f $(3); \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-  WORK_HOME=$(CURDIR)/$(call flow_dir,$(1)) $(FLOW_TOOL_ARGS) "SCAN_KEEP=$(scan_keep)" run \
+  WORK_HOME=$(CURDIR)/$(call flow_dir,$(1)) $(call flow_tool_args,$(1)) "SCAN_KEEP=$(scan_keep)" run \
   RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $(2))) $(4) > /dev/null; \
   test -s $(3) || { tail -20 $(call flow_logs,$(1))/$(basename $(notdir $(2))).log; echo "$(2) did not finish"; exit 1; }
 
 check_floorplan = python3 scripts/check_floorplan.py --kit $(1) --def $(call flow_results,$(1))/$(2).def \
   --vars $(call flow_vars,$(1)) --netlist build/pum_$(1)/synth/almere_pum.v --scan-keep "$(scan_keep)"
 
+.PHONY: $(foreach step,cts route final clock-report picture-routed,$(addprefix $(step)-,$(FLOW_KITS)))
 .PHONY: $(addprefix place-,$(FLOW_KITS)) $(addprefix place-report-,$(FLOW_KITS)) \
   $(addprefix picture-,$(FLOW_KITS)) $(addprefix early-,$(FLOW_KITS)) ci-flow $(addprefix ci-flow-,$(FLOW_KITS))
 
@@ -47,12 +54,46 @@ $(addprefix place-report-,$(FLOW_KITS)): place-report-%:
 	@echo "netlist $$(sha256sum build/pum_$*/synth/almere_pum.v | cut -c1-12)" \
 	  | cat - $(call flow_dir,$*)/placement.txt $(call flow_dir,$*)/routability.txt
 
+# clock tree with its timing repair, then the skew and insertion delay at each corner
+$(addprefix cts-,$(FLOW_KITS)): cts-%: synth-%
+	$(call flow_through,$*,4_1_cts)
+	@$(MAKE) --no-print-directory clock-report-$* CLOCK_STAGE=4_cts
+
+# One session a corner, as sign-off times them. The typical corner is loaded for this
+# report only, where sign-off reads the clock slew.
+CLOCK_STAGE ?= 6_final
+$(addprefix clock-report-,$(FLOW_KITS)): clock-report-%:
+	@for corner in slow typical fast; do \
+	  $(call flow_script,$*,flow/report_clock.tcl,$(call flow_dir,$*)/clock_$(CLOCK_STAGE)_$$corner.txt,\
+	    REPORT_STAGE=$(CLOCK_STAGE) CORNERS=$$corner \
+	    REPORT_FILE=$(CURDIR)/$(call flow_dir,$*)/clock_$(CLOCK_STAGE)_$$corner.txt); \
+	done
+	@cat $(foreach corner,slow typical fast,$(call flow_dir,$*)/clock_$(CLOCK_STAGE)_$(corner).txt) \
+	  | tee $(call flow_dir,$*)/clock_$(CLOCK_STAGE).txt
+
+# global and detailed route, antennas and fill
+$(addprefix route-,$(FLOW_KITS)): route-%: synth-%
+	$(call flow_through,$*,5_3_fillcell)
+
+# final database, DEF, netlist and GDS
+$(addprefix final-,$(FLOW_KITS)): final-%: synth-%
+	$(call flow_through,$*,6_gds)
+	@ls -l $(addprefix $(call flow_results,$*)/6_final.,gds def v)
+
 $(addprefix picture-,$(FLOW_KITS)): picture-%:
 	@$(call flow_script,$*,flow/picture.tcl,doc/images/pum_$*_placed.png,\
 	  OPENROAD_EXE=$$(command -v openroad) QT_QPA_PLATFORM=offscreen \
-	  PICTURE_DEF=$(CURDIR)/$(call flow_results,$*)/3_place.def "PICTURE_PIN_LAYERS=$(PICTURE_PIN_LAYERS_$*)" \
+	  PICTURE_DEF=$(CURDIR)/$(call flow_results,$*)/3_place.def "PICTURE_LAYERS=$(PICTURE_LAYERS_$*)" \
 	  PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_FILE=$(CURDIR)/doc/images/pum_$*_placed.png)
 	@ls -l doc/images/pum_$*_placed.png
+
+# the routed layout, with the two top signal layers
+$(addprefix picture-routed-,$(FLOW_KITS)): picture-routed-%:
+	@$(call flow_script,$*,flow/picture.tcl,doc/images/pum_$*_routed.png,\
+	  OPENROAD_EXE=$$(command -v openroad) QT_QPA_PLATFORM=offscreen \
+	  PICTURE_DEF=$(CURDIR)/$(call flow_results,$*)/6_final.def "PICTURE_LAYERS=$(ROUTED_PICTURE_LAYERS_$*)" \
+	  PICTURE_WIDTH=$(ROUTED_PICTURE_WIDTH) PICTURE_FILE=$(CURDIR)/doc/images/pum_$*_routed.png)
+	@ls -l doc/images/pum_$*_routed.png
 
 # Both builds through placement, failing on an unconstrained endpoint, a constraint that
 # matches nothing, an unconnected supply pin or an illegal macro. The flow goes on to the
@@ -73,3 +114,25 @@ $(addprefix ci-flow-,$(FLOW_KITS)): ci-flow-%: synth-%
 # the constraints and taps of the placed design, by the sign-off command's early run
 $(addprefix early-,$(FLOW_KITS)): early-%:
 	signoff run signoff/pum_$*.toml --early $(call flow_results,$*)/3_place.def --out build/pum_$*/early -j $(FLOW_THREADS)
+
+# the checks of every landing: model, bench and mutants on both levels, the flow through
+# placement, equivalence, and the early sign-off of the placed layouts
+.PHONY: ci test
+ci test:
+	python3 scripts/ci.py
+
+# sign-off of both levels from their final layouts, one after the other, then the
+# project's own checks; every level runs even when an earlier one fails. SIGNOFF_ARGS
+# passes options such as --record.
+SIGNOFF_OWN ?=
+SIGNOFF_ARGS ?=
+.PHONY: signoff signoff-own
+signoff: $(addprefix final-,$(FLOW_KITS))
+	@failed=0; \
+	for kit in $(FLOW_KITS); do \
+	  signoff run signoff/pum_$$kit.toml --out build/signoff/pum_$$kit -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory signoff-own || failed=1; \
+	exit $$failed
+
+signoff-own: $(SIGNOFF_OWN)

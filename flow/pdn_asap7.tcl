@@ -25,5 +25,5 @@ add_pdn_stripe -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 3.405
 add_pdn_connect -layers {M1 M2}
 add_pdn_connect -layers {M2 M5}
 add_pdn_connect -layers {M5 M6}
-add_pdn_connect -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -layers {M5 M8} -cut_pitch 0.114 -max_rows 4
 add_pdn_connect -layers {M8 M9} -cut_pitch 0.114

@@ -33,8 +33,11 @@ set options [list -display_option {{Misc/Module view} true} -display_option {Net
 foreach control {Names Pins Blockages} {
   lappend options -display_option [list Misc/Instances/$control false]
 }
+foreach control {{Fill cell}} {
+  lappend options -display_option [list Instances/Physical/$control false]
+}
 foreach layer [[[ord::get_db] getTech] getLayers] {
-  if {[$layer getType] in {ROUTING CUT} && [$layer getName] ni $::env(PICTURE_PIN_LAYERS)} {
+  if {[$layer getType] in {ROUTING CUT} && [$layer getName] ni $::env(PICTURE_LAYERS)} {
     lappend options -display_option [list Layers/[$layer getName] false]
   }
 }

@@ -80,15 +80,48 @@ proc path_order {a b} {
   return [expr {$row_a % 2 ? $bx - $ax : $ax - $bx}]
 }
 
-set core [lsort -command path_order $chains(clk)]
+# Each synchronizer's second stage follows its first stage in the chain, so that the first
+# stage's output feeds the second stage alone, scan path included, and no chain ends on a
+# first stage.
+proc synchronizer_pairs {flops} {
+  set first {}
+  set second {}
+  foreach flop $flops {
+    if {[regexp {^(.*)\.(meta|stable)_q} [$flop getName] -> prefix stage]} {
+      dict set [expr {$stage eq "meta" ? "first" : "second"}] $prefix $flop
+    }
+  }
+  set ordered {}
+  foreach flop $flops {
+    if {[regexp {^(.*)\.(meta|stable)_q} [$flop getName] -> prefix stage]
+        && [dict exists $first $prefix] && [dict exists $second $prefix]} {
+      if {$stage eq "meta"} {
+        lappend ordered $flop [dict get $second $prefix]
+      }
+      continue
+    }
+    lappend ordered $flop
+  }
+  return $ordered
+}
+
+proc first_stage {flop} {
+  return [regexp {\.meta_q} [$flop getName]]
+}
+
+set core [synchronizer_pairs [lsort -command path_order $chains(clk)]]
 set count [llength $core]
 set stitched {}
+set first 0
 for {set chain 0} {$chain < 8} {incr chain} {
-  set first [expr {$chain * $count / 8}]
-  set last [expr {($chain + 1) * $count / 8 - 1}]
+  set last [expr {$chain == 7 ? $count - 1 : ($chain + 1) * $count / 8 - 1}]
+  if {[first_stage [lindex $core $last]]} {
+    incr last
+  }
   lappend stitched $chain [lrange $core $first $last]
+  set first [expr {$last + 1}]
 }
-lappend stitched 8 [lsort -command path_order $chains(pclk)]
+lappend stitched 8 [synchronizer_pairs [lsort -command path_order $chains(pclk)]]
 
 foreach {chain flops} $stitched {
   # scan input, through a port buffer

@@ -8,8 +8,8 @@ foreach pair $::env(SCAN_FLOP_MAP) {
   lappend twins {*}[split $pair :]
 }
 
-# The synchronizer flops stay plain: a scan mux ahead of the first stage would put logic
-# into the crossing.
+# The reset synchronizer flops stay plain, since test_mode takes the reset pins past them.
+# The data synchronizers are scanned, and scan_stitch.tcl keeps each pair together.
 proc kept {name} {
   foreach pattern $::env(SCAN_KEEP) {
     if {[string match $pattern $name]} {

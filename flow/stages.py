@@ -27,7 +27,20 @@ STEPS = [
     ("3_3_place_gp", ["do-3_3_place_gp"], "place", "3_3_place_gp"),
     ("3_4_place_resized", ["do-3_4_place_resized"], "place", "3_4_place_resized"),
     ("3_5_place_dp", ["do-3_5_place_dp", "do-3_place", "do-3_place.sdc"], "place", "3_place"),
+    ("4_1_cts", ["do-4_1_cts", "do-4_cts"], "cts", "4_cts"),
+    ("5_1_grt", ["do-5_1_grt"], "grt", "5_1_grt"),
+    ("5_2_route", ["do-5_2_route"], "route", "5_2_route"),
+    ("5_3_fillcell", ["do-5_3_fillcell", "do-5_route", "do-5_route.sdc"], "route", "5_route"),
+    ("6_1_fill", ["do-6_1_fill", "do-6_1_fill.sdc", "do-6_final.sdc"], "final", None),
+    ("6_report", ["do-6_report"], "final", None),
+    ("6_gds", ["do-gds"], "final", None),
 ]
+
+# results of the steps whose output is not STEP.odb
+OUTPUTS = {
+    "6_report": ["6_final.odb", "6_final.def", "6_final.v"],
+    "6_gds": ["6_final.gds"],
+}
 
 # hooks, scripts and the project's own settings, each read first by one step
 STEP_VARIABLES = {
@@ -42,7 +55,22 @@ STEP_VARIABLES = {
     "3_3_place_gp": ["PRE_GLOBAL_PLACE_TCL", "POST_GLOBAL_PLACE_TCL"],
     "3_4_place_resized": ["PRE_RESIZE_TCL", "POST_RESIZE_TCL", "SCAN_PORT_BUFFER"],
     "3_5_place_dp": ["PRE_DETAIL_PLACE_TCL", "POST_DETAIL_PLACE_TCL"],
+    "4_1_cts": ["PRE_CTS_TCL", "POST_CTS_TCL", "PUM_SDC", "CTS_LIMITS", "CLOCK_WIRE_LAYER", "CLOCK_TRUNK_BUFFER"],
+    "5_1_grt": ["PRE_GLOBAL_ROUTE_TCL", "POST_GLOBAL_ROUTE_TCL", "GLOBAL_ROUTE_ADJUSTMENTS"],
+    "5_2_route": ["PRE_DETAIL_ROUTE_TCL", "POST_DETAIL_ROUTE_TCL"],
+    "5_3_fillcell": ["PRE_FILLCELL_TCL", "POST_FILLCELL_TCL"],
+    "6_1_fill": ["PRE_DENSITY_FILL_TCL", "POST_DENSITY_FILL_TCL"],
+    "6_report": ["PRE_FINAL_REPORT_TCL", "POST_FINAL_REPORT_TCL"],
+    "6_gds": ["GDS_ALLOW_EMPTY"],
+    # read only by the report scripts
+    "reports": ["TYPICAL_LIB_FILES"],
 }
+
+
+# Variables given on the command line of the project's make reach the flow's make through
+# MAKEFLAGS and would count as inputs of every step, so the flow gets only the overrides.
+FLOW_ENVIRONMENT = {name: value for name, value in os.environ.items()
+                    if name not in ("MAKEFLAGS", "MFLAGS", "MAKEOVERRIDES", "MAKELEVEL")}
 
 
 def make_command(args, overrides, targets):
@@ -52,7 +80,8 @@ def make_command(args, overrides, targets):
 
 
 def flow_variables(args, overrides):
-    subprocess.run(make_command(args, overrides, ["vars"]), check=True, stdout=subprocess.DEVNULL)
+    subprocess.run(make_command(args, overrides, ["vars"]), check=True, stdout=subprocess.DEVNULL,
+                   env=FLOW_ENVIRONMENT)
     objects = args.work / "objects"
     found = {}
     for script in objects.glob("*/*/*/vars.sh"):
@@ -83,12 +112,14 @@ def file_digest(path, seen):
     return f"{path.relative_to(ROOT)}:{digest}"
 
 
-def value_digest(value):
+def value_digest(value, work):
+    # Files that the flow writes into its own folder, such as the final GDS, are outputs and
+    # count by name alone.
     parts = [value.replace(str(ROOT), ".")]
     seen = set()
     for token in value.split():
         candidate = pathlib.Path(token)
-        if candidate.is_absolute() and candidate.is_file():
+        if candidate.is_absolute() and candidate.is_file() and work not in candidate.resolve().parents:
             parts.append(file_digest(candidate, seen))
     return "\n".join(parts)
 
@@ -176,12 +207,13 @@ def main():
             for name in ("1_2_yosys.v", "1_2_yosys.sdc"):
                 inputs.append(f"{name}:{hashlib.sha256((results / name).read_bytes()).hexdigest()}")
         for name in step_inputs(step, stage, variables, stages_of):
-            inputs.append(f"{name}={value_digest(variables[name])}")
+            inputs.append(f"{name}={value_digest(variables[name], args.work.resolve())}")
         record = "\n".join(inputs) + "\n"
         previous = hashlib.sha256(record.encode()).hexdigest()
 
         stamp = results / f"{step}.inputs"
-        outputs = [results / f"{step}.odb"] + ([results / f"{def_name}.def"] if def_name else [])
+        outputs = [results / name for name in OUTPUTS.get(step, [f"{step}.odb"])]
+        outputs += [results / f"{def_name}.def"] if def_name else []
         if stamp.is_file() and stamp.read_text() == record and all(p.is_file() for p in outputs):
             print(f"stages: {step} is up to date")
         else:
@@ -190,7 +222,7 @@ def main():
             print(f"stages: {step} runs", flush=True)
             start = time.time()
             run = subprocess.run(make_command(args, overrides, targets), stdout=subprocess.DEVNULL,
-                                 stderr=subprocess.STDOUT)
+                                 stderr=subprocess.STDOUT, env=FLOW_ENVIRONMENT)
             if run.returncode != 0:
                 tail(logs / f"{step}.log")
                 sys.exit(f"stages: {step} failed")

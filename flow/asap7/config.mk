@@ -50,3 +50,27 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# clock tree
+# clock_tree.tcl puts the gates at their registers and lays a root and trunk, on which the
+# tree is built. The timing repair waits for cts_repair.tcl, which reads the constraints
+# again over the built tree, since the port budgets follow its mean arrival.
+export PUM_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CLOCK_WIRE_LAYER = M5
+export CLOCK_TRUNK_BUFFER = BUFx12_ASAP7_75t_L A Y
+export CTS_ARGS = -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets -balance_levels $(CTS_LIMITS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_asap7.tcl
+
+# typical corner, for the clock report
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

@@ -43,3 +43,31 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 # routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# clock tree
+# clock_tree.tcl puts the gates at their registers and lays a root and trunk, on which the
+# tree is built. The timing repair waits for cts_repair.tcl, which reads the constraints
+# again over the built tree, since the port budgets follow its mean arrival. Liberty's
+# fanout limit of 8 holds on clock nets too, hence clusters of 8.
+export PUM_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CLOCK_TRUNK_BUFFER = sg13g2_buf_16 A X
+export CTS_ARGS = -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable -sink_clustering_size 8 -repair_clock_nets -balance_levels $(CTS_LIMITS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.05
+
+# global route
+# Metal2 carries the pin access of every cell and the pins of the horizontal edges, so the
+# router keeps most of it free; its detailed passes then take half the time.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export GLOBAL_ROUTE_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15
+
+# fill
+# Decap cells break Metal1 spacing (M1.b) in the kit's deck, so the rows get plain fill.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# typical corner, for the clock report
+export TYPICAL_LIB_FILES = $(TYP_LIB_FILES)

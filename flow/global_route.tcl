@@ -1,0 +1,28 @@
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# notch clearance on the pin layers
+# The tower input pins end on the notch edges, where the notch's obstruction began, and
+# the router counted each pin as a short to it. On the two pin layers the obstruction now
+# keeps the spacing that a wide shape needs from them, which leaves no room for a wire.
+set half [expr {[[$block getDieArea] xMax] / 2}]
+set side [[$block getDieArea] xMax]
+foreach name [list $::env(PINS_ON_HORIZONTAL_EDGES) $::env(PINS_ON_VERTICAL_EDGES)] {
+  set layer [$tech findLayer $name]
+  set gap [$layer getSpacing $side $side]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $layer && [$box xMax] == $half && [$box yMin] == $half} {
+      odb::dbObstruction_destroy $obstruction
+      odb::dbObstruction_create $block $layer 0 [expr {$half + $gap}] [expr {$half - $gap}] $side
+      puts "notch obstruction on $name kept [expr {$gap / double([$tech getDbUnitsPerMicron])}] um from the pins"
+    }
+  }
+}
+
+# layer adjustments
+if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ADJUSTMENTS]} {
+  foreach {layers adjustment} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+}

@@ -1,0 +1,97 @@
+# The project's constraints are read, as sign-off reads them: the flow's copy names the
+# slow library, which a session of another corner lacks.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(REPORT_STAGE).odb
+set ::clock_tree_built 1
+read_sdc $::env(PUM_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# Routed stages are extracted, the others estimated from the placement.
+if {[grt::have_routes] && [string match {[56]_*} $::env(REPORT_STAGE)]} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
+
+# One corner is loaded in each session, as sign-off times them, so the arrivals are that
+# corner's.
+set corner $::env(CORNERS)
+set out [open $::env(REPORT_FILE) w]
+
+proc pin_time {pin property} {
+  set value [get_property $pin $property]
+  return [expr {$value eq "" ? 0.0 : $value}]
+}
+
+# registers whose data comes from a port or goes to one
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk pclk rst_n presetn scan_en test_mode}} {
+    lappend data_inputs $port
+  }
+}
+set port_registers {}
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only] [get_fanin -to [all_outputs] -startpoints_only]] {
+  if {[get_property $pin is_port] == 0} {
+    lappend port_registers [get_full_name [get_cells -of_objects $pin]]
+  }
+}
+set port_registers [lsort -unique $port_registers]
+
+foreach clock {clk pclk} {
+  set arrivals {}
+  set port_arrivals {}
+  set worst_slew 0.0
+  set worst_slew_pin ""
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [pin_time $pin arrival_max_rise]
+    set slew [expr {max([pin_time $pin slew_max_rise], [pin_time $pin slew_max_fall])}]
+    lappend arrivals $arrival
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_slew_pin [get_full_name $pin]
+    }
+    if {[get_full_name [get_cells -of_objects $pin]] in $port_registers} {
+      lappend port_arrivals $arrival
+    }
+  }
+  set count [llength $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
+  set first [tcl::mathfunc::min {*}$arrivals]
+  set last [tcl::mathfunc::max {*}$arrivals]
+  set offset 0.0
+  foreach arrival $port_arrivals {
+    set offset [expr {max($offset, abs($arrival - $mean))}]
+  }
+  puts $out [format "%s %s registers %d latency %.4g to %.4g mean %.4g skew %.4g port_registers %d port_offset %.4g slew %.4g at %s" \
+    $corner $clock $count $first $last $mean [expr {$last - $first}] [llength $port_arrivals] $offset \
+    $worst_slew $worst_slew_pin]
+}
+
+# scan enable tree: its levels and the largest fanout in it
+set frontier [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+set level 0
+set widest 0
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : ""} }] {}]
+    set widest [expr {max($widest, [llength $loads])}]
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB|sg13g2_buf|sg13g2_inv)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set frontier $next
+  incr level
+}
+puts $out "$corner scan_en levels [expr {$level - 1}] largest_fanout $widest"
+close $out
