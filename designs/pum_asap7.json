@@ -61,8 +61,8 @@
       "+test=weights +pclk_ns=5.0",
       "+test=resets +pclk_ns=5.0",
       "+test=reset_min +pclk_ns=5.0",
-      "+test=framing +seed=2 +pclk_ns=5.0",
-      "+test=registers +seed=2 +pclk_ns=5.0",
+      "+test=test_mode +pclk_ns=5.0",
+      "+test=counters +pclk_ns=5.0",
       "+test=weights +seed=2 +pclk_ns=5.0",
       "+test=resets +seed=2 +pclk_ns=5.0",
       "+test=reset_min +seed=2 +pclk_ns=5.0"

@@ -94,6 +94,17 @@ module pum_tb;
   int     watchdog_edges = 40000;
   bit     trace = 1'b0;
 
+  // test_mode high takes each reset pin straight to its domain, which then resets at the next edge of its clock
+  bit     reset_bypass = 1'b0;
+
+  function automatic int reset_edge_early();
+    return reset_bypass ? 1 : 3;
+  endfunction
+
+  function automatic int reset_edge_late();
+    return reset_bypass ? 1 : 4;
+  endfunction
+
   // clk domain state
   int unsigned clk_edge = 0;
   longint      clk_edge_ps = 0;
@@ -607,13 +618,15 @@ module pum_tb;
     pileup = ring_pileup(density, weights[0]);
     want = subtracted_ring(beat.data, pileup);
     tower = first_difference(want, tower_out_data);
-    report_error($sformatf({"output of the beat sampled at clk edge %0d: first %b last %b density %0d, expected first %b last %b ",
-                            "density %0d (medians %0d %0d %0d), index %0d, weight 0x%02h of %0d candidates, pileup %0d, ",
-                            "tower %0d is %0d, expected %0d from %0d"},
-                           beat.sample_edge, tower_out_first, tower_out_last, tower_out_density, beat.first, beat.last,
-                           density, beat.previous_median, beat.median, beat.next_median, beat.index, weights[0],
-                           weights.size(), pileup, tower, (tower >= 0) ? tower_of(tower_out_data, tower) : 0,
-                           (tower >= 0) ? tower_of(want, tower) : 0, (tower >= 0) ? tower_of(beat.data, tower) : 0));
+    report_error({$sformatf("output of the beat sampled at clk edge %0d: first %b last %b density %0d, ", beat.sample_edge,
+                            tower_out_first, tower_out_last, tower_out_density),
+                  $sformatf("expected first %b last %b density %0d (medians %0d %0d %0d), ", beat.first, beat.last, density,
+                            beat.previous_median, beat.median, beat.next_median),
+                  $sformatf("index %0d, weight 0x%02h of %0d candidates, pileup %0d, ", beat.index, weights[0],
+                            weights.size(), pileup),
+                  $sformatf("tower %0d is %0d, expected %0d from %0d", tower,
+                            (tower >= 0) ? tower_of(tower_out_data, tower) : 0, (tower >= 0) ? tower_of(want, tower) : 0,
+                            (tower >= 0) ? tower_of(beat.data, tower) : 0)});
   endfunction
 
   function automatic void note_latency(int latency);
@@ -697,7 +710,7 @@ module pum_tb;
     beat_t kept [$];
 
     // the reset may act one edge later, so the ring launched at this edge may still come out
-    if (first_edge)
+    if (first_edge && !reset_bypass)
       foreach (expected[i])
         if (expected[i].sample_edge + LATENCY - 1 == clk_edge) begin
           kept.push_back(expected[i]);
@@ -705,6 +718,8 @@ module pum_tb;
           kept[0].count_position = -1;
         end
     expected = kept;
+    if (first_edge)
+      held_known = 1'b0;
 
     model_gate_open = 1'b0;
     model_event_open = 1'b0;
@@ -868,8 +883,8 @@ module pum_tb;
 
     clk_edge++;
     clk_edge_ps = now_ps();
-    reset_known = core_pins_seen >= 2;
-    reset_here = reset_known && !core_pin_two_back;
+    reset_known = reset_bypass || core_pins_seen >= 2;
+    reset_here = reset_bypass ? !rst_n : reset_known && !core_pin_two_back;
 
     if (core_judging) begin
       receive_beat();
@@ -878,7 +893,7 @@ module pum_tb;
     if (reset_here)
       apply_core_reset(!core_reset_previous);
     if (reset_known)
-      model_beat(reset_here, core_reset_previous);
+      model_beat(reset_here, core_reset_previous && !reset_bypass);
     if (drive_vector_line >= 0) begin
       check.due_edge = clk_edge + LATENCY;
       check.line = vector_out[drive_vector_line];
@@ -913,14 +928,14 @@ module pum_tb;
     bit reset_here;
 
     pclk_edge++;
-    reset_known = apb_pins_seen >= 2;
-    reset_here = reset_known && !apb_pin_two_back;
+    reset_known = reset_bypass || apb_pins_seen >= 2;
+    reset_here = reset_bypass ? !presetn : reset_known && !apb_pin_two_back;
 
     if (apb_judging) begin
       if ($isunknown({apb_pready, apb_pslverr}))
         report_error($sformatf("pready %b pslverr %b unknown after reset", apb_pready, apb_pslverr));
-      // the bridge's reset acts at the third or fourth edge after the pin falls
-      if (apb_reset_previous && apb_reset_before_previous && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
+      // the bridge's reset acts at the third or fourth edge after the pin falls, or at the first with test_mode high
+      if (apb_reset_previous && (apb_reset_before_previous || reset_bypass) && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
         report_error($sformatf("pready %b pslverr %b while the APB reset is asserted", apb_pready, apb_pslverr));
       if (apb_pslverr === 1'b1 && apb_pready !== 1'b1)
         report_error("pslverr high while pready is low");
@@ -945,6 +960,7 @@ module pum_tb;
     TRAFFIC_EVENTS,
     TRAFFIC_RANDOM,
     TRAFFIC_SINGLES,
+    TRAFFIC_STRAYS,
     TRAFFIC_VECTORS
   } traffic_t;
 
@@ -1073,6 +1089,11 @@ module pum_tb;
     return counts.size() > 1;
   endfunction
 
+  // the core reset may release at the coming edge or the next
+  function automatic bit release_unsure();
+    return !reset_bypass && core_pins_seen >= 2 && core_reset_previous && core_pin_two_back;
+  endfunction
+
   always @(negedge clk) begin
     bit           valid;
     bit           first;
@@ -1111,6 +1132,13 @@ module pum_tb;
           first = 1'b1;
           last = 1'b1;
         end
+      TRAFFIC_STRAYS:
+        if (stop_requested)
+          traffic = TRAFFIC_IDLE;
+        else begin
+          valid = 1'b1;
+          last = 1'b1;
+        end
       TRAFFIC_VECTORS:
         if (vector_position >= vector_count)
           traffic = TRAFFIC_IDLE;
@@ -1129,7 +1157,7 @@ module pum_tb;
       data = random_ring();
 
       // the core reset may release at this edge or the next, so the beat must stand alone
-      if (core_pins_seen >= 2 && core_reset_previous && core_pin_two_back) begin
+      if (release_unsure()) begin
         first = 1'b1;
         last = 1'b1;
         restart_event(1'b1);
@@ -1140,7 +1168,7 @@ module pum_tb;
         first = 1'b1;
         restart_event(last);
       end
-      must_start_event = core_pins_seen >= 2 && core_reset_previous && core_pin_two_back;
+      must_start_event = release_unsure();
     end
 
     // flags and towers are read only with valid, so an empty slot carries noise
@@ -1251,8 +1279,8 @@ module pum_tb;
     t.waits = 0;
     t.change_id = 0;
     t.rdata = '0;
-    apb_transfer_pending = 1'b1;
     wait (presetn === 1'b1);
+    apb_transfer_pending = 1'b1;
     @(negedge pclk);
 
     t.drive_ps = now_ps();
@@ -1330,27 +1358,31 @@ module pum_tb;
     return first + (k + n - 1) * pclk_period_ps;
   endfunction
 
-  // after an APB reset the bridge performs an access at the sixth or seventh edge, and may refuse one from
-  // the release of its reset at the third edge, since a refusal raises no request
-  function automatic void bridge_start(longint access_ps, output longint refuse_ps, output longint perform_ps,
-                                       output longint late_ps);
-    longint third;
-    longint sixth;
-    longint seventh;
+  // after an APB reset the bridge performs an access three edges after the release of its reset, at the sixth
+  // or seventh edge, and refuses one from the release itself, at the third or fourth, since a refusal raises no request
+  function automatic void bridge_start(longint access_ps, output longint refuse_ps, output longint refuse_late_ps,
+                                       output longint perform_ps, output longint late_ps);
+    longint released;
+    longint released_late;
+    longint started;
+    longint started_late;
 
     refuse_ps = access_ps;
+    refuse_late_ps = access_ps;
     perform_ps = access_ps;
     late_ps = access_ps;
     foreach (apb_episodes[i]) begin
       if (apb_episodes[i].rise_ps == FOREVER_PS || access_ps < apb_episodes[i].fall_ps)
         continue;
-      third = pclk_edge_after(apb_episodes[i].rise_ps, 3);
-      sixth = pclk_edge_after(apb_episodes[i].rise_ps, 6);
-      seventh = pclk_edge_after(apb_episodes[i].rise_ps, 7);
-      if (access_ps < seventh) begin
-        refuse_ps = (access_ps > third) ? access_ps : third;
-        perform_ps = (access_ps > sixth) ? access_ps : sixth;
-        late_ps = seventh;
+      released = pclk_edge_after(apb_episodes[i].rise_ps, reset_edge_early());
+      released_late = pclk_edge_after(apb_episodes[i].rise_ps, reset_edge_late());
+      started = pclk_edge_after(apb_episodes[i].rise_ps, reset_edge_early() + 3);
+      started_late = pclk_edge_after(apb_episodes[i].rise_ps, reset_edge_late() + 3);
+      if (access_ps < started_late) begin
+        refuse_ps = (access_ps > released) ? access_ps : released;
+        refuse_late_ps = (access_ps > released_late) ? access_ps : released_late;
+        perform_ps = (access_ps > started) ? access_ps : started;
+        late_ps = started_late;
       end
     end
   endfunction
@@ -1364,12 +1396,12 @@ module pum_tb;
 
     view = CORE_READY;
     foreach (core_episodes[i]) begin
-      refuse_from = pclk_edge_after(clk_edge_after(core_episodes[i].fall_ps, 5), 4);
+      refuse_from = pclk_edge_after(clk_edge_after(core_episodes[i].fall_ps, reset_edge_late() + 1), 4);
       refuse_until = FOREVER_PS;
       perform_from = FOREVER_PS;
       if (core_episodes[i].rise_ps != FOREVER_PS) begin
-        refuse_until = pclk_edge_after(clk_edge_after(core_episodes[i].rise_ps, 3), 3);
-        perform_from = pclk_edge_after(clk_edge_after(core_episodes[i].rise_ps, 5), 4);
+        refuse_until = pclk_edge_after(clk_edge_after(core_episodes[i].rise_ps, reset_edge_early()), 3);
+        perform_from = pclk_edge_after(clk_edge_after(core_episodes[i].rise_ps, reset_edge_late() + 1), 4);
       end
       if (early_ps >= refuse_from && late_ps < refuse_until)
         return CORE_IN_RESET;
@@ -1421,7 +1453,7 @@ module pum_tb;
         found = 1'b1;
     if (!found)
       report_error($sformatf("read of 0x%03h returned 0x%08h, expected 0x%08h%s", t.address, t.rdata, values[0],
-                             (values.size() > 1) ? " or another value of a write in flight" : ""));
+                             (values.size() > 1) ? string'(" or another value of a write in flight") : string'("")));
 
     // a write cut by presetn was performed once or not at all
     foreach (changes[i])
@@ -1440,6 +1472,7 @@ module pum_tb;
     core_view_t view;
     longint     reset_ps;
     longint     early_ps;
+    longint     refuse_late_ps;
     longint     perform_ps;
     longint     late_ps;
     int         fewest_waits;
@@ -1449,11 +1482,11 @@ module pum_tb;
 
     checked_transfers++;
     if (trace)
-      $display("%0.3f ns: %s 0x%03h data 0x%08h: %s, %0d wait states, prdata 0x%08h", $realtime, t.write ? "write" : "read",
-               t.address, t.wdata, response_name(t.response), t.waits, t.rdata);
-    bridge_start(t.access_ps, early_ps, perform_ps, late_ps);
+      $display("%0.3f ns: %s 0x%03h data 0x%08h: %s, %0d wait states, prdata 0x%08h", $realtime,
+               t.write ? string'("write") : string'("read"), t.address, t.wdata, response_name(t.response), t.waits, t.rdata);
+    bridge_start(t.access_ps, early_ps, refuse_late_ps, perform_ps, late_ps);
     view = core_view(early_ps, late_ps, t.end_ps);
-    fewest_waits = int'((t.end_ps - late_ps) / pclk_period_ps);
+    fewest_waits = int'((t.end_ps - ((view == CORE_IN_RESET) ? refuse_late_ps : late_ps)) / pclk_period_ps);
     most_waits = int'((t.end_ps - ((view == CORE_IN_RESET) ? early_ps : perform_ps)) / pclk_period_ps);
 
     if (t.response == RESPONSE_CUT) begin
@@ -1473,8 +1506,8 @@ module pum_tb;
       report_error($sformatf("access to 0x%03h while the core is in reset: %s after %0d wait states, expected pslverr after one%s",
                              t.address, response_name(t.response), t.waits, timing));
     if (view == CORE_READY && t.response != (t.fails ? RESPONSE_ERROR : RESPONSE_OKAY))
-      report_error($sformatf("%s of 0x%08h at 0x%03h: %s, expected %s%s", t.write ? "write" : "read", t.wdata, t.address,
-                             response_name(t.response), t.fails ? "pslverr" : "okay", timing));
+      report_error($sformatf("%s of 0x%08h at 0x%03h: %s, expected %s%s", t.write ? string'("write") : string'("read"), t.wdata,
+                             t.address, response_name(t.response), t.fails ? string'("pslverr") : string'("okay"), timing));
     if (view == CORE_READY && (fewest_waits > 11 || most_waits < 7))
       report_error($sformatf("access to 0x%03h took %0d wait states, expected 7 to 11%s", t.address, t.waits, timing));
     if (view == CORE_UNSURE && t.fails && t.response != RESPONSE_ERROR)
@@ -1983,8 +2016,9 @@ module pum_tb;
     wait_quiet(6 * pclk_period_ps);
     set_apb_reset(1'b1);
     read_register(weight_address(7));
-    read_register(weight_address(6));
-    read_register(weight_address(8));
+    read_register(RING_COUNT_ADDRESS);
+    for (int i = 0; i < RING_MAX; i++)
+      read_register(weight_address(i));
     wait_beats(30);
 
     // APB reset alone between accesses
@@ -2030,13 +2064,13 @@ module pum_tb;
   endtask
 
   // resets at their minimum length from random states, and in each pclk cycle of a transfer
-  task automatic reset_during_write(int kind, int cycle);
+  task automatic reset_during_access(int kind, int cycle, bit write);
     transfer_t t;
     int        entry;
 
     entry = random_below(SEQUENCE, RING_MAX);
     fork
-      access(1'b1, weight_address(entry), random_word(SEQUENCE), t);
+      access(write, weight_address(entry), random_word(SEQUENCE), t);
       begin
         @(negedge pclk);
         wait_pclk(cycle);
@@ -2055,6 +2089,15 @@ module pum_tb;
           join
       end
     join
+
+    // noise on the bus until the bridge can start again, then every entry holds its value, or the cut write's
+    // entry the written one
+    if (kind != 0 && t.response == RESPONSE_CUT) begin
+      wait_pclk(random_range(SEQUENCE, 0, 9));
+      read_register(RING_COUNT_ADDRESS);
+      for (int i = 0; i < RING_MAX; i++)
+        read_register(weight_address(i));
+    end
     read_register(weight_address(entry));
     read_register(weight_address((entry + 1) % RING_MAX));
     settle_cut_writes();
@@ -2066,7 +2109,7 @@ module pum_tb;
     transfer_t t;
     int        span;
 
-    watchdog_edges = 60000;
+    watchdog_edges = 90000;
     start_run();
 
     // length of an undisturbed transfer
@@ -2083,8 +2126,16 @@ module pum_tb;
         repeat (random_range(SEQUENCE, 1, 3))
           random_access();
         wait_clk(random_range(SEQUENCE, 0, 30));
-        reset_during_write(kind, cycle);
+        reset_during_access(kind, cycle, 1'b1);
       end
+
+    // a read that the core reset meets after the bridge took its acknowledge ends with its own data
+    for (int cycle = 0; cycle <= span; cycle++) begin
+      repeat (random_range(SEQUENCE, 1, 3))
+        random_access();
+      wait_clk(random_range(SEQUENCE, 0, 30));
+      reset_during_access(0, cycle, 1'b0);
+    end
 
     // resets at a random phase of random activity
     for (int i = 0; i < 6; i++) begin
@@ -2112,6 +2163,140 @@ module pum_tb;
     read_all_registers();
   endtask
 
+  // test_mode high: each reset acts from its pin at the next edge of its clock, and the stream, the registers
+  // and the accesses work as in functional mode
+  task automatic run_test_mode();
+    transfer_t t;
+
+    watchdog_edges = 40000;
+    reset_bypass = 1'b1;
+    test_mode = 1'b1;
+    start_run();
+
+    for (int i = 0; i < RING_MAX; i++)
+      write_register(weight_address(i), random_word(SEQUENCE));
+    write_register(RING_COUNT_ADDRESS, 30);
+    read_all_registers();
+
+    // traffic, weight writes and counter reads
+    profile = PROFILE_TYPICAL;
+    idle_percent = 5;
+    random_length_limit = 34;
+    start_traffic(TRAFFIC_RANDOM);
+    for (int i = 0; i < 8; i++) begin
+      wait_clk(random_range(SEQUENCE, 1, 20));
+      write_register(weight_address(random_below(SEQUENCE, RING_MAX)), random_word(SEQUENCE));
+    end
+    read_counters();
+
+    // core reset in mid-traffic, and one-ring events across its release
+    @(negedge clk);
+    wait_quiet(random_below(SEQUENCE, int'(period_ps)));
+    set_core_reset(1'b0);
+    read_register(weight_address(3));
+    write_register(weight_address(4), 'h11);
+    read_register(RING_COUNT_ADDRESS);
+    start_traffic(TRAFFIC_SINGLES);
+    wait_quiet(random_below(SEQUENCE, int'(pclk_period_ps)));
+    set_core_reset(1'b1);
+    read_register(weight_address(4));
+    wait_beats(30);
+    start_traffic(TRAFFIC_RANDOM);
+    read_all_registers();
+
+    // core reset with random framing across its release
+    wait_beats(100);
+    wait_quiet(random_below(SEQUENCE, int'(period_ps)));
+    pulse_core_reset(core_reset_minimum() + random_below(SEQUENCE, int'(pclk_period_ps)));
+    wait_beats(100);
+    read_counters();
+
+    // APB reset alone, between accesses and with a write cut in flight
+    pulse_apb_reset(apb_reset_minimum() + random_below(SEQUENCE, int'(pclk_period_ps)));
+    read_register(RING_COUNT_ADDRESS);
+    write_register(weight_address(7), 'h20);
+    fork
+      access(1'b1, weight_address(7), 'hC3, t);
+      begin
+        wait_pclk(3);
+        wait_quiet(random_below(SEQUENCE, int'(pclk_period_ps)));
+        set_apb_reset(1'b0);
+      end
+    join
+    wait_quiet(5 * pclk_period_ps);
+    set_apb_reset(1'b1);
+    read_register(weight_address(7));
+    read_register(RING_COUNT_ADDRESS);
+    for (int i = 0; i < RING_MAX; i++)
+      read_register(weight_address(i));
+
+    // with the core in reset a refusal answers at the edge after S, unless presetn fell before S
+    wait_quiet(random_below(SEQUENCE, int'(period_ps)));
+    set_core_reset(1'b0);
+    read_register(weight_address(1));
+    read_register(weight_address(2));
+    fork
+      access(1'b0, weight_address(1), '0, t);
+      begin
+        @(posedge apb_penable);
+        wait_quiet(random_range(SEQUENCE, 1, int'(pclk_period_ps / 2) - 10));
+        set_apb_reset(1'b0);
+      end
+    join
+    if (t.response != RESPONSE_CUT)
+      report_error($sformatf("refused read cut by presetn before S ended %s", response_name(t.response)));
+
+    // and the bridge refuses from the first edge after presetn rises
+    wait_quiet(apb_reset_minimum());
+    @(posedge pclk);
+    wait_quiet(random_range(SEQUENCE, 1, int'(pclk_period_ps / 4)));
+    set_apb_reset(1'b1);
+    access(1'b1, weight_address(2), 'h5A, t);
+    if (t.end_ps != pclk_edge_after(apb_episodes[apb_episodes.size() - 1].rise_ps, 3))
+      report_error($sformatf("refusal started right after presetn rose ended at %0.3f ns, expected the third pclk edge",
+                             real'(t.end_ps) / 1000.0));
+    wait_quiet(random_below(SEQUENCE, int'(pclk_period_ps)));
+    set_core_reset(1'b1);
+    read_register(weight_address(2));
+
+    // both resets together
+    write_register(weight_address(9), 'h33);
+    fork
+      pulse_core_reset(core_reset_minimum() + random_below(SEQUENCE, int'(pclk_period_ps)));
+      begin
+        wait_quiet(random_below(SEQUENCE, int'(2 * pclk_period_ps)));
+        pulse_apb_reset(apb_reset_minimum() + random_below(SEQUENCE, int'(pclk_period_ps)));
+      end
+    join
+    read_register(weight_address(9));
+
+    // random accesses during traffic, then an idle stream with noise
+    wait_beats(50);
+    repeat (12)
+      random_access();
+    drain();
+    read_all_registers();
+  endtask
+
+  // counters past bit 12: back-to-back one-ring events, then back-to-back stray beats, all towers saturated
+  task automatic run_counters();
+    watchdog_edges = 20000;
+    start_run();
+
+    profile = PROFILE_FULL;
+    start_traffic(TRAFFIC_SINGLES);
+    wait_beats(2000);
+    read_counters();
+    wait_beats(2200);
+    stop_traffic();
+    start_traffic(TRAFFIC_STRAYS);
+    wait_beats(2000);
+    read_counters();
+    wait_beats(2200);
+    drain();
+    read_counters();
+  endtask
+
   initial begin
     configure();
     run_clocks();
@@ -2124,6 +2309,8 @@ module pum_tb;
       "weights": run_weights();
       "resets": run_resets();
       "reset_min": run_reset_min();
+      "test_mode": run_test_mode();
+      "counters": run_counters();
       default: report_error($sformatf("no run named %s", test_name));
     endcase
 
