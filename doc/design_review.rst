@@ -46,7 +46,7 @@ The plan was reviewed before design work, independently of its writing, by worki
      - The 16-bin network has 10 levels and its cross-half level is stride 8, so it cannot use the 32-bin stage boundaries.
      - minor
      - A separate level-to-stage mapping keeps every stage, its edge and the latency.
-     - ``model/test_model.py``, level counts and latency for ``PHI_BINS`` 16. The bench's seven runs, including ``workload_out_16.hex``, passed once on a copy of the RTL with ``PHI_BINS`` 16. That copy is not part of CI, because the bench cannot override the package.
+     - ``model/test_model.py``, level counts and latency for ``PHI_BINS`` 16. The bench's seven first runs, including ``workload_out_16.hex``, passed once on a copy of the RTL with ``PHI_BINS`` 16. That copy is not part of CI, because the bench cannot override the package.
    * - R8
      - The north arm held 42% of the cell area in a third of the L, a local utilization of 66% against 47% and 44% in the other regions.
      - minor

@@ -314,6 +314,11 @@ Both resets together
 
 Each domain behaves as it does alone. The first access after both are released is performed once the bridge sees the core out of reset and has completed its count after ``presetn``. A refusal raises no request, so it does not wait for that count: while the bridge still sees the core in reset, an access phase sampled from the first edge after the bridge's reset is released, the third or fourth ``pclk`` edge after ``presetn`` rises, is refused after one wait state.
 
+Test mode
+~~~~~~~~~
+
+With ``test_mode`` high and ``scan_en`` low the block works as in functional operation, except that each reset pin bypasses its synchronizer. A reset then acts at the first edge of its clock after its pin changes, in place of the third or fourth: ``tower_out_valid`` is low from the first ``clk`` edge after ``rst_n`` falls, a beat sampled at the first ``clk`` edge after ``rst_n`` rises can be accepted, and the bridge's reset asserts and releases at the first ``pclk`` edge after ``presetn`` changes. The minimum lengths stay as given above.
+
 Test vectors
 ------------
 
