@@ -1,8 +1,9 @@
-# The project's constraints are read, as sign-off reads them: the flow's copy names the
-# slow library, which a session of another corner lacks.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(REPORT_STAGE).odb
+
+# The project's constraints are read, as sign-off reads them: the flow's copy names the
+# slow library, which a session of another corner lacks.
 set ::clock_tree_built 1
 read_sdc $::env(PUM_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -77,7 +78,12 @@ set widest 0
 while {[llength $frontier] > 0} {
   set next {}
   foreach net $frontier {
-    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : ""} }] {}]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
     set widest [expr {max($widest, [llength $loads])}]
     foreach iterm $loads {
       set inst [$iterm getInst]

@@ -8,10 +8,11 @@ netlist, and the GDS merge. The flow's figures are at the slow corner with the 5
 derates and the setup uncertainty, on the flow's own parasitics. Sign-off's figures are in
 ``runs/signoff_first_pass.rst``.
 
-The runs were made on commit 8f49bbe with the changes that this record describes, on the
-netlists ``e00ad138c42c`` (ASAP7) and ``a1269b02c83a`` (IHP). The trials of the clock tree
+The runs were made on the working tree between commits 8f49bbe and 38189fe, and the final
+layouts are those of the flow as committed in 38189fe, on the netlists ``e00ad138c42c`` (ASAP7) and ``a1269b02c83a`` (IHP). The trials of the clock tree
 ran from the placed database of the same flow in a separate session. Each build takes
-about two minutes from placement to GDS on four threads.
+under two minutes from the netlist to GDS on four threads, and a build from a clean copy
+of the tree gave the same ASAP7 DEF, byte for byte.
 
 Clock tree
 ----------
@@ -72,10 +73,10 @@ gates moved, was tried for comparison. All three were built on the same placemen
      - 439 ps
      - 88
 
-The two-step build is kept. The tree from the port came out 10 ps tighter by the
-timer, but it takes the north arm's registers over the same branches as the corner's;
-the designed trunk gives each part its own branch from a root at the pin, and its skew
-passes sign-off's clock check with room.
+The two-step build is kept. The tree from the port came out 10 ps tighter by the timer
+on that placement, but the two-step build gives the structure of the plan, a root at the
+pin and a branch for each part of the L, and sign-off's clock check passes it with room
+(35 ps of skew at SS, and 22 ps at the port registers against 30).
 
 ``make clock-report-KIT`` (``flow/report_clock.tcl``) reads the extracted final layout
 in one session for each corner, as sign-off does. Skew is the spread of the register
@@ -288,8 +289,7 @@ Pictures
 
 ``doc/images/pum_asap7_routed.png`` and ``doc/images/pum_sg13g2_routed.png`` show the
 final layouts of the sign-off runs, drawn by ``make picture-routed-asap7`` and ``make
-picture-routed-sg13g2`` from ``6_final.def`` (commit 8f49bbe with the changes of this
-record): cells colored by unit as in the placed pictures, fill hidden, and the two top
+picture-routed-sg13g2`` from ``6_final.def`` of commit 38189fe: cells colored by unit as in the placed pictures, fill hidden, and the two top
 signal layers (M6 and M7, Metal4 and Metal5).
 
 .. image:: ../doc/images/pum_asap7_routed.png
