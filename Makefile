@@ -135,4 +135,17 @@ signoff: $(addprefix final-,$(FLOW_KITS))
 	$(MAKE) --no-print-directory signoff-own || failed=1; \
 	exit $$failed
 
+# The own checks take the final layouts: the scan shift through the final netlists, the Vt
+# mix of the final ASAP7 layout, TopMetal2 of the IHP GDS, equal latency from both reports,
+# and the hand-off views with the notch check.
 signoff-own: $(SIGNOFF_OWN)
+	@failed=0; \
+	$(MAKE) --no-print-directory xcheck || failed=1; \
+	$(foreach kit,$(FLOW_KITS),$(MAKE) --no-print-directory scan-sim-$(kit) \
+	  NETLIST=$(call flow_results,$(kit))/6_final.v || failed=1; ) \
+	$(MAKE) --no-print-directory vt-mix DEF=$(call flow_results,asap7)/6_final.def || failed=1; \
+	$(MAKE) --no-print-directory tm2-spacing || failed=1; \
+	$(MAKE) --no-print-directory latency-equal || failed=1; \
+	$(MAKE) --no-print-directory $(addprefix views-,$(FLOW_KITS)) || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "signoff-own: a check failed"; fi; \
+	exit $$failed

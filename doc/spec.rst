@@ -5,7 +5,7 @@ Almere-PUM estimates the pileup density of each eta ring of calorimeter towers a
 
 Everything seen at the ports and registers is given in the Almere-PUM interface document. This document describes the design behind it.
 
-The RTL is not frozen yet.
+The RTL is frozen as of commit 3f5864e, the last change to ``rtl/``. The outline was fixed at the freeze, and a later change to the RTL needs a reason from a report, a review or a failing test.
 
 Function
 --------
@@ -546,7 +546,7 @@ The narrower registers from N6 to the broadcast stage are not gated. The control
 Floorplan
 ---------
 
-The outline is a square box of side ``s`` without its north-west quarter, where the link-receiver block sits. The origin is the south-west corner of the box. The notch is the quarter ``0 <= x <= s/2``, ``s/2 <= y <= s``, and its inner corner is at (``s/2``, ``s/2``). The south-west, south-east and north-east quarters are called the west arm, the corner and the north arm. The notch has no rows and is kept free on every layer. ``s`` is set at RTL freeze from the scan-inserted netlist so that its cells fill 52% of the L. Until then the estimates of the section Budgets apply.
+The outline is a square box of side ``s`` without its north-west quarter, where the link-receiver block sits. The origin is the south-west corner of the box. The notch is the quarter ``0 <= x <= s/2``, ``s/2 <= y <= s``, and its inner corner is at (``s/2``, ``s/2``). The south-west, south-east and north-east quarters are called the west arm, the corner and the north arm. The notch has no rows and is kept free on every layer. ``s`` was set at RTL freeze from the scan-inserted netlist so that its cells fill 52% of the L's rows: 98.82 um on ASAP7 (box 9,765 um2) and 1,209.60 um on IHP (box 1,463,132 um2), from ``flow/outline.py`` on the synthesized netlists of commit 3f5864e. The estimates of the section Budgets were made before that.
 
 .. list-table::
    :header-rows: 1

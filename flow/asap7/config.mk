@@ -17,7 +17,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
 # floorplan
-# Set PUM_FIXED_SIDE in um to hold the outline once the RTL is frozen.
+# The side is held since the RTL freeze, at the value that the scan-inserted netlist
+# of the frozen RTL gives for 52% of the L's rows.
+export PUM_FIXED_SIDE = 98.82
 export PUM_UTILIZATION = 52
 export PUM_CORE_MARGIN = 0.54
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl

@@ -10,7 +10,9 @@ export CORNERS = slow fast
 export LOAD_ADDITIONAL_FILES = 0
 
 # floorplan
-# Set PUM_FIXED_SIDE in um to hold the outline once the RTL is frozen.
+# The side is held since the RTL freeze, at the value that the scan-inserted netlist
+# of the frozen RTL gives for 52% of the L's rows.
+export PUM_FIXED_SIDE = 1209.60
 export PUM_UTILIZATION = 52
 export PUM_CORE_MARGIN = 3.78
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
