@@ -7,8 +7,8 @@ LEVELS = ["pum_asap7", "pum_sg13g2"]
 steps = [("model tests", ["python3", "-m", "pytest", "-q", "-p", "no:cacheprovider", "model"]),
          ("vector files", ["python3", "model/make_cases.py", "--check"])]
 for level in LEVELS:
-    steps.append((f"{level} lock, design, bench, mutants",
-                  ["signoff", "run", f"signoff/{level}.toml", "--only", "lock,design,bench,mutants",
+    steps.append((f"{level} lock, design, bench, mutants, coverage",
+                  ["signoff", "run", f"signoff/{level}.toml", "--only", "lock,design,bench,mutants,coverage",
                    "--out", f"build/ci/{level}"]))
 steps.append(("flow through placement, constraints, supplies, floorplan, equivalence",
               ["make", "--no-print-directory", "ci-flow"]))
