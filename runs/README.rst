@@ -68,3 +68,63 @@ named in the last column gives the commands, the report lines and what the run c
      - not run
      - 576,713
      - placement.rst
+   * - first route, ASAP7
+     - 8f49bbe + flow changes
+     - detailed route
+     - +0.045 (global route)
+     - 0
+     - +0.010
+     - 0
+     - 582 router markers at the tower pins
+     - 3,977
+     - routing.rst
+   * - first route, IHP
+     - 8f49bbe + flow changes
+     - detailed route
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 291 router markers at the tower pins
+     - not kept
+     - routing.rst
+   * - first whole sign-off, ASAP7
+     - 38189fe
+     - GDS, SIGNOFF FAIL
+     - +0.068
+     - 0
+     - +0.0083
+     - 0
+     - 127 (M6.W.2)
+     - 3,945
+     - signoff_first_pass.rst
+   * - first whole sign-off, IHP
+     - 38189fe
+     - GDS, SIGNOFF FAIL (record only)
+     - +0.672
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 631,591
+     - signoff_first_pass.rst
+   * - recorded sign-off, ASAP7
+     - 5d11860
+     - GDS, SIGNOFF PASS
+     - +0.094
+     - 0
+     - +0.0098
+     - 0
+     - 0
+     - 3,972
+     - signoff_first_pass.rst
+   * - recorded sign-off, IHP
+     - 5d11860
+     - GDS, SIGNOFF PASS
+     - +0.623
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 619,710
+     - signoff_first_pass.rst
