@@ -186,7 +186,7 @@ the reference findings list an x, so the netlist may hold any value there.
      - NOT-EQUIVALENT (exit 1), the changed cell named as the suspect, and the make target failed
    * - ASAP7
      - ``3_place.def`` of the placement run in ``build/pum_asap7/flow``, written as Verilog
-       by laypnr (scan flops swapped in, chains not yet stitched)
+       by place and route (scan flops swapped in, chains not yet stitched)
      - EQUIVALENT (exit 0), ``scan_en`` held at 0, 1,082 unconnected tap cells dropped
    * - IHP SG13G2
      - ``3_place.def`` of the placement run in ``build/pum_sg13g2/flow``, written alike
