@@ -128,3 +128,23 @@ named in the last column gives the commands, the report lines and what the run c
      - 0
      - 619,710
      - signoff_first_pass.rst
+   * - final sign-off with own checks, ASAP7
+     - 4c99b4b
+     - GDS, SIGNOFF PASS
+     - +0.094
+     - 0
+     - +0.0098
+     - 0
+     - 0
+     - 3,972
+     - signoff_first_pass.rst
+   * - final sign-off with own checks, IHP
+     - 4c99b4b
+     - GDS, SIGNOFF PASS
+     - +0.623
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 619,710
+     - signoff_first_pass.rst

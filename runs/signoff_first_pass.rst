@@ -247,3 +247,24 @@ Not checked
 - The feed points stand for a package that is not designed yet.
 - The shift mode is not searched for crossings by sign-off, and the scan chains are not
   traced by it; the project's own scan simulation covers them.
+
+Run after the RTL freeze
+------------------------
+
+After the outlines were fixed at the freeze, ``make signoff SIGNOFF_ARGS=--record`` ran
+again on commit 4c99b4b. Both final DEFs rebuilt with the same checksums, both levels gave
+SIGNOFF PASS with the figures already in ``runs/signoff.csv``, and the bench's later runs
+raised mutants to 28 of 30 and 19 of 20 and branch coverage to 99.1%. The own checks of
+``make signoff-own`` then passed on the final layouts::
+
+    xcheck PASS: no control output x or z after the reset synchronizers   (4 runs)
+    scan shift PASS: 9 chains, 6485 flops, 1000 shifts at 10.0 ns
+    scan shift PASS: 9 chains, 6485 flops, 1000 shifts at 40.0 ns
+    vt mix PASS: SLVT on 6.9% of the logic cells (taps, fillers and decaps left out), at most 25%
+    tm2 spacing PASS: build/pum_sg13g2/flow/results/ihp-sg13g2/almere_pum/base/6_final.gds
+    latency PASS: 14 cycles in both builds, at most 16
+    notch check: 291 nets, 0 without wire, global overflow on 0 gcell edges, 0 violations, 0 opens, 0 faults
+    notch check: 291 nets, 0 without wire, global overflow on 156 gcell edges, 0 violations, 0 opens, 0 faults
+
+The second notch check is IHP's, where the L's inner edge falls on a boundary of the
+global router's cells (``doc/integration.rst``).
