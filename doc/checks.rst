@@ -20,7 +20,7 @@ Every check prints a last line ``NAME PASS`` or ``NAME FAIL`` and exits non-zero
    * - scan shift
      - ``make scan-sim-asap7``, ``make scan-sim-sg13g2`` (``NETLIST=`` another netlist)
      - every scan flop is on exactly one of the 9 chains, each chain is as long as the stitching step logged, and a random pattern leaves each chain after exactly its length with the traced polarity
-     - shift and capture timing, capture itself, the plain synchronizer flops
+     - shift and capture timing, capture itself, the four flops of the reset synchronizers, which are not scanned
    * - threshold-voltage mix
      - ``make vt-mix`` (``DEF=`` another DEF or netlist)
      - SLVT cells are at most 25% of the ASAP7 logic cells
@@ -33,6 +33,22 @@ Every check prints a last line ``NAME PASS`` or ``NAME FAIL`` and exits non-zero
      - ``make latency-equal``
      - both sign-off reports give the bench latency, the two are equal, and they are within the specification's limit of 16 cycles
      - how the sign-off command forms the figure
+   * - notch of the hand-off LEF
+     - ``make notch-check-asap7``, ``make notch-check-sg13g2``
+     - a receiver block placed in the notch of a test top is routed to all 291 tower inputs with no violation, no open and no overlap
+     - the chip's own technology LEF, which must define the OVERLAP layer on ASAP7 (Almere-PUM integration notes)
+   * - sorting network figures
+     - ``make place-report-KIT``
+     - reports the network's placed cell area, extent and longest net
+     - a bound: the figures are reported, not judged
+
+``make signoff-own`` runs these checks on the final layouts after ``make signoff`` has
+signed off both levels.
+
+Two checks of the requirements do not apply here. The block is flat, one level, so there
+is no flat timing across a hierarchy to run. The constraints set no maximum transition on
+clock paths, so no own measurement of clock-pin slew is needed; sign-off's clock check
+bounds the slew at the typical corner.
 
 Four-state reset
 ----------------
