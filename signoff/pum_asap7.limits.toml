@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 90000                       # twice the planned 45,000
+cells = 44000                       # twice the trial synthesis count of 21,864
 
 [limits]
 ir_drop_pct = 3
@@ -61,3 +61,8 @@ max = 16
 [[goal]]
 figure = "bench_cycles_per_ring"
 max = 1.0
+
+# outline fixed at RTL freeze: box side 98.82 um, L at 52% of its rows
+[[goal]]
+figure = "die_area_um2"
+max = 9766

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                       # twice the planned 31,000
+cells = 46000                       # twice the trial synthesis count of 23,006
 
 [limits]
 ir_drop_pct = 2
@@ -61,3 +61,8 @@ max = 16
 [[goal]]
 figure = "bench_cycles_per_ring"
 max = 1.0
+
+# outline fixed at RTL freeze: box side 1,209.60 um, L at 52% of its rows
+[[goal]]
+figure = "die_area_um2"
+max = 1463133
