@@ -233,7 +233,7 @@ Where a window is given, either outcome is correct inside it and the stated outc
    * - access during a core reset
      - Refused with ``apb_pslverr`` after one wait state, no request is raised, and ``apb_prdata`` is 0. See the section Resets for the window.
    * - access started before the refusal window that has not ended when ``rst_n`` falls
-     - Either it was performed before the synchronized core reset asserted and ends normally (a write is then undone by the reset), or its request is withdrawn and it ends with ``apb_pslverr``. It always ends.
+     - It ends normally if the bridge saw its acknowledge before it saw the core in reset, which is possible only when it was performed before the synchronized core reset asserted. Otherwise its request is withdrawn and it ends with ``apb_pslverr``, whether it was performed or not. A write performed before the reset is undone by the reset. It always ends.
    * - access right after a core reset
      - Refused or performed according to the window in the section Resets. It is performed at most once.
    * - access during a ``presetn`` reset
@@ -286,8 +286,8 @@ The synchronized core reset asserts at edge ``R``, the third or fourth ``clk`` e
      - Every register holds its reset value after edge ``R``.
    * - APB
      - An access phase sampled from the fourth ``pclk`` edge after the fifth ``clk`` edge after ``rst_n`` falls is refused with ``apb_pslverr`` after one wait state, and refusal continues until the bridge sees the core out of reset. This is the refusal window. An access phase sampled from the fourth ``pclk`` edge after the fifth ``clk`` edge after ``rst_n`` rises is performed. One sampled before the third ``pclk`` edge after the third ``clk`` edge after ``rst_n`` rises is refused. One sampled between those two edges is refused or performed.
-   * - ``presetn`` side
-     - The bridge is not reset. A request in progress is withdrawn and the access ends with ``apb_pslverr``, unless it was performed before ``R``.
+   * - access in progress
+     - The bridge is not reset. An access whose acknowledge the bridge saw before it saw the core in reset ends with its own response. Any other access in progress has its request withdrawn and ends with ``apb_pslverr``. A write performed before ``R`` is undone by the reset in either case.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
@@ -317,7 +317,7 @@ Each domain behaves as it does alone. The first access after both are released i
 Test mode
 ~~~~~~~~~
 
-With ``test_mode`` high and ``scan_en`` low the block works as in functional operation, except that each reset pin bypasses its synchronizer. A reset then acts at the first edge of its clock after its pin changes, in place of the third or fourth: ``tower_out_valid`` is low from the first ``clk`` edge after ``rst_n`` falls, a beat sampled at the first ``clk`` edge after ``rst_n`` rises can be accepted, and the bridge's reset asserts and releases at the first ``pclk`` edge after ``presetn`` changes. The minimum lengths stay as given above.
+With ``test_mode`` high and ``scan_en`` low the block works as in functional operation, except that each reset pin bypasses its synchronizer. A reset then acts at the first edge of its clock after its pin changes, in place of the third or fourth. The first ``clk`` edge after ``rst_n`` falls clears ``tower_out_valid``, so the receiver samples it low from the second. A beat sampled at the first ``clk`` edge after ``rst_n`` rises can be accepted. The bridge's reset asserts and releases at the first ``pclk`` edge after ``presetn`` changes. The minimum lengths stay as given above.
 
 Test vectors
 ------------

@@ -329,7 +329,7 @@ Each compare-exchange of 9 bits drives 18 multiplexer selects from one comparato
 Density path and delay line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The median stage registers the median of each ring. In the look-ahead stage a ring holds its own median and the weight that it read, while the median of the ring behind it arrives in the median stage. The smoother stage keeps the median of its ring beside the density, which serves as the previous median of the next ring. The multiply stage forms the 20-bit product and the rounded pileup. The broadcast stage keeps one copy of the pileup for towers 0 to 15 and one for towers 16 to 31, each placed near its subtractors.
+The median stage registers the median of each ring. At edge 9 the look-ahead stage takes the ring's own median, its previous median and its area weight. The previous median is the old content of the look-ahead register, which is the median of the ring ahead, when the ring's link bit is set, and the ring's own median otherwise. The weight is read from the area table by the ring index and held for one more cycle to meet the density. At edge 10 the median register already holds the median of the ring behind, and the smoother reads it as the next median when that ring's link bit is set. The multiply stage forms the 20-bit product and the rounded pileup, and carries the density on to the sideband. The broadcast stage keeps one copy of the pileup for towers 0 to 15 and one for towers 16 to 31, each placed near its subtractors.
 
 The towers wait in a delay line of 12 stages of 288 flops (edges 1 to 12, 3,456 flops) and reach the output stage together with the pileup of their ring. The valid bit, the flags, the link bit and the ring index travel beside it in a control pipeline. Data flops of the network, the density path and the delay line have no reset. The control pipeline has a synchronous reset and no clock gate, so every control output is known after reset.
 
@@ -347,16 +347,16 @@ Each module is one file in ``rtl/``.
      - content
    * - ``almere_pum``
      - both
-     - top, wiring only
+     - top, wiring only. Its parameter ``KIT`` (``asap7``, ``sg13g2``, default ``generic``) selects the body of every clock gate
    * - ``pum_pkg``
      -
      - ``PHI_BINS`` (32, or 16), ``LATENCY`` = 14, widths, register addresses
    * - ``pum_framer``
      - clk
-     - input register, link bit, ring index, event, saturation and framing-error counts
+     - input register, link bit, ring index, steps of the event, saturation and framing-error counters
    * - ``pum_sort_network``
      - clk
-     - half-sorters, stride merge, reductions up to the median stage
+     - half-sorters, stride merge, reductions up to the median stage, control pipeline N2 to N7
    * - ``pum_compare_exchange``
      -
      - one compare-exchange of two bins
@@ -371,7 +371,7 @@ Each module is one file in ``rtl/``.
      - weight select and product
    * - ``pum_delay_line``
      - clk
-     - tower delay line with a clock gate for each stage
+     - tower delay line with a clock gate for each half of each stage
    * - ``pum_subtract``
      - clk
      - broadcast copies, 32 subtractors, output register
@@ -389,7 +389,7 @@ Each module is one file in ``rtl/``.
      - reset synchronizer wrapper, both edges synchronized, test-mode bypass
    * - ``pum_clock_gate``
      -
-     - clock gate wrapper with test enable, one body for each kit
+     - clock gate wrapper with test enable, the kit's cell for ``asap7`` and ``sg13g2``, a latch and an AND gate for ``generic`` (simulation)
 
 Clocks
 ------
@@ -420,11 +420,11 @@ The crossing rules below rely on ``clk`` being more than three times as fast as 
 Resets
 ------
 
-Each reset enters its own domain through a ``pum_reset_sync`` of two flops, which synchronizes both the assertion and the release. Inside each domain the reset is synchronous, so every reset path is timed and every flop except the two flops of the reset synchronizer can be a scan flop. ``test_mode`` high passes the reset port straight to the domain.
+Each reset enters its own domain through a ``pum_reset_sync`` of two flops, which synchronizes both the assertion and the release. Inside each domain the reset is synchronous, so every reset path is timed and every flop except the two flops of each reset synchronizer can be a scan flop. ``test_mode`` high passes the reset port straight to the domain.
 
 In this section the n-th edge after a change of a port is counted from the first edge that follows the change, which can still see the old level. A level change at a synchronizer input reaches the logic behind it at the third edge after the change, or the fourth if the first flop resolves to the old level.
 
-Flops with reset are the control pipeline, the framer state, the counters, the registers, the handshake flops and the state of the bridge. Flops without reset are the data flops of the network, the density path, the delay line and the output register, the address, write-data, direction and read-data flops of the bridge, and the flops of every ``pum_sync``. A synchronizer without reset never shows a reset value in place of the level that it carries.
+Flops with reset are the control pipeline, the framer state and counter steps, the counters, ``RING_COUNT`` and the area table, the handshake flops of ``pum_regs`` (armed, perform, acknowledge and core-ready) and the state of the bridge, its request, ``apb_pready`` and ``apb_pslverr``. Flops without reset are the data flops of the network, the density path, the delay line and the output register, the address, write-data, direction and read-data flops of the bridge, the copies of address, write data and direction that ``pum_regs`` captures and its read-data and error flops, and the flops of every ``pum_sync`` and ``pum_reset_sync``. A synchronizer without reset never shows a reset value in place of the level that it carries.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -505,7 +505,7 @@ All registers are in the ``clk`` domain. The bridge carries each access across a
 
 An access runs as follows.
 
-1. At the ``pclk`` edge that samples the access phase (``apb_psel`` and ``apb_penable`` high), with the bridge idle, the core-ready level high and the count after ``presetn`` complete, the bridge loads address, write data and direction, raises the request and keeps ``apb_pready`` low.
+1. At the ``pclk`` edge that samples the access phase (``apb_psel`` and ``apb_penable`` high), with the bridge idle, the core-ready level high and the acknowledge seen low at three consecutive edges since it was last seen high, the bridge loads address, write data and direction, raises the request and keeps ``apb_pready`` low. A completed access leaves that count complete by the next access phase, so only the count after ``presetn`` delays a request.
 2. ``pum_regs`` takes address, write data and direction into its own flops at the ``clk`` edge at which it first sees the synchronized request high while it is armed, and clears its armed flag. It performs the access at the next ``clk`` edge, the perform edge, where it loads the read data and the error and raises the acknowledge.
 3. The bridge, at the edge at which it sees the acknowledge high, takes the read data and the error and lowers the request.
 4. ``pum_regs``, at the edge at which it sees the request low, lowers the acknowledge and is armed again.
@@ -516,11 +516,11 @@ The multi-bit paths are launched at least two edges before the receiving logic u
 Scan and clock gating
 ---------------------
 
-Every flop is a scan flop except the four flops of the two reset synchronizers. Chains 0 to 7 hold the ``clk`` flops and chain 8 the ``pclk`` flops, so no chain crosses a clock domain and no lockup latch is needed. The flops are swapped to scan flops after the floorplan and stitched by location after the first global placement, so each ``clk`` chain collects the flops of one part of the L. With about 6,330 ``clk`` flops (the total less the ``pclk`` flops) a ``clk`` chain holds about 790 flops, and chain 8 about 90 (estimates). ``scan_out`` is tied low in the RTL and connected when the chains are stitched.
+Every flop is a scan flop except the four flops of the two reset synchronizers. Chains 0 to 7 hold the ``clk`` flops and chain 8 the ``pclk`` flops, so no chain crosses a clock domain and no lockup latch is needed. The flops are swapped to scan flops after the floorplan and stitched by location after the first global placement, so each ``clk`` chain collects the flops of one part of the L. The synthesized netlists of commit 3f5864e hold 6,485 flops to scan, 6,395 on ``clk`` and 90 on ``pclk`` (the bridge and its two synchronizers), so each ``clk`` chain holds 799 or 800 flops and chain 8 holds 90. ``scan_out`` is tied low in the RTL and connected when the chains are stitched.
 
 In the ``shift`` mode ``scan_en`` and ``test_mode`` are high by case analysis, every clock gate is open through its test enable, and ``test_mode`` bypasses the reset synchronizers.
 
-Each 288-bit stage register is clock-gated by the valid bit of the ring that it loads, through a ``pum_clock_gate`` with its test enable tied to ``scan_en``. The gate is the kit's integrated clock gate (ASAP7 ``ICGx1_ASAP7_75t_L``, IHP ``sg13g2_slgcp_1``).
+The data registers of the input, of the network stages N1 to N7, of the delay line and of the output are clock-gated by the valid bit of the ring that they load, each through a ``pum_clock_gate`` with its test enable tied to ``scan_en``. The gate is the kit's integrated clock gate (ASAP7 ``ICGx1_ASAP7_75t_L``, IHP ``sg13g2_slgcp_1``). A register that holds towers has one gate for each half of the ring, and each reduction register of N6 and N7 has one gate, 40 gates in all for either value of ``PHI_BINS``.
 
 .. list-table::
    :header-rows: 1
@@ -528,25 +528,34 @@ Each 288-bit stage register is clock-gated by the valid bit of the ring that it 
    * - register
      - loaded at edge
      - enable
+     - gates
    * - input register, 288 data flops
      - 0
      - ``tower_in_valid``
-   * - network stages N1 to N5
+     - 2
+   * - network stages N1 to N5, 288 flops each (160 with 16 bins)
      - 1 to 5
      - valid bit of the stage before
+     - 10
+   * - network stages N6 and N7, 144 and 36 flops (80 and 40 with 16 bins)
+     - 6 and 7
+     - valid bit of the stage before
+     - 2
    * - delay-line stages 1 to 12
      - 1 to 12
      - valid bit of the stage before
+     - 24
    * - output register, towers and density
      - 13
-     - valid bit of the broadcast stage
+     - valid bit of the broadcast stage, while the synchronized core reset is not asserted
+     - 2
 
-The narrower registers from N6 to the broadcast stage are not gated. The control pipeline and the output valid and flags are never gated.
+The median, look-ahead, smoother, multiply and broadcast registers are not gated. The control pipeline and the output valid and flags are never gated.
 
 Floorplan
 ---------
 
-The outline is a square box of side ``s`` without its north-west quarter, where the link-receiver block sits. The origin is the south-west corner of the box. The notch is the quarter ``0 <= x <= s/2``, ``s/2 <= y <= s``, and its inner corner is at (``s/2``, ``s/2``). The south-west, south-east and north-east quarters are called the west arm, the corner and the north arm. The notch has no rows and is kept free on every layer. ``s`` was set at RTL freeze from the scan-inserted netlist so that its cells fill 52% of the L's rows: 98.82 um on ASAP7 (box 9,765 um2) and 1,209.60 um on IHP (box 1,463,132 um2), from ``flow/outline.py`` on the synthesized netlists of commit 3f5864e. The estimates of the section Budgets were made before that.
+The outline is a square box of side ``s`` without its north-west quarter, where the link-receiver block sits. The origin is the south-west corner of the box. The notch is the quarter ``0 <= x <= s/2``, ``s/2 <= y <= s``, and its inner corner is at (``s/2``, ``s/2``). The south-west, south-east and north-east quarters are called the west arm, the corner and the north arm. The notch has no rows and is kept free on every layer. ``s`` was fixed at RTL freeze so that the cells of the synthesized netlist, with scan flops in place of its flops, fill at most 52% of the L's rows. It is 98.82 um on ASAP7 and 1,209.60 um on IHP, as the section Budgets derives.
 
 .. list-table::
    :header-rows: 1
@@ -623,7 +632,173 @@ The grid covers the L and leaves the notch empty. At the slow corner the IR-drop
 Budgets
 -------
 
-The figures in this section are estimates. The flop count and the cell area are replaced by the trial synthesis and, at RTL freeze, by the scan-inserted netlist. The stage delays are replaced by the placed timing of each build.
+The sizes in this section are measured on the synthesized netlists of the frozen RTL, commit 3f5864e (``build/pum_asap7/synth/almere_pum.v`` and ``build/pum_sg13g2/synth/almere_pum.v``), beside the estimates that were made before synthesis. The stage and port timing figures are still the estimates, and the placed and routed timing of each build replaces them (``runs/placement.rst``, ``runs/routing.rst``).
+
+Planned size
+~~~~~~~~~~~~
+
+The requirement expects about 45,000 cells on ASAP7 and about 31,000 on IHP. The specification's own estimate, made from the architecture before synthesis, was 291 input flops, 1,600 network flops, 3,456 delay-line flops, 303 output flops and about 700 flops elsewhere, and about 15,000 logic cells for the compare-exchange logic of about 190 units, the 32 subtractors and the multiplier, before scan and repair. That is about 21,400 cells.
+
+Synthesis of the frozen RTL gives 21,864 cells on ASAP7 and 23,006 on IHP, each with 6,489 flops and 40 clock gates. This is about half of the requirement's count on ASAP7 and three quarters of it on IHP, and within 8% of the specification's own estimate. The planned size is corrected to the measured counts, and ``PHI_BINS`` stays at 32. The design is neither padded nor cut to approach the requirement's counts. The specification's limits allow 44,000 cells on ASAP7 and 46,000 on IHP, about twice the measured counts. The trial synthesis before the freeze had counted 21,753 and 22,854 cells (``runs/trial_synthesis.rst``).
+
+The counts by unit come from ``make unit-counts-asap7`` and ``make unit-counts-sg13g2``, which run ``scripts/unit_counts.py`` on these netlists. The script sorts every cell into a unit by its instance name and takes its area from the kit's Liberty at the slow corner. A cell of no known unit, or one that the Liberty files do not hold, stops the count. The network's flops and clock gates, which the Liberty marks as such, are counted apart from its logic. The top level holds the cells that synthesis placed between the units and at the ports, under generated names. The script's totals equal the counts of cells, flops, clock gates, inverters and buffers and the cell area that synthesis reports for the same netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 14 14 14
+
+   * - unit
+     - flops
+     - ASAP7 cells
+     - ASAP7 area (um2)
+     - IHP cells
+     - IHP area (um2)
+   * - framer and input register (``u_framer``)
+     - 316
+     - 531
+     - 115.3
+     - 662
+     - 18,834.9
+   * - network registers, with 12 clock gates (``u_sort_network``)
+     - 1,680
+     - 1,692
+     - 493.0
+     - 1,692
+     - 82,671.3
+   * - network compare-exchanges and reductions (``u_sort_network``)
+     - 0
+     - 7,915
+     - 760.1
+     - 11,036
+     - 94,449.6
+   * - median (``u_median``)
+     - 20
+     - 115
+     - 15.3
+     - 148
+     - 2,138.3
+   * - eta smoother (``u_eta_smoother``)
+     - 38
+     - 129
+     - 20.1
+     - 183
+     - 3,183.5
+   * - area multiply (``u_area_multiply``)
+     - 41
+     - 477
+     - 63.9
+     - 799
+     - 9,232.8
+   * - delay line, with 24 clock gates (``u_delay_line``)
+     - 3,456
+     - 6,648
+     - 1,152.6
+     - 3,483
+     - 170,067.3
+   * - subtractors and output register (``u_subtract``)
+     - 338
+     - 1,401
+     - 210.8
+     - 2,052
+     - 34,033.9
+   * - register file (``u_regs``)
+     - 504
+     - 1,995
+     - 282.1
+     - 2,412
+     - 41,038.3
+   * - APB bridge (``u_apb_bridge``)
+     - 86
+     - 209
+     - 37.9
+     - 357
+     - 6,426.6
+   * - synchronizers (``pum_sync``, three)
+     - 6
+     - 10
+     - 1.9
+     - 6
+     - 293.9
+   * - reset synchronizers (``pum_reset_sync``, two)
+     - 4
+     - 6
+     - 1.3
+     - 4
+     - 196.0
+   * - top level
+     - 0
+     - 736
+     - 32.8
+     - 172
+     - 1,028.7
+   * - total
+     - 6,489
+     - 21,864
+     - 3,187.1
+     - 23,006
+     - 463,595.3
+
+The framer and the output register hold 2 clock gates each. The area is that of the synthesized cells, before the scan swap, which the section Box side adds.
+
+The estimate and the design differ as follows. The logic cells are all cells but the flops and the clock gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 18 18
+
+   * - part
+     - estimate
+     - ASAP7
+     - IHP
+   * - compare-exchanges: 176 compare-exchanges and 28 of the 30 maximum and minimum units, logic cells
+     - about 15,000 for these four parts together
+     - 7,915
+     - 11,036
+   * - median reductions: level 15 and the sum, logic cells
+     -
+     - 95
+     - 128
+   * - subtractors: 32 subtractors with clamp and saturation bypass, logic cells
+     -
+     - 1,061
+     - 1,712
+   * - multiply: weight select, product and rounding, logic cells
+     -
+     - 436
+     - 758
+   * - sum of the four parts above
+     - about 15,000
+     - 9,507
+     - 13,634
+   * - delay line, logic cells beside its flops
+     - none
+     - 3,168
+     - 3
+   * - registers: register file, bridge and synchronizers, logic cells
+     - none
+     - 1,620
+     - 2,179
+   * - the rest: framer, smoother and top level, logic cells
+     - none
+     - 1,040
+     - 661
+   * - flops
+     - 6,420
+     - 6,489
+     - 6,489
+   * - clock gates
+     - none
+     - 40
+     - 40
+   * - total
+     - about 21,400
+     - 21,864
+     - 23,006
+
+* The compare-exchanges, median reductions, subtractors and multiply take 9,507 logic cells on ASAP7 and 13,634 on IHP, against about 15,000. ASAP7 builds most multiplexer bits of a compare-exchange from one AND-OR cell (``AO32x1``, 3,670 in the network), while IHP builds them from an AND-OR-INVERT cell and an inverter (4,233 ``a22oi`` and ``a221oi`` cells and 4,919 inverters in the network). The IHP network has 39% more cells than the ASAP7 network.
+* The estimate counted the delay line as flops alone. The ASAP7 flops have only an inverted output (``DFFHQNx1``), and synthesis keeps the polarity of every register, so an inverter sits between consecutive delay-line stages on every bit (11 times 288, 3,168 cells). The same inverters follow the flops of the other units. The ASAP7 top level holds 733 inverters and buffers, 288 of them after the input register and most of the others at the output ports and between the bridge and the register file. The IHP flop has a true output, and its delay line holds only 3 buffers on the test enable of its clock gates.
+* The estimate gave no logic for the register file, the bridge, the framer and the smoother. The register file alone takes 1,491 logic cells on ASAP7 and 1,908 on IHP, for three 32-bit counters with their adders, the address decode, the 40-entry read multiplexer and the write enables of the area table.
+* The flops differ by 69, as the next table shows.
 
 Flops
 ~~~~~
@@ -632,14 +807,14 @@ Flops
    :header-rows: 1
 
    * - group
-     - ``PHI_BINS`` 32
-     - ``PHI_BINS`` 16
+     - estimate
+     - measured
    * - input register (288 data, valid, first, last)
      - 291
      - 291
    * - network, N1 to the median register
      - 1,630
-     - 930
+     - 1,630
    * - delay line, 12 stages of 288
      - 3,456
      - 3,456
@@ -648,44 +823,59 @@ Flops
      - 303
    * - control pipeline and density path
      - 180
-     - 180
-   * - area table, ring count, counters, framer state, request handling
+     - 194
+   * - area table, ring count, counters, framer state and counter steps, request capture and read data
      - 470
-     - 470
-   * - bridge and its synchronizers
+     - 519
+   * - bridge and the synchronizers
      - 90
-     - 90
+     - 96
    * - total
      - 6,420
-     - 5,720
+     - 6,489
 
-The network count is 5 stages of 288 flops, 16 lanes after level 12, 4 lanes after level 14 and the 10-bit median. With 16 bins it is 5 stages of 160 flops, 8 and 4 lanes of 10 bits and the median.
+The network count is 5 stages of 288 flops, 16 lanes after level 12, 4 lanes after level 14 and the 10-bit median. The control pipeline holds 92 flops (valid bit, flags, link bit and ring index from N1 to the median stage, then the flags up to the broadcast stage), and the density path holds 102 (medians, density, weight, pileup and their copies). The register group holds the 45 flops that capture the request's address, write data and direction in the ``clk`` domain, which the RTL gained at the freeze. The synchronizers add 10 flops to the bridge's 86. The measured counts are those of the table of units, regrouped by reading the RTL. With 16 bins the network holds 930 data flops in place of 1,630 (5 stages of 160 flops, 8 and 4 lanes of 10 bits and the median). The 16-bin setting has not been synthesized from the frozen RTL.
 
 Box side
 ~~~~~~~~
 
-The L has three quarters of the box area, so at 52% utilization the box side is ``s = sqrt(A / (0.75 * 0.52))``, where ``A`` is the cell area. ``A`` is taken with scan flops of 0.36 um2 (ASAP7) and 64 um2 (IHP), and with logic cells of 0.08 um2 and 10 um2 on average. The number of logic cells lies between about 15,000 (the compare-exchanges, the 32 subtractors and the multiplier before scan and repair) and the expected total of about 45,000 cells on ASAP7 and 31,000 on IHP less the flops.
+``flow/outline.py`` fixes the side. It reads the synthesized netlist and counts every flop at the LEF size of its scan twin (ASAP7 ``SDFH`` for ``DFFHQN``, IHP ``sg13g2_sdfrbpq`` for ``sg13g2_dfrbpq``), except the four flops of the reset synchronizers, and every other cell at its own LEF size. That gives the cell area ``A`` of the scan-inserted netlist. The side starts at ``sqrt(A / (0.75 * 0.52))``, rounded up to a whole number of double rows (0.54 um on ASAP7, 7.56 um on IHP), and grows by double rows until ``A`` is at most 52% of the area of the rows that fit in the L inside the core margin (0.54 um, 3.78 um). The notch edges then fall on row boundaries. The flow runs the script at every floorplan with the settings of ``flow/asap7/config.mk`` and ``flow/sg13g2/config.mk``, where ``PUM_FIXED_SIDE`` has held the result since the freeze, and prints its figures in the floorplan log (lines starting ``outline:``). Run on the netlists of commit 3f5864e without the fixed side, it gives the same sides and the figures of the table below. One double row less (98.28 um, 1,202.04 um) puts 52.04% and 52.38% of the rows under cells.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (``PHI_BINS`` 32)
+   * - figure
      - ASAP7
      - IHP SG13G2
-   * - scan flops, 6,420
-     - 2,311 um2
-     - 410,880 um2
-   * - logic cells, 15,000
-     - 1,200 um2
-     - 150,000 um2
-   * - logic cells, expected total less flops (38,600 / 24,600)
-     - 3,088 um2
-     - 246,000 um2
-   * - box side at 52%
+   * - cells
+     - 21,864
+     - 23,006
+   * - flops, of which swapped to scan flops
+     - 6,489, 6,485
+     - 6,489, 6,485
+   * - cell area with the scan flops
+     - 3,659.9 um2
+     - 557,875.4 um2
+   * - box side ``s``
+     - 98.82 um
+     - 1,209.60 um
+   * - area of the L, ``0.75 s^2``
+     - 7,324.0 um2
+     - 1,097,349.1 um2
+   * - area of the L's rows
+     - 7,111.8 um2
+     - 1,078,972.9 um2
+   * - utilization of the rows
+     - 51.5%
+     - 51.7%
+   * - box area ``s^2``, against the die-area goal of the specification's limits
+     - 9,765 um2, at most 9,766 um2
+     - 1,463,132 um2, at most 1,463,133 um2
+   * - side estimated before synthesis
      - 95 to 118 um
      - 1,200 to 1,300 um
 
-Wire and clock budgets use the larger side. On IHP the half-sorter buses in N6 then travel up to ``s/2``, about 650 um, and the clock reaches the far corner of the L over about 1.8 mm.
+Before synthesis the side was estimated from scan flops of 0.36 um2 (ASAP7) and 64 um2 (IHP), logic cells of 0.08 um2 and 10 um2, and a number of logic cells between 15,000 and the requirement's count less the flops. The measured side lies near the lower end of that range on both kits. With it, the half-sorter buses of N6 travel up to ``s/2``, 605 um on IHP, and the clock reaches the far corner of the L over about ``1.42 s``, 1.72 mm on IHP.
 
 Stage timing
 ~~~~~~~~~~~~
@@ -717,7 +907,7 @@ The time left for logic in each stage is the period less the setup uncertainty, 
      - about 270 ps
      - about 2,050 ps
 
-Two network levels therefore fit a stage in both builds, with the wire delay of the IHP build taking most of its slack. The weight read (about 2.2 ns on IHP) and the product with rounding (about 3.5 ns) are in separate stages for that reason. Synthesis maps with LVT cells, and SLVT cells go first to the N6, N7 and multiply paths, within the limit of 25% of ASAP7 cells.
+Two network levels therefore fit a stage in both builds, with the wire delay of the IHP build taking most of its slack. The weight read (about 2.2 ns on IHP) and the product with rounding (about 3.5 ns) are in separate stages for that reason. Synthesis maps ASAP7 with LVT and RVT cells and takes RVT wherever a path has time (92.7% of the cells of the frozen netlist). SLVT cells are left to timing repair, within the limit of 25% of ASAP7 cells.
 
 Port timing
 ~~~~~~~~~~~
@@ -745,4 +935,4 @@ Hand-off abstract
 
 Each build is handed over as a hard macro with GDS, LEF, Liberty at each corner, the final netlist, SPEF and SDC, together with the pin orders of the section Pins and the reference model. The LEF must describe the L and leave the notch free for the link-receiver block. Its ``SIZE`` is the bounding box, and the L outline is given as shapes on the ``OVERLAP`` layer that cover the three quarters of the L. The ``OBS`` shapes cover only the L, with no blockage over the notch, so the receiver can be placed in the notch and routed to the tower input pins from it.
 
-A check that places a dummy block in the notch and routes it to the tower input pins from the abstract is planned for the hand-off step. It is not built and has not been run.
+The notch check (``make notch-check-asap7``, ``make notch-check-sg13g2``) places a receiver block in the notch of a test top and routes all 291 tower inputs to it from the abstract. On the abstracts of both final layouts it routes every net with 0 violations, and it fails on an abstract that has only the ``SIZE`` box and on one whose obstructions cover the whole box. The Almere-PUM integration document, section Notch check, describes the check and its results, and ``runs/signoff_first_pass.rst``, section Run after the RTL freeze, records the passing runs.

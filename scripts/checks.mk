@@ -2,6 +2,7 @@
 CHECKS_DIR ?= build/checks
 
 .PHONY: vt-mix vt-mix-fault tm2-spacing tm2-spacing-fault latency-equal latency-equal-fault
+.PHONY: unit-counts-asap7 unit-counts-sg13g2 unit-counts-fault
 
 # ASAP7 threshold-voltage mix of a placed DEF or a netlist, the placed DEF unless DEF names one
 VT_MIX_SLVT_MAX := 25
@@ -55,3 +56,25 @@ latency-equal-fault:
 	    echo "latency-equal-fault FAIL: the check passed on the pair $$pair"; exit 1; fi; \
 	done
 	@echo "latency-equal-fault PASS: the check failed on every doctored pair"
+
+# cells, flops and cell area of each unit of a synthesized netlist, the kit's own unless
+# NETLIST names one
+UNIT_LIBERTY_asap7 = $(wildcard $(foreach vt,LVT RVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))
+UNIT_LIBERTY_sg13g2 = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+unit_counts = python3 scripts/unit_counts.py --netlist $(1) --liberty $(UNIT_LIBERTY_$(2))
+
+unit-counts-asap7 unit-counts-sg13g2: unit-counts-%:
+	@$(call unit_counts,$(or $(NETLIST),build/pum_$*/synth/almere_pum.v),$*)
+
+# an instance of no known unit and a cell of no library given, each of which must fail
+# the count by name
+unit-counts-fault:
+	@for pair in unit_prefix:u_spare._2_ unit_cell:INVx1_ASAP7_75t_X; do \
+	  netlist=tests/cases/faults/$${pair%%:*}.v; \
+	  if output=$$($(call unit_counts,$$netlist,asap7)); then \
+	    echo "unit-counts-fault FAIL: the count passed on $$netlist"; exit 1; fi; \
+	  echo "$$output"; \
+	  case "$$output" in *"$${pair#*:}"*) ;; \
+	    *) echo "unit-counts-fault FAIL: the count failed on $$netlist without naming $${pair#*:}"; exit 1;; esac; \
+	done
+	@echo "unit-counts-fault PASS: the count failed on both faulty netlists"
