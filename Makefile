@@ -71,6 +71,15 @@ $(addprefix clock-report-,$(FLOW_KITS)): clock-report-%:
 	@cat $(foreach corner,slow typical fast,$(call flow_dir,$*)/clock_$(CLOCK_STAGE)_$(corner).txt) \
 	  | tee $(call flow_dir,$*)/clock_$(CLOCK_STAGE).txt
 
+# hold endpoints by class, with the worst path of each, and the hold buffers by the class
+# of path that they serve (HOLD_STAGE: 4_1_cts_tree before the repair, a later stage after)
+HOLD_STAGE ?= 6_final
+.PHONY: $(addprefix hold-report-,$(FLOW_KITS))
+$(addprefix hold-report-,$(FLOW_KITS)): hold-report-%:
+	@$(call flow_script,$*,flow/report_hold.tcl,$(call flow_dir,$*)/hold_$(HOLD_STAGE).txt,\
+	  REPORT_STAGE=$(HOLD_STAGE) REPORT_FILE=$(CURDIR)/$(call flow_dir,$*)/hold_$(HOLD_STAGE).txt)
+	@grep -E '^(endpoints|hold_buffers)' $(call flow_dir,$*)/hold_$(HOLD_STAGE).txt
+
 # global and detailed route, antennas and fill
 $(addprefix route-,$(FLOW_KITS)): route-%: synth-%
 	$(call flow_through,$*,5_3_fillcell)

@@ -7,6 +7,19 @@ read_sdc $::env(PUM_SDC)
 # their hold repair. test_mode stays at 0: the reset bypass is bounded only in shift.
 unset_case_analysis [get_ports scan_en]
 
+# the tree before its repair, for the hold report
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
+# stream input registers clocked ahead of the mean arrival
+source [file join [file dirname [info script]] port_clock.tcl]
+
+# delay cells for the hold repair
+# The platform's dont-use list bars every cell with an xp size, the kit's delay cells
+# among them, and the repair then builds each hold delay from two or three buffers.
+if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
+
 # setup and hold at the slow and fast corners
 estimate_parasitics -placement
 repair_timing_helper

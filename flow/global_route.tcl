@@ -26,3 +26,8 @@ if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ADJUSTMENTS]} {
     set_global_routing_layer_adjustment $layers $adjustment
   }
 }
+
+# delay cells for the hold repair that follows the routing, as in cts_repair.tcl
+if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}

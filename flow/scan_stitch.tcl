@@ -109,7 +109,32 @@ proc first_stage {flop} {
   return [regexp {\.meta_q} [$flop getName]]
 }
 
-set core [synchronizer_pairs [lsort -command path_order $chains(clk)]]
+# A link between two branches of the clock tree sees their skew and the derates on both,
+# with no logic to absorb it. The registers of each clock gate therefore stay together in
+# the chain, as do the free registers of each part of the L, which the trunk feeds from one
+# buffer. The groups follow one another in the band order of their first register.
+proc clock_group {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  if {[llength [$net getBTerms]] == 0} {
+    return [$net getName]
+  }
+  lassign [$flop getLocation] x y
+  set half [expr {[[[ord::get_db_block] getDieArea] xMax] / 2}]
+  if {$y >= $half} {
+    return free_north_arm
+  }
+  return [expr {$x < $half ? "free_west_arm" : "free_corner"}]
+}
+set groups {}
+foreach flop [lsort -command path_order $chains(clk)] {
+  dict lappend groups [clock_group $flop] $flop
+}
+set grouped {}
+dict for {group flops} $groups {
+  lappend grouped {*}$flops
+}
+set core [synchronizer_pairs $grouped]
+puts "scan chains: [dict size $groups] clock groups on clk"
 set count [llength $core]
 set stitched {}
 set first 0

@@ -65,6 +65,12 @@ export CTS_ARGS = -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx
   -sink_clustering_enable -repair_clock_nets -balance_levels $(CTS_LIMITS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+# the kit's delay cells, freed for the hold repair
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+# Stream input registers clocked this far ahead of the mean arrival, at the slow corner.
+# One level of the tree gives about 30 ps. Two levels (60 ps) moved 166 hold misses onto
+# the hop into the delay line, whose clock-to-output of about 37 ps is all its hold.
+export PORT_CLOCK_LEAD = 20
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 

@@ -58,6 +58,9 @@ export CTS_ARGS = -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 s
   -sink_clustering_enable -sink_clustering_size 8 -repair_clock_nets -balance_levels $(CTS_LIMITS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+# stream input registers clocked this far ahead of the mean arrival, at the slow corner
+# (one level of the tree gives 0.13 to 0.22 ns)
+export PORT_CLOCK_LEAD = 0.1
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
 
