@@ -80,6 +80,14 @@ $(addprefix hold-report-,$(FLOW_KITS)): hold-report-%:
 	  REPORT_STAGE=$(HOLD_STAGE) REPORT_FILE=$(CURDIR)/$(call flow_dir,$*)/hold_$(HOLD_STAGE).txt)
 	@grep -E '^(endpoints|hold_buffers)' $(call flow_dir,$*)/hold_$(HOLD_STAGE).txt
 
+# worst setup paths of each clock at the slow corner (SETUP_STAGE: 4_cts, 5_1_grt or 6_final)
+SETUP_STAGE ?= 6_final
+.PHONY: $(addprefix setup-report-,$(FLOW_KITS))
+$(addprefix setup-report-,$(FLOW_KITS)): setup-report-%:
+	@$(call flow_script,$*,flow/report_setup.tcl,$(call flow_dir,$*)/setup_$(SETUP_STAGE).txt,\
+	  REPORT_STAGE=$(SETUP_STAGE) CORNERS=slow REPORT_FILE=$(CURDIR)/$(call flow_dir,$*)/setup_$(SETUP_STAGE).txt)
+	@grep -E '^(Startpoint|Endpoint)|slack' $(call flow_dir,$*)/setup_$(SETUP_STAGE).txt
+
 # global and detailed route, antennas and fill
 $(addprefix route-,$(FLOW_KITS)): route-%: synth-%
 	$(call flow_through,$*,5_3_fillcell)

@@ -78,3 +78,20 @@ unit-counts-fault:
 	    *) echo "unit-counts-fault FAIL: the count failed on $$netlist without naming $${pair#*:}"; exit 1;; esac; \
 	done
 	@echo "unit-counts-fault PASS: the count failed on both faulty netlists"
+
+# windows of the die that the ASAP7 sign-off DRC runs read, from the clips that each run
+# leaves (DRC_FOLDERS: the drc folders of the runs)
+DRC_FOLDERS ?= build/signoff/pum_asap7/drc
+drc_windows = "$${PYTHON_EXE:?the Python with the layout module}" scripts/drc_windows.py $(1)
+
+.PHONY: drc-windows drc-windows-fault
+drc-windows:
+	@$(call drc_windows,$(DRC_FOLDERS))
+
+# a clip that is no GDS, which must stop the count
+drc-windows-fault:
+	@rm -rf $(CHECKS_DIR)/faults/drc_windows && mkdir -p $(CHECKS_DIR)/faults/drc_windows
+	@echo "no layout" > $(CHECKS_DIR)/faults/drc_windows/window0.gds
+	@if $(call drc_windows,$(CHECKS_DIR)/faults/drc_windows); then \
+	  echo "drc-windows-fault FAIL: the count passed on an unreadable clip"; exit 1; fi
+	@echo "drc-windows-fault PASS: the count failed on an unreadable clip"

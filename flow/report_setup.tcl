@@ -1,0 +1,23 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(REPORT_STAGE).odb
+
+# the project's constraints over the built tree, one corner loaded, as sign-off times it
+set ::clock_tree_built 1
+read_sdc $::env(PUM_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+if {[grt::have_routes] && [string match {[56]_*} $::env(REPORT_STAGE)]} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
+
+# worst setup paths of each clock, with the clock paths and the cells' drive
+with_output_to_variable text {
+  report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {fanout cap slew} -digits 2
+}
+set out [open $::env(REPORT_FILE) w]
+puts $out $text
+close $out
