@@ -110,10 +110,14 @@ proc first_stage {flop} {
 }
 
 # A link between two branches of the clock tree sees their skew and the derates on both,
-# with no logic to absorb it. The registers of each clock gate therefore stay together in
-# the chain, as do the free registers of each part of the L, which the trunk feeds from one
-# buffer. The groups follow one another in the band order of their first register.
+# with no logic to absorb it. With SCAN_CLOCK_GROUPS set, the registers of each clock gate
+# therefore stay together in the chain, as do the free registers of each part of the L,
+# which the trunk feeds from one buffer. The groups follow one another in the band order
+# of their first register, which lengthens the chains' wire.
 proc clock_group {flop} {
+  if {![env_var_exists_and_non_empty SCAN_CLOCK_GROUPS]} {
+    return all
+  }
   set net [[$flop findITerm CLK] getNet]
   if {[llength [$net getBTerms]] == 0} {
     return [$net getName]

@@ -47,6 +47,9 @@ export PLACE_DENSITY = 0.62
 # scan stitching and placement repair
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L A Y
+# Links kept inside their clock group cut the scan-link hold buffers from 346 to 18, for
+# 2% more wire.
+export SCAN_CLOCK_GROUPS = 1
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # routing layers
@@ -71,7 +74,10 @@ export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_
 # One level of the tree gives about 30 ps. Two levels (60 ps) moved 166 hold misses onto
 # the hop into the delay line, whose clock-to-output of about 37 ps is all its hold.
 export PORT_CLOCK_LEAD = 20
-export SETUP_SLACK_MARGIN = 5
+# The repair acts only on paths under this margin, and the flow's estimate of the routed
+# slack reads 10 to 15 ps under sign-off's. At 5 ps a rebuild after the hold changes
+# left the network's two-level stage at +54 ps at sign-off, 40 ps under the earlier run.
+export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 10
 
 # global route
