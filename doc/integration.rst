@@ -1,12 +1,14 @@
 Almere-PUM integration
 ======================
 
-Almere-PUM is handed to chip integration as a hard macro, cell ``almere_pum``, of which each product carries one instance. The ASAP7 build runs at 1.0 GHz in the time-multiplexed Level-1 calorimeter trigger processor, and the IHP SG13G2 build at 166 MHz in the radiation-tolerant trigger ASIC. Both builds have the same ports, register map and latency, which the Almere-PUM interface document gives. The macro has the outline of an L. Its notch, the north-west quarter of its bounding box, holds the link receiver, and the tower inputs sit on the notch's two inner edges.
+Almere-PUM is handed to chip integration as a hard macro, cell ``almere_pum``, of which each product carries one instance. The ASAP7 build serves the time-multiplexed Level-1 calorimeter trigger processor and the IHP SG13G2 build the radiation-tolerant trigger ASIC. Both builds have the ports, register map and latency that the Almere-PUM interface document gives. The macro has the outline of an L. Its notch, the north-west quarter of its bounding box, holds the link receiver. The tower inputs sit on the notch's two inner edges, the tower outputs on the east edge, and the clocks, resets, register interface and scan ports on the south edge.
+
+A figure marked (layout of 4c99b4b) was measured on the routed layouts of the sign-off run recorded at commit 4c99b4b and changes with the layout. The command that measures it again is given beside it.
 
 Views
 -----
 
-``make views-asap7`` and ``make views-sg13g2`` write the views of a build into ``build/views/pum_asap7/`` and ``build/views/pum_sg13g2/``. Each corner is named as in the kit: ``SS``, ``TT`` and ``FF`` on ASAP7, ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` on IHP.
+``make views-asap7`` and ``make views-sg13g2`` write the views of a build into ``build/views/pum_asap7/`` and ``build/views/pum_sg13g2/`` from the flow's final layout (``6_final.def``) and the committed scripts alone. ``VIEWS_DEF`` names another DEF or database of the flow and ``VIEWS_STAGE`` another stage of its results. ``VIEWS_WORK`` names a folder for the runs' logs in place of the flow's own work folder, so that views of a kept layout can be made while the flow is rebuilt. Views of a placed layout (``VIEWS_STAGE=3_place``) have ideal clocks, estimated parasitics and no GDS, and serve only to try the chip's flow early.
 
 .. list-table::
    :header-rows: 1
@@ -17,30 +19,28 @@ Views
    * - ``almere_pum.gds``
      - the flow's final GDS, copied
    * - ``almere_pum.lef``
-     - abstract with the L outline (see Outline and obstructions)
+     - abstract with the L outline (section Placement)
    * - ``almere_pum_CORNER.lib``
-     - timing model of one corner (see Timing views)
+     - timing model of one corner (section Timing views)
+   * - ``almere_pum_CORNER.spef``
+     - parasitics of one corner, those from which its model was written
    * - ``almere_pum.v``
      - netlist of the logic, without taps, fillers, decaps and antenna diodes
    * - ``almere_pum_physical.v``
      - netlist of every cell, with the supply connections
-   * - ``almere_pum_CORNER.spef``
-     - parasitics of one corner
    * - ``almere_pum.sdc``
-     - the functional constraints (``constraints/func.sdc``) as the timer read them on the layout, with the kit's figures filled in and the port budgets referred to the clock tree
+     - the functional constraints (``constraints/func.sdc``) as the timer read them on the layout, with the kit's figures filled in and the port delays referred to registers of the clock tree
    * - ``almere_pum_pins.csv``
      - pin order, the same rows as ``doc/pins/pum_KIT.csv``
-   * - ``asap7_tech_1x_201209_overlap.lef``
-     - ASAP7 only: the kit's technology LEF with its OVERLAP layer defined
    * - ``manifest.txt``
      - SHA-256 of the source layout and of every view
 
-The views come from the flow's final layout (``6_final.def``). ``VIEWS_STAGE`` names another stage of the flow's results, and ``VIEWS_DEF`` a DEF or database of the flow. A database is read by the place-and-route tool itself, and its DEF is written beside the views for the scripts that read DEF. Views of a placed layout (``make views-asap7 VIEWS_STAGE=3_place``) have ideal clocks and estimated parasitics and no GDS, and serve only to try the chip's flow early.
+The corners carry the kit's names: ``SS``, ``TT`` and ``FF`` on ASAP7, ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` on IHP. Beside the views, ``work/`` keeps the extracted parasitics, each corner's worst paths (``timing_CORNER.txt``) and the models as the place-and-route tool wrote them, ``notch/`` the notch check and ``compare/`` the comparison with sign-off. None of these is part of the hand-off.
 
-A run takes about 20 seconds on either routed build and 13 seconds on a placed one. It fails when the notch check fails, when the layout's pins differ from ``doc/pins/``, and when the final stage has no GDS. The scripts are in ``flow/views/``: ``abstract.tcl`` and ``abstract_outline.py`` for the LEF, ``timing.tcl`` for each corner, ``netlist.tcl`` for the netlists and the SDC, and ``pin_order.py``. Each corner's worst setup and hold paths are kept in ``work/timing_CORNER.txt``.
+A run takes about 25 seconds on either routed build (layout of 4c99b4b, ``make views-KIT``). It fails when the notch check fails, when the layout's pins differ from ``doc/pins/``, when the final stage has no GDS and when the constraints hold a derate that the models cannot carry. The scripts are in ``flow/views/``: ``abstract.tcl`` and ``abstract_outline.py`` for the LEF, ``parasitics.tcl`` for the SPEF files, ``timing.tcl`` for each corner's model, ``netlist.tcl`` for the netlists and the SDC, ``pin_order.py``, and ``compare_signoff.py`` with ``signoff_ports.tcl`` for the comparison with sign-off.
 
-Outline and obstructions
-------------------------
+Placement
+---------
 
 A LEF macro has a rectangular ``SIZE``, which is the bounding box of side ``s``. The L is given by two rectangles on the technology's OVERLAP layer in ``OBS``: the southern half, ``(0, 0)`` to ``(s, s/2)``, and the north arm, ``(s/2, s/2)`` to ``(s, s)``. A placer that honours OVERLAP shapes lets another block sit in the notch. Every routing layer from the lowest up to that of the supply pins is obstructed over the same two rectangles and nowhere else, so the notch is free on every layer. The obstructions cover the pins as well, which the routers reach from the pin's outer end.
 
@@ -62,11 +62,14 @@ A LEF macro has a rectangular ``SIZE``, which is the bounding box of side ``s``.
    * - free over the L
      - Pad
      - TopMetal2
+   * - free in the notch
+     - every layer
+     - every layer
    * - OVERLAP layer
      - not defined by the kit, see below
      - defined by the kit
 
-The side is set at RTL freeze. Until then it follows the synthesized netlist, and the ``SIZE`` of the LEF is the figure to use.
+The macro is placed in orientation N only, because the notch and the pin edges are fixed to it. Its pins are centred on the tracks of its own layout, which section Pins gives from the macro's origin. The chip's tracks of the pin layers meet them when the origin is placed so that the chip's track grid, seen from it, is the block's. The side was fixed at RTL freeze, and the ``SIZE`` of the LEF is the figure to use.
 
 ASAP7's technology LEF (``asap7_tech_1x_201209.lef``) has its OVERLAP layer commented out, and a LEF of a block can't add a layer to the technology. The chip's ASAP7 technology LEF must therefore define it::
 
@@ -74,14 +77,14 @@ ASAP7's technology LEF (``asap7_tech_1x_201209.lef``) has its OVERLAP layer comm
       TYPE OVERLAP ;
     END OVERLAP
 
-``asap7_tech_1x_201209_overlap.lef`` in the views is the kit's file with these three lines added before the first layer. With the kit's file as it is, the place-and-route tool leaves out the OVERLAP shapes, and the macro then claims its whole bounding box. OpenROAD 26Q2 warns (``ODB-0176``) and drops every obstruction of the macro.
+With the kit's file as it is, the place-and-route tool leaves out the OVERLAP shapes, and the macro then claims its whole bounding box. OpenROAD 26Q2 warns (``ODB-0176``) and drops every obstruction of the macro. The notch check reads a copy of the kit's file with these three lines added before the first layer, which it writes into its own results.
 
 The abstract of the routed IHP build carries the antenna figures of its ports (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA`` and the partial metal areas). ASAP7's cell LEFs have none, and so neither has its abstract.
 
 Pins
 ----
 
-The pin order is the one that the Almere-PUM specification gives in section Floorplan, Pins. ``doc/pins/pum_asap7.csv`` and ``doc/pins/pum_sg13g2.csv`` give every signal pin with its edge, its place along the edge, the centre of its shape and its layer. Every pin is a rectangle inside the L with one side on the L's edge.
+The pin order is the one that the Almere-PUM specification gives in section Floorplan, Pins. ``doc/pins/pum_asap7.csv`` and ``doc/pins/pum_sg13g2.csv`` give every signal pin with its edge, its place along the edge, the centre of its shape and its layer. Every pin is a rectangle inside the L with one side on the L's edge, centred on a track of its layer.
 
 .. list-table::
    :header-rows: 1
@@ -90,35 +93,35 @@ The pin order is the one that the Almere-PUM specification gives in section Floo
    * - edge
      - where
      - pins
-     - ASAP7 layer, shape
-     - IHP layer, shape
+     - ASAP7 layer, shape, tracks
+     - IHP layer, shape, tracks
    * - ``notch_north``
      - ``y = s/2``, ``0 < x < s/2``, facing north into the notch
      - 147
-     - M5, 0.024 x 0.192 um
-     - Metal2, 0.2 x 1.92 um
+     - M5, 0.024 x 0.192 um, ``x = 0.012 + 0.048 k``
+     - Metal2, 0.2 x 1.92 um, ``x = 0.48 k``
    * - ``notch_west``
      - ``x = s/2``, ``s/2 < y < s``, facing west into the notch
      - 144
-     - M4, 0.192 x 0.024 um
-     - Metal3, 1.68 x 0.2 um
+     - M4, 0.192 x 0.024 um, ``y = 0.012 + 0.048 k``
+     - Metal3, 1.68 x 0.2 um, ``y = 0.42 k``
    * - ``east``
      - ``x = s``
      - 303
-     - M4, 0.192 x 0.024 um
-     - Metal3, 1.68 x 0.2 um
+     - M4, as above
+     - Metal3, as above
    * - ``south``
      - ``y = 0``
      - 105
-     - M5, 0.024 x 0.192 um
-     - Metal2, 0.2 x 1.92 um
+     - M5, as above
+     - Metal2, as above
 
 The 291 tower inputs (``tower_in_data``, ``tower_in_valid``, ``tower_in_first`` and ``tower_in_last``) are the pins of the two notch edges.
 
-Supply pins
------------
+Supply
+------
 
-``VDD`` and ``VSS`` are vertical stripes of the block's grid. Stripes over the west arm end short of the notch, and all others run from the south edge of the box to its north edge.
+``VDD`` and ``VSS`` are vertical stripes of the block's grid. Stripes over the west arm end short of the notch, and all others run nearly the full height of the box.
 
 .. list-table::
    :header-rows: 1
@@ -144,55 +147,255 @@ Supply pins
    * - first ``VDD`` stripe, left edge
      - x = 8.545 um
      - x = 22.04 um
+   * - stripes span in y
+     - 0.531 to 98.289 um
+     - 3.15 to 1,206.45 um (``VSS``), 3.56 to 1,206.04 um (``VDD``)
    * - end of the west-arm stripes
      - y = 48.41 um
      - y = 603.16 um
+   * - static drop limit of the block
+     - 3% of the supply
+     - 2% of the supply
 
-Timing views
-------------
+The static drop was judged from feed points that stand for the chip's supply, and the chip must feed the stripes at least as densely. On ASAP7 they are flip-chip bumps on a 25 um checkerboard, so that each rail's bumps stand 50 um apart, with 16 um pads. Each feed point is an M9 stripe of the bump's rail under its pad, 8 on ``VDD`` and 10 on ``VSS``. On IHP the chip's TopMetal2 straps run east to west over the block with each rail every 151.2 um, ``VDD`` and ``VSS`` interleaved. Each feed point is a crossing with a TopMetal1 stripe of the same rail, where a TopVia2 joins them, 96 on each rail. ``flow/feed_points.py`` writes the lists from the final DEF (``--bumps 25 --pad 16`` and ``--chip-straps 151.2``), and ``signoff/pum_asap7.toml`` and ``signoff/pum_sg13g2.toml`` hold them under ``[power] sources``. The block's own drop from these points was 1.34% (9.4 mV) on ASAP7 and 0.12% (1.4 mV) on IHP (layout of 4c99b4b, ``signoff run``, figure ``ir_drop_pct``). The chip's drop to the feed points adds to it.
 
-Each corner's model is written by ``write_timing_model`` in a session of its own, with that corner's cell libraries alone loaded. With several corners in one session, every model would get the slow corner's clock-to-output. The constraints are ``constraints/func.sdc`` without its ``set_driving_cell`` lines, because the driver of the clock port would otherwise enter every arc of the model. The chip's own constraints give the drivers. On the routed layout the clocks are propagated and the parasitics extracted with the kit's rules.
+Clocks
+------
+
+The chip drives both clocks at their pins. ``clk`` clocks the tower stream, the register file and scan chains 0 to 7, and ``pclk`` clocks the APB bridge and chain 8. Their frequencies in each mode are given in the Almere-PUM specification, section Clocks, and the views' ``almere_pum.sdc`` declares the functional ones. The block divides no clock. Its clock gates sit inside its own trees. The paths between the two clocks run between registers inside the block, where its constraints bound them, so they have no arc in the models and the chip needs no constraint between the two clocks for this block.
+
+The insertion delays of the trees stand in the models as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin. For a rising edge arriving with no slew at the pin they are:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - ASAP7 cells
-     - ASAP7 extraction rules
-     - IHP cells
-     - IHP extraction rules
+     - ASAP7 ``clk``
+     - ASAP7 ``pclk``
+     - IHP ``clk``
+     - IHP ``pclk``
    * - slow
-     - SS, 0.63 V, 100 C
-     - ``rcx_patterns.rules`` of the platform
-     - 1.08 V, 125 C
-     - ``ihp-sg13g2.max.magic.rules``
-   * - typical
-     - TT, 0.70 V, 25 C
-     - the same
-     - 1.20 V, 25 C
-     - ``ihp-sg13g2.nom.magic.rules``
+     - 179 to 246 ps
+     - 55 to 67 ps
+     - 1,208 to 1,469 ps
+     - 333 to 397 ps
    * - fast
-     - FF, 0.77 V, 0 C
-     - the same
-     - 1.32 V, -40 C
-     - ``ihp-sg13g2.min.magic.rules``
+     - 106 to 148 ps
+     - 34 to 42 ps
+     - 519 to 662 ps
+     - 151 to 182 ps
 
-ASAP7 has a single set of extraction rules, so its three SPEF files hold the same parasitics and its corners differ in the cells alone. The ASAP7 models count in ps and fF, the IHP models in ns and pF.
+These carry the early derate on the minimum and the late derate on the maximum (layout of 4c99b4b, ``make views-compare-KIT``, lines ``insertion delay``). The typical models hold theirs too. The block's registers see a clock edge later than its pin by these delays, so the tower inputs need their data held up to 168 ps (ASAP7 SS) and 1,079 ps (IHP slow) after the edge at the pin (section Timing views). The chip's tree therefore clocks the sender about as late as the block's registers, or the chip pays that hold on its wires.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the APB bridge. Both are active low and may change at any time, and each enters its domain through a two-flop synchronizer for both edges, which ``test_mode`` bypasses. What each reset does and its minimum low time are given in the Almere-PUM interface document, section Resets. In the models each reset pin has a setup check to its clock and no hold check, taken from the bound of one clock period that the constraints put on its wire inside the block. Since the reset is synchronized inside, the chip may treat the pin as asynchronous and bound its own wire in the same way.
+
+Timing views
+------------
+
+The block was closed against port budgets that count from the mean clock arrival at its registers, as the constraints set them with sign-off's ``at_mean_arrival``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - maximum delay outside, ASAP7
+     - maximum delay outside, IHP
+   * - ``tower_in_*``
+     - ``clk``
+     - 400 ps
+     - 2.4 ns
+   * - ``tower_out_*``
+     - ``clk``
+     - 500 ps
+     - 3.0 ns
+   * - ``apb_*``, ``scan_in[8]``, ``scan_out[8]``
+     - ``pclk``
+     - 2.25 ns
+     - 9.0 ns
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+     - 450 ps
+     - 2.7 ns
+
+Every minimum delay outside is 0. The models turn these paths into arcs that count from the clock pin of the macro. Their worst values over the bits of each port group, at the slews and loads that the constraints give the ports (drivers ``BUFx2_ASAP7_75t_R`` and ``sg13g2_buf_2``, loads of 4 fF and 20 fF), are below (layout of 4c99b4b, ``make views-compare-KIT``). A setup or hold value is the time by which the data at the pin must lead or follow the clock edge at the clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ASAP7 SS
+     - ASAP7 FF
+     - IHP slow
+     - IHP fast
+   * - ``tower_in_*``, setup / hold
+     - ``clk``
+     - -16 / 168 ps
+     - -24 / 107 ps
+     - 38 / 1,079 ps
+     - -58 / 496 ps
+   * - ``apb_*`` inputs, setup / hold
+     - ``pclk``
+     - 392 / 13 ps
+     - 190 / 19 ps
+     - 3,148 / -49 ps
+     - 1,226 / -9 ps
+   * - ``scan_in[7:0]``, setup / hold
+     - ``clk``
+     - -42 / 157 ps
+     - -45 / 101 ps
+     - -213 / 1,078 ps
+     - -191 / 492 ps
+   * - ``scan_in[8]``, setup / hold
+     - ``pclk``
+     - 37 / 11 ps
+     - 13 / 17 ps
+     - 135 / 35 ps
+     - 28 / 36 ps
+   * - ``tower_out_*``, clock to output max / min
+     - ``clk``
+     - 446 / 326 ps
+     - 236 / 177 ps
+     - 2,492 / 1,787 ps
+     - 1,026 / 765 ps
+   * - ``apb_prdata``, clock to output max / min
+     - ``pclk``
+     - 313 / 212 ps
+     - 150 / 109 ps
+     - 1,530 / 956 ps
+     - 591 / 396 ps
+   * - ``apb_pready``, ``apb_pslverr``, clock to output max / min
+     - ``pclk``
+     - 286 / 233 ps
+     - 139 / 119 ps
+     - 1,706 / 1,287 ps
+     - 652 / 505 ps
+   * - ``scan_out[7:0]``, clock to output max / min
+     - ``clk``
+     - 507 / 325 ps
+     - 268 / 182 ps
+     - 3,161 / 1,878 ps
+     - 1,261 / 802 ps
+   * - ``scan_out[8]``, clock to output max / min
+     - ``pclk``
+     - 260 / 215 ps
+     - 130 / 111 ps
+     - 1,518 / 1,303 ps
+     - 584 / 504 ps
+
+Each corner's model is written by the place-and-route tool's ``write_timing_model`` in a session of its own, with that corner's cell libraries alone loaded, on the routed layout with propagated clocks. With several corners in one session, every model would get the slow corner's clock-to-output. The constraints are ``constraints/func.sdc`` without its ``set_driving_cell`` lines, because the driver of the clock pin would otherwise enter every arc of the model. The chip's own constraints give the drivers.
+
+The models are written to agree with the block's sign-off, in three ways:
+
+- The parasitics are sign-off's. OpenROAD extracts the routed layout once with the rules and via resistances that sign-off uses, and each corner's SPEF file is that extraction with its capacitance scaled as sign-off scales it. The model of each corner is written from that corner's file, which is handed over with it.
+- Every arc carries the constraints' 5% derates. The tool applies them to the setup and hold checks but leaves its delay arcs nominal, so the clock-to-output arcs and the clock tree paths are scaled afterwards, the late tables by 1.05 and the early ones by 0.95 (``tools/views.tcl``). A comment at the head of each model names the factors.
+- ``make views-compare-KIT VIEWS_SIGNOFF=FOLDER`` compares the models of the slow and fast corners with the same paths in sign-off's own timing session of the same layout, read from sign-off's output folder. It fails where a model's setup or hold is smaller than sign-off's, its maximum clock-to-output smaller or its minimum larger, by more than 1 ps at any bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cells
+     - extraction rules
+     - capacitance
+   * - ASAP7 SS, TT and FF, 0.63 V 100 C, 0.70 V 25 C, 0.77 V 0 C
+     - the kit's SS, TT and FF
+     - ``rcx_patterns.rules`` of the platform, vias of 17.2 ohm (V1 to V3), 11.8 ohm (V4, V5), 8.2 ohm (V6, V7) and 6.3 ohm (V8, V9)
+     - as extracted at every corner
+   * - IHP slow, 1.08 V 125 C
+     - the kit's slow corner
+     - ``IHP_rcx_patterns.rules``, vias as in the kit's technology LEF
+     - 1.12 times the extracted
+   * - IHP typical, 1.20 V 25 C
+     - the kit's typical corner
+     - the same
+     - as extracted
+   * - IHP fast, 1.32 V -40 C
+     - the kit's fast corner
+     - the same
+     - 0.88 times the extracted
+
+ASAP7 has a single set of extraction rules, so its three SPEF files hold the same parasitics and its corners differ in the cells alone. On the layout of 4c99b4b the models of both builds lie within 1 ps of sign-off at every port bit of the slow and fast corners, and no group's worst value lies more than 0.7 ps on the optimistic side (``runs/views_against_signoff.rst``). The remainder comes from the tables and the timer. At the slews of their index points the ASAP7 checks lie at most 0.07 ps under sign-off's and the IHP checks 0.55 ps, and between those points a linear reading puts the ASAP7 checks up to 0.9 ps under. The typical models were not compared.
+
+Three points matter when the chip is timed with the models:
+
+- The clock-to-output arcs already hold the block's derates. A chip run that derates all cell delays derates them a second time unless the macro's cell is excluded (``set_timing_derate -cell_delay -late 1.0`` and ``-early 1.0`` on ``almere_pum``). The setup and hold checks are not touched by cell-delay derates.
+- The models hold no clock uncertainty. The chip's own uncertainty applies to the paths through them.
+- The clock-to-output arcs run from the macro's clock pin through its tree. OpenSTA reads them so with propagated clocks. With ideal clocks it takes the insertion delay off each arc, so the chip is timed with propagated clocks. An output pin's ``capacitance`` is the block's wire to the port, which the timer adds to the load outside.
 
 The models describe the functional mode:
 
 - ``scan_en`` and ``test_mode`` are held at 0, so they have no arcs, and scan shift is not modelled.
 - ``scan_in`` has setup and hold checks to its clock, and ``scan_out`` a clock-to-output arc.
-- ``rst_n`` and ``presetn`` have a setup check only, since the constraints bound them with a maximum delay and release their hold.
 - Path exceptions that have ``-to`` or ``-through`` are left out of the models. These are the bounds on the crossings between the APB bridge and the register file, which run between registers inside the block and so have no arc in a model.
-- ``clk`` and ``pclk`` carry the insertion delay of the block's clock trees (``max_clock_tree_path``, ``min_clock_tree_path``).
+- The ASAP7 models count in ps and fF, the IHP models in ns and pF.
+
+Scan
+----
+
+The chains are those of the Almere-PUM specification, section Scan and clock gating. In the ``shift`` mode the chip holds ``scan_en`` and ``test_mode`` high and runs both clocks at the shift frequency of the specification's section Clocks. ``test_mode`` alone, with ``scan_en`` low, takes each reset pin past its synchronizer, as the interface document gives in section Resets, Test mode. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. ``constraints/shift.sdc`` times the shift mode in the block, which the views do not model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops, ASAP7
+     - flops, IHP
+     - ``scan_out`` on ASAP7
+   * - 0, 1
+     - ``clk``
+     - 799 each
+     - 799 each
+     - inverted
+   * - 2
+     - ``clk``
+     - 800
+     - 800
+     - true
+   * - 3, 4
+     - ``clk``
+     - 799 each
+     - 799 each
+     - inverted
+   * - 5
+     - ``clk``
+     - 800
+     - 800
+     - true
+   * - 6
+     - ``clk``
+     - 799
+     - 799
+     - inverted
+   * - 7
+     - ``clk``
+     - 800
+     - 800
+     - true
+   * - 8
+     - ``pclk``
+     - 90
+     - 90
+     - true
+
+Every chain of IHP leaves at its true level. ASAP7's scan flops have an inverted output only, so a chain leaves at its true or inverted level as the inversions along it add up. The lengths and polarities were traced in the final netlists, 6,485 flops in all (layout of 4c99b4b, ``scripts/scan_chains.py --netlist 6_final.v --stitch-log none``).
+
+Threshold voltages
+------------------
+
+The IHP build has one threshold voltage. The ASAP7 build mixes three. Of its 24,653 logic cells, leaving out taps, fillers and decaps, 1,711 (6.9%) are SLVT, 3,069 (12.4%) LVT and 19,873 (80.6%) RVT, against the specification's limit of 25% SLVT (layout of 4c99b4b, ``make vt-mix DEF=6_final.def``).
 
 Notch check
 -----------
 
 ``make notch-check-asap7`` and ``make notch-check-sg13g2`` try the abstract as the chip will use it. ``tests/notch/notch_top.py`` writes a test top from the abstract and the layout's DEF: the macro at the origin, and a receiver block (``notch_receiver``) in the notch, drawn back from the notch's inner edges by a channel of 2 um on ASAP7 and 10 um on IHP. The receiver has an output pin facing each of the 291 tower inputs, on the same layer and track, and a net joins each pair. ``tests/notch/notch_check.tcl`` then reads the technology LEF, the abstract and the receiver, checks the placement, and routes the nets globally and in detail in the place-and-route tool.
 
-The check fails on an overlap of the two blocks, on a violation left by the detailed router, on an open net and on a net without wire. Its results go to ``build/views/pum_KIT/notch/``. ``NOTCH_LEF`` runs it on another abstract. ``make views-KIT`` runs it on every abstract that it writes.
+The check fails on an overlap of the two blocks, on a violation left by the detailed router, on an open net and on a net without wire. Its results go to ``build/views/pum_KIT/notch/``. ``NOTCH_LEF`` runs it on another abstract and ``NOTCH_DIR`` into another folder. ``make views-KIT`` runs it on every abstract that it writes. ``make notch-check-fault-KIT`` runs it on the tool's abstract before the outline is applied (``work/almere_pum_raw.lef``) and passes only when the check fails there on the overlap and on router violations.
 
 .. list-table::
    :header-rows: 1
@@ -200,10 +403,10 @@ The check fails on an overlap of the two blocks, on a violation left by the deta
    * - abstract
      - ASAP7
      - IHP SG13G2
+   * - L outline, routed layout (layout of 4c99b4b)
+     - passes
+     - passes
    * - L outline, placed layout
-     - passes
-     - passes
-   * - L outline, routed layout
      - passes
      - passes
    * - SIZE only, no OVERLAP shapes
@@ -212,10 +415,10 @@ The check fails on an overlap of the two blocks, on a violation left by the deta
    * - OVERLAP shapes, obstructions over the whole box
      - fails with 291 violations
      - fails with 1,455 violations
-   * - the tool's abstract as written, with neither
+   * - the tool's abstract as written, with neither (layout of 4c99b4b)
      - fails on the overlap and with 291 violations
      - fails on the overlap and with 1,228 violations
 
-A passing run takes about 3 seconds, of which the routing takes 0.1 seconds. The failing abstracts were made from those of the placed layouts, by deleting the OVERLAP rectangles and by taking the tool's abstract before the outline is applied (``work/almere_pum_raw.lef``).
+The rows without a commit were run on abstracts of the placed layouts and not on the layout of 4c99b4b. A passing run takes a few seconds, of which the routing takes 0.1 seconds.
 
-On IHP the global router reports overflow on 156 gcell edges at the tower inputs, because the inner edges of the L, at 604.8 um, fall on the boundary of its 7.2 um gcells, and it then sees no room in a pin's gcell. The detailed router routes every net clean all the same. On ASAP7, whose inner edges fall inside a gcell, there is no overflow. A chip flow that stops on global-route overflow will need to allow it there, or to place the macro so that its inner edges are off the gcell grid. OpenROAD 26Q2 routes both tops clean too, with an overflow of its own on IHP, but its ``check_placement`` reports no overlap of two fixed blocks even with the SIZE-only abstract, so in OpenROAD this check proves the routing alone.
+On IHP the global router reports overflow on 156 gcell edges at the tower inputs (layout of 4c99b4b). The inner edges of the L, at 604.8 um, fall on the boundary of its 7.2 um gcells (84 of them), and it then sees no room in a pin's gcell. The detailed router routes every net clean all the same. On ASAP7, whose inner edges fall inside a gcell, there is no overflow. A chip flow that stops on global-route overflow will need to allow it there, or to place the macro so that its inner edges are off the gcell grid. OpenROAD 26Q2 routes both tops clean too, with an overflow of its own on IHP, but its ``check_placement`` reports no overlap of two fixed blocks even with the SIZE-only abstract, so in OpenROAD this check proves the routing alone.

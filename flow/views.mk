@@ -3,16 +3,19 @@
 VIEWS_KITS := asap7 sg13g2
 VIEWS_STAGE ?= 6_final
 
-# corners: name, the flow variable that lists its Liberty files, extraction rules
-# ASAP7 ships one set of extraction rules, so its three corners differ in the cells alone.
-VIEWS_CORNERS_asap7 := \
-  SS:WC_NLDM_LIB_FILES:$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-  TT:TC_NLDM_LIB_FILES:$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-  FF:BC_NLDM_LIB_FILES:$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-VIEWS_CORNERS_sg13g2 := \
-  slow_1p08V_125C:SLOW_LIB_FILES:$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.max.magic.rules \
-  typ_1p20V_25C:TYP_LIB_FILES:$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.nom.magic.rules \
-  fast_1p32V_m40C:FAST_LIB_FILES:$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.min.magic.rules
+# corners: name, the flow variable that lists its Liberty files, and the factor on the
+# extracted capacitance. The parasitics are extracted once, with the rules and via
+# resistances that sign-off takes, and each corner scales the capacitance as sign-off does:
+# IHP by 12% from the nominal rules, ASAP7, which has one set of rules, not at all.
+VIEWS_CORNERS_asap7 := SS:WC_NLDM_LIB_FILES:1 TT:TC_NLDM_LIB_FILES:1 FF:BC_NLDM_LIB_FILES:1
+VIEWS_CORNERS_sg13g2 := slow_1p08V_125C:SLOW_LIB_FILES:1.12 typ_1p20V_25C:TYP_LIB_FILES:1 \
+  fast_1p32V_m40C:FAST_LIB_FILES:0.88
+VIEWS_RULES_asap7 := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+VIEWS_RULES_sg13g2 := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# ASAP7's technology LEF gives its vias no resistance. These are the ohms a cut that sign-off
+# sets, the same as the platform's setRC.tcl up to V8. IHP's LEF has its own.
+VIEWS_VIA_OHMS_asap7 := V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+VIEWS_VIA_OHMS_sg13g2 :=
 
 # notch check: channel between the receiver and the L, in um, and the tower inputs
 NOTCH_CHANNEL_asap7 := 2
@@ -21,36 +24,54 @@ NOTCH_INPUTS := 291
 
 views_dir = build/views/pum_$(1)
 views_design = $(abspath $(or $(VIEWS_DEF),$(call flow_results,$(1))/$(VIEWS_STAGE).def))
-views_def = $(if $(filter %.odb,$(call views_design,$(1))),$(call views_dir,$(1))/work/almere_pum.def,\
-  $(call views_design,$(1)))
+views_def = $(strip $(if $(filter %.odb,$(call views_design,$(1))),$(call views_dir,$(1))/work/almere_pum.def,\
+  $(call views_design,$(1))))
 views_field = $(word $(2),$(subst :, ,$(1)))
 
-# one script in the flow's environment, on the design that the variables above name
-views_script = $(call flow_script,$(1),$(2),$(3),VIEWS_DESIGN=$(call views_design,$(1)) \
-  VIEWS_DIR=$(CURDIR)/$(call views_dir,$(1)) VIEWS_TOOL_TCL=$(CURDIR)/tools/views.tcl $(4))
+# One script in the flow's environment, on the design that the variables above name. Its
+# logs go to the flow's work folder, or to VIEWS_WORK, which keeps a rebuilt flow apart.
+VIEWS_WORK ?=
+views_work = $(abspath $(or $(VIEWS_WORK),$(call flow_dir,$(1))))
+views_logs = $(call views_work,$(1))/logs/$(FLOW_PLATFORM_$(1))/almere_pum/base
+views_script = rm -f $(3); \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(call views_work,$(1)) $(call flow_tool_args,$(1)) "SCAN_KEEP=$(scan_keep)" run \
+  RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $(2))) \
+  VIEWS_DESIGN=$(call views_design,$(1)) VIEWS_DIR=$(CURDIR)/$(call views_dir,$(1)) \
+  VIEWS_TOOL_TCL=$(CURDIR)/tools/views.tcl $(4) > /dev/null; \
+  test -s $(3) || { tail -20 $(call views_logs,$(1))/$(basename $(notdir $(2))).log; echo "$(2) did not finish"; exit 1; }
 
 .PHONY: $(addprefix views-,$(VIEWS_KITS)) $(addprefix views-lef-,$(VIEWS_KITS)) \
-  $(addprefix pin-order-,$(VIEWS_KITS)) $(addprefix notch-check-,$(VIEWS_KITS))
+  $(addprefix pin-order-,$(VIEWS_KITS)) $(addprefix notch-check-,$(VIEWS_KITS)) \
+  $(addprefix notch-check-fault-,$(VIEWS_KITS)) $(addprefix views-compare-,$(VIEWS_KITS))
 
 $(addprefix views-lef-,$(VIEWS_KITS)): views-lef-%:
 	@test -f $(call views_design,$*) || { echo "views: $(call views_design,$*) is missing;" \
 	  "route the build, or name a stage as VIEWS_STAGE=3_place"; exit 1; }
 	@mkdir -p $(call views_dir,$*)
 	@$(call views_script,$*,flow/views/abstract.tcl,$(call views_dir,$*)/almere_pum.lef)
-	@grep "^abstract" $(call flow_logs,$*)/abstract.log
+	@grep "^abstract" $(call views_logs,$*)/abstract.log
 
 # The timing views are written from the constraints without their driving cells, since the
 # clock port's driver would enter every arc of the model. Each corner gets a session of its
 # own, because with several corners loaded every view takes the slow clock-to-output.
+# OpenROAD extracts the parasitics, as sign-off does. From the same rules the router's own
+# extraction read 12% more capacitance than sign-off's on ASAP7 and 4% more on IHP, spread
+# unevenly over the nets, and its models were up to 6 ps (ASAP7) and 24 ps (IHP) optimistic
+# at the ports (runs/views_against_signoff.rst).
 $(addprefix views-,$(VIEWS_KITS)): views-%: views-lef-% notch-check-%
 	@awk '/^[ \t]*set_driving_cell/ { dropped++; next } { print } END { exit !dropped }' \
 	  constraints/func.sdc > $(call views_dir,$*)/work/timing_views.sdc \
 	  || { echo "views: constraints/func.sdc has no set_driving_cell line to leave out"; exit 1; }
+	@$(call views_script,$*,flow/views/parasitics.tcl,$(call views_dir,$*)/work/parasitics.txt,\
+	  OPENROAD_EXE=$$(command -v openroad) VIEWS_LAYOUT_DEF=$(call views_def,$*) VIEWS_RULES=$(VIEWS_RULES_$*) \
+	  "VIEWS_VIA_OHMS=$(VIEWS_VIA_OHMS_$*)" \
+	  "VIEWS_SCALES=$(foreach corner,$(VIEWS_CORNERS_$*),$(call views_field,$(corner),1) $(call views_field,$(corner),3))")
+	@cat $(call views_dir,$*)/work/parasitics.txt
 	@$(foreach corner,$(VIEWS_CORNERS_$*),\
 	  $(call views_script,$*,flow/views/timing.tcl,\
 	    $(call views_dir,$*)/almere_pum_$(call views_field,$(corner),1).lib,\
-	    VIEWS_CORNER=$(call views_field,$(corner),1) \
-	    VIEWS_LIBRARIES=$(call views_field,$(corner),2) VIEWS_RULES=$(call views_field,$(corner),3) \
+	    VIEWS_CORNER=$(call views_field,$(corner),1) VIEWS_LIBRARIES=$(call views_field,$(corner),2) \
 	    VIEWS_SDC=$(CURDIR)/$(call views_dir,$*)/work/timing_views.sdc);)
 	@$(call views_script,$*,flow/views/netlist.tcl,$(call views_dir,$*)/almere_pum.sdc,\
 	  VIEWS_LIBRARIES=$(call views_field,$(firstword $(VIEWS_CORNERS_$*)),2) \
@@ -63,8 +84,8 @@ $(addprefix views-,$(VIEWS_KITS)): views-%: views-lef-% notch-check-%
 	  elif [ "$(notdir $(basename $(call views_design,$*)))" = 6_final ]; then \
 	    echo "views: $$gds is missing"; exit 1; \
 	  else rm -f $(call views_dir,$*)/almere_pum.gds; echo "views: no GDS beside $(call views_design,$*)"; fi
-	@cd $(call views_dir,$*) \
-	  && sha256sum $(call views_design,$*) $$(ls almere_pum* *_overlap.lef 2>/dev/null) > manifest.txt
+	@rm -f $(call views_dir,$*)/*_overlap.lef
+	@cd $(call views_dir,$*) && sha256sum $(call views_design,$*) $$(ls almere_pum*) > manifest.txt
 	@cat $(call views_dir,$*)/manifest.txt
 
 # the pin order of the layout, committed in doc/pins
@@ -72,13 +93,39 @@ $(addprefix pin-order-,$(VIEWS_KITS)): pin-order-%: $(if $(filter %.odb,$(VIEWS_
 	python3 flow/views/pin_order.py --def $(call views_def,$*) --kit $* --out doc/pins/pum_$*.csv
 
 # The receiver block in the notch, nets to the 291 tower inputs, placement check, global and
-# detailed routing. NOTCH_LEF takes another abstract in place of the views'.
+# detailed routing. NOTCH_LEF takes another abstract in place of the views', and NOTCH_DIR
+# another folder for the results.
+NOTCH_DIR ?=
+notch_dir = $(abspath $(or $(NOTCH_DIR),$(call views_dir,$(1))/notch))
+
 $(addprefix notch-check-,$(VIEWS_KITS)): notch-check-%: $(if $(NOTCH_LEF),,views-lef-%)
-	@rm -rf $(call views_dir,$*)/notch
+	@rm -rf $(call notch_dir,$*)
 	@python3 tests/notch/notch_top.py --block-lef $(or $(NOTCH_LEF),$(call views_dir,$*)/almere_pum.lef) \
 	  --block-def $(call views_def,$*) --channel $(NOTCH_CHANNEL_$*) --count $(NOTCH_INPUTS) \
-	  --out $(call views_dir,$*)/notch
-	@$(call views_script,$*,tests/notch/notch_check.tcl,$(call views_dir,$*)/notch/result.txt,\
-	  NOTCH_BLOCK_LEF=$(abspath $(or $(NOTCH_LEF),$(call views_dir,$*)/almere_pum.lef)) \
-	  "NOTCH_TECH_LEF=$$(ls $(CURDIR)/$(call views_dir,$*)/*_overlap.lef 2>/dev/null)")
-	@cat $(call views_dir,$*)/notch/result.txt
+	  --out $(call notch_dir,$*)
+	@$(call views_script,$*,tests/notch/notch_check.tcl,$(call notch_dir,$*)/result.txt,\
+	  NOTCH_BLOCK_LEF=$(abspath $(or $(NOTCH_LEF),$(call views_dir,$*)/almere_pum.lef)) NOTCH_DIR=$(call notch_dir,$*))
+	@cat $(call notch_dir,$*)/result.txt
+
+# The same check on the router's abstract as written, before the L outline is applied: it
+# must fail on the overlap of the two blocks and on violations at the tower inputs.
+$(addprefix notch-check-fault-,$(VIEWS_KITS)): notch-check-fault-%: views-lef-%
+	@if $(MAKE) --no-print-directory notch-check-$* NOTCH_LEF=$(call views_dir,$*)/work/almere_pum_raw.lef \
+	    NOTCH_DIR=$(call views_dir,$*)/notch_fault; then \
+	  echo "notch-check-fault-$* FAIL: the check passed on $(call views_dir,$*)/work/almere_pum_raw.lef"; exit 1; fi
+	@grep -q '^placement: ' $(call views_logs,$*)/notch_check.log \
+	  && grep -q '^detailed route: [0-9]* violations' $(call views_logs,$*)/notch_check.log \
+	  || { echo "notch-check-fault-$* FAIL: the check failed, but not on the overlap and the violations"; exit 1; }
+	@echo "notch-check-fault-$* PASS: the check failed on the overlap and the violations"
+
+# Port arcs of the models of the slow and fast corners against the same paths in sign-off's
+# own timing session of the same layout, from its output folder VIEWS_SIGNOFF. The tolerance
+# covers the linear reading of the models' tables between their slew points, which put the
+# checks of the snapshot up to 0.9 ps under sign-off's (runs/views_against_signoff.rst).
+VIEWS_SIGNOFF ?=
+VIEWS_COMPARE_TOLERANCE := 1.0
+$(addprefix views-compare-,$(VIEWS_KITS)): views-compare-%:
+	python3 flow/views/compare_signoff.py --signoff $(or $(VIEWS_SIGNOFF),build/signoff/pum_$*) \
+	  --views $(call views_dir,$*) --work $(call views_dir,$*)/compare --threads $(FLOW_THREADS) \
+	  --tolerance $(VIEWS_COMPARE_TOLERANCE) --corners $(call views_field,$(firstword $(VIEWS_CORNERS_$*)),1) \
+	  $(call views_field,$(lastword $(VIEWS_CORNERS_$*)),1)

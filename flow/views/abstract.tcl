@@ -58,5 +58,4 @@ set notch_microns [lmap value [list [$notch xMin] [$notch yMin] [$notch xMax] [$
   expr {$value / $microns}
 }]
 puts [exec python3 [file join [file dirname [info script]] abstract_outline.py] \
-  --notch {*}$notch_microns --tech-lef $::env(TECH_LEF) --tech-out $::env(VIEWS_DIR) \
-  $raw [file join $::env(VIEWS_DIR) $design.lef]]
+  --notch {*}$notch_microns --tech-lef $::env(TECH_LEF) $raw [file join $::env(VIEWS_DIR) $design.lef]]

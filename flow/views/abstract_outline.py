@@ -24,18 +24,12 @@ def subtract(box, cut):
     return pieces
 
 
-def overlap_layer(tech, folder):
+def overlap_layer(tech):
     text = re.sub(r"#.*", "", tech.read_text())
     for match in re.finditer(r"^\s*LAYER\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
         if re.search(r"^\s*TYPE\s+OVERLAP\s*;", match.group(2), re.M):
-            return match.group(1), None
-    # The LEF of a block can't add a layer, so the tools need it in the technology.
-    lines = tech.read_text().splitlines()
-    first = next(index for index, line in enumerate(lines) if re.match(r"LAYER\s+\S+\s*$", line))
-    lines[first:first] = ["LAYER OVERLAP", "  TYPE OVERLAP ;", "END OVERLAP", ""]
-    copy = folder / f"{tech.stem}_overlap.lef"
-    copy.write_text("\n".join(lines) + "\n")
-    return "OVERLAP", copy
+            return match.group(1), True
+    return "OVERLAP", False
 
 
 def main():
@@ -44,9 +38,7 @@ def main():
                     "and every obstruction cut back to it, so that the notch is free.")
     parser.add_argument("--notch", nargs=4, required=True, metavar=("X0", "Y0", "X1", "Y1"),
                         help="the notch in um, in the block's own coordinates")
-    parser.add_argument("--tech-lef", type=pathlib.Path, required=True)
-    parser.add_argument("--tech-out", type=pathlib.Path, required=True,
-                        help="folder for a copy of the technology LEF with an OVERLAP layer, where it has none")
+    parser.add_argument("--tech-lef", type=pathlib.Path, required=True, help="for the name of its OVERLAP layer")
     parser.add_argument("raw", type=pathlib.Path)
     parser.add_argument("out", type=pathlib.Path)
     args = parser.parse_args()
@@ -76,10 +68,11 @@ def main():
     if len(outline) != 2:
         sys.exit(f"abstract outline: the notch {args.notch} does not cut a corner off the die")
 
-    layer, copy = overlap_layer(args.tech_lef, args.tech_out)
-    if copy:
+    # A block's LEF can't add a layer, so the chip's technology LEF must define this one.
+    layer, defined = overlap_layer(args.tech_lef)
+    if not defined:
         print(f"abstract outline: {args.tech_lef.name} defines no layer of type OVERLAP, "
-              f"{copy} is a copy with one")
+              f"the outline is drawn on {layer}")
 
     # pins stay inside the L
     lines = text.splitlines()

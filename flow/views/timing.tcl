@@ -6,12 +6,13 @@ foreach library $::env($::env(VIEWS_LIBRARIES)) {
 source [file join $::env(PLATFORM_DIR) setRC.tcl]
 read_sdc $::env(VIEWS_SDC)
 
-# parasitics
+# parasitics, those of the corner's file on a routed layout
 set spef [file join $::env(VIEWS_DIR) ${design}_$corner.spef]
 if {$routed} {
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $::env(VIEWS_RULES)
-  write_spef $spef
+  if {![file exists $spef]} {
+    error "timing: $spef is missing"
+  }
   read_spef $spef
 } else {
   estimate_parasitics -placement -spef_file $spef
@@ -24,6 +25,6 @@ report_worst_slack -min >> $report
 report_checks -path_delay max -group_path_count 1 -format end >> $report
 report_checks -path_delay min -group_path_count 1 -format end >> $report
 
-# timing model of the corner
-write_timing_model -library_name ${design}_$corner -cell_name $design \
-  [file join $::env(VIEWS_DIR) ${design}_$corner.lib]
+# timing model of the corner, with the derates of the constraints on every arc
+source $::env(VIEWS_TOOL_TCL)
+write_derated_model ${design}_$corner $design [file join $::env(VIEWS_DIR) ${design}_$corner.lib] $::env(VIEWS_SDC)

@@ -1,5 +1,5 @@
 set start [clock milliseconds]
-set folder [file join $::env(VIEWS_DIR) notch]
+set folder $::env(NOTCH_DIR)
 
 proc count_lines {file pattern} {
   if {![file exists $file]} {
@@ -11,8 +11,23 @@ proc count_lines {file pattern} {
   return $count
 }
 
-# The kit's technology LEF serves unless it lacks the OVERLAP layer, where the views hold a copy.
-set tech_lef [expr {$::env(NOTCH_TECH_LEF) ne "" ? $::env(NOTCH_TECH_LEF) : $::env(TECH_LEF)}]
+# The kit's technology LEF serves unless it lacks a layer of type OVERLAP, which the abstract
+# draws its outline on and can't define itself. The check then reads a copy of its own with
+# the layer added ahead of the first one, as the chip's technology LEF must have it.
+set tech_lef $::env(TECH_LEF)
+set channel [open $tech_lef]
+set tech_text [read $channel]
+close $channel
+if {![regexp -line {^[^#]*\mTYPE\s+OVERLAP\s*;} $tech_text]} {
+  if {![regexp -line -indices {^LAYER\s+\S+\s*$} $tech_text first_layer]} {
+    error "notch check: $tech_lef has no LAYER"
+  }
+  set at [lindex $first_layer 0]
+  set tech_lef [file join $folder [file rootname [file tail $tech_lef]]_overlap.lef]
+  set channel [open $tech_lef w]
+  puts -nonewline $channel "[string range $tech_text 0 [expr {$at - 1}]]LAYER OVERLAP\n  TYPE OVERLAP ;\nEND OVERLAP\n\n[string range $tech_text $at end]"
+  close $channel
+}
 foreach lef [list $tech_lef $::env(SC_LEF) $::env(NOTCH_BLOCK_LEF) [file join $folder receiver.lef]] {
   read_lef $lef
 }

@@ -1,0 +1,211 @@
+Hand-off views against sign-off
+===============================
+
+The Liberty models of both builds were compared with sign-off's own timing of the same layouts, port by port, at the slow and fast corners. The layouts are those of the sign-off run recorded at commit 4c99b4b: each build's ``6_final.def`` and sign-off's output folder of that run, kept together outside the flow's folders. The release layout will be compared again by the same commands.
+
+The models written by the views scripts as they stood were optimistic at almost every port group, by up to 30 ps on ASAP7 and over 1 ns on IHP. Two causes were found, parasitics other than sign-off's and clock-to-output arcs without the derates. After the fixes below, every port bit of both builds lies within 1 ps of sign-off.
+
+Method
+------
+
+``flow/views/compare_signoff.py`` runs sign-off's own ``timing/func/CORNER/sta.tcl`` in OpenROAD on a copy whose paths point into sign-off's output folder, so the session reads the same database, Liberty files, SPEF and constraints. It runs twice for each corner, with sign-off's reports replaced by those of ``flow/views/signoff_ports.tcl``. The first session records, in sign-off's setting, the slew at every port, the clock of its delay and the load on each output. The second session drops the drivers, port delays and clock uncertainty of the constraints, gives every port and clock pin the slew that it had in the first, and sets a delay of 0 to its clock on each port. A path then counts from the edge at the clock pin, as a Liberty arc does, with sign-off's parasitics, derates and propagated clocks. An input's setup is the period less the worst setup slack of its paths, its hold the negative worst hold slack, and an output's clock-to-output the arrival of its latest and earliest path.
+
+The script reads each model's arcs at the same clock slew, data slews and load, the load with the output pin's own capacitance added, which is how the timer reads a model. It takes the worst over the bits of each group and the worst difference of any single bit. A model is optimistic where its setup or hold is smaller than sign-off's, its maximum clock-to-output smaller or its minimum larger. The script fails where that exceeds the tolerance at any bit, and where a port has an arc on one side only.
+
+Commands, for each build (``asap7``, ``sg13g2``)::
+
+    make views-asap7 VIEWS_DEF=$PWD/build/vcmp/asap7/6_final.def VIEWS_WORK=$PWD/build/views/flow_asap7
+    make views-compare-asap7 VIEWS_SIGNOFF=build/vcmp/asap7/signoff
+
+``VIEWS_WORK`` keeps the logs out of the flow's folder, which was being rebuilt. The comparison took 2 min 20 s on ASAP7 and 1 min 12 s on IHP with 4 threads. The models before the change were those that ``make views-KIT`` had written with the committed scripts from the same layouts, whose manifests give the same SHA-256 of ``6_final.def``. They were compared by calling the script on their folder with ``--reuse``, which reads the sign-off sessions of an earlier run.
+
+Causes
+------
+
+Parasitics. Sign-off extracts the layout once in OpenROAD with the platform's rules and sets the resistance of each cut layer (ASAP7's technology LEF has none). On IHP it takes ``IHP_rcx_patterns.rules`` and scales the capacitance by 1.12 at the slow corner and 0.88 at the fast one, through the SPEF's ``C_UNIT``. The views extracted in the place-and-route tool, on IHP with the kit's ``max`` and ``min`` magic rules. Summed over the nets, their SPEF files held:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build and corner
+     - capacitance against sign-off's
+     - resistance against sign-off's
+     - net by net, capacitance
+   * - ASAP7 SS
+     - 1.12 times
+     - 0.98 times
+     - 0.72 to 2.73 times
+   * - IHP slow
+     - 2.51 times
+     - 0.24 times
+     - 1.33 to 6.09 times
+   * - IHP fast
+     - 2.52 times
+     - 0.19 times
+     - 1.31 to 6.16 times
+
+The same tool with sign-off's rules and via resistances still read 12% more capacitance than sign-off on ASAP7 and 4% more on IHP, unevenly over the nets (0.93 to 2.57 times on IHP).
+
+Derates. The tool's ``write_timing_model`` applies the constraints' derates to the setup and hold checks but not to its delay arcs. Written from one ASAP7 SS session on sign-off's SPEF with derates of 1.0, 1.05 and 1.10, the setup of ``tower_in_data[5]`` moved from -72.96 to -56.89 and -40.83 ps, while the clock-to-output of ``tower_out_data[5]``, read at an ideal clock edge and 4 fF, stayed 384.9 ps in all three. The session's own timer read that path at 404.0 ps with the derates of 1.05, 5% later. The clock tree paths stayed nominal too.
+
+Fix
+---
+
+- ``flow/views/parasitics.tcl`` extracts the layout once in OpenROAD, with the rules and via resistances of sign-off (``VIEWS_RULES_KIT``, ``VIEWS_VIA_OHMS_KIT`` in ``flow/views.mk``), and writes each corner's SPEF with its capacitance unit scaled as sign-off's (``VIEWS_CORNERS_KIT``). Each corner's model is written from that file, which is the one handed over. Apart from the date line, the SPEF files of both builds are equal to sign-off's.
+- ``write_derated_model`` in ``tools/views.tcl`` writes the model and scales its clock-to-output tables and clock tree paths by the constraints' derates, late 1.05 and early 0.95.
+- ``make views-compare-KIT`` runs the comparison, with a tolerance of 1 ps (``VIEWS_COMPARE_TOLERANCE``).
+
+A third set of models, with the derates applied but from the tool's own extraction with sign-off's rules, via resistances and scaling, was written by the same ``timing.tcl`` and compared. It was still optimistic by up to 6.3 ps on ASAP7 and 24.1 ps on IHP, so the extraction was moved to OpenROAD.
+
+Results
+-------
+
+The worst single port bit of each corner, where a negative margin is on the optimistic side, and the number of port groups with a bit beyond 1 ps on that side, out of 20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build and corner
+     - before
+     - derates, the tool's extraction
+     - after
+   * - ASAP7 SS
+     - -30.1 ps, ``scan_out[5]`` clock to output max, 18 groups
+     - -6.3 ps, the same bit, 14 groups
+     - -0.9 ps, ``apb_psel`` hold, none
+   * - ASAP7 FF
+     - -15.9 ps, ``scan_out[5]`` clock to output max, 15 groups
+     - -3.3 ps, the same bit, 9 groups
+     - -0.4 ps, ``apb_psel`` hold, none
+   * - IHP slow
+     - -1,114.7 ps, ``scan_out[6]`` clock to output min, 12 groups
+     - -24.1 ps, ``tower_in_data[50]`` setup, 12 groups
+     - -0.8 ps, ``tower_in_data[58]`` setup, none
+   * - IHP fast
+     - -343.6 ps, ``apb_pready`` clock to output min, 13 groups
+     - -7.6 ps, ``tower_in_data[50]`` setup, 10 groups
+     - -0.5 ps, ``tower_in_data[58]`` setup, none
+
+The comparison failed on the models before the change and passed after it::
+
+    compare sign-off: FAIL, a model is optimistic (40 rows, tolerance 1.0 ps)
+    compare sign-off: PASS (40 rows, tolerance 1.0 ps)
+
+Group by group, the worst value over the bits in ps, with the worst single bit's margin:
+
+ASAP7
+
+======  ============  ===================  ========  ======  =========  =====  =========
+corner  ports         check                sign-off  before  worst bit  after  worst bit
+======  ============  ===================  ========  ======  =========  =====  =========
+SS      tower_in_*    setup                -15.2     -12.3   -1.9       -15.7  -0.7
+SS      tower_in_*    hold                 168.9     168.7   -3.4       168.3  -0.7
+SS      apb_* inputs  setup                392.0     401.5   -1.0       392.0  -0.5
+SS      apb_* inputs  hold                 13.6      13.8    -2.0       13.3   -0.9
+SS      scan_in       setup                -41.0     -46.7   -5.7       -41.5  -0.7
+SS      scan_in       hold                 157.1     154.8   -3.2       156.6  -0.7
+SS      scan_in[8]    setup                37.0      36.9    -0.1       36.5   -0.5
+SS      scan_in[8]    hold                 12.2      10.9    -1.3       11.3   -0.9
+SS      tower_out_*   clock to output max  445.2     422.6   -22.6      445.7  +0.2
+SS      tower_out_*   clock to output min  326.2     344.6   -25.6      326.2  -0.0
+SS      apb_prdata    clock to output max  312.8     303.3   -14.2      312.6  -0.2
+SS      apb_prdata    clock to output min  212.4     226.2   -18.7      212.1  +0.2
+SS      apb_pready    clock to output max  286.1     276.1   -9.9       286.1  +0.0
+SS      apb_pready    clock to output min  234.1     249.5   -15.4      233.9  +0.3
+SS      apb_pslverr   clock to output max  285.8     276.7   -9.2       285.8  -0.0
+SS      apb_pslverr   clock to output min  232.7     248.4   -15.7      232.5  +0.2
+SS      scan_out      clock to output max  506.4     476.3   -30.1      506.9  +0.3
+SS      scan_out      clock to output min  325.4     345.5   -23.7      325.4  -0.0
+SS      scan_out[8]   clock to output max  259.9     250.5   -9.4       259.8  -0.2
+SS      scan_out[8]   clock to output min  214.8     229.1   -14.3      214.6  +0.2
+FF      tower_in_*    setup                -23.5     -22.0   -0.7       -23.7  -0.3
+FF      tower_in_*    hold                 107.1     107.0   -1.8       106.9  -0.3
+FF      apb_* inputs  setup                189.9     193.7   -0.3       190.0  -0.1
+FF      apb_* inputs  hold                 19.0      19.1    -1.0       18.9   -0.4
+FF      scan_in       setup                -45.0     -47.9   -3.1       -45.2  -0.2
+FF      scan_in       hold                 100.9     101.0   -1.7       100.7  -0.3
+FF      scan_in[8]    setup                12.8      13.1    +0.3       12.7   -0.1
+FF      scan_in[8]    hold                 17.1      16.4    -0.7       16.7   -0.4
+FF      tower_out_*   clock to output max  235.6     223.7   -11.9      235.7  -0.0
+FF      tower_out_*   clock to output min  176.6     187.2   -13.0      176.5  +0.0
+FF      apb_prdata    clock to output max  150.3     145.4   -6.7       150.2  -0.2
+FF      apb_prdata    clock to output min  109.2     116.0   -8.9       108.9  +0.1
+FF      apb_pready    clock to output max  138.8     133.6   -5.2       138.8  -0.1
+FF      apb_pready    clock to output min  119.2     126.7   -7.6       119.0  +0.2
+FF      apb_pslverr   clock to output max  138.6     133.7   -5.0       138.6  -0.0
+FF      apb_pslverr   clock to output min  118.8     126.5   -7.7       118.6  +0.2
+FF      scan_out      clock to output max  267.7     251.8   -15.9      267.8  +0.1
+FF      scan_out      clock to output min  182.5     192.4   -11.7      182.4  +0.0
+FF      scan_out[8]   clock to output max  130.2     125.5   -4.8       130.2  -0.0
+FF      scan_out[8]   clock to output min  111.6     118.8   -7.2       111.4  +0.1
+======  ============  ===================  ========  ======  =========  =====  =========
+
+IHP SG13G2 (slow is ``slow_1p08V_125C``, fast is ``fast_1p32V_m40C``)
+
+======  ============  ===================  ========  ======  =========  ======  =========
+corner  ports         check                sign-off  before  worst bit  after   worst bit
+======  ============  ===================  ========  ======  =========  ======  =========
+slow    tower_in_*    setup                37.5      364.6   -162.4     37.5    -0.8
+slow    tower_in_*    hold                 1079.2    1244.8  -344.4     1079.3  -0.7
+slow    apb_* inputs  setup                3147.5    4415.2  +19.2      3147.7  -0.4
+slow    apb_* inputs  hold                 -49.2     -76.2   -178.5     -49.1   -0.1
+slow    scan_in       setup                -213.1    338.1   -178.0     -212.6  -0.2
+slow    scan_in       hold                 1077.8    1240.5  -379.3     1077.5  -0.8
+slow    scan_in[8]    setup                135.3     179.6   +44.3      135.4   +0.1
+slow    scan_in[8]    hold                 34.7      5.7     -29.0      34.6    -0.1
+slow    tower_out_*   clock to output max  2491.4    3189.8  +118.7     2492.0  -0.5
+slow    tower_out_*   clock to output min  1787.5    2109.8  -877.1     1787.4  -0.2
+slow    apb_prdata    clock to output max  1528.9    2245.5  +51.7      1529.6  +0.6
+slow    apb_prdata    clock to output min  955.8     1101.0  -745.8     955.8   -0.5
+slow    apb_pready    clock to output max  1706.1    2817.4  +1111.3    1706.2  +0.1
+slow    apb_pready    clock to output min  1451.2    2535.2  -1084.1    1451.0  +0.2
+slow    apb_pslverr   clock to output max  1497.1    2099.2  +602.1     1497.3  +0.3
+slow    apb_pslverr   clock to output min  1287.5    1930.1  -642.6     1287.4  +0.1
+slow    scan_out      clock to output max  3160.7    4124.6  +191.5     3160.9  -0.3
+slow    scan_out      clock to output min  1877.7    2251.3  -1114.7    1877.5  +0.0
+slow    scan_out[8]   clock to output max  1517.6    2263.0  +745.3     1518.0  +0.4
+slow    scan_out[8]   clock to output min  1303.4    2076.3  -772.9     1303.3  +0.1
+fast    tower_in_*    setup                -57.5     63.0    -16.3      -57.5   -0.5
+fast    tower_in_*    hold                 495.9     504.9   -157.2     495.9   -0.1
+fast    apb_* inputs  setup                1224.9    1614.8  +13.1      1225.5  -0.0
+fast    apb_* inputs  hold                 -9.1      -25.7   -65.7      -9.2    -0.2
+fast    scan_in       setup                -191.0    43.6    -24.7      -190.7  -0.1
+fast    scan_in       hold                 491.7     506.3   -170.5     491.8   -0.2
+fast    scan_in[8]    setup                28.3      55.9    +27.6      28.4    +0.1
+fast    scan_in[8]    hold                 35.8      14.3    -21.5      35.7    -0.1
+fast    tower_out_*   clock to output max  1025.3    1207.3  -9.8       1025.8  -0.2
+fast    tower_out_*   clock to output min  765.5     841.9   -254.1     765.3   -0.1
+fast    apb_prdata    clock to output max  591.0     812.3   +0.6       591.1   +0.1
+fast    apb_prdata    clock to output min  396.4     436.3   -235.3     396.4   -0.0
+fast    apb_pready    clock to output max  651.5     997.2   +345.7     651.6   +0.0
+fast    apb_pready    clock to output min  556.8     900.4   -343.6     556.4   +0.4
+fast    apb_pslverr   clock to output max  584.4     764.8   +180.4     584.6   +0.2
+fast    apb_pslverr   clock to output min  505.5     707.5   -201.9     505.1   +0.4
+fast    scan_out      clock to output max  1261.1    1508.2  +14.8      1261.3  +0.1
+fast    scan_out      clock to output min  801.9     895.2   -317.3     801.6   -0.3
+fast    scan_out[8]   clock to output max  583.6     814.7   +231.1     583.8   +0.2
+fast    scan_out[8]   clock to output min  505.0     748.0   -243.0     504.2   +0.7
+======  ============  ===================  ========  ======  =========  ======  =========
+
+What is left
+------------
+
+After the change the worst bit lies 0.93 ps on the optimistic side (``apb_psel`` hold at ASAP7 SS). To find where that comes from, the second session of ASAP7 SS was run once more with every port and clock slew set to 20 ps, an index point of the model's tables, and the model was read at the same point. There no check lay more than 0.07 ps under sign-off's, so the rest at sign-off's slews of the inputs and clocks, 10 to 37 ps, comes from the linear reading of the tables between their points. The same run of IHP slow at 96.6 ps, an index point of its tables, left ``tower_in_data[194]`` hold 0.55 ps under sign-off's, a difference between the two timers. The tolerance of 1 ps covers both on these layouts. It is no bound for other slews, where the reading between the points can differ more.
+
+The notch check passed on both builds after the change, with the technology LEF copy now written into its own folder (``build/views/pum_asap7/notch/``) and no longer into the views:
+
+.. code-block:: text
+
+    notch check: 291 nets, 0 without wire, global overflow on 0 gcell edges, 0 violations, 0 opens, 0 faults, 0.086 s
+    notch check: 291 nets, 0 without wire, global overflow on 156 gcell edges, 0 violations, 0 opens, 0 faults, 0.071 s
+
+``make notch-check-fault-asap7`` and ``make notch-check-fault-sg13g2`` ran it on the tool's abstract before the outline is applied. It failed there on the overlap (``DPL-0033``) and with 291 and 1,228 router violations, as the fault targets require.
+
+Not covered
+-----------
+
+- The typical corners were not compared.
+- Only the port arcs were compared. The clock tree paths were scaled by the derates but not compared with sign-off.
+- Views of a placed layout (``VIEWS_STAGE=3_place``) were not made, so the path that estimates the parasitics in place of an extraction did not run.
+- ``make views-KIT`` without ``VIEWS_WORK`` was checked with ``make -n`` alone, which shows the flow's work folder, because that folder was being rebuilt. A database in place of the DEF (``VIEWS_DEF=6_final.odb``) was run on ASAP7 and gave the same models.
+- Shift mode has no model and was not compared.
