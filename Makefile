@@ -154,7 +154,7 @@ signoff: $(addprefix final-,$(FLOW_KITS))
 
 # The own checks take the final layouts: the scan shift through the final netlists, the Vt
 # mix of the final ASAP7 layout, TopMetal2 of the IHP GDS, equal latency from both reports,
-# and the hand-off views with the notch check.
+# the hand-off views with the notch check, and the views' port arcs against sign-off's.
 signoff-own: $(SIGNOFF_OWN)
 	@failed=0; \
 	$(MAKE) --no-print-directory xcheck || failed=1; \
@@ -164,5 +164,7 @@ signoff-own: $(SIGNOFF_OWN)
 	$(MAKE) --no-print-directory tm2-spacing || failed=1; \
 	$(MAKE) --no-print-directory latency-equal || failed=1; \
 	$(MAKE) --no-print-directory $(addprefix views-,$(FLOW_KITS)) || failed=1; \
+	$(foreach kit,$(FLOW_KITS),$(MAKE) --no-print-directory views-compare-$(kit) \
+	  VIEWS_SIGNOFF=build/signoff/pum_$(kit) || failed=1; ) \
 	if [ $$failed -ne 0 ]; then echo "signoff-own: a check failed"; fi; \
 	exit $$failed
