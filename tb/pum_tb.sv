@@ -132,6 +132,10 @@ module pum_tb;
     return real'(sustained_last_edge - sustained_first_edge + 1) / real'(sustained_outputs);
   endfunction
 
+  // scan_en high at the previous clk edge, when every clock gate was open
+  bit scan_previous = 1'b0;
+  int scan_edges = 0;
+
   // verdict
   int error_count = 0;
   int checked_beats = 0;
@@ -165,6 +169,79 @@ module pum_tb;
       $display("ERROR at %0.3f ns: %s", $realtime, message);
     if (error_count >= 100)
       finish_run();
+  endfunction
+
+  // Gated registers and clock gates, as reported by tb/pum_gating_checks.sv where a build adds that file. An edge is
+  // counted only where D differed from Q, since a hold and a load look the same otherwise.
+  typedef struct {
+    string  name;
+    longint holds;
+    longint scan_empty;
+    longint scan_full;
+  } gated_register_t;
+
+  localparam int GATED_HOLD = 0;
+  localparam int GATED_SCAN_EMPTY = 1;
+  localparam int GATED_SCAN_FULL = 2;
+
+  gated_register_t gated_registers [$];
+  int              clock_gates = 0;
+
+  function automatic int add_gated_register(string name);
+    gated_register_t entry;
+
+    entry.name = name;
+    entry.holds = 0;
+    entry.scan_empty = 0;
+    entry.scan_full = 0;
+    gated_registers.push_back(entry);
+    return gated_registers.size() - 1;
+  endfunction
+
+  function automatic void add_clock_gate();
+    clock_gates++;
+  endfunction
+
+  function automatic void count_gated_edge(int id, int kind);
+    case (kind)
+      GATED_HOLD: gated_registers[id].holds++;
+      GATED_SCAN_EMPTY: gated_registers[id].scan_empty++;
+      default: gated_registers[id].scan_full++;
+    endcase
+  endfunction
+
+  function automatic void judge_gating();
+    longint holds;
+    longint scan_empty;
+    longint scan_full;
+    int     incomplete;
+
+    if (gated_registers.size() == 0 && clock_gates == 0) begin
+      if (test_name == "clock_gating")
+        report_error("this build has no clock gating checks, so tb/pum_gating_checks.sv must be compiled with the bench");
+      return;
+    end
+
+    holds = 0;
+    scan_empty = 0;
+    scan_full = 0;
+    incomplete = 0;
+    foreach (gated_registers[i]) begin
+      holds += gated_registers[i].holds;
+      scan_empty += gated_registers[i].scan_empty;
+      scan_full += gated_registers[i].scan_full;
+      if (test_name == "clock_gating" && (gated_registers[i].holds == 0 || gated_registers[i].scan_empty == 0
+                                          || gated_registers[i].scan_full == 0)) begin
+        incomplete++;
+        report_error($sformatf("%s: %0d holds, %0d loads of an empty slot and %0d of a full one with scan_en high",
+                               gated_registers[i].name, gated_registers[i].holds, gated_registers[i].scan_empty,
+                               gated_registers[i].scan_full));
+      end
+    end
+    if (gated_registers.size() != clock_gates)
+      report_error($sformatf("%0d gated registers checked behind %0d clock gates", gated_registers.size(), clock_gates));
+    $display("clock gating: %0d registers behind %0d gates, %0d clk edges with scan_en high, %0d holds, %0d loads of an empty slot and %0d of a full one with scan_en high, %0d registers without one of each",
+             gated_registers.size(), clock_gates, scan_edges, holds, scan_empty, scan_full, incomplete);
   endfunction
 
   // random numbers, one sequence for the stream, one for the test and one for idle inputs
@@ -697,7 +774,12 @@ module pum_tb;
       end
       if (tower_out_first !== 1'b0 || tower_out_last !== 1'b0)
         report_error($sformatf("first %b last %b while valid is low", tower_out_first, tower_out_last));
-      if (held_known && (tower_out_data !== held_data || tower_out_density !== held_density)) begin
+
+      // with scan_en high the output register loaded the empty slot, and holds that from here
+      if (scan_previous) begin
+        held_data = tower_out_data;
+        held_density = tower_out_density;
+      end else if (held_known && (tower_out_data !== held_data || tower_out_density !== held_density)) begin
         report_error("towers or density changed while valid is low");
         held_data = tower_out_data;
         held_density = tower_out_density;
@@ -902,6 +984,9 @@ module pum_tb;
 
     core_judging |= reset_here;
     core_reset_previous = reset_here;
+    scan_previous = scan_en;
+    if (scan_en)
+      scan_edges++;
     core_pin_two_back = core_pin_one_back;
     core_pin_one_back = rst_n;
     if (core_pins_seen < 2)
@@ -985,6 +1070,7 @@ module pum_tb;
   int       event_target = 0;
   bit       generator_open = 1'b0;
   bit       must_start_event = 1'b0;
+  bit       new_idle_data = 1'b0;
   int       driven_beats = 0;
 
   function automatic logic [287:0] random_ring();
@@ -1175,7 +1261,7 @@ module pum_tb;
     if (!valid && traffic != TRAFFIC_VECTORS) begin
       first = random_below(STREAM, 2);
       last = random_below(STREAM, 2);
-      if (random_below(STREAM, 4) == 0)
+      if (random_below(STREAM, 4) == 0 || new_idle_data)
         data = random_ring();
     end
 
@@ -2297,6 +2383,53 @@ module pum_tb;
     read_counters();
   endtask
 
+  task automatic pulse_scan_enable(int cycles);
+    @(negedge clk);
+    scan_en = 1'b1;
+    if (trace)
+      $display("%0.3f ns: scan_en 1 for %0d clk cycles", $realtime, cycles);
+    repeat (cycles) @(negedge clk);
+    scan_en = 1'b0;
+  endtask
+
+  // clock gating: scan_en high for a few cycles at a time during rings with gaps, after a core reset in mid-traffic
+  // and with the stream idle, with new noise in every empty slot
+  task automatic run_clock_gating();
+    watchdog_edges = 20000;
+    start_run();
+
+    // rings with gaps
+    profile = PROFILE_UNIFORM;
+    idle_percent = 35;
+    random_length_limit = 44;
+    new_idle_data = 1'b1;
+    start_traffic(TRAFFIC_RANDOM);
+    for (int i = 0; i < 40; i++) begin
+      wait_clk(random_range(SEQUENCE, 1, 30));
+      pulse_scan_enable(random_range(SEQUENCE, 1, 20));
+    end
+    read_counters();
+
+    // stages left holding rings that the reset cut
+    wait_quiet(random_below(SEQUENCE, int'(period_ps)));
+    pulse_core_reset(core_reset_minimum() + random_below(SEQUENCE, int'(pclk_period_ps)));
+    for (int i = 0; i < 10; i++) begin
+      wait_clk(random_range(SEQUENCE, 1, 30));
+      pulse_scan_enable(random_range(SEQUENCE, 1, 20));
+    end
+    read_counters();
+
+    // idle stream, for long enough that the noise reaches the output register
+    drain();
+    for (int i = 0; i < 4; i++) begin
+      wait_clk(random_range(SEQUENCE, 1, 30));
+      pulse_scan_enable(random_range(SEQUENCE, LATENCY, 2 * LATENCY));
+    end
+    wait_clk(2 * LATENCY);
+    new_idle_data = 1'b0;
+    read_all_registers();
+  endtask
+
   initial begin
     configure();
     run_clocks();
@@ -2311,10 +2444,12 @@ module pum_tb;
       "reset_min": run_reset_min();
       "test_mode": run_test_mode();
       "counters": run_counters();
+      "clock_gating": run_clock_gating();
       default: report_error($sformatf("no run named %s", test_name));
     endcase
 
     drain();
+    judge_gating();
     finish_run();
   end
 
