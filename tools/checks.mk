@@ -8,7 +8,7 @@ checks_verdict = grep -q -E '^$(2) (PASS|FAIL)' $(1) \
   || { tail -20 $(1); echo "$(2) FAIL: no verdict in $(1)"; exit 1; }
 
 .PHONY: xcheck xcheck-fault scan-sim-asap7 scan-sim-sg13g2 \
-  scan-sim-fault-asap7 scan-sim-fault-sg13g2
+  scan-sim-fault-asap7 scan-sim-fault-sg13g2 gating-check gating-check-fault
 
 # four-state reset check
 # The RTL runs from x at the clocks of each build, busy and idle, with both resets at their
@@ -47,6 +47,40 @@ xcheck-fault:
 	@if ( $(call xcheck_runs,$(CHECKS_DIR)/xcheck_fault/files.f,$(CHECKS_DIR)/xcheck_fault) ); then \
 	  echo "xcheck-fault FAIL: xcheck passed on $(XCHECK_FAULT)"; exit 1; fi
 	@echo "xcheck-fault PASS: xcheck failed on $(XCHECK_FAULT)"
+
+# clock gating at every gated register: the bench's run clock_gating with the register
+# checks of tb/pum_gating_checks.sv bound in, at the clocks of each build
+GATING_CLOCKS := 1.0/5.0 6.024/20.0
+GATING_FAULT := tests/cases/faults/gating_test_enable.patch
+
+define gating_runs
+mkdir -p $(2); \
+failed=0; \
+for clocks in $(GATING_CLOCKS); do \
+  log=$(2)/clock_gating_clk$${clocks%/*}.log; \
+  $(CHECKS_POPPY) -f $(1) tb/pum_tb_model.sv tb/pum_tb.sv tb/pum_gating_checks.sv --top pum_tb \
+    --timescale 1ns/1ps --seed 1 +test=clock_gating +period_ns=$${clocks%/*} +pclk_ns=$${clocks#*/} \
+    > $$log 2>&1 || failed=1; \
+  awk '/^ERROR/ && ++errors > 3 { next } /^(ERROR|clock gating|BENCH)/' $$log; \
+  grep -q '^BENCH PASS' $$log || failed=1; \
+  $(call checks_verdict,$$log,BENCH) || failed=1; \
+done; \
+test $$failed -eq 0
+endef
+
+gating-check:
+	@$(call gating_runs,rtl/files.f,$(CHECKS_DIR)/gating)
+
+# the same runs on a copy of the RTL whose clock gates are held open
+gating-check-fault:
+	@rm -rf $(CHECKS_DIR)/gating_fault
+	@mkdir -p $(CHECKS_DIR)/gating_fault
+	@cp -r rtl $(CHECKS_DIR)/gating_fault/rtl
+	@patch -s -p1 -d $(CHECKS_DIR)/gating_fault < $(GATING_FAULT)
+	@sed 's:^rtl/:$(CHECKS_DIR)/gating_fault/rtl/:' rtl/files.f > $(CHECKS_DIR)/gating_fault/files.f
+	@if ( $(call gating_runs,$(CHECKS_DIR)/gating_fault/files.f,$(CHECKS_DIR)/gating_fault) ); then \
+	  echo "gating-check-fault FAIL: the gating check passed on $(GATING_FAULT)"; exit 1; fi
+	@echo "gating-check-fault PASS: the gating check failed on $(GATING_FAULT)"
 
 # scan shift simulation of a stitched netlist
 # The netlist is the placed one unless NETLIST names another, and the chain lengths traced
