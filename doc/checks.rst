@@ -37,13 +37,35 @@ Every check prints a last line ``NAME PASS`` or ``NAME FAIL`` and exits non-zero
      - ``make notch-check-asap7``, ``make notch-check-sg13g2``
      - a receiver block placed in the notch of a test top is routed to all 291 tower inputs with no violation, no open and no overlap
      - the chip's own technology LEF, which must define the OVERLAP layer on ASAP7 (Almere-PUM integration notes)
+   * - clock gating
+     - ``make gating-check``
+     - in the bench's run ``clock_gating`` with ``tb/pum_gating_checks.sv`` bound in, every gated register of the RTL holds through an empty slot while ``scan_en`` is low and loads while ``scan_en`` is high or its slot is full, at the clocks of both builds (``tb/README.rst``, Clock gating checks)
+     - netlists, in which ``scan_en`` shifts the chains
+   * - hand-off models against sign-off
+     - ``make views-compare-KIT VIEWS_SIGNOFF=build/signoff/pum_KIT``
+     - every port arc of the slow and fast models is no more optimistic than the same path in sign-off's own timing session of the same layout, within 1 ps (``runs/views_against_signoff.rst``)
+     - the typical corner, slews between the models' table points
    * - sorting network figures
      - ``make place-report-KIT``
      - reports the network's placed cell area, extent and longest net
      - a bound: the figures are reported, not judged
+   * - size by unit
+     - ``make unit-counts-KIT``
+     - reports cells, flops and cell area of each unit of the synthesized netlist, and fails on a cell of no known unit or of no library
+     - a bound: the figures are reported, not judged
+   * - hold by class
+     - ``make hold-report-KIT HOLD_STAGE=STAGE``
+     - reports the hold endpoints within the repair's margin and the hold buffers by class of path, with the worst path of each class (``runs/closure.rst``)
+     - a bound: the figures are reported, not judged
+   * - DRC windows read
+     - ``make drc-windows DRC_FOLDERS=...``
+     - places each clip of the ASAP7 sign-off DRC runs on the die's 10 x 10 grid and lists the windows read and not read, and fails on a clip that it cannot read or place
+     - empty clips deep in the notch, which it counts without placing them
 
-``make signoff-own`` runs these checks on the final layouts after ``make signoff`` has
-signed off both levels.
+``make signoff-own`` runs the four-state reset check, the clock gating check, the scan
+shift, the Vt mix, TopMetal2, latency, the views with the notch check and the comparison
+of the models with sign-off, after ``make signoff`` has signed off both levels. The
+reports of size, hold and DRC windows are run by hand.
 
 Two checks of the requirements do not apply here. The block is flat, one level, so there
 is no flat timing across a hierarchy to run. The constraints set no maximum transition on
@@ -143,6 +165,18 @@ Each check has a bad input under ``tests/cases/faults/`` and a target that runs 
    * - ``make tm2-spacing-fault``
      - ``tm2_lines.py`` writes a GDS of two TopMetal2 lines 6 um wide and 60 um long, 4 um apart
      - one space of 4 um over the length of the lines
+   * - ``make gating-check-fault``
+     - ``gating_test_enable.patch``, applied to a copy of ``rtl/`` in ``build/checks/gating_fault/``: every generic clock gate's test enable held at 1
+     - the input register and the network's registers load with their slot empty and ``scan_en`` low, from the first edges on
+   * - ``make notch-check-fault-KIT``
+     - the router's abstract before the L outline is applied (``work/almere_pum_raw.lef``)
+     - an overlap of the receiver block and the macro, and router violations at the tower inputs
+   * - ``make unit-counts-fault``
+     - ``unit_prefix.v`` and ``unit_cell.v``: an instance of no known unit and a cell of no library
+     - the instance and the cell, by name
+   * - ``make drc-windows-fault``
+     - a clip that is no GDS, written into ``build/checks/faults/drc_windows/``
+     - the unreadable clip
    * - ``make latency-equal-fault``
      - ``latency_reports.py`` writes three pairs of reports, copies of the ASAP7 report where it exists: latencies of 14 and 15 cycles, 17 in both, and one report without the figure
      - each pair fails, for the difference, the limit and the missing figure
