@@ -8,14 +8,18 @@ import klayout.db as db
 
 # The sign-off deck clips the GDS to one window of a 10 x 10 grid over the die, keeps the
 # die's boundary, and names a clip by its draw alone. A clip is placed by the median centre of
-# its layers' shapes, which overhang the window on every side by about the same. Windows in the
-# notch hold at most a sliver of the L's edge and are not placed.
+# its layers' shapes, which overhang the window on every side by about the same. Windows of
+# the notch hold at most the shapes that cross its edge, and those away from the L nothing,
+# so that their clips can't be placed.
 GRID = 10
 
 
+def in_notch(row, column):
+    return row >= GRID // 2 and column < GRID // 2
+
+
 def window_of(path):
-    """(row, column) of a clip, or None for a clip that holds only a sliver of the layout,
-    as a window of the notch does at the L's edge."""
+    """(row, column) of a clip; "empty" for a clip without shapes, as deep in the notch."""
     layout = db.Layout()
     layout.read(str(path))
     top = layout.top_cell()
@@ -28,9 +32,24 @@ def window_of(path):
         if not box.empty() and box.width() < 1.5 * step_x and box.height() < 1.5 * step_y:
             boxes.append(box)
     if not boxes:
-        raise ValueError(f"{path}: no layer lies inside one window")
-    if max(box.width() for box in boxes) < step_x / 4 or max(box.height() for box in boxes) < step_y / 4:
-        return None
+        return "empty"
+    content = db.DBox()
+    for box in boxes:
+        content += box
+    if content.width() < step_x / 4 or content.height() < step_y / 4:
+        # A notch window next to the L holds only the shapes that cross into its halo. It is
+        # the notch window whose box, one micron wider on every side, holds them all.
+        found = [(row, column) for row in range(GRID) for column in range(GRID)
+                 if in_notch(row, column)
+                 and db.DBox(die.left + column * step_x - 1, die.bottom + row * step_y - 1,
+                             die.left + (column + 1) * step_x + 1,
+                             die.bottom + (row + 1) * step_y + 1).contains(content.p1)
+                 and db.DBox(die.left + column * step_x - 1, die.bottom + row * step_y - 1,
+                             die.left + (column + 1) * step_x + 1,
+                             die.bottom + (row + 1) * step_y + 1).contains(content.p2)]
+        if len(found) != 1:
+            raise ValueError(f"{path}: a sliver of the layout at {content} fits {len(found)} notch windows")
+        return found[0]
     centres_x = sorted(box.center().x for box in boxes)
     centres_y = sorted(box.center().y for box in boxes)
     column = int((centres_x[len(centres_x) // 2] - die.left) / step_x)
@@ -48,20 +67,22 @@ def main():
         if not files:
             sys.exit(f"drc windows FAIL: {folder} holds no window GDS")
         windows = set()
-        slivers = 0
+        empty = 0
         for path in files:
             try:
                 window = window_of(path)
             except Exception as error:
                 sys.exit(f"drc windows FAIL: {error}")
-            if window is None:
-                slivers += 1
+            if window == "empty":
+                empty += 1
             else:
                 windows.add(window)
         union |= windows
-        print(f"{folder}: {len(files)} clips, {len(windows)} windows placed, {slivers} with a sliver "
-              "of the layout only: " + " ".join(f"{row}{column}" for row, column in sorted(windows)))
-    print(f"windows read: {len(union)} of {GRID * GRID}")
+        print(f"{folder}: {len(files)} clips, {len(windows)} windows placed, {empty} empty: "
+              + " ".join(f"{row}{column}" for row, column in sorted(windows)))
+    layout_windows = [(row, column) for row in range(GRID) for column in range(GRID) if not in_notch(row, column)]
+    print(f"windows read: {len(union)} of {GRID * GRID}, "
+          f"{sum(window in union for window in layout_windows)} of the L's {len(layout_windows)}")
     print("not read (row, column): " + " ".join(f"{row}{column}" for row in range(GRID)
                                                  for column in range(GRID) if (row, column) not in union))
 
