@@ -129,3 +129,15 @@ $(addprefix views-compare-,$(VIEWS_KITS)): views-compare-%:
 	  --views $(call views_dir,$*) --work $(call views_dir,$*)/compare --threads $(FLOW_THREADS) \
 	  --tolerance $(VIEWS_COMPARE_TOLERANCE) --corners $(call views_field,$(firstword $(VIEWS_CORNERS_$*)),1) \
 	  $(call views_field,$(lastword $(VIEWS_CORNERS_$*)),1)
+
+# The hand-off set of both builds: each build's views as its manifest lists them, the pin
+# orders, and the reference model with its vectors.
+.PHONY: handoff-manifest
+handoff-manifest:
+	@mkdir -p build/views
+	@for kit in $(VIEWS_KITS); do \
+	  test -s $(call views_dir,$$kit)/manifest.txt || { echo "handoff: make views-$$kit first"; exit 1; }; \
+	  grep -v ' /' $(call views_dir,$$kit)/manifest.txt | sed "s#  #  $(call views_dir,$$kit)/#"; \
+	done > build/views/handoff_manifest.txt
+	@sha256sum doc/pins/*.csv model/*.py model/README.rst tests/cases/*.hex >> build/views/handoff_manifest.txt
+	@cat build/views/handoff_manifest.txt
