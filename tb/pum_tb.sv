@@ -136,6 +136,33 @@ module pum_tb;
   bit scan_previous = 1'b0;
   int scan_edges = 0;
 
+  // flush by scan_en after a core reset, judged apart from the scoreboard
+  typedef struct {
+    int unsigned  edge_number;
+    logic         valid;
+    logic         first;
+    logic         last;
+    logic [287:0] data;
+    logic [11:0]  density;
+    logic [8:0]   scan_out;
+  } flush_edge_t;
+
+  localparam int FLUSH_EDGES = 1000;
+  localparam int FLUSH_WEIGHT = 'h80;
+
+  bit           flush_sampling = 1'b0;
+  bit           flush_watch = 1'b0;
+  bit           flush_watch_ended = 1'b0;
+  bit           flush_apb_watch = 1'b0;
+  int           flush_apb_outputs = 0;
+  int unsigned  flush_fall_edge = 0;
+  int unsigned  flush_start_edge = 0;
+  logic [287:0] flush_samples [int unsigned];
+  logic [287:0] flush_last_sample;
+  flush_edge_t  flush_edges [$];
+  bit           hold_idle_data = 1'b0;
+  int           distinct_bases [2] = '{-1, -1};
+
   // verdict
   int error_count = 0;
   int checked_beats = 0;
@@ -968,9 +995,15 @@ module pum_tb;
     reset_known = reset_bypass || core_pins_seen >= 2;
     reset_here = reset_bypass ? !rst_n : reset_known && !core_pin_two_back;
 
-    if (core_judging) begin
+    if (core_judging && flush_watch)
+      record_flush_edge();
+    else if (core_judging) begin
       receive_beat();
       check_vector_output();
+    end
+    if (flush_sampling && tower_in_valid === 1'b1) begin
+      flush_samples[clk_edge] = tower_in_data;
+      flush_last_sample = tower_in_data;
     end
     if (reset_here)
       apply_core_reset(!core_reset_previous);
@@ -983,6 +1016,8 @@ module pum_tb;
     end
 
     core_judging |= reset_here;
+    if (reset_here && flush_watch && clk_edge > flush_start_edge)
+      flush_watch = 1'b0;
     core_reset_previous = reset_here;
     scan_previous = scan_en;
     if (scan_en)
@@ -1016,7 +1051,10 @@ module pum_tb;
     reset_known = reset_bypass || apb_pins_seen >= 2;
     reset_here = reset_bypass ? !presetn : reset_known && !apb_pin_two_back;
 
-    if (apb_judging) begin
+    if (apb_judging && flush_apb_watch) begin
+      if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0)
+        flush_apb_outputs++;
+    end else if (apb_judging) begin
       if ($isunknown({apb_pready, apb_pslverr}))
         report_error($sformatf("pready %b pslverr %b unknown after reset", apb_pready, apb_pslverr));
       // the bridge's reset acts at the third or fourth edge after the pin falls, or at the first with test_mode high
@@ -1030,6 +1068,8 @@ module pum_tb;
     end
 
     apb_judging |= reset_here;
+    if (reset_here && flush_apb_watch && flush_watch_ended)
+      flush_apb_watch = 1'b0;
     apb_reset_before_previous = apb_reset_previous;
     apb_reset_previous = reset_here;
     apb_pin_two_back = apb_pin_one_back;
@@ -1046,6 +1086,7 @@ module pum_tb;
     TRAFFIC_RANDOM,
     TRAFFIC_SINGLES,
     TRAFFIC_STRAYS,
+    TRAFFIC_DISTINCT,
     TRAFFIC_VECTORS
   } traffic_t;
 
@@ -1225,6 +1266,14 @@ module pum_tb;
           valid = 1'b1;
           last = 1'b1;
         end
+      TRAFFIC_DISTINCT:
+        if (stop_requested)
+          traffic = TRAFFIC_IDLE;
+        else begin
+          valid = 1'b1;
+          first = 1'b1;
+          last = 1'b1;
+        end
       TRAFFIC_VECTORS:
         if (vector_position >= vector_count)
           traffic = TRAFFIC_IDLE;
@@ -1240,7 +1289,7 @@ module pum_tb;
     endcase
 
     if (valid && traffic != TRAFFIC_VECTORS) begin
-      data = random_ring();
+      data = (traffic == TRAFFIC_DISTINCT) ? distinct_ring() : random_ring();
 
       // the core reset may release at this edge or the next, so the beat must stand alone
       if (release_unsure()) begin
@@ -1263,6 +1312,8 @@ module pum_tb;
       last = random_below(STREAM, 2);
       if (random_below(STREAM, 4) == 0 || new_idle_data)
         data = random_ring();
+      if (hold_idle_data)
+        data = flush_idle_ring();
     end
 
     if (valid)
@@ -1302,6 +1353,154 @@ module pum_tb;
     wait (expected.size() == 0);
     wait_clk(2);
   endtask
+
+  // one ring of distinct towers above a base that differs from the bases of the two rings before
+  function automatic logic [287:0] distinct_ring();
+    logic [287:0] ring;
+    int           base;
+    int           turn;
+
+    ring = '0;
+    base = distinct_bases[0];
+    while (base == distinct_bases[0] || base == distinct_bases[1])
+      base = 32 * random_below(STREAM, 15);
+    distinct_bases[1] = distinct_bases[0];
+    distinct_bases[0] = base;
+    turn = random_below(STREAM, 32);
+    for (int i = 0; i < TOWERS; i++)
+      ring = ring_with_tower(ring, i, base + (7 * i + turn) % 32);
+    return ring;
+  endfunction
+
+  function automatic logic [287:0] flush_idle_ring();
+    logic [287:0] ring;
+
+    ring = '0;
+    for (int i = 0; i < TOWERS; i++)
+      ring = ring_with_tower(ring, i, 40 + 13 * i);
+    return ring;
+  endfunction
+
+  function automatic void record_flush_edge();
+    flush_edge_t entry;
+
+    if (clk_edge <= flush_start_edge)
+      return;
+    entry.edge_number = clk_edge;
+    entry.valid = tower_out_valid;
+    entry.first = tower_out_first;
+    entry.last = tower_out_last;
+    entry.data = tower_out_data;
+    entry.density = tower_out_density;
+    entry.scan_out = scan_out;
+    flush_edges.push_back(entry);
+  endfunction
+
+  // Ring at a position of the flush, counted from the input register: the held idle towers behind it, and ahead of
+  // it the rings sampled before the edge at which the core reset acted, one stage each.
+  function automatic logic [287:0] flush_ring(int unsigned reset_edge, int position);
+    int unsigned sample_edge;
+
+    if (position > 0)
+      return flush_idle_ring();
+    if (position == 0)
+      return flush_last_sample;
+    sample_edge = int'(reset_edge) + position;
+    if (!flush_samples.exists(sample_edge)) begin
+      report_error($sformatf("testbench: no beat sampled at clk edge %0d for the flush", sample_edge));
+      return '0;
+    end
+    return flush_samples[sample_edge];
+  endfunction
+
+  // Output launched at the n-th flush edge. The delay line's last stage held the ring 12 positions ahead of the input
+  // register and moves one position per edge. The ungated median to broadcast stages carry the median of the
+  // network's last stage, N7, 7 positions ahead, to the output in 6 edges, and every slot is empty, so the
+  // density is four times that median.
+  function automatic void flush_output(int unsigned reset_edge, int n, output logic [287:0] data, output logic [11:0] density);
+    int median;
+
+    median = ring_median(flush_ring(reset_edge, ((n > 6) ? n : 6) - 13));
+    density = 12'(ring_density(median, median, median));
+    data = subtracted_ring(flush_ring(reset_edge, n - 13), ring_pileup(int'(density), FLUSH_WEIGHT));
+  endfunction
+
+  function automatic void judge_flush();
+    bit           moved;
+    bit           matched [2];
+    int           missed [2];
+    int           flags;
+    int           n;
+    logic [287:0] data;
+    logic [11:0]  density;
+
+    if (flush_edges.size() < FLUSH_EDGES + LATENCY) begin
+      report_error($sformatf("flush: %0d clk edges watched, expected at least %0d", flush_edges.size(), FLUSH_EDGES + LATENCY));
+      return;
+    end
+
+    // the RTL ties scan_out low, and a stitched netlist shifts its chains with scan_en high
+    moved = 1'b0;
+    foreach (flush_edges[i])
+      if (flush_edges[i].scan_out !== 9'h000)
+        moved = 1'b1;
+    if (moved) begin
+      $display("flush: scan_out moved with scan_en high, so the scan chains shifted and %0d clk edges are not judged",
+               flush_edges.size());
+      return;
+    end
+
+    if (flush_apb_outputs > 0)
+      report_error($sformatf("flush: apb_pready or apb_pslverr high at %0d pclk edges without a transfer", flush_apb_outputs));
+    flags = 0;
+    foreach (flush_edges[i])
+      if (flush_edges[i].valid !== 1'b0 || flush_edges[i].first !== 1'b0 || flush_edges[i].last !== 1'b0) begin
+        flags++;
+        if (flags <= 4)
+          report_error($sformatf("flush: valid %b first %b last %b at clk edge %0d", flush_edges[i].valid,
+                                 flush_edges[i].first, flush_edges[i].last, flush_edges[i].edge_number));
+      end
+
+    // the synchronized core reset acted at the third or fourth clk edge after rst_n fell
+    for (int c = 0; c < 2; c++) begin
+      matched[c] = 1'b1;
+      missed[c] = -1;
+      foreach (flush_edges[i]) begin
+        n = int'(flush_edges[i].edge_number - flush_start_edge);
+        if (n > FLUSH_EDGES)
+          n = FLUSH_EDGES;
+        flush_output(flush_fall_edge + 3 + c, n, data, density);
+        if (matched[c] && (flush_edges[i].data !== data || flush_edges[i].density !== density)) begin
+          matched[c] = 1'b0;
+          missed[c] = i;
+        end
+      end
+    end
+
+    if (matched[0]) begin
+      $display("flush: %0d clk edges judged, with the core reset acting at the third clk edge after rst_n fell",
+               flush_edges.size());
+      return;
+    end
+    if (matched[1]) begin
+      $display("flush: %0d clk edges judged, with the core reset acting at the fourth clk edge after rst_n fell",
+               flush_edges.size());
+      return;
+    end
+    for (int c = 0; c < 2; c++) begin
+      n = int'(flush_edges[missed[c]].edge_number - flush_start_edge);
+      if (n > FLUSH_EDGES)
+        n = FLUSH_EDGES;
+      flush_output(flush_fall_edge + 3 + c, n, data, density);
+      report_error($sformatf("flush with the core reset at clk edge %0d after rst_n fell: after flush edge %0d density %0d, expected %0d, tower %0d is %0d, expected %0d",
+                             3 + c, n, flush_edges[missed[c]].density, density,
+                             first_difference(data, flush_edges[missed[c]].data),
+                             (first_difference(data, flush_edges[missed[c]].data) >= 0)
+                               ? tower_of(flush_edges[missed[c]].data, first_difference(data, flush_edges[missed[c]].data)) : 0,
+                             (first_difference(data, flush_edges[missed[c]].data) >= 0)
+                               ? tower_of(data, first_difference(data, flush_edges[missed[c]].data)) : 0));
+    end
+  endfunction
 
   // APB master
   typedef enum int {
@@ -2147,6 +2346,67 @@ module pum_tb;
     wait_beats(40);
     drain();
     read_all_registers();
+
+    flush_after_core_reset();
+  endtask
+
+  // A core reset leaves every gated stage holding a ring of its own, and scan_en then flushes them to the output
+  // with the stream idle. A stitched netlist shifts its chains instead, so both domains are reset after the flush.
+  task automatic flush_after_core_reset();
+    drain();
+    flush_samples.delete();
+    flush_sampling = 1'b1;
+    start_traffic(TRAFFIC_DISTINCT);
+    wait_beats(30);
+
+    // beats go on until the reset has acted at either edge, so that no two stages hold the same ring
+    @(negedge clk);
+    wait_quiet(random_below(SEQUENCE, int'(period_ps / 2)));
+    set_core_reset(1'b0);
+    flush_fall_edge = clk_edge;
+    wait (clk_edge >= flush_fall_edge + 6);
+    hold_idle_data = 1'b1;
+    stop_traffic();
+    flush_sampling = 1'b0;
+    wait_quiet(core_reset_minimum());
+    set_core_reset(1'b1);
+    wait_clk(12);
+
+    // flush with the idle towers held
+    @(negedge clk);
+    flush_edges.delete();
+    flush_apb_outputs = 0;
+    flush_start_edge = clk_edge + 1;
+    flush_watch_ended = 1'b0;
+    flush_watch = 1'b1;
+    flush_apb_watch = 1'b1;
+    scan_en = 1'b1;
+    if (trace)
+      $display("%0.3f ns: scan_en 1 for %0d clk cycles", $realtime, FLUSH_EDGES);
+    repeat (FLUSH_EDGES) begin
+      scan_in = ~scan_in;
+      @(negedge clk);
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+    wait_clk(2 * LATENCY);
+    hold_idle_data = 1'b0;
+    flush_watch_ended = 1'b1;
+
+    fork
+      pulse_core_reset(core_reset_minimum() + pclk_period_ps);
+      begin
+        wait_quiet(random_below(SEQUENCE, int'(period_ps)));
+        pulse_apb_reset(apb_reset_minimum() + 2 * pclk_period_ps);
+      end
+    join
+    wait (!flush_watch && !flush_apb_watch);
+    judge_flush();
+    read_all_registers();
+    read_counters();
+    start_traffic(TRAFFIC_EVENTS);
+    wait_beats(40);
+    drain();
   endtask
 
   // resets at their minimum length from random states, and in each pclk cycle of a transfer
