@@ -37,19 +37,15 @@ def window_of(path):
     for box in boxes:
         content += box
     if content.width() < step_x / 4 or content.height() < step_y / 4:
-        # A notch window next to the L holds only the shapes that cross into its halo. It is
-        # the notch window whose box, one micron wider on every side, holds them all.
-        found = [(row, column) for row in range(GRID) for column in range(GRID)
-                 if in_notch(row, column)
-                 and db.DBox(die.left + column * step_x - 1, die.bottom + row * step_y - 1,
-                             die.left + (column + 1) * step_x + 1,
-                             die.bottom + (row + 1) * step_y + 1).contains(content.p1)
-                 and db.DBox(die.left + column * step_x - 1, die.bottom + row * step_y - 1,
-                             die.left + (column + 1) * step_x + 1,
-                             die.bottom + (row + 1) * step_y + 1).contains(content.p2)]
-        if len(found) != 1:
-            raise ValueError(f"{path}: a sliver of the layout at {content} fits {len(found)} notch windows")
-        return found[0]
+        # A notch window next to the L holds only the shapes of the L that reach into its
+        # halo, a strip along the edge. It is the notch window whose centre lies nearest.
+        centre = content.center()
+        found = min((centre.distance(db.DPoint(die.left + (column + 0.5) * step_x,
+                                                die.bottom + (row + 0.5) * step_y)), row, column)
+                    for row in range(GRID) for column in range(GRID) if in_notch(row, column))
+        if found[0] > 0.75 * max(step_x, step_y):
+            raise ValueError(f"{path}: a sliver of the layout at {content} lies next to no notch window")
+        return found[1], found[2]
     centres_x = sorted(box.center().x for box in boxes)
     centres_y = sorted(box.center().y for box in boxes)
     column = int((centres_x[len(centres_x) // 2] - die.left) / step_x)
