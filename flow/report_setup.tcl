@@ -13,11 +13,16 @@ if {[grt::have_routes] && [string match {[56]_*} $::env(REPORT_STAGE)]} {
   estimate_parasitics -placement
 }
 
-# worst setup paths of each clock, with the clock paths and the cells' drive
+# worst setup paths of each clock, with the clock paths and the cells' drive, and the
+# worst 40 endpoints of each
 with_output_to_variable text {
   report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 \
     -format full_clock_expanded -fields {fanout cap slew} -digits 2
 }
+with_output_to_variable ends {
+  report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end -digits 2
+}
 set out [open $::env(REPORT_FILE) w]
 puts $out $text
+puts $out $ends
 close $out
