@@ -7,7 +7,9 @@ proc open_nets {} {
 # model but leaves its delay arcs nominal: the clock-to-output arcs, whose early times stand
 # in the groups with an sdf_cond, and the clock tree paths. Those tables are scaled here by
 # the late or early derate, which the constraints must give alike for cells and wires.
-proc write_derated_model {library cell file sdc} {
+# A guard band, in the library's unit of time, is then added to every setup and hold
+# constraint and to every late delay arc, and taken from every early one.
+proc write_derated_model {library cell file sdc {guard 0.0}} {
   set derates {early 1.0 late 1.0}
   set given {}
   set channel [open $sdc]
@@ -34,7 +36,7 @@ proc write_derated_model {library cell file sdc} {
   set lines [split [read -nonewline $channel] \n]
   close $channel
   set out [list [lindex $lines 0] \
-    "/* delay arcs scaled by the derates of [file tail $sdc]: late [dict get $derates late], early [dict get $derates early] */"]
+    "/* delay arcs scaled by the derates of [file tail $sdc]: late [dict get $derates late], early [dict get $derates early]; guard band $guard on checks and delays */"]
   set group {}
   set depth 0
   foreach line [lrange $lines 1 end] {
@@ -56,8 +58,13 @@ proc write_derated_model {library cell file sdc} {
     set type combinational
     regexp {timing_type\s*:\s*"?(\w+)} $text -> type
     set factor 1.0
+    set offset 0.0
     if {$type in {rising_edge falling_edge combinational}} {
-      set factor [dict get $derates [expr {[regexp {sdf_cond\s*:} $text] ? "early" : "late"}]]
+      set side [expr {[regexp {sdf_cond\s*:} $text] ? "early" : "late"}]
+      set factor [dict get $derates $side]
+      set offset [expr {$side eq "early" ? -$guard : $guard}]
+    } elseif {[regexp {^(setup|hold)_(rising|falling)$} $type]} {
+      set offset $guard
     } elseif {$type eq "max_clock_tree_path"} {
       set factor [dict get $derates late]
     } elseif {$type eq "min_clock_tree_path"} {
@@ -72,13 +79,14 @@ proc write_derated_model {library cell file sdc} {
       if {[regexp {values\s*\(} $member]} {
         set in_values 1
       }
-      if {$in_values && $table in {cell_rise cell_fall} && $factor != 1.0} {
+      if {$in_values && $table in {cell_rise cell_fall rise_constraint fall_constraint}
+          && ($factor != 1.0 || $offset != 0.0)} {
         set scaled {}
         set rest $member
         while {[regexp -indices -- {-?[0-9]+\.?[0-9]*(?:[eE][-+]?[0-9]+)?} $rest span]} {
           lassign $span first last
           append scaled [string range $rest 0 [expr {$first - 1}]]
-          append scaled [format %.4f [expr {[string range $rest $first $last] * $factor}]]
+          append scaled [format %.4f [expr {[string range $rest $first $last] * $factor + $offset}]]
           set rest [string range $rest [expr {$last + 1}] end]
         }
         set member $scaled$rest
