@@ -17,6 +17,13 @@ VIEWS_RULES_sg13g2 := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx
 VIEWS_VIA_OHMS_asap7 := V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
 VIEWS_VIA_OHMS_sg13g2 :=
 
+# Guard band of the models, in the unit of time of each kit's libraries (ps, ns). A model's
+# tables are read linearly between their slew points, which put single port bits up to
+# 0.9 ps (ASAP7) and 1.4 ps (IHP) on the optimistic side of sign-off's own timing of the same
+# layouts (runs/views_against_signoff.rst).
+VIEWS_GUARD_asap7 := 2
+VIEWS_GUARD_sg13g2 := 0.003
+
 # notch check: channel between the receiver and the L, in um, and the tower inputs
 NOTCH_CHANNEL_asap7 := 2
 NOTCH_CHANNEL_sg13g2 := 10
@@ -72,7 +79,7 @@ $(addprefix views-,$(VIEWS_KITS)): views-%: views-lef-% notch-check-%
 	  $(call views_script,$*,flow/views/timing.tcl,\
 	    $(call views_dir,$*)/almere_pum_$(call views_field,$(corner),1).lib,\
 	    VIEWS_CORNER=$(call views_field,$(corner),1) VIEWS_LIBRARIES=$(call views_field,$(corner),2) \
-	    VIEWS_SDC=$(CURDIR)/$(call views_dir,$*)/work/timing_views.sdc);)
+	    VIEWS_SDC=$(CURDIR)/$(call views_dir,$*)/work/timing_views.sdc VIEWS_GUARD=$(VIEWS_GUARD_$*));)
 	@$(call views_script,$*,flow/views/netlist.tcl,$(call views_dir,$*)/almere_pum.sdc,\
 	  VIEWS_LIBRARIES=$(call views_field,$(firstword $(VIEWS_CORNERS_$*)),2) \
 	  VIEWS_SDC=$(CURDIR)/constraints/func.sdc)
@@ -119,13 +126,13 @@ $(addprefix notch-check-fault-,$(VIEWS_KITS)): notch-check-fault-%: views-lef-%
 	@echo "notch-check-fault-$* PASS: the check failed on the overlap and the violations"
 
 # Port arcs of the models of the slow and fast corners against the same paths in sign-off's
-# own timing session of the same layout, from its output folder VIEWS_SIGNOFF. The tolerance
-# covers the linear reading of the models' tables between their slew points, which put the
-# checks of the snapshot up to 0.9 ps under sign-off's (runs/views_against_signoff.rst).
+# own timing session of the same layout, from its output folder VIEWS_SIGNOFF. No arc may be
+# optimistic: the models' guard band covers the linear reading of their tables between slew
+# points (runs/views_against_signoff.rst).
 VIEWS_SIGNOFF ?=
-VIEWS_COMPARE_TOLERANCE := 1.0
+VIEWS_COMPARE_TOLERANCE := 0
 $(addprefix views-compare-,$(VIEWS_KITS)): views-compare-%:
-	python3 flow/views/compare_signoff.py --signoff $(or $(VIEWS_SIGNOFF),build/signoff/pum_$*) \
+	@python3 flow/views/compare_signoff.py --signoff $(or $(VIEWS_SIGNOFF),build/signoff/pum_$*) \
 	  --views $(call views_dir,$*) --work $(call views_dir,$*)/compare --threads $(FLOW_THREADS) \
 	  --tolerance $(VIEWS_COMPARE_TOLERANCE) --corners $(call views_field,$(firstword $(VIEWS_CORNERS_$*)),1) \
 	  $(call views_field,$(lastword $(VIEWS_CORNERS_$*)),1)

@@ -25,6 +25,8 @@ report_worst_slack -min >> $report
 report_checks -path_delay max -group_path_count 1 -format end >> $report
 report_checks -path_delay min -group_path_count 1 -format end >> $report
 
-# timing model of the corner, with the derates of the constraints on every arc
+# timing model of the corner, with the derates of the constraints and a guard band on
+# every arc
 source $::env(VIEWS_TOOL_TCL)
-write_derated_model ${design}_$corner $design [file join $::env(VIEWS_DIR) ${design}_$corner.lib] $::env(VIEWS_SDC)
+write_derated_model ${design}_$corner $design [file join $::env(VIEWS_DIR) ${design}_$corner.lib] $::env(VIEWS_SDC) \
+  $::env(VIEWS_GUARD)
