@@ -148,3 +148,34 @@ named in the last column gives the commands, the report lines and what the run c
      - 0
      - 619,710
      - signoff_first_pass.rst
+   * - hold and setup fixes, ASAP7, ``signoff run --only slack,clocks,electrical``
+     - d1da384
+     - GDS
+     - +0.076
+     - 0
+     - +0.0064
+     - 0
+     - not run
+     - not read
+     - closure.rst
+   * - recorded sign-off after closure, ASAP7
+     - 56b00af
+     - GDS, SIGNOFF PASS
+     - +0.076
+     - 0
+     - +0.0064
+     - 0
+     - 0
+     - 3,890
+     - closure.rst
+   * - recorded sign-off after closure, IHP
+     - 56b00af
+     - GDS, SIGNOFF PASS
+     - +0.643
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 619,327
+     - closure.rst
+
