@@ -1,7 +1,7 @@
 Hand-off views against sign-off
 ===============================
 
-The Liberty models of both builds were compared with sign-off's own timing of the same layouts, port by port, at the slow and fast corners. The layouts are those of the sign-off run recorded at commit 4c99b4b: each build's ``6_final.def`` and sign-off's output folder of that run, kept together outside the flow's folders. The release layout will be compared again by the same commands.
+The Liberty models of both builds were compared with sign-off's own timing of the same layouts, port by port, at the slow and fast corners. The layouts are those of the sign-off run recorded at commit 4c99b4b: each build's ``6_final.def`` and sign-off's output folder of that run, kept together outside the flow's folders. The layouts of the recorded run of 56b00af were compared again by the same commands (section Layouts of the recorded run).
 
 The models written by the views scripts as they stood were optimistic at almost every port group, by up to 30 ps on ASAP7 and over 1 ns on IHP. Two causes were found, parasitics other than sign-off's and clock-to-output arcs without the derates. After the fixes below, every port bit of both builds lies within 1 ps of sign-off.
 
@@ -53,7 +53,7 @@ Fix
 
 - ``flow/views/parasitics.tcl`` extracts the layout once in OpenROAD, with the rules and via resistances of sign-off (``VIEWS_RULES_KIT``, ``VIEWS_VIA_OHMS_KIT`` in ``flow/views.mk``), and writes each corner's SPEF with its capacitance unit scaled as sign-off's (``VIEWS_CORNERS_KIT``). Each corner's model is written from that file, which is the one handed over. Apart from the date line, the SPEF files of both builds are equal to sign-off's.
 - ``write_derated_model`` in ``tools/views.tcl`` writes the model and scales its clock-to-output tables and clock tree paths by the constraints' derates, late 1.05 and early 0.95.
-- ``make views-compare-KIT`` runs the comparison, with a tolerance of 1 ps (``VIEWS_COMPARE_TOLERANCE``).
+- ``make views-compare-KIT`` runs the comparison, at first with a tolerance of 1 ps (``VIEWS_COMPARE_TOLERANCE``), and since the recorded run of 56b00af with none and a guard band in the models (below).
 
 A third set of models, with the derates applied but from the tool's own extraction with sign-off's rules, via resistances and scaling, was written by the same ``timing.tcl`` and compared. It was still optimistic by up to 6.3 ps on ASAP7 and 24.1 ps on IHP, so the extraction was moved to OpenROAD.
 
@@ -190,7 +190,7 @@ fast    scan_out[8]   clock to output min  505.0     748.0   -243.0     504.2   
 What is left
 ------------
 
-After the change the worst bit lies 0.93 ps on the optimistic side (``apb_psel`` hold at ASAP7 SS). To find where that comes from, the second session of ASAP7 SS was run once more with every port and clock slew set to 20 ps, an index point of the model's tables, and the model was read at the same point. There no check lay more than 0.07 ps under sign-off's, so the rest at sign-off's slews of the inputs and clocks, 10 to 37 ps, comes from the linear reading of the tables between their points. The same run of IHP slow at 96.6 ps, an index point of its tables, left ``tower_in_data[194]`` hold 0.55 ps under sign-off's, a difference between the two timers. The tolerance of 1 ps covers both on these layouts. It is no bound for other slews, where the reading between the points can differ more.
+After the change the worst bit lies 0.93 ps on the optimistic side (``apb_psel`` hold at ASAP7 SS). To find where that comes from, the second session of ASAP7 SS was run once more with every port and clock slew set to 20 ps, an index point of the model's tables, and the model was read at the same point. There no check lay more than 0.07 ps under sign-off's, so the rest at sign-off's slews of the inputs and clocks, 10 to 37 ps, comes from the linear reading of the tables between their points. The same run of IHP slow at 96.6 ps, an index point of its tables, left ``tower_in_data[194]`` hold 0.55 ps under sign-off's, a difference between the two timers. The tolerance of 1 ps covered both on these layouts, and not on the next ones (below).
 
 The notch check passed on both builds after the change, with the technology LEF copy now written into its own folder (``build/views/pum_asap7/notch/``) and no longer into the views:
 
@@ -200,6 +200,29 @@ The notch check passed on both builds after the change, with the technology LEF 
     notch check: 291 nets, 0 without wire, global overflow on 156 gcell edges, 0 violations, 0 opens, 0 faults, 0.071 s
 
 ``make notch-check-fault-asap7`` and ``make notch-check-fault-sg13g2`` ran it on the tool's abstract before the outline is applied. It failed there on the overlap (``DPL-0033``) and with 291 and 1,228 router violations, as the fault targets require.
+
+Layouts of the recorded run
+---------------------------
+
+The same comparison ran in ``make signoff-own`` of the recorded run of 56b00af
+(``runs/closure.rst``), on that run's layouts and sign-off folders. ASAP7 passed, with its
+worst bit 0.9 ps on the optimistic side. IHP failed: three bits read beyond the tolerance of
+1 ps, where the layout had moved the ports' slews between the models' table points::
+
+    slow_1p08V_125C  tower_in_*  clk  hold                 -1.1 tower_in_data[246]  optimistic
+    slow_1p08V_125C  scan_in     clk  hold                 -1.3 scan_in[7]          optimistic
+    slow_1p08V_125C  scan_out    clk  clock to output max  -1.4 scan_out[7]         optimistic
+    compare sign-off: FAIL, a model is optimistic (40 rows, tolerance 1.0 ps)
+
+So the models now carry a guard band (``VIEWS_GUARD_KIT`` in ``flow/views.mk``): 2 ps on
+ASAP7 and 3 ps on IHP are added to every setup and hold constraint and to every late delay
+arc, and taken from every early one, and the comparison allows no optimism at all
+(``VIEWS_COMPARE_TOLERANCE = 0``). On the same layouts every bit then read on the
+pessimistic side, by at least 1.1 ps on ASAP7 (``apb_psel`` hold, SS) and 1.6 ps on IHP
+(``scan_out[7]`` clock to output, slow)::
+
+    compare sign-off: PASS (40 rows, tolerance 0.0 ps)    (ASAP7)
+    compare sign-off: PASS (40 rows, tolerance 0.0 ps)    (IHP)
 
 Not covered
 -----------
