@@ -3,7 +3,7 @@ Almere-PUM integration
 
 Almere-PUM is handed to chip integration as a hard macro, cell ``almere_pum``, of which each product carries one instance. The ASAP7 build serves the time-multiplexed Level-1 calorimeter trigger processor and the IHP SG13G2 build the radiation-tolerant trigger ASIC. Both builds have the ports, register map and latency that the Almere-PUM interface document gives. The macro has the outline of an L. Its notch, the north-west quarter of its bounding box, holds the link receiver. The tower inputs sit on the notch's two inner edges, the tower outputs on the east edge, and the clocks, resets, register interface and scan ports on the south edge.
 
-A figure marked (layout of 4c99b4b) was measured on the routed layouts of the sign-off run recorded at commit 4c99b4b and changes with the layout. The command that measures it again is given beside it.
+A figure marked (layout of 56b00af) was measured on the routed layouts of the sign-off run recorded at commit 56b00af, or on the views written from them, and changes with the layout. A later commit that leaves the flow's inputs unchanged (the RTL, the constraints and the flow's scripts and settings) rebuilds these layouts byte for byte, with the same final DEF, whose SHA-256 the views' ``manifest.txt`` gives. The command that measures a figure again is given beside it.
 
 Views
 -----
@@ -37,7 +37,7 @@ Views
 
 The corners carry the kit's names: ``SS``, ``TT`` and ``FF`` on ASAP7, ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` on IHP. Beside the views, ``work/`` keeps the extracted parasitics, each corner's worst paths (``timing_CORNER.txt``) and the models as the place-and-route tool wrote them, ``notch/`` the notch check and ``compare/`` the comparison with sign-off. None of these is part of the hand-off.
 
-A run takes about 25 seconds on either routed build (layout of 4c99b4b, ``make views-KIT``). It fails when the notch check fails, when the layout's pins differ from ``doc/pins/``, when the final stage has no GDS and when the constraints hold a derate that the models cannot carry. The scripts are in ``flow/views/``: ``abstract.tcl`` and ``abstract_outline.py`` for the LEF, ``parasitics.tcl`` for the SPEF files, ``timing.tcl`` for each corner's model, ``netlist.tcl`` for the netlists and the SDC, ``pin_order.py``, and ``compare_signoff.py`` with ``signoff_ports.tcl`` for the comparison with sign-off.
+A run takes about 22 seconds on either routed build (layout of 56b00af, ``make views-KIT``). It fails when the notch check fails, when the layout's pins differ from ``doc/pins/``, when the final stage has no GDS and when the constraints hold a derate that the models cannot carry. The scripts are in ``flow/views/``: ``abstract.tcl`` and ``abstract_outline.py`` for the LEF, ``parasitics.tcl`` for the SPEF files, ``timing.tcl`` for each corner's model, ``netlist.tcl`` for the netlists and the SDC, ``pin_order.py``, and ``compare_signoff.py`` with ``signoff_ports.tcl`` for the comparison with sign-off.
 
 Placement
 ---------
@@ -157,7 +157,7 @@ Supply
      - 3% of the supply
      - 2% of the supply
 
-The static drop was judged from feed points that stand for the chip's supply, and the chip must feed the stripes at least as densely. On ASAP7 they are flip-chip bumps on a 25 um checkerboard, so that each rail's bumps stand 50 um apart, with 16 um pads. Each feed point is an M9 stripe of the bump's rail under its pad, 8 on ``VDD`` and 10 on ``VSS``. On IHP the chip's TopMetal2 straps run east to west over the block with each rail every 151.2 um, ``VDD`` and ``VSS`` interleaved. Each feed point is a crossing with a TopMetal1 stripe of the same rail, where a TopVia2 joins them, 96 on each rail. ``flow/feed_points.py`` writes the lists from the final DEF (``--bumps 25 --pad 16`` and ``--chip-straps 151.2``), and ``signoff/pum_asap7.toml`` and ``signoff/pum_sg13g2.toml`` hold them under ``[power] sources``. The block's own drop from these points was 1.34% (9.4 mV) on ASAP7 and 0.12% (1.4 mV) on IHP (layout of 4c99b4b, ``signoff run``, figure ``ir_drop_pct``). The chip's drop to the feed points adds to it.
+The static drop was judged from feed points that stand for the chip's supply, and the chip must feed the stripes at least as densely. On ASAP7 they are flip-chip bumps on a 25 um checkerboard, so that each rail's bumps stand 50 um apart, with 16 um pads. Each feed point is an M9 stripe of the bump's rail under its pad, 8 on ``VDD`` and 10 on ``VSS``. On IHP the chip's TopMetal2 straps run east to west over the block with each rail every 151.2 um, ``VDD`` and ``VSS`` interleaved. Each feed point is a crossing with a TopMetal1 stripe of the same rail, where a TopVia2 joins them, 96 on each rail. ``flow/feed_points.py`` writes the lists from the final DEF (``--bumps 25 --pad 16`` and ``--chip-straps 151.2``), and ``signoff/pum_asap7.toml`` and ``signoff/pum_sg13g2.toml`` hold them under ``[power] sources``. The block's own drop from these points was 1.28% (9.0 mV) on ASAP7 and 0.10% (1.2 mV) on IHP (layout of 56b00af, ``signoff run``, figures ``ir_drop_pct`` and ``ir_drop_mv``). The chip's drop to the feed points adds to it.
 
 Clocks
 ------
@@ -175,17 +175,19 @@ The insertion delays of the trees stand in the models as ``min_clock_tree_path``
      - IHP ``clk``
      - IHP ``pclk``
    * - slow
-     - 179 to 246 ps
-     - 55 to 67 ps
-     - 1,208 to 1,469 ps
-     - 333 to 397 ps
+     - 173 to 254 ps
+     - 54 to 66 ps
+     - 1,049 to 1,470 ps
+     - 331 to 394 ps
    * - fast
-     - 106 to 148 ps
-     - 34 to 42 ps
-     - 519 to 662 ps
-     - 151 to 182 ps
+     - 106 to 151 ps
+     - 33 to 41 ps
+     - 480 to 673 ps
+     - 150 to 181 ps
 
-These carry the early derate on the minimum and the late derate on the maximum (layout of 4c99b4b, ``make views-compare-KIT``, lines ``insertion delay``). The typical models hold theirs too. The block's registers see a clock edge later than its pin by these delays, so the tower inputs need their data held up to 168 ps (ASAP7 SS) and 1,079 ps (IHP slow) after the edge at the pin (section Timing views). The chip's tree therefore clocks the sender about as late as the block's registers, or the chip pays that hold on its wires.
+These carry the early derate on the minimum and the late derate on the maximum, and no guard band (layout of 56b00af, ``make views-compare-KIT``, lines ``insertion delay of the model``). The typical models hold theirs too. The block's registers see a clock edge later than its pin by these delays, so the tower inputs need their data held up to 176 ps (ASAP7 SS) and 943 ps (IHP slow) after the edge at the pin (section Timing views). The chip's tree therefore clocks the sender about as late as the block's registers, or the chip pays that hold on its wires.
+
+The framer's registers that take ``tower_in_data`` are clocked ahead of the mean arrival of ``clk``, because their clock gates are moved up the tree (``flow/port_clock.tcl``). This is useful skew and not a timing exception, and the port budgets of section Timing views still count from the mean. Sign-off's clock check, which holds every port register within 5% of the period from the mean, reads the framer's registers up to 30.7 ps ahead at SS and 17.3 ps at FF on ASAP7, and 0.235 ns at slow and 0.090 ns at fast on IHP (layout of 56b00af, ``signoff run``, items ``port_skew`` of the check ``clocks``). A register clocked earlier also captures earlier. At the tower inputs the hold is therefore easier to meet than at a register clocked at the mean, and the setup must be met against the earlier capture. The models' setup and hold arcs at these pins include the lead, so the chip needs no constraint of its own for it.
 
 Resets
 ------
@@ -221,7 +223,7 @@ The block was closed against port budgets that count from the mean clock arrival
      - 450 ps
      - 2.7 ns
 
-Every minimum delay outside is 0. The models turn these paths into arcs that count from the clock pin of the macro. Their worst values over the bits of each port group, at the slews and loads that the constraints give the ports (drivers ``BUFx2_ASAP7_75t_R`` and ``sg13g2_buf_2``, loads of 4 fF and 20 fF), are below (layout of 4c99b4b, ``make views-compare-KIT``). A setup or hold value is the time by which the data at the pin must lead or follow the clock edge at the clock pin.
+Every minimum delay outside is 0. The models turn these paths into arcs that count from the clock pin of the macro. Their worst values over the bits of each port group, at the slews and loads that the constraints give the ports (drivers ``BUFx2_ASAP7_75t_R`` and ``sg13g2_buf_2``, loads of 4 fF and 20 fF), are below, with the guard band included (layout of 56b00af, ``make views-compare-KIT``). A setup or hold value is the time by which the data at the pin must lead or follow the clock edge at the clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -234,66 +236,67 @@ Every minimum delay outside is 0. The models turn these paths into arcs that cou
      - IHP fast
    * - ``tower_in_*``, setup / hold
      - ``clk``
-     - -16 / 168 ps
-     - -24 / 107 ps
-     - 38 / 1,079 ps
-     - -58 / 496 ps
+     - 16 / 176 ps
+     - -6 / 112 ps
+     - 243 / 943 ps
+     - 24 / 437 ps
    * - ``apb_*`` inputs, setup / hold
      - ``pclk``
-     - 392 / 13 ps
-     - 190 / 19 ps
-     - 3,148 / -49 ps
-     - 1,226 / -9 ps
+     - 388 / 17 ps
+     - 189 / 22 ps
+     - 2,899 / -49 ps
+     - 1,129 / -7 ps
    * - ``scan_in[7:0]``, setup / hold
      - ``clk``
-     - -42 / 157 ps
-     - -45 / 101 ps
-     - -213 / 1,078 ps
-     - -191 / 492 ps
+     - 3 / 161 ps
+     - -28 / 101 ps
+     - -198 / 1,089 ps
+     - -186 / 497 ps
    * - ``scan_in[8]``, setup / hold
      - ``pclk``
-     - 37 / 11 ps
-     - 13 / 17 ps
-     - 135 / 35 ps
-     - 28 / 36 ps
+     - 52 / 3 ps
+     - 19 / 15 ps
+     - 171 / 6 ps
+     - 42 / 29 ps
    * - ``tower_out_*``, clock to output max / min
      - ``clk``
-     - 446 / 326 ps
-     - 236 / 177 ps
-     - 2,492 / 1,787 ps
-     - 1,026 / 765 ps
+     - 466 / 329 ps
+     - 247 / 178 ps
+     - 2,570 / 1,792 ps
+     - 1,063 / 763 ps
    * - ``apb_prdata``, clock to output max / min
      - ``pclk``
-     - 313 / 212 ps
-     - 150 / 109 ps
-     - 1,530 / 956 ps
-     - 591 / 396 ps
+     - 314 / 210 ps
+     - 152 / 107 ps
+     - 1,490 / 960 ps
+     - 579 / 394 ps
    * - ``apb_pready``, ``apb_pslverr``, clock to output max / min
      - ``pclk``
-     - 286 / 233 ps
-     - 139 / 119 ps
-     - 1,706 / 1,287 ps
-     - 652 / 505 ps
+     - 294 / 228 ps
+     - 143 / 115 ps
+     - 1,624 / 1,325 ps
+     - 628 / 517 ps
    * - ``scan_out[7:0]``, clock to output max / min
      - ``clk``
-     - 507 / 325 ps
-     - 268 / 182 ps
-     - 3,161 / 1,878 ps
-     - 1,261 / 802 ps
+     - 504 / 302 ps
+     - 275 / 178 ps
+     - 2,926 / 1,877 ps
+     - 1,194 / 798 ps
    * - ``scan_out[8]``, clock to output max / min
      - ``pclk``
-     - 260 / 215 ps
-     - 130 / 111 ps
-     - 1,518 / 1,303 ps
-     - 584 / 504 ps
+     - 259 / 210 ps
+     - 130 / 108 ps
+     - 1,477 / 1,265 ps
+     - 573 / 490 ps
 
 Each corner's model is written by the place-and-route tool's ``write_timing_model`` in a session of its own, with that corner's cell libraries alone loaded, on the routed layout with propagated clocks. With several corners in one session, every model would get the slow corner's clock-to-output. The constraints are ``constraints/func.sdc`` without its ``set_driving_cell`` lines, because the driver of the clock pin would otherwise enter every arc of the model. The chip's own constraints give the drivers.
 
-The models are written to agree with the block's sign-off, in three ways:
+The models are written to agree with the block's sign-off without being optimistic, in four ways:
 
 - The parasitics are sign-off's. OpenROAD extracts the routed layout once with the rules and via resistances that sign-off uses, and each corner's SPEF file is that extraction with its capacitance scaled as sign-off scales it. The model of each corner is written from that corner's file, which is handed over with it.
-- Every arc carries the constraints' 5% derates. The tool applies them to the setup and hold checks but leaves its delay arcs nominal, so the clock-to-output arcs and the clock tree paths are scaled afterwards, the late tables by 1.05 and the early ones by 0.95 (``tools/views.tcl``). A comment at the head of each model names the factors.
-- ``make views-compare-KIT VIEWS_SIGNOFF=FOLDER`` compares the models of the slow and fast corners with the same paths in sign-off's own timing session of the same layout, read from sign-off's output folder. It fails where a model's setup or hold is smaller than sign-off's, its maximum clock-to-output smaller or its minimum larger, by more than 1 ps at any bit.
+- Every arc carries the constraints' 5% derates. The tool applies them to the setup and hold checks but leaves its delay arcs nominal, so the clock-to-output arcs and the clock tree paths are scaled afterwards, the late tables by 1.05 and the early ones by 0.95 (``tools/views.tcl``). A comment at the head of each model names the factors and the guard band.
+- Every setup and hold constraint and every maximum clock-to-output arc carries a guard band of 2 ps on ASAP7 and 3 ps on IHP, which is taken off every minimum clock-to-output arc (``VIEWS_GUARD_KIT`` in ``flow/views.mk``). The clock tree paths carry none. The band covers the timer's linear reading of the tables between their slew points, which without it put single port bits up to 0.9 ps (ASAP7) and 1.4 ps (IHP) on the optimistic side of sign-off (layout of 56b00af, ``runs/views_against_signoff.rst``).
+- ``make views-compare-KIT VIEWS_SIGNOFF=FOLDER`` compares the models of the slow and fast corners with the same paths in sign-off's own timing session of the same layout, read from sign-off's output folder. It fails where a model's setup or hold is smaller than sign-off's, its maximum clock-to-output smaller or its minimum larger, at any bit.
 
 .. list-table::
    :header-rows: 1
@@ -319,11 +322,11 @@ The models are written to agree with the block's sign-off, in three ways:
      - the same
      - 0.88 times the extracted
 
-ASAP7 has a single set of extraction rules, so its three SPEF files hold the same parasitics and its corners differ in the cells alone. On the layout of 4c99b4b the models of both builds lie within 1 ps of sign-off at every port bit of the slow and fast corners, and no group's worst value lies more than 0.7 ps on the optimistic side (``runs/views_against_signoff.rst``). The remainder comes from the tables and the timer. At the slews of their index points the ASAP7 checks lie at most 0.07 ps under sign-off's and the IHP checks 0.55 ps, and between those points a linear reading puts the ASAP7 checks up to 0.9 ps under. The typical models were not compared.
+ASAP7 has a single set of extraction rules, so its three SPEF files hold the same parasitics and its corners differ in the cells alone. With the guard band, every port bit of both builds reads on the pessimistic side of sign-off at the slow and fast corners, by at least 1.1 ps on ASAP7 (``scan_in[8]`` hold, SS) and 1.6 ps on IHP (``scan_out[7]`` clock to output maximum, slow) (layout of 56b00af, ``make views-compare-KIT``). The typical models were not compared.
 
 Three points matter when the chip is timed with the models:
 
-- The clock-to-output arcs already hold the block's derates. A chip run that derates all cell delays derates them a second time unless the macro's cell is excluded (``set_timing_derate -cell_delay -late 1.0`` and ``-early 1.0`` on ``almere_pum``). The setup and hold checks are not touched by cell-delay derates.
+- The clock-to-output arcs already hold the block's derates and guard band. A chip run that derates all cell delays derates them a second time unless the macro's cell is excluded (``set_timing_derate -cell_delay -late 1.0`` and ``-early 1.0`` on ``almere_pum``). The setup and hold checks are not touched by cell-delay derates.
 - The models hold no clock uncertainty. The chip's own uncertainty applies to the paths through them.
 - The clock-to-output arcs run from the macro's clock pin through its tree. OpenSTA reads them so with propagated clocks. With ideal clocks it takes the insertion delay off each arc, so the chip is timed with propagated clocks. An output pin's ``capacitance`` is the block's wire to the port, which the timer adds to the load outside.
 
@@ -383,12 +386,12 @@ The chains are those of the Almere-PUM specification, section Scan and clock gat
      - 90
      - true
 
-Every chain of IHP leaves at its true level. ASAP7's scan flops have an inverted output only, so a chain leaves at its true or inverted level as the inversions along it add up. The lengths and polarities were traced in the final netlists, 6,485 flops in all (layout of 4c99b4b, ``scripts/scan_chains.py --netlist 6_final.v --stitch-log none``).
+Every chain of IHP leaves at its true level. ASAP7's scan flops have an inverted output only, so a chain leaves at its true or inverted level as the inversions along it add up. The lengths and polarities were traced in the final netlists, 6,485 flops in all (layout of 56b00af, ``scripts/scan_chains.py --netlist 6_final.v --stitch-log none``).
 
 Threshold voltages
 ------------------
 
-The IHP build has one threshold voltage. The ASAP7 build mixes three. Of its 24,653 logic cells, leaving out taps, fillers and decaps, 1,711 (6.9%) are SLVT, 3,069 (12.4%) LVT and 19,873 (80.6%) RVT, against the specification's limit of 25% SLVT (layout of 4c99b4b, ``make vt-mix DEF=6_final.def``).
+The IHP build has one threshold voltage. The ASAP7 build mixes three. Of its 23,854 logic cells, leaving out taps, fillers and decaps, 1,563 (6.6%) are SLVT, 3,361 (14.1%) LVT and 18,930 (79.4%) RVT, against the specification's limit of 25% SLVT (layout of 56b00af, ``make vt-mix DEF=6_final.def``).
 
 Notch check
 -----------
@@ -403,7 +406,7 @@ The check fails on an overlap of the two blocks, on a violation left by the deta
    * - abstract
      - ASAP7
      - IHP SG13G2
-   * - L outline, routed layout (layout of 4c99b4b)
+   * - L outline, routed layout (layout of 56b00af)
      - passes
      - passes
    * - L outline, placed layout
@@ -415,10 +418,10 @@ The check fails on an overlap of the two blocks, on a violation left by the deta
    * - OVERLAP shapes, obstructions over the whole box
      - fails with 291 violations
      - fails with 1,455 violations
-   * - the tool's abstract as written, with neither (layout of 4c99b4b)
+   * - the tool's abstract as written, with neither (layout of 56b00af)
      - fails on the overlap and with 291 violations
      - fails on the overlap and with 1,228 violations
 
-The rows without a commit were run on abstracts of the placed layouts and not on the layout of 4c99b4b. A passing run takes a few seconds, of which the routing takes 0.1 seconds.
+The rows without a commit were run on abstracts of the placed layouts and not on the layout of 56b00af. A passing run takes a few seconds, of which the routing takes 0.1 seconds.
 
-On IHP the global router reports overflow on 156 gcell edges at the tower inputs (layout of 4c99b4b). The inner edges of the L, at 604.8 um, fall on the boundary of its 7.2 um gcells (84 of them), and it then sees no room in a pin's gcell. The detailed router routes every net clean all the same. On ASAP7, whose inner edges fall inside a gcell, there is no overflow. A chip flow that stops on global-route overflow will need to allow it there, or to place the macro so that its inner edges are off the gcell grid. OpenROAD 26Q2 routes both tops clean too, with an overflow of its own on IHP, but its ``check_placement`` reports no overlap of two fixed blocks even with the SIZE-only abstract, so in OpenROAD this check proves the routing alone.
+On IHP the global router reports overflow on 156 gcell edges at the tower inputs (layout of 56b00af). The inner edges of the L, at 604.8 um, fall on the boundary of its 7.2 um gcells (84 of them), and it then sees no room in a pin's gcell. The detailed router routes every net clean all the same. On ASAP7, whose inner edges fall inside a gcell, there is no overflow. A chip flow that stops on global-route overflow will need to allow it there, or to place the macro so that its inner edges are off the gcell grid. OpenROAD 26Q2 routes both tops clean too, with an overflow of its own on IHP, but its ``check_placement`` reports no overlap of two fixed blocks even with the SIZE-only abstract, so in OpenROAD this check proves the routing alone.

@@ -218,7 +218,7 @@ So the models now carry a guard band (``VIEWS_GUARD_KIT`` in ``flow/views.mk``):
 ASAP7 and 3 ps on IHP are added to every setup and hold constraint and to every late delay
 arc, and taken from every early one, and the comparison allows no optimism at all
 (``VIEWS_COMPARE_TOLERANCE = 0``). On the same layouts every bit then read on the
-pessimistic side, by at least 1.1 ps on ASAP7 (``apb_psel`` hold, SS) and 1.6 ps on IHP
+pessimistic side, by at least 1.1 ps on ASAP7 (``scan_in[8]`` hold, SS) and 1.6 ps on IHP
 (``scan_out[7]`` clock to output, slow)::
 
     compare sign-off: PASS (40 rows, tolerance 0.0 ps)    (ASAP7)
