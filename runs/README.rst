@@ -178,4 +178,34 @@ named in the last column gives the commands, the report lines and what the run c
      - 0
      - 619,327
      - closure.rst
+   * - release 1.0, ASAP7, ``--release``
+     - 3d275dc
+     - GDS, SIGNOFF PASS
+     - +0.076
+     - 0
+     - +0.0064
+     - 0
+     - 0
+     - 3,890
+     - release_1_0.rst
+   * - release 1.0, IHP, ``--release``
+     - 3d275dc
+     - GDS, SIGNOFF PASS
+     - +0.643
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 619,327
+     - release_1_0.rst
+   * - DRC draws 2 to 17, ASAP7, ``--only drc --seed N``
+     - layout of 3d275dc
+     - GDS
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 in each
+     - not read
+     - release_1_0.rst
 
