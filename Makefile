@@ -3,6 +3,7 @@ include tools/flow.mk
 include tools/checks.mk
 include scripts/checks.mk
 include flow/views.mk
+include flow/eco.mk
 
 FLOW_KITS := asap7 sg13g2
 FLOW_PLATFORM_asap7 := asap7
