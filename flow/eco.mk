@@ -30,3 +30,70 @@ $(ECO_SOURCE)/patched.sha256: $(ECO_SOURCE)/inputs.sha256
 	@echo "eco-source: $(words $(ECO_PATCHES)) patches applied in $(@D)"
 
 eco-inputs:
+
+# The ECO stage on the release's final database. Its steps save eco_1_cones, eco_2_netlist,
+# eco_3_place and eco_4_repair in the results folder of the flow variant eco, and the
+# routed, filled database as 6_1_fill, from which the flow's own last steps write the final
+# database, DEF, netlist, parasitics and GDS.
+ECO_KITS := asap7 sg13g2
+eco_dir = build/eco/pum_$(1)
+eco_results = $(call flow_dir,$(1))/results/$(FLOW_PLATFORM_$(1))/almere_pum/eco
+eco_logs = $(call flow_dir,$(1))/logs/$(FLOW_PLATFORM_$(1))/almere_pum/eco
+eco_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(CURDIR)/$(call flow_dir,$(1)) FLOW_VARIANT=eco $(call flow_tool_args,$(1)) "SCAN_KEEP=$(scan_keep)"
+eco_script = rm -f $(call eco_results,$(1))/$(3); \
+  $(call eco_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco/$(2).tcl RUN_LOG_NAME_STEM=eco_$(2) \
+  ECO_EDITS=$(CURDIR)/$(call eco_dir,$(1))/cones/edits.tcl ECO_REPORT=$(CURDIR)/$(call eco_dir,$(1))/eco.txt \
+  ECO_REMOVED=$(CURDIR)/$(call eco_dir,$(1))/removed.tsv ECO_LEAVES=$(CURDIR)/$(call eco_dir,$(1))/leaves.txt \
+  > /dev/null; \
+  test -s $(call eco_results,$(1))/$(3) || { tail -30 $(call eco_logs,$(1))/eco_$(2).log; echo "eco: $(2) did not finish"; exit 1; }
+
+.PHONY: $(addprefix eco-,$(ECO_KITS)) $(addprefix eco-cones-,$(ECO_KITS))
+$(addprefix eco-,$(ECO_KITS)): eco-%: $(call eco_dir,%)/eco.sha256
+	@grep -v '^leaf' $(call eco_dir,$*)/eco.txt
+	@ls -l $(addprefix $(call eco_results,$*)/6_final.,odb def v gds)
+
+# registers whose function changed, and their new cones, found again only when a netlist,
+# the release's layout or the script changes
+$(addprefix eco-cones-,$(ECO_KITS)): eco-cones-%: eco-synth-% final-%
+	@mkdir -p $(call eco_dir,$*)/cones
+	@sha256sum build/pum_$*/synth/almere_pum.v $(call eco_dir,$*)/synth/almere_pum.v \
+	  $(call flow_results,$*)/6_final.def flow/eco/cones.py flow/eco/netlist.py > $(call eco_dir,$*)/cones/inputs.sha256.new
+	@if cmp -s $(call eco_dir,$*)/cones/inputs.sha256.new $(call eco_dir,$*)/cones/inputs.sha256 \
+	    && test -s $(call eco_dir,$*)/cones/edits.tcl; then rm $(call eco_dir,$*)/cones/inputs.sha256.new; else \
+	  python3 flow/eco/cones.py --kit $* --released build/pum_$*/synth/almere_pum.v \
+	    --patched $(call eco_dir,$*)/synth/almere_pum.v --def $(call flow_results,$*)/6_final.def \
+	    --edits $(call eco_dir,$*)/cones/edits.tcl --report $(call eco_dir,$*)/cones/report.txt \
+	  && mv $(call eco_dir,$*)/cones/inputs.sha256.new $(call eco_dir,$*)/cones/inputs.sha256; fi
+
+# The stage runs again when the release's layout, the edits or a script of the stage change.
+$(call eco_dir,%)/eco.sha256: eco-cones-%
+	@{ sha256sum $(call flow_results,$*)/6_final.def $(call eco_dir,$*)/cones/edits.tcl flow/eco/*.tcl \
+	    flow/$*/config.mk flow/global_route.tcl constraints/func.sdc; } > $@.new
+	@if cmp -s $@.new $@ && test -s $(call eco_results,$*)/6_final.gds; then rm $@.new; else \
+	  rm -rf $(call eco_results,$*) $(call eco_logs,$*) && mkdir -p $(call eco_results,$*) && \
+	  cp $(call flow_results,$*)/6_final.odb $(call eco_results,$*)/6_0_release.odb && \
+	  cp $(call flow_results,$*)/6_final.sdc $(call eco_results,$*)/6_0_release.sdc && \
+	  cp $(call flow_results,$*)/6_1_fill.sdc $(call eco_results,$*)/6_1_fill.sdc && \
+	  rm -f $(call eco_dir,$*)/eco.txt && \
+	  $(call eco_script,$*,edit,eco_3_place.odb) && \
+	  $(call eco_script,$*,repair,eco_4_repair.odb) && \
+	  $(call eco_script,$*,route,6_1_fill.odb) && \
+	  $(call eco_flow,$*) do-6_report do-gds > $(call eco_dir,$*)/final.log 2>&1 && \
+	  test -s $(call eco_results,$*)/6_final.gds && mv $@.new $@ \
+	  || { tail -20 $(call eco_dir,$*)/final.log; exit 1; }; fi
+
+# E3 of the review: load of each leaf that takes mask flops, and the clock arrival of its
+# released flops at the slow corner, in the release and after the ECO
+.PHONY: $(addprefix eco-leaves-,$(ECO_KITS))
+$(addprefix eco-leaves-,$(ECO_KITS)): eco-leaves-%:
+	@for variant in base eco; do \
+	  rm -f $(call eco_dir,$*)/leaves_$$variant.tsv; \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk \
+	    WORK_HOME=$(CURDIR)/$(call flow_dir,$*) FLOW_VARIANT=$$variant $(call flow_tool_args,$*) \
+	    "SCAN_KEEP=$(scan_keep)" CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/eco/report_leaves.tcl \
+	    RUN_LOG_NAME_STEM=eco_leaves ECO_LEAVES=$(CURDIR)/$(call eco_dir,$*)/leaves.txt \
+	    REPORT_FILE=$(CURDIR)/$(call eco_dir,$*)/leaves_$$variant.tsv > /dev/null; \
+	  test -s $(call eco_dir,$*)/leaves_$$variant.tsv || { echo "eco-leaves: no report of $$variant"; exit 1; }; \
+	done
+	@paste $(call eco_dir,$*)/leaves_base.tsv $(call eco_dir,$*)/leaves_eco.tsv | column -t
