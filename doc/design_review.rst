@@ -82,3 +82,43 @@ The plan was reviewed before design work, independently of its writing, by worki
      - serious
      - The L outline is given as ``OVERLAP`` shapes, and the notch is kept out of the ``OBS`` shapes.
      - ``make notch-check-KIT`` places a receiver block in the notch and routes it to all 291 tower inputs of each build's LEF. It fails on a SIZE-only or fully obstructed abstract.
+
+Release 1.1
+-----------
+
+The plan of release 1.1, the phi-column mask as a functional ECO on both released layouts (Almere-PUM specification, section Phi-column mask), was reviewed in one round against the requirements and the whole plan, by working cases through the change and the released design. The mask's function held in every case worked: an ordinary write, masks over saturated towers, all 32 columns masked, 16 bins, both resets, latency and throughput. Rows E1 to E5 are the faults found in carrying the change into the frozen layouts. Their fixes are in the specification, section Phi-column mask. The tests and runs of this table are marked planned, since none of them has run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The read data register of ``pum_regs`` gains the mask as an input, so its whole fan-in cone of 454 readable bits comes from the new synthesis, and the released read multiplexer, a few hundred cells, is swept as dead logic. The ``[frozen]`` placement check fails on any removed released cell, while the plan excepted only the added flops. The estimate of about 400 added cells was short as well.
+     - serious
+     - Every replaced released cell is listed by name in the ECO record and excepted with its reason. The estimate is recounted at about 520 added cells, or about 820 with the read multiplexer replaced whole.
+     - The ``[frozen]`` check of each ECO level (``signoff/pum_asap7_eco.toml``, ``signoff/pum_sg13g2_eco.toml``) and the removed-cell list of ``runs/eco_1_1.rst`` (planned).
+   * - E2
+     - The goal on added cells was the count that synthesis of the patch predicts. Synthesis inserts no fanout or hold buffers, so repair alone takes ``cells_added`` over the goal, and a released cell that repair resizes is legalized and counts as moved.
+     - serious
+     - The goal is the count of the copied cones plus a stated allowance for repair buffers. Repair adds buffers only and neither resizes nor moves a released cell.
+     - The goals ``cells_moved`` and ``cells_added`` of each ECO level, in the ECO sign-off run (planned).
+   * - E3
+     - The mask flops, placed beside their masking gates on the notch's inner edges, were to hang on the register file's clock leaves in the corner, up to 0.48 ``s`` beyond the inner corner (586 um on IHP). The leaf loads would rise several times and shift the clock of the released flops on them, and the frozen clock tree admits no new clock buffer to correct it.
+     - serious
+     - The 32 mask flops sit beside the register file, on its leaves within their spare load. The mask nets cover the distance to the gates in a full cycle, with buffers.
+     - The clock and port-skew checks of each ECO level, and the leaf loads and flop arrivals before and after in ``runs/eco_1_1.rst`` (planned).
+   * - E4
+     - The ECO steps could not run as listed. The released database has filler in every free site, the flops were to be swapped to wider scan flops after placement without legalization, no ``global_connect`` followed, and no antenna repair followed the rerouted mask nets.
+     - minor
+     - The steps are reordered: fillers removed, flops placed as scan flops, legalization with the released cells locked, routing with antenna repair, fill and ``global_connect``.
+     - The placement, routing, antenna and LVS checks of each ECO level (planned).
+   * - E5
+     - The ECO stage wrote only the GDS, although the input arcs and the pin capacitance of ``tower_in_data`` change with the masking gates.
+     - minor
+     - Every hand-off view is written from the ECO database and compared with sign-off as in release 1.0.
+     - ``make views-compare`` on the ECO layouts (``runs/eco_1_1.rst``, planned).

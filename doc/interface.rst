@@ -1,7 +1,7 @@
 Almere-PUM interface
 ====================
 
-Almere-PUM takes one eta ring of 32 towers in each ``clk`` cycle on a valid-only stream and returns the ring's towers, with the pileup subtracted, 14 cycles later. Its area table, ring count and counters are reached through a 32-bit APB3 port on ``pclk``. This document gives what is seen at the ports and registers. The arithmetic and the framing rules are given in the Almere-PUM specification, sections Number formats and Framing, and the Python reference model implements both.
+Almere-PUM takes one eta ring of 32 towers in each ``clk`` cycle on a valid-only stream and returns the ring's towers, with the pileup subtracted, 14 cycles later. Its area table, ring count and counters, and in release 1.1 its phi-column mask, are reached through a 32-bit APB3 port on ``pclk``. This document gives what is seen at the ports and registers. The arithmetic and the framing rules are given in the Almere-PUM specification, sections Number formats and Framing, and the Python reference model implements both.
 
 Ports
 -----
@@ -172,6 +172,11 @@ All registers are in the ``clk`` domain and 32 bits wide. Addresses are byte add
      - RO
      - 0
      - beats that broke a framing rule, wraps at 2^32
+   * - 0x010
+     - ``PHI_MASK``
+     - RW
+     - 0
+     - release 1.1 only. Bit ``i`` set masks tower ``i`` of every ring (bits ``9i+8:9i``). Every 32-bit value is legal, and all 32 bits read back.
    * - 0x100 + 4i, i = 0 to 39
      - ``AREA_WEIGHT[i]``
      - RW
@@ -180,12 +185,26 @@ All registers are in the ``clk`` domain and 32 bits wide. Addresses are byte add
 
 An access ends with ``apb_pslverr`` high and changes nothing when
 
-* the address is not in the table, which includes every address with bits 1:0 not zero, 0x010 to 0x0FC and 0x1A0 to 0xFFC,
+* the address is not in the table, which includes every address with bits 1:0 not zero, 0x014 to 0x0FC (0x010 to 0x0FC in release 1.0) and 0x1A0 to 0xFFC,
 * it writes a read-only register,
 * it writes ``RING_COUNT`` with a 32-bit value outside 1 to 40,
 * the core is in reset, as given in the section Resets.
 
-A read that ends with ``apb_pslverr`` returns ``apb_prdata`` 0. For a write, ``apb_prdata`` carries no meaning. A core reset returns every register to its reset value, the area table included. A reset of ``presetn`` alone changes no register.
+A read that ends with ``apb_pslverr`` returns ``apb_prdata`` 0. For a write, ``apb_prdata`` carries no meaning. A core reset returns every register to its reset value, the area table and ``PHI_MASK`` included. A reset of ``presetn`` alone changes no register.
+
+Release 1.0 has no mask and ends every access to 0x010 with ``apb_pslverr``, as for the other addresses not in its table. Release 1.1 reads and writes ``PHI_MASK`` there without error, and every other address keeps the response of release 1.0.
+
+Phi-column mask
+~~~~~~~~~~~~~~~
+
+A ring takes the mask at the edge that samples its beat, and a masked tower is taken as 0 from the input register on:
+
+* It is ranked as 0. With 16 bins its pair sum counts it as 0.
+* Its output tower is 0, never 511, also where the input tower was 511.
+* It is not counted in ``SATURATION_COUNT``.
+* The unmasked towers of the ring are subtracted as in release 1.0, against the pileup of a density whose medians count the masked towers as 0.
+
+The flags, ``EVENT_COUNT``, ``FRAME_ERRORS`` and the latency do not depend on the mask. With ``PHI_MASK`` at 0, every output beat, register and counter equals that of release 1.0.
 
 APB transfers
 -------------
@@ -226,6 +245,12 @@ Where a window is given, either outcome is correct inside it and the stated outc
      - A ring reads its weight at edge ``n + 9``. A ring whose edge ``n + 9`` is before ``S`` uses the old value, and one whose edge ``n + 9`` is after ``E`` uses the new value. A ring in between uses either, and once one ring has used the new value every later ring does too. Rings of other indices are not affected.
    * - ``RING_COUNT`` written during an event
      - A beat reads ``RING_COUNT`` when its index is formed, at edge ``n + 1``, with the same window as above. A lower value makes every following beat of the event whose previous index + 1 reaches it count in ``FRAME_ERRORS`` and take index ``RING_COUNT - 1``. A higher value lets the event go on without error. A value outside 1 to 40 ends with ``apb_pslverr`` and changes nothing.
+   * - ``PHI_MASK`` written while rings pass
+     - A ring takes the mask at edge ``n``, with its towers, and every tower of the ring is masked by the same value. A ring whose edge ``n`` is before ``S`` uses the old mask, and one whose edge ``n`` is after ``E`` uses the new mask. A ring in between uses either, and once one ring has used the new mask every later ring does too. Counted in ``clk`` edges, the write takes effect at the perform edge, the fourth or fifth ``clk`` edge after the ``pclk`` edge at which the bridge starts the access (``S`` for an idle bridge). A ring sampled at the perform edge or earlier uses the old mask, and a ring sampled later uses the new one.
+   * - ``PHI_MASK`` written during an event
+     - The rings of the event on each side of the switch use the old and the new mask, as in the row above, so one event can carry two masks. The ring index, the link bits, the flags, ``EVENT_COUNT`` and ``FRAME_ERRORS`` are not affected, and ``SATURATION_COUNT`` counts each ring under its own mask. The smoother reads the medians of linked neighbors, so the density of the last ring with the old mask and that of the first ring with the new mask each combine medians formed under both masks.
+   * - ``PHI_MASK`` read
+     - Returns the mask at the perform edge, all 32 bits, with ``apb_pslverr`` low.
    * - counter read while the counter counts
      - The value is the count at the perform edge. It includes every beat sampled at least 3 ``clk`` edges before ``S`` and no beat sampled after ``E``. The three counters are read by separate accesses, so two of them are never read at the same edge.
    * - a write and a read of the same register
@@ -236,6 +261,10 @@ Where a window is given, either outcome is correct inside it and the stated outc
      - It ends normally if the bridge saw its acknowledge before it saw the core in reset, which is possible only when it was performed before the synchronized core reset asserted. Otherwise its request is withdrawn and it ends with ``apb_pslverr``, whether it was performed or not. A write performed before the reset is undone by the reset. It always ends.
    * - access right after a core reset
      - Refused or performed according to the window in the section Resets. It is performed at most once.
+   * - ``PHI_MASK`` written around a core reset
+     - A write refused in the refusal window ends with ``apb_pslverr`` after one wait state, raises no request and leaves the mask at 0. A write in progress when ``rst_n`` falls ends as in the row for an access started before the refusal window, and a write performed before the synchronized core reset asserts is undone by it. A write whose access phase is sampled at the first ``pclk`` edge after ``rst_n`` rises is refused, since that edge lies before the window in the section Resets in which an access can first be performed. Every ring accepted after the reset uses mask 0 until the perform edge of the first write performed after it.
+   * - ``PHI_MASK`` written around a ``presetn`` reset
+     - An APB reset alone keeps the mask. A write in progress when ``presetn`` falls is performed once or not at all, so the mask holds the old or the new value, and a read shows which. A write whose access phase is sampled in the first ``pclk`` cycle after ``presetn`` rises waits with ``apb_pready`` low. With no access left over it is started at the sixth or seventh ``pclk`` edge after ``presetn`` rises, and it is performed once. Rings sampled before that edge use the old mask.
    * - access during a ``presetn`` reset
      - While the bridge's synchronized reset is asserted, ``apb_pready`` and ``apb_pslverr`` are low and no request is raised. The access waits.
    * - access in progress when ``presetn`` falls
@@ -283,7 +312,7 @@ The synchronized core reset asserts at edge ``R``, the third or fourth ``clk`` e
    * - tower inputs
      - Beats sampled from ``R`` to ``G - 1`` are dropped and not counted. From ``G`` on, beats are dropped until the first first-ring beat, and each such dropped beat counts in ``FRAME_ERRORS``. The first beat that can be accepted is therefore sampled at the third or fourth ``clk`` edge after ``rst_n`` rises.
    * - registers
-     - Every register holds its reset value after edge ``R``.
+     - Every register holds its reset value after edge ``R``, ``PHI_MASK`` included.
    * - APB
      - An access phase sampled from the fourth ``pclk`` edge after the fifth ``clk`` edge after ``rst_n`` falls is refused with ``apb_pslverr`` after one wait state, and refusal continues until the bridge sees the core out of reset. This is the refusal window. An access phase sampled from the fourth ``pclk`` edge after the fifth ``clk`` edge after ``rst_n`` rises is performed. One sampled before the third ``pclk`` edge after the third ``clk`` edge after ``rst_n`` rises is refused. One sampled between those two edges is refused or performed.
    * - access in progress
@@ -307,7 +336,7 @@ The bridge's synchronized reset asserts at the third or fourth ``pclk`` edge aft
    * - tower stream
      - Not affected.
    * - registers
-     - Not affected, except that a write in progress when ``presetn`` fell is performed once or not at all.
+     - Not affected, ``PHI_MASK`` included, except that a write in progress when ``presetn`` fell is performed once or not at all.
 
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~
@@ -361,5 +390,7 @@ An input line is 73 hex digits (292 bits). Bits 291:288 are ``{0, valid, first, 
 An output line is 76 hex digits (304 bits). Bits 303:300 are ``{0, valid, first, last}``, bits 299:288 are ``tower_out_density`` and bits 287:0 are ``tower_out_data``. Line ``j`` is what the receiver samples at edge ``j + 14``. On a line with valid low the density and data are the held values of the last output beat, or 0 where no beat has been output yet, and they are compared only after the first output beat of the run.
 
 A weight line is 2 hex digits and a count line is 8 hex digits.
+
+The vector files of release 1.1, with masks, are added by ``eco/cases.patch`` to the copy of ``tests/cases/`` that ``make eco-source`` writes.
 
 Each run starts after a core reset, once the synchronized reset has been released, with ``RING_COUNT`` at 40 and the area table at its reset value or written from ``weighted_weights.hex``. The counters are read after the last output beat. The expected outputs do not depend on the edge at which the run starts.
