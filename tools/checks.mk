@@ -7,7 +7,7 @@ CHECKS_POPPY = poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_TH
 checks_verdict = grep -q -E '^$(2) (PASS|FAIL)' $(1) \
   || { tail -20 $(1); echo "$(2) FAIL: no verdict in $(1)"; exit 1; }
 
-.PHONY: xcheck xcheck-fault scan-sim-asap7 scan-sim-sg13g2 \
+.PHONY: xcheck xcheck-eco gating-check-eco xcheck-fault scan-sim-asap7 scan-sim-sg13g2 \
   scan-sim-fault-asap7 scan-sim-fault-sg13g2 gating-check gating-check-fault
 
 # four-state reset check
@@ -24,7 +24,7 @@ failed=0; \
 for clocks in $(XCHECK_CLOCKS); do \
   for traffic in $(XCHECK_TRAFFIC); do \
     log=$(2)/$${traffic}_clk$${clocks%/*}.log; \
-    $(CHECKS_POPPY) -f $(1) tb/pum_reset_x_tb.sv --top pum_reset_x_tb --seed $(XCHECK_SEED) \
+    $(CHECKS_POPPY) -f $(1) $(or $(3),tb)/pum_reset_x_tb.sv --top pum_reset_x_tb --seed $(XCHECK_SEED) \
       +clk_ns=$${clocks%/*} +pclk_ns=$${clocks#*/} +traffic=$$traffic > $$log 2>&1 || failed=1; \
     awk '/^ERROR/ && ++errors > 3 { next } /^(ERROR|xcheck)/' $$log; \
     grep -q '^xcheck PASS' $$log || failed=1; \
@@ -36,6 +36,13 @@ endef
 
 xcheck:
 	@$(call xcheck_runs,rtl/files.f,$(CHECKS_DIR)/xcheck)
+
+# the same runs on the patched RTL and bench of release 1.1
+eco_files = mkdir -p $(1) && sed 's:^rtl/:$(ECO_SOURCE)/rtl/:' $(ECO_SOURCE)/rtl/files.f > $(1)/files.f
+
+xcheck-eco: eco-source
+	@$(call eco_files,$(CHECKS_DIR)/xcheck_eco)
+	@$(call xcheck_runs,$(CHECKS_DIR)/xcheck_eco/files.f,$(CHECKS_DIR)/xcheck_eco,$(ECO_SOURCE)/tb)
 
 # the same runs on a copy of the RTL in which tower_out_valid has lost its reset
 xcheck-fault:
@@ -58,7 +65,7 @@ mkdir -p $(2); \
 failed=0; \
 for clocks in $(GATING_CLOCKS); do \
   log=$(2)/clock_gating_clk$${clocks%/*}.log; \
-  $(CHECKS_POPPY) -f $(1) tb/pum_tb_model.sv tb/pum_tb.sv tb/pum_gating_checks.sv --top pum_tb \
+  $(CHECKS_POPPY) -f $(1) $(addprefix $(or $(3),tb)/,pum_tb_model.sv pum_tb.sv pum_gating_checks.sv) --top pum_tb \
     --timescale 1ns/1ps --seed 1 +test=clock_gating +period_ns=$${clocks%/*} +pclk_ns=$${clocks#*/} \
     > $$log 2>&1 || failed=1; \
   awk '/^ERROR/ && ++errors > 3 { next } /^(ERROR|clock gating|BENCH)/' $$log; \
@@ -70,6 +77,10 @@ endef
 
 gating-check:
 	@$(call gating_runs,rtl/files.f,$(CHECKS_DIR)/gating)
+
+gating-check-eco: eco-source
+	@$(call eco_files,$(CHECKS_DIR)/gating_eco)
+	@$(call gating_runs,$(CHECKS_DIR)/gating_eco/files.f,$(CHECKS_DIR)/gating_eco,$(ECO_SOURCE)/tb)
 
 # the same runs on a copy of the RTL whose clock gates are held open
 gating-check-fault:
