@@ -139,24 +139,44 @@ $(addprefix early-,$(FLOW_KITS)): early-%:
 ci test:
 	python3 scripts/ci.py
 
-# sign-off of both levels from their final layouts, one after the other, then the
-# project's own checks; every level runs even when an earlier one fails. SIGNOFF_ARGS
-# passes options such as --record.
+# Sign-off of the four levels: both released layouts and both ECO layouts. The levels of
+# each kit run one after the other and the two kits side by side, each run logging to
+# build/signoff/LEVEL.log; every level runs even when another fails. Then the project's own
+# checks. SIGNOFF_ARGS passes options such as --record.
 SIGNOFF_OWN ?=
 SIGNOFF_ARGS ?=
-.PHONY: signoff signoff-own
-signoff: $(addprefix final-,$(FLOW_KITS))
-	@failed=0; \
-	for kit in $(FLOW_KITS); do \
-	  signoff run signoff/pum_$$kit.toml --out build/signoff/pum_$$kit -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || failed=1; \
+.PHONY: signoff signoff-own signoff-own-release signoff-own-eco
+signoff: $(addprefix final-,$(FLOW_KITS)) $(addprefix eco-,$(ECO_KITS))
+	@mkdir -p build/signoff
+	@for kit in $(FLOW_KITS); do \
+	  ( failed=0; \
+	    for level in pum_$$kit pum_$${kit}_eco; do \
+	      signoff run signoff/$$level.toml --out build/signoff/$$level -j $(FLOW_THREADS) $(SIGNOFF_ARGS) \
+	        > build/signoff/$$level.log 2>&1 || failed=1; \
+	    done; exit $$failed ) & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	failed=0; \
+	for job in $$jobs; do wait $$job || failed=1; done; \
+	for level in $(foreach kit,$(FLOW_KITS),pum_$(kit) pum_$(kit)_eco); do \
+	  echo "== $$level"; grep -E '^(FAIL|OPEN)|^SIGNOFF' build/signoff/$$level.log || echo "$$level: no verdict"; \
 	done; \
 	$(MAKE) --no-print-directory signoff-own || failed=1; \
 	exit $$failed
 
-# The own checks take the RTL, for the resets and the clock gates, and the final layouts: the scan shift through the final netlists, the Vt
-# mix of the final ASAP7 layout, TopMetal2 of the IHP GDS, equal latency from both reports,
-# the hand-off views with the notch check, and the views' port arcs against sign-off's.
+# The own checks of both releases.
 signoff-own: $(SIGNOFF_OWN)
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-own-release || failed=1; \
+	$(MAKE) --no-print-directory signoff-own-eco || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "signoff-own: a check failed"; fi; \
+	exit $$failed
+
+# The own checks take the RTL, for the resets and the clock gates, and the final layouts: the
+# scan shift through the final netlists, the Vt mix of the final ASAP7 layout, TopMetal2 of
+# the IHP GDS, equal latency from both reports, the hand-off views with the notch check, and
+# the views' port arcs against sign-off's.
+signoff-own-release:
 	@failed=0; \
 	$(MAKE) --no-print-directory xcheck || failed=1; \
 	$(MAKE) --no-print-directory gating-check || failed=1; \
@@ -168,5 +188,23 @@ signoff-own: $(SIGNOFF_OWN)
 	$(MAKE) --no-print-directory $(addprefix views-,$(FLOW_KITS)) || failed=1; \
 	$(foreach kit,$(FLOW_KITS),$(MAKE) --no-print-directory views-compare-$(kit) \
 	  VIEWS_SIGNOFF=build/signoff/pum_$(kit) || failed=1; ) \
-	if [ $$failed -ne 0 ]; then echo "signoff-own: a check failed"; fi; \
+	exit $$failed
+
+# The same checks on release 1.1: the patched RTL and bench, and the ECO layouts. The scan
+# chains are traced in the ECO netlists, which the stitching log of the release no longer
+# describes, so their lengths are not compared with it.
+signoff-own-eco:
+	@failed=0; \
+	$(MAKE) --no-print-directory xcheck-eco || failed=1; \
+	$(MAKE) --no-print-directory gating-check-eco || failed=1; \
+	$(foreach kit,$(ECO_KITS),$(MAKE) --no-print-directory scan-sim-$(kit) SCAN_LOG=none \
+	  NETLIST=$(call eco_results,$(kit))/6_final.v CHECKS_DIR=build/checks/eco || failed=1; ) \
+	$(MAKE) --no-print-directory vt-mix DEF=$(call eco_results,asap7)/6_final.def || failed=1; \
+	$(MAKE) --no-print-directory tm2-spacing GDS=$(call eco_results,sg13g2)/6_final.gds || failed=1; \
+	$(MAKE) --no-print-directory latency-equal \
+	  LATENCY_REPORTS="$(foreach kit,$(ECO_KITS),build/signoff/pum_$(kit)_eco/report.json)" || failed=1; \
+	$(foreach kit,$(ECO_KITS),$(MAKE) --no-print-directory views-$(kit) VIEWS_DEF=$(call eco_results,$(kit))/6_final.def \
+	  VIEWS_DIR=build/views/pum_$(kit)_eco VIEWS_WORK=build/views/pum_$(kit)_eco/flow || failed=1; ) \
+	$(foreach kit,$(ECO_KITS),$(MAKE) --no-print-directory views-compare-$(kit) VIEWS_DIR=build/views/pum_$(kit)_eco \
+	  VIEWS_SIGNOFF=build/signoff/pum_$(kit)_eco || failed=1; ) \
 	exit $$failed

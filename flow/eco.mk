@@ -97,3 +97,8 @@ $(addprefix eco-leaves-,$(ECO_KITS)): eco-leaves-%:
 	  test -s $(call eco_dir,$*)/leaves_$$variant.tsv || { echo "eco-leaves: no report of $$variant"; exit 1; }; \
 	done
 	@paste $(call eco_dir,$*)/leaves_base.tsv $(call eco_dir,$*)/leaves_eco.tsv | column -t
+
+# the [frozen] exceptions of each ECO level, committed beside its configuration
+.PHONY: $(addprefix eco-frozen-,$(ECO_KITS))
+$(addprefix eco-frozen-,$(ECO_KITS)): eco-frozen-%: eco-%
+	python3 flow/eco/frozen_except.py --removed $(call eco_dir,$*)/removed.tsv --out signoff/pum_$*_eco.frozen.toml

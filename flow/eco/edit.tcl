@@ -165,10 +165,15 @@ foreach entry $eco_cells {
   }
   lappend new_cells $inst
 }
+# An output that a cone already took from the layout keeps the net it was given then.
 foreach entry $eco_registers {
   set inst [$block findInst [lindex $entry 0]]
   foreach {pin reference} [lindex $entry 2] {
-    [$inst findITerm $pin] connect [signal $reference]
+    set iterm [$inst findITerm $pin]
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      continue
+    }
+    $iterm connect [signal $reference]
   }
 }
 puts $report "cells_copied [llength $new_cells]"
@@ -424,7 +429,9 @@ set list [open $::env(ECO_LEAVES) w]
 puts $list [join $assigned \n]
 close $list
 
-# starting places of the new cells: the mean place of the placed cells that they connect
+# Starting places of the new cells: the mean place of the placed cells that they connect.
+# The mask flops are left out of the mean, so that each masking gate starts at its input
+# register, and not half way to the register file.
 for {set round 0} {$round < 6} {incr round} {
   foreach inst $new_cells {
     if {[lsearch -exact $new_registers $inst] >= 0} {
@@ -440,7 +447,7 @@ for {set round 0} {$round < 6} {incr round} {
       }
       foreach other [$net getITerms] {
         set peer [$other getInst]
-        if {$peer ne $inst && [$peer isPlaced]} {
+        if {$peer ne $inst && [$peer isPlaced] && [lsearch -exact $new_registers $peer] < 0} {
           lassign [$peer getLocation] x y
           incr sum_x $x
           incr sum_y $y
