@@ -8,7 +8,7 @@ A figure marked (layout of 56b00af) was measured on the routed layouts of the si
 Views
 -----
 
-``make views-asap7`` and ``make views-sg13g2`` write the views of a build into ``build/views/pum_asap7/`` and ``build/views/pum_sg13g2/`` from the flow's final layout (``6_final.def``) and the committed scripts alone. ``VIEWS_DEF`` names another DEF or database of the flow and ``VIEWS_STAGE`` another stage of its results. ``VIEWS_WORK`` names a folder for the runs' logs in place of the flow's own work folder, so that views of a kept layout can be made while the flow is rebuilt. Views of a placed layout (``VIEWS_STAGE=3_place``) have ideal clocks, estimated parasitics and no GDS, and serve only to try the chip's flow early.
+``make views-asap7`` and ``make views-sg13g2`` write the views of a build into ``build/views/pum_asap7/`` and ``build/views/pum_sg13g2/`` from the flow's final layout (``6_final.def``) and the committed scripts alone. ``VIEWS_DEF`` names another DEF or database of the flow and ``VIEWS_STAGE`` another stage of its results. ``VIEWS_DIR`` names another folder for the views. ``VIEWS_WORK`` names a folder for the runs' logs in place of the flow's own work folder, so that views of a kept layout can be made while the flow is rebuilt. Views of a placed layout (``VIEWS_STAGE=3_place``) have ideal clocks, estimated parasitics and no GDS, and serve only to try the chip's flow early.
 
 .. list-table::
    :header-rows: 1
@@ -17,13 +17,13 @@ Views
    * - file
      - content
    * - ``almere_pum.gds``
-     - the flow's final GDS, copied
+     - the flow's final GDS, with the dates of its library and structure headers set to zero
    * - ``almere_pum.lef``
      - abstract with the L outline (section Placement)
    * - ``almere_pum_CORNER.lib``
      - timing model of one corner (section Timing views)
    * - ``almere_pum_CORNER.spef``
-     - parasitics of one corner, those from which its model was written
+     - parasitics of one corner, those from which its model was written, with an empty ``*DATE``
    * - ``almere_pum.v``
      - netlist of the logic, without taps, fillers, decaps and antenna diodes
    * - ``almere_pum_physical.v``
@@ -35,9 +35,19 @@ Views
    * - ``manifest.txt``
      - SHA-256 of the source layout and of every view
 
-The corners carry the kit's names: ``SS``, ``TT`` and ``FF`` on ASAP7, ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` on IHP. Beside the views, ``work/`` keeps the extracted parasitics, each corner's worst paths (``timing_CORNER.txt``) and the models as the place-and-route tool wrote them, ``notch/`` the notch check and ``compare/`` the comparison with sign-off. None of these is part of the hand-off.
+The corners carry the kit's names: ``SS``, ``TT`` and ``FF`` on ASAP7, ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` on IHP. Beside the views, ``work/`` keeps the extracted parasitics, each corner's worst paths (``timing_CORNER.txt``) and the models as the place-and-route tool wrote them, ``notch/`` the notch check, ``compare/`` the comparison with sign-off and ``repeat/`` a second build of the set. None of these is part of the hand-off.
 
-A run takes about 22 seconds on either routed build (layout of 56b00af, ``make views-KIT``). It fails when the notch check fails, when the layout's pins differ from ``doc/pins/``, when the final stage has no GDS and when the constraints hold a derate that the models cannot carry. The scripts are in ``flow/views/``: ``abstract.tcl`` and ``abstract_outline.py`` for the LEF, ``parasitics.tcl`` for the SPEF files, ``timing.tcl`` for each corner's model, ``netlist.tcl`` for the netlists and the SDC, ``pin_order.py``, and ``compare_signoff.py`` with ``signoff_ports.tcl`` for the comparison with sign-off.
+No view holds a date or a path of the machine that wrote it, so the same layout always gives the same bytes. ``make views-repeat-KIT`` writes the set a second time into ``repeat/``, from the layout that the manifest names, and fails unless every checksum agrees. ``make handoff-manifest`` runs it for each build, then lists the views, the pin orders and the reference model with its vectors, with their SHA-256, in ``build/views/handoff_manifest.txt``. ``HANDOFF_VIEWS`` names the views' folders, one for each build in the order ASAP7, IHP, ``HANDOFF_FILES`` the files listed after them and ``HANDOFF_MANIFEST`` another list. The flow's own ``6_final.gds``, which sign-off checked, keeps its dates. The hand-off copy differs from it in those bytes alone.
+
+The ECO layouts of release 1.1 are given to the same targets, for example on ASAP7::
+
+    make views-asap7 VIEWS_DEF=$PWD/build/pum_asap7/flow/results/asap7/almere_pum/eco/6_final.def \
+      VIEWS_DIR=build/views/pum_asap7_eco
+    make views-compare-asap7 VIEWS_DIR=build/views/pum_asap7_eco VIEWS_SIGNOFF=build/signoff/pum_asap7_eco
+    make handoff-manifest HANDOFF_VIEWS="build/views/pum_asap7_eco build/views/pum_sg13g2_eco" \
+      HANDOFF_FILES="doc/pins/*.csv build/eco/source/model/*.py build/eco/source/model/README.rst build/eco/source/tests/cases/*.hex"
+
+A run takes about 30 seconds on either routed build, the notch check included, and a second build as long (layout of 56b00af, ``make views-KIT`` and ``make views-repeat-KIT``). It fails when the notch check fails, when the layout's pins differ from ``doc/pins/``, when the final stage has no GDS and when the constraints hold a derate that the models cannot carry. The scripts are in ``flow/views/``: ``abstract.tcl`` and ``abstract_outline.py`` for the LEF, ``parasitics.tcl`` for the SPEF files, ``timing.tcl`` for each corner's model, ``netlist.tcl`` for the netlists and the SDC, ``pin_order.py``, and ``compare_signoff.py`` with ``signoff_ports.tcl`` for the comparison with sign-off.
 
 Placement
 ---------
@@ -231,62 +241,82 @@ Every minimum delay outside is 0. The models turn these paths into arcs that cou
    * - ports
      - clock
      - ASAP7 SS
+     - ASAP7 TT
      - ASAP7 FF
      - IHP slow
+     - IHP typical
      - IHP fast
    * - ``tower_in_*``, setup / hold
      - ``clk``
      - 16 / 176 ps
+     - 0 / 135 ps
      - -6 / 112 ps
      - 243 / 943 ps
+     - 91 / 616 ps
      - 24 / 437 ps
    * - ``apb_*`` inputs, setup / hold
      - ``pclk``
      - 388 / 17 ps
+     - 258 / 20 ps
      - 189 / 22 ps
      - 2,899 / -49 ps
+     - 1,771 / -17 ps
      - 1,129 / -7 ps
    * - ``scan_in[7:0]``, setup / hold
      - ``clk``
      - 3 / 161 ps
+     - -18 / 122 ps
      - -28 / 101 ps
      - -198 / 1,089 ps
+     - -194 / 709 ps
      - -186 / 497 ps
    * - ``scan_in[8]``, setup / hold
      - ``pclk``
      - 52 / 3 ps
+     - 29 / 10 ps
      - 19 / 15 ps
      - 171 / 6 ps
+     - 92 / 17 ps
      - 42 / 29 ps
    * - ``tower_out_*``, clock to output max / min
      - ``clk``
      - 466 / 329 ps
+     - 325 / 234 ps
      - 247 / 178 ps
      - 2,570 / 1,792 ps
+     - 1,608 / 1,136 ps
      - 1,063 / 763 ps
    * - ``apb_prdata``, clock to output max / min
      - ``pclk``
      - 314 / 210 ps
+     - 210 / 144 ps
      - 152 / 107 ps
      - 1,490 / 960 ps
+     - 906 / 597 ps
      - 579 / 394 ps
    * - ``apb_pready``, ``apb_pslverr``, clock to output max / min
      - ``pclk``
      - 294 / 228 ps
+     - 197 / 156 ps
      - 143 / 115 ps
      - 1,624 / 1,325 ps
+     - 985 / 797 ps
      - 628 / 517 ps
    * - ``scan_out[7:0]``, clock to output max / min
      - ``clk``
      - 504 / 302 ps
+     - 357 / 223 ps
      - 275 / 178 ps
      - 2,926 / 1,877 ps
+     - 1,819 / 1,189 ps
      - 1,194 / 798 ps
    * - ``scan_out[8]``, clock to output max / min
      - ``pclk``
      - 259 / 210 ps
+     - 176 / 145 ps
      - 130 / 108 ps
      - 1,477 / 1,265 ps
+     - 897 / 759 ps
      - 573 / 490 ps
 
 Each corner's model is written by the place-and-route tool's ``write_timing_model`` in a session of its own, with that corner's cell libraries alone loaded, on the routed layout with propagated clocks. With several corners in one session, every model would get the slow corner's clock-to-output. The constraints are ``constraints/func.sdc`` without its ``set_driving_cell`` lines, because the driver of the clock pin would otherwise enter every arc of the model. The chip's own constraints give the drivers.
@@ -296,7 +326,7 @@ The models are written to agree with the block's sign-off without being optimist
 - The parasitics are sign-off's. OpenROAD extracts the routed layout once with the rules and via resistances that sign-off uses, and each corner's SPEF file is that extraction with its capacitance scaled as sign-off scales it. The model of each corner is written from that corner's file, which is handed over with it.
 - Every arc carries the constraints' 5% derates. The tool applies them to the setup and hold checks but leaves its delay arcs nominal, so the clock-to-output arcs and the clock tree paths are scaled afterwards, the late tables by 1.05 and the early ones by 0.95 (``tools/views.tcl``). A comment at the head of each model names the factors and the guard band.
 - Every setup and hold constraint and every maximum clock-to-output arc carries a guard band of 2 ps on ASAP7 and 3 ps on IHP, which is taken off every minimum clock-to-output arc (``VIEWS_GUARD_KIT`` in ``flow/views.mk``). The clock tree paths carry none. The band covers the timer's linear reading of the tables between their slew points, which without it put single port bits up to 0.9 ps (ASAP7) and 1.4 ps (IHP) on the optimistic side of sign-off (layout of 56b00af, ``runs/views_against_signoff.rst``).
-- ``make views-compare-KIT VIEWS_SIGNOFF=FOLDER`` compares the models of the slow and fast corners with the same paths in sign-off's own timing session of the same layout, read from sign-off's output folder. It fails where a model's setup or hold is smaller than sign-off's, its maximum clock-to-output smaller or its minimum larger, at any bit.
+- ``make views-compare-KIT VIEWS_SIGNOFF=FOLDER`` compares the model of every corner with the same paths in sign-off's own timing sessions of the same layout, in the functional and the shift mode, read from sign-off's output folder. It fails where a model's setup or hold is smaller than sign-off's, its maximum clock-to-output smaller or its minimum larger, at any bit. It stops before that unless sign-off's report names the layout from which the views were written, by its SHA-256.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +352,7 @@ The models are written to agree with the block's sign-off without being optimist
      - the same
      - 0.88 times the extracted
 
-ASAP7 has a single set of extraction rules, so its three SPEF files hold the same parasitics and its corners differ in the cells alone. With the guard band, every port bit of both builds reads on the pessimistic side of sign-off at the slow and fast corners, by at least 1.1 ps on ASAP7 (``scan_in[8]`` hold, SS) and 1.6 ps on IHP (``scan_out[7]`` clock to output maximum, slow) (layout of 56b00af, ``make views-compare-KIT``). The typical models were not compared.
+ASAP7 has a single set of extraction rules, so its three SPEF files hold the same parasitics and its corners differ in the cells alone. With the guard band, every port bit of both builds reads on the pessimistic side of sign-off at every corner and in both modes, by at least 1.1 ps on ASAP7 (``scan_in[8]`` hold, SS) and 1.6 ps on IHP (``scan_out[7]`` clock to output maximum, slow). At the typical corners the least margin is 1.5 ps on ASAP7 (``scan_in[1]`` hold) and 1.7 ps on IHP (``tower_in_data[63]`` setup) (layout of 56b00af, ``make views-compare-KIT``).
 
 Three points matter when the chip is timed with the models:
 
@@ -330,10 +360,11 @@ Three points matter when the chip is timed with the models:
 - The models hold no clock uncertainty. The chip's own uncertainty applies to the paths through them.
 - The clock-to-output arcs run from the macro's clock pin through its tree. OpenSTA reads them so with propagated clocks. With ideal clocks it takes the insertion delay off each arc, so the chip is timed with propagated clocks. An output pin's ``capacitance`` is the block's wire to the port, which the timer adds to the load outside.
 
-The models describe the functional mode:
+The models are written from the functional constraints, and there is no model of the shift mode:
 
-- ``scan_en`` and ``test_mode`` are held at 0, so they have no arcs, and scan shift is not modelled.
-- ``scan_in`` has setup and hold checks to its clock, and ``scan_out`` a clock-to-output arc.
+- ``scan_en`` and ``test_mode`` are held at 0, so they have no arcs. The block's sign-off holds both by case analysis in either mode and times neither, so the chip's test sequence gives them their own settling time before the clocks run in the new mode.
+- ``scan_in`` has setup and hold checks to its clock, and ``scan_out`` a clock-to-output arc. In the shift mode every port arc runs to or from the same register as in the functional mode, and sign-off's shift sessions read them within 0.32 ps of the functional ones (layout of 56b00af, ``make views-compare-KIT``). The chip therefore times the chains with the same models at the shift clocks of the specification's section Clocks.
+- In test mode each reset pin bypasses its synchronizer and reaches the reset logic of the registers of its domain. The block's shift constraints bound those wires to one shift period, and the models do not describe that path, so ``rst_n`` and ``presetn`` are held steady while the chains shift.
 - Path exceptions that have ``-to`` or ``-through`` are left out of the models. These are the bounds on the crossings between the APB bridge and the register file, which run between registers inside the block and so have no arc in a model.
 - The ASAP7 models count in ps and fF, the IHP models in ns and pF.
 

@@ -1,7 +1,9 @@
 # hand-off views of each build, from the final layout unless VIEWS_STAGE names another stage
-# of the flow's results, or VIEWS_DEF gives a DEF or database
+# of the flow's results, or VIEWS_DEF gives a DEF or database. VIEWS_DIR names another folder
+# for them, such as that of an ECO layout.
 VIEWS_KITS := asap7 sg13g2
 VIEWS_STAGE ?= 6_final
+VIEWS_DIR ?=
 
 # corners: name, the flow variable that lists its Liberty files, and the factor on the
 # extracted capacitance. The parasitics are extracted once, with the rules and via
@@ -29,7 +31,7 @@ NOTCH_CHANNEL_asap7 := 2
 NOTCH_CHANNEL_sg13g2 := 10
 NOTCH_INPUTS := 291
 
-views_dir = build/views/pum_$(1)
+views_dir = $(or $(VIEWS_DIR),build/views/pum_$(1))
 views_design = $(abspath $(or $(VIEWS_DEF),$(call flow_results,$(1))/$(VIEWS_STAGE).def))
 views_def = $(strip $(if $(filter %.odb,$(call views_design,$(1))),$(call views_dir,$(1))/work/almere_pum.def,\
   $(call views_design,$(1))))
@@ -44,13 +46,14 @@ views_script = rm -f $(3); \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(call views_work,$(1)) $(call flow_tool_args,$(1)) "SCAN_KEEP=$(scan_keep)" run \
   RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $(2))) \
-  VIEWS_DESIGN=$(call views_design,$(1)) VIEWS_DIR=$(CURDIR)/$(call views_dir,$(1)) \
+  VIEWS_DESIGN=$(call views_design,$(1)) VIEWS_DIR=$(abspath $(call views_dir,$(1))) \
   VIEWS_TOOL_TCL=$(CURDIR)/tools/views.tcl $(4) > /dev/null; \
   test -s $(3) || { tail -20 $(call views_logs,$(1))/$(basename $(notdir $(2))).log; echo "$(2) did not finish"; exit 1; }
 
 .PHONY: $(addprefix views-,$(VIEWS_KITS)) $(addprefix views-lef-,$(VIEWS_KITS)) \
   $(addprefix pin-order-,$(VIEWS_KITS)) $(addprefix notch-check-,$(VIEWS_KITS)) \
-  $(addprefix notch-check-fault-,$(VIEWS_KITS)) $(addprefix views-compare-,$(VIEWS_KITS))
+  $(addprefix notch-check-fault-,$(VIEWS_KITS)) $(addprefix views-compare-,$(VIEWS_KITS)) \
+  $(addprefix views-repeat-,$(VIEWS_KITS))
 
 $(addprefix views-lef-,$(VIEWS_KITS)): views-lef-%:
 	@test -f $(call views_design,$*) || { echo "views: $(call views_design,$*) is missing;" \
@@ -79,7 +82,7 @@ $(addprefix views-,$(VIEWS_KITS)): views-%: views-lef-% notch-check-%
 	  $(call views_script,$*,flow/views/timing.tcl,\
 	    $(call views_dir,$*)/almere_pum_$(call views_field,$(corner),1).lib,\
 	    VIEWS_CORNER=$(call views_field,$(corner),1) VIEWS_LIBRARIES=$(call views_field,$(corner),2) \
-	    VIEWS_SDC=$(CURDIR)/$(call views_dir,$*)/work/timing_views.sdc VIEWS_GUARD=$(VIEWS_GUARD_$*));)
+	    VIEWS_SDC=$(abspath $(call views_dir,$*))/work/timing_views.sdc VIEWS_GUARD=$(VIEWS_GUARD_$*));)
 	@$(call views_script,$*,flow/views/netlist.tcl,$(call views_dir,$*)/almere_pum.sdc,\
 	  VIEWS_LIBRARIES=$(call views_field,$(firstword $(VIEWS_CORNERS_$*)),2) \
 	  VIEWS_SDC=$(CURDIR)/constraints/func.sdc)
@@ -87,13 +90,27 @@ $(addprefix views-,$(VIEWS_KITS)): views-%: views-lef-% notch-check-%
 	  --out $(call views_dir,$*)/almere_pum_pins.csv --check doc/pins/pum_$*.csv \
 	  || { echo "views: make pin-order-$* writes the new order to doc/pins"; exit 1; }
 	@gds=$(basename $(call views_design,$*)).gds; \
-	  if [ -f $$gds ]; then cp $$gds $(call views_dir,$*)/almere_pum.gds; \
+	  if [ -f $$gds ]; then python3 flow/views/gds_copy.py $$gds $(call views_dir,$*)/almere_pum.gds || exit 1; \
 	  elif [ "$(notdir $(basename $(call views_design,$*)))" = 6_final ]; then \
 	    echo "views: $$gds is missing"; exit 1; \
 	  else rm -f $(call views_dir,$*)/almere_pum.gds; echo "views: no GDS beside $(call views_design,$*)"; fi
 	@rm -f $(call views_dir,$*)/*_overlap.lef
 	@cd $(call views_dir,$*) && sha256sum $(call views_design,$*) $$(ls almere_pum*) > manifest.txt
 	@cat $(call views_dir,$*)/manifest.txt
+
+# The set written a second time, from the design that its manifest names, into repeat/ beside
+# it. Every file must come out with the checksum of the first.
+$(addprefix views-repeat-,$(VIEWS_KITS)): views-repeat-%:
+	@test -s $(call views_dir,$*)/manifest.txt || { echo "views-repeat-$*: make views-$* first"; exit 1; }
+	@rm -rf $(call views_dir,$*)/repeat && mkdir -p $(call views_dir,$*)/repeat
+	@$(MAKE) --no-print-directory views-$* VIEWS_DEF=$$(head -1 $(call views_dir,$*)/manifest.txt | cut -d' ' -f3) \
+	  VIEWS_DIR=$(abspath $(call views_dir,$*))/repeat > $(call views_dir,$*)/repeat/views.log 2>&1 \
+	  || { tail -20 $(call views_dir,$*)/repeat/views.log; echo "views-repeat-$*: the second build failed"; exit 1; }
+	@cmp -s $(call views_dir,$*)/manifest.txt $(call views_dir,$*)/repeat/manifest.txt \
+	  || { diff $(call views_dir,$*)/manifest.txt $(call views_dir,$*)/repeat/manifest.txt; \
+	       echo "views-repeat-$* FAIL: the checksums of a second build differ in $(call views_dir,$*)"; exit 1; }
+	@echo "views-repeat-$* PASS: $$(grep -c ' almere_pum' $(call views_dir,$*)/manifest.txt) views in" \
+	  "$(call views_dir,$*) have the checksums of a second build"
 
 # the pin order of the layout, committed in doc/pins
 $(addprefix pin-order-,$(VIEWS_KITS)): pin-order-%: $(if $(filter %.odb,$(VIEWS_DEF)),views-lef-%)
@@ -125,26 +142,37 @@ $(addprefix notch-check-fault-,$(VIEWS_KITS)): notch-check-fault-%: views-lef-%
 	  || { echo "notch-check-fault-$* FAIL: the check failed, but not on the overlap and the violations"; exit 1; }
 	@echo "notch-check-fault-$* PASS: the check failed on the overlap and the violations"
 
-# Port arcs of the models of the slow and fast corners against the same paths in sign-off's
-# own timing session of the same layout, from its output folder VIEWS_SIGNOFF. No arc may be
-# optimistic: the models' guard band covers the linear reading of their tables between slew
-# points (runs/views_against_signoff.rst).
+# Port arcs of the models of every corner against the same paths in sign-off's own timing
+# sessions of the same layout, from its output folder VIEWS_SIGNOFF, in both modes. The
+# models are written from the functional constraints, and are held against the shift mode as
+# well, since the chip times its scan chains with them. No arc may be optimistic: the models'
+# guard band covers the linear reading of their tables between slew points
+# (runs/views_against_signoff.rst).
 VIEWS_SIGNOFF ?=
 VIEWS_COMPARE_TOLERANCE := 0
+views_corner_names = $(foreach corner,$(VIEWS_CORNERS_$(1)),$(call views_field,$(corner),1))
 $(addprefix views-compare-,$(VIEWS_KITS)): views-compare-%:
 	@python3 flow/views/compare_signoff.py --signoff $(or $(VIEWS_SIGNOFF),build/signoff/pum_$*) \
 	  --views $(call views_dir,$*) --work $(call views_dir,$*)/compare --threads $(FLOW_THREADS) \
-	  --tolerance $(VIEWS_COMPARE_TOLERANCE) --corners $(call views_field,$(firstword $(VIEWS_CORNERS_$*)),1) \
-	  $(call views_field,$(lastword $(VIEWS_CORNERS_$*)),1)
+	  --tolerance $(VIEWS_COMPARE_TOLERANCE) --corners $(call views_corner_names,$*) \
+	  --shift-corners $(call views_corner_names,$*)
 
 # The hand-off set of both builds: each build's views as its manifest lists them, the pin
-# orders, and the reference model with its vectors.
+# orders, and the reference model with its vectors. HANDOFF_VIEWS gives the views' folders in
+# the order of VIEWS_KITS. Each set is written a second time first, and must agree.
+HANDOFF_VIEWS ?= $(foreach kit,$(VIEWS_KITS),build/views/pum_$(kit))
+HANDOFF_MANIFEST ?= build/views/handoff_manifest.txt
+HANDOFF_FILES ?= doc/pins/*.csv model/*.py model/README.rst tests/cases/*.hex
 .PHONY: handoff-manifest
 handoff-manifest:
-	@mkdir -p build/views
-	@for kit in $(VIEWS_KITS); do \
-	  test -s $(call views_dir,$$kit)/manifest.txt || { echo "handoff: make views-$$kit first"; exit 1; }; \
-	  grep -v ' /' $(call views_dir,$$kit)/manifest.txt | sed "s#  #  $(call views_dir,$$kit)/#"; \
-	done > build/views/handoff_manifest.txt
-	@sha256sum doc/pins/*.csv model/*.py model/README.rst tests/cases/*.hex >> build/views/handoff_manifest.txt
-	@cat build/views/handoff_manifest.txt
+	@test $(words $(HANDOFF_VIEWS)) -eq $(words $(VIEWS_KITS)) \
+	  || { echo "handoff: HANDOFF_VIEWS names $(words $(HANDOFF_VIEWS)) folders, not one for each of $(VIEWS_KITS)"; exit 1; }
+	@$(foreach index,$(shell seq $(words $(VIEWS_KITS))),\
+	  $(MAKE) --no-print-directory views-repeat-$(word $(index),$(VIEWS_KITS)) \
+	    VIEWS_DIR=$(word $(index),$(HANDOFF_VIEWS)) || exit 1;)
+	@mkdir -p $(dir $(HANDOFF_MANIFEST))
+	@for views in $(HANDOFF_VIEWS); do \
+	  grep -v ' /' $$views/manifest.txt | sed "s#  #  $$views/#"; \
+	done > $(HANDOFF_MANIFEST)
+	@sha256sum $(HANDOFF_FILES) >> $(HANDOFF_MANIFEST)
+	@cat $(HANDOFF_MANIFEST)

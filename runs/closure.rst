@@ -261,10 +261,10 @@ Recorded run
 ------------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone of commit 56b00af in an empty
-build folder (``/work/rec`` beside the checkout, so that sign-off's lock check could compare
-the specification's limits). It rebuilt both layouts from synthesis and signed off both
-levels whole, then ran ``make signoff-own``. It took 35 minutes 39 seconds of wall time on
-four threads for the flow and sign-off (``FLOW_THREADS``), with a peak of 4.4 GB. The final
+build folder. The clone stood beside the working checkout, so that sign-off's lock check
+could compare the specification's limits. It rebuilt both layouts from synthesis and signed
+off both levels whole, then ran ``make signoff-own``. It took 35 minutes 39 seconds of wall
+time on four threads for the flow and sign-off (``FLOW_THREADS``), with a peak of 4.4 GB. The final
 DEFs of this run are byte for byte those of the working build (SHA-256 ``8c8d00e2c3c0`` on
 ASAP7 and ``077a343288d9`` on IHP). The GDS files differ in their time stamps only.
 

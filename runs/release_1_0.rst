@@ -1,9 +1,9 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 3d275dc. It was cloned into an empty folder beside the checkout
-(``/work/release``, so that sign-off's lock check could compare the specification's limits),
-and the clone's empty build folder was filled by one command::
+Release 1.0 is commit 3d275dc. It was cloned into an empty folder beside the working
+checkout, so that sign-off's lock check could compare the specification's limits, and the
+clone's empty build folder was filled by one command::
 
     make signoff SIGNOFF_ARGS=--release
 
@@ -129,9 +129,12 @@ Hand-off set
 ------------
 
 ``make views-asap7 views-sg13g2`` in ``make signoff-own`` wrote the views, and
-``make handoff-manifest`` in the release clone listed the set with its checksums. The GDS,
-SPEF and Liberty files carry the date of their run, so their checksums differ from one run
-to the next; the DEF above fixes the layout.
+``make handoff-manifest`` in the release clone listed the set with its checksums. The GDS
+and SPEF files carried the date of their run, so their checksums differ from one run to the
+next, and the DEF above fixes the layout. The Liberty files carry no date, and a later
+build of the views from the same layouts gave them the checksums listed below. Since then
+the views are written without dates, and every set is checked against a second build
+(``runs/views_against_signoff.rst``, section Rebuilds of the hand-off set).
 
 .. code-block:: text
 
@@ -181,6 +184,8 @@ What was not checked
 --------------------
 
 - The models of the typical corners and of the shift mode were not compared with sign-off.
+  They were compared later on the same layouts (``runs/views_against_signoff.rst``, section
+  Typical corners and shift mode).
 - The 20 windows of the notch away from the L's edges were not drawn by any DRC run.
 - The IR drop rests on feed points that stand for a package not yet designed.
 - Sign-off's bench ran on the RTL and on both netlists; the flush at the end of ``resets``

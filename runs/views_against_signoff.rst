@@ -1,7 +1,7 @@
 Hand-off views against sign-off
 ===============================
 
-The Liberty models of both builds were compared with sign-off's own timing of the same layouts, port by port, at the slow and fast corners. The layouts are those of the sign-off run recorded at commit 4c99b4b: each build's ``6_final.def`` and sign-off's output folder of that run, kept together outside the flow's folders. The layouts of the recorded run of 56b00af were compared again by the same commands (section Layouts of the recorded run).
+The Liberty models of both builds were compared with sign-off's own timing of the same layouts, port by port, at the slow and fast corners. The layouts are those of the sign-off run recorded at commit 4c99b4b: each build's ``6_final.def`` and sign-off's output folder of that run, kept together outside the flow's folders. The layouts of the recorded run of 56b00af were compared again by the same commands (section Layouts of the recorded run). The typical corners and the shift mode were compared later on the release layouts, and the hand-off set was then made to rebuild to the same bytes (sections Typical corners and shift mode, and Rebuilds of the hand-off set).
 
 The models written by the views scripts as they stood were optimistic at almost every port group, by up to 30 ps on ASAP7 and over 1 ns on IHP. Two causes were found, parasitics other than sign-off's and clock-to-output arcs without the derates. After the fixes below, every port bit of both builds lies within 1 ps of sign-off.
 
@@ -224,11 +224,155 @@ pessimistic side, by at least 1.1 ps on ASAP7 (``scan_in[8]`` hold, SS) and 1.6 
     compare sign-off: PASS (40 rows, tolerance 0.0 ps)    (ASAP7)
     compare sign-off: PASS (40 rows, tolerance 0.0 ps)    (IHP)
 
+Typical corners and shift mode
+------------------------------
+
+The models of the typical corners (ASAP7 ``TT``, IHP ``typ_1p20V_25C``) and the shift mode had not been compared with sign-off. They were compared on the release layouts, the final DEFs ``8c8d00e2c3c0`` (ASAP7) and ``077a343288d9`` (IHP) of the recorded run of 56b00af and of release 1.0.
+
+The views have no shift-mode model. They are written from the functional constraints, in which ``scan_en`` and ``test_mode`` are held at 0. The chip times its scan chains with the same models, so each corner's model was held against sign-off's shift session of that corner too. ``flow/views/compare_signoff.py`` takes ``--shift-corners`` for this and runs sign-off's ``timing/shift/CORNER/sta.tcl`` with the same two port steps as in the functional mode. A port arc that the shift session times and the model lacks fails the comparison. An arc of the model that the shift session does not time is listed. None was, because sign-off's shift sessions time every port bit that the functional ones do. ``make views-compare-KIT`` now compares all three corners in both modes, 12 sessions in all.
+
+When this comparison was made, sign-off's output folders in the working build (``build/signoff/pum_KIT``) held an earlier layout of each build. Their ``report.json`` named ``6_final.def`` with SHA-256 ``2b9494ae94a7`` (ASAP7) and ``5258881cfdca`` (IHP), the layouts of 4c99b4b. Against them, the first comparison of the release views put single bits up to 68.3 ps on the optimistic side (``tower_in_data[272]`` setup at ASAP7 SS), and the comparison failed on both builds. It had compared two layouts, so the script now checks first that sign-off's report names the layout that the views' manifest names, by its checksum. On the sign-off folder of 4c99b4b it then stops at once::
+
+    make views-compare-asap7 VIEWS_DIR=build/views11/pum_asap7 VIEWS_SIGNOFF=build/vcmp/asap7/signoff
+    compare sign-off: the views were written from build/pum_asap7/flow/results/asap7/almere_pum/base/6_final.def (8c8d00e2c3c0), and sign-off in build/vcmp/asap7/signoff read build/pum_asap7/flow/results/asap7/almere_pum/base/6_final.def (2b9494ae94a7)
+
+Sign-off's timing was therefore run again on the release layouts, into a folder of its own, and the views were written and compared from there::
+
+    signoff run signoff/pum_asap7.toml --only slack --out build/views11/signoff_asap7 -j 4
+    make views-asap7 VIEWS_DIR=build/views11/pum_asap7 VIEWS_WORK=$PWD/build/views11/work_asap7
+    make views-compare-asap7 VIEWS_DIR=build/views11/pum_asap7 VIEWS_SIGNOFF=build/views11/signoff_asap7
+
+and the same for ``sg13g2``. Sign-off's slack check passed 30 of 30 items on each build, with the release run's figures (setup slack 0.075688 ns and hold slack 0.006354 ns on ASAP7, 0.64272 ns and 0.034166 ns on IHP), in 2 min 5 s and 1 min 12 s. At the slow and fast corners its sessions gave the same tables of port slews and arcs, byte for byte, as the comparison against the recorded run's sign-off had. The comparison took 6 min 0 s on ASAP7 and 2 min 26 s on IHP with 4 threads, and passed on both::
+
+    compare sign-off: PASS (120 rows, func at SS TT FF, shift at SS TT FF, tolerance 0.0 ps)
+    compare sign-off: PASS (120 rows, func at slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C, shift at slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C, tolerance 0.0 ps)
+
+The worst single bit of each session over 1,386 port arcs, where a positive margin is on the safe side, and the largest difference between sign-off's arcs of the two modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build and corner
+     - functional mode
+     - shift mode
+     - shift against functional, sign-off
+   * - ASAP7 SS
+     - +1.10 ps, ``scan_in[8]`` hold
+     - +1.10 ps, ``scan_in[8]`` hold
+     - 0.002 ps
+   * - ASAP7 TT
+     - +1.55 ps, ``scan_in[1]`` hold
+     - +1.55 ps, ``scan_in[1]`` hold
+     - 0.002 ps
+   * - ASAP7 FF
+     - +1.62 ps, ``apb_penable`` hold
+     - +1.62 ps, ``apb_penable`` hold
+     - 0.002 ps
+   * - IHP slow
+     - +1.65 ps, ``scan_out[7]`` clock to output max
+     - +1.69 ps, ``scan_in[7]`` hold
+     - 0.32 ps
+   * - IHP typical
+     - +1.72 ps, ``tower_in_data[63]`` setup
+     - +1.72 ps, ``tower_in_data[63]`` setup
+     - 0.19 ps
+   * - IHP fast
+     - +2.46 ps, ``scan_out[7]`` clock to output min
+     - +2.42 ps, ``scan_out[7]`` clock to output min
+     - 0.09 ps
+
+The typical corners lie within the band that the slow and fast corners showed. In shift, each port's worst path runs to or from the same register as in the functional mode, at every corner of both builds. The differences of up to 0.32 ps on IHP were not traced. The typical models, group by group, with the worst value over the bits of the model and of sign-off and the margin of the worst single bit, in ps:
+
+============  ===================  =====  ========  =========  ======  ========  =========
+ports         check                ASAP7  sign-off  worst bit  IHP     sign-off  worst bit
+============  ===================  =====  ========  =========  ======  ========  =========
+tower_in_*    setup                0.4    -1.3      +1.6       91.4    88.4      +1.7
+tower_in_*    hold                 135.3  133.7     +1.6       616.1   613.2     +2.8
+apb_* inputs  setup                257.6  252.4     +1.7       1771.1  1767.1    +2.1
+apb_* inputs  hold                 20.0   17.7      +1.6       -16.9   -19.5     +2.5
+scan_in       setup                -18.4  -20.1     +1.6       -194.5  -196.9    +2.4
+scan_in       hold                 122.1  120.5     +1.5       708.8   705.8     +2.3
+scan_in[8]    setup                29.5   27.7      +1.7       91.6    88.2      +3.4
+scan_in[8]    hold                 9.6    8.0       +1.6       17.4    14.8      +2.6
+tower_out_*   clock to output max  325.5  323.3     +2.1       1608.3  1605.1    +2.5
+tower_out_*   clock to output min  234.4  236.5     +2.0       1136.0  1139.1    +2.8
+apb_prdata    clock to output max  210.0  208.0     +1.8       905.9   903.1     +2.8
+apb_prdata    clock to output min  144.4  146.5     +2.1       596.6   600.3     +3.4
+apb_pready    clock to output max  196.8  194.7     +2.0       947.5   944.5     +3.0
+apb_pready    clock to output min  161.3  163.4     +2.1       797.3   800.7     +3.4
+apb_pslverr   clock to output max  190.8  188.8     +2.0       985.0   982.0     +3.0
+apb_pslverr   clock to output min  155.8  157.9     +2.1       826.2   829.7     +3.5
+scan_out      clock to output max  357.5  355.2     +2.1       1818.8  1815.8    +2.3
+scan_out      clock to output min  223.1  225.2     +2.0       1188.5  1191.8    +2.6
+scan_out[8]   clock to output max  176.5  174.5     +2.0       896.5   894.0     +2.6
+scan_out[8]   clock to output min  144.9  147.0     +2.1       758.7   762.7     +4.0
+============  ===================  =====  ========  =========  ======  ========  =========
+
+To see the comparison fail on a typical model, the setup tables of ``tower_in_data[5]`` in a copy of the ASAP7 ``TT`` model were lowered by 5 ps, and the copy was compared with ``make views-compare-asap7 VIEWS_DIR=build/views11/fault_typical_asap7 VIEWS_SIGNOFF=build/views11/signoff_asap7``. The group's worst value still read on the safe side, and the single bit did not::
+
+    func   TT      tower_in_*    clk    setup                0.4       -1.3         +1.7       -3.3 tower_in_data[5]     optimistic
+    shift  TT      tower_in_*    clk    setup                0.4       -1.3         +1.7       -3.3 tower_in_data[5]     optimistic
+    compare sign-off: FAIL, a model is optimistic (120 rows, func at SS TT FF, shift at SS TT FF, tolerance 0.0 ps)
+
+For scan, the models leave out what the functional constraints hold constant. ``scan_en`` and ``test_mode`` have no arcs, and the block's sign-off does not time them either, since both modes hold them by case analysis. In test mode each reset pin bypasses its synchronizer and reaches the reset logic of its domain's registers, where the shift constraints bound its wires to one shift period. The models give each reset pin only its functional check to the synchronizer.
+
+Rebuilds of the hand-off set
+----------------------------
+
+The GDS and SPEF files of the views carried the date of their run. The GDS was the flow's ``6_final.gds``, copied, whose library and structure headers (``BGNLIB``, ``BGNSTR``) hold the dates of its writing. The SPEF files held the date of the extraction in ``*DATE``. The Liberty files, abstract, netlists, SDC and pin order hold no date. A later build of them from the same layouts gave each the checksum of the release 1.0 record (``runs/release_1_0.rst``).
+
+The views now write both without dates:
+
+- ``flow/views/gds_copy.py`` copies the GDS with the 12 date words of each ``BGNLIB`` and ``BGNSTR`` record set to zero, as a GDS writer leaves them with its time stamps off, and every other byte unchanged. It fails on a stream that it cannot walk to ``ENDLIB``, as on the ASAP7 GDS cut after 1,000,001 bytes (``a record of 6 bytes at byte 999996 does not fit the stream``). The flow's own GDS, which sign-off checked, is not changed. A GDS writer such as KLayout's with its time stamps off would rewrite the whole stream, and the hand-off file would then no longer be the signed-off file apart from its dates. KLayout read each copy as the same layout as the flow's file (``LayoutDiff``, run once by hand, not part of the target), and the string records of both GDS files hold no other date and no path.
+- ``flow/views/parasitics.tcl`` writes ``*DATE ""`` into each corner's SPEF file. The timer reads it, since each corner's model is written from that file.
+
+``make views-repeat-KIT`` writes the set a second time into ``repeat/`` beside it, from the layout that its manifest names, and fails unless both manifests are equal. ``make handoff-manifest`` runs it for each build before it lists the set, with ``HANDOFF_VIEWS`` for the views' folders and ``HANDOFF_MANIFEST`` for the list. On the release layouts::
+
+    make handoff-manifest HANDOFF_VIEWS="build/views11/pum_asap7 build/views11/pum_sg13g2" \
+      HANDOFF_MANIFEST=build/views11/handoff_manifest.txt VIEWS_WORK=$PWD/build/views11/work
+
+    views-repeat-asap7 PASS: 12 views in build/views11/pum_asap7 have the checksums of a second build
+    views-repeat-sg13g2 PASS: 12 views in build/views11/pum_sg13g2 have the checksums of a second build
+
+It took 56 s and listed 41 files. The files that changed against the release 1.0 record:
+
+.. code-block:: text
+
+    a1a8ff739dba72118a0f58662220f38dbb658030d0967baf683ee457a052ff8b  build/views11/pum_asap7/almere_pum.gds
+    7588508dae4263329f6d2f415f738ff860089d71c40189b97171615deb7c53ee  build/views11/pum_asap7/almere_pum_FF.spef
+    7588508dae4263329f6d2f415f738ff860089d71c40189b97171615deb7c53ee  build/views11/pum_asap7/almere_pum_SS.spef
+    7588508dae4263329f6d2f415f738ff860089d71c40189b97171615deb7c53ee  build/views11/pum_asap7/almere_pum_TT.spef
+    86070d778874fefc59f62fdddef1de02889977ad57f87e0e533e66bab39e8ed8  build/views11/pum_sg13g2/almere_pum.gds
+    8a6439e7738afb66095fb297a3815d99808da394691b4e97190ef8823cf96fa7  build/views11/pum_sg13g2/almere_pum_fast_1p32V_m40C.spef
+    a7508ceecea6c4952e5cb35513e2c44fe14168bbef1263d3551cc3431098ee1f  build/views11/pum_sg13g2/almere_pum_slow_1p08V_125C.spef
+    eb60cd7680789fe8d217847e4e3557dab04bd3f4d26c9d0ffe6a9b00d109a093  build/views11/pum_sg13g2/almere_pum_typ_1p20V_25C.spef
+
+The same target on the ASAP7 set of release 1.0, as the earlier scripts wrote it (``build/views/pum_asap7``, copied), failed on the GDS and the three SPEF files, and ``make handoff-manifest`` with that folder stopped there and wrote no list. Its output, without the lines of SS and TT::
+
+    2c2
+    < 572f745fe29e586e4c1f24a5aa2f3549591af65fe39d72d8074a21ffe07066e9  almere_pum.gds
+    ---
+    > a1a8ff739dba72118a0f58662220f38dbb658030d0967baf683ee457a052ff8b  almere_pum.gds
+    7c7
+    < 685a25823598293cfa620bf30bd18be246d8644de07ec2e86d3b0a9b94be01a0  almere_pum_FF.spef
+    ---
+    > 7588508dae4263329f6d2f415f738ff860089d71c40189b97171615deb7c53ee  almere_pum_FF.spef
+    views-repeat-asap7 FAIL: the checksums of a second build differ in build/views11/release10_asap7
+
+The ECO layouts of release 1.1 will stand at ``build/pum_KIT/flow/results/PLATFORM/almere_pum/eco/6_final.*``. ``VIEWS_DIR`` sends a set to another folder, and ``views-compare-KIT`` reads the views from it. The targets were tried on a copy of the ASAP7 release DEF and GDS in a folder laid out the same way::
+
+    make views-asap7 VIEWS_DEF=$PWD/build/views11/eco_layout/results/asap7/almere_pum/eco/6_final.def \
+      VIEWS_DIR=build/views11/pum_asap7_eco VIEWS_WORK=$PWD/build/views11/work_eco
+    make views-repeat-asap7 VIEWS_DIR=build/views11/pum_asap7_eco VIEWS_WORK=$PWD/build/views11/work_eco
+
+Both passed, with the notch check, and the 12 views have the checksums of those of the release layout.
+
 Not covered
 -----------
 
-- The typical corners were not compared.
 - Only the port arcs were compared. The clock tree paths were scaled by the derates but not compared with sign-off.
 - Views of a placed layout (``VIEWS_STAGE=3_place``) were not made, so the path that estimates the parasitics in place of an extraction did not run.
 - ``make views-KIT`` without ``VIEWS_WORK`` was checked with ``make -n`` alone, which shows the flow's work folder, because that folder was being rebuilt. A database in place of the DEF (``VIEWS_DEF=6_final.odb``) was run on ASAP7 and gave the same models.
-- Shift mode has no model and was not compared.
+- The reset pins, ``scan_en`` and ``test_mode`` were compared in neither mode.
+- Two builds of the views were compared, each from the same flow GDS. The flow's GDS was not written a second time, so that a later flow run gives the same hand-off GDS rests on its dates being the only difference, as the recorded run's GDS files showed (``runs/closure.rst``, Recorded run).
+- The views of the ECO layouts were tried on a copy of a release layout only, and their comparison with sign-off was not run from the ECO folder.

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import concurrent.futures
+import json
 import pathlib
 import re
 import subprocess
@@ -28,17 +29,41 @@ def fail(message):
 
 # sign-off's session
 
-def session_script(signoff, corner, work, root, step):
-    """sign-off's sta.tcl for the corner, on the files of its output folder, with the port steps added"""
-    source = signoff / "timing" / "func" / corner / "sta.tcl"
+def shown(path, root):
+    """a path inside the project as seen from its root"""
+    path = pathlib.Path(path)
+    return str(path.relative_to(root)) if path.is_relative_to(root) else str(path)
+
+
+def same_layout(signoff, views, root):
+    """fails unless the views' manifest and sign-off's report name the same layout"""
+    manifest, report = views / "manifest.txt", signoff / "report.json"
+    for path in (manifest, report):
+        if not path.is_file():
+            fail(f"{path} is missing")
+    first = manifest.read_text().split("\n", 1)[0].split()
+    if len(first) != 2 or not first[1].startswith("/"):
+        fail(f"{manifest} does not begin with the checksum of the views' layout")
+    inputs = json.loads(report.read_text()).get("inputs", {})
+    layouts = {name: digest for name, digest in inputs.items() if name.endswith((".def", ".odb"))}
+    if first[0] not in layouts.values():
+        read = ", ".join(f"{name} ({digest[:12]})" for name, digest in layouts.items()) or "no layout"
+        fail(f"the views were written from {shown(first[1], root)} ({first[0][:12]}), "
+             f"and sign-off in {shown(signoff, root)} read {read}")
+    return shown(first[1], root)
+
+
+def session_script(signoff, mode, corner, work, root, step):
+    """sign-off's sta.tcl for the mode and corner, on the files of its output folder, with the port steps added"""
+    source = signoff / "timing" / mode / corner / "sta.tcl"
     if not source.is_file():
         fail(f"{source} is missing")
     text = source.read_text()
     here = re.search(r'^set ::so::here "([^"]+)"$', text, re.M)
     old_root = re.search(r'^set ::so::root "([^"]+)"$', text, re.M)
-    if not here or not old_root or not here.group(1).endswith(f"/timing/func/{corner}"):
+    if not here or not old_root or not here.group(1).endswith(f"/timing/{mode}/{corner}"):
         fail(f"{source} does not name its folder and the project's root as expected")
-    old_out = here.group(1)[:-len(f"/timing/func/{corner}")]
+    old_out = here.group(1)[:-len(f"/timing/{mode}/{corner}")]
 
     lines = []
     for line in text.splitlines():
@@ -75,10 +100,10 @@ def session_script(signoff, corner, work, root, step):
             + text[constrain.end():reports.start()] + report + text[reports.end():])
 
 
-def run_session(signoff, corner, work, root, step, threads):
+def run_session(signoff, mode, corner, work, root, step, threads):
     work.mkdir(parents=True, exist_ok=True)
     script = work / f"{step}.tcl"
-    script.write_text(session_script(signoff, corner, work, root, step))
+    script.write_text(session_script(signoff, mode, corner, work, root, step))
     log = work / f"{step}.log"
     with log.open("w") as out:
         status = subprocess.run(["openroad", "-no_splash", "-no_init", "-threads", str(threads), "-exit", str(script)],
@@ -86,16 +111,16 @@ def run_session(signoff, corner, work, root, step, threads):
     table = work / f"{step}.tsv"
     if status != 0 or "SCRIPT FINISHED" not in log.read_text() or not table.is_file() \
             or table.read_text().splitlines()[-1:] != ["end"]:
-        fail(f"the {step} session of {corner} did not finish, see {log}")
+        fail(f"the {step} session of {mode} {corner} did not finish, see {log}")
     return table
 
 
-def signoff_figures(signoff, corner, work, root, threads, reuse):
-    folder = work / corner
+def signoff_figures(signoff, mode, corner, work, root, threads, reuse):
+    folder = work / mode / corner
     done = [folder / "ports.tsv", folder / "arcs.tsv"]
     if not (reuse and all(path.is_file() and path.read_text().endswith("end\n") for path in done)):
-        run_session(signoff, corner, folder, root, "ports", threads)
-        run_session(signoff, corner, folder, root, "arcs", threads)
+        run_session(signoff, mode, corner, folder, root, "ports", threads)
+        run_session(signoff, mode, corner, folder, root, "arcs", threads)
 
     ports = {}
     for fields in (line.split("\t") for line in (folder / "ports.tsv").read_text().splitlines()):
@@ -251,6 +276,10 @@ class Model:
             result = flat[0]
         return result * self.time
 
+    def timed(self, port):
+        """whether the model holds a check or delay arc at a port"""
+        return bool(self.pins.get(port))
+
     def insertion(self, clock):
         """the model's least and greatest clock tree path for a rising edge without slew, in ps"""
         found = {}
@@ -299,48 +328,67 @@ def margin(check, model, signoff):
     return signoff - model if check == "clock_to_output_min" else model - signoff
 
 
-def compare(corner, model, ports, arcs, tolerance):
-    rows, bits, optimistic = [], [], False
+def compare(mode, corner, model, ports, arcs, tolerance):
+    """the table's rows, a line for each bit, whether a model is optimistic, and the arcs of the
+    model that sign-off's mode does not time"""
+    rows, bits, optimistic, untimed = [], [], False, []
     clocks = {name: entry["slews"] for name, entry in ports.items() if "direction" not in entry}
     for label, direction, pattern in GROUPS:
         members = [name for name, entry in ports.items()
                    if entry.get("direction") == direction and re.match(pattern, name)]
         for clock in sorted({ports[name]["clock"] for name in members}):
             names = [name for name in members if ports[name]["clock"] == clock]
+            group = label if len(names) > 1 else names[0]
+
+            # ports that no path of sign-off's mode reaches
+            if clock == "-":
+                held = [name for name in names if model.timed(name)]
+                if held and mode == "func":
+                    fail(f"{mode} {corner}: the model times {', '.join(held[:4])}, which sign-off does not")
+                if held:
+                    untimed.append(f"{group}, every arc ({len(held)} ports)")
+                continue
+
             for check in CHECKS[direction]:
                 modelled, signed = {}, {}
                 for name in names:
                     entry = ports[name]
-                    if clock != "-":
-                        figures = model.figures(name, clock, entry["slews"], clocks[clock], entry["load"])
-                        if check in figures:
-                            modelled[name] = figures[check]
+                    figures = model.figures(name, clock, entry["slews"], clocks[clock], entry["load"])
+                    if check in figures:
+                        modelled[name] = figures[check]
                     if (name, check) in arcs:
                         signed[name] = arcs[(name, check)][1]
-                if set(modelled) != set(signed):
-                    only = sorted(set(modelled) ^ set(signed))
-                    fail(f"{corner}: {check} of {', '.join(only[:4])} is in one of the model and sign-off only")
+
+                # In shift the models may hold arcs that the mode does not time, never the reverse.
+                missing, extra = sorted(set(signed) - set(modelled)), sorted(set(modelled) - set(signed))
+                if missing or (extra and mode == "func"):
+                    only = missing or extra
+                    fail(f"{mode} {corner}: {check} of {', '.join(only[:4])} is in one of the model and sign-off only")
+                if extra:
+                    untimed.append(f"{group}, {check.replace('_', ' ')} ({len(extra)} ports)")
                 if not signed:
                     continue
+
                 pick = min if check == "clock_to_output_min" else max
-                worst_model, worst_signoff = pick(modelled.values()), pick(signed.values())
+                worst_model = pick(modelled[name] for name in signed)
+                worst_signoff = pick(signed.values())
                 group_margin = margin(check, worst_model, worst_signoff)
                 for name in sorted(signed):
                     bits.append(f"{name}\t{check}\t{clock}\t{modelled[name]:.2f}\t{signed[name]:.2f}\t"
                                 f"{margin(check, modelled[name], signed[name]):+.2f}\t{arcs[(name, check)][2]}")
-                bit, bit_margin = min(((name, margin(check, modelled[name], signed[name])) for name in names
-                                       if name in signed), key=lambda pair: pair[1])
+                bit, bit_margin = min(((name, margin(check, modelled[name], signed[name])) for name in signed),
+                                      key=lambda pair: pair[1])
                 bad = min(group_margin, bit_margin) < -tolerance
                 optimistic |= bad
-                rows.append([corner, label if len(names) > 1 else names[0], clock, check.replace("_", " "),
-                             f"{worst_model:.1f}", f"{worst_signoff:.1f}", f"{group_margin:+.1f}",
-                             f"{bit_margin:+.1f} {bit}", "optimistic" if bad else "no"])
-    return rows, bits, optimistic
+                rows.append([mode, corner, group, clock, check.replace("_", " "), f"{worst_model:.1f}",
+                             f"{worst_signoff:.1f}", f"{group_margin:+.1f}", f"{bit_margin:+.1f} {bit}",
+                             "optimistic" if bad else "no"])
+    return rows, bits, optimistic, untimed
 
 
 def print_table(rows):
-    header = ["corner", "ports", "clock", "check", "model ps", "sign-off ps", "margin ps", "worst bit, margin ps",
-              "optimistic"]
+    header = ["mode", "corner", "ports", "clock", "check", "model ps", "sign-off ps", "margin ps",
+              "worst bit, margin ps", "optimistic"]
     widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     print(rule)
@@ -354,10 +402,12 @@ def print_table(rows):
 def main():
     parser = argparse.ArgumentParser(
         description="Compare the port arcs of a build's Liberty models with the same paths in sign-off's timing "
-                    "session of the same layout, and fail where a model is optimistic.")
+                    "sessions of the same layout, and fail where a model is optimistic.")
     parser.add_argument("--signoff", type=pathlib.Path, required=True, help="sign-off's output folder of the build")
     parser.add_argument("--views", type=pathlib.Path, required=True, help="folder of almere_pum_CORNER.lib")
-    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--corners", nargs="+", required=True, help="corners of the functional mode")
+    parser.add_argument("--shift-corners", nargs="*", default=[],
+                        help="corners at which the same models are held against sign-off's shift mode")
     parser.add_argument("--work", type=pathlib.Path, required=True)
     parser.add_argument("--root", type=pathlib.Path, default=pathlib.Path.cwd(), help="the project's root")
     parser.add_argument("--threads", type=int, default=4)
@@ -366,35 +416,46 @@ def main():
     args = parser.parse_args()
 
     signoff, work, root = args.signoff.resolve(), args.work.resolve(), args.root.resolve()
-    libraries = {corner: args.views / f"almere_pum_{corner}.lib" for corner in args.corners}
+    layout = same_layout(args.signoff, args.views, pathlib.Path.cwd())
+    corners = list(dict.fromkeys(args.corners + args.shift_corners))
+    libraries = {corner: args.views / f"almere_pum_{corner}.lib" for corner in corners}
     for path in libraries.values():
         if not path.is_file():
             fail(f"{path} is missing")
+    models = {corner: Model(path) for corner, path in libraries.items()}
 
-    threads = max(1, args.threads // len(args.corners))
-    with concurrent.futures.ThreadPoolExecutor(len(args.corners)) as pool:
-        sessions = {corner: pool.submit(signoff_figures, signoff, corner, work, root, threads, args.reuse)
-                    for corner in args.corners}
-        figures = {corner: future.result() for corner, future in sessions.items()}
+    # at most one session for each thread
+    sessions = [("func", corner) for corner in args.corners] + [("shift", corner) for corner in args.shift_corners]
+    workers = max(1, min(len(sessions), args.threads))
+    threads = max(1, args.threads // workers)
+    with concurrent.futures.ThreadPoolExecutor(workers) as pool:
+        running = {session: pool.submit(signoff_figures, signoff, *session, work, root, threads, args.reuse)
+                   for session in sessions}
+        figures = {session: future.result() for session, future in running.items()}
 
-    rows, insertions, optimistic = [], [], False
-    for corner in args.corners:
-        ports, arcs = figures[corner]
-        model = Model(libraries[corner])
-        corner_rows, bits, corner_optimistic = compare(corner, model, ports, arcs, args.tolerance)
-        for clock in sorted(name for name, entry in ports.items() if "direction" not in entry):
-            least, greatest = model.insertion(clock)
-            if least is None or greatest is None:
-                fail(f"{libraries[corner]} has no clock tree paths on {clock}")
-            insertions.append(f"insertion delay of the model, {corner} {clock}: {least:.1f} to {greatest:.1f} ps")
-        (work / corner / "bits.tsv").write_text("port\tcheck\tclock\tmodel ps\tsign-off ps\tmargin ps\t"
-                                                "sign-off's register\n" + "\n".join(bits) + "\n")
-        rows += corner_rows
-        optimistic |= corner_optimistic
+    rows, notes, optimistic = [], [], False
+    for mode, corner in sessions:
+        ports, arcs = figures[(mode, corner)]
+        model = models[corner]
+        session_rows, bits, session_optimistic, untimed = compare(mode, corner, model, ports, arcs, args.tolerance)
+        if mode == "func":
+            for clock in sorted(name for name, entry in ports.items() if "direction" not in entry):
+                least, greatest = model.insertion(clock)
+                if least is None or greatest is None:
+                    fail(f"{libraries[corner]} has no clock tree paths on {clock}")
+                notes.append(f"insertion delay of the model, {corner} {clock}: {least:.1f} to {greatest:.1f} ps")
+        if untimed:
+            notes.append(f"arcs of the model that sign-off does not time in {mode} at {corner}: {'; '.join(untimed)}")
+        (work / mode / corner / "bits.tsv").write_text("port\tcheck\tclock\tmodel ps\tsign-off ps\tmargin ps\t"
+                                                       "sign-off's register\n" + "\n".join(bits) + "\n")
+        rows += session_rows
+        optimistic |= session_optimistic
     print_table(rows)
-    print("\n".join(insertions))
+    print("\n".join(notes))
+    covered = f"func at {' '.join(args.corners)}" + (f", shift at {' '.join(args.shift_corners)}" if args.shift_corners else "")
+    print(f"layout: {layout}")
     print(f"compare sign-off: {'FAIL, a model is optimistic' if optimistic else 'PASS'} "
-          f"({len(rows)} rows, tolerance {args.tolerance} ps)")
+          f"({len(rows)} rows, {covered}, tolerance {args.tolerance} ps)")
     sys.exit(1 if optimistic else 0)
 
 

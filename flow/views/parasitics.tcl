@@ -35,14 +35,20 @@ set extracted [file join $::env(VIEWS_DIR) work ${design}_extracted.spef]
 write_spef $extracted
 
 # Each corner's file is the extracted one with its capacitance unit scaled, as sign-off
-# writes its own.
+# writes its own. The date line is left empty, so that the same layout always gives the
+# same file.
 set lines {}
 foreach {corner scale} $::env(VIEWS_SCALES) {
   set spef [file join $::env(VIEWS_DIR) ${design}_$corner.spef]
   set in [open $extracted]
   set out [open $spef w]
+  set dated 0
   set scaled 0
   while {[gets $in line] >= 0} {
+    if {[regexp {^\*DATE\s} $line]} {
+      set line {*DATE ""}
+      set dated 1
+    }
     if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit]} {
       set line "*C_UNIT [expr {$value * $scale}] $unit"
       set scaled 1
@@ -55,8 +61,8 @@ foreach {corner scale} $::env(VIEWS_SCALES) {
   fcopy $in $out
   close $in
   close $out
-  if {!$scaled} {
-    error "parasitics: $extracted has no C_UNIT line"
+  if {!$dated || !$scaled} {
+    error "parasitics: the header of $extracted lacks its DATE or C_UNIT line"
   }
   lappend lines "parasitics: $corner, capacitance times $scale, [file tail $spef]"
 }
