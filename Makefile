@@ -36,7 +36,7 @@ flow_script = rm -f $(3); \
 check_floorplan = python3 scripts/check_floorplan.py --kit $(1) --def $(call flow_results,$(1))/$(2).def \
   --vars $(call flow_vars,$(1)) --netlist build/pum_$(1)/synth/almere_pum.v --scan-keep "$(scan_keep)"
 
-.PHONY: $(foreach step,cts route final clock-report picture-routed,$(addprefix $(step)-,$(FLOW_KITS)))
+.PHONY: $(foreach step,cts route final clock-report picture-routed picture-eco,$(addprefix $(step)-,$(FLOW_KITS)))
 .PHONY: $(addprefix place-,$(FLOW_KITS)) $(addprefix place-report-,$(FLOW_KITS)) \
   $(addprefix picture-,$(FLOW_KITS)) $(addprefix early-,$(FLOW_KITS)) ci-flow $(addprefix ci-flow-,$(FLOW_KITS))
 
@@ -112,6 +112,15 @@ $(addprefix picture-routed-,$(FLOW_KITS)): picture-routed-%:
 	  PICTURE_DEF=$(CURDIR)/$(call flow_results,$*)/6_final.def "PICTURE_LAYERS=$(ROUTED_PICTURE_LAYERS_$*)" \
 	  PICTURE_WIDTH=$(ROUTED_PICTURE_WIDTH) PICTURE_FILE=$(CURDIR)/doc/images/pum_$*_routed.png)
 	@ls -l doc/images/pum_$*_routed.png
+
+# the ECO layout of release 1.1, with the copied cones and the mask flops in their own colors
+$(addprefix picture-eco-,$(FLOW_KITS)): picture-eco-%:
+	@$(call flow_script,$*,flow/picture.tcl,doc/images/pum_$*_eco.png,\
+	  OPENROAD_EXE=$$(command -v openroad) QT_QPA_PLATFORM=offscreen \
+	  PICTURE_DEF=$(CURDIR)/$(call eco_results,$*)/6_final.def PICTURE_LAYERS=none \
+	  "PICTURE_UNITS=mask_flops ^u_regs.phi_mask copied_cones ^eco_" \
+	  PICTURE_WIDTH=$(ROUTED_PICTURE_WIDTH) PICTURE_FILE=$(CURDIR)/doc/images/pum_$*_eco.png)
+	@ls -l doc/images/pum_$*_eco.png
 
 # Both builds through placement, failing on an unconstrained endpoint, a constraint that
 # matches nothing, an unconnected supply pin or an illegal macro. The flow goes on to the

@@ -58,11 +58,11 @@ $(addprefix eco-,$(ECO_KITS)): eco-%: $(call eco_dir,%)/eco.sha256
 $(addprefix eco-cones-,$(ECO_KITS)): eco-cones-%: eco-synth-% final-%
 	@mkdir -p $(call eco_dir,$*)/cones
 	@sha256sum build/pum_$*/synth/almere_pum.v $(call eco_dir,$*)/synth/almere_pum.v \
-	  $(call flow_results,$*)/6_final.def flow/eco/cones.py flow/eco/netlist.py > $(call eco_dir,$*)/cones/inputs.sha256.new
+	  $(call flow_results,$*)/6_final.v flow/eco/cones.py flow/eco/netlist.py > $(call eco_dir,$*)/cones/inputs.sha256.new
 	@if cmp -s $(call eco_dir,$*)/cones/inputs.sha256.new $(call eco_dir,$*)/cones/inputs.sha256 \
 	    && test -s $(call eco_dir,$*)/cones/edits.tcl; then rm $(call eco_dir,$*)/cones/inputs.sha256.new; else \
 	  python3 flow/eco/cones.py --kit $* --released build/pum_$*/synth/almere_pum.v \
-	    --patched $(call eco_dir,$*)/synth/almere_pum.v --def $(call flow_results,$*)/6_final.def \
+	    --patched $(call eco_dir,$*)/synth/almere_pum.v --final $(call flow_results,$*)/6_final.v \
 	    --edits $(call eco_dir,$*)/cones/edits.tcl --report $(call eco_dir,$*)/cones/report.txt \
 	  && mv $(call eco_dir,$*)/cones/inputs.sha256.new $(call eco_dir,$*)/cones/inputs.sha256; fi
 
@@ -102,3 +102,19 @@ $(addprefix eco-leaves-,$(ECO_KITS)): eco-leaves-%:
 .PHONY: $(addprefix eco-frozen-,$(ECO_KITS))
 $(addprefix eco-frozen-,$(ECO_KITS)): eco-frozen-%: eco-%
 	python3 flow/eco/frozen_except.py --removed $(call eco_dir,$*)/removed.tsv --out signoff/pum_$*_eco.frozen.toml
+
+# worst setup (slow corner) and hold (fast corner) of the mask paths and of the paths into
+# the input registers, in the release (where there is no mask) and after the ECO
+.PHONY: $(addprefix eco-mask-report-,$(ECO_KITS))
+$(addprefix eco-mask-report-,$(ECO_KITS)): eco-mask-report-%:
+	@for variant in base eco; do for corner in slow fast; do \
+	  rm -f $(call eco_dir,$*)/mask_$${variant}_$$corner.txt; \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk \
+	    WORK_HOME=$(CURDIR)/$(call flow_dir,$*) FLOW_VARIANT=$$variant $(call flow_tool_args,$*) \
+	    "SCAN_KEEP=$(scan_keep)" CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/eco/report_mask.tcl \
+	    RUN_LOG_NAME_STEM=eco_mask_$$corner REPORT_FILE=$(CURDIR)/$(call eco_dir,$*)/mask_$${variant}_$$corner.txt \
+	    > /dev/null; \
+	  test -f $(call eco_dir,$*)/mask_$${variant}_$$corner.txt \
+	    || { echo "eco-mask-report: no report of $$variant at $$corner"; exit 1; }; \
+	  sed "s/^/$$variant $$corner /" $(call eco_dir,$*)/mask_$${variant}_$$corner.txt; \
+	done; done

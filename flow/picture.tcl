@@ -15,6 +15,10 @@ set units {
   framer_and_subtract {^u_(framer|subtract)\.}
   registers_and_bridge {^u_(regs|apb_bridge|core_reset_sync|apb_reset_sync)\.}
 }
+# PICTURE_UNITS gives other groups, as pairs of name and pattern.
+if {[info exists ::env(PICTURE_UNITS)] && $::env(PICTURE_UNITS) ne ""} {
+  set units $::env(PICTURE_UNITS)
+}
 set block [ord::get_db_block]
 set top [$block getTopModule]
 foreach {unit pattern} $units {

@@ -144,31 +144,12 @@ def prove_equal(old, new, pairs):
     return [answer == "unsat" for answer in answers]
 
 
-def layout_instances(path):
-    """Instance names and masters of a DEF's components."""
-    found = {}
-    inside = False
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("COMPONENTS"):
-                inside = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif inside:
-                match = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
-                if match:
-                    found[match.group(1).replace("\\", "")] = match.group(2)
-    if not found:
-        sys.exit(f"cones: no components in {path}")
-    return found
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--kit", required=True, choices=sorted(LIBERTY))
     parser.add_argument("--released", required=True, help="netlist of the release's synthesis")
     parser.add_argument("--patched", required=True, help="netlist of the patched RTL's synthesis")
-    parser.add_argument("--def", dest="layout", required=True, help="DEF of the release's final layout")
+    parser.add_argument("--final", required=True, help="netlist of the release's final layout")
     parser.add_argument("--edits", required=True, help="Tcl file of the edits")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -223,17 +204,16 @@ def main():
     roots = []
     for base in sorted(changed) + added:
         roots.extend(data_pins(new, new_registers[base]).values())
-    # A net of the new cones whose key equals that of a net of the release is taken from the
-    # layout, if the release's cell that drives it is still there with the same function.
-    placed = layout_instances(args.layout)
+    # A net of the new cones whose key equals that of a net of the release's final netlist,
+    # which is the layout's, is taken from the layout at the cell that drives it there.
+    final = Logic(Netlist(args.final), cells)
+    final.table = old.table
     released = {}
-    for net, (name, pin) in old.driver.items():
-        if name == "port" or old.leaf(net) is not None or name not in placed:
+    for net, (name, pin) in final.driver.items():
+        if name == "port" or final.leaf(net) is not None:
             continue
-        function = old.cells[old.netlist.instances[name][0]]["pins"][pin][1]
-        if cells.get(placed[name], {}).get("pins", {}).get(pin, (None, None))[1] != function:
-            continue
-        signature = old.signature(net)
+        function = cells[final.netlist.instances[name][0]]["pins"][pin][1]
+        signature = final.signature(net)
         if signature not in released or re.fullmatch(r"\s*\w+\s*", function) is None:
             released[signature] = (name, pin)
     cone_cells, cone_leaves = new.cone(roots, stop=lambda net: new.signature(net) in released)

@@ -430,16 +430,16 @@ puts $list [join $assigned \n]
 close $list
 
 # Starting places of the new cells: the mean place of the placed cells that they connect.
-# The mask flops are left out of the mean, so that each masking gate starts at its input
-# register, and not half way to the register file.
+# The mask flops count only for a cell that connects nothing else, such as a flop's tie
+# cell, so that each masking gate starts at its input register, and not half way to the
+# register file.
 for {set round 0} {$round < 6} {incr round} {
   foreach inst $new_cells {
     if {[lsearch -exact $new_registers $inst] >= 0} {
       continue
     }
-    set count 0
-    set sum_x 0
-    set sum_y 0
+    set others {}
+    set flops {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -447,16 +447,25 @@ for {set round 0} {$round < 6} {incr round} {
       }
       foreach other [$net getITerms] {
         set peer [$other getInst]
-        if {$peer ne $inst && [$peer isPlaced] && [lsearch -exact $new_registers $peer] < 0} {
-          lassign [$peer getLocation] x y
-          incr sum_x $x
-          incr sum_y $y
-          incr count
+        if {$peer ne $inst && [$peer isPlaced]} {
+          if {[lsearch -exact $new_registers $peer] < 0} {
+            lappend others [$peer getLocation]
+          } else {
+            lappend flops [$peer getLocation]
+          }
         }
       }
     }
-    if {$count > 0} {
-      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    set places [expr {[llength $others] ? $others : $flops}]
+    if {[llength $places] > 0} {
+      set sum_x 0
+      set sum_y 0
+      foreach place $places {
+        lassign $place x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $inst setLocation [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]
       $inst setPlacementStatus PLACED
     }
   }

@@ -2,8 +2,10 @@ import gzip
 import re
 from pathlib import Path
 
-INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+\s|\S+)\s*\(\s*$")
-CONNECTION = re.compile(r"^\s*\.(\w+)\((.*)\),?\s*$")
+IDENTIFIER = r"(?:\\\S+\s|[A-Za-z_][\w$]*(?:\[\d+\])?)"
+STATEMENT_INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(" + IDENTIFIER + r")\s*\((.*)\)\s*$", re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(" + IDENTIFIER + r"|1'[bh][01])?\s*\)")
+KEYWORDS = {"module", "endmodule", "wire", "input", "output", "inout", "assign", "reg", "supply0", "supply1"}
 
 
 def register_name(name):
@@ -20,31 +22,39 @@ def unescape(name):
 
 
 class Netlist:
+    """A flat gate-level netlist, as synthesis or the router writes it."""
+
     def __init__(self, path):
         self.instances = {}
         self.inputs = []
         self.outputs = []
-        lines = Path(path).read_text().splitlines()
-        index = 0
-        while index < len(lines):
-            line = lines[index]
-            stripped = line.strip()
-            if stripped.startswith(("input ", "output ")):
-                self._port(stripped)
-            match = INSTANCE.match(line)
-            if match and not stripped.startswith(("module", "wire", "input", "output")):
-                master = match.group(1)
-                name = unescape(match.group(2))
-                pins = {}
-                index += 1
-                while not lines[index].strip().startswith(");"):
-                    connection = CONNECTION.match(lines[index])
-                    if not connection:
-                        raise ValueError(f"{path}:{index + 1}: unparsed connection {lines[index]!r}")
-                    pins[connection.group(1)] = unescape(connection.group(2))
-                    index += 1
-                self.instances[name] = (master, pins)
-            index += 1
+        text = re.sub(r"/\*.*?\*/|//[^\n]*", "", Path(path).read_text(), flags=re.S)
+        body = text[text.index(");", text.index("module")) + 2:]
+        for statement in body.split(";"):
+            statement = statement.strip()
+            if not statement:
+                continue
+            keyword = statement.split(None, 1)[0]
+            if keyword in ("input", "output"):
+                self._port(statement + ";")
+                continue
+            if keyword == "assign":
+                raise ValueError(f"{path}: an assign statement, which this reader does not take: {statement[:80]!r}")
+            if keyword in KEYWORDS:
+                continue
+            match = STATEMENT_INSTANCE.match(statement)
+            if not match:
+                raise ValueError(f"{path}: unparsed statement {statement[:120]!r}")
+            master, name, connections = match.groups()
+            pins = {}
+            for pin, net in CONNECTION.findall(connections):
+                if net:
+                    pins[pin] = unescape(net)
+            if len(re.findall(r"(?:^|[\s,(])\.\w+\s*\(", connections)) != len(CONNECTION.findall(connections)):
+                raise ValueError(f"{path}: unparsed connections of {name.strip()}")
+            self.instances[unescape(name)] = (master, pins)
+        if not self.instances:
+            raise ValueError(f"{path}: no instance")
 
     def _port(self, text):
         match = re.match(r"(input|output)\s+(\[(\d+):(\d+)\]\s+)?(\S+);", text)
