@@ -36,6 +36,8 @@ eco-inputs:
 # routed, filled database as 6_1_fill, from which the flow's own last steps write the final
 # database, DEF, netlist, parasitics and GDS.
 ECO_KITS := asap7 sg13g2
+# the library's bound on any output's fanout, which the clock leaves obey too
+ECO_MAX_FANOUT_sg13g2 := 8
 eco_dir = build/eco/pum_$(1)
 eco_results = $(call flow_dir,$(1))/results/$(FLOW_PLATFORM_$(1))/almere_pum/eco
 eco_logs = $(call flow_dir,$(1))/logs/$(FLOW_PLATFORM_$(1))/almere_pum/eco
@@ -45,10 +47,18 @@ eco_script = rm -f $(call eco_results,$(1))/$(3); \
   $(call eco_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco/$(2).tcl RUN_LOG_NAME_STEM=eco_$(2) \
   ECO_EDITS=$(CURDIR)/$(call eco_dir,$(1))/cones/edits.tcl ECO_REPORT=$(CURDIR)/$(call eco_dir,$(1))/eco.txt \
   ECO_REMOVED=$(CURDIR)/$(call eco_dir,$(1))/removed.tsv ECO_LEAVES=$(CURDIR)/$(call eco_dir,$(1))/leaves.txt \
+  ECO_MAX_FANOUT=$(ECO_MAX_FANOUT_$(1)) \
   > /dev/null; \
   test -s $(call eco_results,$(1))/$(3) || { tail -30 $(call eco_logs,$(1))/eco_$(2).log; echo "eco: $(2) did not finish"; exit 1; }
 
-.PHONY: $(addprefix eco-,$(ECO_KITS)) $(addprefix eco-cones-,$(ECO_KITS))
+# No released cell may move, change its master or go, but the dead logic that the edits
+# list; the check's result file ends with its verdict.
+eco_check = rm -f $(3); \
+  $(call eco_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco/check_release.tcl RUN_LOG_NAME_STEM=eco_check \
+  ECO_CHECK_ODB=$(2) ECO_CHECK_RESULT=$(CURDIR)/$(3) ECO_REMOVED=$(CURDIR)/$(call eco_dir,$(1))/removed.tsv \
+  > /dev/null; cat $(3) 2>/dev/null; grep -q '^eco check PASS' $(3)
+
+.PHONY: $(addprefix eco-,$(ECO_KITS)) $(addprefix eco-cones-,$(ECO_KITS)) $(addprefix eco-check-fault-,$(ECO_KITS))
 $(addprefix eco-,$(ECO_KITS)): eco-%: $(call eco_dir,%)/eco.sha256
 	@grep -v '^leaf' $(call eco_dir,$*)/eco.txt
 	@ls -l $(addprefix $(call eco_results,$*)/6_final.,odb def v gds)
@@ -78,7 +88,9 @@ $(call eco_dir,%)/eco.sha256: eco-cones-%
 	  rm -f $(call eco_dir,$*)/eco.txt && \
 	  $(call eco_script,$*,edit,eco_3_place.odb) && \
 	  $(call eco_script,$*,repair,eco_4_repair.odb) && \
+	  $(call eco_check,$*,eco_4_repair.odb,$(call eco_dir,$*)/check.txt) && \
 	  $(call eco_script,$*,route,6_1_fill.odb) && \
+	  $(call eco_check,$*,6_1_fill.odb,$(call eco_dir,$*)/check.txt) && \
 	  $(call eco_flow,$*) do-6_report do-gds > $(call eco_dir,$*)/final.log 2>&1 && \
 	  test -s $(call eco_results,$*)/6_final.gds && mv $@.new $@ \
 	  || { tail -20 $(call eco_dir,$*)/final.log; exit 1; }; fi
@@ -118,3 +130,28 @@ $(addprefix eco-mask-report-,$(ECO_KITS)): eco-mask-report-%:
 	    || { echo "eco-mask-report: no report of $$variant at $$corner"; exit 1; }; \
 	  sed "s/^/$$variant $$corner /" $(call eco_dir,$*)/mask_$${variant}_$$corner.txt; \
 	done; done
+
+# Figures of the ECO record: removed cells with their reasons (committed in runs/), cells,
+# utilization and wire against the release, leaf loads and mask-path slack.
+ECO_LEF_asap7 = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ECO_LEF_sg13g2 = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+# the notch-edge strip: about the depth of the input registers along the inner edges
+ECO_STRIP_asap7 := 5
+ECO_STRIP_sg13g2 := 60
+
+.PHONY: $(addprefix eco-record-,$(ECO_KITS))
+$(addprefix eco-record-,$(ECO_KITS)): eco-record-%: eco-%
+	python3 flow/eco/removed_cells.py --kit $* --final $(call flow_results,$*)/6_final.v \
+	  --edits $(call eco_dir,$*)/cones/edits.tcl --removed $(call eco_dir,$*)/removed.tsv \
+	  --out runs/eco_1_1_removed_$*.tsv
+	python3 flow/eco/compare_layouts.py --release $(call flow_results,$*)/6_final.def \
+	  --eco $(call eco_results,$*)/6_final.def --lef $(ECO_LEF_$*) --strip $(ECO_STRIP_$*) \
+	  | tee $(call eco_dir,$*)/compare.txt
+	@$(MAKE) --no-print-directory eco-leaves-$* eco-mask-report-$*
+
+# the check on a copy of the repaired database in which one released register is moved
+$(addprefix eco-check-fault-,$(ECO_KITS)): eco-check-fault-%:
+	@$(call eco_flow,$*) run RUN_SCRIPT=$(CURDIR)/flow/eco/move_one.tcl RUN_LOG_NAME_STEM=eco_fault > /dev/null
+	@if ( $(call eco_check,$*,eco_fault_moved.odb,$(call eco_dir,$*)/check_fault.txt) ); then \
+	  echo "eco-check-fault-$* FAIL: the check passed on a moved register"; exit 1; fi
+	@echo "eco-check-fault-$* PASS: the check failed on a moved register"

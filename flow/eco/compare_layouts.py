@@ -74,8 +74,8 @@ def cell_class(name, master):
         return "copied cone logic"
     if re.search(r"(?i)fill|tap|decap|antenna|diode", master):
         return "physical"
-    if re.match(r"(?i)(BUF|HB|sg13g2_buf|sg13g2_dly)", master) or "buf" in master.lower():
-        return "repair buffers"
+    if re.match(r"(?i)(BUF|HB|INV|sg13g2_buf|sg13g2_dly|sg13g2_inv)", master):
+        return "repair buffers and inverters"
     return "other"
 
 

@@ -43,7 +43,14 @@ proc output_iterms {inst} {
   return $outputs
 }
 
+# The database keeps the brackets of a name escaped, as the flow's own cells have them, so
+# that the netlist, DEF and parasitics that are written from it name the same object.
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]
+}
+
 proc new_net {name} {
+  set name [escaped $name]
   set net [[ord::get_db_block] findNet $name]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
@@ -89,7 +96,7 @@ proc resolve {reference} {
   lassign $reference kind name pin
   switch -- $kind {
     pin {
-      set inst [[ord::get_db_block] findInst $name]
+      set inst [[ord::get_db_block] findInst [escaped $name]]
       if {$inst eq "NULL"} {
         error "eco: no cell $name in the layout"
       }
@@ -123,7 +130,7 @@ foreach entry $eco_registers {
   foreach {flop scan} [split $::env(SCAN_FLOP_MAP) " :"] {
     set master [string map [list $flop $scan] $master]
   }
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $master] [escaped $name]]
   if {$inst eq "NULL"} {
     error "eco: can't make $name of $master"
   }
@@ -156,7 +163,7 @@ proc signal {reference} {
 # cones, and the data of the new registers
 foreach entry $eco_cells {
   lassign $entry name master pins
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $master] [escaped $name]]
   if {$inst eq "NULL"} {
     error "eco: can't make $name of $master"
   }
@@ -167,7 +174,7 @@ foreach entry $eco_cells {
 }
 # An output that a cone already took from the layout keeps the net it was given then.
 foreach entry $eco_registers {
-  set inst [$block findInst [lindex $entry 0]]
+  set inst [$block findInst [escaped [lindex $entry 0]]]
   foreach {pin reference} [lindex $entry 2] {
     set iterm [$inst findITerm $pin]
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -182,7 +189,7 @@ puts $report "registers_added [llength $new_registers]"
 # changed registers take their new data
 foreach entry $eco_changed {
   lassign $entry name pin reference
-  set iterm [[$block findInst $name] findITerm $pin]
+  set iterm [[$block findInst [escaped $name]] findITerm $pin]
   $iterm disconnect
   $iterm connect [signal $reference]
 }
@@ -264,6 +271,7 @@ write_db $::env(RESULTS_DIR)/eco_1_cones.odb
 # The mask flops hang on the leaves that clock the register file, within the spare load of
 # each leaf, so that no clock buffer is added and the released flops' clock barely moves.
 # A leaf's spare load is the sink count of the fullest leaf of the tree less its own.
+# Sinks are all pins on the leaf, clock gates included.
 proc leaf_driver {net} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
@@ -283,13 +291,17 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [$clock getNet]
-  dict incr leaves [$net getName]
+  dict set leaves [$net getName] [expr {[llength [$net getITerms]] - 1}]
   if {[string match u_regs.* [$inst getName]]} {
     dict set register_file [$net getName] 1
   }
 }
 dict for {name sinks} $leaves {
   set fullest [expr {max($fullest, $sinks)}]
+}
+# IHP's library bounds every output's fanout, clock buffers too (ECO_MAX_FANOUT).
+if {[info exists ::env(ECO_MAX_FANOUT)] && $::env(ECO_MAX_FANOUT) ne ""} {
+  set fullest [expr {min($fullest, $::env(ECO_MAX_FANOUT))}]
 }
 set count 0
 set center_x 0
@@ -506,6 +518,8 @@ if {$link eq ""} {
 lassign $link from to scan_net
 set enable [[$to findITerm $enable_pin] getNet]
 lassign [$from getLocation] x y
+# The flops of one leaf follow one another, so that only the links between leaves see
+# skew, and the leaves are taken nearest first.
 set order {}
 set left $new_registers
 while {[llength $left] > 0} {
@@ -517,10 +531,17 @@ while {[llength $left] > 0} {
       set best [list $flop $distance]
     }
   }
-  set flop [lindex $best 0]
-  lappend order $flop
-  set left [lsearch -all -inline -not -exact $left $flop]
-  lassign [$flop getLocation] x y
+  set leaf [[[lindex $best 0] findITerm CLK] getNet]
+  set others {}
+  foreach flop $left {
+    if {[[$flop findITerm CLK] getNet] eq $leaf} {
+      lappend order $flop
+      lassign [$flop getLocation] x y
+    } else {
+      lappend others $flop
+    }
+  }
+  set left $others
 }
 set previous $scan_net
 foreach flop $order {

@@ -59,30 +59,6 @@ foreach name $kept {
 }
 check_placement -verbose
 
-# nothing released moved, changed size or went away beyond the dead logic of the edits
-set moved 0
-set resized 0
-dict for {name entry} $released {
-  lassign $entry master x y state
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    continue
-  }
-  lassign [$inst getLocation] now_x now_y
-  if {$now_x != $x || $now_y != $y} {
-    incr moved
-    puts "eco: released cell $name moved"
-  }
-  if {[[$inst getMaster] getName] ne $master} {
-    incr resized
-    puts "eco: released cell $name changed from $master to [[$inst getMaster] getName]"
-  }
-}
-puts $report "released_cells_moved $moved"
-puts $report "released_cells_resized $resized"
-if {$moved || $resized} {
-  error "eco: the repair moved $moved and resized $resized released cells"
-}
 set added 0
 foreach inst [$block getInsts] {
   if {![dict exists $released [$inst getName]] && [[$inst getMaster] isCore]} {
