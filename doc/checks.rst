@@ -42,9 +42,17 @@ Every check prints a last line ``NAME PASS`` or ``NAME FAIL`` and exits non-zero
      - in the bench's run ``clock_gating`` with ``tb/pum_gating_checks.sv`` bound in, every gated register of the RTL holds through an empty slot while ``scan_en`` is low and loads while ``scan_en`` is high or its slot is full, at the clocks of both builds (``tb/README.rst``, Clock gating checks)
      - netlists, in which ``scan_en`` shifts the chains
    * - hand-off models against sign-off
-     - ``make views-compare-KIT VIEWS_SIGNOFF=build/signoff/pum_KIT``
-     - every port arc of the slow and fast models is no more optimistic than the same path in sign-off's own timing session of the same layout, within 1 ps (``runs/views_against_signoff.rst``)
-     - the typical corner, slews between the models' table points
+     - ``make views-compare-KIT VIEWS_SIGNOFF=build/signoff/pum_KIT`` (``VIEWS_DIR=`` another set of views)
+     - sign-off's report names the layout that the views were written from, and every port arc of the slow, typical and fast models, in the functional and the shift mode, is no more optimistic than the same path in sign-off's own timing of that layout (``runs/views_against_signoff.rst``)
+     - slews between the models' table points, the reset, ``scan_en`` and ``test_mode`` pins
+   * - hand-off views rebuilt
+     - ``make views-repeat-KIT``, ``make handoff-manifest``
+     - the views written a second time from the same layout have the same bytes, GDS, SPEF and Liberty included
+     - a rebuild of the layout itself, whose final DEF is compared by checksum in the run records
+   * - released cells kept by the ECO
+     - runs within ``make eco-KIT`` after the repair and after the routing (``flow/eco/check_release.tcl``)
+     - every released cell but the dead logic that the ECO lists is where it was and of its master
+     - fillers, which the ECO removes and lays again
    * - sorting network figures
      - ``make place-report-KIT``
      - reports the network's placed cell area, extent and longest net
@@ -64,7 +72,12 @@ Every check prints a last line ``NAME PASS`` or ``NAME FAIL`` and exits non-zero
 
 ``make signoff-own`` runs the four-state reset check, the clock gating check, the scan
 shift, the Vt mix, TopMetal2, latency, the views with the notch check and the comparison
-of the models with sign-off, after ``make signoff`` has signed off both levels. The
+of the models with sign-off, after ``make signoff`` has signed off the four levels. It runs
+them once on release 1.0 (``make signoff-own-release``) and once on release 1.1
+(``make signoff-own-eco``): there the reset and gating checks take the patched RTL and
+bench (``make xcheck-eco``, ``make gating-check-eco``), and the layout checks the ECO
+layouts. The scan shift of an ECO netlist traces its chains at their new lengths and
+compares them with no stitching log, since the release's log no longer describes them. The
 reports of size, hold and DRC windows are run by hand.
 
 Two checks of the requirements do not apply here. The block is flat, one level, so there
@@ -177,6 +190,9 @@ Each check has a bad input under ``tests/cases/faults/`` and a target that runs 
    * - ``make drc-windows-fault``
      - a clip that is no GDS, written into ``build/checks/faults/drc_windows/``
      - the unreadable clip
+   * - ``make eco-check-fault-KIT``
+     - ``flow/eco/move_one.tcl`` writes a copy of the repaired ECO database with the first register of the register file moved by one row
+     - one released cell moved
    * - ``make latency-equal-fault``
      - ``latency_reports.py`` writes three pairs of reports, copies of the ASAP7 report where it exists: latencies of 14 and 15 cycles, 17 in both, and one report without the figure
      - each pair fails, for the difference, the limit and the missing figure

@@ -13,7 +13,7 @@ start = "build/pum_asap7/flow/results/asap7/almere_pum/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "placement: the released cells that the ECO removes are the read multiplexer and error decode of the register file, with their repair buffers, left without a load once the read data and error registers took their new cones (signoff/pum_asap7_eco.frozen.toml, generated from the ECO stage's list); clock_tree: the 32 mask flops are added as sinks of the register file's leaves, and no clock cell changes"
 
-# The ECO moves no released cell, and adds the copied cones (761 cells, new registers
+# The ECO moves no released cell, and adds the copied cones (762 cells, new registers
 # and their tie cells included, counted by the ECO stage) and at most 60 cells of repair:
 # buffers on the 32 mask nets and hold buffers on the new scan links.
 [[goal]]
@@ -22,7 +22,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 821
+max = 822
 
 [[mode]]
 name = "func"

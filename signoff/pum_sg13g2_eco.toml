@@ -13,7 +13,7 @@ start = "build/pum_sg13g2/flow/results/ihp-sg13g2/almere_pum/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "placement: the released cells that the ECO removes are the read multiplexer and error decode of the register file, with their repair buffers, left without a load once the read data and error registers took their new cones (signoff/pum_sg13g2_eco.frozen.toml, generated from the ECO stage's list); clock_tree: the 32 mask flops are added as sinks of the register file's leaves, and no clock cell changes"
 
-# The ECO moves no released cell, and adds the copied cones (997 cells, new registers
+# The ECO moves no released cell, and adds the copied cones (989 cells, new registers
 # and their tie cells included, counted by the ECO stage) and at most 120 cells of repair.
 # Each mask net runs up to 1.5 s (about 1.8 mm) to its nine gates on the notch edges, and
 # at the slow corner takes about three buffers for slew and timing: about 100 buffers on
@@ -24,7 +24,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1117
+max = 1109
 
 [[mode]]
 name = "func"
