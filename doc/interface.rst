@@ -391,6 +391,26 @@ An output line is 76 hex digits (304 bits). Bits 303:300 are ``{0, valid, first,
 
 A weight line is 2 hex digits and a count line is 8 hex digits.
 
-The vector files of release 1.1, with masks, are added by ``eco/cases.patch`` to the copy of ``tests/cases/`` that ``make eco-source`` writes.
+The vector files of release 1.1, with masks, are added by ``eco/cases.patch`` to the copy of ``tests/cases/`` that ``make eco-source`` writes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 54 18
+
+   * - file
+     - content
+     - lines
+   * - ``masked_in.hex``
+     - events with saturated towers for the mask runs
+     - 27
+   * - ``masked_masks.hex``
+     - the ``PHI_MASK`` value of each part, in turn
+     - 4
+   * - ``masked_out_32.hex``, ``masked_out_16.hex``
+     - expected outputs of ``masked_in.hex`` under each mask of ``masked_masks.hex`` in turn, with the reset area table, for ``PHI_BINS`` 32 and 16
+     - 108
+   * - ``masked_counts.hex``
+     - the three counters after ``masked_in.hex`` under each mask in turn
+     - 12
 
 Each run starts after a core reset, once the synchronized reset has been released, with ``RING_COUNT`` at 40 and the area table at its reset value or written from ``weighted_weights.hex``. The counters are read after the last output beat. The expected outputs do not depend on the edge at which the run starts.
