@@ -141,9 +141,19 @@ and the level is open on this goal (``signoff/pending``). The allowance counted 
 the mask nets' length, but not the library's fanout limit of 8 on the copied nets, which
 synthesis leaves to repair: the repair added 86 fanout buffers (37 on the mask nets, which
 drive nine masking gates and the read multiplexer, 21 on ``write_data_q``) and 74 buffers
-for setup. One attempt to lower it took each released signal at the emptiest net of its
-buffer tree, and changed the count by 2 (1,150), so it was taken back. The goal was not
-changed.
+for setup. Most of the setup buffers are on the write paths of the mask flops, which
+stood up to 400 um from ``write_data_q`` (-3.6 ns before repair). Two attempts to lower
+the count were taken back:
+
+* Each released signal taken at the emptiest net of its buffer tree: 1,150 cells.
+* The mask flops placed on the leaves nearest ``write_data_q``, at most an even share of
+  them a leaf: the share came to one flop a leaf, the flops spread over 32 leaves, and
+  1,174 cells were added. This run also showed that the search for leaves of the register
+  file's trunk passed through clock gates, and it put mask flops on gated leaves of the
+  network and the subtractor. The search now follows buffers alone. The recorded layouts
+  are the same with and without that fix, since no gated leaf was chosen there.
+
+The goal was not changed.
 
 Not covered
 -----------

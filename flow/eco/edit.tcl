@@ -327,7 +327,8 @@ proc part_of_l {x y} {
 }
 set part [part_of_l $center_x $center_y]
 
-# the trunk of the tree that a leaf hangs from
+# The trunk of the tree that a leaf hangs from, through buffers alone. A leaf behind a clock
+# gate has none, since its clock stops with the gate's enable.
 proc trunk_of {net} {
   for {set depth 0} {$depth < 12} {incr depth} {
     if {[string match clock_trunk_* [$net getName]]} {
@@ -337,16 +338,16 @@ proc trunk_of {net} {
     if {$driver eq ""} {
       return ""
     }
-    set upstream ""
+    set inputs {}
     foreach iterm [$driver getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set upstream [$iterm getNet]
+        lappend inputs [$iterm getNet]
       }
     }
-    if {$upstream eq ""} {
+    if {[llength $inputs] != 1} {
       return ""
     }
-    set net $upstream
+    set net [lindex $inputs 0]
   }
   return ""
 }
