@@ -1,7 +1,7 @@
 Almere-PUM design review
 ========================
 
-The plan was reviewed before design work, independently of its writing, by working concrete cases through it, and only faults shown by a failing case were reported. Rows R1 to R10 are those findings, and rows S1 to S4 come from a second reading of the plan while the specification was written. Every fix is now in the Almere-PUM specification or the Almere-PUM interface. A test or run marked planned does not exist yet.
+The plan was reviewed before design work, independently of its writing, by working concrete cases through it, and only faults shown by a failing case were reported. Rows R1 to R10 are those findings, and rows S1 to S4 come from a second reading of the plan while the specification was written. Every fix is now in the Almere-PUM specification or the Almere-PUM interface.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ The plan was reviewed before design work, independently of its writing, by worki
      - Resets went straight into flops with a synchronous reset. ``rst_n`` falling just before a ``clk`` edge changes the input of ``tower_out_valid`` inside its setup window, and ``presetn`` does the same to ``apb_pready``, unseen by timing.
      - serious
      - ``pum_reset_sync`` synchronizes both edges of each reset through two flops, with a test-mode bypass. The minimum lengths count the synchronizer cycles.
-     - ``test=resets`` and ``test=reset_min``, each reset alone and together, in mid-traffic and in each cycle of a transfer. Reset paths timed at sign-off (planned).
+     - ``test=resets`` and ``test=reset_min``, each reset alone and together, in mid-traffic and in each cycle of a transfer. Reset paths timed at sign-off.
    * - R4
      - The output flags rode in the delay line without reset and were loaded through a clock gate, so they stayed unknown after reset until a ring came out.
      - minor
@@ -71,7 +71,7 @@ The plan was reviewed before design work, independently of its writing, by worki
      - An APB reset during an access can change the address and data while the register file is still sampling them, so a corrupted write can be performed.
      - serious
      - Address, write data and direction sit in flops without reset, loaded only when a request starts. After ``presetn`` the bridge starts no request until it has seen the acknowledge low for 3 ``pclk`` cycles.
-     - ``test=reset_min``, ``presetn`` in each cycle of a transfer. The stability of address and data while the request or the synchronized acknowledge is high cannot be observed at the ports, so it rests on the RTL structure and the crossing check of sign-off (planned).
+     - ``test=reset_min``, ``presetn`` in each cycle of a transfer. The stability of address and data while the request or the synchronized acknowledge is high cannot be observed at the ports, so it rests on the RTL structure and the crossing check of sign-off.
    * - S3
      - The ring index of a beat that is neither a first-ring beat nor linked was undefined, so the model and the RTL could pick different area weights for it.
      - minor
@@ -86,7 +86,7 @@ The plan was reviewed before design work, independently of its writing, by worki
 Release 1.1
 -----------
 
-The plan of release 1.1, the phi-column mask as a functional ECO on both released layouts (Almere-PUM specification, section Phi-column mask), was reviewed in one round against the requirements and the whole plan, by working cases through the change and the released design. The mask's function held in every case worked: an ordinary write, masks over saturated towers, all 32 columns masked, 16 bins, both resets, latency and throughput. Rows E1 to E5 are the faults found in carrying the change into the frozen layouts. Their fixes are in the specification, section Phi-column mask. The tests and runs of this table are marked planned, since none of them has run yet.
+The plan of release 1.1, the phi-column mask as a functional ECO on both released layouts (Almere-PUM specification, section Phi-column mask), was reviewed in one round against the requirements and the whole plan, by working cases through the change and the released design. The mask's function held in every case worked: an ordinary write, masks over saturated towers, all 32 columns masked, 16 bins, both resets, latency and throughput. Rows E1 to E5 are the faults found in carrying the change into the frozen layouts. Their fixes are in the specification, section Phi-column mask.
 
 .. list-table::
    :header-rows: 1
@@ -101,24 +101,24 @@ The plan of release 1.1, the phi-column mask as a functional ECO on both release
      - The read data register of ``pum_regs`` gains the mask as an input, so its whole fan-in cone of 454 readable bits comes from the new synthesis, and the released read multiplexer, a few hundred cells, is swept as dead logic. The ``[frozen]`` placement check fails on any removed released cell, while the plan excepted only the added flops. The estimate of about 400 added cells was short as well.
      - serious
      - Every replaced released cell is listed by name in the ECO record and excepted with its reason. The estimate is recounted at about 520 added cells, or about 820 with the read multiplexer replaced whole.
-     - The ``[frozen]`` check of each ECO level (``signoff/pum_asap7_eco.toml``, ``signoff/pum_sg13g2_eco.toml``) and the removed-cell list of ``runs/eco_1_1.rst`` (planned).
+     - The ``[frozen]`` check of each ECO level (``signoff/pum_asap7_eco.toml``, ``signoff/pum_sg13g2_eco.toml``) and the removed cells by name and reason in ``runs/eco_1_1_removed_asap7.tsv`` and ``runs/eco_1_1_removed_sg13g2.tsv``.
    * - E2
      - The goal on added cells was the count that synthesis of the patch predicts. Synthesis inserts no fanout or hold buffers, so repair alone takes ``cells_added`` over the goal, and a released cell that repair resizes is legalized and counts as moved.
      - serious
      - The goal is the count of the copied cones plus a stated allowance for repair buffers. Repair adds buffers only and neither resizes nor moves a released cell.
-     - The goals ``cells_moved`` and ``cells_added`` of each ECO level, in the ECO sign-off run (planned).
+     - The goals ``cells_moved`` and ``cells_added`` of each ECO level, and the stage's own check that no released cell moved or changed (``flow/eco/check_release.tcl``). No released cell moved or was resized on either build. IHP added 1,148 cells against its goal of 1,109 and stays open on it, since the allowance left out the library's fanout limit on the copied nets (``runs/eco_1_1.rst``).
    * - E3
      - The mask flops, placed beside their masking gates on the notch's inner edges, were to hang on the register file's clock leaves in the corner, up to 0.48 ``s`` beyond the inner corner (586 um on IHP). The leaf loads would rise several times and shift the clock of the released flops on them, and the frozen clock tree admits no new clock buffer to correct it.
      - serious
      - The 32 mask flops sit beside the register file, on its leaves within their spare load. The mask nets cover the distance to the gates in a full cycle, with buffers.
-     - The clock and port-skew checks of each ECO level, and the leaf loads and flop arrivals before and after in ``runs/eco_1_1.rst`` (planned).
+     - The clock and port-skew checks of each ECO level, and the leaf loads and flop arrivals before and after in ``runs/eco_1_1.rst``.
    * - E4
      - The ECO steps could not run as listed. The released database has filler in every free site, the flops were to be swapped to wider scan flops after placement without legalization, no ``global_connect`` followed, and no antenna repair followed the rerouted mask nets.
      - minor
      - The steps are reordered: fillers removed, flops placed as scan flops, legalization with the released cells locked, routing with antenna repair, fill and ``global_connect``.
-     - The placement, routing, antenna and LVS checks of each ECO level (planned).
+     - The placement, routing, antenna and LVS checks of each ECO level.
    * - E5
      - The ECO stage wrote only the GDS, although the input arcs and the pin capacitance of ``tower_in_data`` change with the masking gates.
      - minor
      - Every hand-off view is written from the ECO database and compared with sign-off as in release 1.0.
-     - ``make views-compare`` on the ECO layouts (``runs/eco_1_1.rst``, planned).
+     - ``make views-compare-KIT`` on the views of the ECO layouts, run by ``make signoff-own-eco`` (``runs/release_1_1.rst``).

@@ -7,7 +7,11 @@ applies to a copy in ``build/eco/source/``. ``make eco-KIT`` then runs the ECO s
 release's final database, which make rebuilds from the frozen files, and writes the
 layout of the ECO level ``pum_KIT_eco`` as the flow variant ``eco``. The figures below
 come from the recorded run of both releases (``make signoff SIGNOFF_ARGS=--record`` on a
-clean clone with an empty build folder, RECORD_RUN), unless a paragraph names another.
+clean clone of commit f5f2672 with an empty build folder,
+59 minutes), unless a paragraph names another. The figures of cell classes, utilization,
+leaves and mask paths come from ``make eco-record-KIT`` on the working build of the same
+layouts: its ECO DEF files have the same SHA-256 as the recorded run's (ASAP7
+151c64cf02bc, IHP c7092cb59598), and the release DEF files are those of release 1.0.
 
 The stage
 ---------
@@ -91,11 +95,141 @@ Before and after
 
 ASAP7, release 1.0 against release 1.1:
 
-ASAP7_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1 (ECO)
+   * - sign-off verdict
+     - PASS
+     - PASS
+   * - worst setup slack (ps)
+     - 75.7
+     - 75.7
+   * - worst hold slack (ps)
+     - 6.4
+     - 9.6
+   * - mask paths into the input registers, setup at slow / hold at fast (ps)
+     - no mask
+     - 732.0 / 42.3
+   * - mask paths to any end, setup at slow / hold at fast (ps)
+     - no mask
+     - 594.0 / 16.5
+   * - paths into the input registers, hold at fast (ps)
+     - 1.6
+     - 12.3
+   * - placed cells
+     - 23,854
+     - 24,348
+   * - cell area (um2)
+     - 3,889.8
+     - 3,941.9
+   * - cell area over the area of the L
+     - 53.11%
+     - 53.82%
+   * - cell area over the area of the notch-edge strip
+     - 44.80%
+     - 46.12%
+   * - wire length (um)
+     - 116,582
+     - 128,655
+   * - power (mW)
+     - 12.32
+     - 13.37
+   * - static IR drop (% of supply)
+     - 1.28
+     - 1.42
+   * - clock skew (ps)
+     - 47.3
+     - 47.8
+   * - port skew (ps)
+     - 30.7
+     - 30.6
+   * - cells added (sign-off's frozen check)
+     -
+     - 781
+   * - cells removed (sign-off's frozen check)
+     -
+     - 287
+   * - cells resized (sign-off's frozen check)
+     -
+     - 0
+   * - cells moved (sign-off's frozen check)
+     -
+     - 0
+   * - nets rerouted (sign-off's frozen check)
+     -
+     - 2,023
 
 IHP, release 1.0 against release 1.1:
 
-IHP_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1 (ECO)
+   * - sign-off verdict
+     - PASS
+     - OPEN
+   * - worst setup slack (ns)
+     - 0.643
+     - 0.567
+   * - worst hold slack (ns)
+     - 0.034
+     - 0.036
+   * - mask paths into the input registers, setup at slow / hold at fast (ns)
+     - no mask
+     - 4.387 / 0.037
+   * - mask paths to any end, setup at slow / hold at fast (ns)
+     - no mask
+     - 4.223 / 0.037
+   * - paths into the input registers, hold at fast (ns)
+     - 0.073
+     - 0.037
+   * - placed cells
+     - 27,012
+     - 27,720
+   * - cell area (um2)
+     - 619,327.3
+     - 627,094.7
+   * - cell area over the area of the L
+     - 56.44%
+     - 57.15%
+   * - cell area over the area of the notch-edge strip
+     - 45.53%
+     - 46.19%
+   * - wire length (um)
+     - 1,529,581
+     - 1,720,134
+   * - power (mW)
+     - 75.05
+     - 79.71
+   * - static IR drop (% of supply)
+     - 0.10
+     - 0.11
+   * - clock skew (ns)
+     - 0.296
+     - 0.713
+   * - port skew (ns)
+     - 0.235
+     - 0.238
+   * - cells added (sign-off's frozen check)
+     -
+     - 1,148
+   * - cells removed (sign-off's frozen check)
+     -
+     - 440
+   * - cells resized (sign-off's frozen check)
+     -
+     - 0
+   * - cells moved (sign-off's frozen check)
+     -
+     - 0
+   * - nets rerouted (sign-off's frozen check)
+     -
+     - 2,716
 
 The ECO adds 730 (ASAP7) and 925 (IHP) copied cells, 32 mask flops, and on IHP tie
 cells for the flops' reset pins (24 in the final layout). Repair added 19 cells on ASAP7 and 159 on IHP. No
@@ -109,6 +243,17 @@ placement of their own, and the released nets that gained its loads.
 The masking gate adds hold margin on the stream inputs, as the plan expected: the worst
 hold into the input registers at the fast corner rose from +1.6 ps to +12.3 ps on ASAP7.
 On IHP the worst hold into them is now a mask path, +37 ps.
+
+The worst setup path of ASAP7 is the release's (+75.7 ps). On IHP it is still the 32-bit
+``EVENT_COUNT`` counter, which bounds release 1.0 after the clock tree too, now at
++0.567 ns against +0.643 ns. Its bits gained the loads of the copied read multiplexer, and
+several of the register file's leaves gained mask flops. Which of the two costs the 76 ps
+was not separated. IHP's clock skew rose from 0.296 ns to 0.713 ns because two mask flops
+hang on a leaf of the corner trunk whose arrival is 0.60 ns, against about 1.1 ns for the
+other leaves that took mask flops. Skew is no limit, and the port registers, the hold
+checks and sign-off's clock check are met. The power of release 1.1 comes from its own
+workload run, which goes on into ``mask_workload``, so the two power figures are not
+measured on the same activity.
 
 Runs that decided something
 ---------------------------
