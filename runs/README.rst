@@ -209,3 +209,43 @@ named in the last column gives the commands, the report lines and what the run c
      - not read
      - release_1_0.rst
 
+   * - first ECO sign-off, ASAP7, shared logic matched by synthesis names
+     - working build before d15443a
+     - GDS, power and IR drop in error
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     -
+     - eco_1_1.rst
+   * - ECO sign-off with unescaped names, ASAP7 and IHP
+     - working build before 6a2dbf7
+     - GDS, parasitics failed (94 and 98 nets)
+     - not read
+     - not read
+     - -0.078 (IHP, mask scan link)
+     - not run
+     - not run
+     -
+     - eco_1_1.rst
+   * - recorded sign-off of release 1.1, ASAP7 ECO
+     - f5f2672
+     - GDS, SIGNOFF PASS
+     - +0.076
+     - 0
+     - +0.0096
+     - 0
+     - 0
+     - 3,942
+     - eco_1_1.rst
+   * - recorded sign-off of release 1.1, IHP ECO
+     - f5f2672
+     - GDS, SIGNOFF OPEN (cells added over the goal)
+     - +0.567
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 627,095
+     - eco_1_1.rst
