@@ -235,7 +235,7 @@ named in the last column gives the commands, the report lines and what the run c
      - +0.076
      - 0
      - +0.0096
-     - 0
+     - not read
      - 0
      - 3,942
      - eco_1_1.rst
@@ -245,7 +245,7 @@ named in the last column gives the commands, the report lines and what the run c
      - +0.567
      - 0
      - +0.036
-     - 0
+     - not read
      - 0
      - 627,095
      - eco_1_1.rst
