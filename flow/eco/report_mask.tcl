@@ -2,12 +2,31 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
-# one corner, extracted, as the clock report times it
+# one corner, with the layout's parasitics from its final report
 set ::clock_tree_built 1
 read_sdc $::env(PUM_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# Every driver whose net has a routed wire must have that wire's parasitics, or the clock
+# and data arrive too early. A few nets join their pins without any wire.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found 0 partially unannotated drivers} $annotation]} {
+  error "[file tail [info script]]: parasitics incomplete: $annotation"
+}
+foreach line [split $annotation \n] {
+  if {[regexp {^ (\S+)/(\S+)$} $line -> name pin]} {
+    set net [[[ord::get_db_block] findInst $name] findITerm $pin]
+    if {[$net getNet] eq "NULL" || [[$net getNet] getWire] ne "NULL"} {
+      error "[file tail [info script]]: no parasitics on the routed net of $name/$pin"
+    }
+  } elseif {![regexp {^Found \d+ (partially )?unannotated drivers\.$} $line] && [string trim $line] ne ""} {
+    error "[file tail [info script]]: unparsed line of the annotation report: $line"
+  }
+}
 
 # the mask paths into the input registers and to any end, and every path into the input
 # registers; the release has no mask flop
