@@ -12,8 +12,8 @@ eco-source: $(ECO_SOURCE)/patched.sha256
 # made again only when one of them changes.
 $(ECO_SOURCE)/inputs.sha256: eco-inputs
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_PATCHES) $$(find $(ECO_COPIED) -type f | sort) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(ECO_PATCHES) $$(find $(ECO_COPIED) -type f | sort) > $@.new.$$$$ && \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(ECO_SOURCE)/patched.sha256: $(ECO_SOURCE)/inputs.sha256
 	@rm -rf $(@D)/copy && mkdir -p $(@D)/copy
@@ -50,6 +50,24 @@ eco_script = rm -f $(call eco_results,$(1))/$(3); \
   ECO_MAX_FANOUT=$(ECO_MAX_FANOUT_$(1)) \
   > /dev/null; \
   test -s $(call eco_results,$(1))/$(3) || { tail -30 $(call eco_logs,$(1))/eco_$(2).log; echo "eco: $(2) did not finish"; exit 1; }
+
+# clock arrival of the new leaves against the spread of the register file's leaves, at one
+# corner a session, on the given database; the check on the final layout fails the stage on
+# a new leaf outside the spread
+eco_leaf_report = rm -f $(5); \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+    WORK_HOME=$(CURDIR)/$(call flow_dir,$(1)) FLOW_VARIANT=$(2) $(call flow_tool_args,$(1)) \
+    "SCAN_KEEP=$(scan_keep)" CORNERS=$(4) run RUN_SCRIPT=$(CURDIR)/flow/eco/report_leaves.tcl \
+    RUN_LOG_NAME_STEM=eco_leaves_$(4) ECO_DB=$(3) ECO_PARASITICS=$(if $(filter 6_final.odb,$(3)),extract,placement) \
+    ECO_LEAVES=$(CURDIR)/$(call eco_dir,$(1))/leaves.txt REPORT_FILE=$(CURDIR)/$(5) > /dev/null; \
+  test -s $(5) && tail -1 $(5) | grep -q '^new_leaves_outside_spread' \
+    || { echo "eco: no leaf report of $(2) $(3) at $(4)"; exit 1; }
+eco_leaf_check = for corner in slow fast; do \
+    $(call eco_leaf_report,$(1),eco,6_final.odb,$$corner,$(call eco_dir,$(1))/leaves_eco_$$corner.tsv); \
+    grep -q '^new_leaves_outside_spread.0$$' $(call eco_dir,$(1))/leaves_eco_$$corner.tsv \
+      || { column -t -s "$$(printf '\t')" $(call eco_dir,$(1))/leaves_eco_$$corner.tsv; \
+           echo "eco: a new clock leaf lies outside the register file's spread at $$corner"; exit 1; }; \
+  done
 
 # No released cell may move, change its master or go, but the dead logic that the edits
 # list; the check's result file ends with its verdict.
@@ -92,28 +110,27 @@ $(call eco_dir,%)/eco.sha256: eco-cones-%
 	  $(call eco_script,$*,route,6_1_fill.odb) && \
 	  $(call eco_check,$*,6_1_fill.odb,$(call eco_dir,$*)/check.txt) && \
 	  $(call eco_flow,$*) do-6_report do-gds > $(call eco_dir,$*)/final.log 2>&1 && \
+	  $(call eco_leaf_check,$*) && \
 	  test -s $(call eco_results,$*)/6_final.gds && mv $@.new $@ \
 	  || { tail -20 $(call eco_dir,$*)/final.log; exit 1; }; fi
 
-# E3 of the review: load of each leaf that takes mask flops, and the clock arrival of its
-# released flops at the slow corner, in the release and after the ECO
+# Clock arrival of every leaf that takes mask flops and of every released leaf below the
+# nets that drive them, in release 1.0 and after the ECO, at the slow and fast corners,
+# extracted
 .PHONY: $(addprefix eco-leaves-,$(ECO_KITS))
 $(addprefix eco-leaves-,$(ECO_KITS)): eco-leaves-%:
-	@for variant in base eco; do \
-	  rm -f $(call eco_dir,$*)/leaves_$$variant.tsv; \
-	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk \
-	    WORK_HOME=$(CURDIR)/$(call flow_dir,$*) FLOW_VARIANT=$$variant $(call flow_tool_args,$*) \
-	    "SCAN_KEEP=$(scan_keep)" CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/eco/report_leaves.tcl \
-	    RUN_LOG_NAME_STEM=eco_leaves ECO_LEAVES=$(CURDIR)/$(call eco_dir,$*)/leaves.txt \
-	    REPORT_FILE=$(CURDIR)/$(call eco_dir,$*)/leaves_$$variant.tsv > /dev/null; \
-	  test -s $(call eco_dir,$*)/leaves_$$variant.tsv || { echo "eco-leaves: no report of $$variant"; exit 1; }; \
+	@for corner in slow fast; do for variant in base eco; do \
+	  $(call eco_leaf_report,$*,$$variant,6_final.odb,$$corner,$(call eco_dir,$*)/leaves_$${variant}_$$corner.tsv); \
+	done; \
+	echo "clock arrival at $$corner, release 1.0 and ECO"; \
+	paste $(call eco_dir,$*)/leaves_base_$$corner.tsv $(call eco_dir,$*)/leaves_eco_$$corner.tsv | column -t -s "$$(printf '\t')"; \
 	done
-	@paste $(call eco_dir,$*)/leaves_base.tsv $(call eco_dir,$*)/leaves_eco.tsv | column -t
 
 # the [frozen] exceptions of each ECO level, committed beside its configuration
 .PHONY: $(addprefix eco-frozen-,$(ECO_KITS))
 $(addprefix eco-frozen-,$(ECO_KITS)): eco-frozen-%: eco-%
-	python3 flow/eco/frozen_except.py --removed $(call eco_dir,$*)/removed.tsv --out signoff/pum_$*_eco.frozen.toml
+	python3 flow/eco/frozen_except.py --removed $(call eco_dir,$*)/removed.tsv --leaves $(call eco_dir,$*)/leaves.txt \
+	  --out signoff/pum_$*_eco.frozen.toml
 
 # worst setup (slow corner) and hold (fast corner) of the mask paths and of the paths into
 # the input registers, in the release (where there is no mask) and after the ECO
@@ -144,10 +161,37 @@ $(addprefix eco-record-,$(ECO_KITS)): eco-record-%: eco-%
 	python3 flow/eco/removed_cells.py --kit $* --final $(call flow_results,$*)/6_final.v \
 	  --edits $(call eco_dir,$*)/cones/edits.tcl --removed $(call eco_dir,$*)/removed.tsv \
 	  --out runs/eco_1_1_removed_$*.tsv
+	python3 flow/eco/count_added.py --release $(call flow_results,$*)/6_final.def \
+	  --eco $(call eco_results,$*)/6_final.def --edits $(call eco_dir,$*)/cones/edits.tcl \
+	  --list $(call eco_dir,$*)/added.tsv | tee $(call eco_dir,$*)/count.txt
 	python3 flow/eco/compare_layouts.py --release $(call flow_results,$*)/6_final.def \
 	  --eco $(call eco_results,$*)/6_final.def --lef $(ECO_LEF_$*) --strip $(ECO_STRIP_$*) \
-	  | tee $(call eco_dir,$*)/compare.txt
-	@$(MAKE) --no-print-directory eco-leaves-$* eco-mask-report-$*
+	  --edits $(call eco_dir,$*)/cones/edits.tcl | tee $(call eco_dir,$*)/compare.txt
+	@$(MAKE) --no-print-directory eco-leaves-$* eco-mask-report-$* eco-scan-links-$*
+
+# setup and hold of every scan link that the mask flops take, at the slow and fast corners,
+# in both modes
+.PHONY: $(addprefix eco-scan-links-,$(ECO_KITS))
+$(addprefix eco-scan-links-,$(ECO_KITS)): eco-scan-links-%:
+	@for mode in func shift; do for corner in slow fast; do \
+	  report=$(call eco_dir,$*)/scan_links_$${mode}_$$corner.tsv; rm -f $$report; \
+	  $(call eco_flow,$*) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/eco/report_scan_links.tcl \
+	    RUN_LOG_NAME_STEM=eco_scan_links_$${mode}_$$corner ECO_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	    REPORT_FILE=$(CURDIR)/$$report > /dev/null; \
+	  test -s $$report || { echo "eco-scan-links: no report in $$mode at $$corner"; exit 1; }; \
+	  echo "$$mode $$corner"; column -t -s "$$(printf '\t')" $$report; \
+	done; done
+
+# The same figures of an earlier ECO layout of this release, given as ECO_EARLIER (a
+# final DEF), such as release 1.1's, to set beside the current one.
+ECO_EARLIER ?=
+.PHONY: $(addprefix eco-earlier-,$(ECO_KITS))
+$(addprefix eco-earlier-,$(ECO_KITS)): eco-earlier-%:
+	@test -s "$(ECO_EARLIER)" || { echo "eco-earlier: ECO_EARLIER names no DEF"; exit 1; }
+	python3 flow/eco/count_added.py --release $(call flow_results,$*)/6_final.def \
+	  --eco $(ECO_EARLIER) --edits $(call eco_dir,$*)/cones/edits.tcl
+	python3 flow/eco/compare_layouts.py --release $(call flow_results,$*)/6_final.def \
+	  --eco $(ECO_EARLIER) --lef $(ECO_LEF_$*) --strip $(ECO_STRIP_$*) --edits $(call eco_dir,$*)/cones/edits.tcl
 
 # the check on a copy of the repaired database in which one released register is moved
 $(addprefix eco-check-fault-,$(ECO_KITS)): eco-check-fault-%:

@@ -6,16 +6,16 @@ synth = "build/eco/pum_asap7/synth/almere_pum.v"
 def = "build/pum_asap7/flow/results/asap7/almere_pum/eco/6_final.def"
 gds = "build/pum_asap7/flow/results/asap7/almere_pum/eco/6_final.gds"
 
-# Release 1.1 is an ECO on the final layout of release 1.0, which keeps its ports, pins,
-# outline, placement and clock tree.
+# Releases 1.1 and 1.1.1 are an ECO on the final layout of release 1.0, which keeps its
+# ports, pins, outline, placement and clock tree.
 [frozen]
 start = "build/pum_asap7/flow/results/asap7/almere_pum/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "placement: the released cells that the ECO removes are the read multiplexer and error decode of the register file, with their repair buffers, left without a load once the read data and error registers took their new cones (signoff/pum_asap7_eco.frozen.toml, generated from the ECO stage's list); clock_tree: the 32 mask flops are added as sinks of the register file's leaves, and no clock cell changes"
+reason = "placement: the released cells that the ECO removes are the read multiplexer and error decode of the register file, with their repair buffers, left without a load once the read data and error registers took their new cones (signoff/pum_asap7_eco.frozen.toml, generated from the ECO stage's list); clock_tree: the 32 mask flops and 2 new leaf buffers, named eco_clock_leaf_N and listed each by name, are added; each new buffer is driven by a net of the tree that drives a leaf of the register file's write logic, and no released clock cell changes"
 
 # The ECO moves no released cell, and adds the copied cones (762 cells, new registers
-# and their tie cells included, counted by the ECO stage) and at most 60 cells of repair:
-# buffers on the 32 mask nets and hold buffers on the new scan links.
+# included, counted by the ECO stage) and at most 60 cells of repair and clock buffers:
+# buffers on the 32 mask nets, two leaf buffers and hold buffers on the new scan links.
 [[goal]]
 figure = "cells_moved"
 max = 0

@@ -6,18 +6,18 @@ synth = "build/eco/pum_sg13g2/synth/almere_pum.v"
 def = "build/pum_sg13g2/flow/results/ihp-sg13g2/almere_pum/eco/6_final.def"
 gds = "build/pum_sg13g2/flow/results/ihp-sg13g2/almere_pum/eco/6_final.gds"
 
-# Release 1.1 is an ECO on the final layout of release 1.0, which keeps its ports, pins,
-# outline, placement and clock tree.
+# Releases 1.1 and 1.1.1 are an ECO on the final layout of release 1.0, which keeps its
+# ports, pins, outline, placement and clock tree.
 [frozen]
 start = "build/pum_sg13g2/flow/results/ihp-sg13g2/almere_pum/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "placement: the released cells that the ECO removes are the read multiplexer and error decode of the register file, with their repair buffers, left without a load once the read data and error registers took their new cones (signoff/pum_sg13g2_eco.frozen.toml, generated from the ECO stage's list); clock_tree: the 32 mask flops are added as sinks of the register file's leaves, and no clock cell changes"
+reason = "placement: the released cells that the ECO removes are the read multiplexer and error decode of the register file, with their repair buffers, left without a load once the read data and error registers took their new cones (signoff/pum_sg13g2_eco.frozen.toml, generated from the ECO stage's list); clock_tree: the 32 mask flops and 4 new leaf buffers, named eco_clock_leaf_N and listed each by name, are added; each new buffer is driven by a net of the tree that drives a leaf of the register file's write logic, and no released clock cell changes"
 
-# The ECO moves no released cell, and adds the copied cones (989 cells, new registers
-# and their tie cells included, counted by the ECO stage) and at most 120 cells of repair.
-# Each mask net runs up to 1.5 s (about 1.8 mm) to its nine gates on the notch edges, and
-# at the slow corner takes about three buffers for slew and timing: about 100 buffers on
-# the 32 mask nets, and some 20 more for the new scan links' hold and the read data.
+# The ECO moves no released cell. The goal on added cells was set for release 1.1 as the
+# copied cones (989 cells, counted with one tie cell for each new flop) and at most 120
+# cells of repair, before the library's fanout limit was counted, and stays as it was.
+# Release 1.1.1 adds 925 cone cells, 32 flops, 4 shared tie cells, 4 clock buffers and
+# the repair buffers (flow/eco/count_added.py, runs/eco_1_1_1.rst).
 [[goal]]
 figure = "cells_moved"
 max = 0

@@ -172,12 +172,18 @@ foreach entry $eco_cells {
   }
   lappend new_cells $inst
 }
-# An output that a cone already took from the layout keeps the net it was given then.
+# An output that a cone already took from the layout keeps the net it was given then. The
+# new registers' constant pins get shared tie cells once the registers are placed.
+set tied_pins {}
 foreach entry $eco_registers {
   set inst [$block findInst [escaped [lindex $entry 0]]]
   foreach {pin reference} [lindex $entry 2] {
     set iterm [$inst findITerm $pin]
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      continue
+    }
+    if {[lindex $reference 0] eq "const"} {
+      lappend tied_pins [list $inst $pin [lindex $reference 1]]
       continue
     }
     $iterm connect [signal $reference]
@@ -267,192 +273,113 @@ puts $report "cells_removed [llength $removed]"
 
 write_db $::env(RESULTS_DIR)/eco_1_cones.odb
 
-# clock leaves of the mask flops
-# The mask flops hang on the leaves that clock the register file, within the spare load of
-# each leaf, so that no clock buffer is added and the released flops' clock barely moves.
-# A leaf's spare load is the sink count of the fullest leaf of the tree less its own.
-# Sinks are all pins on the leaf, clock gates included.
-proc leaf_driver {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return ""
+
+# placement of the new cells
+# Every released cell is locked, so that the placer and the legalizer move only new cells.
+remove_fillers
+dict for {name state} $released {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst isPlaced]} {
+    $inst setPlacementStatus LOCKED
   }
-  return [$driver getInst]
 }
-set register_file {}
-set fullest 0
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isSequential] || [lsearch -exact $new_registers $inst] >= 0} {
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# The masking gates are the new cells that drive the D pins of the changed input registers.
+# Each starts on its register and stays within a few rows of it.
+set masking_gates {}
+foreach entry $eco_changed {
+  set name [lindex $entry 0]
+  if {[string match u_regs.* $name]} {
     continue
   }
-  set clock [$inst findITerm CLK]
-  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
-    continue
+  set register [$block findInst [escaped $name]]
+  set driver [[[$register findITerm [lindex $entry 1]] getNet] getFirstOutput]
+  if {$driver eq "NULL" || [lsearch -exact $new_cells [$driver getInst]] < 0} {
+    error "eco: the D pin of $name is not driven by a new cell"
   }
-  set net [$clock getNet]
-  dict set leaves [$net getName] [expr {[llength [$net getITerms]] - 1}]
-  if {[string match u_regs.* [$inst getName]]} {
-    dict set register_file [$net getName] 1
-  }
+  dict set masking_gates [$driver getInst] $register
 }
-dict for {name sinks} $leaves {
-  set fullest [expr {max($fullest, $sinks)}]
-}
-# IHP's library bounds every output's fanout, clock buffers too (ECO_MAX_FANOUT).
-if {[info exists ::env(ECO_MAX_FANOUT)] && $::env(ECO_MAX_FANOUT) ne ""} {
-  set fullest [expr {min($fullest, $::env(ECO_MAX_FANOUT))}]
-}
-set count 0
+puts $report "masking_gates [dict size $masking_gates]"
+
+# The mask flops form one group beside the register file's write logic: the data and
+# address registers of the APB requests. The group's box grows from their center until its
+# free row area is four times the flops' area.
+set write_logic {}
 set center_x 0
 set center_y 0
 foreach inst [$block getInsts] {
-  if {[string match u_regs.* [$inst getName]] && [[$inst getMaster] isSequential] && [$inst isPlaced]} {
+  if {[[$inst getMaster] isSequential] && [regexp {^u_regs\.(write_data_q|address_q)} [$inst getName]]} {
+    lappend write_logic $inst
     lassign [$inst getLocation] x y
     incr center_x $x
     incr center_y $y
-    incr count
   }
 }
-set center_x [expr {$center_x / $count}]
-set center_y [expr {$center_y / $count}]
-# Only leaves in the part of the L that holds the register file's center are taken, since
-# the scan chains keep the free flops of each part together.
-proc part_of_l {x y} {
-  set half [expr {[[[ord::get_db_block] getDieArea] xMax] / 2}]
-  if {$y >= $half} {
-    return north_arm
-  }
-  return [expr {$x < $half ? "west_arm" : "corner"}]
+set center_x [expr {$center_x / [llength $write_logic]}]
+set center_y [expr {$center_y / [llength $write_logic]}]
+set flop_area 0
+foreach flop $new_registers {
+  set master [$flop getMaster]
+  incr flop_area [expr {[$master getWidth] * [$master getHeight]}]
 }
-set part [part_of_l $center_x $center_y]
-
-# The trunk of the tree that a leaf hangs from, through buffers alone. A leaf behind a clock
-# gate has none, since its clock stops with the gate's enable.
-proc trunk_of {net} {
-  for {set depth 0} {$depth < 12} {incr depth} {
-    if {[string match clock_trunk_* [$net getName]]} {
-      return [$net getName]
-    }
-    set driver [leaf_driver $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    set inputs {}
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend inputs [$iterm getNet]
-      }
-    }
-    if {[llength $inputs] != 1} {
-      return ""
-    }
-    set net [lindex $inputs 0]
-  }
-  return ""
-}
-
-# The register file's own leaves come first. Where their spare load is not enough (IHP's
-# leaves are held to 8 sinks by the library's fanout limit), the nearest other leaves of
-# the same trunk take the rest.
-set trunks {}
-foreach name [dict keys $register_file] {
-  set driver [leaf_driver [$block findNet $name]]
-  if {$driver ne ""} {
-    lassign [$driver getLocation] x y
-    if {[part_of_l $x $y] eq $part} {
-      dict incr trunks [trunk_of [$block findNet $name]]
-    }
+set boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && [[$inst getMaster] isCore]} {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-set trunk [lindex [lsort -stride 2 -index 1 -integer -decreasing $trunks] 0]
-set candidates {}
-dict for {name sinks} $leaves {
-  set net [$block findNet $name]
-  set driver [leaf_driver $net]
-  if {$driver eq "" || [[$driver getMaster] isSequential] || [trunk_of $net] ne $trunk} {
-    continue
-  }
-  lassign [$driver getLocation] x y
-  if {[part_of_l $x $y] ne $part} {
-    continue
-  }
-  lappend candidates [list $name [expr {$fullest - $sinks}] $sinks $x $y [dict exists $register_file $name]]
+set row_boxes {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set spare {}
-foreach candidate $candidates {
-  dict set spare [lindex $candidate 0] [lindex $candidate 1]
-}
-proc leaf_score {candidate left} {
-  lassign $candidate name room sinks x y own
-  set distance [expr {abs($x - $::center_x) + abs($y - $::center_y)}]
-  if {$own} {
-    return [list 0 [expr {-$left}] $distance]
-  }
-  return [list 1 $distance [expr {-$left}]]
-}
-proc score_less {a b} {
-  foreach x $a y $b {
-    if {$x < $y} {
-      return 1
-    }
-    if {$x > $y} {
-      return 0
+proc covered {list x0 y0 x1 y1} {
+  set area 0
+  foreach box $list {
+    lassign $box a0 b0 a1 b1
+    set w [expr {min($x1, $a1) - max($x0, $a0)}]
+    set h [expr {min($y1, $b1) - max($y0, $b0)}]
+    if {$w > 0 && $h > 0} {
+      incr area [expr {$w * $h}]
     }
   }
-  return 0
+  return $area
 }
-set taken {}
-set waiting $new_registers
-while {[llength $waiting] > 0} {
-  set best ""
-  foreach candidate $candidates {
-    set left [dict get $spare [lindex $candidate 0]]
-    if {$left <= 0} {
-      continue
-    }
-    set score [leaf_score $candidate $left]
-    if {$best eq "" || [score_less $score [lindex $best 1]]} {
-      set best [list $candidate $score]
-    }
-  }
-  if {$best eq ""} {
+for {set half [expr {4 * $row_height}]} {1} {incr half $row_height} {
+  set group_box [list [expr {$center_x - $half}] [expr {$center_y - $half}] \
+    [expr {$center_x + $half}] [expr {$center_y + $half}]]
+  set free [expr {[covered $row_boxes {*}$group_box] - [covered $boxes {*}$group_box]}]
+  if {$free >= 4 * $flop_area} {
     break
   }
-  lassign [lindex $best 0] name room sinks x y
-  set flop [lindex $waiting 0]
-  set waiting [lrange $waiting 1 end]
-  [$flop findITerm CLK] connect [$block findNet $name]
-  $flop setLocation $x $y
-  $flop setPlacementStatus PLACED
-  dict set spare $name [expr {[dict get $spare $name] - 1}]
-  dict incr taken $name
 }
-set assigned [dict keys $taken]
-foreach candidate $candidates {
-  lassign $candidate name room sinks x y
-  if {[dict exists $taken $name]} {
-    puts $report "leaf $name sinks $sinks spare $room mask_flops [dict get $taken $name]"
-  }
+puts $report "mask_group center [expr {$center_x / 1000.0}] [expr {$center_y / 1000.0}] half_side_um [expr {$half / 1000.0}] free_um2 [expr {$free / 1e6}]"
+set region [odb::dbRegion_create $block eco_mask_group]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}$group_box
+set group [odb::dbGroup_create $region eco_mask_group]
+foreach flop $new_registers {
+  $group addInst $flop
 }
-if {[llength $waiting] > 0} {
-  error "eco: [llength $waiting] mask flops found no clock leaf of the register file with spare load"
-}
-set list [open $::env(ECO_LEAVES) w]
-puts $list [join $assigned \n]
-close $list
 
-# Starting places of the new cells: the mean place of the placed cells that they connect.
-# The mask flops count only for a cell that connects nothing else, such as a flop's tie
-# cell, so that each masking gate starts at its input register, and not half way to the
-# register file.
+# Starting places: masking gates on their registers, mask flops at the group's center, and
+# every other new cell at the mean place of the placed cells that it connects.
+dict for {gate register} $masking_gates {
+  $gate setLocation {*}[$register getLocation]
+  $gate setPlacementStatus PLACED
+}
+foreach flop $new_registers {
+  $flop setLocation $center_x $center_y
+  $flop setPlacementStatus PLACED
+}
 for {set round 0} {$round < 6} {incr round} {
   foreach inst $new_cells {
-    if {[lsearch -exact $new_registers $inst] >= 0} {
+    if {[lsearch -exact $new_registers $inst] >= 0 || [dict exists $masking_gates $inst]} {
       continue
     }
-    set others {}
-    set flops {}
+    set places {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -461,15 +388,10 @@ for {set round 0} {$round < 6} {incr round} {
       foreach other [$net getITerms] {
         set peer [$other getInst]
         if {$peer ne $inst && [$peer isPlaced]} {
-          if {[lsearch -exact $new_registers $peer] < 0} {
-            lappend others [$peer getLocation]
-          } else {
-            lappend flops [$peer getLocation]
-          }
+          lappend places [$peer getLocation]
         }
       }
     }
-    set places [expr {[llength $others] ? $others : $flops}]
     if {[llength $places] > 0} {
       set sum_x 0
       set sum_y 0
@@ -489,61 +411,297 @@ foreach inst $new_cells {
   }
 }
 
+# The masking gates stay on their registers through global placement, which would push
+# them out of the full strip along the notch, and only the legalizer moves them.
+dict for {gate register} $masking_gates {
+  $gate setPlacementStatus FIRM
+}
+global_placement -incremental -density $::env(PLACE_DENSITY)
+dict for {gate register} $masking_gates {
+  $gate setPlacementStatus PLACED
+}
+write_db $::env(RESULTS_DIR)/eco_2_global.odb
+
+# clock leaves of the mask flops
+# The flops take the spare load of the write logic's leaves near the group if it is enough
+# for all of them. Else they hang on new leaf buffers driven by the nets that drive the
+# write logic's leaves, the net with the most write-logic registers first.
+# A leaf holds at most as many sinks as the fullest leaf of the tree, and on IHP no more than
+# the library's fanout limit (ECO_MAX_FANOUT), which bounds the driving nets too.
+proc net_driver {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  return [$driver getInst]
+}
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+proc sink_count {net} {
+  return [expr {[llength [$net getITerms]] - 1}]
+}
+proc is_tree_buffer {inst} {
+  return [expr {$inst ne "" && [string match clkbuf_* [$inst getName]]}]
+}
+set fanout_limit [expr {[info exists ::env(ECO_MAX_FANOUT)] && $::env(ECO_MAX_FANOUT) ne "" ? $::env(ECO_MAX_FANOUT) : 1000000}]
+set write_leaves {}
+foreach flop $write_logic {
+  set net [[$flop findITerm CLK] getNet]
+  if {$net ne "NULL" && [is_tree_buffer [net_driver $net]]} {
+    dict incr write_leaves [$net getName]
+  }
+}
+# the fullest leaf among those that the write logic's driving nets feed
+set fullest 0
+dict for {name count} $write_leaves {
+  set parent [input_net [net_driver [$block findNet $name]]]
+  foreach iterm [$parent getITerms] {
+    set sibling [$iterm getInst]
+    if {[is_tree_buffer $sibling] && ![$iterm isOutputSignal]} {
+      foreach output [output_iterms $sibling] {
+        set fullest [expr {max($fullest, [sink_count [$output getNet]])}]
+      }
+    }
+  }
+}
+set capacity [expr {min($fullest, $fanout_limit)}]
+# A new leaf buffer copies the widest leaf buffer of its driving net, since its flops lie
+# further from that net than the flops of the net's own leaves.
+proc leaf_master {parent} {
+  set widest ""
+  foreach iterm [$parent getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isOutputSignal] && [is_tree_buffer [$iterm getInst]]
+        && ($widest eq "" || [$master getWidth] > [$widest getWidth])} {
+      set widest $master
+    }
+  }
+  return $widest
+}
+
+proc distance_to_center {inst} {
+  lassign [$inst getLocation] x y
+  return [expr {abs($x - $::center_x) + abs($y - $::center_y)}]
+}
+set slots {}
+set parents {}
+dict for {name count} $write_leaves {
+  set net [$block findNet $name]
+  set driver [net_driver $net]
+  lassign [$driver getLocation] x y
+  if {abs($x - $center_x) <= 2 * $half && abs($y - $center_y) <= 2 * $half && [sink_count $net] < $capacity} {
+    lappend slots [list $name [expr {$capacity - [sink_count $net]}] [distance_to_center $driver] spare]
+  }
+  set parent [input_net $driver]
+  if {[is_tree_buffer [net_driver $parent]]} {
+    dict incr parents [$parent getName] $count
+  }
+}
+set slots [lsort -index 2 -integer $slots]
+set left [llength $new_registers]
+set taken {}
+set room 0
+foreach slot $slots {
+  incr room [lindex $slot 1]
+}
+if {$room >= $left} {
+  foreach slot $slots {
+    lassign $slot name room
+    if {$left > 0} {
+      set count [expr {min($room, $left)}]
+      lappend taken [list $name $count spare]
+      incr left -$count
+    }
+  }
+}
+set new_leaves [expr {($left + $capacity - 1) / $capacity}]
+set created 0
+foreach {parent count} [lsort -stride 2 -index 1 -integer -decreasing $parents] {
+  set room [expr {$fanout_limit - [sink_count [$block findNet $parent]]}]
+  while {$room > 0 && $created < $new_leaves} {
+    incr created
+    set size [expr {$left / ($new_leaves - $created + 1)}]
+    incr left -$size
+    set buffer [odb::dbInst_create $block [leaf_master [$block findNet $parent]] eco_clock_leaf_$created]
+    set net [odb::dbNet_create $block eco_clock_leaf_${created}_net]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect [$block findNet $parent]
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    lappend new_cells $buffer
+    lappend taken [list [$net getName] $size new $parent]
+    incr room -1
+  }
+}
+if {$created < $new_leaves} {
+  error "eco: [expr {$new_leaves - $created}] leaf buffers found no driving net with spare fanout"
+}
+proc parent_distance {entry} {
+  if {[lindex $entry 2] ne "new"} {
+    return 0
+  }
+  return [distance_to_center [net_driver [[ord::get_db_block] findNet [lindex $entry 3]]]]
+}
+set ranked {}
+foreach entry $taken {
+  lappend ranked [list $entry [parent_distance $entry]]
+}
+set taken {}
+foreach pair [lsort -index 1 -integer -decreasing $ranked] {
+  lappend taken [lindex $pair 0]
+}
+
+# Flops go to the leaves, the leaves of the farthest driving nets first: each leaf takes the
+# flops nearest the buffer that drives it, or, for a new leaf, the buffer that drives its
+# driving net.
+set waiting $new_registers
+set assignment {}
+set strips {}
+foreach entry $taken {
+  lassign $entry name count kind
+  set net [$block findNet $name]
+  if {$kind eq "spare"} {
+    lassign [[net_driver $net] getLocation] dx dy
+    set ranked {}
+    foreach flop $waiting {
+      lassign [$flop getLocation] fx fy
+      lappend ranked [list $flop [expr {abs($fx - $dx) + abs($fy - $dy)}]]
+    }
+    set chosen {}
+    foreach pair [lrange [lsort -index 1 -integer $ranked] 0 [expr {$count - 1}]] {
+      lappend chosen [lindex $pair 0]
+    }
+  } else {
+    # the new leaves of one driving net share the flops nearest it, in strips from west to east
+    set parent [lindex $entry 3]
+    if {![dict exists $strips $parent]} {
+      set total 0
+      foreach other $taken {
+        if {[lindex $other 2] eq "new" && [lindex $other 3] eq $parent} {
+          incr total [lindex $other 1]
+        }
+      }
+      lassign [[net_driver [$block findNet $parent]] getLocation] dx dy
+      set ranked {}
+      foreach flop $waiting {
+        lassign [$flop getLocation] fx fy
+        lappend ranked [list $flop [expr {abs($fx - $dx) + abs($fy - $dy)}] $fx]
+      }
+      dict set strips $parent [lsort -index 2 -integer [lrange [lsort -index 1 -integer $ranked] 0 [expr {$total - 1}]]]
+    }
+    set chosen {}
+    foreach triple [lrange [dict get $strips $parent] 0 [expr {$count - 1}]] {
+      lappend chosen [lindex $triple 0]
+    }
+    dict set strips $parent [lrange [dict get $strips $parent] $count end]
+  }
+  foreach flop $chosen {
+    [$flop findITerm CLK] connect $net
+    set waiting [lsearch -all -inline -not -exact $waiting $flop]
+  }
+  dict set assignment $name $chosen
+}
+if {[llength $waiting] > 0} {
+  error "eco: [llength $waiting] mask flops found no clock leaf"
+}
+
+# A new leaf buffer sits beside the buffer that drives its driving net, which then gains
+# little wire, so that the released leaves below that net lose less of their arrival.
+set list [open $::env(ECO_LEAVES) w]
+foreach entry $taken {
+  lassign $entry name count kind parent
+  set net [$block findNet $name]
+  if {$kind eq "new"} {
+    set buffer [net_driver $net]
+    $buffer setLocation {*}[[net_driver [$block findNet $parent]] getLocation]
+    $buffer setPlacementStatus PLACED
+  } else {
+    set parent [[input_net [net_driver $net]] getName]
+  }
+  puts $list "$name\t$kind\t$parent\t[[net_driver $net] getName]"
+  puts $report "leaf $name $kind sinks [sink_count $net] mask_flops $count parent $parent"
+}
+close $list
+
+# Constant pins of the new flops share tie cells within the fanout limit, each tie at the
+# center of its pins' flops, taken in leaf order.
+proc center_of {insts} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+set order {}
+foreach entry $taken {
+  lappend order {*}[dict get $assignment [lindex $entry 0]]
+}
+foreach value {0 1} {
+  set pins {}
+  foreach flop $order {
+    foreach entry $tied_pins {
+      lassign $entry inst pin bit
+      if {$inst eq $flop && $bit == $value} {
+        lappend pins [list $inst $pin]
+      }
+    }
+  }
+  for {set first 0} {$first < [llength $pins]} {incr first $fanout_limit} {
+    set chunk [lrange $pins $first [expr {$first + $fanout_limit - 1}]]
+    set net [tie_net $value]
+    set flops {}
+    foreach pair $chunk {
+      lassign $pair inst pin
+      [$inst findITerm $pin] connect $net
+      lappend flops $inst
+    }
+    set tie [net_driver $net]
+    $tie setLocation {*}[center_of $flops]
+    $tie setPlacementStatus PLACED
+  }
+}
+puts $report "tie_cells $::tie_count"
+
 # scan: enable and chain
-# The mask flops take the scan enable of a register-file flop on their leaf, and go into
-# the chain at one link between two register-file flops on those leaves, in order of
-# distance from the link's start.
+# The mask flops go into the chain at the link between two register-file flops nearest the
+# group, leaf by leaf, so that only the links between leaves see skew.
 set scan_pin $::env(SCAN_DATA_PIN)
 set enable_pin $::env(SCAN_ENABLE_PIN)
 set link ""
 foreach inst [$block getInsts] {
-  if {$link ne "" || ![string match u_regs.* [$inst getName]] || [$inst findITerm $scan_pin] eq "NULL"} {
-    continue
-  }
-  if {[lsearch -exact $new_registers $inst] >= 0} {
-    continue
-  }
-  set clock_net [[$inst findITerm CLK] getNet]
-  if {$clock_net eq "NULL" || [lsearch -exact $assigned [$clock_net getName]] < 0} {
+  if {![string match u_regs.* [$inst getName]] || [$inst findITerm $scan_pin] eq "NULL"
+      || [lsearch -exact $new_registers $inst] >= 0} {
     continue
   }
   set scan_net [[$inst findITerm $scan_pin] getNet]
-  set driver [leaf_driver $scan_net]
-  if {$driver ne "" && [string match u_regs.* [$driver getName]] && [[$driver getMaster] isSequential]} {
-    set link [list $driver $inst $scan_net]
+  set driver [net_driver $scan_net]
+  if {$driver eq "" || ![string match u_regs.* [$driver getName]] || ![[$driver getMaster] isSequential]
+      || [lsearch -exact $new_registers $driver] >= 0} {
+    continue
+  }
+  set distance [expr {[distance_to_center $driver] + [distance_to_center $inst]}]
+  if {$link eq "" || $distance < [lindex $link 3]} {
+    set link [list $driver $inst $scan_net $distance]
   }
 }
 if {$link eq ""} {
-  error "eco: no scan link between register-file flops on the mask flops' leaves"
+  error "eco: no scan link between register-file flops"
 }
 lassign $link from to scan_net
 set enable [[$to findITerm $enable_pin] getNet]
-lassign [$from getLocation] x y
-# The flops of one leaf follow one another, so that only the links between leaves see
-# skew, and the leaves are taken nearest first.
-set order {}
-set left $new_registers
-while {[llength $left] > 0} {
-  set best ""
-  foreach flop $left {
-    lassign [$flop getLocation] fx fy
-    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $flop $distance]
-    }
-  }
-  set leaf [[[lindex $best 0] findITerm CLK] getNet]
-  set others {}
-  foreach flop $left {
-    if {[[$flop findITerm CLK] getNet] eq $leaf} {
-      lappend order $flop
-      lassign [$flop getLocation] x y
-    } else {
-      lappend others $flop
-    }
-  }
-  set left $others
-}
 set previous $scan_net
 foreach flop $order {
   [$flop findITerm $scan_pin] connect $previous
@@ -554,23 +712,30 @@ foreach flop $order {
 [$to findITerm $scan_pin] connect $previous
 puts $report "scan_link [$from getName] -> [llength $order] mask flops -> [$to getName]"
 
-write_db $::env(RESULTS_DIR)/eco_2_netlist.odb
-
-# placement
-# Every released cell is locked while the new cells are legalized, and gets its own state
-# back afterwards.
-remove_fillers
-dict for {name state} $released {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst isPlaced]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
+# legalization of the new cells, the group's box still holding the mask flops
 detailed_placement
+foreach flop $new_registers {
+  $group removeInst $flop
+}
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 dict for {name state} $released {
   set inst [$block findInst $name]
   if {$inst ne "NULL" && [$inst isPlaced]} {
     $inst setPlacementStatus [lindex $state 3]
   }
 }
+check_placement -verbose
+
+# distance of each masking gate from its register, in rows
+set distances {}
+dict for {gate register} $masking_gates {
+  lassign [$register getLocation] rx ry
+  lassign [$gate getLocation] gx gy
+  lappend distances [expr {double(abs($gx - $rx) + abs($gy - $ry)) / $row_height}]
+}
+set distances [lsort -real $distances]
+puts $report [format "masking_gate_distance_rows mean %.2f median %.2f max %.2f" \
+  [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}] \
+  [lindex $distances [expr {[llength $distances] / 2}]] [lindex $distances end]]
 write_db $::env(RESULTS_DIR)/eco_3_place.odb
