@@ -118,7 +118,7 @@ $(addprefix picture-eco-,$(FLOW_KITS)): picture-eco-%:
 	@$(call flow_script,$*,flow/picture.tcl,doc/images/pum_$*_eco.png,\
 	  OPENROAD_EXE=$$(command -v openroad) QT_QPA_PLATFORM=offscreen \
 	  PICTURE_DEF=$(CURDIR)/$(call eco_results,$*)/6_final.def PICTURE_LAYERS=none \
-	  "PICTURE_UNITS=released . mask_flops ^u_regs.phi_mask copied_cones ^eco_" \
+	  "PICTURE_UNITS=released . mask_flops ^u_regs.phi_mask copied_cones ^eco_ new_clock_buffers ^eco_clock_" \
 	  PICTURE_WIDTH=$(ROUTED_PICTURE_WIDTH) PICTURE_FILE=$(CURDIR)/doc/images/pum_$*_eco.png)
 	@ls -l doc/images/pum_$*_eco.png
 

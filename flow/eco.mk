@@ -69,6 +69,35 @@ eco_leaf_check = for corner in slow fast; do \
            echo "eco: a new clock leaf lies outside the register file's spread at $$corner"; exit 1; }; \
   done
 
+# The leaf check on two bad inputs of the final layout: a leaf of the pclk tree listed as a
+# new leaf, which lies outside the register file's spread, and parasitics without the
+# clock nets' wires. Each must stop the check.
+.PHONY: $(addprefix eco-leaves-fault-,$(ECO_KITS))
+$(addprefix eco-leaves-fault-,$(ECO_KITS)): eco-leaves-fault-%:
+	@mkdir -p $(call eco_dir,$*)/faults
+	@python3 -c "import sys; sys.stdout.write(''.join(l for l in open(sys.argv[1]) if l.split('\t')[1] != 'new'))" \
+	  $(call eco_dir,$*)/leaves.txt > $(call eco_dir,$*)/faults/leaves.txt
+	@net=$$(grep -o '^ *- clknet_leaf_[^ ]*pclk ' $(call eco_results,$*)/6_final.def | head -1 | tr -d ' -'); \
+	  test -n "$$net" || { echo "eco-leaves-fault: no leaf of the pclk tree"; exit 1; }; \
+	  printf '%s\tnew\t-\t-\n' "$$net" >> $(call eco_dir,$*)/faults/leaves.txt
+	@if $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk \
+	    WORK_HOME=$(CURDIR)/$(call flow_dir,$*) FLOW_VARIANT=eco $(call flow_tool_args,$*) "SCAN_KEEP=$(scan_keep)" \
+	    CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/eco/report_leaves.tcl RUN_LOG_NAME_STEM=eco_leaves_fault \
+	    ECO_DB=6_final.odb ECO_PARASITICS=extract ECO_LEAVES=$(CURDIR)/$(call eco_dir,$*)/faults/leaves.txt \
+	    REPORT_FILE=$(CURDIR)/$(call eco_dir,$*)/faults/outside.tsv > /dev/null 2>&1 \
+	    && grep -q '^new_leaves_outside_spread.0$$' $(call eco_dir,$*)/faults/outside.tsv; then \
+	  echo "eco-leaves-fault-$* FAIL: a pclk leaf passed as a new leaf"; exit 1; fi
+	@python3 flow/eco/fault_spef.py --spef $(call eco_results,$*)/6_final.spef --pattern '^clknet_leaf' \
+	  --out $(call eco_dir,$*)/faults/no_clock.spef
+	@if $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk \
+	    WORK_HOME=$(CURDIR)/$(call flow_dir,$*) FLOW_VARIANT=eco $(call flow_tool_args,$*) "SCAN_KEEP=$(scan_keep)" \
+	    CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/eco/report_leaves.tcl RUN_LOG_NAME_STEM=eco_leaves_fault \
+	    ECO_DB=6_final.odb ECO_PARASITICS=extract ECO_LEAVES=$(CURDIR)/$(call eco_dir,$*)/leaves.txt \
+	    ECO_SPEF=$(CURDIR)/$(call eco_dir,$*)/faults/no_clock.spef \
+	    REPORT_FILE=$(CURDIR)/$(call eco_dir,$*)/faults/unannotated.tsv > /dev/null 2>&1; then \
+	  echo "eco-leaves-fault-$* FAIL: the leaf report ran without the clock nets' parasitics"; exit 1; fi
+	@echo "eco-leaves-fault-$* PASS: the leaf check failed on a pclk leaf and on parasitics without clock wires"
+
 # No released cell may move, change its master or go, but the dead logic that the edits
 # list; the check's result file ends with its verdict.
 eco_check = rm -f $(3); \
@@ -132,11 +161,12 @@ $(addprefix eco-frozen-,$(ECO_KITS)): eco-frozen-%: eco-%
 	python3 flow/eco/frozen_except.py --removed $(call eco_dir,$*)/removed.tsv --leaves $(call eco_dir,$*)/leaves.txt \
 	  --out signoff/pum_$*_eco.frozen.toml
 
-# worst setup (slow corner) and hold (fast corner) of the mask paths and of the paths into
-# the input registers, in the release (where there is no mask) and after the ECO
+# worst setup and hold of the mask paths and of the paths into the input registers at the
+# slow and fast corners, in each flow variant of ECO_VARIANTS: the release (where there is
+# no mask) and the ECO by default
 .PHONY: $(addprefix eco-mask-report-,$(ECO_KITS))
 $(addprefix eco-mask-report-,$(ECO_KITS)): eco-mask-report-%:
-	@for variant in base eco; do for corner in slow fast; do \
+	@for variant in $(ECO_VARIANTS); do for corner in slow fast; do \
 	  rm -f $(call eco_dir,$*)/mask_$${variant}_$$corner.txt; \
 	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk \
 	    WORK_HOME=$(CURDIR)/$(call flow_dir,$*) FLOW_VARIANT=$$variant $(call flow_tool_args,$*) \
@@ -181,6 +211,22 @@ $(addprefix eco-scan-links-,$(ECO_KITS)): eco-scan-links-%:
 	  test -s $$report || { echo "eco-scan-links: no report in $$mode at $$corner"; exit 1; }; \
 	  echo "$$mode $$corner"; column -t -s "$$(printf '\t')" $$report; \
 	done; done
+
+# the worst setup path into ECO_PATH_TO at the slow corner in each flow variant of
+# ECO_VARIANTS, split into clock and data, such as the IHP EVENT_COUNT counter's
+ECO_PATH_TO ?= u_regs.event_count*
+ECO_VARIANTS ?= base eco
+.PHONY: $(addprefix eco-path-,$(ECO_KITS))
+$(addprefix eco-path-,$(ECO_KITS)): eco-path-%:
+	@for variant in $(ECO_VARIANTS); do \
+	  report=$(call eco_dir,$*)/path_$$variant.txt; rm -f $$report; \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk \
+	    WORK_HOME=$(CURDIR)/$(call flow_dir,$*) FLOW_VARIANT=$$variant $(call flow_tool_args,$*) \
+	    "SCAN_KEEP=$(scan_keep)" CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/eco/report_path.tcl \
+	    RUN_LOG_NAME_STEM=eco_path "ECO_PATH_TO=$(ECO_PATH_TO)" REPORT_FILE=$(CURDIR)/$$report > /dev/null; \
+	  test -s $$report || { echo "eco-path: no report of $$variant"; exit 1; }; \
+	  echo "== $$variant"; cat $$report; \
+	done
 
 # The same figures of an earlier ECO layout of this release, given as ECO_EARLIER (a
 # final DEF), such as release 1.1's, to set beside the current one.

@@ -10,7 +10,7 @@ read_sdc $::env(PUM_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 if {$::env(ECO_PARASITICS) eq "extract"} {
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+  read_spef [expr {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne "" ? $::env(ECO_SPEF) : "$::env(RESULTS_DIR)/6_final.spef"}]
 } else {
   estimate_parasitics -placement
 }
