@@ -122,3 +122,38 @@ The plan of release 1.1, the phi-column mask as a functional ECO on both release
      - minor
      - Every hand-off view is written from the ECO database and compared with sign-off as in release 1.0.
      - ``make views-compare-KIT`` on the views of the ECO layouts, run by ``make signoff-own-eco`` (``runs/release_1_1.rst``).
+
+Release 1.1.1
+-------------
+
+Release 1.1 left the IHP ECO level open on its goal of added cells and added about a tenth to the wire of both builds. The plan of release 1.1.1 redoes the ECO's placement and the mask flops' clocking (Almere-PUM specification, section Engineering change). Rows P1 to P4 are the faults found in that plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The plan blamed placement alone for the IHP count. Of the 159 repair cells of release 1.1, 86 are fanout buffers set by sink counts (each mask net has 11 sinks against the library's fanout limit of 8), and new clock buffers count as added cells too. The floor is then about 1,079, which leaves about 30 cells for setup and hold buffers against the 74 setup buffers of release 1.1. The record's own counts also disagreed (86 + 74 against 159 repair cells, 24 against 32 tie cells).
+     - serious
+     - Added cells are counted by class before the rebuild. The new flops' reset pins share tie cells within the fanout limit. The goal is unchanged.
+     - ``flow/eco/count_added.py`` (``make eco-record-KIT``, and ``make eco-earlier-KIT`` for an earlier layout), with the count of both releases by class in ``runs/eco_1_1_1.rst``. The ``cells_added`` goal in the sign-off run of each ECO level.
+   * - P2
+     - New leaf buffers hung from any trunk net with spare load can clock the mask flops about 0.5 ns early at the slow corner, as the early leaf of release 1.1 did. The chain's exit link from the last mask flop would then miss hold in shift mode at the fast corner, and the mask paths into the input registers would lose the same. Rerouting the driving net moves every released leaf below it, the output registers among them.
+     - serious
+     - New leaves hang at the depth of the register file's own leaves, from nets that drive leaves of its write logic, and are kept only within the spread of the register file's leaf arrivals at both corners.
+     - The leaf check at the end of ``make eco-KIT``, which stops the stage on a new leaf outside the spread. ``make eco-leaves-KIT`` (arrival of every new leaf and of every released leaf below the driving nets, release 1.0 and ECO, slow and fast) and ``make eco-scan-links-KIT`` (setup and hold of every scan link of the mask flops in both modes at both corners), recorded in ``runs/eco_1_1_1.rst``. Sign-off's clock and slack checks and port skew.
+   * - P3
+     - Each masking gate started at the mean place of its net's other cells, its eight sibling gates among them, so the gates of a column drifted together away from their registers, and the strip along the notch gained far less area than the 288 gates hold. Incremental global placement would push them further out of the full strip.
+     - minor
+     - Each gate starts on its input register and stays there through global placement, so that only legalization moves it.
+     - ``flow/eco/compare_layouts.py`` with the ECO's edits (``make eco-record-KIT``): each gate's distance from its register and the strip's growth against the gates' area, in ``runs/eco_1_1_1.rst``.
+   * - P4
+     - The generator of the ``[frozen]`` exceptions listed only removed cells and the mask flops, and its reason said that no clock cell changes. New clock buffers would fail the ``clock_tree`` check, and a wildcard wide enough for the tree builder's names would also excuse released clock buffers.
+     - minor
+     - New clock buffers get their own name prefix, ``eco_clock_``. The generator lists exactly those by name, and the reason says what was added.
+     - ``flow/eco/frozen_except.py`` (``make eco-frozen-KIT``) and the ``[frozen]`` check of each ECO level in sign-off.

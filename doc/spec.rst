@@ -387,6 +387,14 @@ The ECO is a scripted stage on the final database of each build, in this order:
 
 The 32 mask flops sit beside the register file on its own clock leaves, so the clock tree changes by its added sinks alone, and the 32 mask nets carry the mask to the notch's inner edges in a full cycle. The masking gates are added along those edges, where the input registers sit, so the placement must find free sites there without moving a released cell.
 
+Release 1.1.1 redoes steps 3 and 4 with the same function, patches and goals:
+
+* The new cells are placed by incremental global placement and legalized, with every released cell locked. Each masking gate starts on its input register and stays there through global placement, so that only legalization moves it.
+* The 32 mask flops are fenced as one group beside the register file's write logic (the request's write data and address registers), in a square around their center that holds four times the flops' area in free rows.
+* The flops take the spare load of the write logic's own leaves if it is enough for all 32. Otherwise they hang on new leaf buffers named ``eco_clock_leaf_N``, each driven by a net of the tree that drives a leaf of the write logic, the net with the most write-logic registers first, within the library's fanout limit. A new leaf buffer copies the widest leaf buffer of its driving net and sits beside the buffer that drives that net. The stage fails if the clock of a new leaf arrives outside the spread of the register file's leaves at the slow or the fast corner.
+* The new flops' constant pins share tie cells within the fanout limit, each at the center of its flops.
+* The mask flops join the scan chain at the link between two register-file flops nearest the group, one leaf after another.
+
 .. list-table::
    :header-rows: 1
    :widths: 70 30
@@ -408,9 +416,9 @@ The 32 mask flops sit beside the register file on its own clock leaves, so the c
    * - released cells of the read multiplexer, replaced when its cone is taken whole
      - up to about 300, for a total of about 820
 
-The estimate raises the L's utilization by one to two points. The counts of the ECO runs, with the cells added and removed by class, are recorded in ``runs/eco_1_1.rst``.
+The estimate raises the L's utilization by one to two points. The counts of the ECO runs, with the cells added and removed by class, are recorded in ``runs/eco_1_1.rst`` and, for release 1.1.1, in ``runs/eco_1_1_1.rst``.
 
-Each build's ECO has its own sign-off level, ``pum_asap7_eco`` and ``pum_sg13g2_eco``, with the specification's limits of the released level (``signoff/pum_asap7.toml`` and ``signoff/pum_sg13g2.toml`` stay the released levels). Each has a ``[frozen]`` table against the release's final database, which keeps the ports, the pins, the pin order and the outline, the placement with the replaced cells of step 2 as exceptions, and the clock tree with the added flops as exceptions, each with its reason. Its own goals are ``cells_moved`` at 0 and ``cells_added`` within the count of the copied cones plus a stated allowance for repair buffers. Every check of the release applies to the ECO layouts, and the project's own checks run on them as well.
+Each build's ECO has its own sign-off level, ``pum_asap7_eco`` and ``pum_sg13g2_eco``, with the specification's limits of the released level (``signoff/pum_asap7.toml`` and ``signoff/pum_sg13g2.toml`` stay the released levels). Each has a ``[frozen]`` table against the release's final database, which keeps the ports, the pins, the pin order and the outline, the placement with the replaced cells of step 2 as exceptions, and the clock tree with the added flops and, from release 1.1.1, the new leaf buffers by name as exceptions, each with its reason. Its own goals are ``cells_moved`` at 0 and ``cells_added`` within the count of the copied cones plus a stated allowance for repair buffers. Every check of the release applies to the ECO layouts, and the project's own checks run on them as well.
 
 Verification
 ~~~~~~~~~~~~
