@@ -246,11 +246,11 @@ $(addprefix eco-check-fault-,$(ECO_KITS)): eco-check-fault-%:
 	  echo "eco-check-fault-$* FAIL: the check passed on a moved register"; exit 1; fi
 	@echo "eco-check-fault-$* PASS: the check failed on a moved register"
 
-# the hand-off set of release 1.1: the views of the ECO layouts, which make signoff-own-eco
+# the hand-off set of release 1.1.1: the views of the ECO layouts, which make signoff-own-eco
 # writes, the pin orders, and the patched model with its vectors
 .PHONY: handoff-manifest-eco
 handoff-manifest-eco:
 	@$(MAKE) --no-print-directory handoff-manifest \
 	  HANDOFF_VIEWS="$(foreach kit,$(ECO_KITS),build/views/pum_$(kit)_eco)" \
-	  HANDOFF_MANIFEST=build/views/handoff_manifest_1_1.txt \
+	  HANDOFF_MANIFEST=build/views/handoff_manifest_1_1_1.txt \
 	  "HANDOFF_FILES=doc/pins/*.csv $(ECO_SOURCE)/model/*.py $(ECO_SOURCE)/model/README.rst $(ECO_SOURCE)/tests/cases/*.hex"

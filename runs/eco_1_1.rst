@@ -13,6 +13,13 @@ leaves and mask paths come from ``make eco-record-KIT`` on the working build of 
 layouts: its ECO DEF files have the same SHA-256 as the recorded run's (ASAP7
 151c64cf02bc, IHP c7092cb59598), and the release DEF files are those of release 1.0.
 
+The leaf arrivals of the section Mask flops on the clock leaves and the slacks of mask
+paths and input-register paths in the tables below came from ``make eco-leaves-KIT`` and
+``make eco-mask-report-KIT`` as they stood then, which timed the layouts after an
+extraction that annotated no net. Those figures hold no wire delay and are superseded by
+the figures of both releases with the final layouts' parasitics in ``runs/eco_1_1_1.rst``.
+The sign-off figures of this record are not affected.
+
 The stage
 ---------
 
