@@ -10,7 +10,7 @@ import sys
 from pathlib import Path
 
 
-def load(report, count, compare, masks):
+def load(report, count, compare, mask_slow, mask_fast):
     data = json.loads(Path(report).read_text())
     if data.get("verdict") is None or "figures" not in data:
         sys.exit(f"compare_releases: {report} holds no verdict or figures")
@@ -22,7 +22,7 @@ def load(report, count, compare, masks):
     if "total added" not in classes:
         sys.exit(f"compare_releases: {count} holds no total")
     slacks = {}
-    for corner, path in zip(("slow", "fast"), masks):
+    for corner, path in (("slow", mask_slow), ("fast", mask_fast)):
         for line in Path(path).read_text().splitlines():
             words = line.split()
             slacks[(words[0], corner)] = float(words[1])
