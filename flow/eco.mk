@@ -125,7 +125,8 @@ $(addprefix eco-cones-,$(ECO_KITS)): eco-cones-%: eco-synth-% final-%
 
 # The stage runs again when the release's layout, the edits or a script of the stage change.
 $(call eco_dir,%)/eco.sha256: eco-cones-%
-	@{ sha256sum $(call flow_results,$*)/6_final.def $(call eco_dir,$*)/cones/edits.tcl flow/eco/*.tcl \
+	@{ sha256sum $(call flow_results,$*)/6_final.def $(call eco_dir,$*)/cones/edits.tcl \
+	    $(addprefix flow/eco/,edit.tcl repair.tcl route.tcl check_release.tcl report_leaves.tcl) \
 	    flow/$*/config.mk flow/global_route.tcl constraints/func.sdc; } > $@.new
 	@if cmp -s $@.new $@ && test -s $(call eco_results,$*)/6_final.gds; then rm $@.new; else \
 	  rm -rf $(call eco_results,$*) $(call eco_logs,$*) && mkdir -p $(call eco_results,$*) && \

@@ -273,7 +273,6 @@ puts $report "cells_removed [llength $removed]"
 
 write_db $::env(RESULTS_DIR)/eco_1_cones.odb
 
-
 # placement of the new cells
 # Every released cell is locked, so that the placer and the legalizer move only new cells.
 remove_fillers
@@ -426,8 +425,8 @@ write_db $::env(RESULTS_DIR)/eco_2_global.odb
 # The flops take the spare load of the write logic's leaves near the group if it is enough
 # for all of them. Else they hang on new leaf buffers driven by the nets that drive the
 # write logic's leaves, the net with the most write-logic registers first.
-# A leaf holds at most as many sinks as the fullest leaf of the tree, and on IHP no more than
-# the library's fanout limit (ECO_MAX_FANOUT), which bounds the driving nets too.
+# A leaf holds at most as many sinks as the fullest leaf below those driving nets, and on IHP
+# no more than the library's fanout limit (ECO_MAX_FANOUT), which bounds the driving nets too.
 proc net_driver {net} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
