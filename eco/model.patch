@@ -1,3 +1,26 @@
+--- a/model/README.rst
++++ b/model/README.rst
+@@ -10,6 +10,8 @@
+      - content
+    * - ``median``, ``smooth``, ``pileup``, ``subtract``
+      - arithmetic of the number formats
++   * - ``mask_towers``
++     - the towers of a ring with every column whose ``PHI_MASK`` bit is set taken as 0
+    * - ``ring_output``
+      - density and subtracted towers of one ring, from its towers, weight, neighbor medians and link bits
+    * - ``bitonic_levels``, ``network_median``
+@@ -23,8 +25,10 @@
+ 
+ A beat given to ``step(n)`` comes out of ``step(n + 14)``, and the ``reset`` argument is the synchronized core reset at that edge.
+ 
++``PHI_MASK`` (0x010) is a register of ``Registers`` with reset value 0, and bit ``i`` masks tower ``i`` of every ring. ``PumStream`` applies the mask that the register holds at a beat's edge as the beat enters the input register, so a masked tower is ranked as 0 (with 16 bins its pair sum counts it as 0), its copy in the delay line is 0, its output tower is 0 and never 511, and it is not counted in ``SATURATION_COUNT``. ``ring_output`` takes the mask as ``phi_mask`` and expects the neighbor medians of the masked neighbors. With the mask at 0 every result is that of release 1.0.
++
+ The tests run from the top of the checkout::
+ 
+    python3 -m pytest model/
+ 
+-``make_cases.py`` writes the vector files of ``tests/cases/`` and, with ``--check``, compares them with the files instead. The tests fail when a committed file differs from what the model gives. The layout of the files is given in the Almere-PUM interface, section Test vectors.
++``make_cases.py`` writes the vector files of ``tests/cases/``, the ``masked_*.hex`` files among them, and, with ``--check``, compares them with the files instead. The tests fail when a committed file differs from what the model gives. The layout of the files is given in the Almere-PUM interface, section Test vectors.
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -125,11 +125,38 @@
