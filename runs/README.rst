@@ -249,3 +249,53 @@ named in the last column gives the commands, the report lines and what the run c
      - 0
      - 627,095
      - eco_1_1.rst
+   * - ECO with the masking gates free in global placement, ASAP7 and IHP
+     - working build before f464840
+     - placement (``eco_3_place``)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     -
+     - eco_1_1_1.rst
+   * - ECO leaf buffers and places, IHP, six variants
+     - working build before f464840
+     - routed (flow variant ``try``)
+     - +0.646 to +0.648
+     - 0
+     - +0.047
+     - not read
+     - not run
+     -
+     - eco_1_1_1.rst
+   * - ECO sign-off with ``sg13g2_buf_8`` on every new leaf, IHP, stopped
+     - working build before f464840
+     - GDS, sign-off stopped after 11 checks had passed
+     - +0.644 (flow)
+     - 0
+     - +0.047 (flow)
+     - not read
+     - not run
+     -
+     - eco_1_1_1.rst
+   * - ECO sign-off of release 1.1.1, ASAP7 ECO, working build
+     - f464840
+     - GDS, SIGNOFF FAIL (record only)
+     - +0.076
+     - 0
+     - +0.0095
+     - not read
+     - 0
+     - 3,943
+     - eco_1_1_1.rst
+   * - ECO sign-off of release 1.1.1, IHP ECO, working build
+     - f464840
+     - GDS, SIGNOFF FAIL (record, and the pending row of a goal now met)
+     - +0.636
+     - 0
+     - +0.034
+     - not read
+     - 0
+     - 626,567
+     - eco_1_1_1.rst

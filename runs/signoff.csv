@@ -20,19 +20,19 @@ pum_asap7_eco,bench_cycles_per_ring,1
 pum_asap7_eco,bench_latency_cycles,14
 pum_asap7_eco,bench_sustained_from_ns,2870.5
 pum_asap7_eco,bench_sustained_to_ns,5002.5
-pum_asap7_eco,cell_area_um2,3941.88
+pum_asap7_eco,cell_area_um2,3943.39
 pum_asap7_eco,core_area_um2,9553.11
 pum_asap7_eco,die_area_um2,9765.39
 pum_asap7_eco,excepted_endpoints,1502
 pum_asap7_eco,exceptions,18
-pum_asap7_eco,hold_slack_ns,0.009561
+pum_asap7_eco,hold_slack_ns,0.00951
 pum_asap7_eco,max_delays_ns,16
 pum_asap7_eco,period_ns,1
-pum_asap7_eco,power_mw,13.3662
-pum_asap7_eco,setup_slack_ns,0.075688
+pum_asap7_eco,power_mw,13.332
+pum_asap7_eco,setup_slack_ns,0.075686
 pum_asap7_eco,synth_cells,22267
 pum_asap7_eco,timed_endpoints,26851
-pum_asap7_eco,wire_length_um,128655
+pum_asap7_eco,wire_length_um,121660
 pum_sg13g2,bench_cycles_per_ring,1
 pum_sg13g2,bench_latency_cycles,14
 pum_sg13g2,bench_sustained_from_ns,13569.1
@@ -54,16 +54,16 @@ pum_sg13g2_eco,bench_cycles_per_ring,1
 pum_sg13g2_eco,bench_latency_cycles,14
 pum_sg13g2_eco,bench_sustained_from_ns,13569.1
 pum_sg13g2_eco,bench_sustained_to_ns,26177.3
-pum_sg13g2_eco,cell_area_um2,627095
+pum_sg13g2_eco,cell_area_um2,626567
 pum_sg13g2_eco,core_area_um2,1.44476e+06
 pum_sg13g2_eco,die_area_um2,1.46313e+06
 pum_sg13g2_eco,excepted_endpoints,1500
 pum_sg13g2_eco,exceptions,18
-pum_sg13g2_eco,hold_slack_ns,0.036058
+pum_sg13g2_eco,hold_slack_ns,0.033779
 pum_sg13g2_eco,max_delays_ns,66
 pum_sg13g2_eco,period_ns,6
-pum_sg13g2_eco,power_mw,79.708
-pum_sg13g2_eco,setup_slack_ns,0.567096
+pum_sg13g2_eco,power_mw,79.3968
+pum_sg13g2_eco,setup_slack_ns,0.63558
 pum_sg13g2_eco,synth_cells,23465
 pum_sg13g2_eco,timed_endpoints,26850
-pum_sg13g2_eco,wire_length_um,1.72013e+06
+pum_sg13g2_eco,wire_length_um,1.61576e+06
