@@ -1,8 +1,8 @@
 Release 1.1.1
 =============
 
-Release 1.1.1 is commit RELEASE_COMMIT. Its ECO layouts replace those of release 1.1; the
-layouts of release 1.0 are unchanged. ``runs/eco_1_1_1.rst`` gives what changed and why.
+The ECO layouts of release 1.1.1 replace those of release 1.1; the layouts of release 1.0
+are unchanged. ``runs/eco_1_1_1.rst`` gives what changed and why.
 
 Recorded run
 ------------
@@ -72,5 +72,3 @@ The final DEF files of the run, SHA-256:
 closer than the rule on IHP, a latency of 14 cycles in both builds, the hand-off views with
 the notch check, and the models against sign-off (120 rows a build, no arc more optimistic
 than sign-off).
-
-RELEASE_RUN
