@@ -197,6 +197,46 @@ of the released leaves below each driving net, in release 1.0 and after the ECO.
      -
      -
 
+Each leaf, with the earliest and latest arrival at its registers; the released leaves are
+those below the driving nets (``clknet_leaf_2`` on ASAP7, ``clknet_3_0__f`` and the west
+arm's ``clknet_2_4__f`` on IHP):
+
+ASAP7, ps:
+
+::
+
+    leaf                                       kind                  slow 1.0          slow 1.1.1            fast 1.0          fast 1.1.1
+    register file                              spread             225.6-242.9         228.1-243.5         129.4-143.4         130.2-143.7
+    clknet_leaf_23                             released           226.9-228.4         230.1-231.6         130.3-131.9         132.6-134.3
+    clknet_leaf_24                             released           226.2-228.1         229.6-231.6         129.7-131.9         132.1-134.3
+    clknet_leaf_25                             released           226.2-227.2         229.2-230.2         129.7-130.9         132.0-133.1
+    clknet_leaf_26                             released           228.0-229.1         231.1-232.2         130.7-131.9         133.0-134.2
+    clknet_leaf_27                             released           225.6-226.7         228.4-229.6         129.4-130.7         131.3-132.7
+    clknet_leaf_28                             released           228.4-230.1         231.4-233.2         132.0-134.0         133.9-135.9
+    eco_clock_leaf_1_net                       new                          -         231.7-234.7                   -         132.2-135.3
+    eco_clock_leaf_2_net                       new                          -         231.6-233.2                   -         132.6-134.1
+
+IHP, ns:
+
+::
+
+    leaf                                       kind                  slow 1.0          slow 1.1.1            fast 1.0          fast 1.1.1
+    register file                              spread           1.3735-1.4382       1.3889-1.4835       0.5894-0.6152       0.5961-0.6337
+    clknet_leaf_26 (west arm)                  released         1.3817-1.3820       1.3954-1.3957       0.5927-0.5930       0.5990-0.5994
+    clknet_leaf_27 (west arm)                  released         1.3923-1.3925       1.4061-1.4062       0.5973-0.5975       0.6037-0.6039
+    clknet_leaf_28 (west arm)                  released                1.3752       1.3889-1.3890              0.5898       0.5960-0.5961
+    clknet_leaf_29 (west arm)                  released         1.3816-1.3818       1.3953-1.3955       0.5930-0.5932       0.5993-0.5995
+    clknet_leaf_30 (west arm)                  released         1.3845-1.3847       1.3982-1.3984       0.5943-0.5944       0.6005-0.6007
+    clknet_leaf_4                              released         1.4217-1.4220       1.4664-1.4668       0.6083-0.6087       0.6265-0.6269
+    clknet_leaf_5                              released         1.4196-1.4198       1.4643-1.4645       0.6072-0.6075       0.6254-0.6257
+    clknet_leaf_6                              released         1.3841-1.3848       1.4294-1.4302       0.5915-0.5923       0.6101-0.6110
+    clknet_leaf_7                              released         1.4249-1.4250       1.4693-1.4694       0.6097-0.6099       0.6278-0.6280
+    clknet_leaf_8                              released         1.4378-1.4382       1.4832-1.4835       0.6149-0.6152       0.6334-0.6337
+    eco_clock_leaf_4_net                       new                          -       1.4379-1.4396                   -       0.6173-0.6191
+    eco_clock_leaf_1_net                       new                          -       1.4268-1.4274                   -       0.6092-0.6098
+    eco_clock_leaf_2_net                       new                          -       1.4232-1.4240                   -       0.6072-0.6080
+    eco_clock_leaf_3_net                       new                          -       1.4193-1.4198                   -       0.6055-0.6059
+
 Every new leaf lies within the spread at both corners, which the stage checks on its final
 layout. The three IHP leaves on ``clknet_3_0__f`` load that net, and its five released
 leaves, which clock most of the write logic, arrive 44 to 45 ps later at the slow corner
