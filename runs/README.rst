@@ -299,3 +299,43 @@ named in the last column gives the commands, the report lines and what the run c
      - 0
      - 626,567
      - eco_1_1_1.rst
+   * - DRC draws 2 to 13, ASAP7 ECO of release 1.1.1, ``--only drc --seed N``
+     - layout of f464840
+     - GDS
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 in each
+     - not read
+     - eco_1_1_1.rst
+   * - recorded sign-off of release 1.1.1, ASAP7 ECO
+     - 97d00b1
+     - GDS, SIGNOFF PASS
+     - +0.076
+     - 0
+     - +0.0095
+     - not read
+     - 0
+     - 3,943
+     - release_1_1_1.rst
+   * - recorded sign-off of release 1.1.1, IHP ECO
+     - 97d00b1
+     - GDS, SIGNOFF PASS
+     - +0.636
+     - 0
+     - +0.034
+     - not read
+     - 0
+     - 626,567
+     - release_1_1_1.rst
+   * - release run of 1.1.1, four levels with the release bars
+     - 7ed9b6b
+     - GDS, SIGNOFF PASS on all four
+     - +0.076 / +0.636 (ECO levels)
+     - 0
+     - +0.0095 / +0.034 (ECO levels)
+     - not read
+     - 0
+     - 3,943 / 626,567 (ECO levels)
+     - release_1_1_1.rst

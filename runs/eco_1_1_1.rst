@@ -11,7 +11,8 @@ recorded run (``runs/eco_1_1.rst``) and from ``make eco-earlier-KIT`` and
 working build as the flow variant ``eco11`` (DEF SHA-256 151c64cf02bc on ASAP7 and
 c7092cb59598 on IHP, those of release 1.1's record). The figures of release 1.1.1 come
 from ``make eco-record-KIT`` and from sign-off runs of the ECO levels on the working build
-at commit f464840 (ECO DEF SHA-256 0a0b504c5b95 on ASAP7 and 165bc18334df on IHP), unless
+at commit f464840, and the sign-off figures of the table from the recorded run of release
+1.1.1 (ECO DEF SHA-256 0a0b504c5b95 on ASAP7 and 165bc18334df on IHP), unless
 a paragraph names the recorded run.
 
 Added cells by class
@@ -276,7 +277,9 @@ IHP the goal check, which asked that the pending row for ``cells_added`` be remo
 nothing failed under it any more. The row was removed (commit b4e2e21). The ``[frozen]``
 check allowed 440 (IHP) and 287 (ASAP7) placement changes, the removed cells, and 36 and 34
 clock-tree changes, the mask flops and the new leaf buffers named in
-``signoff/pum_KIT_eco.frozen.toml``.
+``signoff/pum_KIT_eco.frozen.toml``. The recorded run (commit 97d00b1) and the release run
+with the release bars (commit 7ed9b6b) gave SIGNOFF PASS on both ECO levels, with the same
+final DEF files (``runs/release_1_1_1.rst``).
 
 Before and after
 ----------------
