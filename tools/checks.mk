@@ -7,7 +7,7 @@ CHECKS_POPPY = poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_TH
 checks_verdict = grep -q -E '^$(2) (PASS|FAIL)' $(1) \
   || { tail -20 $(1); echo "$(2) FAIL: no verdict in $(1)"; exit 1; }
 
-.PHONY: xcheck xcheck-eco gating-check-eco xcheck-fault scan-sim-asap7 scan-sim-sg13g2 \
+.PHONY: xcheck xcheck-fault scan-sim-asap7 scan-sim-sg13g2 \
   scan-sim-fault-asap7 scan-sim-fault-sg13g2 gating-check gating-check-fault
 
 # four-state reset check
@@ -36,13 +36,6 @@ endef
 
 xcheck:
 	@$(call xcheck_runs,rtl/files.f,$(CHECKS_DIR)/xcheck)
-
-# the same runs on the patched RTL and bench of release 1.1
-eco_files = mkdir -p $(1) && sed 's:^rtl/:$(ECO_SOURCE)/rtl/:' $(ECO_SOURCE)/rtl/files.f > $(1)/files.f
-
-xcheck-eco: eco-source
-	@$(call eco_files,$(CHECKS_DIR)/xcheck_eco)
-	@$(call xcheck_runs,$(CHECKS_DIR)/xcheck_eco/files.f,$(CHECKS_DIR)/xcheck_eco,$(ECO_SOURCE)/tb)
 
 # the same runs on a copy of the RTL in which tower_out_valid has lost its reset
 xcheck-fault:
@@ -77,10 +70,6 @@ endef
 
 gating-check:
 	@$(call gating_runs,rtl/files.f,$(CHECKS_DIR)/gating)
-
-gating-check-eco: eco-source
-	@$(call eco_files,$(CHECKS_DIR)/gating_eco)
-	@$(call gating_runs,$(CHECKS_DIR)/gating_eco/files.f,$(CHECKS_DIR)/gating_eco,$(ECO_SOURCE)/tb)
 
 # the same runs on a copy of the RTL whose clock gates are held open
 gating-check-fault:

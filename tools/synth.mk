@@ -66,20 +66,3 @@ build/eq/pum_%/verdict.txt: build/eq/pum_%/inputs.sha256
 	grep -h 'Verdict:' $(@D)/run/eqcheck.out > $@
 
 synth-inputs:
-
-# the patched RTL of release 1.1, by the release's script in the patched copy
-.PHONY: $(addprefix eco-synth-,$(SYNTH_KITS))
-$(addprefix eco-synth-,$(SYNTH_KITS)): eco-synth-%: build/eco/pum_%/synth/almere_pum.v
-.PRECIOUS: build/eco/pum_%/synth/almere_pum.v build/eco/pum_%/synth/inputs.sha256
-
-build/eco/pum_%/synth/inputs.sha256: eco-source synth-inputs
-	@mkdir -p $(@D)
-	@{ gatesyn --version; echo "kit $*"; grep -E ' (rtl/|constraints/|tools/synth.tcl)' $(ECO_SOURCE)/patched.sha256; \
-	   sha256sum /opt/signoff/sdc.tcl $(SYNTH_VIEWS_$*); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-build/eco/pum_%/synth/almere_pum.v: build/eco/pum_%/synth/inputs.sha256
-	@rm -f $@
-	KIT=$* gatesyn --run-record $(@D)/run.json $(ECO_SOURCE)/tools/synth.tcl $* $(@D) > $(@D)/synth.log 2>&1 \
-	  || { grep -E '^(ERROR|Warning)' $(@D)/synth.log; rm -f $@; exit 1; }
-	@cat $(@D)/counts.txt

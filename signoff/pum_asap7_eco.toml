@@ -1,96 +1,0 @@
-include = ["signoff/pum_asap7_eco.limits.toml", "signoff/pum_asap7_eco.frozen.toml"]
-design = "designs/pum_asap7_eco.json"
-
-[files]
-synth = "build/eco/pum_asap7/synth/almere_pum.v"
-def = "build/pum_asap7/flow/results/asap7/almere_pum/eco/6_final.def"
-gds = "build/pum_asap7/flow/results/asap7/almere_pum/eco/6_final.gds"
-
-# Releases 1.1 and 1.1.1 are an ECO on the final layout of release 1.0, which keeps its
-# ports, pins, outline, placement and clock tree.
-[frozen]
-start = "build/pum_asap7/flow/results/asap7/almere_pum/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "placement: the released cells that the ECO removes are the read multiplexer and error decode of the register file, with their repair buffers, left without a load once the read data and error registers took their new cones (signoff/pum_asap7_eco.frozen.toml, generated from the ECO stage's list); clock_tree: the 32 mask flops and 2 new leaf buffers, named eco_clock_leaf_N and listed each by name, are added; each new buffer is driven by a net of the tree that drives a leaf of the register file's write logic, and no released clock cell changes"
-
-# The ECO moves no released cell, and adds the copied cones (762 cells, new registers
-# included, counted by the ECO stage) and at most 60 cells of repair and clock buffers:
-# buffers on the 32 mask nets, two leaf buffers and hold buffers on the new scan links.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 822
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-vars = { KIT = "asap7" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-vars = { KIT = "asap7" }
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# port budgets in scan shift, where the stream and the register interface are idle
-[[timing.port]]
-name = "tower_*"
-modes = ["shift"]
-input_pct = [0, 45]
-output_pct = [0, 45]
-
-[[timing.port]]
-name = "apb_*"
-modes = ["shift"]
-input_pct = [0, 45]
-output_pct = [0, 45]
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-input_pct = [0, 45]
-output_pct = [0, 45]
-
-# IR drop is judged from flip-chip bumps on a 25 um checkerboard, so that each rail's bumps
-# stand 50 um apart, with 16 um pads over the M9 straps. Each point is an M9 strap of the
-# bump's rail under its pad (flow/feed_points.py --bumps 25 --pad 16).
-[power]
-sources.VDD = [["M9", 9.345, 12.5], ["M9", 20.145, 12.5], ["M9", 30.945, 37.5], ["M9", 41.745, 37.5], ["M9", 63.345, 12.5], ["M9", 63.345, 62.5], ["M9", 84.945, 37.5], ["M9", 84.945, 87.5]]
-sources.VSS = [["M9", 14.745, 37.5], ["M9", 36.345, 12.5], ["M9", 57.945, 37.5], ["M9", 57.945, 87.5], ["M9", 68.745, 37.5], ["M9", 68.745, 87.5], ["M9", 79.545, 12.5], ["M9", 79.545, 62.5], ["M9", 90.345, 12.5], ["M9", 90.345, 62.5]]
-
-# clock domain crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn"]
-modes = ["func"]
-reason = "each reset pin enters its own domain through a two-flop synchronizer that times both edges"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode takes each reset pin past its synchronizer, so that scan controls the resets; the pins are held still while the chains shift"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_bridge.request", "u_regs.acknowledge", "u_regs.core_ready"]
-reason = "request, acknowledge and core-ready are levels of the four-phase handshake, each through a two-flop pum_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_bridge.request_write", "u_apb_bridge.request_address", "u_apb_bridge.request_write_data"]
-gated_by = ["u_regs.u_request_sync.stable_q"]
-reason = "the bridge holds the request fields from before the request rises until the acknowledge returns, and the register file captures them after the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.response_data", "u_regs.response_error"]
-gated_by = ["u_apb_bridge.u_acknowledge_sync.stable_q"]
-reason = "the register file holds read data and error while the acknowledge is high, and the bridge loads them after the synchronized acknowledge"
