@@ -3,7 +3,6 @@ include tools/flow.mk
 include tools/checks.mk
 include scripts/checks.mk
 include flow/views.mk
-include flow/eco.mk
 
 FLOW_KITS := asap7 sg13g2
 FLOW_PLATFORM_asap7 := asap7
@@ -36,7 +35,7 @@ flow_script = rm -f $(3); \
 check_floorplan = python3 scripts/check_floorplan.py --kit $(1) --def $(call flow_results,$(1))/$(2).def \
   --vars $(call flow_vars,$(1)) --netlist build/pum_$(1)/synth/almere_pum.v --scan-keep "$(scan_keep)"
 
-.PHONY: $(foreach step,cts route final clock-report picture-routed picture-eco,$(addprefix $(step)-,$(FLOW_KITS)))
+.PHONY: $(foreach step,cts route final clock-report picture-routed,$(addprefix $(step)-,$(FLOW_KITS)))
 .PHONY: $(addprefix place-,$(FLOW_KITS)) $(addprefix place-report-,$(FLOW_KITS)) \
   $(addprefix picture-,$(FLOW_KITS)) $(addprefix early-,$(FLOW_KITS)) ci-flow $(addprefix ci-flow-,$(FLOW_KITS))
 
@@ -113,15 +112,6 @@ $(addprefix picture-routed-,$(FLOW_KITS)): picture-routed-%:
 	  PICTURE_WIDTH=$(ROUTED_PICTURE_WIDTH) PICTURE_FILE=$(CURDIR)/doc/images/pum_$*_routed.png)
 	@ls -l doc/images/pum_$*_routed.png
 
-# the ECO layout of release 1.1, with the copied cones and the mask flops in their own colors
-$(addprefix picture-eco-,$(FLOW_KITS)): picture-eco-%:
-	@$(call flow_script,$*,flow/picture.tcl,doc/images/pum_$*_eco.png,\
-	  OPENROAD_EXE=$$(command -v openroad) QT_QPA_PLATFORM=offscreen \
-	  PICTURE_DEF=$(CURDIR)/$(call eco_results,$*)/6_final.def PICTURE_LAYERS=none \
-	  "PICTURE_UNITS=released . mask_flops ^u_regs.phi_mask copied_cones ^eco_ new_clock_buffers ^eco_clock_" \
-	  PICTURE_WIDTH=$(ROUTED_PICTURE_WIDTH) PICTURE_FILE=$(CURDIR)/doc/images/pum_$*_eco.png)
-	@ls -l doc/images/pum_$*_eco.png
-
 # Both builds through placement, failing on an unconstrained endpoint, a constraint that
 # matches nothing, an unconnected supply pin or an illegal macro. The flow goes on to the
 # legalized placement, a few seconds more, because only legal cells show that none lies in
@@ -148,44 +138,32 @@ $(addprefix early-,$(FLOW_KITS)): early-%:
 ci test:
 	python3 scripts/ci.py
 
-# Sign-off of the four levels: both released layouts and both ECO layouts. The levels of
-# each kit run one after the other and the two kits side by side, each run logging to
-# build/signoff/LEVEL.log; every level runs even when another fails. Then the project's own
-# checks. SIGNOFF_ARGS passes options such as --record.
+# Sign-off of both builds, side by side, each run logging to build/signoff/LEVEL.log; both
+# levels run even when one fails. Then the project's own checks. SIGNOFF_ARGS passes options
+# such as --record.
 SIGNOFF_OWN ?=
 SIGNOFF_ARGS ?=
-.PHONY: signoff signoff-own signoff-own-release signoff-own-eco
-signoff: $(addprefix final-,$(FLOW_KITS)) $(addprefix eco-,$(ECO_KITS))
+.PHONY: signoff signoff-own
+signoff: $(addprefix final-,$(FLOW_KITS))
 	@mkdir -p build/signoff
 	@for kit in $(FLOW_KITS); do \
-	  ( failed=0; \
-	    for level in pum_$$kit pum_$${kit}_eco; do \
-	      signoff run signoff/$$level.toml --out build/signoff/$$level -j $(FLOW_THREADS) $(SIGNOFF_ARGS) \
-	        > build/signoff/$$level.log 2>&1 || failed=1; \
-	    done; exit $$failed ) & \
+	  signoff run signoff/pum_$$kit.toml --out build/signoff/pum_$$kit -j $(FLOW_THREADS) $(SIGNOFF_ARGS) \
+	    > build/signoff/pum_$$kit.log 2>&1 & \
 	  jobs="$$jobs $$!"; \
 	done; \
 	failed=0; \
 	for job in $$jobs; do wait $$job || failed=1; done; \
-	for level in $(foreach kit,$(FLOW_KITS),pum_$(kit) pum_$(kit)_eco); do \
+	for level in $(foreach kit,$(FLOW_KITS),pum_$(kit)); do \
 	  echo "== $$level"; grep -E '^(FAIL|OPEN)|^SIGNOFF' build/signoff/$$level.log || echo "$$level: no verdict"; \
 	done; \
 	$(MAKE) --no-print-directory signoff-own || failed=1; \
-	exit $$failed
-
-# The own checks of both releases.
-signoff-own: $(SIGNOFF_OWN)
-	@failed=0; \
-	$(MAKE) --no-print-directory signoff-own-release || failed=1; \
-	$(MAKE) --no-print-directory signoff-own-eco || failed=1; \
-	if [ $$failed -ne 0 ]; then echo "signoff-own: a check failed"; fi; \
 	exit $$failed
 
 # The own checks take the RTL, for the resets and the clock gates, and the final layouts: the
 # scan shift through the final netlists, the Vt mix of the final ASAP7 layout, TopMetal2 of
 # the IHP GDS, equal latency from both reports, the hand-off views with the notch check, and
 # the views' port arcs against sign-off's.
-signoff-own-release:
+signoff-own: $(SIGNOFF_OWN)
 	@failed=0; \
 	$(MAKE) --no-print-directory xcheck || failed=1; \
 	$(MAKE) --no-print-directory gating-check || failed=1; \
@@ -197,23 +175,4 @@ signoff-own-release:
 	$(MAKE) --no-print-directory $(addprefix views-,$(FLOW_KITS)) || failed=1; \
 	$(foreach kit,$(FLOW_KITS),$(MAKE) --no-print-directory views-compare-$(kit) \
 	  VIEWS_SIGNOFF=build/signoff/pum_$(kit) || failed=1; ) \
-	exit $$failed
-
-# The same checks on release 1.1: the patched RTL and bench, and the ECO layouts. The scan
-# chains are traced in the ECO netlists, which the stitching log of the release no longer
-# describes, so their lengths are not compared with it.
-signoff-own-eco:
-	@failed=0; \
-	$(MAKE) --no-print-directory xcheck-eco || failed=1; \
-	$(MAKE) --no-print-directory gating-check-eco || failed=1; \
-	$(foreach kit,$(ECO_KITS),$(MAKE) --no-print-directory scan-sim-$(kit) SCAN_LOG=none \
-	  NETLIST=$(call eco_results,$(kit))/6_final.v CHECKS_DIR=build/checks/eco || failed=1; ) \
-	$(MAKE) --no-print-directory vt-mix DEF=$(call eco_results,asap7)/6_final.def || failed=1; \
-	$(MAKE) --no-print-directory tm2-spacing GDS=$(call eco_results,sg13g2)/6_final.gds || failed=1; \
-	$(MAKE) --no-print-directory latency-equal \
-	  LATENCY_REPORTS="$(foreach kit,$(ECO_KITS),build/signoff/pum_$(kit)_eco/report.json)" || failed=1; \
-	$(foreach kit,$(ECO_KITS),$(MAKE) --no-print-directory views-$(kit) VIEWS_DEF=$(call eco_results,$(kit))/6_final.def \
-	  VIEWS_DIR=build/views/pum_$(kit)_eco VIEWS_WORK=build/views/pum_$(kit)_eco/flow || failed=1; ) \
-	$(foreach kit,$(ECO_KITS),$(MAKE) --no-print-directory views-compare-$(kit) VIEWS_DIR=build/views/pum_$(kit)_eco \
-	  VIEWS_SIGNOFF=build/signoff/pum_$(kit)_eco || failed=1; ) \
 	exit $$failed

@@ -54,15 +54,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +pclk_ns=20.0",
+      "+test=workload +then=mask_workload +pclk_ns=20.0",
       "+test=framing +pclk_ns=20.0",
-      "+test=saturation +pclk_ns=20.0",
-      "+test=registers +pclk_ns=20.0",
+      "+test=saturation +then=mask_saturation +pclk_ns=20.0",
+      "+test=registers +then=mask_window +pclk_ns=20.0",
       "+test=weights +pclk_ns=20.0",
-      "+test=resets +pclk_ns=20.0",
+      "+test=resets +then=mask_resets +pclk_ns=20.0",
       "+test=reset_min +pclk_ns=20.0",
       "+test=test_mode +pclk_ns=20.0",
-      "+test=counters +pclk_ns=20.0",
+      "+test=counters +then=mask_all +pclk_ns=20.0",
       "+test=weights +seed=2 +pclk_ns=20.0",
       "+test=resets +seed=2 +pclk_ns=20.0",
       "+test=reset_min +seed=2 +pclk_ns=20.0"

@@ -125,11 +125,38 @@ def framing_beats(rng):
     return beats
 
 
-def run(beats, phi_bins, weights=None):
+def masked_beats(rng):
+    beats = []
+
+    # hot event, from a fifth to nearly all towers saturated
+    for ring in range(16):
+        share = 0.2 + 0.05 * ring
+        towers = [model.SATURATED if rng.random() < share else draw(rng, 300) for _ in range(model.TOWERS)]
+        beats.append((True, ring == 0, ring == 15, towers))
+    beats.append((False, False, False, None))
+
+    # ordinary event
+    for ring in range(8):
+        beats.append((True, ring == 0, ring == 7, workload_ring(rng, 30)))
+
+    # one-ring events, saturated and a ramp
+    beats.append((True, True, True, [model.SATURATED] * model.TOWERS))
+    beats.append((True, True, True, [15 * i for i in range(model.TOWERS)]))
+    return beats
+
+
+def phi_masks(rng):
+    # a dead link of eight columns, one tower of every pair, a drawn mask and every column
+    return [0x00FF0000, 0xAAAAAAAA, int(rng.random() * 2**32), model.WORD_MASK]
+
+
+def run(beats, phi_bins, weights=None, phi_mask=None):
     stream = model.PumStream(phi_bins)
     if weights is not None:
         for entry, weight in enumerate(weights):
             assert not stream.write(model.ADDRESS_AREA_WEIGHT + 4 * entry, weight)
+    if phi_mask is not None:
+        assert not stream.write(model.ADDRESS_PHI_MASK, phi_mask)
     outputs = []
     for valid, first, last, towers in beats + [(False, False, False, None)] * model.LATENCY:
         outputs.append(stream.step(valid, first, last, towers))
@@ -168,12 +195,17 @@ def build_cases():
     workload = workload_beats(rng)
     weights = weight_table(rng)
     framing = framing_beats(rng)
+    masked = masked_beats(rng)
+    masks = phi_masks(rng)
     events = len([b for b in workload if b[1]])
     cases = {
         "workload_in.hex": text(f"{events} back-to-back events of 40 rings, seed {SEED}", input_lines(workload)),
         "weighted_weights.hex": text(f"AREA_WEIGHT table for the weighted run, seed {SEED}",
                                      [f"{w:02x}" for w in weights]),
         "framing_in.hex": text(f"framing cases after a core reset, seed {SEED}", input_lines(framing)),
+        "masked_in.hex": text(f"events with saturated towers for the PHI_MASK runs, seed {SEED}", input_lines(masked)),
+        "masked_masks.hex": text(f"PHI_MASK of each part of masked_out_*.hex and masked_counts.hex, seed {SEED}",
+                                 [f"{m:08x}" for m in masks]),
     }
     for phi_bins in model.PHI_BINS_LEGAL:
         outputs, counts = run(workload, phi_bins)
@@ -190,6 +222,18 @@ def build_cases():
             f"expected outputs of framing_in.hex, reset weights, PHI_BINS {phi_bins}", output_lines(outputs))
         cases["framing_counts.hex"] = text(
             "EVENT_COUNT, SATURATION_COUNT and FRAME_ERRORS after framing_in.hex", [f"{c:08x}" for c in counts])
+        lines = []
+        count_lines = []
+        for mask in masks:
+            outputs, counts = run(masked, phi_bins, phi_mask=mask)
+            lines += output_lines(outputs)
+            count_lines += [f"{c:08x}" for c in counts]
+        cases[f"masked_out_{phi_bins}.hex"] = text(
+            f"expected outputs of masked_in.hex with each mask of masked_masks.hex in turn, reset weights, PHI_BINS {phi_bins}",
+            lines)
+        cases["masked_counts.hex"] = text(
+            "EVENT_COUNT, SATURATION_COUNT and FRAME_ERRORS after masked_in.hex with each mask of masked_masks.hex in turn",
+            count_lines)
     return cases
 
 

@@ -9,18 +9,25 @@ WEIGHT_ENTRIES = 40
 WEIGHT_RESET = 0x80
 RING_COUNT_RESET = 40
 RING_COUNT_MAX = 40
+PHI_MASK_RESET = 0
 WORD_MASK = 0xFFFFFFFF
 
 ADDRESS_RING_COUNT = 0x000
 ADDRESS_EVENT_COUNT = 0x004
 ADDRESS_SATURATION_COUNT = 0x008
 ADDRESS_FRAME_ERRORS = 0x00C
+ADDRESS_PHI_MASK = 0x010
 ADDRESS_AREA_WEIGHT = 0x100
 
 PHI_BINS_LEGAL = (32, 16)
 
 
 # ring arithmetic
+
+def mask_towers(towers, phi_mask):
+    """Towers of a ring with every column whose PHI_MASK bit is set taken as 0."""
+    return tuple(0 if phi_mask >> i & 1 else t for i, t in enumerate(towers))
+
 
 def median(towers, phi_bins=32):
     if phi_bins == 32:
@@ -44,12 +51,14 @@ def subtract(towers, amount):
     return tuple(t if t == SATURATED else max(t - amount, 0) for t in towers)
 
 
-def ring_output(towers, weight, previous_median, next_median, link, next_link, phi_bins=32):
+def ring_output(towers, weight, previous_median, next_median, link, next_link, phi_bins=32, phi_mask=0):
     """Density and subtracted towers of one ring.
 
     A neighbor median is used only when its link bit is set: link is the
     ring's own link bit and next_link that of the ring in the following cycle.
+    The neighbor medians are those of the neighbors' masked towers.
     """
+    towers = mask_towers(towers, phi_mask)
     own = median(towers, phi_bins)
     previous = previous_median if link else own
     following = next_median if next_link else own
@@ -130,6 +139,7 @@ class Registers:
 
     def reset(self):
         self.ring_count = RING_COUNT_RESET
+        self.phi_mask = PHI_MASK_RESET
         self.weights = [WEIGHT_RESET] * WEIGHT_ENTRIES
         self.event_count = 0
         self.saturation_count = 0
@@ -151,6 +161,7 @@ class Registers:
             ADDRESS_EVENT_COUNT: self.event_count,
             ADDRESS_SATURATION_COUNT: self.saturation_count,
             ADDRESS_FRAME_ERRORS: self.frame_errors,
+            ADDRESS_PHI_MASK: self.phi_mask,
         }
         if address in values:
             return values[address], False
@@ -165,6 +176,9 @@ class Registers:
             return False
         if address == ADDRESS_RING_COUNT and 1 <= data <= RING_COUNT_MAX:
             self.ring_count = data
+            return False
+        if address == ADDRESS_PHI_MASK:
+            self.phi_mask = data
             return False
         return True
 
@@ -201,8 +215,10 @@ class PumStream:
     result is what a receiver samples at the same edge, so a beat given to
     step(n) comes out of step(n + LATENCY). read() and write() act between two
     edges: a read returns the values held after the previous edge, and a write
-    is used from the next edge on. The framer works at edge 1 of a beat and the
-    counters add the beat at edge 2.
+    is used from the next edge on. The input register takes the masked towers
+    of a beat with PHI_MASK as it stands at that edge, so a ring that is
+    sampled after a PHI_MASK write uses the new mask in every later stage. The
+    framer works at edge 1 of a beat and the counters add the beat at edge 2.
     """
 
     def __init__(self, phi_bins=32):
@@ -330,7 +346,7 @@ class PumStream:
                 raise ValueError("a valid beat needs 32 towers")
             if any(not 0 <= t <= SATURATED for t in towers):
                 raise ValueError("towers are 9-bit values")
-            new[0] = Ring(tuple(towers), bool(first), bool(last))
+            new[0] = Ring(mask_towers(towers, self.registers.phi_mask), bool(first), bool(last))
 
         self.stages = new
         return seen

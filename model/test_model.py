@@ -437,13 +437,172 @@ def test_write_to_read_only_register_errs(address):
     assert registers.read(address) == (9, False)
 
 
-@pytest.mark.parametrize("address", [0x001, 0x002, 0x010, 0x0FC, 0x101, 0x1A0, 0x200, 0xFFC])
+@pytest.mark.parametrize("address", [0x001, 0x002, 0x011, 0x014, 0x0FC, 0x101, 0x1A0, 0x200, 0xFFC])
 def test_other_addresses_err(address):
     registers = model.Registers()
     assert registers.read(address) == (0, True)
     assert registers.write(address, 3) is True
     assert registers.read(0x000) == (40, False)
+    assert registers.read(0x010) == (0, False)
     assert all(w == 0x80 for w in registers.weights)
+
+
+def test_phi_mask_takes_every_value():
+    registers = model.Registers()
+    assert registers.read(model.ADDRESS_PHI_MASK) == (0, False)
+    for value in (1, 0x80000000, 0xAAAAAAAA, model.WORD_MASK, 0x5A5A5A5A, 0):
+        assert registers.write(model.ADDRESS_PHI_MASK, value) is False
+        assert registers.read(model.ADDRESS_PHI_MASK) == (value, False)
+    assert registers.read(0x000) == (40, False)
+    assert all(w == 0x80 for w in registers.weights)
+
+
+# phi-column mask
+
+def masked_reference(rings, phi_mask, phi_bins=32, weight=0x80):
+    """Outputs of one linked event from ring_output, each ring with its own mask."""
+    masks = phi_mask if isinstance(phi_mask, list) else [phi_mask] * len(rings)
+    medians = [model.median(model.mask_towers(t, m), phi_bins) for t, m in zip(rings, masks)]
+    results = []
+    for n, (towers, mask) in enumerate(zip(rings, masks)):
+        previous = medians[n - 1] if n > 0 else None
+        following = medians[n + 1] if n + 1 < len(rings) else None
+        results.append(model.ring_output(towers, weight, previous, following, n > 0, n + 1 < len(rings),
+                                         phi_bins, mask))
+    return results
+
+
+def test_mask_towers_takes_bit_i_for_tower_i():
+    towers = ramp(1)
+    masked = model.mask_towers(towers, 0x80000005)
+    assert masked[0] == 0 and masked[2] == 0 and masked[31] == 0
+    assert [t for i, t in enumerate(masked) if i not in (0, 2, 31)] == [t for i, t in enumerate(towers) if i not in (0, 2, 31)]
+    assert model.mask_towers(towers, 0) == tuple(towers)
+
+
+@pytest.mark.parametrize("phi_bins", model.PHI_BINS_LEGAL)
+def test_mask_zero_gives_the_release_vectors(phi_bins):
+    def beats_of(name):
+        beats = []
+        for word in read_hex(name):
+            valid, first, last = (word >> 290) & 1, (word >> 289) & 1, (word >> 288) & 1
+            beats.append((bool(valid), bool(first), bool(last), list(model.unpack_towers(word)) if valid else None))
+        return beats
+
+    def lines_of(name):
+        return [line for line in (make_cases.CASES / name).read_text().splitlines() if not line.startswith("//")]
+
+    workload = beats_of("workload_in.hex")
+    weights = read_hex("weighted_weights.hex")
+    framing = beats_of("framing_in.hex")
+    outputs, counts = make_cases.run(workload, phi_bins, phi_mask=0)
+    assert make_cases.output_lines(outputs) == lines_of(f"workload_out_{phi_bins}.hex")
+    assert list(counts) == read_hex("workload_counts.hex")
+    outputs, _ = make_cases.run(workload, phi_bins, weights, phi_mask=0)
+    assert make_cases.output_lines(outputs) == lines_of(f"weighted_out_{phi_bins}.hex")
+    outputs, counts = make_cases.run(framing, phi_bins, phi_mask=0)
+    assert make_cases.output_lines(outputs) == lines_of(f"framing_out_{phi_bins}.hex")
+    assert list(counts) == read_hex("framing_counts.hex")
+
+
+def test_masked_saturated_towers_leave_the_ranking_and_the_count():
+    stream = PumStream()
+    assert stream.write(model.ADDRESS_PHI_MASK, 0x000000FF) is False
+    towers = [SATURATED] * 20 + [40] * 12
+    assert model.median(towers) == 1022
+    outputs = drive(stream, [beat(towers, True, True)])
+    masked = model.mask_towers(towers, 0xFF)
+    assert model.median(masked) == 80
+    assert outputs[0].density == 4 * 80
+    assert outputs[0].towers[:8] == (0,) * 8
+    assert outputs[0].towers[8:20] == (SATURATED,) * 12
+    assert outputs[0].towers[20:] == (40 - model.pileup(320, 0x80),) * 12
+    assert stream.counters() == (1, 12, 0)
+
+
+def test_masked_tower_is_never_511_at_the_output():
+    stream = PumStream()
+    stream.write(model.ADDRESS_PHI_MASK, 0x55555555)
+    stream.write(model.ADDRESS_AREA_WEIGHT, 0xFF)
+    rings = [flat(SATURATED), [SATURATED, 7] * 16, [0, SATURATED] * 16]
+    outputs = drive(stream, [beat(t, n == 0, n == 2) for n, t in enumerate(rings)])
+    for out in outputs:
+        assert all(t == 0 for t in out.towers[0::2])
+    assert outputs[0].towers[1::2] == (SATURATED,) * 16
+    assert outputs[2].towers[1::2] == (SATURATED,) * 16
+    assert [out.density for out in outputs] == [d for d, _ in masked_reference(rings, 0x55555555)]
+    assert stream.counters() == (1, 32, 0)
+
+
+@pytest.mark.parametrize("phi_bins", model.PHI_BINS_LEGAL)
+def test_all_columns_masked(phi_bins):
+    stream = PumStream(phi_bins)
+    stream.write(model.ADDRESS_PHI_MASK, model.WORD_MASK)
+    stream.write(model.ADDRESS_AREA_WEIGHT + 4, 0xFF)
+    rings = [flat(SATURATED), ramp(), flat(300)] + [ramp(n) for n in range(5)]
+    beats = [beat(t, n == 0, n == 7) for n, t in enumerate(rings)] + [IDLE, beat(flat(SATURATED))]
+    outputs = drive(stream, beats)
+    valid = [out for out in outputs if out.valid]
+    assert len(valid) == 9
+    assert all(out.density == 0 and out.towers == (0,) * model.TOWERS for out in valid)
+    assert [out.first for out in valid] == [True] + [False] * 8
+    assert stream.counters() == (1, 0, 1)
+
+
+def test_16_bins_count_a_masked_tower_as_0_in_its_pair():
+    towers = []
+    for j in range(16):
+        towers += [100 + j, 300]
+    assert model.median(towers, 16) == (407 + 408) >> 1
+    assert model.median(model.mask_towers(towers, 0xAAAAAAAA), 16) == (107 + 108) >> 1
+    assert model.median(model.mask_towers(towers, 0x55555555), 16) == 300
+
+    saturated = [SATURATED] * 18 + [10] * 14
+    assert model.median(saturated, 16) == 1022
+    assert model.median(model.mask_towers(saturated, 0x0002AAAA), 16) == 511
+
+    stream = PumStream(16)
+    stream.write(model.ADDRESS_PHI_MASK, 0xAAAAAAAA)
+    outputs = drive(stream, [beat(towers, True, True)])
+    assert outputs[0].density == 4 * 107
+    assert outputs[0].towers[1::2] == (0,) * 16
+    assert outputs[0].towers[0::2] == tuple(100 + j - model.pileup(4 * 107, 0x80) for j in range(16))
+
+
+@pytest.mark.parametrize("phi_bins", model.PHI_BINS_LEGAL)
+def test_mask_changed_between_rings(phi_bins):
+    stream = PumStream(phi_bins)
+    rings = [ramp(10 * n) for n in range(6)]
+    masks = [0, 0, 0x0000FFFF, 0x0000FFFF, 0xFFFF0000, 0]
+    seen = []
+    for n in range(len(rings) + LATENCY):
+        if 0 < n < len(rings) and masks[n] != masks[n - 1]:
+            assert stream.write(model.ADDRESS_PHI_MASK, masks[n]) is False
+        valid = n < len(rings)
+        seen.append(stream.step(valid, n == 0, n == len(rings) - 1, rings[n] if valid else None))
+    outputs = seen[LATENCY:]
+    reference = masked_reference(rings, masks, phi_bins)
+    assert [(out.density, out.towers) for out in outputs] == reference
+    assert [out.density for out in outputs] != [d for d, _ in masked_reference(rings, 0, phi_bins)]
+
+
+def test_mask_written_after_a_ring_is_sampled_does_not_reach_it():
+    stream = PumStream()
+    seen = [stream.step(*beat(ramp(50), True, True))]
+    stream.write(model.ADDRESS_PHI_MASK, model.WORD_MASK)
+    seen += [stream.step() for _ in range(LATENCY)]
+    assert seen[LATENCY].valid
+    assert seen[LATENCY].towers == model.ring_output(ramp(50), 0x80, None, None, False, False)[1]
+
+
+def test_core_reset_clears_the_mask():
+    stream = PumStream()
+    stream.write(model.ADDRESS_PHI_MASK, 0x0F0F0F0F)
+    stream.step(reset=True)
+    assert stream.read(model.ADDRESS_PHI_MASK) == (0, False)
+    outputs = drive(stream, [beat(flat(SATURATED), True, True)])
+    assert outputs[0].towers == (SATURATED,) * model.TOWERS
+    assert stream.counters() == (1, 32, 0)
 
 
 # vector files
@@ -506,3 +665,25 @@ def test_workload_files_match_event_arithmetic(phi_bins, weighted):
         assert (expected[n] >> 288) & 0xFFF == density
         assert model.unpack_towers(expected[n]) == towers
     assert max(densities) == 4088
+
+
+@pytest.mark.parametrize("phi_bins", model.PHI_BINS_LEGAL)
+def test_masked_files_equal_towers_masked_before_the_input(phi_bins):
+    words = read_hex("masked_in.hex")
+    masks = read_hex("masked_masks.hex")
+    expected = read_hex(f"masked_out_{phi_bins}.hex")
+    counts = read_hex("masked_counts.hex")
+    assert len(masks) == 4 and len(expected) == 4 * len(words) and len(counts) == 12
+    for part, mask in enumerate(masks):
+        beats = []
+        saturated = 0
+        for word in words:
+            valid, first, last = (word >> 290) & 1, (word >> 289) & 1, (word >> 288) & 1
+            towers = list(model.mask_towers(model.unpack_towers(word), mask)) if valid else None
+            saturated += towers.count(SATURATED) if valid else 0
+            beats.append((bool(valid), bool(first), bool(last), towers))
+        outputs, _ = make_cases.run(beats, phi_bins)
+        lines = [int(line, 16) for line in make_cases.output_lines(outputs)]
+        assert expected[part * len(words):(part + 1) * len(words)] == lines
+        assert counts[3 * part:3 * part + 3] == [4, saturated, 0]
+    assert counts[-2] == 0

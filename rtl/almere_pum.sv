@@ -78,6 +78,7 @@ module almere_pum
   logic                                  frame_error_step;
   logic [RING_INDEX_WIDTH-1:0]           ring_count;
   logic [RING_MAX-1:0][WEIGHT_WIDTH-1:0] area_weight;
+  logic [TOWERS-1:0]                     phi_mask;
   logic                                  request;
   logic [ADDRESS_WIDTH-1:0]              request_address;
   logic [DATA_WIDTH-1:0]                 request_write_data;
@@ -98,6 +99,7 @@ module almere_pum
     .tower_in_first(tower_in_first),
     .tower_in_last(tower_in_last),
     .ring_count(ring_count),
+    .phi_mask(phi_mask),
     .input_valid(input_valid),
     .towers(input_towers),
     .control(framer_control),
@@ -198,7 +200,8 @@ module almere_pum
     .saturation_step(saturation_step),
     .frame_error_step(frame_error_step),
     .ring_count(ring_count),
-    .area_weight(area_weight)
+    .area_weight(area_weight),
+    .phi_mask(phi_mask)
   );
 
   pum_apb_bridge u_apb_bridge (

@@ -12,6 +12,7 @@ module pum_framer
   input  logic                             tower_in_first,
   input  logic                             tower_in_last,
   input  logic [RING_INDEX_WIDTH-1:0]      ring_count,
+  input  logic [TOWERS-1:0]                phi_mask,
 
   output logic                             input_valid,
   output logic [RING_WIDTH-1:0]            towers,
@@ -23,8 +24,9 @@ module pum_framer
 );
 
   // input register
-  logic input_first;
-  logic input_last;
+  logic                  input_first;
+  logic                  input_last;
+  logic [RING_WIDTH-1:0] masked_data;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -36,6 +38,12 @@ module pum_framer
       input_first <= tower_in_first;
       input_last <= tower_in_last;
     end
+  end
+
+  // masked towers enter as 0: the phi-column mask of the register file, first made as an
+  // engineering change (record "Release 1.1: the phi-column mask as an ECO")
+  for (genvar t = 0; t < TOWERS; t++) begin : mask
+    assign masked_data[t*TOWER_WIDTH +: TOWER_WIDTH] = phi_mask[t] ? '0 : tower_in_data[t*TOWER_WIDTH +: TOWER_WIDTH];
   end
 
   for (genvar h = 0; h < 2; h++) begin : half
@@ -52,7 +60,7 @@ module pum_framer
     );
 
     always_ff @(posedge gated_clk) begin
-      towers_q <= tower_in_data[h*HALF_WIDTH +: HALF_WIDTH];
+      towers_q <= masked_data[h*HALF_WIDTH +: HALF_WIDTH];
     end
 
     assign towers[h*HALF_WIDTH +: HALF_WIDTH] = towers_q;

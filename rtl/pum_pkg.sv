@@ -43,6 +43,7 @@ package pum_pkg;
   localparam logic [ADDRESS_WIDTH-1:0] EVENT_COUNT_ADDRESS = 12'h004;
   localparam logic [ADDRESS_WIDTH-1:0] SATURATION_COUNT_ADDRESS = 12'h008;
   localparam logic [ADDRESS_WIDTH-1:0] FRAME_ERRORS_ADDRESS = 12'h00C;
+  localparam logic [ADDRESS_WIDTH-1:0] PHI_MASK_ADDRESS = 12'h010;
   localparam logic [ADDRESS_WIDTH-1:0] AREA_WEIGHT_ADDRESS = 12'h100;
   localparam logic [RING_INDEX_WIDTH-1:0] RING_COUNT_RESET = 6'd40;
   localparam logic [WEIGHT_WIDTH-1:0] AREA_WEIGHT_RESET = 8'h80;

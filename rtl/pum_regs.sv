@@ -18,7 +18,11 @@ module pum_regs
   input  logic                                  frame_error_step,
 
   output logic [RING_INDEX_WIDTH-1:0]           ring_count,
-  output logic [RING_MAX-1:0][WEIGHT_WIDTH-1:0] area_weight
+  output logic [RING_MAX-1:0][WEIGHT_WIDTH-1:0] area_weight,
+  // The phi-column mask masks towers of dead or noisy input links or columns. It was first
+  // made as an engineering change on the layouts of release 1.0 (record "Release 1.1: the
+  // phi-column mask as an ECO") and is part of the RTL from release 1.2 on.
+  output logic [TOWERS-1:0]                     phi_mask
 );
 
   // request handshake
@@ -79,6 +83,7 @@ module pum_regs
   logic       event_count_selected;
   logic       saturation_count_selected;
   logic       frame_errors_selected;
+  logic       phi_mask_selected;
   logic       area_weight_selected;
   logic       ring_count_legal;
 
@@ -87,6 +92,7 @@ module pum_regs
   assign event_count_selected = address_q == EVENT_COUNT_ADDRESS;
   assign saturation_count_selected = address_q == SATURATION_COUNT_ADDRESS;
   assign frame_errors_selected = address_q == FRAME_ERRORS_ADDRESS;
+  assign phi_mask_selected = address_q == PHI_MASK_ADDRESS;
   assign area_weight_selected = address_q[11:8] == AREA_WEIGHT_ADDRESS[11:8] && address_q[1:0] == 2'b00 && weight_entry < 6'(RING_MAX);
   assign ring_count_legal = write_data_q != '0 && write_data_q <= DATA_WIDTH'(RING_MAX);
 
@@ -126,6 +132,9 @@ module pum_regs
     end else if (frame_errors_selected) begin
       read_value = frame_errors;
       access_error = write_q;
+    end else if (phi_mask_selected) begin
+      read_value = phi_mask;
+      access_error = 1'b0;
     end else if (area_weight_selected) begin
       read_value = DATA_WIDTH'(area_weight[weight_entry]);
       access_error = 1'b0;
@@ -143,12 +152,16 @@ module pum_regs
   always_ff @(posedge clk) begin
     if (reset) begin
       ring_count <= RING_COUNT_RESET;
+      phi_mask <= '0;
       for (int i = 0; i < RING_MAX; i++) begin
         area_weight[i] <= AREA_WEIGHT_RESET;
       end
     end else if (perform_q & write_q & !access_error) begin
       if (ring_count_selected) begin
         ring_count <= write_data_q[RING_INDEX_WIDTH-1:0];
+      end
+      if (phi_mask_selected) begin
+        phi_mask <= write_data_q;
       end
       if (area_weight_selected) begin
         area_weight[weight_entry] <= write_data_q[WEIGHT_WIDTH-1:0];

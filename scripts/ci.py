@@ -3,17 +3,10 @@ import sys
 import time
 
 LEVELS = ["pum_asap7", "pum_sg13g2"]
-ECO_LEVELS = ["pum_asap7_eco", "pum_sg13g2_eco"]
 
 steps = [("model tests", ["python3", "-m", "pytest", "-q", "-p", "no:cacheprovider", "model"]),
          ("vector files", ["python3", "model/make_cases.py", "--check"])]
 for level in LEVELS:
-    steps.append((f"{level} lock, design, bench, mutants, coverage",
-                  ["signoff", "run", f"signoff/{level}.toml", "--only", "lock,design,bench,mutants,coverage",
-                   "--out", f"build/ci/{level}"]))
-# release 1.1: the patched RTL and bench, applied to a copy
-steps.append(("patched copy of release 1.1", ["make", "--no-print-directory", "eco-source"]))
-for level in ECO_LEVELS:
     steps.append((f"{level} lock, design, bench, mutants, coverage",
                   ["signoff", "run", f"signoff/{level}.toml", "--only", "lock,design,bench,mutants,coverage",
                    "--out", f"build/ci/{level}"]))

@@ -82,8 +82,17 @@ module pum_gating_checks
     return level == HALF_LEVELS || level_edge(level + 1) != level_edge(level);
   endfunction
 
-  // input register
+  // input register, whose D is the ring with every column that the register file's PHI_MASK masks at 0
   for (genvar h = 0; h < 2; h++) begin : input_register
+    logic [HALF_WIDTH-1:0] d;
+
+    for (genvar t = 0; t < HALF_TOWERS; t++) begin : tower
+      localparam int TOWER = h * HALF_TOWERS + t;
+
+      assign d[t*TOWER_WIDTH +: TOWER_WIDTH] = $root.pum_tb.dut.u_regs.phi_mask[TOWER]
+                                               ? '0 : $root.pum_tb.dut.u_framer.tower_in_data[TOWER*TOWER_WIDTH +: TOWER_WIDTH];
+    end
+
     pum_gated_register_check #(
       .WIDTH(HALF_WIDTH),
       .PART("input register"),
@@ -92,7 +101,7 @@ module pum_gating_checks
       .clk($root.pum_tb.dut.clk),
       .scan_en($root.pum_tb.dut.scan_en),
       .slot_valid($root.pum_tb.dut.u_framer.tower_in_valid),
-      .d($root.pum_tb.dut.u_framer.tower_in_data[h*HALF_WIDTH +: HALF_WIDTH]),
+      .d(d),
       .q($root.pum_tb.dut.u_framer.half[h].towers_q)
     );
   end

@@ -15,9 +15,11 @@ module pum_tb;
   localparam int EVENT_COUNT_ADDRESS = 'h004;
   localparam int SATURATION_COUNT_ADDRESS = 'h008;
   localparam int FRAME_ERRORS_ADDRESS = 'h00C;
+  localparam int PHI_MASK_ADDRESS = 'h010;
   localparam int AREA_WEIGHT_ADDRESS = 'h100;
   localparam int RING_COUNT_RESET = 40;
   localparam int AREA_WEIGHT_RESET = 'h80;
+  localparam int PHI_MASK_RESET = 0;
   localparam int ALL_REGISTERS = -1;
 
   localparam longint FOREVER_PS = 64'h3FFF_FFFF_FFFF_FFFF;
@@ -85,6 +87,9 @@ module pum_tb;
 
   // run settings
   string  test_name = "workload";
+  string  then_name = "";
+  string  cases_folder = "tests/cases";
+  bit     run_started = 1'b0;
   int     seed = 1;
   real    period_ns = 1.0;
   real    pclk_ns = 0.0;
@@ -126,6 +131,18 @@ module pum_tb;
   real         sustained_to_ns = 0.0;
   int          rings_in_window = 0;
 
+  // the sustained workload of mask_workload, measured apart so that the figures above stay those of workload
+  bit          mask_sustained = 1'b0;
+  bit          drive_mask_sustained = 1'b0;
+  int          mask_sustained_outputs = 0;
+  int unsigned mask_sustained_first_edge = 0;
+  int unsigned mask_sustained_last_edge = 0;
+
+  // every column masked: each output beat of a ring sampled with that mask must be 0
+  bit          all_masked_check = 1'b0;
+  int          all_masked_beats = 0;
+  int          all_masked_errors = 0;
+
   function automatic real cycles_per_ring();
     if (sustained_outputs == 0)
       return 0.0;
@@ -159,6 +176,8 @@ module pum_tb;
   int unsigned  flush_start_edge = 0;
   logic [287:0] flush_samples [int unsigned];
   logic [287:0] flush_last_sample;
+  logic [31:0]  flush_mask = '0;
+  int           flush_edge_seen = 0;
   flush_edge_t  flush_edges [$];
   bit           hold_idle_data = 1'b0;
   int           distinct_bases [2] = '{-1, -1};
@@ -183,6 +202,8 @@ module pum_tb;
     end
     $display("run %s: %0d output beats (%0d inside a weight write window) and %0d transfers checked, %0d resets, %0d errors",
              test_name, checked_beats, rings_in_window, checked_transfers, applied_resets, error_count);
+    if (mask_window_rings > 0)
+      $display("PHI_MASK: %0d rings sampled inside a write window that changes them", mask_window_rings);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -345,6 +366,8 @@ module pum_tb;
     longint common;
 
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", then_name));
+    void'($value$plusargs("cases=%s", cases_folder));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -378,6 +401,11 @@ module pum_tb;
     $display("run %s, seed %0d, clk %0d ps, pclk %0d ps, pclk phase %0d ps, PHI_BINS %0d",
              test_name, seed, period_ps, pclk_period_ps, pclk_offset_ps, BINS);
   endtask
+
+  // each run sets its own limit, counted from the edge at which it starts
+  function automatic void set_watchdog(int edges);
+    watchdog_edges = clk_edge + edges;
+  endfunction
 
   task automatic run_clocks();
     fork
@@ -438,6 +466,68 @@ module pum_tb;
       apb_episodes[apb_episodes.size() - 1].rise_ps = now_ps();
   endfunction
 
+  // A pin change in the aperture of a clk edge that the synchronizer's first flop resolves to the old level. The pin
+  // changes 1 ps after the edge, and every model of the bench takes it as changed 1 ps before, so the domain acts at
+  // the fourth edge after the change. A zero-delay simulation gives the third edge for any other change. The task
+  // returns at the edge and tells its number.
+  task automatic wait_clk_aperture(output int unsigned edge_number);
+    do
+      @(posedge clk);
+    while (on_clock_edge(now_ps() + 1));
+    wait_ps(1);
+    edge_number = clk_edge;
+  endtask
+
+  task automatic fall_core_reset_late(output int unsigned edge_number);
+    episode_t episode;
+
+    wait_clk_aperture(edge_number);
+    rst_n = 1'b0;
+    if (trace)
+      $display("%0.3f ns: rst_n 0 in the aperture of clk edge %0d", $realtime, edge_number);
+    episode.fall_ps = now_ps() - 2;
+    episode.rise_ps = FOREVER_PS;
+    core_episodes.push_back(episode);
+    applied_resets++;
+  endtask
+
+  task automatic wait_pclk_aperture();
+    do
+      @(posedge pclk);
+    while (on_clock_edge(now_ps() + 1));
+    wait_ps(1);
+  endtask
+
+  // presetn falls and rises in the aperture of a pclk edge, so the bridge's reset acts and releases at the fourth edge
+  task automatic pulse_apb_reset_late(longint low_ps);
+    episode_t episode;
+
+    wait_pclk_aperture();
+    presetn = 1'b0;
+    if (trace)
+      $display("%0.3f ns: presetn 0 in the aperture of a pclk edge", $realtime);
+    episode.fall_ps = now_ps() - 2;
+    episode.rise_ps = FOREVER_PS;
+    apb_episodes.push_back(episode);
+    applied_resets++;
+    wait_quiet(low_ps);
+    wait_pclk_aperture();
+    presetn = 1'b1;
+    if (trace)
+      $display("%0.3f ns: presetn 1 in the aperture of a pclk edge", $realtime);
+    apb_episodes[apb_episodes.size() - 1].rise_ps = now_ps() - 2;
+  endtask
+
+  task automatic rise_core_reset_late();
+    int unsigned edge_number;
+
+    wait_clk_aperture(edge_number);
+    rst_n = 1'b1;
+    if (trace)
+      $display("%0.3f ns: rst_n 1 in the aperture of clk edge %0d", $realtime, edge_number);
+    core_episodes[core_episodes.size() - 1].rise_ps = now_ps() - 2;
+  endtask
+
   task automatic pulse_core_reset(longint low_ps);
     wait_quiet(0);
     set_core_reset(1'b0);
@@ -469,6 +559,8 @@ module pum_tb;
     int     value;
     bit     cut;
     longint taken_ps;
+    longint perform_low_ps;
+    longint perform_high_ps;
   } change_t;
 
   change_t changes [$];
@@ -476,6 +568,8 @@ module pum_tb;
   longint  core_reset_edges [$];
 
   function automatic int reset_value(int address);
+    if (address == PHI_MASK_ADDRESS)
+      return PHI_MASK_RESET;
     return (address == RING_COUNT_ADDRESS) ? RING_COUNT_RESET : AREA_WEIGHT_RESET;
   endfunction
 
@@ -489,6 +583,8 @@ module pum_tb;
     change.value = value;
     change.cut = 1'b0;
     change.taken_ps = FOREVER_PS;
+    change.perform_low_ps = -1;
+    change.perform_high_ps = FOREVER_PS;
     changes.push_back(change);
     return change.id;
   endfunction
@@ -504,8 +600,11 @@ module pum_tb;
     int i;
 
     i = change_position(id);
-    if (i >= 0)
+    if (i >= 0) begin
+      if (changes[i].address == PHI_MASK_ADDRESS)
+        mask_change_never(id);
       changes.delete(i);
+    end
   endfunction
 
   function automatic void close_change(int id, longint high_ps);
@@ -561,10 +660,12 @@ module pum_tb;
   endfunction
 
   // counter model: what each accepted or dropped beat adds, since the last core reset
+  // saturated_extra is the count that a PHI_MASK write in flight may add to saturated, until the ring's mask is known
   typedef struct {
     longint sample_ps;
     int     events;
     int     saturated;
+    int     saturated_extra;
     int     errors;
     int     state;
   } count_step_t;
@@ -591,7 +692,7 @@ module pum_tb;
     high = 0;
     foreach (count_steps[i]) begin
       if (count_steps[i].state != STEP_LOST && count_steps[i].sample_ps <= end_ps)
-        high += step_amount(count_steps[i], which);
+        high += step_amount(count_steps[i], which) + ((which == 1) ? count_steps[i].saturated_extra : 0);
       if ((count_steps[i].state == STEP_COUNTED || count_steps[i].state == STEP_KEPT)
           && count_steps[i].sample_ps + COUNT_EDGES * period_ps <= access_ps)
         low += step_amount(count_steps[i], which);
@@ -616,6 +717,8 @@ module pum_tb;
     reachable = 1'b0;
     foreach (count_steps[i]) begin
       if (count_steps[i].state == STEP_UNSURE && count_steps[i].sample_ps <= end_ps)
+        return 1'b1;
+      if (which == 1 && count_steps[i].saturated_extra != 0 && count_steps[i].sample_ps <= end_ps)
         return 1'b1;
       if (count_steps[i].sample_ps + COUNT_EDGES * period_ps > access_ps && sum == longint'(value))
         reachable = 1'b1;
@@ -643,6 +746,18 @@ module pum_tb;
     int           previous_median;
     int           next_median;
     int           count_position;
+    logic [287:0] data_new;
+    int           median_new;
+    int           saturated;
+    int           saturated_new;
+    int           mask_change;
+    int           previous_median_new;
+    longint       previous_ps;
+    int           previous_change;
+    int           next_median_new;
+    longint       next_ps;
+    int           next_change;
+    bit           mask_sustained;
   } beat_t;
 
   beat_t expected [$];
@@ -653,6 +768,9 @@ module pum_tb;
   bit model_previous_last = 1'b0;
   int model_previous_index = 0;
   int model_previous_median = 0;
+  int     model_previous_median_new = 0;
+  longint model_previous_ps = 0;
+  int     model_previous_change = 0;
 
   logic [287:0] held_data;
   logic [11:0]  held_density;
@@ -667,7 +785,158 @@ module pum_tb;
     return ring_density(beat.previous_median, beat.median, beat.next_median);
   endfunction
 
-  // does the output at the ports match this beat, with one of the weights it may have read
+  // PHI_MASK write windows. A write lands at its perform edge, the fourth or fifth clk edge after the pclk edge at which
+  // the bridge starts it, so every ring sampled up to that edge takes the old mask and every later one the new. Each
+  // hypothesis names the first ring that takes the new mask, or FOREVER_PS for none sampled yet. A ring becomes one only
+  // where some edge of that span falls between it and the ring before, and the output beats strike out the
+  // hypotheses that they contradict.
+  typedef struct {
+    int     change_id;
+    longint first_ps;
+  } mask_hypothesis_t;
+
+  mask_hypothesis_t mask_hypotheses [$];
+  longint           mask_last_ring [int];
+  int               mask_window_rings = 0;
+
+  // rings whose output showed which mask of a write in flight they took: the first to take only the new one, and the
+  // last to take only the old one
+  longint           mask_new_seen [int];
+  longint           mask_old_seen [int];
+
+  function automatic bit mask_hypothesis_live(int id, longint first_ps);
+    foreach (mask_hypotheses[i])
+      if (mask_hypotheses[i].change_id == id && mask_hypotheses[i].first_ps == first_ps)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void add_mask_hypothesis(int id, longint first_ps);
+    mask_hypothesis_t hypothesis;
+
+    hypothesis.change_id = id;
+    hypothesis.first_ps = first_ps;
+    mask_hypotheses.push_back(hypothesis);
+  endfunction
+
+  function automatic void mask_ring_sampled(int id, longint sample_ps);
+    bit     known;
+    int     i;
+    longint previous_ps;
+
+    known = 1'b0;
+    foreach (mask_hypotheses[j])
+      if (mask_hypotheses[j].change_id == id)
+        known = 1'b1;
+    if (!known)
+      add_mask_hypothesis(id, FOREVER_PS);
+    previous_ps = mask_last_ring.exists(id) ? mask_last_ring[id] : -1;
+    mask_last_ring[id] = sample_ps;
+    i = change_position(id);
+    if (mask_hypothesis_live(id, FOREVER_PS) && i >= 0 && sample_ps > changes[i].perform_low_ps
+        && previous_ps <= changes[i].perform_high_ps)
+      add_mask_hypothesis(id, sample_ps);
+    mask_window_rings++;
+  endfunction
+
+  function automatic void set_perform_window(int id, longint access_ps);
+    longint refuse_ps;
+    longint refuse_late_ps;
+    longint start_ps;
+    longint start_late_ps;
+    int     i;
+
+    i = change_position(id);
+    if (i < 0)
+      return;
+    bridge_start(access_ps, refuse_ps, refuse_late_ps, start_ps, start_late_ps);
+    changes[i].perform_low_ps = clk_edge_after(start_ps, 4);
+    changes[i].perform_high_ps = clk_edge_after(start_late_ps, 5);
+  endfunction
+
+  // a write that ended okay: a ring sampled after its last possible perform edge took the new mask
+  function automatic void mask_change_performed(int id);
+    int i;
+
+    i = change_position(id);
+    if (i < 0 || !mask_last_ring.exists(id) || mask_last_ring[id] <= changes[i].perform_high_ps
+        || !mask_hypothesis_live(id, FOREVER_PS))
+      return;
+    for (int j = mask_hypotheses.size() - 1; j >= 0; j--)
+      if (mask_hypotheses[j].change_id == id && mask_hypotheses[j].first_ps == FOREVER_PS)
+        mask_hypotheses.delete(j);
+    foreach (mask_hypotheses[j])
+      if (mask_hypotheses[j].change_id == id)
+        return;
+    report_error($sformatf("PHI_MASK write performed from %0.3f to %0.3f ns: rings sampled after the last perform edge took the old mask",
+                           real'(changes[i].perform_low_ps) / 1000.0, real'(changes[i].perform_high_ps) / 1000.0));
+  endfunction
+
+  // a write that was refused, cut before it reached the register file or undone by a core reset before it began
+  function automatic void mask_change_never(int id);
+    bit known;
+
+    known = 1'b0;
+    foreach (mask_hypotheses[i])
+      if (mask_hypotheses[i].change_id == id)
+        known = 1'b1;
+    if (known && !mask_hypothesis_live(id, FOREVER_PS))
+      report_error($sformatf("rings took the PHI_MASK of a write that was never performed (change %0d)", id));
+    for (int i = mask_hypotheses.size() - 1; i >= 0; i--)
+      if (mask_hypotheses[i].change_id == id && mask_hypotheses[i].first_ps != FOREVER_PS)
+        mask_hypotheses.delete(i);
+  endfunction
+
+  function automatic bit mask_change_needed(int id);
+    int i;
+
+    foreach (expected[j])
+      if (expected[j].mask_change == id || expected[j].previous_change == id || expected[j].next_change == id)
+        return 1'b1;
+    i = change_position(id);
+    return i >= 0 && changes[i].high_ps >= clk_edge_ps;
+  endfunction
+
+  function automatic void forget_mask_change(int id);
+    if (id == 0 || mask_change_needed(id))
+      return;
+    for (int i = mask_hypotheses.size() - 1; i >= 0; i--)
+      if (mask_hypotheses[i].change_id == id)
+        mask_hypotheses.delete(i);
+  endfunction
+
+  // the towers that the input register takes at this edge, under the mask before and after a write in flight
+  function automatic void ring_masks(longint sample_ps, logic [287:0] ring, output logic [287:0] old_ring,
+                                     output logic [287:0] new_ring, output int change);
+    int_queue_t masks;
+    int         open [$];
+
+    masks = register_candidates(PHI_MASK_ADDRESS, sample_ps, sample_ps);
+    old_ring = masked_ring(ring, 32'(masks[0]));
+    new_ring = old_ring;
+    change = 0;
+    if (masks.size() < 2)
+      return;
+
+    foreach (changes[i])
+      if ((changes[i].address == PHI_MASK_ADDRESS || changes[i].address == ALL_REGISTERS)
+          && changes[i].low_ps <= sample_ps && changes[i].high_ps >= sample_ps)
+        open.push_back(changes[i].id);
+    if (masks.size() > 2 || open.size() != 1) begin
+      report_error($sformatf("testbench: the ring sampled at clk edge %0d meets %0d PHI_MASK changes in flight",
+                             clk_edge, open.size()));
+      return;
+    end
+    new_ring = masked_ring(ring, 32'(masks[1]));
+    if (new_ring === old_ring)
+      return;
+    change = open[0];
+    mask_ring_sampled(change, sample_ps);
+  endfunction
+
+  // Does the output at the ports match this beat, with one of the weights it may have read and one of the PHI_MASK
+  // hypotheses of a write in flight. The hypotheses give at most four choices of old and new mask for the ring and its
+  // two neighbors, and each choice is judged once.
   function automatic bit output_matches(beat_t beat, bit record);
     int_queue_t weights;
     int         density;
@@ -676,19 +945,84 @@ module pum_tb;
     bit         any;
     bit         uses_new;
     int         address;
+    int         id;
+    longint     firsts [$];
+    bit         judged [8];
+    bit         fits [8];
+    int         choice;
+    int         choices [$];
+    bit         own_new;
+    bit         own_old;
+    logic [287:0] ring;
 
-    density = beat_density(beat);
-    if (tower_out_first !== beat.first || tower_out_last !== beat.last || tower_out_density !== 12'(density))
-      return 1'b0;
+    id = (beat.mask_change != 0) ? beat.mask_change : (beat.previous_change != 0) ? beat.previous_change : beat.next_change;
+    if ((beat.mask_change != 0 && beat.mask_change != id) || (beat.previous_change != 0 && beat.previous_change != id)
+        || (beat.next_change != 0 && beat.next_change != id))
+      report_error($sformatf("testbench: the beat sampled at clk edge %0d and its neighbors meet two PHI_MASK writes",
+                             beat.sample_edge));
+    if (id == 0)
+      firsts.push_back(FOREVER_PS);
+    else
+      foreach (mask_hypotheses[i])
+        if (mask_hypotheses[i].change_id == id)
+          firsts.push_back(mask_hypotheses[i].first_ps);
+
     address = weight_address(beat.index);
     read_ps = beat.sample_ps + WEIGHT_EDGE * period_ps;
     weights = register_candidates(address, read_ps, read_ps);
+    foreach (weights[i])
+      matched.push_back(1'b0);
     any = 1'b0;
-    foreach (weights[i]) begin
-      matched.push_back(tower_out_data === subtracted_ring(beat.data, ring_pileup(density, weights[i])));
-      any |= matched[i];
+    foreach (firsts[h]) begin
+      choice = ((beat.previous_change != 0 && beat.previous_ps >= firsts[h]) ? 4 : 0)
+             + ((beat.mask_change != 0 && beat.sample_ps >= firsts[h]) ? 2 : 0)
+             + ((beat.next_change != 0 && beat.next_ps >= firsts[h]) ? 1 : 0);
+      choices.push_back(choice);
+      if (judged[choice])
+        continue;
+      judged[choice] = 1'b1;
+      fits[choice] = 1'b0;
+      density = ring_density(choice[2] ? beat.previous_median_new : beat.previous_median,
+                             choice[1] ? beat.median_new : beat.median, choice[0] ? beat.next_median_new : beat.next_median);
+      if (tower_out_first !== beat.first || tower_out_last !== beat.last || tower_out_density !== 12'(density))
+        continue;
+      ring = choice[1] ? beat.data_new : beat.data;
+      foreach (weights[i])
+        if (tower_out_data === subtracted_ring(ring, ring_pileup(density, weights[i]))) begin
+          matched[i] = 1'b1;
+          fits[choice] = 1'b1;
+        end
+      any |= fits[choice];
     end
-    if (!record || weights.size() < 2)
+    if (!record)
+      return any;
+
+    // strike out the hypotheses that this beat contradicts, and settle its saturation count once its mask is known
+    if (id != 0 && any) begin
+      own_new = 1'b0;
+      own_old = 1'b0;
+      for (int h = firsts.size() - 1; h >= 0; h--)
+        if (!fits[choices[h]]) begin
+          for (int i = mask_hypotheses.size() - 1; i >= 0; i--)
+            if (mask_hypotheses[i].change_id == id && mask_hypotheses[i].first_ps == firsts[h])
+              mask_hypotheses.delete(i);
+        end else if (choices[h] / 2 % 2 == 1)
+          own_new = 1'b1;
+        else
+          own_old = 1'b1;
+      if (beat.mask_change != 0 && own_new && !own_old
+          && (!mask_new_seen.exists(id) || mask_new_seen[id] > beat.sample_ps))
+        mask_new_seen[id] = beat.sample_ps;
+      if (beat.mask_change != 0 && own_old && !own_new
+          && (!mask_old_seen.exists(id) || mask_old_seen[id] < beat.sample_ps))
+        mask_old_seen[id] = beat.sample_ps;
+      if (beat.mask_change != 0 && own_new != own_old && beat.count_position >= 0 && beat.count_position < count_steps.size()
+          && count_steps[beat.count_position].sample_ps == beat.sample_ps) begin
+        count_steps[beat.count_position].saturated = own_new ? beat.saturated_new : beat.saturated;
+        count_steps[beat.count_position].saturated_extra = 0;
+      end
+    end
+    if (weights.size() < 2)
       return any;
 
     // inside a write window the new weight, once used, stays
@@ -717,6 +1051,9 @@ module pum_tb;
     int tower;
 
     density = beat_density(beat);
+    if (beat.mask_change != 0 || beat.previous_change != 0 || beat.next_change != 0)
+      report_error($sformatf("the beat sampled at clk edge %0d meets a PHI_MASK write, and no edge of the write explains its output; the old mask gives:",
+                             beat.sample_edge));
     weights = register_candidates(weight_address(beat.index), beat.sample_ps + WEIGHT_EDGE * period_ps,
                                   beat.sample_ps + WEIGHT_EDGE * period_ps);
     pileup = ring_pileup(density, weights[0]);
@@ -742,7 +1079,8 @@ module pum_tb;
 
   // output launched at the previous clk edge, as the receiver samples it at this one
   function automatic void receive_beat();
-    bit found;
+    bit    found;
+    beat_t popped;
 
     if ($isunknown({tower_out_valid, tower_out_first, tower_out_last}))
       report_error($sformatf("output valid %b first %b last %b unknown after reset", tower_out_valid, tower_out_first,
@@ -767,6 +1105,12 @@ module pum_tb;
         if (expected[0].optional)
           settle_optional(expected[0], 1'b1);
         note_latency(LATENCY);
+        if (expected[0].mask_sustained) begin
+          if (mask_sustained_outputs == 0)
+            mask_sustained_first_edge = clk_edge;
+          mask_sustained_last_edge = clk_edge;
+          mask_sustained_outputs++;
+        end
         if (expected[0].sustained) begin
           if (sustained_outputs == 0) begin
             sustained_first_edge = clk_edge;
@@ -777,7 +1121,16 @@ module pum_tb;
           sustained_outputs++;
         end
         checked_beats++;
-        expected.pop_front();
+        popped = expected.pop_front();
+        forget_mask_change(popped.mask_change);
+        forget_mask_change(popped.previous_change);
+        forget_mask_change(popped.next_change);
+        if (all_masked_check && (tower_out_data !== '0 || tower_out_density !== '0)) begin
+          if (all_masked_errors++ < 4)
+            report_error($sformatf("output beat at clk edge %0d with every column masked: density %0d, towers not all 0",
+                                   clk_edge, tower_out_density));
+        end else if (all_masked_check)
+          all_masked_beats++;
       end else begin
         found = 1'b0;
         foreach (expected[i])
@@ -816,7 +1169,8 @@ module pum_tb;
 
   // each edge at which the synchronized core reset acts
   function automatic void apply_core_reset(bit first_edge);
-    beat_t kept [$];
+    beat_t      kept [$];
+    int_queue_t mask_ids;
 
     // the reset may act one edge later, so the ring launched at this edge may still come out
     if (first_edge && !reset_bypass)
@@ -836,6 +1190,9 @@ module pum_tb;
     model_previous_last = 1'b0;
     model_previous_index = 0;
     model_previous_median = 0;
+    model_previous_median_new = 0;
+    model_previous_ps = 0;
+    model_previous_change = 0;
 
     if (first_edge) begin
       for (int which = 0; which < 3; which++) begin
@@ -857,6 +1214,12 @@ module pum_tb;
         end
       void'(add_change(ALL_REGISTERS, clk_edge_ps, clk_edge_ps + period_ps, 0));
     end
+
+    // the hypotheses of writes whose rings the reset dropped
+    foreach (mask_hypotheses[i])
+      mask_ids.push_back(mask_hypotheses[i].change_id);
+    foreach (mask_ids[i])
+      forget_mask_change(mask_ids[i]);
   endfunction
 
   // input beat sampled at this edge
@@ -865,6 +1228,12 @@ module pum_tb;
     bit           linked;
     bit           error;
     int           median;
+    int           median_new;
+    int           change;
+    logic [287:0] data;
+    logic [287:0] data_new;
+    int           saturated;
+    int           saturated_new;
     int           index;
     int           following;
     int_queue_t   ring_counts;
@@ -874,6 +1243,8 @@ module pum_tb;
     accepted = 1'b0;
     linked = 1'b0;
     median = 0;
+    median_new = 0;
+    change = 0;
 
     if (tower_in_valid === 1'b1 && !reset_here) begin
       if (reset_before && !(tower_in_first && tower_in_last))
@@ -882,6 +1253,7 @@ module pum_tb;
       step.sample_ps = clk_edge_ps;
       step.events = 0;
       step.saturated = 0;
+      step.saturated_extra = 0;
       step.errors = 0;
       step.state = reset_before ? STEP_UNSURE : STEP_COUNTED;
 
@@ -891,7 +1263,11 @@ module pum_tb;
       end else begin
         accepted = 1'b1;
         linked = model_previous_accepted && !model_previous_last && !tower_in_first;
-        median = ring_median(tower_in_data);
+        ring_masks(clk_edge_ps, tower_in_data, data, data_new, change);
+        median = ring_median(data);
+        median_new = ring_median(data_new);
+        saturated = saturated_towers(data);
+        saturated_new = saturated_towers(data_new);
 
         ring_counts = register_candidates(RING_COUNT_ADDRESS, clk_edge_ps + INDEX_EDGE * period_ps,
                                           clk_edge_ps + INDEX_EDGE * period_ps);
@@ -908,12 +1284,25 @@ module pum_tb;
         end
 
         step.events = tower_in_first;
-        step.saturated = saturated_towers(tower_in_data);
+        step.saturated = (saturated < saturated_new) ? saturated : saturated_new;
+        step.saturated_extra = (saturated < saturated_new) ? saturated_new - saturated : saturated - saturated_new;
         step.errors = error;
 
         beat.sample_edge = clk_edge;
         beat.sample_ps = clk_edge_ps;
-        beat.data = tower_in_data;
+        beat.data = data;
+        beat.data_new = data_new;
+        beat.median_new = median_new;
+        beat.saturated = saturated;
+        beat.saturated_new = saturated_new;
+        beat.mask_change = change;
+        beat.mask_sustained = drive_mask_sustained;
+        beat.previous_median_new = linked ? model_previous_median_new : median_new;
+        beat.previous_ps = linked ? model_previous_ps : clk_edge_ps;
+        beat.previous_change = linked ? model_previous_change : change;
+        beat.next_median_new = median_new;
+        beat.next_ps = clk_edge_ps;
+        beat.next_change = change;
         beat.first = tower_in_first;
         beat.last = tower_in_last;
         beat.linked = linked;
@@ -938,6 +1327,11 @@ module pum_tb;
     // the ring before learns its next neighbor
     if (expected.size() > 0 && !expected[expected.size() - 1].finished) begin
       expected[expected.size() - 1].next_median = linked ? median : expected[expected.size() - 1].median;
+      if (linked) begin
+        expected[expected.size() - 1].next_median_new = median_new;
+        expected[expected.size() - 1].next_ps = clk_edge_ps;
+        expected[expected.size() - 1].next_change = change;
+      end
       expected[expected.size() - 1].finished = 1'b1;
     end
 
@@ -946,6 +1340,9 @@ module pum_tb;
       model_previous_last = tower_in_last;
       model_previous_index = index;
       model_previous_median = median;
+      model_previous_median_new = median_new;
+      model_previous_ps = clk_edge_ps;
+      model_previous_change = change;
     end
     model_previous_accepted = accepted;
   endfunction
@@ -959,6 +1356,7 @@ module pum_tb;
   vector_check_t vector_checks [$];
   logic [291:0]  vector_in [0:4095];
   logic [303:0]  vector_out [0:4095];
+  int            vector_out_offset = 0;
   int            vector_count = 0;
   int            vector_position = 0;
   int            vector_mismatches = 0;
@@ -1001,8 +1399,9 @@ module pum_tb;
       receive_beat();
       check_vector_output();
     end
+    // the rings that the reset stops take the mask of before it, and the last beat, sampled after it, none
     if (flush_sampling && tower_in_valid === 1'b1) begin
-      flush_samples[clk_edge] = tower_in_data;
+      flush_samples[clk_edge] = masked_ring(tower_in_data, flush_mask);
       flush_last_sample = tower_in_data;
     end
     if (reset_here)
@@ -1011,7 +1410,7 @@ module pum_tb;
       model_beat(reset_here, core_reset_previous && !reset_bypass);
     if (drive_vector_line >= 0) begin
       check.due_edge = clk_edge + LATENCY;
-      check.line = vector_out[drive_vector_line];
+      check.line = vector_out[vector_out_offset + drive_vector_line];
       vector_checks.push_back(check);
     end
 
@@ -1323,6 +1722,7 @@ module pum_tb;
     tower_in_last = last;
     tower_in_data = data;
     drive_sustained = sustained && valid;
+    drive_mask_sustained = mask_sustained && valid;
   end
 
   task automatic start_traffic(traffic_t kind);
@@ -1480,11 +1880,13 @@ module pum_tb;
     if (matched[0]) begin
       $display("flush: %0d clk edges judged, with the core reset acting at the third clk edge after rst_n fell",
                flush_edges.size());
+      flush_edge_seen = 3;
       return;
     end
     if (matched[1]) begin
       $display("flush: %0d clk edges judged, with the core reset acting at the fourth clk edge after rst_n fell",
                flush_edges.size());
+      flush_edge_seen = 4;
       return;
     end
     for (int c = 0; c < 2; c++) begin
@@ -1528,6 +1930,12 @@ module pum_tb;
 
   bit apb_transfer_pending = 1'b0;
 
+  // The master keeps the access phase until presetn has been low at four rising edges, when the bridge's reset has
+  // asserted at its latest edge, so that a response returned before that edge is seen. Otherwise it drops the transfer
+  // at the first falling edge that sees presetn low.
+  bit apb_hold_in_reset = 1'b0;
+  int apb_setups = 0;
+
   // between transfers the address, data and direction carry noise
   always @(negedge pclk)
     if (!apb_transfer_pending) begin
@@ -1541,6 +1949,8 @@ module pum_tb;
   function automatic bit access_fails(bit write, int address, bit [31:0] data);
     if (address[1:0] != 2'b00)
       return 1'b1;
+    if (address == PHI_MASK_ADDRESS)
+      return 1'b0;
     if (address == RING_COUNT_ADDRESS)
       return write && (data < 1 || data > RING_MAX);
     if (address == EVENT_COUNT_ADDRESS || address == SATURATION_COUNT_ADDRESS || address == FRAME_ERRORS_ADDRESS)
@@ -1551,15 +1961,18 @@ module pum_tb;
   endfunction
 
   function automatic bit stored_register(int address);
-    return address == RING_COUNT_ADDRESS || (address >= AREA_WEIGHT_ADDRESS && address < AREA_WEIGHT_ADDRESS + 4 * RING_MAX);
+    return address == RING_COUNT_ADDRESS || address == PHI_MASK_ADDRESS
+           || (address >= AREA_WEIGHT_ADDRESS && address < AREA_WEIGHT_ADDRESS + 4 * RING_MAX);
   endfunction
 
   function automatic int stored_value(int address, bit [31:0] data);
-    return (address == RING_COUNT_ADDRESS) ? int'(data) : int'(data[7:0]);
+    return (address == RING_COUNT_ADDRESS || address == PHI_MASK_ADDRESS) ? int'(data) : int'(data[7:0]);
   endfunction
 
   // one APB3 transfer; inputs change at falling pclk edges, outputs are sampled at rising ones
   task automatic apb_transfer(inout transfer_t t);
+    int low_edges;
+
     t.response = RESPONSE_CUT;
     t.waits = 0;
     t.change_id = 0;
@@ -1579,15 +1992,21 @@ module pum_tb;
 
     apb_psel = 1'b1;
     apb_penable = 1'b0;
+    apb_setups++;
     apb_pwrite = t.write;
     apb_paddr = 12'(t.address);
     apb_pwdata = t.write ? t.wdata : random_word(NOISE);
     if (t.write && !t.fails && stored_register(t.address))
       t.change_id = add_change(t.address, t.access_ps, FOREVER_PS, stored_value(t.address, t.wdata));
+    if (t.change_id != 0 && t.address == PHI_MASK_ADDRESS)
+      set_perform_window(t.change_id, t.access_ps);
 
+    low_edges = 0;
     @(posedge pclk);
+    if (presetn !== 1'b1)
+      low_edges++;
     @(negedge pclk);
-    if (presetn === 1'b1) begin
+    if (presetn === 1'b1 || apb_hold_in_reset) begin
       apb_penable = 1'b1;
       forever begin
         @(posedge pclk);
@@ -1599,6 +2018,8 @@ module pum_tb;
             report_error($sformatf("transfer at 0x%03h ends with pslverr %b prdata %h", t.address, apb_pslverr, apb_prdata));
           break;
         end
+        if (presetn !== 1'b1)
+          low_edges++;
         t.waits++;
         if (t.waits > 200) begin
           t.response = RESPONSE_HUNG;
@@ -1607,7 +2028,7 @@ module pum_tb;
           break;
         end
         @(negedge pclk);
-        if (presetn !== 1'b1)
+        if (apb_hold_in_reset ? low_edges >= reset_edge_late() : presetn !== 1'b1)
           break;
       end
     end
@@ -1746,9 +2167,13 @@ module pum_tb;
         if (t.rdata == 32'(changes[i].value)) begin
           changes[i].high_ps = t.end_ps;
           changes[i].cut = 1'b0;
+          if (changes[i].address == PHI_MASK_ADDRESS)
+            mask_change_performed(changes[i].id);
         end else begin
           changes[i].low_ps = FOREVER_PS - 1;
           changes[i].cut = 1'b0;
+          if (changes[i].address == PHI_MASK_ADDRESS)
+            mask_change_never(changes[i].id);
         end
       end
   endfunction
@@ -1813,9 +2238,11 @@ module pum_tb;
           close_change(t.change_id, reset_ps - 1);
         else
           remove_change(t.change_id);
-      end else if (t.response == RESPONSE_OKAY)
+      end else if (t.response == RESPONSE_OKAY) begin
         close_change(t.change_id, t.end_ps);
-      else
+        if (t.address == PHI_MASK_ADDRESS)
+          mask_change_performed(t.change_id);
+      end else
         remove_change(t.change_id);
     end
   endfunction
@@ -1915,6 +2342,11 @@ module pum_tb;
   task automatic start_run();
     episode_t episode;
 
+    if (run_started) begin
+      restart_run();
+      return;
+    end
+    run_started = 1'b1;
     episode.fall_ps = 0;
     episode.rise_ps = FOREVER_PS;
     core_episodes.push_back(episode);
@@ -1923,6 +2355,26 @@ module pum_tb;
     set_apb_reset(1'b1);
     wait_quiet(random_below(SEQUENCE, int'(pclk_period_ps)));
     set_core_reset(1'b1);
+    wait_quiet(4 * period_ps + 8 * pclk_period_ps);
+  endtask
+
+  // A run named by +then follows the first in the same simulation. It starts from both resets together in the idle
+  // stream, with the generator at its defaults.
+  task automatic restart_run();
+    drain();
+    profile = PROFILE_TYPICAL;
+    event_length = 40;
+    random_length_limit = 44;
+    idle_percent = 0;
+    flat_value = 0;
+    new_idle_data = 1'b0;
+    fork
+      pulse_core_reset(core_reset_minimum() + pclk_period_ps);
+      begin
+        wait_quiet(random_below(SEQUENCE, int'(period_ps)));
+        pulse_apb_reset(apb_reset_minimum() + 2 * pclk_period_ps);
+      end
+    join
     wait_quiet(4 * period_ps + 8 * pclk_period_ps);
   endtask
 
@@ -1943,13 +2395,14 @@ module pum_tb;
     string input_path;
     string output_path;
 
-    input_path = {"tests/cases/", stimulus};
-    output_path = {"tests/cases/", response};
+    input_path = {cases_folder, "/", stimulus};
+    output_path = {cases_folder, "/", response};
     if (!readable(input_path) || !readable(output_path))
       return 1'b0;
+    // a top bit marks the lines that the files did not fill
     for (int i = 0; i < 4096; i++) begin
       vector_in[i] = {4'hF, 288'h0};
-      vector_out[i] = '0;
+      vector_out[i] = {4'h8, 300'h0};
     end
     $readmemh(input_path, vector_in);
     $readmemh(output_path, vector_out);
@@ -1961,9 +2414,15 @@ module pum_tb;
     return vector_count > 0;
   endfunction
 
-  task automatic play_vectors(string stimulus, string response);
+  // part selects the block of response lines that follows part blocks of the length of the stimulus
+  task automatic play_vectors(string stimulus, string response, int part = 0);
     if (!load_vectors(stimulus, response))
       return;
+    vector_out_offset = part * vector_count;
+    if (vector_out_offset + vector_count > 4096 || vector_out[vector_out_offset + vector_count - 1][303] !== 1'b0) begin
+      report_error($sformatf("%s has no part %0d of %0d lines", response, part, vector_count));
+      return;
+    end
     vector_position = 0;
     vector_mismatches = 0;
     @(posedge clk);
@@ -1974,36 +2433,40 @@ module pum_tb;
   endtask
 
   // a spare top bit marks lines that the file did not fill
-  task automatic check_count_file(string name);
-    logic [32:0] counts [0:2];
+  task automatic check_count_file(string name, int part = 0);
+    logic [32:0] counts [0:11];
     transfer_t   t;
     int          address [3];
+    int          line;
 
     address[0] = EVENT_COUNT_ADDRESS;
     address[1] = SATURATION_COUNT_ADDRESS;
     address[2] = FRAME_ERRORS_ADDRESS;
-    if (!readable({"tests/cases/", name}))
+    if (!readable({cases_folder, "/", name}))
       return;
-    for (int i = 0; i < 3; i++)
+    for (int i = 0; i < 12; i++)
       counts[i] = {1'b1, 32'h0};
-    $readmemh({"tests/cases/", name}, counts);
+    $readmemh({cases_folder, "/", name}, counts);
     for (int i = 0; i < 3; i++) begin
-      if (counts[i][32])
-        report_error($sformatf("%s has no line %0d", name, i + 1));
+      line = 3 * part + i;
+      if (line >= 12 || counts[line][32]) begin
+        report_error($sformatf("%s has no line %0d", name, line + 1));
+        continue;
+      end
       access(1'b0, address[i], '0, t);
-      if (t.rdata !== counts[i][31:0])
-        report_error($sformatf("counter 0x%03h reads %0d, the reference model gives %0d", address[i], t.rdata, counts[i][31:0]));
+      if (t.rdata !== counts[line][31:0])
+        report_error($sformatf("counter 0x%03h reads %0d, the reference model gives %0d", address[i], t.rdata, counts[line][31:0]));
     end
   endtask
 
   task automatic load_weight_file(string name);
     logic [8:0] weights [0:RING_MAX-1];
 
-    if (!readable({"tests/cases/", name}))
+    if (!readable({cases_folder, "/", name}))
       return;
     for (int i = 0; i < RING_MAX; i++)
       weights[i] = 9'h100;
-    $readmemh({"tests/cases/", name}, weights);
+    $readmemh({cases_folder, "/", name}, weights);
     for (int i = 0; i < RING_MAX; i++) begin
       if (weights[i][8])
         report_error($sformatf("%s has no weight %0d", name, i));
@@ -2013,7 +2476,7 @@ module pum_tb;
 
   // workload: reference vectors, then sustained back-to-back 40-ring events
   task automatic run_workload();
-    watchdog_edges = 30000;
+    set_watchdog(30000);
     start_run();
 
     play_vectors("workload_in.hex", $sformatf("workload_out_%0d.hex", BINS));
@@ -2042,7 +2505,7 @@ module pum_tb;
 
   // framing: reference cases, random framing, short ring counts, drops after a core reset
   task automatic run_framing();
-    watchdog_edges = 30000;
+    set_watchdog(30000);
     start_run();
 
     pulse_core_reset(core_reset_minimum());
@@ -2092,7 +2555,7 @@ module pum_tb;
     rounding_case_t cases [$];
     rounding_case_t one;
 
-    watchdog_edges = 30000;
+    set_watchdog(30000);
     start_run();
 
     write_register(weight_address(0), 'hFF);
@@ -2142,7 +2605,7 @@ module pum_tb;
   task automatic run_registers();
     int addresses [$];
 
-    watchdog_edges = 40000;
+    set_watchdog(40000);
     start_run();
 
     read_all_registers();
@@ -2208,7 +2671,7 @@ module pum_tb;
 
   // weight and ring count writes during traffic
   task automatic run_weights();
-    watchdog_edges = 40000;
+    set_watchdog(40000);
     start_run();
 
     // every ring reads entry 0, so every cycle tests the window
@@ -2260,7 +2723,7 @@ module pum_tb;
   task automatic run_resets();
     transfer_t t;
 
-    watchdog_edges = 40000;
+    set_watchdog(40000);
     start_run();
 
     for (int i = 0; i < RING_MAX; i++)
@@ -2352,18 +2815,27 @@ module pum_tb;
 
   // A core reset leaves every gated stage holding a ring of its own, and scan_en then flushes them to the output
   // with the stream idle. A stitched netlist shifts its chains instead, so both domains are reset after the flush.
-  task automatic flush_after_core_reset();
+  task automatic flush_after_core_reset(bit late = 1'b0);
+    int_queue_t masks;
+
     drain();
+    masks = register_candidates(PHI_MASK_ADDRESS, now_ps(), now_ps());
+    flush_mask = 32'(masks[0]);
     flush_samples.delete();
     flush_sampling = 1'b1;
     start_traffic(TRAFFIC_DISTINCT);
     wait_beats(30);
 
     // beats go on until the reset has acted at either edge, so that no two stages hold the same ring
-    @(negedge clk);
-    wait_quiet(random_below(SEQUENCE, int'(period_ps / 2)));
-    set_core_reset(1'b0);
-    flush_fall_edge = clk_edge;
+    if (late) begin
+      fall_core_reset_late(flush_fall_edge);
+      flush_fall_edge--;
+    end else begin
+      @(negedge clk);
+      wait_quiet(random_below(SEQUENCE, int'(period_ps / 2)));
+      set_core_reset(1'b0);
+      flush_fall_edge = clk_edge;
+    end
     wait (clk_edge >= flush_fall_edge + 6);
     hold_idle_data = 1'b1;
     stop_traffic();
@@ -2455,7 +2927,7 @@ module pum_tb;
     transfer_t t;
     int        span;
 
-    watchdog_edges = 90000;
+    set_watchdog(90000);
     start_run();
 
     // length of an undisturbed transfer
@@ -2514,7 +2986,7 @@ module pum_tb;
   task automatic run_test_mode();
     transfer_t t;
 
-    watchdog_edges = 40000;
+    set_watchdog(40000);
     reset_bypass = 1'b1;
     test_mode = 1'b1;
     start_run();
@@ -2626,7 +3098,7 @@ module pum_tb;
 
   // counters past bit 12: back-to-back one-ring events, then back-to-back stray beats, all towers saturated
   task automatic run_counters();
-    watchdog_edges = 20000;
+    set_watchdog(20000);
     start_run();
 
     profile = PROFILE_FULL;
@@ -2655,7 +3127,7 @@ module pum_tb;
   // clock gating: scan_en high for a few cycles at a time during rings with gaps, after a core reset in mid-traffic
   // and with the stream idle, with new noise in every empty slot
   task automatic run_clock_gating();
-    watchdog_edges = 20000;
+    set_watchdog(20000);
     start_run();
 
     // rings with gaps
@@ -2690,11 +3162,619 @@ module pum_tb;
     read_all_registers();
   endtask
 
-  initial begin
-    configure();
-    run_clocks();
+  // phi-column mask
+  function automatic bit [31:0] random_mask();
+    int        roll;
+    int        width;
+    int        start;
+    bit [31:0] mask;
 
-    case (test_name)
+    roll = random_below(SEQUENCE, 100);
+    if (roll < 15)
+      mask = random_word(SEQUENCE) & random_word(SEQUENCE) & random_word(SEQUENCE);
+    else if (roll < 35) begin
+      // a run of columns, as of a dead link
+      width = random_range(SEQUENCE, 1, 16);
+      start = random_below(SEQUENCE, 32);
+      mask = (32'h1 << width) - 1;
+      mask = (mask << start) | ((start == 0) ? 32'h0 : (mask >> (32 - start)));
+    end else if (roll < 50)
+      mask = random_word(SEQUENCE) | random_word(SEQUENCE);
+    else if (roll < 58)
+      mask = random_below(SEQUENCE, 2) ? 32'hAAAA_AAAA : 32'h5555_5555;
+    else if (roll < 68)
+      mask = 32'h1 << random_below(SEQUENCE, 32);
+    else if (roll < 78)
+      mask = ~(32'h1 << random_below(SEQUENCE, 32));
+    else if (roll < 92)
+      mask = random_word(SEQUENCE);
+    else if (roll < 96)
+      mask = 32'hFFFF_FFFF;
+    else
+      mask = 32'h0;
+    return mask;
+  endfunction
+
+  task automatic write_mask(bit [31:0] mask);
+    write_register(PHI_MASK_ADDRESS, mask);
+  endtask
+
+  task automatic read_mask();
+    read_register(PHI_MASK_ADDRESS);
+  endtask
+
+  // a read whose outcome the step before settles, checked against that value as well as by the register model
+  task automatic expect_mask(bit [31:0] value, string when);
+    transfer_t t;
+
+    access(1'b0, PHI_MASK_ADDRESS, '0, t);
+    if (t.response != RESPONSE_OKAY || t.rdata !== value)
+      report_error($sformatf("PHI_MASK %s: %s 0x%08h, expected okay 0x%08h", when, response_name(t.response), t.rdata, value));
+  endtask
+
+  // every address but 0x010 keeps the response of release 1.0, and none of them moves the mask
+  task automatic check_other_addresses();
+    int addresses [$];
+
+    addresses = '{'h000, 'h004, 'h008, 'h00C, 'h011, 'h012, 'h013, 'h014, 'h018, 'h01C, 'h020, 'h030, 'h050, 'h090,
+                  'h0F0, 'h0FC, 'h110, 'h19C, 'h1A0, 'h210, 'h410, 'h810, 'h001, 'h00E, 'h0C0, 'hFFC, 'hFFF};
+    foreach (addresses[i]) begin
+      read_register(addresses[i]);
+      write_register(addresses[i], random_word(SEQUENCE));
+      read_mask();
+    end
+  endtask
+
+  // the model's masked vectors, each mask of masked_masks.hex after a core reset, with its counters
+  task automatic play_masked_vectors();
+    logic [32:0] masks [0:3];
+
+    if (!readable({cases_folder, "/masked_masks.hex"}))
+      return;
+    for (int i = 0; i < 4; i++)
+      masks[i] = {1'b1, 32'h0};
+    $readmemh({cases_folder, "/masked_masks.hex"}, masks);
+    for (int part = 0; part < 4; part++) begin
+      if (masks[part][32]) begin
+        report_error($sformatf("masked_masks.hex has no line %0d", part + 1));
+        return;
+      end
+      pulse_core_reset(core_reset_minimum());
+      wait_quiet(4 * period_ps + 8 * pclk_period_ps);
+      write_mask(masks[part][31:0]);
+      expect_mask(masks[part][31:0], "before the masked vectors");
+      play_vectors("masked_in.hex", $sformatf("masked_out_%0d.hex", BINS), part);
+      check_count_file("masked_counts.hex", part);
+    end
+  endtask
+
+  // mask_window: writes and read-back with the stream idle, the other addresses, and writes while rings pass
+  task automatic run_mask_window();
+    bit [31:0] masks [$];
+
+    set_watchdog(60000);
+    start_run();
+    expect_mask(PHI_MASK_RESET, "after reset");
+
+    masks = '{32'h0000_0001, 32'h8000_0000, 32'hAAAA_AAAA, 32'h5555_5555, 32'hFFFF_FFFF, 32'h00FF_0000, 32'h0000_0000,
+              32'h7FFF_FFFE};
+    foreach (masks[i]) begin
+      write_mask(masks[i]);
+      expect_mask(masks[i], "read back");
+    end
+    check_other_addresses();
+    expect_mask(32'h7FFF_FFFE, "after the other addresses");
+
+    // 40-ring events of uniform towers, a write every few cycles
+    profile = PROFILE_UNIFORM;
+    idle_percent = 0;
+    event_length = 40;
+    start_traffic(TRAFFIC_EVENTS);
+    for (int i = 0; i < 16; i++) begin
+      wait_clk(random_range(SEQUENCE, 1, 24));
+      write_mask(random_mask());
+      if (i % 4 == 3)
+        read_mask();
+    end
+    stop_traffic();
+
+    // short and one-ring events with gaps, so that windows meet the edges of events
+    profile = PROFILE_TYPICAL;
+    idle_percent = 10;
+    random_length_limit = 6;
+    start_traffic(TRAFFIC_RANDOM);
+    for (int i = 0; i < 16; i++) begin
+      wait_clk(random_range(SEQUENCE, 1, 24));
+      write_mask(random_mask());
+      if (i % 4 == 1)
+        read_counters();
+    end
+    drain();
+    read_mask();
+    read_counters();
+    read_all_registers();
+  endtask
+
+  // mask_saturation: masks over saturated towers, with large weights, and SATURATION_COUNT
+  task automatic run_mask_saturation();
+    bit [31:0] masks [$];
+
+    set_watchdog(60000);
+    start_run();
+    play_masked_vectors();
+
+    for (int i = 0; i < 4; i++)
+      write_register(weight_address(i), 'hFF);
+    write_register(weight_address(4), 'h00);
+    write_register(weight_address(5), 'h01);
+
+    // saturated rings under masks written with the stream idle
+    masks = '{32'h0000_FFFF, 32'hAAAA_AAAA, 32'h0000_0001, 32'hFFFF_FFFE, 32'h0003_FFFF, 32'h0001_5555, 32'hFFFF_0000,
+              32'h5555_5555};
+    event_length = 4;
+    foreach (masks[i]) begin
+      write_mask(masks[i]);
+      read_mask();
+      profile = (i % 2 == 0) ? PROFILE_FULL : PROFILE_HOT;
+      start_traffic(TRAFFIC_EVENTS);
+      wait_beats(24);
+      stop_traffic();
+      read_register(SATURATION_COUNT_ADDRESS);
+    end
+
+    // masks written while saturated rings pass
+    profile = PROFILE_MIXED;
+    event_length = 6;
+    start_traffic(TRAFFIC_EVENTS);
+    for (int i = 0; i < 10; i++) begin
+      wait_clk(random_range(SEQUENCE, 1, 20));
+      write_mask(random_mask());
+      if (i % 3 == 0)
+        read_register(SATURATION_COUNT_ADDRESS);
+    end
+    profile = PROFILE_HOT;
+    event_length = 40;
+    for (int i = 0; i < 6; i++) begin
+      wait_clk(random_range(SEQUENCE, 1, 20));
+      write_mask(random_mask());
+    end
+    drain();
+    read_counters();
+    read_mask();
+  endtask
+
+  // mask_all: every column masked while events of every profile pass, then one column open at a time
+  task automatic run_mask_all();
+    set_watchdog(40000);
+    start_run();
+
+    write_register(weight_address(0), 'hFF);
+    write_register(weight_address(1), 'hFF);
+    write_mask(32'hFFFF_FFFF);
+    expect_mask(32'hFFFF_FFFF, "read back");
+    all_masked_check = 1'b1;
+
+    event_length = 40;
+    profile = PROFILE_FULL;
+    start_traffic(TRAFFIC_EVENTS);
+    wait_beats(80);
+    read_counters();
+    profile = PROFILE_HOT;
+    wait_beats(80);
+    stop_traffic();
+
+    // framing is kept: gaps, strays and a short ring count
+    profile = PROFILE_MIXED;
+    idle_percent = 10;
+    random_length_limit = 44;
+    start_traffic(TRAFFIC_RANDOM);
+    wait_beats(200);
+    read_counters();
+    write_register(RING_COUNT_ADDRESS, 6);
+    random_length_limit = 9;
+    wait_beats(120);
+    write_register(RING_COUNT_ADDRESS, 40);
+    drain();
+    all_masked_check = 1'b0;
+    read_counters();
+    if (all_masked_beats < 400)
+      report_error($sformatf("%0d output beats with every column masked, expected at least 400", all_masked_beats));
+
+    // one column open at a time, and all masked again, while rings pass
+    profile = PROFILE_UNIFORM;
+    idle_percent = 0;
+    random_length_limit = 44;
+    start_traffic(TRAFFIC_EVENTS);
+    for (int i = 0; i < 6; i++) begin
+      wait_clk(random_range(SEQUENCE, 1, 20));
+      write_mask(~(32'h1 << random_below(SEQUENCE, 32)));
+      wait_clk(random_range(SEQUENCE, 1, 20));
+      write_mask(32'hFFFF_FFFF);
+    end
+    write_mask(32'h0);
+    drain();
+    read_all_registers();
+    read_mask();
+  endtask
+
+  // mask_workload: back-to-back events with the mask rewritten as fast as APB allows
+  task automatic run_mask_workload();
+    int start;
+    int writes;
+
+    set_watchdog(30000);
+    start_run();
+
+    profile = PROFILE_TYPICAL;
+    event_length = 40;
+    idle_percent = 0;
+    mask_sustained = 1'b1;
+    start_traffic(TRAFFIC_EVENTS);
+    start = driven_beats;
+    writes = 0;
+    while (driven_beats < start + 2000) begin
+      if (driven_beats >= start + 1200)
+        event_length = 5;
+      write_mask(random_mask());
+      writes++;
+      if (writes % 5 == 0)
+        read_mask();
+      if (writes % 7 == 0)
+        read_counters();
+    end
+    mask_sustained = 1'b0;
+    drain();
+    read_counters();
+    read_mask();
+
+    if (latency_low != LATENCY || latency_high != LATENCY)
+      report_error($sformatf("latency from %0d to %0d cycles, expected %0d", latency_low, latency_high, LATENCY));
+    if (mask_sustained_outputs < 2000 || mask_sustained_last_edge - mask_sustained_first_edge + 1 != mask_sustained_outputs)
+      report_error($sformatf("%0d sustained rings out in %0d cycles", mask_sustained_outputs,
+                             mask_sustained_last_edge - mask_sustained_first_edge + 1));
+    $display("mask_workload: %0d rings out in %0d cycles with %0d PHI_MASK writes, latency %0d to %0d cycles",
+             mask_sustained_outputs, mask_sustained_last_edge - mask_sustained_first_edge + 1, writes, latency_low,
+             latency_high);
+  endtask
+
+  // PHI_MASK writes cut by a reset in each clk cycle of the transfer. Every cut is judged by the windows of the
+  // interface, and a table gives, for each run of cut cycles with the same result, what was seen and what those
+  // windows allow.
+  typedef struct {
+    int    first_cycle;
+    int    last_cycle;
+    string seen;
+    string allowed;
+  } cut_row_t;
+
+  cut_row_t cut_rows [$];
+  int       cut_outcomes [string];
+  int       cut_end_low = 0;
+  int       cut_end_high = 0;
+
+  function automatic string outcome_set(bit first, bit second, string first_name, string second_name);
+    if (first && second)
+      return {first_name, " or ", second_name};
+    if (first)
+      return first_name;
+    return second ? second_name : "nothing";
+  endfunction
+
+  function automatic void add_cut_row(int cycle, string seen, string allowed);
+    cut_row_t row;
+    int       last;
+
+    if (cut_outcomes.exists(seen))
+      cut_outcomes[seen]++;
+    else
+      cut_outcomes[seen] = 1;
+    last = cut_rows.size() - 1;
+    if (last >= 0 && cut_rows[last].seen == seen && cut_rows[last].allowed == allowed && cut_rows[last].last_cycle == cycle - 1) begin
+      cut_rows[last].last_cycle = cycle;
+      return;
+    end
+    row.first_cycle = cycle;
+    row.last_cycle = cycle;
+    row.seen = seen;
+    row.allowed = allowed;
+    cut_rows.push_back(row);
+  endfunction
+
+  function automatic string padded(string text, int width);
+    string result;
+
+    result = text;
+    while (result.len() < width)
+      result = {result, " "};
+    return result;
+  endfunction
+
+  function automatic void print_cut_table(string title);
+    $display("%s", title);
+    $display("  cycles    %s allowed", padded("seen", 32));
+    foreach (cut_rows[i])
+      $display("  %2d to %2d  %s %s", cut_rows[i].first_cycle, cut_rows[i].last_cycle, padded(cut_rows[i].seen, 32),
+               cut_rows[i].allowed);
+    foreach (cut_outcomes[outcome])
+      $display("  %0d cuts: %s", cut_outcomes[outcome], outcome);
+    cut_rows.delete();
+    cut_outcomes.delete();
+  endfunction
+
+  // One write, cut by rst_n or by presetn falling cycle clk periods and a random part of one after the master drives
+  // its setup phase. With hold low the master drops the transfer at the first falling pclk edge that sees presetn low.
+  task automatic cut_mask_write(bit core, bit hold, int cycle);
+    transfer_t t;
+    transfer_t base;
+    transfer_t back;
+    bit [31:0] old_mask;
+    bit [31:0] new_mask;
+    longint    fall_ps;
+    longint    perform_early;
+    longint    perform_late;
+    longint    reset_early;
+    longint    reset_late;
+    bit        may_okay;
+    bit        may_end_other;
+    bit        may_perform;
+    bit        may_skip;
+    bit        performed;
+    bit        skipped;
+    bit        judged;
+    int        end_cycle;
+    int        setups;
+    string     seen;
+    string     allowed;
+
+    old_mask = random_mask();
+    new_mask = random_mask();
+    while (new_mask == old_mask)
+      new_mask = random_mask();
+    access(1'b1, PHI_MASK_ADDRESS, old_mask, base);
+    end_cycle = int'((base.end_ps - base.drive_ps) / period_ps);
+    if (end_cycle < cut_end_low)
+      cut_end_low = end_cycle;
+    if (end_cycle > cut_end_high)
+      cut_end_high = end_cycle;
+    expect_mask(old_mask, "before a write cut by a reset");
+    wait_pclk(random_range(SEQUENCE, 2, 4));
+
+    apb_hold_in_reset = hold;
+    setups = apb_setups;
+    fork
+      access(1'b1, PHI_MASK_ADDRESS, new_mask, t);
+      begin
+        wait (apb_setups > setups);
+        wait_quiet(cycle * period_ps + 1 + random_below(SEQUENCE, int'(period_ps) - 2));
+        if (core)
+          pulse_core_reset(core_reset_minimum());
+        else
+          pulse_apb_reset(apb_reset_minimum());
+      end
+    join
+    apb_hold_in_reset = 1'b0;
+
+    perform_early = clk_edge_after(t.access_ps, 4);
+    perform_late = clk_edge_after(t.access_ps, 5);
+    if (core) begin
+      // The reset acts at R. A write whose perform edge comes before R is performed and then undone, and the
+      // bridge, which sees the acknowledge and core-ready each at the third or fourth pclk edge, ends it okay if it
+      // saw the acknowledge first.
+      fall_ps = core_episodes[core_episodes.size() - 1].fall_ps;
+      reset_early = clk_edge_after(fall_ps, reset_edge_early());
+      reset_late = clk_edge_after(fall_ps, reset_edge_late());
+      may_perform = perform_early < reset_late;
+      may_skip = reset_early <= perform_late;
+      may_okay = may_perform && pclk_edge_after(perform_early, 3) < pclk_edge_after(reset_late, 4);
+      may_end_other = may_skip || pclk_edge_after(perform_late, 4) >= pclk_edge_after(reset_early, 3);
+      performed = t.response == RESPONSE_OKAY || mask_new_seen.exists(t.change_id);
+      skipped = mask_old_seen.exists(t.change_id) && mask_old_seen[t.change_id] > perform_late;
+      judged = (t.response == RESPONSE_OKAY && may_okay) || (t.response == RESPONSE_ERROR && may_end_other);
+      if (mask_new_seen.exists(t.change_id))
+        seen = {response_name(t.response), ", performed (rings)"};
+      else if (performed)
+        seen = {response_name(t.response), ", performed (response)"};
+      else if (skipped)
+        seen = {response_name(t.response), ", not performed (rings)"};
+      else
+        seen = {response_name(t.response), ", perform not seen"};
+      allowed = {outcome_set(may_okay, may_end_other, "okay", "pslverr"), ", ",
+                 outcome_set(may_perform, may_skip, "performed", "not performed")};
+      wait_quiet(4 * period_ps + 8 * pclk_period_ps);
+      expect_mask(32'h0, "after a core reset cut a write");
+    end else begin
+      // The bridge's reset asserts at the third or fourth pclk edge after presetn falls, and a response returned
+      // before it ends the access. A write whose perform edge comes before it has been performed.
+      fall_ps = apb_episodes[apb_episodes.size() - 1].fall_ps;
+      reset_early = pclk_edge_after(fall_ps, reset_edge_early());
+      reset_late = pclk_edge_after(fall_ps, reset_edge_late());
+      if (hold) begin
+        may_okay = t.access_ps + 7 * pclk_period_ps <= reset_late;
+        may_end_other = t.access_ps + 11 * pclk_period_ps > reset_early;
+        may_perform = 1'b1;
+        may_skip = t.response != RESPONSE_OKAY && reset_early <= perform_late;
+      end else begin
+        // presetn low before the access phase: the master never drives it, so the bridge raises no request
+        may_okay = 1'b0;
+        may_end_other = 1'b1;
+        may_perform = 1'b0;
+        may_skip = 1'b1;
+      end
+      access(1'b0, PHI_MASK_ADDRESS, '0, back);
+      performed = back.response == RESPONSE_OKAY && back.rdata == new_mask;
+      skipped = back.response == RESPONSE_OKAY && back.rdata == old_mask;
+      judged = (t.response == RESPONSE_OKAY && may_okay) || (t.response == RESPONSE_CUT && may_end_other);
+      seen = {(t.response == RESPONSE_CUT) ? string'("no pready") : response_name(t.response), ", reads ",
+              performed ? string'("new") : skipped ? string'("old") : $sformatf("0x%08h", back.rdata)};
+      allowed = {outcome_set(may_okay, may_end_other, "okay", "no pready"), ", reads ", outcome_set(may_perform, may_skip, "new", "old")};
+    end
+
+    if (!judged || (!performed && !skipped && !core) || (performed && !may_perform) || (skipped && !may_skip)
+        || (performed && skipped))
+      report_error($sformatf("PHI_MASK write of 0x%08h over 0x%08h cut by %s in cycle %0d: %s, where the interface allows %s",
+                             new_mask, old_mask, core ? string'("rst_n") : string'("presetn"), cycle, seen, allowed));
+    if (trace)
+      $display("%0.3f ns: cut by %s in cycle %0d: %s (allowed %s)", $realtime, core ? string'("rst_n") : string'("presetn"), cycle, seen, allowed);
+    add_cut_row(cycle, seen, allowed);
+    mask_new_seen.delete(t.change_id);
+    mask_old_seen.delete(t.change_id);
+  endtask
+
+  // Each reset cuts a write at every clk cycle from the drive of the setup phase until after the latest end that the
+  // interface allows (11 wait states), with the master holding the access phase. Then presetn falls in each clk cycle
+  // of the setup phase with the master dropping the transfer.
+  task automatic cut_mask_writes();
+    int    span;
+    int    access_cycle;
+    string title;
+
+    span = int'((3 * pclk_period_ps / 2 + 11 * pclk_period_ps) / period_ps) + 1;
+    access_cycle = int'(3 * pclk_period_ps / 2 / period_ps);
+    set_watchdog(int'((2 * span + 8) * 150 * pclk_period_ps / period_ps));
+    for (int kind = 0; kind < 2; kind++) begin
+      cut_end_low = 1000;
+      cut_end_high = 0;
+      for (int cycle = 0; cycle <= span; cycle++)
+        cut_mask_write(kind == 0, 1'b1, cycle);
+      title = $sformatf("PHI_MASK write cut by %s in clk cycles 0 to %0d after the setup phase is driven, the master holding the access phase: S in cycle %0d, undisturbed writes ended in cycles %0d to %0d",
+                        (kind == 0) ? string'("rst_n") : string'("presetn"), span, access_cycle, cut_end_low, cut_end_high);
+      print_cut_table(title);
+    end
+    for (int cycle = 0; (cycle + 1) * period_ps <= pclk_period_ps; cycle++)
+      cut_mask_write(1'b0, 1'b0, cycle);
+    print_cut_table("PHI_MASK write cut by presetn in the setup phase, the master dropping the transfer");
+  endtask
+
+  // mask_resets: writes around both resets, each reset alone and together, and a flush after a core reset that
+  // acts at the fourth edge
+  task automatic run_mask_resets();
+    transfer_t   t;
+    int unsigned edge_number;
+
+    set_watchdog(60000);
+    start_run();
+
+    // a write during an event
+    write_register(RING_COUNT_ADDRESS, 30);
+    profile = PROFILE_TYPICAL;
+    event_length = 30;
+    start_traffic(TRAFFIC_EVENTS);
+    wait_beats(20);
+    write_mask(32'h0F0F_00FF);
+    expect_mask(32'h0F0F_00FF, "written during an event");
+    wait_beats(20);
+
+    // core reset alone in mid-traffic, falling at a clk edge: a write refused during it, then a write in the
+    // first cycle after it, released at a clk edge
+    fall_core_reset_late(edge_number);
+    wait_ps(5 * period_ps + 5 * pclk_period_ps);
+    access(1'b1, PHI_MASK_ADDRESS, 32'h1234_5678, t);
+    if (t.response != RESPONSE_ERROR)
+      report_error($sformatf("PHI_MASK write during a core reset ended %s, expected pslverr", response_name(t.response)));
+    read_mask();
+    @(negedge pclk);
+    wait_clk(random_range(SEQUENCE, 0, 3));
+    rise_core_reset_late();
+    write_mask(32'h00F0_F000);
+    read_mask();
+    wait_beats(40);
+    read_all_registers();
+
+    // writes at each pclk cycle after a core reset ends, refused or performed by the stated window
+    for (int cycle = 0; cycle < 8; cycle++) begin
+      write_mask(32'h0000_0300 << cycle);
+      wait_beats(10);
+      pulse_core_reset(core_reset_minimum() + random_below(SEQUENCE, int'(pclk_period_ps)));
+      wait_pclk(cycle);
+      wait_quiet(random_below(SEQUENCE, int'(pclk_period_ps)));
+      write_mask(32'hC000_0000 >> cycle);
+      read_mask();
+      wait_beats(20);
+    end
+
+    // a core reset alone clears the mask
+    write_mask(32'hFFFF_0000);
+    wait_beats(30);
+    pulse_core_reset(core_reset_minimum() + random_below(SEQUENCE, int'(pclk_period_ps)));
+    wait_quiet(4 * period_ps + 8 * pclk_period_ps);
+    expect_mask(32'h0, "after a core reset alone");
+    wait_beats(40);
+
+    // an APB reset alone keeps it, and a write in the first cycle after one, also with presetn changing in the
+    // aperture of a pclk edge
+    write_mask(32'h00FF_FF00);
+    wait_beats(10);
+    pulse_apb_reset(apb_reset_minimum() + random_below(SEQUENCE, int'(pclk_period_ps)));
+    expect_mask(32'h00FF_FF00, "after an APB reset alone");
+    wait_beats(20);
+    pulse_apb_reset(apb_reset_minimum());
+    write_mask(32'h8000_0001);
+    expect_mask(32'h8000_0001, "written in the first cycle after an APB reset");
+    pulse_apb_reset_late(apb_reset_minimum());
+    write_mask(32'h0180_0180);
+    expect_mask(32'h0180_0180, "written in the first cycle after a late APB reset");
+
+    // an APB reset that cuts a write in flight: performed once or not at all
+    fork
+      access(1'b1, PHI_MASK_ADDRESS, 32'h3C3C_3C3C, t);
+      begin
+        wait_pclk(3);
+        wait_quiet(random_below(SEQUENCE, int'(pclk_period_ps)));
+        set_apb_reset(1'b0);
+      end
+    join
+    wait_quiet(6 * pclk_period_ps);
+    set_apb_reset(1'b1);
+    read_mask();
+    wait_beats(30);
+
+    // a core reset in the setup cycle of a write: pslverr, and the write never lands
+    fork
+      access(1'b1, PHI_MASK_ADDRESS, 32'hC3C3_C3C3, t);
+      begin
+        @(negedge pclk);
+        @(posedge pclk);
+        wait_quiet(pclk_period_ps / 10 + random_below(SEQUENCE, int'(pclk_period_ps / 2)));
+        set_core_reset(1'b0);
+        wait_quiet(core_reset_minimum());
+        set_core_reset(1'b1);
+      end
+    join
+    if (t.response != RESPONSE_ERROR)
+      report_error($sformatf("PHI_MASK write cut by a core reset ended %s, expected pslverr", response_name(t.response)));
+    wait_quiet(4 * period_ps + 8 * pclk_period_ps);
+    expect_mask(32'h0, "after a core reset cut a write");
+    wait_beats(40);
+
+    // each reset in each cycle of a write
+    cut_mask_writes();
+    set_watchdog(30000);
+
+    // both resets together
+    write_mask(32'h0000_FFFF);
+    fork
+      pulse_core_reset(core_reset_minimum() + pclk_period_ps);
+      begin
+        wait_quiet(random_below(SEQUENCE, int'(period_ps)));
+        pulse_apb_reset(apb_reset_minimum() + 2 * pclk_period_ps);
+      end
+    join
+    wait_quiet(4 * period_ps + 8 * pclk_period_ps);
+    expect_mask(32'h0, "after both resets");
+    wait_beats(40);
+    drain();
+
+    // masked rings in every stage when the core reset acts, which falls at a clk edge and so acts at the fourth
+    write_register(RING_COUNT_ADDRESS, 40);
+    write_mask(32'h0000_0F0F);
+    flush_after_core_reset(1'b1);
+    if (flush_edge_seen == 3)
+      report_error("flush: the core reset that fell at a clk edge acted at the third edge, expected the fourth");
+    expect_mask(32'h0, "after the flush");
+  endtask
+
+  task automatic run_named(string name);
+    case (name)
       "workload": run_workload();
       "framing": run_framing();
       "saturation": run_saturation();
@@ -2705,8 +3785,33 @@ module pum_tb;
       "test_mode": run_test_mode();
       "counters": run_counters();
       "clock_gating": run_clock_gating();
-      default: report_error($sformatf("no run named %s", test_name));
+      "mask_window": run_mask_window();
+      "mask_saturation": run_mask_saturation();
+      "mask_all": run_mask_all();
+      "mask_workload": run_mask_workload();
+      "mask_resets": run_mask_resets();
+      default: report_error($sformatf("no run named %s", name));
     endcase
+  endtask
+
+  initial begin
+    configure();
+    run_clocks();
+
+    run_named(test_name);
+
+    // test_mode holds the reset bypass and clock_gating its own checks, so neither is chained
+    if (then_name != "") begin
+      if (then_name == "test_mode" || then_name == "clock_gating" || test_name == "test_mode")
+        report_error($sformatf("%s cannot be chained with %s", then_name, test_name));
+      else begin
+        drain();
+        $display("run %s: %0d output beats and %0d transfers checked, %0d resets, %0d errors, then %s",
+                 test_name, checked_beats, checked_transfers, applied_resets, error_count, then_name);
+        test_name = then_name;
+        run_named(then_name);
+      end
+    end
 
     drain();
     judge_gating();

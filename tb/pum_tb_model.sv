@@ -15,6 +15,17 @@ package pum_tb_model;
     return result;
   endfunction
 
+  // a masked tower enters the input register as 0
+  function automatic logic [287:0] masked_ring(logic [287:0] ring, logic [31:0] mask);
+    logic [287:0] result;
+
+    result = ring;
+    for (int i = 0; i < TOWERS; i++)
+      if (mask[i])
+        result[9*i +: 9] = '0;
+    return result;
+  endfunction
+
   // median in half counts
   function automatic int ring_median(logic [287:0] ring);
     int ranked [32];
