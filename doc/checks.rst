@@ -49,26 +49,6 @@ Every check prints a last line ``NAME PASS`` or ``NAME FAIL`` and exits non-zero
      - ``make views-repeat-KIT``, ``make handoff-manifest``
      - the views written a second time from the same layout have the same bytes, GDS, SPEF and Liberty included
      - a rebuild of the layout itself, whose final DEF is compared by checksum in the run records
-   * - released cells kept by the ECO
-     - runs within ``make eco-KIT`` after the repair and after the routing (``flow/eco/check_release.tcl``)
-     - every released cell but the dead logic that the ECO lists is where it was and of its master
-     - fillers, which the ECO removes and lays again
-   * - clock leaves of the ECO
-     - runs at the end of ``make eco-KIT``, and ``make eco-leaves-KIT`` gives the figures of release 1.0 beside the ECO's (``flow/eco/report_leaves.tcl``)
-     - at the slow and the fast corner, with the final layout's parasitics, the clock of every new leaf arrives within the earliest and latest arrival at the register file's released flops; every routed net has its parasitics
-     - nets without a routed wire, whose pins meet without one; the hold that the arrivals leave, which sign-off and ``make eco-scan-links-KIT`` judge
-   * - added cells by class
-     - ``make eco-record-KIT``, ``make eco-earlier-KIT ECO_EARLIER=DEF`` (``flow/eco/count_added.py``)
-     - sorts every cell that the ECO layout adds into copied cones, new flops, tie cells, clock buffers and repair buffers by their reason, and fails on a cell of no class
-     - a bound: the goal on added cells is sign-off's
-   * - scan links of the mask flops
-     - ``make eco-scan-links-KIT`` (``flow/eco/report_scan_links.tcl``)
-     - reports setup and hold of every scan link into and out of the mask flops, traced through repair buffers, in both modes at the slow and fast corners
-     - a bound: the figures are reported, not judged
-   * - worst path split into clock and data
-     - ``make eco-path-KIT ECO_VARIANTS=...`` (``ECO_PATH_TO=`` other registers)
-     - reports the worst setup path into the given registers at the slow corner in each flow variant, with its launch and capture clock and each stage's delay and fanout
-     - a bound: the figures are reported, not judged
    * - sorting network figures
      - ``make place-report-KIT``
      - reports the network's placed cell area, extent and longest net
@@ -88,13 +68,9 @@ Every check prints a last line ``NAME PASS`` or ``NAME FAIL`` and exits non-zero
 
 ``make signoff-own`` runs the four-state reset check, the clock gating check, the scan
 shift, the Vt mix, TopMetal2, latency, the views with the notch check and the comparison
-of the models with sign-off, after ``make signoff`` has signed off the four levels. It runs
-them once on release 1.0 (``make signoff-own-release``) and once on the ECO layouts of
-release 1.1.1 (``make signoff-own-eco``): there the reset and gating checks take the patched RTL and
-bench (``make xcheck-eco``, ``make gating-check-eco``), and the layout checks the ECO
-layouts. The scan shift of an ECO netlist traces its chains at their new lengths and
-compares them with no stitching log, since the release's log no longer describes them. The
-reports of size, hold, DRC windows and the ECO's figures are run by hand.
+of the models with sign-off, after ``make signoff`` has signed off both levels. The reports
+of size, hold and DRC windows are run by hand. The checks of the ECO stage of release 1.1.1
+are described at that release's commit, 7ed9b6b.
 
 Two checks of the requirements do not apply here. The block is flat, one level, so there
 is no flat timing across a hierarchy to run. The constraints set no maximum transition on
@@ -206,12 +182,6 @@ Each check has a bad input under ``tests/cases/faults/`` and a target that runs 
    * - ``make drc-windows-fault``
      - a clip that is no GDS, written into ``build/checks/faults/drc_windows/``
      - the unreadable clip
-   * - ``make eco-check-fault-KIT``
-     - ``flow/eco/move_one.tcl`` writes a copy of the repaired ECO database with the first register of the register file moved by one row
-     - one released cell moved
-   * - ``make eco-leaves-fault-KIT``
-     - a copy of the ECO's leaf list with a leaf of the ``pclk`` tree listed as new, and a copy of the final SPEF without the nets of the clock leaves (``flow/eco/fault_spef.py``)
-     - a new leaf outside the register file's spread, and a routed clock net without parasitics
    * - ``make latency-equal-fault``
      - ``latency_reports.py`` writes three pairs of reports, copies of the ASAP7 report where it exists: latencies of 14 and 15 cycles, 17 in both, and one report without the figure
      - each pair fails, for the difference, the limit and the missing figure

@@ -3,7 +3,7 @@ Almere-PUM integration
 
 Almere-PUM is handed to chip integration as a hard macro, cell ``almere_pum``, of which each product carries one instance. The ASAP7 build serves the time-multiplexed Level-1 calorimeter trigger processor and the IHP SG13G2 build the radiation-tolerant trigger ASIC. Both builds have the ports, register map and latency that the Almere-PUM interface document gives. The macro has the outline of an L. Its notch, the north-west quarter of its bounding box, holds the link receiver. The tower inputs sit on the notch's two inner edges, the tower outputs on the east edge, and the clocks, resets, register interface and scan ports on the south edge.
 
-Release 1.1 adds the register ``PHI_MASK`` as an ECO on the layouts of release 1.0 and keeps their ports, pins, outline and latency. Release 1.1.1 redoes the ECO's placement and clocks the mask flops from new leaf buffers of the register file's tree, with the same function. Its hand-off set is written from the ECO layouts by ``make signoff-own-eco`` into ``build/views/pum_asap7_eco/`` and ``build/views/pum_sg13g2_eco/``, and ``make handoff-manifest-eco`` lists it, with the patched model and its vectors, in ``build/views/handoff_manifest_1_1_1.txt``. The input arcs of ``tower_in_data`` change, since each input register now takes its tower through a masking gate, so the chip must take the views of release 1.1.1 as a whole, in place of those of release 1.1. The figures of this document are those of release 1.0 unless they are marked otherwise, and ``runs/eco_1_1.rst`` and ``runs/eco_1_1_1.rst`` give what the ECO changed.
+Release 1.2 holds the register ``PHI_MASK`` in its RTL, as release 1.1.1 held it by an ECO on the layouts of release 1.0, and keeps their ports, pins, outline and latency. Its layouts are new, so the chip must take the views of release 1.2 as a whole, in place of those of release 1.1.1. The figures of this document were measured on release 1.0 unless they are marked otherwise. The release notes list the hand-off sets of the earlier releases.
 
 A figure marked (layout of 56b00af) was measured on the routed layouts of the sign-off run recorded at commit 56b00af, or on the views written from them, and changes with the layout. A later commit that leaves the flow's inputs unchanged (the RTL, the constraints and the flow's scripts and settings) rebuilds these layouts byte for byte, with the same final DEF, whose SHA-256 the views' ``manifest.txt`` gives. The command that measures a figure again is given beside it.
 
@@ -40,14 +40,6 @@ Views
 The corners carry the kit's names: ``SS``, ``TT`` and ``FF`` on ASAP7, ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` on IHP. Beside the views, ``work/`` keeps the extracted parasitics, each corner's worst paths (``timing_CORNER.txt``) and the models as the place-and-route tool wrote them, ``notch/`` the notch check, ``compare/`` the comparison with sign-off and ``repeat/`` a second build of the set. None of these is part of the hand-off.
 
 No view holds a date or a path of the machine that wrote it, so the same layout always gives the same bytes. ``make views-repeat-KIT`` writes the set a second time into ``repeat/``, from the layout that the manifest names, and fails unless every checksum agrees. ``make handoff-manifest`` runs it for each build, then lists the views, the pin orders and the reference model with its vectors, with their SHA-256, in ``build/views/handoff_manifest.txt``. ``HANDOFF_VIEWS`` names the views' folders, one for each build in the order ASAP7, IHP, ``HANDOFF_FILES`` the files listed after them and ``HANDOFF_MANIFEST`` another list. The flow's own ``6_final.gds``, which sign-off checked, keeps its dates. The hand-off copy differs from it in those bytes alone.
-
-The ECO layouts of release 1.1.1 are given to the same targets, for example on ASAP7::
-
-    make views-asap7 VIEWS_DEF=$PWD/build/pum_asap7/flow/results/asap7/almere_pum/eco/6_final.def \
-      VIEWS_DIR=build/views/pum_asap7_eco
-    make views-compare-asap7 VIEWS_DIR=build/views/pum_asap7_eco VIEWS_SIGNOFF=build/signoff/pum_asap7_eco
-    make handoff-manifest HANDOFF_VIEWS="build/views/pum_asap7_eco build/views/pum_sg13g2_eco" \
-      HANDOFF_FILES="doc/pins/*.csv build/eco/source/model/*.py build/eco/source/model/README.rst build/eco/source/tests/cases/*.hex"
 
 A run takes about 30 seconds on either routed build, the notch check included, and a second build as long (layout of 56b00af, ``make views-KIT`` and ``make views-repeat-KIT``). It fails when the notch check fails, when the layout's pins differ from ``doc/pins/``, when the final stage has no GDS and when the constraints hold a derate that the models cannot carry. The scripts are in ``flow/views/``: ``abstract.tcl`` and ``abstract_outline.py`` for the LEF, ``parasitics.tcl`` for the SPEF files, ``timing.tcl`` for each corner's model, ``netlist.tcl`` for the netlists and the SDC, ``pin_order.py``, and ``compare_signoff.py`` with ``signoff_ports.tcl`` for the comparison with sign-off.
 

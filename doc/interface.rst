@@ -1,7 +1,7 @@
 Almere-PUM interface
 ====================
 
-Almere-PUM takes one eta ring of 32 towers in each ``clk`` cycle on a valid-only stream and returns the ring's towers, with the pileup subtracted, 14 cycles later. Its area table, ring count and counters, and in release 1.1 its phi-column mask, are reached through a 32-bit APB3 port on ``pclk``. This document gives what is seen at the ports and registers. The arithmetic and the framing rules are given in the Almere-PUM specification, sections Number formats and Framing, and the Python reference model implements both.
+Almere-PUM takes one eta ring of 32 towers in each ``clk`` cycle on a valid-only stream and returns the ring's towers, with the pileup subtracted, 14 cycles later. Its area table, ring count, counters and phi-column mask are reached through a 32-bit APB3 port on ``pclk``. This document gives what is seen at the ports and registers. The arithmetic and the framing rules are given in the Almere-PUM specification, sections Number formats and Framing, and the Python reference model implements both.
 
 Ports
 -----
@@ -176,7 +176,7 @@ All registers are in the ``clk`` domain and 32 bits wide. Addresses are byte add
      - ``PHI_MASK``
      - RW
      - 0
-     - release 1.1 only. Bit ``i`` set masks tower ``i`` of every ring (bits ``9i+8:9i``). Every 32-bit value is legal, and all 32 bits read back.
+     - Bit ``i`` set masks tower ``i`` of every ring (bits ``9i+8:9i``). Every 32-bit value is legal, and all 32 bits read back.
    * - 0x100 + 4i, i = 0 to 39
      - ``AREA_WEIGHT[i]``
      - RW
@@ -192,7 +192,7 @@ An access ends with ``apb_pslverr`` high and changes nothing when
 
 A read that ends with ``apb_pslverr`` returns ``apb_prdata`` 0. For a write, ``apb_prdata`` carries no meaning. A core reset returns every register to its reset value, the area table and ``PHI_MASK`` included. A reset of ``presetn`` alone changes no register.
 
-Release 1.0 has no mask and ends every access to 0x010 with ``apb_pslverr``, as for the other addresses not in its table. Release 1.1 reads and writes ``PHI_MASK`` there without error, and every other address keeps the response of release 1.0.
+Release 1.0 has no mask and ends every access to 0x010 with ``apb_pslverr``, as for the other addresses not in its table. From release 1.1 on, ``PHI_MASK`` is read and written there without error, and every other address keeps the response of release 1.0.
 
 Phi-column mask
 ~~~~~~~~~~~~~~~
@@ -391,7 +391,7 @@ An output line is 76 hex digits (304 bits). Bits 303:300 are ``{0, valid, first,
 
 A weight line is 2 hex digits and a count line is 8 hex digits.
 
-The vector files of release 1.1, with masks, are added by ``eco/cases.patch`` to the copy of ``tests/cases/`` that ``make eco-source`` writes:
+The vector files with masks are:
 
 .. list-table::
    :header-rows: 1

@@ -5,9 +5,7 @@ Almere-PUM estimates the pileup density of each eta ring of calorimeter towers a
 
 Everything seen at the ports and registers is given in the Almere-PUM interface document. This document describes the design behind it.
 
-The RTL is frozen as of commit 3f5864e, the last change to ``rtl/``. The outline was fixed at the freeze, and a later change to the RTL needs a reason from a report, a review or a failing test.
-
-Release 1.0 is signed off on both builds and its files stay unchanged. Release 1.1 adds a phi-column mask as a functional ECO on both released layouts, and its RTL is a patch applied to a copy of ``rtl/`` (section Phi-column mask). Statements that name release 1.1 describe the patched copy. Figures measured on the netlists and layouts of release 1.0 are those of release 1.0, and every other statement holds for both releases.
+The outline was fixed at the RTL freeze of release 1.0, and a change to the RTL needs a reason from a report, a review or a failing test. Release 1.2 holds the phi-column mask of release 1.1.1 in its RTL (section Phi-column mask). Figures measured on netlists and layouts name the release that they were measured on.
 
 Function
 --------
@@ -19,9 +17,9 @@ Each beat carries one eta ring of 32 towers, with a first-ring and a last-ring f
 3. multiplies the smoothed density by the area weight of the ring's position in the event,
 4. subtracts the result from every tower, clamping at zero and passing saturated towers unchanged.
 
-The towers wait beside the network in a flop delay line and meet the pileup at the output register. The output beat carries the subtracted towers, the ring's flags and the smoothed density as a 12-bit sideband. The area-weight table, the ring count and three counters are reached through a 32-bit APB3 port. Release 1.1 adds the phi-column mask, which sets the towers of masked phi columns to 0 as the ring enters the input register.
+The towers wait beside the network in a flop delay line and meet the pileup at the output register. The output beat carries the subtracted towers, the ring's flags and the smoothed density as a 12-bit sideband. The area-weight table, the ring count and three counters are reached through a 32-bit APB3 port. The phi-column mask sets the towers of masked phi columns to 0 as the ring enters the input register.
 
-The Python reference model (``model/pum_model.py``) implements this document bit for bit, for both values of ``PHI_BINS``, and its tests are in ``model/test_model.py``. The model of release 1.1 is the same file with ``eco/model.patch`` applied, which adds the mask.
+The Python reference model (``model/pum_model.py``) implements this document bit for bit, for both values of ``PHI_BINS``, and its tests are in ``model/test_model.py``. The model includes the mask.
 
 Number formats
 --------------
@@ -71,7 +69,7 @@ Number formats
      - 0 to 511
      - 511 if the input tower is 511, otherwise max(input - pileup, 0)
 
-Ranks are counted from 1, smallest first. A saturated tower enters the ranking and the bin sums as 511, and in release 1.1 a masked tower enters them as 0. The median with 32 bins is the mean of ranks 16 and 17 in half counts and is exact. With 16 bins the sum of ranks 8 and 9 is in counts of a tower pair, so the shift by one gives the mean per tower in half counts and drops a quarter count where the sum is odd.
+Ranks are counted from 1, smallest first. A saturated tower enters the ranking and the bin sums as 511, and a masked tower enters them as 0. The median with 32 bins is the mean of ranks 16 and 17 in half counts and is exact. With 16 bins the sum of ranks 8 and 9 is in counts of a tower pair, so the shift by one gives the mean per tower in half counts and drops a quarter count where the sum is odd.
 
 The smoother adds the medians with weights 1, 2 and 1. The result, in half counts, is four times the smoothed median, so it is the exact density in eighths of a count and needs no rounding. The largest product is 4088 * 255 + 512 = 1,042,952, which needs 20 bits, and gives a pileup of 1018. The 512 rounds the pileup half up to whole counts.
 
@@ -104,7 +102,7 @@ After a core reset
    Beats are dropped until the first accepted beat with ``tower_in_first`` high. A dropped beat gives no output and moves neither ``EVENT_COUNT`` nor ``SATURATION_COUNT``. Each beat dropped this way after the reset has ended counts in ``FRAME_ERRORS`` under rule a.
 
 Counters
-   ``EVENT_COUNT`` counts accepted first-ring beats. ``SATURATION_COUNT`` adds the number of towers equal to 511 in each accepted beat, 0 to 32, as held by the input register. In release 1.1 a masked tower is 0 there and never counts. All three counters are 32 bits wide and wrap. The framer forms the step of each counter at edge 1 of the beat, and the counters add it at edge 2.
+   ``EVENT_COUNT`` counts accepted first-ring beats. ``SATURATION_COUNT`` adds the number of towers equal to 511 in each accepted beat, 0 to 32, as held by the input register. A masked tower is 0 there and never counts. All three counters are 32 bits wide and wrap. The framer forms the step of each counter at edge 1 of the beat, and the counters add it at edge 2.
 
 A beat that breaks a rule is still processed and output like any other. Its index selects the area weight, so an event longer than ``RING_COUNT`` rings uses ``AREA_WEIGHT[RING_COUNT - 1]`` for every ring past the last index.
 
@@ -243,7 +241,7 @@ Every stage takes one ring per cycle. The input beat is sampled at edge 0, and e
      - ``PHI_BINS`` 16
    * - input
      - 0
-     - input register at the pins, phi-column mask at its D side in release 1.1
+     - input register at the pins, phi-column mask at its D side
      - same
    * - N1
      - 1
@@ -338,7 +336,7 @@ The towers wait in a delay line of 12 stages of 288 flops (edges 1 to 12, 3,456 
 Phi-column mask
 ---------------
 
-Release 1.1 adds the register ``PHI_MASK`` at 0x010, a mask of phi columns for runs in which an input link or a column of towers is dead or noisy. Bit ``i`` masks tower ``i`` of every ring, bits ``9i+8:9i`` of ``tower_in_data``. The register's access, its reset and the window of a write at the ports are given in the Almere-PUM interface document, sections Registers and Requests that meet. Release 1.0 has no mask.
+The register ``PHI_MASK`` at 0x010 is a mask of phi columns for runs in which an input link or a column of towers is dead or noisy. Bit ``i`` masks tower ``i`` of every ring, bits ``9i+8:9i`` of ``tower_in_data``. The register's access, its reset and the window of a write at the ports are given in the Almere-PUM interface document, sections Registers and Requests that meet. Release 1.0 has no mask. Releases 1.1 and 1.1.1 added it as a functional ECO on the layouts of release 1.0, and from release 1.2 on it is part of the RTL.
 
 Masked tower
 ~~~~~~~~~~~~
@@ -348,11 +346,11 @@ The mask is applied at one point, the D side of the 288 data flops of the input 
 * With 32 bins it enters the ranking as 0. With 16 bins its pair sum counts it as 0, and a bin whose two towers are both masked is 0.
 * Its copy in the delay line is 0, so its output tower is max(0 - pileup, 0) = 0 and never 511.
 * It is not counted in ``SATURATION_COUNT``, which counts the towers of the input register that equal 511.
-* The unmasked towers of the ring are processed as in release 1.0, against a pileup whose median counts the masked towers as 0. A masked tower can only lower the ranked values, so the median of a ring never rises when a column is masked.
+* The unmasked towers of the ring are processed as without a mask, against a pileup whose median counts the masked towers as 0. A masked tower can only lower the ranked values, so the median of a ring never rises when a column is masked.
 
 With all 32 columns masked, every tower of the ring is 0, its median is 0 and every output tower is 0. Its density is 0 when each of its linked neighbors is fully masked as well. The flags, the link bit, the ring index, ``EVENT_COUNT``, ``FRAME_ERRORS``, the latency and the throughput do not depend on the mask.
 
-With ``PHI_MASK`` at 0 the gates pass ``tower_in_data`` unchanged, so every output beat, register and counter equals that of release 1.0. The only change seen at the ports is then the response at address 0x010.
+With ``PHI_MASK`` at 0 the gates pass ``tower_in_data`` unchanged, so every output beat, register and counter equals that of release 1.0. The only difference seen at the ports is then the response at address 0x010.
 
 Mask write
 ~~~~~~~~~~
@@ -373,57 +371,12 @@ The mask paths are ordinary one-cycle paths of ``clk`` with no timing exception.
 Engineering change
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.1 is made as a functional ECO on the final layout of each build of release 1.0, with the ports, pins, outline and latency unchanged. The RTL, scripts and layouts of release 1.0 stay as they are, so make still rebuilds them from this checkout. The changes of release 1.1 to the RTL, the reference model, the test inputs and the bench are the patches ``eco/rtl.patch``, ``eco/model.patch``, ``eco/cases.patch`` and ``eco/bench.patch``, which ``make eco-source`` applies in this order to a copy in ``build/eco/source/``. The RTL patch changes ``pum_pkg`` (the address), ``pum_regs`` (the register, its decode and its read-back), ``pum_framer`` (the masking gates) and the wiring in ``almere_pum``.
-
-The ECO is a scripted stage on the final database of each build, in this order:
-
-1. The patched RTL is synthesized with the release's synthesis script, and the registers whose next-state function changed are found.
-2. Their new fan-in cones are taken into the routed database. Where a released cone is replaced, such as the read multiplexer and the error decode of the register file, the released cells that it removes are listed by name in the ECO record.
-3. The fillers are removed, the new cells are placed in free sites near their loads with every released cell locked, and the placement is legalized. The new flops are placed as scan flops.
-4. The new flops are connected to leaves of the register file's clock branch within those leaves' spare load, and each joins the nearest ``clk`` chain.
-5. Setup and hold are repaired with new buffers only. No released cell is resized or moved.
-6. The wires of every touched net are removed, the nets are routed incrementally, antennas are repaired and routed again where needed, filler cells are inserted and ``global_connect`` is run.
-7. The GDS and every hand-off view are written from the ECO database, and the views are compared with sign-off as in release 1.0.
-
-The 32 mask flops sit beside the register file on its own clock leaves, so the clock tree changes by its added sinks alone, and the 32 mask nets carry the mask to the notch's inner edges in a full cycle. The masking gates are added along those edges, where the input registers sit, so the placement must find free sites there without moving a released cell.
-
-Release 1.1.1 redoes steps 3 and 4 with the same function, patches and goals:
-
-* The new cells are placed by incremental global placement and legalized, with every released cell locked. Each masking gate starts on its input register and stays there through global placement, so that only legalization moves it.
-* The 32 mask flops are fenced as one group beside the register file's write logic (the request's write data and address registers), in a square around their center that holds four times the flops' area in free rows.
-* The flops take the spare load of the write logic's own leaves if it is enough for all 32. Otherwise they hang on new leaf buffers named ``eco_clock_leaf_N``, each driven by a net of the tree that drives a leaf of the write logic, the net with the most write-logic registers first, within the library's fanout limit. A new leaf buffer copies the widest leaf buffer of its driving net and sits beside the buffer that drives that net. The stage fails if the clock of a new leaf arrives outside the spread of the register file's leaves at the slow or the fast corner.
-* The new flops' constant pins share tie cells within the fanout limit, each at the center of its flops.
-* The mask flops join the scan chain at the link between two register-file flops nearest the group, one leaf after another.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - added or replaced, estimate before the ECO synthesis
-     - ASAP7 cells
-   * - mask register, 32 scan flops
-     - 32
-   * - load enable and synchronous clear of the mask flops
-     - about 64
-   * - masking gates at the input registers
-     - 288
-   * - address decode, error decode and read multiplexer inputs
-     - about 80
-   * - buffers on the 32 mask nets, and hold buffers on the new scan links
-     - about 60
-   * - total
-     - about 520
-   * - released cells of the read multiplexer, replaced when its cone is taken whole
-     - up to about 300, for a total of about 820
-
-The estimate raises the L's utilization by one to two points. The counts of the ECO runs, with the cells added and removed by class, are recorded in ``runs/eco_1_1.rst`` and, for release 1.1.1, in ``runs/eco_1_1_1.rst``.
-
-Each build's ECO has its own sign-off level, ``pum_asap7_eco`` and ``pum_sg13g2_eco``, with the specification's limits of the released level (``signoff/pum_asap7.toml`` and ``signoff/pum_sg13g2.toml`` stay the released levels). Each has a ``[frozen]`` table against the release's final database, which keeps the ports, the pins, the pin order and the outline, the placement with the replaced cells of step 2 as exceptions, and the clock tree with the added flops and, from release 1.1.1, the new leaf buffers by name as exceptions, each with its reason. Its own goals are ``cells_moved`` at 0 and ``cells_added`` within the count of the copied cones plus a stated allowance for repair buffers. Every check of the release applies to the ECO layouts, and the project's own checks run on them as well.
+Releases 1.1 and 1.1.1 made the mask as a functional ECO on the final layouts of release 1.0, with its RTL, model, vectors and bench as patches to release 1.0's files. The change, its stage and its counts are recorded in the records "Release 1.1: the phi-column mask as an ECO" and "Release 1.1.1: the ECO's placement redone", and the release notes give their sign-off. Release 1.2 takes the four patches into ``rtl/``, ``model/``, ``tests/cases/`` and ``tb/`` as they stand, so the mask is synthesized, placed and routed with the rest of the design, and the register file's 32 mask flops are placed with the register file.
 
 Verification
 ~~~~~~~~~~~~
 
-The bench of release 1.1, the testbench with ``eco/bench.patch`` applied, adds these runs for the mask:
+The bench has these runs for the mask:
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +385,7 @@ The bench of release 1.1, the testbench with ``eco/bench.patch`` applied, adds t
    * - run
      - checks
    * - ``mask_window``
-     - Ordinary writes of ``PHI_MASK`` with rings on both sides of the write window, the old mask before it and the new one after it, read-back, and the release 1.0 response at every other address.
+     - Ordinary writes of ``PHI_MASK`` with rings on both sides of the write window, the old mask before it and the new one after it, read-back, and the response of release 1.0 at every other address.
    * - ``mask_saturation``
      - Masks over saturated towers, with their output towers at 0 and ``SATURATION_COUNT`` counting only the unmasked saturated towers.
    * - ``mask_all``
@@ -464,7 +417,7 @@ Each module is one file in ``rtl/``.
      - ``PHI_BINS`` (32, or 16), ``LATENCY`` = 14, widths, register addresses
    * - ``pum_framer``
      - clk
-     - input register, phi-column mask at its D side in release 1.1, link bit, ring index, steps of the event, saturation and framing-error counters
+     - input register, phi-column mask at its D side, link bit, ring index, steps of the event, saturation and framing-error counters
    * - ``pum_sort_network``
      - clk
      - half-sorters, stride merge, reductions up to the median stage, control pipeline N2 to N7
@@ -488,7 +441,7 @@ Each module is one file in ``rtl/``.
      - broadcast copies, 32 subtractors, output register
    * - ``pum_regs``
      - clk
-     - area table, ring count, counters, ``PHI_MASK`` in release 1.1, request handling, core-ready level
+     - area table, ring count, counters, ``PHI_MASK``, request handling, core-ready level
    * - ``pum_apb_bridge``
      - pclk
      - APB slave, request and acknowledge handshake
@@ -535,7 +488,7 @@ Each reset enters its own domain through a ``pum_reset_sync`` of two flops, whic
 
 In this section the n-th edge after a change of a port is counted from the first edge that follows the change, which can still see the old level. A level change at a synchronizer input reaches the logic behind it at the third edge after the change, or the fourth if the first flop resolves to the old level.
 
-Flops with reset are the control pipeline, the framer state and counter steps, the counters, ``RING_COUNT``, the area table and, in release 1.1, ``PHI_MASK``, the handshake flops of ``pum_regs`` (armed, perform, acknowledge and core-ready) and the state of the bridge, its request, ``apb_pready`` and ``apb_pslverr``. Flops without reset are the data flops of the network, the density path, the delay line and the output register, the address, write-data, direction and read-data flops of the bridge, the copies of address, write data and direction that ``pum_regs`` captures and its read-data and error flops, and the flops of every ``pum_sync`` and ``pum_reset_sync``. A synchronizer without reset never shows a reset value in place of the level that it carries.
+Flops with reset are the control pipeline, the framer state and counter steps, the counters, ``RING_COUNT``, the area table, ``PHI_MASK``, the handshake flops of ``pum_regs`` (armed, perform, acknowledge and core-ready) and the state of the bridge, its request, ``apb_pready`` and ``apb_pslverr``. Flops without reset are the data flops of the network, the density path, the delay line and the output register, the address, write-data, direction and read-data flops of the bridge, the copies of address, write data and direction that ``pum_regs`` captures and its read-data and error flops, and the flops of every ``pum_sync`` and ``pum_reset_sync``. A synchronizer without reset never shows a reset value in place of the level that it carries.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -544,7 +497,7 @@ The synchronized core reset asserts at the third or fourth ``clk`` edge after ``
 
 * the control pipeline is cleared, so every ring in flight is lost and ``tower_out_valid``, ``tower_out_first`` and ``tower_out_last`` go low,
 * the input beat is dropped without being counted,
-* the framer state, the three counters, ``RING_COUNT``, the area table and, in release 1.1, ``PHI_MASK`` return to their reset values,
+* the framer state, the three counters, ``RING_COUNT``, the area table and ``PHI_MASK`` return to their reset values,
 * ``pum_regs`` lowers its acknowledge, clears its armed flag and drives the core-ready level low.
 
 The synchronized core reset is released at the third or fourth ``clk`` edge after ``rst_n`` rises. The input register samples normally from that edge on, and the framer drops beats until the first first-ring beat. The core-ready level rises at the same edge.

@@ -1,0 +1,195 @@
+Almere-PUM release notes
+========================
+
+Releases 1.0 to 1.1.1 of Almere-PUM, with their commits, sign-off runs and figures. The
+checkout of each release commit rebuilds that release. Since the bench, its vectors and the
+own-check benches of release 1.2 carry the phi-column mask, the checkouts of releases 1.0 and
+1.1.1 no longer pass the sign-off command's lock check against the files of release 1.2, so
+their sign-off stands in their release records and is not run again.
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 has the function, patches, ports, pins, outline, latency and ECO goals of
+release 1.1 and redoes how the ECO stage places its cells and clocks the mask flops
+(``runs/eco_1_1_1.rst``). The new cells are placed by incremental global placement with
+every released cell locked, each masking gate stays on its input register, and the 32 mask
+flops form one group at the register file's write logic, clocked by new leaf buffers
+(``eco_clock_leaf_N``) on the nets that drive the write logic's leaves, whose arrival the
+stage checks against the register file's leaves at the slow and fast corners. The IHP ECO
+level now adds 1,075 cells against its goal of 1,109, where release 1.1 added 1,148, and
+the ECO adds 4.4% (ASAP7) and 5.6% (IHP) to the wire of release 1.0 instead of 10.4% and
+12.5%. IHP's clock skew is back at 0.294 ns from 0.713 ns.
+
+Release 1.1.1 is commit 7ed9b6b. From an empty build folder on a clean checkout of that
+commit, ``make signoff SIGNOFF_ARGS=--release`` rebuilt the four levels and ran the own
+checks of both releases (``runs/release_1_1_1.rst``). All four levels, ``pum_asap7``,
+``pum_sg13g2``, ``pum_asap7_eco`` and ``pum_sg13g2_eco``, gave SIGNOFF PASS with the release
+bars, ``signoff/pending`` is empty, and the own checks passed on both releases: release
+1.1.1 is signed off on both builds. Its figures were recorded on a clean clone of 97d00b1,
+with the same final DEF files. Later commits change documents and records only.
+
+The hand-off set of release 1.1.1, which ``make signoff-own-eco handoff-manifest-eco``
+writes and lists with the SHA-256 of each file in ``build/views/handoff_manifest_1_1_1.txt``
+(``runs/release_1_1_1.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - files
+     - content
+   * - ``build/views/pum_asap7_eco/``, ``build/views/pum_sg13g2_eco/``
+     - for each build: ``almere_pum.gds``, the L-shaped ``almere_pum.lef``, Liberty and SPEF
+       at each corner (``SS``, ``TT``, ``FF``; ``slow_1p08V_125C``, ``typ_1p20V_25C``,
+       ``fast_1p32V_m40C``), ``almere_pum.v`` and ``almere_pum_physical.v``,
+       ``almere_pum.sdc`` and ``almere_pum_pins.csv``
+   * - ``doc/pins/pum_asap7.csv``, ``doc/pins/pum_sg13g2.csv``
+     - the pin orders
+   * - ``build/eco/source/model/``, ``build/eco/source/tests/cases/*.hex``
+     - the reference model of release 1.1.1 with its README, and its vector files
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``PHI_MASK`` (0x010), a mask of phi columns: a masked tower enters the
+pipeline as 0, so it ranks as 0, leaves the block as 0 and is never counted as saturated.
+With the mask at 0 every output and register equals release 1.0's. It is made as a
+functional ECO on both released layouts, with the ports, pins, outline and latency of
+release 1.0. The RTL, model, test-input and bench changes are the patches in ``eco/``,
+which make applies to a copy, so the release 1.0 files stay as they are. The ECO stage
+(``make eco-KIT``) copies the new cones of the 353 changed or added registers into each
+build's final database, removes the released read multiplexer that they replace, hangs the
+mask flops on the register file's clock leaves, repairs with buffers only and routes the
+changed nets (``runs/eco_1_1.rst``).
+
+Release 1.1 is commit 437271a (``runs/release_1_1.rst``). ``pum_asap7``, ``pum_sg13g2``
+and ``pum_asap7_eco`` gave SIGNOFF PASS with the release bars, and ``pum_sg13g2_eco``
+failed on its goal on added cells: release 1.1 was signed off on ASAP7 and not on IHP.
+Release 1.1.1 replaces its ECO layouts and hand-off set. A checkout of 7ed9b6b rebuilds the
+ECO layouts of release 1.1.1, and one of 437271a those of release 1.1.
+
+Release 1.0 is commit 3d275dc, and the checkouts up to 7ed9b6b rebuild it: the release levels
+``pum_asap7`` and ``pum_sg13g2`` sign off the layouts that the frozen RTL and scripts give,
+and their final DEF files are the same byte for byte as those of the release run. The RTL
+is frozen as of commit 3f5864e, and the outline is fixed at the box that the
+specification's limits bound. Release 1.0 was signed off with the release bars and
+nothing open (``runs/release_1_0.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - rebuild
+     - command, on a clean checkout of the release commit
+   * - release 1.0 (3d275dc), both builds to GDS and their views
+     - ``make final-asap7 final-sg13g2 views-asap7 views-sg13g2 handoff-manifest``
+   * - release 1.1.1 (7ed9b6b), both ECO layouts and their views
+     - ``make eco-asap7 eco-sg13g2 signoff-own-eco handoff-manifest-eco`` (the views need
+       the ECO levels' sign-off reports of ``make signoff`` for their comparison)
+   * - release 1.1
+     - the same, on a checkout of 437271a
+   * - release 1.1.1 (7ed9b6b), all four levels signed off, and the project's own checks of both
+       releases
+     - ``make signoff``
+
+Figures of releases 1.0 and 1.1.1
+---------------------------------
+
+The release 1.0 figures come from its release run (``runs/release_1_0.rst``), and the
+release 1.1.1 figures from the recorded run of release 1.1.1 (``runs/release_1_1_1.rst``),
+whose figures ``runs/signoff.csv`` holds. The layouts of release 1.0 are the same in both.
+``runs/eco_1_1_1.rst`` sets the figures of release 1.1 beside those of 1.1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - ASAP7 1.0
+     - ASAP7 1.1.1
+     - IHP SG13G2 1.0
+     - IHP SG13G2 1.1.1
+   * - sign-off verdict, with the release bars
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - core clock 1.0 ns / 6.0 ns (SS 0.63 V 100 C / slow 1.08 V 125 C), worst setup slack
+     - +75.7 ps
+     - +75.7 ps
+     - +0.643 ns
+     - +0.636 ns
+   * - hold, worst of all corners and modes
+     - +6.4 ps
+     - +9.5 ps
+     - +34 ps
+     - +34 ps
+   * - latency, beat to beat, at most 16 cycles
+     - 14
+     - 14
+     - 14
+     - 14
+   * - throughput, one ring per cycle
+     - 1.000 cycles per ring
+     - 1.000
+     - 1.000 cycles per ring
+     - 1.000
+   * - cells: limit 44,000 / 46,000
+     - 21,864 synthesized, 23,854 placed
+     - 22,267 synthesized, 24,363 placed
+     - 23,006 synthesized, 27,012 placed
+     - 23,465 synthesized, 27,647 placed
+   * - ECO: released cells moved (goal 0), cells added (goal 822 / 1,109), released cells removed
+     -
+     - 0 moved, 796 added, 287 removed
+     -
+     - 0 moved, 1,075 added, 440 removed
+   * - die area, at most 9,766 / 1,463,133 um2 (box of the frozen outline)
+     - 9,765 um2
+     - 9,765 um2
+     - 1,463,132 um2
+     - 1,463,132 um2
+   * - cell area over the area of the L
+     - 53.1%
+     - 53.8%
+     - 56.4%
+     - 57.1%
+   * - outline side s (box without its north-west quarter)
+     - 98.82 um
+     - 98.82 um
+     - 1,209.60 um
+     - 1,209.60 um
+   * - static IR drop at most 3% / 2% per rail
+     - 1.28%
+     - 1.41%
+     - 0.10%
+     - 0.11%
+   * - power on the sign-off workload
+     - 12.32 mW
+     - 13.33 mW (longer workload, with the mask runs)
+     - 75.05 mW
+     - 79.40 mW (the same)
+   * - SLVT at most 25% of cells
+     - 6.6%
+     - 6.4%
+     - not applicable
+     - not applicable
+   * - DRC and LVS
+     - clean
+     - clean
+     - clean
+     - clean
+   * - mutants caught (bars 26 of 30, 14 of 20)
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - coverage (bar 90%)
+     - 100% of lines, 99.1% of branches
+     - 100% of lines, 99.1% of branches
+     - 100% of lines, 99.1% of branches
+     - 100% of lines, 99.1% of branches
+
+The cell counts are about half (ASAP7) and three quarters (IHP) of the requirement's
+estimates and within 8% of the specification's own estimate, to which the planned size is
+corrected (``doc/spec.rst``, section Budgets). The design was neither padded nor cut to
+meet the requirement's counts.
+
