@@ -157,3 +157,95 @@ Release 1.1 left the IHP ECO level open on its goal of added cells and added abo
      - minor
      - New clock buffers get their own name prefix, ``eco_clock_``. The generator lists exactly those by name, and the reason says what was added.
      - ``flow/eco/frozen_except.py`` (``make eco-frozen-KIT``) and the ``[frozen]`` check of each ECO level in sign-off.
+
+Release 1.2
+-----------
+
+The plan of release 1.2 takes the mask into the RTL and recovers power on both builds (Almere-PUM specification, sections Engineering change and Scan and clock gating). Rows Q1 to Q5 are the faults found in that plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - The open-item list of the lock holds the one row ``*``, which was read as a key that covers no sign-off item. Tried with the lock check on a folded copy holding that row, a goal row and a setup row, every row was accepted, so the list stays free. The same lock stops a checkout of release 1.0 or 1.1.1 from passing, since their bench differs from the locked one.
+     - minor
+     - The sign-off of releases 1.0 and 1.1.1 stands in their release records and is not run again on the current bench.
+     - The rebuild table of the README. The lock check of both release 1.2 levels in CI.
+   * - Q2
+     - A setup floor of 2% of the period (20 ps, 0.12 ns) would let the recovery spend 55.7 ps of ASAP7's margin of +75.7 ps and 0.52 ns of IHP's +0.636 ns. The 2% is the record's tolerance between runs, not a margin, and ASAP7's margin was seen to shrink by 40 ps between the flow and sign-off.
+     - serious
+     - A goal on ``setup_slack_ns`` keeps release 1.1.1's margin within 2% of the period: at least +0.055 ns and +0.51 ns.
+     - The ``setup_slack_ns`` goal in each release 1.2 sign-off run.
+   * - Q3
+     - The levers were overstated. The workload carries about 4,800 beats in 7,522 cycles, so the stage gates are open in about two cycles of three, and the delay-line stages hang on different gates, so their hold buffers cannot be removed by sharing a branch. All ASAP7 hold buffers are worth about 0.1 mW.
+     - serious
+     - The levers follow the workload's duty. The ungated register file comes first. Hold buffers stay, but for those on scan links.
+     - The power breakdown of the baseline and of the release in the release 1.2 record (``make power-breakdown-KIT``).
+   * - Q4
+     - A locked clock gating check names the 40 gated registers and fails on a 41st gate, so gating the register file could not pass.
+     - minor
+     - The gating check stays unlocked and grows with each new gate. Existing gates and gated registers keep their names.
+     - ``make gating-check`` in the own checks of release 1.2, and ``make gating-check-fault`` with a broken register-file gate.
+   * - Q5
+     - The ECO levels' saturation run names a folder of the ECO stage's copy with ``+cases``, which no longer exists once the stage leaves make, so that run fails on a missing file.
+     - minor
+     - The release levels take the twelve bench entries with paths under ``rtl/``, ``tb/``, ``tests/cases`` and ``model/`` and no ``+cases``.
+     - The bench check of both release 1.2 levels in CI.
+
+The register file's clock gates were planned and that plan was reviewed once before the RTL was written, by reading the RTL, the locked benches and the gating check and by running the locked benches and the four-state check on a sketch of the change. At the ports the gated sketch behaved as the ungated RTL in every run tried. Rows G1 to G8 are the findings, and their fixes are in the RTL, the gating check and the specification, section Scan and clock gating.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The planned check counted the register-file gates apart from the bench's own gate count and judged its own counts after the bench had printed its verdict, so a gate that never opened on ``scan_en`` could not fail the run.
+     - serious
+     - Each register-file gate is a gated register of the bench's own count, and its edges count as the bench's three kinds, so the bench judges 44 registers behind 44 gates and each kind before its verdict.
+     - ``make gating-check``: 44 registers behind 44 gates in every run.
+   * - G2
+     - The planned check compared each gate with its own enable, so a missing or extra enable term passed. A write gate held open and one whose test enable was tied low passed every locked run tried.
+     - serious
+     - The check compares the gated clock at every edge with a load condition written apart from the RTL's enable, and with ``scan_en``.
+     - ``make gating-check-fault``: the access gate held open, its test enable tied low, and the saturation gate enabled by bit 0 of the step alone each fail.
+   * - G3
+     - The run ``clock_gating`` makes no register write and no saturation step above 1, so the write path and the counter's wider steps never reach the check.
+     - minor
+     - The gating check also runs ``registers`` with ``mask_window``, ``saturation`` with ``mask_saturation`` and ``test_mode``, with the same checks bound in.
+     - ``make gating-check``, eight runs.
+   * - G4
+     - The specification gave 40 gates and tabled only the pipeline's.
+     - minor
+     - The register-file gates, their enables and the hold multiplexers are in the specification.
+     - Almere-PUM specification, section Scan and clock gating.
+   * - G5
+     - In the reset bypass of ``test_mode`` the ``rst_n`` pin reaches the register-file gates' enables within the cycle, so a pin edge near a ``clk`` edge could give a short gated pulse.
+     - minor
+     - The specification bars ``rst_n`` from changing near a ``clk`` edge in ``test_mode``, as for every flop that the bypass resets.
+     - Almere-PUM specification, section Scan and clock gating. Not judged by a run.
+   * - G6
+     - Behind the kept hold multiplexers, a mutant of a gate's enable changes no output, so the bench cannot catch it.
+     - minor
+     - Surviving mutants of the enables are listed with their reason in the bench README. The gating check stands for them.
+     - Sign-off's mutant check on both levels.
+   * - G7
+     - The planned write gate took the address decode and the ring count's legality compare into its enable, a long path into a gate whose clock arrives ahead of the leaves.
+     - minor
+     - One gate serves the request, response and written registers, enabled by the synchronized reset, the capture and the perform edge, all flop outputs. The hold multiplexers still refuse a write that ends in an error.
+     - Sign-off's timing of both levels.
+   * - G8
+     - The planned saving was optimistic. From the per-instance power of release 1.1.1 the gated flops and the buffers below them come to about 0.75 to 0.89 mW on ASAP7 and 4.2 to 4.8 mW on IHP, 5 to 7% of either build, before the gates' own power.
+     - minor
+     - The saving is measured against the baseline of release 1.2, and the clock tree is the second lever.
+     - The power breakdown in the release 1.2 record.

@@ -584,7 +584,7 @@ Every flop is a scan flop except the four flops of the two reset synchronizers. 
 
 In the ``shift`` mode ``scan_en`` and ``test_mode`` are high by case analysis, every clock gate is open through its test enable, and ``test_mode`` bypasses the reset synchronizers.
 
-The data registers of the input, of the network stages N1 to N7, of the delay line and of the output are clock-gated by the valid bit of the ring that they load, each through a ``pum_clock_gate`` with its test enable tied to ``scan_en``. The gate is the kit's integrated clock gate (ASAP7 ``ICGx1_ASAP7_75t_L``, IHP ``sg13g2_slgcp_1``). A register that holds towers has one gate for each half of the ring, and each reduction register of N6 and N7 has one gate, 40 gates in all for either value of ``PHI_BINS``.
+The data registers of the input, of the network stages N1 to N7, of the delay line and of the output are clock-gated by the valid bit of the ring that they load, each through a ``pum_clock_gate`` with its test enable tied to ``scan_en``. The gate is the kit's integrated clock gate (ASAP7 ``ICGx1_ASAP7_75t_L``, IHP ``sg13g2_slgcp_1``). A register that holds towers has one gate for each half of the ring, and each reduction register of N6 and N7 has one gate, 40 gates in all for either value of ``PHI_BINS``. From release 1.2 on, four more gates clock the register file, which changes only on an access, a counter step or a core reset, 44 gates in all.
 
 .. list-table::
    :header-rows: 1
@@ -613,8 +613,18 @@ The data registers of the input, of the network stages N1 to N7, of the delay li
      - 13
      - valid bit of the broadcast stage, while the synchronized core reset is not asserted
      - 2
+   * - register file: request fields, response, ``RING_COUNT``, ``PHI_MASK``, area table, 436 flops
+     - any
+     - synchronized core reset, capture of a request, or perform edge
+     - 1
+   * - ``EVENT_COUNT``, ``SATURATION_COUNT``, ``FRAME_ERRORS``, 32 flops each
+     - any
+     - synchronized core reset, or a step of the counter that is not 0
+     - 3
 
-The median, look-ahead, smoother, multiply and broadcast registers are not gated. The control pipeline and the output valid and flags are never gated.
+The registers behind the register file's first gate keep their hold multiplexers, so that they load only what their own condition selects, even where ``scan_en`` opens the gate. A counter loads its sum, which a step of 0 leaves as it was. The median, look-ahead, smoother, multiply and broadcast registers are not gated. The control pipeline, the handshake flops of the register file and the output valid and flags are never gated.
+
+The synchronized core reset is part of each register-file gate's enable, so the gated registers take their reset values. In the ``test_mode`` reset bypass that enable follows the ``rst_n`` pin within the cycle, so ``rst_n`` must not change within a setup or hold window of a ``clk`` edge while ``test_mode`` is high, as for every other flop that the bypass resets.
 
 Floorplan
 ---------

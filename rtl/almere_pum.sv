@@ -185,9 +185,12 @@ module almere_pum
     .tower_out_density(tower_out_density)
   );
 
-  pum_regs u_regs (
+  pum_regs #(
+    .KIT(KIT)
+  ) u_regs (
     .clk(clk),
     .reset(core_reset),
+    .scan_en(scan_en),
     .request(request),
     .request_address(request_address),
     .request_write_data(request_write_data),

@@ -1,8 +1,11 @@
 module pum_regs
   import pum_pkg::*;
-(
+#(
+  parameter string KIT = "generic"
+) (
   input  logic                                  clk,
   input  logic                                  reset,
+  input  logic                                  scan_en,
 
   input  logic                                  request,
   input  logic [ADDRESS_WIDTH-1:0]              request_address,
@@ -62,6 +65,20 @@ module pum_regs
     end
   end
 
+  // clock of the request, response and written registers
+  // Each of these registers keeps its hold multiplexer behind the gate, so that scan_en,
+  // which opens every gate, leaves its value as it was.
+  logic access_clk;
+
+  pum_clock_gate #(
+    .KIT(KIT)
+  ) u_access_clock_gate (
+    .clk(clk),
+    .enable(reset | capture | perform_q),
+    .test_enable(scan_en),
+    .gated_clk(access_clk)
+  );
+
   // request fields taken into this clock domain
   // The bridge holds them still from before the request rises until the acknowledge
   // returns, so the capture edge, which follows the synchronized request, sees them settled.
@@ -69,7 +86,7 @@ module pum_regs
   logic [DATA_WIDTH-1:0]    write_data_q;
   logic                     write_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (capture) begin
       address_q <= request_address;
       write_data_q <= request_write_data;
@@ -96,19 +113,61 @@ module pum_regs
   assign area_weight_selected = address_q[11:8] == AREA_WEIGHT_ADDRESS[11:8] && address_q[1:0] == 2'b00 && weight_entry < 6'(RING_MAX);
   assign ring_count_legal = write_data_q != '0 && write_data_q <= DATA_WIDTH'(RING_MAX);
 
-  // counters
+  // counters, each clocked when it steps or resets
   logic [COUNTER_WIDTH-1:0] event_count;
   logic [COUNTER_WIDTH-1:0] saturation_count;
   logic [COUNTER_WIDTH-1:0] frame_errors;
+  logic                     event_count_clk;
+  logic                     saturation_count_clk;
+  logic                     frame_errors_clk;
 
-  always_ff @(posedge clk) begin
+  pum_clock_gate #(
+    .KIT(KIT)
+  ) u_event_count_clock_gate (
+    .clk(clk),
+    .enable(reset | event_step),
+    .test_enable(scan_en),
+    .gated_clk(event_count_clk)
+  );
+
+  pum_clock_gate #(
+    .KIT(KIT)
+  ) u_saturation_count_clock_gate (
+    .clk(clk),
+    .enable(reset | (saturation_step != '0)),
+    .test_enable(scan_en),
+    .gated_clk(saturation_count_clk)
+  );
+
+  pum_clock_gate #(
+    .KIT(KIT)
+  ) u_frame_errors_clock_gate (
+    .clk(clk),
+    .enable(reset | frame_error_step),
+    .test_enable(scan_en),
+    .gated_clk(frame_errors_clk)
+  );
+
+  always_ff @(posedge event_count_clk) begin
     if (reset) begin
       event_count <= '0;
-      saturation_count <= '0;
-      frame_errors <= '0;
     end else begin
       event_count <= event_count + COUNTER_WIDTH'(event_step);
+    end
+  end
+
+  always_ff @(posedge saturation_count_clk) begin
+    if (reset) begin
+      saturation_count <= '0;
+    end else begin
       saturation_count <= saturation_count + COUNTER_WIDTH'(saturation_step);
+    end
+  end
+
+  always_ff @(posedge frame_errors_clk) begin
+    if (reset) begin
+      frame_errors <= '0;
+    end else begin
       frame_errors <= frame_errors + COUNTER_WIDTH'(frame_error_step);
     end
   end
@@ -141,7 +200,7 @@ module pum_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (perform_q) begin
       response_data <= read_value;
       response_error <= access_error;
@@ -149,7 +208,7 @@ module pum_regs
   end
 
   // writes take effect at the perform edge
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (reset) begin
       ring_count <= RING_COUNT_RESET;
       phi_mask <= '0;

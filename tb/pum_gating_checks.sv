@@ -58,6 +58,54 @@ module pum_gated_register_check #(
 
 endmodule
 
+// A register-file gate clocks registers that keep their hold multiplexer, so their values
+// never show whether the gate opened. The gate's own clock is judged instead: at each edge
+// it must pulse exactly when the load condition, written here apart from the RTL's enable,
+// or scan_en is high. Its edges count as the bench's three kinds: closed, opened by scan_en
+// alone, and opened by the load condition.
+module pum_gated_clock_check #(
+  parameter string NAME = ""
+) (
+  input logic clk,
+  input logic gated_clk,
+  input logic scan_en,
+  input logic load
+);
+
+  int id = -1;
+  bit pulsed = 1'b0;
+  bit expected = 1'b0;
+  bit scan_only = 1'b0;
+  bit judged = 1'b0;
+
+  initial id = $root.pum_tb.add_gated_register(NAME);
+
+  always @(posedge gated_clk)
+    pulsed = 1'b1;
+
+  always @(posedge clk) begin
+    expected = load === 1'b1 || scan_en === 1'b1;
+    scan_only = load === 1'b0 && scan_en === 1'b1;
+    judged = !$isunknown(load) && !$isunknown(scan_en);
+  end
+
+  always @(negedge clk) begin
+    if (judged) begin
+      if (pulsed != expected)
+        $root.pum_tb.report_error($sformatf("%s: gated clock %s where %s was due", NAME,
+                                            pulsed ? "pulsed" : "stayed low", expected ? "a pulse" : "none"));
+      if (!pulsed)
+        $root.pum_tb.count_gated_edge(id, $root.pum_tb.GATED_HOLD);
+      else if (scan_only)
+        $root.pum_tb.count_gated_edge(id, $root.pum_tb.GATED_SCAN_EMPTY);
+      else
+        $root.pum_tb.count_gated_edge(id, $root.pum_tb.GATED_SCAN_FULL);
+    end
+    pulsed = 1'b0;
+  end
+
+endmodule
+
 module pum_clock_gate_count;
 
   initial $root.pum_tb.add_clock_gate();
@@ -239,6 +287,44 @@ module pum_gating_checks
       .q(q)
     );
   end
+
+  // register file
+  pum_gated_clock_check #(
+    .NAME("register file access registers")
+  ) u_access_check (
+    .clk($root.pum_tb.dut.clk),
+    .gated_clk($root.pum_tb.dut.u_regs.access_clk),
+    .scan_en($root.pum_tb.dut.scan_en),
+    .load($root.pum_tb.dut.u_regs.reset || ($root.pum_tb.dut.u_regs.request_sync && $root.pum_tb.dut.u_regs.armed_q)
+          || $root.pum_tb.dut.u_regs.perform_q)
+  );
+
+  pum_gated_clock_check #(
+    .NAME("register file event count")
+  ) u_event_count_check (
+    .clk($root.pum_tb.dut.clk),
+    .gated_clk($root.pum_tb.dut.u_regs.event_count_clk),
+    .scan_en($root.pum_tb.dut.scan_en),
+    .load($root.pum_tb.dut.u_regs.reset || $root.pum_tb.dut.u_regs.event_step)
+  );
+
+  pum_gated_clock_check #(
+    .NAME("register file saturation count")
+  ) u_saturation_count_check (
+    .clk($root.pum_tb.dut.clk),
+    .gated_clk($root.pum_tb.dut.u_regs.saturation_count_clk),
+    .scan_en($root.pum_tb.dut.scan_en),
+    .load($root.pum_tb.dut.u_regs.reset || $root.pum_tb.dut.u_regs.saturation_step != 0)
+  );
+
+  pum_gated_clock_check #(
+    .NAME("register file frame errors")
+  ) u_frame_errors_check (
+    .clk($root.pum_tb.dut.clk),
+    .gated_clk($root.pum_tb.dut.u_regs.frame_errors_clk),
+    .scan_en($root.pum_tb.dut.scan_en),
+    .load($root.pum_tb.dut.u_regs.reset || $root.pum_tb.dut.u_regs.frame_error_step)
+  );
 
 endmodule
 
