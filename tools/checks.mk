@@ -49,21 +49,29 @@ xcheck-fault:
 	@echo "xcheck-fault PASS: xcheck failed on $(XCHECK_FAULT)"
 
 # clock gating at every gated register: the bench's run clock_gating with the register
-# checks of tb/pum_gating_checks.sv bound in, at the clocks of each build
+# checks of tb/pum_gating_checks.sv bound in, at the clocks of each build, and the runs that
+# write and read every register, step the saturation counter by more than one and take the
+# reset bypass, with the same checks (the bench judges each gate's three kinds of edge in
+# clock_gating alone)
 GATING_CLOCKS := 1.0/5.0 6.024/20.0
-GATING_FAULT := tests/cases/faults/gating_test_enable.patch
+GATING_TESTS := clock_gating registers:mask_window saturation:mask_saturation test_mode
+GATING_FAULTS := $(addprefix tests/cases/faults/,gating_test_enable.patch gating_access_open.patch \
+  gating_access_test_enable.patch gating_saturation_term.patch)
 
 define gating_runs
 mkdir -p $(2); \
 failed=0; \
 for clocks in $(GATING_CLOCKS); do \
-  log=$(2)/clock_gating_clk$${clocks%/*}.log; \
-  $(CHECKS_POPPY) -f $(1) $(addprefix $(or $(3),tb)/,pum_tb_model.sv pum_tb.sv pum_gating_checks.sv) --top pum_tb \
-    --timescale 1ns/1ps --seed 1 +test=clock_gating +period_ns=$${clocks%/*} +pclk_ns=$${clocks#*/} \
-    > $$log 2>&1 || failed=1; \
-  awk '/^ERROR/ && ++errors > 3 { next } /^(ERROR|clock gating|BENCH)/' $$log; \
-  grep -q '^BENCH PASS' $$log || failed=1; \
-  $(call checks_verdict,$$log,BENCH) || failed=1; \
+  for run in $(GATING_TESTS); do \
+    log=$(2)/$${run%%:*}_clk$${clocks%/*}.log; \
+    then=$$(case $$run in *:*) echo "+then=$${run#*:}";; esac); \
+    $(CHECKS_POPPY) -f $(1) $(addprefix $(or $(3),tb)/,pum_tb_model.sv pum_tb.sv pum_gating_checks.sv) --top pum_tb \
+      --timescale 1ns/1ps --seed 1 +test=$${run%%:*} $$then +period_ns=$${clocks%/*} +pclk_ns=$${clocks#*/} \
+      > $$log 2>&1 || failed=1; \
+    awk '/^ERROR/ && ++errors > 3 { next } /^(ERROR|clock gating|BENCH)/' $$log; \
+    grep -q '^BENCH PASS' $$log || failed=1; \
+    $(call checks_verdict,$$log,BENCH) || failed=1; \
+  done; \
 done; \
 test $$failed -eq 0
 endef
@@ -71,16 +79,20 @@ endef
 gating-check:
 	@$(call gating_runs,rtl/files.f,$(CHECKS_DIR)/gating)
 
-# the same runs on a copy of the RTL whose clock gates are held open
+# the same runs on copies of the RTL, each with one broken gate, every one of which must fail
 gating-check-fault:
-	@rm -rf $(CHECKS_DIR)/gating_fault
-	@mkdir -p $(CHECKS_DIR)/gating_fault
-	@cp -r rtl $(CHECKS_DIR)/gating_fault/rtl
-	@patch -s -p1 -d $(CHECKS_DIR)/gating_fault < $(GATING_FAULT)
-	@sed 's:^rtl/:$(CHECKS_DIR)/gating_fault/rtl/:' rtl/files.f > $(CHECKS_DIR)/gating_fault/files.f
-	@if ( $(call gating_runs,$(CHECKS_DIR)/gating_fault/files.f,$(CHECKS_DIR)/gating_fault) ); then \
-	  echo "gating-check-fault FAIL: the gating check passed on $(GATING_FAULT)"; exit 1; fi
-	@echo "gating-check-fault PASS: the gating check failed on $(GATING_FAULT)"
+	@for fault in $(GATING_FAULTS); do \
+	  name=$$(basename $$fault .patch); \
+	  rm -rf $(CHECKS_DIR)/gating_fault/$$name; \
+	  mkdir -p $(CHECKS_DIR)/gating_fault/$$name; \
+	  cp -r rtl $(CHECKS_DIR)/gating_fault/$$name/rtl; \
+	  patch -s -p1 -d $(CHECKS_DIR)/gating_fault/$$name < $$fault || exit 1; \
+	  sed "s:^rtl/:$(CHECKS_DIR)/gating_fault/$$name/rtl/:" rtl/files.f > $(CHECKS_DIR)/gating_fault/$$name/files.f; \
+	  if ( $(call gating_runs,$(CHECKS_DIR)/gating_fault/$$name/files.f,$(CHECKS_DIR)/gating_fault/$$name) ) > /dev/null; then \
+	    echo "gating-check-fault FAIL: the gating check passed on $$fault"; exit 1; fi; \
+	  echo "gating-check-fault: the gating check failed on $$fault"; \
+	done
+	@echo "gating-check-fault PASS: the gating check failed on every broken copy"
 
 # scan shift simulation of a stitched netlist
 # The netlist is the placed one unless NETLIST names another, and the chain lengths traced
