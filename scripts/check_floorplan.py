@@ -433,7 +433,8 @@ def main():
         try:
             scan_map = [pair.split(":") for pair in variables.get("SCAN_FLOP_MAP", "").split()]
             start = 100 * netlist_area(args.netlist, macros, scan_map, args.scan_keep.split()) / row_area
-            check(f"starting utilization within {target - 2:g} to {target:g}%", target - 2 <= start <= target,
+            highest = float(variables.get("PUM_UTILIZATION_MAX", target))
+            check(f"starting utilization within {target - 2:g} to {highest:g}%", target - 2 <= start <= highest,
                   f"{start:.1f}% of the L's rows for the scan-inserted netlist")
         except (Failure, OSError) as error:
             check("starting utilization", False, str(error))

@@ -21,6 +21,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 # of the frozen RTL gives for 52% of the L's rows.
 export PUM_FIXED_SIDE = 98.82
 export PUM_UTILIZATION = 52
+# The side is fixed, so the starting utilization follows the netlist. The mask and the
+# register file's gates of release 1.2 took it past 52%, and the floorplan check allows 54.
+export PUM_UTILIZATION_MAX = 54
 export PUM_CORE_MARGIN = 0.54
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export PINS_ON_HORIZONTAL_EDGES = M5

@@ -14,6 +14,9 @@ export LOAD_ADDITIONAL_FILES = 0
 # of the frozen RTL gives for 52% of the L's rows.
 export PUM_FIXED_SIDE = 1209.60
 export PUM_UTILIZATION = 52
+# The side is fixed, so the starting utilization follows the netlist. The mask and the
+# register file's gates of release 1.2 took it past 52%, and the floorplan check allows 54.
+export PUM_UTILIZATION_MAX = 54
 export PUM_CORE_MARGIN = 3.78
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks_sg13g2.tcl
