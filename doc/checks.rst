@@ -61,6 +61,10 @@ Every check prints a last line ``NAME PASS`` or ``NAME FAIL`` and exits non-zero
      - ``make hold-report-KIT HOLD_STAGE=STAGE``
      - reports the hold endpoints within the repair's margin and the hold buffers by class of path, with the worst path of each class (``runs/closure.rst``)
      - a bound: the figures are reported, not judged
+   * - power breakdown
+     - ``make power-breakdown-KIT`` (``POWER_SIGNOFF=`` the sign-off folder, ``POWER_RESULTS=`` the flow's results folder of its layout, ``CLOCK_STAGE=`` another stage)
+     - reports sign-off's power of the final layout by unit, by cell class and by register group, and fails when a register is reached by no clock, a cell other than a buffer, inverter, clock gate or register sits on a clock net, a loaded clock net of the routed layout has no wire, the report names another layout, an instance of the power table is no cell of the layout, or the per-instance sum is more than 0.5% off the report's total
+     - a bound: the figures are reported, not judged
    * - DRC windows read
      - ``make drc-windows DRC_FOLDERS=...``
      - places each clip of the ASAP7 sign-off DRC runs on the die's 10 x 10 grid and lists the windows read and not read, and fails on a clip that it cannot read or place
@@ -69,7 +73,7 @@ Every check prints a last line ``NAME PASS`` or ``NAME FAIL`` and exits non-zero
 ``make signoff-own`` runs the four-state reset check, the clock gating check, the scan
 shift, the Vt mix, TopMetal2, latency, the views with the notch check and the comparison
 of the models with sign-off, after ``make signoff`` has signed off both levels. The reports
-of size, hold and DRC windows are run by hand. The checks of the ECO stage of release 1.1.1
+of size, hold, power and DRC windows are run by hand. The checks of the ECO stage of release 1.1.1
 are described at that release's commit, 7ed9b6b.
 
 Two checks of the requirements do not apply here. The block is flat, one level, so there
@@ -146,6 +150,38 @@ Latency
 
 Not covered: how the sign-off command forms the figure, and the latency of the netlists.
 
+Power breakdown
+---------------
+
+``flow/report_clock_network.tcl`` reads the database of the stage (``CLOCK_STAGE``, by default ``6_final``) in the flow's environment, without timing, and walks the clock network from the ports ``clk`` and ``pclk``. A buffer or inverter is a cell whose master name holds ``buf``, ``BUF``, ``inv`` or ``INV`` and that has one signal input and one output. A clock gate is an ``ICGx`` cell on ASAP7 and an ``sg13g2_slgcp`` or ``sg13g2_lgcp`` cell on IHP, entered at ``CLK`` and left at ``GCLK``. A register is reached at its clock pin and is gated when at least one clock gate lies between it and the port. The walk fails on a register or clock gate that no clock reaches, on any other cell or pin on a clock net, on a port other than the clock's own on its net, and on a net or cell that is reached twice. Its table, ``build/pum_KIT/flow/clock_network_STAGE.tsv``, gives every instance of the layout with its master, class, clock and level:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - class
+     - cells
+   * - ``clock_buffer``
+     - buffers and inverters of the clock network, with their level, counted from 1 at the port
+   * - ``clock_gate``
+     - clock gates, with the number of buffers and inverters ahead of them
+   * - ``register_gated``, ``register_ungated``
+     - registers by their clock, with the number of buffers and inverters ahead of them
+   * - ``buffer``
+     - other cells of one signal input and one output
+   * - ``physical``
+     - cells without a signal input: fillers, decaps, taps, end caps and tie cells
+   * - ``logic``
+     - every other cell
+
+The table's summary (the same name with ``.summary``) gives for each clock the ungated and gated sinks, the gates, the buffers by master and by level, the range of buffer depth at the sinks, and the routed wire of its nets, summed from the length of each net's wire. A database is taken as routed when any of its nets has a wire. There a loaded clock net without a wire fails the walk, while a net that drives no load is listed by its driver (``drivers_without_load``).
+
+``scripts/power_breakdown.py`` then reads sign-off's per-instance table ``power/instances.tsv`` and its ``report.json`` from ``POWER_SIGNOFF`` (by default ``build/signoff/pum_KIT``). Where that sign-off ran on a layout of another checkout's build, ``POWER_RESULTS`` names that build's results folder, and both steps read the layout from there. It fails when the report gives no power figure or names no DEF of the stage with the checksum of the stage's DEF in the results folder, when a line of either table cannot be parsed, when an instance's total is not the sum of its internal, switching and leakage power, when an instance of the power table is not in the layout or has another master there, or when an instance of the layout has no row. The sum of the instances' total must be within 0.5% of the report's ``power_mw``, and both are printed with the sums of the three parts against the report's.
+
+The power is summed by unit, the top-level instance prefix (``u_framer``, ``u_regs`` and so on). Cells that synthesis placed in the top module itself (``_N_``) form the unit ``top level``, and cells of any other name, which the flow added (clock buffers, repair and hold buffers, fillers), form ``flow-added``. The classes are those of the walk, with two more classes of buffers taken by name from ``buffer``: hold buffers (``holdN``) and repair buffers (``rebufferN``, ``fanoutN``, ``inputN``, ``outputN``, ``max_capN``, ``load_slewN``, ``splitN``, ``wireN``, ``scan_in_N_buffer`` and ``scan_out_N_buffer``). The rest of ``buffer`` and ``logic`` is other logic, and physical cells stay a class of their own. The breakdown gives the report's split (internal, switching and leakage, then clock, sequential and combinational), the sums by unit and by class with their count, parts and share, a matrix of unit by class, and the registers grouped by name without their trailing indices (``u_regs.area_weight``, ``u_delay_line.half[0].stage[3].towers_q``), as the largest 15 groups of ``u_regs`` and the largest 25 of the design. It is written to ``build/pum_KIT/power_breakdown.txt``, and as CSV to the file that ``POWER_CSV`` names.
+
+Not covered: the power itself, which sign-off computes, and glitch power, which its activity leaves out. The report's clock group is printed beside the sum of clock buffers and gates and is not judged. A buffer on the clock network whose master name does not match fails the walk, like any other unexpected cell.
+
 Fault demonstrations
 --------------------
 
@@ -182,6 +218,9 @@ Each check has a bad input under ``tests/cases/faults/`` and a target that runs 
    * - ``make drc-windows-fault``
      - a clip that is no GDS, written into ``build/checks/faults/drc_windows/``
      - the unreadable clip
+   * - ``make power-breakdown-fault``
+     - ``clock_network_odb.tcl`` writes a copy of the final ASAP7 database in which the first register by name loses its clock and the first NAND2 gate takes an input from the second register's clock net. ``power_instances.py`` writes three copies of the ASAP7 sign-off's power table and report (``POWER_SIGNOFF``) into ``build/checks/faults/power/``: an added instance ``u_spare.rebuffer_extra``, the largest instance's total raised by 10%, and the report's ``power_mw`` raised by 1%.
+     - the register without a clock and the NAND2 gate on the clock net by name, then the added instance, the instance whose total is not the sum of its parts, and the sum that differs from the report
    * - ``make latency-equal-fault``
      - ``latency_reports.py`` writes three pairs of reports, copies of the ASAP7 report where it exists: latencies of 14 and 15 cycles, 17 in both, and one report without the figure
      - each pair fails, for the difference, the limit and the missing figure

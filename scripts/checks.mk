@@ -95,3 +95,58 @@ drc-windows-fault:
 	@if $(call drc_windows,$(CHECKS_DIR)/faults/drc_windows); then \
 	  echo "drc-windows-fault FAIL: the count passed on an unreadable clip"; exit 1; fi
 	@echo "drc-windows-fault PASS: the count failed on an unreadable clip"
+
+# Sign-off's power of the final layout by unit and by cell class, with the clock network of
+# the layout (CLOCK_STAGE) classifying the cells. POWER_SIGNOFF names the sign-off folder of
+# that layout, build/signoff/pum_KIT by default, and POWER_RESULTS the flow's results folder
+# that holds it, where the layout comes from another checkout's build. POWER_CSV names a
+# copy of the breakdown as CSV.
+.PHONY: power-breakdown-asap7 power-breakdown-sg13g2 power-breakdown-fault
+clock_network = $(call flow_dir,$(1))/clock_network_$(CLOCK_STAGE).tsv
+power_results = $(abspath $(or $(POWER_RESULTS),$(call flow_results,$(1))))
+clock_network_table = rm -f $(call clock_network,$(1)).summary; \
+  $(call flow_script,$(1),flow/report_clock_network.tcl,$(call clock_network,$(1)),\
+    RESULTS_DIR=$(call power_results,$(1)) REPORT_STAGE=$(CLOCK_STAGE) REPORT_FILE=$(CURDIR)/$(call clock_network,$(1)))
+power_signoff = $(or $(POWER_SIGNOFF),build/signoff/pum_$(1))
+power_breakdown = python3 scripts/power_breakdown.py --instances $(1)/instances.tsv --report $(2) \
+  --clock-network $(call clock_network,$(3)) --layout $(call power_results,$(3))/$(CLOCK_STAGE).def
+
+power-breakdown-asap7 power-breakdown-sg13g2: power-breakdown-%:
+	@$(call clock_network_table,$*)
+	@cat $(call clock_network,$*).summary
+	@$(call power_breakdown,$(call power_signoff,$*)/power,$(call power_signoff,$*)/report.json,$*) \
+	  --out build/pum_$*/power_breakdown.txt $(if $(POWER_CSV),--csv $(POWER_CSV))
+
+# the ASAP7 layout with a register off its clock and a NAND gate on a clock net, then
+# doctored copies of the power table and report: an instance that the layout lacks, a
+# total off by 10% and a report's total off by 1%
+POWER_FAULT_KIT := asap7
+POWER_FAULTS = $(CHECKS_DIR)/faults/power
+power-breakdown-fault:
+	@rm -rf $(POWER_FAULTS) && mkdir -p $(POWER_FAULTS)
+	@$(call flow_script,$(POWER_FAULT_KIT),tests/cases/faults/clock_network_odb.tcl,$(POWER_FAULTS)/clock_network.txt,\
+	  RESULTS_DIR=$(call power_results,$(POWER_FAULT_KIT)) REPORT_STAGE=$(CLOCK_STAGE) \
+	  FAULT_ODB=$(CURDIR)/$(POWER_FAULTS)/clock_network.odb FAULT_NOTE=$(CURDIR)/$(POWER_FAULTS)/clock_network.txt)
+	@cat $(POWER_FAULTS)/clock_network.txt
+	@if ( $(call flow_script,$(POWER_FAULT_KIT),flow/report_clock_network.tcl,$(POWER_FAULTS)/clock_network.tsv,\
+	    RESULTS_DIR=$(CURDIR)/$(POWER_FAULTS) REPORT_STAGE=clock_network \
+	    REPORT_FILE=$(CURDIR)/$(POWER_FAULTS)/clock_network.tsv) ); then \
+	  echo "power-breakdown-fault FAIL: the clock network passed on the doctored layout"; exit 1; fi
+	@for name in $$(cut -d' ' -f2 $(POWER_FAULTS)/clock_network.txt); do \
+	  grep -q -F "$$name" $(call flow_logs,$(POWER_FAULT_KIT))/report_clock_network.log \
+	    || { echo "power-breakdown-fault FAIL: the clock network failed without naming $$name"; exit 1; }; \
+	done
+	@$(call clock_network_table,$(POWER_FAULT_KIT))
+	@python3 tests/cases/faults/power_instances.py --out $(POWER_FAULTS) \
+	  --instances $(call power_signoff,$(POWER_FAULT_KIT))/power/instances.tsv \
+	  --report $(call power_signoff,$(POWER_FAULT_KIT))/report.json
+	@for pair in "unknown_instance:u_spare.rebuffer_extra" "total_off:is not the sum of its parts" \
+	    "sum_off:differs from the report"; do \
+	  folder=$(POWER_FAULTS)/$${pair%%:*}; \
+	  if output=$$($(call power_breakdown,$$folder,$$folder/report.json,$(POWER_FAULT_KIT))); then \
+	    echo "power-breakdown-fault FAIL: the breakdown passed on $$folder"; exit 1; fi; \
+	  echo "$$output" | grep -E -A3 'problems? in|FAIL'; \
+	  case "$$output" in *"$${pair#*:}"*) ;; \
+	    *) echo "power-breakdown-fault FAIL: the breakdown failed on $$folder without '$${pair#*:}'"; exit 1;; esac; \
+	done
+	@echo "power-breakdown-fault PASS: the clock network failed on the doctored layout, and the breakdown on every doctored table and report"
