@@ -92,6 +92,11 @@ foreach part {west_arm corner north_arm} {
   puts "clock trunk: $part takes $count clock pins"
 }
 
+# clock buffers barred from the tree until its repair
+if {[env_var_exists_and_non_empty CTS_DONT_USE]} {
+  set_dont_use [get_lib_cells $::env(CTS_DONT_USE)]
+}
+
 # gated branches first
 # Built in one call with the trunk, the gated branches came out 200 ps later than the free
 # ones on ASAP7. Built first, their insertion delay is known when the trunk's tree is

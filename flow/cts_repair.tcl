@@ -1,3 +1,7 @@
+if {[env_var_exists_and_non_empty CTS_DONT_USE]} {
+  unset_dont_use [get_lib_cells $::env(CTS_DONT_USE)]
+}
+
 # port budgets count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(PUM_SDC)

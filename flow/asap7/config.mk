@@ -67,8 +67,13 @@ export PUM_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export CLOCK_WIRE_LAYER = M5
 export CLOCK_TRUNK_BUFFER = BUFx12_ASAP7_75t_L A Y
-export CTS_ARGS = -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+export CTS_ARGS = -root_buf BUFx8_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -balance_levels $(CTS_LIMITS)
+# The tree builder sizes each leaf from every buffer that the libraries offer and took the
+# largest, BUFx12f in SLVT, for leaves of 13 to 30 registers whose slew stayed near 25 ps:
+# leaf buffers drew more power than any other class of cell. Buffers above BUFx8 and every
+# buffer but LVT are barred while the tree is built, and the repair has them all again.
+export CTS_DONT_USE = BUFx10_* BUFx12_* BUFx12f_* BUFx16f_* BUFx24_* *_SL *_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 # the kit's delay cells, freed for the hold repair
