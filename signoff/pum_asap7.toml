@@ -1,6 +1,17 @@
 include = "signoff/pum_asap7.limits.toml"
 design = "designs/pum_asap7.json"
 
+# power recovered to at most 90% of the baseline of release 1.2 (13.826 mW, recorded at 4f1582f),
+# rounded down to 0.01 mW
+[[goal]]
+figure = "power_mw"
+max = 12.44
+
+# release 1.1.1's setup margin (+75.7 ps) kept within 2% of the period
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.055
+
 [files]
 synth = "build/pum_asap7/synth/almere_pum.v"
 def = "build/pum_asap7/flow/results/asap7/almere_pum/base/6_final.def"

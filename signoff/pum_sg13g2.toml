@@ -1,6 +1,17 @@
 include = "signoff/pum_sg13g2.limits.toml"
 design = "designs/pum_sg13g2.json"
 
+# power recovered to at most 90% of the baseline of release 1.2 (81.717 mW, recorded at 4f1582f),
+# rounded down to 0.01 mW
+[[goal]]
+figure = "power_mw"
+max = 73.54
+
+# release 1.1.1's setup margin (+0.636 ns) kept within 2% of the period
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.51
+
 [files]
 synth = "build/pum_sg13g2/synth/almere_pum.v"
 def = "build/pum_sg13g2/flow/results/ihp-sg13g2/almere_pum/base/6_final.def"
