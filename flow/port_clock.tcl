@@ -74,6 +74,28 @@ proc gated_registers {gate} {
 # PORT_CLOCK_LEAD ahead of the mean, so that the clock makes the hold in place of delay
 # cells on every input. The lead comes back as hold on the registers' own fan-out, whose
 # first hop, into the delay line, has no logic.
+# A tree buffer whose only load was the gate just moved drives nothing, and is removed with
+# any buffer above it that it leaves without load.
+proc remove_unloaded_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return
+    }
+    set buffer [$driver getInst]
+    set upper [input_net $buffer]
+    puts "port clock: [$buffer getName] drives nothing and is removed"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $upper
+  }
+}
+
 estimate_parasitics -placement
 set all_clock_pins [all_registers -clock clk -edge_triggered -clock_pins]
 set port_registers {}
@@ -106,8 +128,10 @@ foreach gate $gates {
     if {$lead >= $::env(PORT_CLOCK_LEAD) || $upper eq "NULL" || [llength [$upper getBTerms]] > 0} {
       break
     }
+    set left [[$gate findITerm CLK] getNet]
     [$gate findITerm CLK] disconnect
     [$gate findITerm CLK] connect $upper
+    remove_unloaded_buffers $left
     estimate_parasitics -placement
   }
   puts [format "port clock: %s on %s, %d registers %.4g ahead of the mean" \
