@@ -8,7 +8,7 @@ checks_verdict = grep -q -E '^$(2) (PASS|FAIL)' $(1) \
   || { tail -20 $(1); echo "$(2) FAIL: no verdict in $(1)"; exit 1; }
 
 .PHONY: xcheck xcheck-fault scan-sim-asap7 scan-sim-sg13g2 \
-  scan-sim-fault-asap7 scan-sim-fault-sg13g2 gating-check gating-check-fault
+  scan-sim-fault-asap7 scan-sim-fault-sg13g2 gating-check gating-check-fault cut-check-fault
 
 # four-state reset check
 # The RTL runs from x at the clocks of each build, busy and idle, with both resets at their
@@ -93,6 +93,48 @@ gating-check-fault:
 	  echo "gating-check-fault: the gating check failed on $$fault"; \
 	done
 	@echo "gating-check-fault PASS: the gating check failed on every broken copy"
+
+# reset cuts of mask_resets on copies of the RTL, each broken so that one branch of the cut
+# checks fails, in the bench entry resets then mask_resets at the clocks of each build
+# A copy counts only where the bench fails with the message of its branch, because most
+# broken copies end on other checks first. The unchanged RTL must pass the same runs.
+CUT_CLOCKS := 1.0/5.0 6.024/20.0
+CUT_FAULTS := cut_presetn_ready
+cut_message_cut_presetn_ready := cut by presetn in cycle [0-9]+: okay, [^,]+, where the interface allows no pready,
+
+cut_run = $(CHECKS_POPPY) -f $(1) tb/pum_tb_model.sv tb/pum_tb.sv --top pum_tb --timescale 1ns/1ps --seed 1 \
+  +test=resets +then=mask_resets +period_ns=$(2) +pclk_ns=$(3) > $(4) 2>&1
+
+cut-check-fault:
+	@mkdir -p $(CHECKS_DIR)/cut_fault/unchanged
+	@for clocks in $(CUT_CLOCKS); do \
+	  log=$(CHECKS_DIR)/cut_fault/unchanged/clk$${clocks%/*}.log; \
+	  $(call cut_run,rtl/files.f,$${clocks%/*},$${clocks#*/},$$log) || { tail -20 $$log; \
+	    echo "cut-check-fault FAIL: the simulator failed on the unchanged RTL"; exit 1; }; \
+	  grep -q '^BENCH PASS' $$log || { grep -m 3 '^ERROR' $$log; \
+	    echo "cut-check-fault FAIL: the unchanged RTL failed at clk $${clocks%/*} ns"; exit 1; }; \
+	done
+	@echo "cut-check-fault: the unchanged RTL passed at every clock"
+	@for fault in $(foreach name,$(CUT_FAULTS),"$(name)|$(cut_message_$(name))"); do \
+	  name=$${fault%%|*}; \
+	  folder=$(CHECKS_DIR)/cut_fault/$$name; \
+	  rm -rf $$folder; \
+	  mkdir -p $$folder; \
+	  cp -r rtl $$folder/rtl; \
+	  patch -s -p1 -d $$folder < tests/cases/faults/$$name.patch || exit 1; \
+	  sed "s:^rtl/:$$folder/rtl/:" rtl/files.f > $$folder/files.f; \
+	  for clocks in $(CUT_CLOCKS); do \
+	    log=$$folder/clk$${clocks%/*}.log; \
+	    $(call cut_run,$$folder/files.f,$${clocks%/*},$${clocks#*/},$$log); \
+	    grep -q '^BENCH FAIL' $$log || { tail -20 $$log; \
+	      echo "cut-check-fault FAIL: the bench did not fail on $$name.patch at clk $${clocks%/*} ns"; exit 1; }; \
+	    line=$$(grep -m 1 -E "$${fault#*|}" $$log) || { grep -m 3 '^ERROR' $$log; \
+	      echo "cut-check-fault FAIL: $$name.patch failed at clk $${clocks%/*} ns without the message of its branch"; exit 1; }; \
+	    echo "clk $${clocks%/*} ns: $$line"; \
+	  done; \
+	  echo "cut-check-fault: the cut checks failed on $$name.patch"; \
+	done
+	@echo "cut-check-fault PASS: the cut checks failed on every broken copy with the message of its branch"
 
 # scan shift simulation of a stitched netlist
 # The netlist is the placed one unless NETLIST names another, and the chain lengths traced
