@@ -209,6 +209,9 @@ Each check has a bad input under ``tests/cases/faults/`` and a target that runs 
    * - ``make gating-check-fault``
      - ``gating_test_enable.patch``, applied to a copy of ``rtl/`` in ``build/checks/gating_fault/``: every generic clock gate's test enable held at 1
      - the input register and the network's registers load with their slot empty and ``scan_en`` low, from the first edges on
+   * - ``make cut-check-fault``
+     - ``cut_presetn_ready.patch``, applied to a copy of ``rtl/`` in ``build/checks/cut_fault/``: the bridge's reset ends an access that it has started with ``apb_pready`` and without ``apb_pslverr``
+     - an okay response where only no ``apb_pready`` is allowed, for the ``presetn`` cuts of ``mask_resets`` up to cycle 21 (``clk`` 1.0 ns) and cycle 14 (``clk`` 6.024 ns) in the bench entry ``resets`` then ``mask_resets``, which the unchanged RTL passes. The two ``rst_n`` branches of the cut checks cannot fail on any RTL (``tb/README.rst``, Runs of release 1.1.1).
    * - ``make notch-check-fault-KIT``
      - the router's abstract before the L outline is applied (``work/almere_pum_raw.lef``)
      - an overlap of the receiver block and the macro, and router violations at the tower inputs
