@@ -159,14 +159,17 @@ signoff: $(addprefix final-,$(FLOW_KITS))
 	$(MAKE) --no-print-directory signoff-own || failed=1; \
 	exit $$failed
 
-# The own checks take the RTL, for the resets and the clock gates, and the final layouts: the
-# scan shift through the final netlists, the Vt mix of the final ASAP7 layout, TopMetal2 of
-# the IHP GDS, equal latency from both reports, the hand-off views with the notch check, and
-# the views' port arcs against sign-off's.
+# The own checks take the RTL, for the resets and the clock gates, and the layouts: the
+# floorplan check and the network's figures of the placed layouts, the clock arrival and
+# slew at each corner, the scan shift through the final netlists, the Vt mix of the final
+# ASAP7 layout, TopMetal2 of the IHP GDS, equal latency from both reports, the hand-off
+# views with the notch check, and the views' port arcs against sign-off's.
 signoff-own: $(SIGNOFF_OWN)
 	@failed=0; \
 	$(MAKE) --no-print-directory xcheck || failed=1; \
 	$(MAKE) --no-print-directory gating-check || failed=1; \
+	$(foreach kit,$(FLOW_KITS),$(MAKE) --no-print-directory place-report-$(kit) || failed=1; ) \
+	$(foreach kit,$(FLOW_KITS),$(MAKE) --no-print-directory clock-report-$(kit) || failed=1; ) \
 	$(foreach kit,$(FLOW_KITS),$(MAKE) --no-print-directory scan-sim-$(kit) \
 	  NETLIST=$(call flow_results,$(kit))/6_final.v || failed=1; ) \
 	$(MAKE) --no-print-directory vt-mix DEF=$(call flow_results,asap7)/6_final.def || failed=1; \

@@ -57,13 +57,14 @@ export MAX_ROUTING_LAYER = Metal5
 export PUM_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export CLOCK_TRUNK_BUFFER = sg13g2_buf_16 A X
-export CTS_ARGS = -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+export CTS_ARGS = -root_buf sg13g2_buf_4 -buf_list {sg13g2_buf_2 sg13g2_buf_4} \
   -sink_clustering_enable -sink_clustering_size 8 -repair_clock_nets -balance_levels $(CTS_LIMITS)
 # The tree builder sizes each leaf from every buffer that the libraries offer and took
 # sg13g2_buf_16 for most leaves, each of at most 8 registers: leaf buffers drew more
-# power than any other class of cell. sg13g2_buf_16 is barred while the tree is built, and
-# the repair has it again.
-export CTS_DONT_USE = sg13g2_buf_16
+# power than any other class of cell. With sg13g2_buf_16 barred it took sg13g2_buf_8,
+# whose leaves reached 88 ps of slew at the slow corner against 150 ps allowed. Both are
+# barred while the tree is built, and the repair has them again.
+export CTS_DONT_USE = sg13g2_buf_8 sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 # stream input registers clocked this far ahead of the mean arrival, at the slow corner
