@@ -339,3 +339,63 @@ named in the last column gives the commands, the report lines and what the run c
      - 0
      - 3,943 / 626,567 (ECO levels)
      - release_1_1_1.rst
+   * - recorded baseline of release 1.2, ASAP7
+     - 4f1582f
+     - GDS, SIGNOFF PASS
+     - +0.069
+     - 0
+     - +0.0084
+     - not read
+     - 0
+     - 3,964
+     - power_1_2.rst
+   * - recorded baseline of release 1.2, IHP
+     - 4f1582f
+     - GDS, SIGNOFF PASS
+     - +0.418
+     - 0
+     - +0.068
+     - not read
+     - 0
+     - 630,446
+     - power_1_2.rst
+   * - register-file gates, both builds, ``--only power,slack,electrical,clocks``
+     - 9fb1308
+     - GDS, power 12.540 / 77.086 mW
+     - +0.064 / +0.625
+     - 0
+     - +0.010 / +0.060
+     - not read
+     - not run
+     - not read
+     - power_1_2.rst
+   * - clock tree without the largest buffers, both builds, ``--only power,slack,electrical,clocks``
+     - 4c52c91 (ASAP7), 083915c (IHP)
+     - GDS, power 11.622 / 68.898 mW
+     - +0.076 / +0.608
+     - 0
+     - +0.010 / +0.063
+     - not read
+     - not run
+     - not read
+     - power_1_2.rst
+   * - IHP leaves of sg13g2_buf_4, ``--only power,slack,electrical,clocks``
+     - df8822f
+     - GDS, power 62.793 mW
+     - +0.605
+     - 0
+     - +0.064
+     - not read
+     - not run
+     - not read
+     - power_1_2.rst
+   * - ASAP7 leaves of BUFx4f, ``--only power,slack,electrical,clocks``
+     - 4c52c91 + leaf buffers up to BUFx5
+     - GDS, power 11.520 mW, not taken
+     - +0.072
+     - 0
+     - +0.010
+     - not read
+     - not run
+     - not read
+     - power_1_2.rst
