@@ -8,7 +8,7 @@ import sys
 KITS = {
     "asap7": {
         "buffer": (r"^(BUFx|HB\dx)", "A", "Y"),
-        "inverter": (r"^INVx", "A", "Y"),
+        "inverter": (r"^(INVx|CKINVDCx)", "A", "Y"),
         "clock_gate": (r"^ICGx", "CLK", "GCLK"),
         "falling_edge": r"^SDFL",
     },
