@@ -481,6 +481,8 @@ Clocks
 
 The crossing rules below rely on ``clk`` being more than three times as fast as ``pclk``, which both builds meet.
 
+Each clock has its own tree. ``clk`` enters a root buffer above its pin on the south edge, which drives one trunk buffer for each part of the L, and the tree builder builds the branches behind the clock gates first and then the rest below the trunk. From release 1.2 on, the builder may drive the tree only with buffers up to ``BUFx8`` in LVT on ASAP7 and up to ``sg13g2_buf_4`` on IHP, so that each leaf takes the smallest buffer that keeps the clock slew within the limit, since it had taken the largest buffer of the libraries for almost every leaf. The timing repair afterwards has every buffer again. The sign-off figures of the tree are in the Almere-PUM release record of release 1.2.
+
 Resets
 ------
 
