@@ -3,19 +3,19 @@ pum_asap7,bench_cycles_per_ring,1
 pum_asap7,bench_latency_cycles,14
 pum_asap7,bench_sustained_from_ns,2870.5
 pum_asap7,bench_sustained_to_ns,5002.5
-pum_asap7,cell_area_um2,3964.33
+pum_asap7,cell_area_um2,3898.46
 pum_asap7,core_area_um2,9553.11
 pum_asap7,die_area_um2,9765.39
-pum_asap7,excepted_endpoints,1500
+pum_asap7,excepted_endpoints,1512
 pum_asap7,exceptions,18
-pum_asap7,hold_slack_ns,0.008416
+pum_asap7,hold_slack_ns,0.010075
 pum_asap7,max_delays_ns,16
 pum_asap7,period_ns,1
-pum_asap7,power_mw,13.8264
-pum_asap7,setup_slack_ns,0.069131
-pum_asap7,synth_cells,22267
-pum_asap7,timed_endpoints,26850
-pum_asap7,wire_length_um,119987
+pum_asap7,power_mw,11.6216
+pum_asap7,setup_slack_ns,0.075881
+pum_asap7,synth_cells,22298
+pum_asap7,timed_endpoints,26860
+pum_asap7,wire_length_um,122652
 pum_asap7_eco,bench_cycles_per_ring,1
 pum_asap7_eco,bench_latency_cycles,14
 pum_asap7_eco,bench_sustained_from_ns,2870.5
@@ -37,19 +37,19 @@ pum_sg13g2,bench_cycles_per_ring,1
 pum_sg13g2,bench_latency_cycles,14
 pum_sg13g2,bench_sustained_from_ns,13569.1
 pum_sg13g2,bench_sustained_to_ns,26177.3
-pum_sg13g2,cell_area_um2,630446
+pum_sg13g2,cell_area_um2,605520
 pum_sg13g2,core_area_um2,1.44476e+06
 pum_sg13g2,die_area_um2,1.46313e+06
-pum_sg13g2,excepted_endpoints,1500
+pum_sg13g2,excepted_endpoints,1508
 pum_sg13g2,exceptions,18
-pum_sg13g2,hold_slack_ns,0.067713
+pum_sg13g2,hold_slack_ns,0.064428
 pum_sg13g2,max_delays_ns,66
 pum_sg13g2,period_ns,6
-pum_sg13g2,power_mw,81.717
-pum_sg13g2,setup_slack_ns,0.417706
-pum_sg13g2,synth_cells,23465
-pum_sg13g2,timed_endpoints,26850
-pum_sg13g2,wire_length_um,1.58342e+06
+pum_sg13g2,power_mw,62.7934
+pum_sg13g2,setup_slack_ns,0.604879
+pum_sg13g2,synth_cells,23081
+pum_sg13g2,timed_endpoints,26858
+pum_sg13g2,wire_length_um,1.62912e+06
 pum_sg13g2_eco,bench_cycles_per_ring,1
 pum_sg13g2_eco,bench_latency_cycles,14
 pum_sg13g2_eco,bench_sustained_from_ns,13569.1
