@@ -399,3 +399,33 @@ named in the last column gives the commands, the report lines and what the run c
      - not run
      - not read
      - power_1_2.rst
+   * - recorded sign-off of release 1.2, ASAP7
+     - df8822f
+     - GDS, SIGNOFF PASS
+     - +0.076
+     - 0
+     - +0.0101
+     - not read
+     - 0
+     - 3,898
+     - release_1_2.rst
+   * - recorded sign-off of release 1.2, IHP
+     - df8822f
+     - GDS, SIGNOFF PASS
+     - +0.605
+     - 0
+     - +0.064
+     - not read
+     - 0
+     - 605,520
+     - release_1_2.rst
+   * - release run of 1.2, both levels with the release bars
+     - 2806c0d
+     - GDS, SIGNOFF PASS on both
+     - +0.076 / +0.605
+     - 0
+     - +0.0101 / +0.064
+     - not read
+     - 0
+     - 3,898 / 605,520
+     - release_1_2.rst
