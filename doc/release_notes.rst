@@ -6,6 +6,7 @@ checkout of each release commit rebuilds that release. Since the bench, its vect
 own-check benches of release 1.2 carry the phi-column mask, the checkouts of releases 1.0 and
 1.1.1 no longer pass the sign-off command's lock check against the files of release 1.2, so
 their sign-off stands in their release records and is not run again.
+Release 1.2, the current release, is described in the README and in its run records.
 
 Release 1.1.1
 -------------

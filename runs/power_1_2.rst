@@ -6,7 +6,10 @@ record gives the baseline, the power breakdown that set the order of the work, a
 attempt with its cause, its fix and its figures before and after. Power is sign-off's, at
 the typical corner, on the locked workload (``+test=workload +then=mask_workload``). The
 breakdowns are written by ``make power-breakdown-KIT`` (``doc/checks.rst``, section Power
-breakdown) and kept in ``runs/power_1_2/``.
+breakdown) and kept in ``runs/power_1_2/``: ``baseline_KIT.txt`` of the baseline,
+``gates_KIT.txt``, ``tree_KIT.txt`` and ``tree_buf4_sg13g2.txt`` of the attempts, and
+``release_KIT.txt`` of the release run of 2806c0d, whose layouts are those of the last
+attempt on each build.
 
 Baseline
 --------
