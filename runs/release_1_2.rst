@@ -246,4 +246,18 @@ the reference model with its vectors. The list as written:
 DRC windows
 -----------
 
-DRC_DRAWS
+The ASAP7 deck reads 36 of the die's 100 windows in a run. Eleven further draws on the
+release layout, ``signoff run signoff/pum_asap7.toml --only drc --seed N --out
+build/drc12/seedN -j 2`` for N from 2 to 12 on the working build of the same layout (final
+DEF aa58441ad135), each took 11 to 13 minutes and passed with 0 violations. ``make
+drc-windows`` placed their clips and the release run's: 78 windows read, all 75 of the L.
+The last windows of the L to be read were 00, 09 and 23, all three in the draw of seed 12.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 4d3b8e1 with an empty ``HOME`` passed 7 of 7 steps in
+523 s: the model's tests, the vector files, lock, design, bench, mutants and coverage on both
+levels, both builds through placement with the checks of constraints, supplies and
+floorplan and the equivalence of the placed netlists, and the early sign-off of both placed
+layouts.
