@@ -429,3 +429,13 @@ named in the last column gives the commands, the report lines and what the run c
      - 0
      - 3,898 / 605,520
      - release_1_2.rst
+   * - DRC draws 2 to 12, ASAP7 layout of release 1.2, ``--only drc --seed N``
+     - layout of df8822f
+     - GDS
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 in each
+     - not read
+     - release_1_2.rst
