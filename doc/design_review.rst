@@ -173,7 +173,7 @@ The plan of release 1.2 takes the mask into the RTL and recovers power on both b
      - fix
      - covered by
    * - Q1
-     - The open-item list of the lock holds the one row ``*``, which was read as a key that covers no sign-off item. Tried with the lock check on a folded copy holding that row, a goal row and a setup row, every row was accepted, so the list stays free. The same lock stops a checkout of release 1.0 or 1.1.1 from passing, since their bench differs from the locked one.
+     - The open-item list of the lock holds the one row ``*``, which was read as a key that covers no sign-off item, so that a row such as ``pum_asap7:goals:power_mw`` would fail the lock. The lock check (``signoff lock``) on a clean clone of 4d3b8e1 with that row and a row ``pum_asap7:timing:setup/*`` added to ``tb/pending`` gave LOCK PASS, so the list stays free. The same lock stops a checkout of release 1.0 or 1.1.1 from passing, since their bench differs from the locked one.
      - minor
      - The sign-off of releases 1.0 and 1.1.1 stands in their release records and is not run again on the current bench.
      - The rebuild table of the README. The lock check of both release 1.2 levels in CI.
