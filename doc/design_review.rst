@@ -183,7 +183,7 @@ The plan of release 1.2 takes the mask into the RTL and recovers power on both b
      - A goal on ``setup_slack_ns`` keeps release 1.1.1's margin within 2% of the period: at least +0.055 ns and +0.51 ns.
      - The ``setup_slack_ns`` goal in each release 1.2 sign-off run.
    * - Q3
-     - The levers were overstated. The workload carries about 4,800 beats in 7,522 cycles, so the stage gates are open in about two cycles of three, and the delay-line stages hang on different gates, so their hold buffers cannot be removed by sharing a branch. All ASAP7 hold buffers are worth about 0.1 mW.
+     - The levers were overstated. The workload carries 4,985 output beats in 7,521 cycles on ASAP7 (the baseline's sign-off run), so the stage gates are open in about two cycles of three, and the delay-line stages hang on different gates, so their hold buffers cannot be removed by sharing a branch. The ASAP7 hold buffers drew 0.010 mW in the baseline and 0.034 mW in release 1.2 (``runs/power_1_2.rst``).
      - serious
      - The levers follow the workload's duty. The ungated register file comes first. Hold buffers stay, but for those on scan links.
      - The power breakdown of the baseline and of the release in the release 1.2 record (``make power-breakdown-KIT``).
