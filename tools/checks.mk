@@ -7,14 +7,14 @@ CHECKS_POPPY = poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_TH
 checks_verdict = grep -q -E '^$(2) (PASS|FAIL)' $(1) \
   || { tail -20 $(1); echo "$(2) FAIL: no verdict in $(1)"; exit 1; }
 
-.PHONY: xcheck xcheck-fault scan-sim-asap7 scan-sim-sg13g2 \
-  scan-sim-fault-asap7 scan-sim-fault-sg13g2 gating-check gating-check-fault cut-check-fault
+.PHONY: xcheck xcheck-fault $(addprefix scan-sim-,$(BUILDS)) $(addprefix scan-sim-fault-,$(BUILDS)) \
+  gating-check gating-check-fault cut-check-fault
 
 # four-state reset check
 # The RTL runs from x at the clocks of each build, busy and idle, with both resets at their
 # minimum lengths.
 XCHECK_SEED ?= 1
-XCHECK_CLOCKS := 1.0/5.0 6.024/20.0
+XCHECK_CLOCKS := 1.0/5.0 6.024/20.0 0.9/5.0
 XCHECK_TRAFFIC := busy idle
 XCHECK_FAULT := tests/cases/faults/xcheck_valid_reset.patch
 
@@ -53,7 +53,7 @@ xcheck-fault:
 # write and read every register, step the saturation counter by more than one and take the
 # reset bypass, with the same checks (the bench judges each gate's three kinds of edge in
 # clock_gating alone)
-GATING_CLOCKS := 1.0/5.0 6.024/20.0
+GATING_CLOCKS := 1.0/5.0 6.024/20.0 0.9/5.0
 GATING_TESTS := clock_gating registers:mask_window saturation:mask_saturation test_mode
 GATING_FAULTS := $(addprefix tests/cases/faults/,gating_test_enable.patch gating_access_open.patch \
   gating_access_test_enable.patch gating_saturation_term.patch)
@@ -152,38 +152,38 @@ SCAN_MODEL_FOLDER_asap7 = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_MODELS_asap7 = $(wildcard $(SCAN_MODEL_FOLDER_asap7)/asap7sc7p5t_*_RVT_*.v) $(SCAN_MODEL_FOLDER_asap7)/empty.v
 SCAN_MODELS_sg13g2 = $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v
 
-scan_results = build/pum_$(1)/flow/results/$(SCAN_PLATFORM_$(1))/almere_pum/base
+scan_results = build/pum_$(1)/flow/results/$(SCAN_PLATFORM_$(KIT_$(1)))/almere_pum/base
 scan_netlist = $(or $(NETLIST),$(call scan_results,$(1))/3_place.v)
-scan_log = $(or $(SCAN_LOG),build/pum_$(1)/flow/logs/$(SCAN_PLATFORM_$(1))/almere_pum/base/3_4_place_resized.log)
+scan_log = $(or $(SCAN_LOG),build/pum_$(1)/flow/logs/$(SCAN_PLATFORM_$(KIT_$(1)))/almere_pum/base/3_4_place_resized.log)
 
 define scan_sim
 mkdir -p $(3); \
 rm -f $(3)/chains.f $(3)/sim.log; \
-for model in $(SCAN_MODELS_$(1)); do \
+for model in $(SCAN_MODELS_$(KIT_$(1))); do \
   test -f $$model || { echo "scan shift FAIL: no cell models at $$model"; exit 1; }; \
 done; \
-python3 scripts/scan_chains.py --kit $(1) --config flow/$(1)/config.mk --netlist $(2) \
+python3 scripts/scan_chains.py --kit $(KIT_$(1)) --config flow/$(1)/config.mk --netlist $(2) \
   --clocks "$(SCAN_CLOCKS)" --stitch-log $(4) --plusargs $(3)/chains.f || exit 1; \
-$(if $(filter asap7,$(1)),python3 scripts/cell_wrappers.py --models $(SCAN_MODELS_asap7) \
+$(if $(filter asap7,$(KIT_$(1))),python3 scripts/cell_wrappers.py --models $(SCAN_MODELS_asap7) \
   --suffix _ASAP7_75t_R --as _ASAP7_75t_L _ASAP7_75t_SL --out $(3)/vt_wrappers.v > /dev/null || exit 1;) \
-$(CHECKS_POPPY) -nospecify $(SCAN_MODELS_$(1)) $(if $(filter asap7,$(1)),$(3)/vt_wrappers.v) $(2) \
+$(CHECKS_POPPY) -nospecify $(SCAN_MODELS_$(KIT_$(1))) $(if $(filter asap7,$(KIT_$(1))),$(3)/vt_wrappers.v) $(2) \
   tb/pum_scan_tb.sv --top pum_scan_tb --seed $(SCAN_SEED) -f $(3)/chains.f \
-  +shift_ns=$(SCAN_SHIFT_NS_$(1)) > $(3)/sim.log 2>&1; \
+  +shift_ns=$(SCAN_SHIFT_NS_$(KIT_$(1))) > $(3)/sim.log 2>&1; \
 status=$$?; \
 grep -h -E '^chain [0-9]+: .*wrong|^scan shift' $(3)/sim.log; \
 $(call checks_verdict,$(3)/sim.log,scan shift) || exit 1; \
 test $$status -eq 0 && grep -q '^scan shift PASS' $(3)/sim.log
 endef
 
-$(addprefix scan-sim-,asap7 sg13g2): scan-sim-%:
+$(addprefix scan-sim-,$(BUILDS)): scan-sim-%:
 	@$(call scan_sim,$*,$(call scan_netlist,$*),$(CHECKS_DIR)/scan_$*,$(call scan_log,$*))
 
 # the same check on two copies of the netlist: one with the scan inputs of two flops
 # swapped, and one with the test enable of a clock gate tied low
-$(addprefix scan-sim-fault-,asap7 sg13g2): scan-sim-fault-%:
+$(addprefix scan-sim-fault-,$(BUILDS)): scan-sim-fault-%:
 	@mkdir -p $(CHECKS_DIR)/scan_fault_$*
 	@for fault in swap-scan-inputs gate-test-enable; do \
-	  python3 tests/cases/faults/scan_netlist.py --kit $* --fault $$fault --netlist $(call scan_netlist,$*) \
+	  python3 tests/cases/faults/scan_netlist.py --kit $(KIT_$*) --fault $$fault --netlist $(call scan_netlist,$*) \
 	    --out $(CHECKS_DIR)/scan_fault_$*/$$fault.v || exit 1; \
 	  if ( $(call scan_sim,$*,$(CHECKS_DIR)/scan_fault_$*/$$fault.v,$(CHECKS_DIR)/scan_fault_$*/$$fault,$(call scan_log,$*)) ); then \
 	    echo "scan-sim-fault-$* FAIL: the check passed with $$fault"; exit 1; fi; \

@@ -11,7 +11,7 @@ FLOW_THREADS := 4
 CTS_LIMITS_asap7 := -max_skew 30 -max_slew 50
 CTS_LIMITS_sg13g2 := -max_skew 0.2 -max_slew 0.14
 
-flow_tool_args = NUM_CORES=$(FLOW_THREADS) "CTS_LIMITS=$(CTS_LIMITS_$(1))"
+flow_tool_args = NUM_CORES=$(FLOW_THREADS) "CTS_LIMITS=$(CTS_LIMITS_$(KIT_$(1)))"
 
 # laypnr's warnings for a constraint whose object list matched nothing, which ci-flow
 # treats as errors

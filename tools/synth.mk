@@ -1,4 +1,3 @@
-SYNTH_KITS := asap7 sg13g2
 
 # a sizing trial writes beside the main netlist
 PHI_BINS ?=
@@ -19,23 +18,24 @@ SYNTH_VIEWS_sg13g2 = \
 
 SYNTH_SOURCES = rtl/files.f $(shell sed -e 's://.*::' -e 's:\#.*::' rtl/files.f 2>/dev/null)
 
-.PHONY: $(addprefix synth-,$(SYNTH_KITS)) $(addprefix eq-,$(SYNTH_KITS)) synth-inputs
+.PHONY: $(addprefix synth-,$(BUILDS)) $(addprefix eq-,$(BUILDS)) synth-inputs
 .PRECIOUS: build/pum_%/$(SYNTH_FOLDER)/almere_pum.v build/pum_%/$(SYNTH_FOLDER)/inputs.sha256 \
   build/eq/pum_%/inputs.sha256
 
-$(addprefix synth-,$(SYNTH_KITS)): synth-%: build/pum_%/$(SYNTH_FOLDER)/almere_pum.v
+$(addprefix synth-,$(BUILDS)): synth-%: build/pum_%/$(SYNTH_FOLDER)/almere_pum.v
 
 # Stamps hold the checksums of all inputs and are rewritten only when one changes, so
 # that a fresh checkout with new file dates does not redo a run.
 build/pum_%/$(SYNTH_FOLDER)/inputs.sha256: synth-inputs
 	@mkdir -p $(@D)
-	@{ gatesyn --version; echo "kit $* phi_bins $(PHI_BINS)"; \
-	   sha256sum $(SYNTH_SOURCES) tools/synth.tcl constraints/func.sdc /opt/signoff/sdc.tcl $(SYNTH_VIEWS_$*); } > $@.new
+	@{ gatesyn --version; echo "kit $(KIT_$*) period $(call clk_period_ns,$*) ns phi_bins $(PHI_BINS)"; \
+	   sha256sum $(SYNTH_SOURCES) tools/synth.tcl constraints/func.sdc /opt/signoff/sdc.tcl $(SYNTH_VIEWS_$(KIT_$*)); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 build/pum_%/$(SYNTH_FOLDER)/almere_pum.v: build/pum_%/$(SYNTH_FOLDER)/inputs.sha256
 	@rm -f $@
-	KIT=$* gatesyn --run-record $(@D)/run.json tools/synth.tcl $* $(@D) $(PHI_BINS) > $(@D)/synth.log 2>&1 \
+	KIT=$(KIT_$*) PUM_CLK_PERIOD_NS=$(call clk_period_ns,$*) \
+	  gatesyn --run-record $(@D)/run.json tools/synth.tcl $(KIT_$*) $(@D) $(PHI_BINS) > $(@D)/synth.log 2>&1 \
 	  || { grep -E '^(ERROR|Warning)' $(@D)/synth.log; rm -f $@; exit 1; }
 	@grep -E 'FLOW-04[012]' $(@D)/synth.log
 	@cat $(@D)/counts.txt
@@ -45,7 +45,7 @@ NETLIST ?=
 EQ_BUDGET ?= 3600
 eq_netlist = $(or $(NETLIST),build/pum_$(1)/$(SYNTH_FOLDER)/almere_pum.v)
 
-$(addprefix eq-,$(SYNTH_KITS)): eq-%: build/eq/pum_%/verdict.txt
+$(addprefix eq-,$(BUILDS)): eq-%: build/eq/pum_%/verdict.txt
 
 build/eq/pum_%/inputs.sha256: synth-inputs build/pum_%/$(SYNTH_FOLDER)/almere_pum.v $(NETLIST)
 	@mkdir -p $(@D)
@@ -58,7 +58,7 @@ build/eq/pum_%/inputs.sha256: synth-inputs build/pum_%/$(SYNTH_FOLDER)/almere_pu
 # the resolved build folder with its inputs one level below.
 build/eq/pum_%/verdict.txt: build/eq/pum_%/inputs.sha256
 	@rm -f $@
-	python3 tools/eqcheck/prepare.py --kit $* --netlist $(call eq_netlist,$*) \
+	python3 tools/eqcheck/prepare.py --kit $(KIT_$*) --netlist $(call eq_netlist,$*) \
 	  --synth build/pum_$*/$(SYNTH_FOLDER) --work $(@D)/run --budget $(EQ_BUDGET)
 	(cd $$(realpath $(@D)/run) && eqcheck --config job.yaml > eqcheck.out 2>&1); \
 	  status=$$?; grep -h 'Verdict:' $(@D)/run/eqcheck.out; \

@@ -74,8 +74,18 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # constraints
+# An SDC line that fails is only a warning here, so the core period that the constraints take
+# from the level is checked after them.
+if {![info exists ::env(PUM_CLK_PERIOD_NS)]} {
+    error "PUM_CLK_PERIOD_NS is not set: each level gives its core clock period"
+}
 set ::env(KIT) $kit
 read_sdc -read_dir /opt/signoff $root/constraints/func.sdc
+set time_unit [expr {$kit eq "asap7" ? 1000.0 : 1.0}]
+set period [get_property [get_clocks clk] period]
+if {abs($period - $time_unit * $::env(PUM_CLK_PERIOD_NS)) > 1e-6 * $period} {
+    error "clk has a period of $period, not $::env(PUM_CLK_PERIOD_NS) ns"
+}
 
 # synthesis
 synthesize -stages $out/stages
