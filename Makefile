@@ -1,10 +1,21 @@
+# builds: each is signed off as the level pum_BUILD, on the kit KIT_BUILD, with its flow
+# settings in flow/BUILD/config.mk. The speed grade shares the 1.0 GHz build's outline, pins
+# and scripts.
+BUILDS := asap7 sg13g2 asap7_1g1
+KIT_asap7 := asap7
+KIT_sg13g2 := sg13g2
+KIT_asap7_1g1 := asap7
+
+# core clock period of a build in ns, which the constraints read as PUM_CLK_PERIOD_NS
+clk_period_ns = $(or $(shell sed -n -E 's/^export PUM_CLK_PERIOD_NS = ([0-9.]+)$$/\1/p' flow/$(1)/config.mk),\
+  $(error flow/$(1)/config.mk sets no PUM_CLK_PERIOD_NS))
+
 include tools/synth.mk
 include tools/flow.mk
 include tools/checks.mk
 include scripts/checks.mk
 include flow/views.mk
 
-FLOW_KITS := asap7 sg13g2
 FLOW_PLATFORM_asap7 := asap7
 FLOW_PLATFORM_sg13g2 := ihp-sg13g2
 PICTURE_LAYERS_asap7 := M4 M5
@@ -15,9 +26,9 @@ PICTURE_WIDTH := 440
 ROUTED_PICTURE_WIDTH := 400
 
 flow_dir = build/pum_$(1)/flow
-flow_results = $(call flow_dir,$(1))/results/$(FLOW_PLATFORM_$(1))/almere_pum/base
-flow_logs = $(call flow_dir,$(1))/logs/$(FLOW_PLATFORM_$(1))/almere_pum/base
-flow_vars = $(call flow_dir,$(1))/objects/$(FLOW_PLATFORM_$(1))/almere_pum/base/vars.sh
+flow_results = $(call flow_dir,$(1))/results/$(FLOW_PLATFORM_$(KIT_$(1)))/almere_pum/base
+flow_logs = $(call flow_dir,$(1))/logs/$(FLOW_PLATFORM_$(KIT_$(1)))/almere_pum/base
+flow_vars = $(call flow_dir,$(1))/objects/$(FLOW_PLATFORM_$(KIT_$(1)))/almere_pum/base/vars.sh
 scan_keep = $(shell python3 flow/wrappers.py rtl/files.f pum_reset_sync)
 
 # Steps rerun when the content of their inputs changes, not their dates (flow/stages.py).
@@ -32,20 +43,23 @@ flow_script = rm -f $(3); \
   RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $(2))) $(4) > /dev/null; \
   test -s $(3) || { tail -20 $(call flow_logs,$(1))/$(basename $(notdir $(2))).log; echo "$(2) did not finish"; exit 1; }
 
-check_floorplan = python3 scripts/check_floorplan.py --kit $(1) --def $(call flow_results,$(1))/$(2).def \
-  --vars $(call flow_vars,$(1)) --netlist build/pum_$(1)/synth/almere_pum.v --scan-keep "$(scan_keep)"
+# The speed grade must repeat the 1.0 GHz build's die, rows, pins and power grid.
+SAME_OUTLINE_asap7_1g1 := asap7
+check_floorplan = python3 scripts/check_floorplan.py --kit $(KIT_$(1)) --def $(or $(3),$(call flow_results,$(1))/$(2).def) \
+  --vars $(call flow_vars,$(1)) --netlist build/pum_$(1)/synth/almere_pum.v --scan-keep "$(scan_keep)" \
+  $(if $(SAME_OUTLINE_$(1)),--same-outline $(call flow_results,$(SAME_OUTLINE_$(1)))/$(2).def)
 
-.PHONY: $(foreach step,cts route final clock-report picture-routed,$(addprefix $(step)-,$(FLOW_KITS)))
-.PHONY: $(addprefix place-,$(FLOW_KITS)) $(addprefix place-report-,$(FLOW_KITS)) \
-  $(addprefix picture-,$(FLOW_KITS)) $(addprefix early-,$(FLOW_KITS)) ci-flow $(addprefix ci-flow-,$(FLOW_KITS))
+.PHONY: $(foreach step,cts route final clock-report picture-routed,$(addprefix $(step)-,$(BUILDS)))
+.PHONY: $(addprefix place-,$(BUILDS)) $(addprefix place-report-,$(BUILDS)) \
+  $(addprefix picture-,$(BUILDS)) $(addprefix early-,$(BUILDS)) ci-flow $(addprefix ci-flow-,$(BUILDS))
 
 # floorplan, grid, taps, scan swap, global placement, scan stitching, repair and detailed
 # placement, then the figures of the placed design and the floorplan check
-$(addprefix place-,$(FLOW_KITS)): place-%: synth-%
+$(addprefix place-,$(BUILDS)): place-%: synth-%
 	$(call flow_through,$*,3_5_place_dp)
 	@$(MAKE) --no-print-directory place-report-$*
 
-$(addprefix place-report-,$(FLOW_KITS)): place-report-%:
+$(addprefix place-report-,$(BUILDS)): place-report-%:
 	@$(call flow_script,$*,flow/report_placement.tcl,$(call flow_dir,$*)/placement.txt,\
 	  REPORT_STAGE=3_place REPORT_FILE=$(CURDIR)/$(call flow_dir,$*)/placement.txt)
 	@$(call flow_script,$*,tools/routability.tcl,$(call flow_dir,$*)/routability.txt,\
@@ -54,15 +68,30 @@ $(addprefix place-report-,$(FLOW_KITS)): place-report-%:
 	@echo "netlist $$(sha256sum build/pum_$*/synth/almere_pum.v | cut -c1-12)" \
 	  | cat - $(call flow_dir,$*)/placement.txt $(call flow_dir,$*)/routability.txt
 
+# the speed grade's placed layout with one tower input moved by a track, which the
+# floorplan check must fail by the pin's name
+OUTLINE_FAULT_PIN := tower_in_data[0]
+.PHONY: floorplan-outline-fault
+floorplan-outline-fault:
+	@mkdir -p build/checks/faults
+	@python3 tests/cases/faults/moved_pin_def.py --def $(call flow_results,asap7_1g1)/3_place.def \
+	  --pin '$(OUTLINE_FAULT_PIN)' --dx 216 --out build/checks/faults/moved_pin.def
+	@if output=$$($(call check_floorplan,asap7_1g1,3_place,build/checks/faults/moved_pin.def)); then \
+	  echo "$$output"; echo "floorplan-outline-fault FAIL: the check passed on a moved pin"; exit 1; fi; \
+	  echo "$$output" | grep FAIL; \
+	  echo "$$output" | grep -q -F 'pin $(OUTLINE_FAULT_PIN) at' \
+	    || { echo "floorplan-outline-fault FAIL: the check failed without naming $(OUTLINE_FAULT_PIN)"; exit 1; }
+	@echo "floorplan-outline-fault PASS: the check failed on the moved pin"
+
 # clock tree with its timing repair, then the skew and insertion delay at each corner
-$(addprefix cts-,$(FLOW_KITS)): cts-%: synth-%
+$(addprefix cts-,$(BUILDS)): cts-%: synth-%
 	$(call flow_through,$*,4_1_cts)
 	@$(MAKE) --no-print-directory clock-report-$* CLOCK_STAGE=4_cts
 
 # One session a corner, as sign-off times them. The typical corner is loaded for this
 # report only, where sign-off reads the clock slew.
 CLOCK_STAGE ?= 6_final
-$(addprefix clock-report-,$(FLOW_KITS)): clock-report-%:
+$(addprefix clock-report-,$(BUILDS)): clock-report-%:
 	@for corner in slow typical fast; do \
 	  $(call flow_script,$*,flow/report_clock.tcl,$(call flow_dir,$*)/clock_$(CLOCK_STAGE)_$$corner.txt,\
 	    REPORT_STAGE=$(CLOCK_STAGE) CORNERS=$$corner \
@@ -74,51 +103,61 @@ $(addprefix clock-report-,$(FLOW_KITS)): clock-report-%:
 # hold endpoints by class, with the worst path of each, and the hold buffers by the class
 # of path that they serve (HOLD_STAGE: 4_1_cts_tree before the repair, a later stage after)
 HOLD_STAGE ?= 6_final
-.PHONY: $(addprefix hold-report-,$(FLOW_KITS))
-$(addprefix hold-report-,$(FLOW_KITS)): hold-report-%:
+.PHONY: $(addprefix hold-report-,$(BUILDS))
+$(addprefix hold-report-,$(BUILDS)): hold-report-%:
 	@$(call flow_script,$*,flow/report_hold.tcl,$(call flow_dir,$*)/hold_$(HOLD_STAGE).txt,\
 	  REPORT_STAGE=$(HOLD_STAGE) REPORT_FILE=$(CURDIR)/$(call flow_dir,$*)/hold_$(HOLD_STAGE).txt)
 	@grep -E '^(endpoints|hold_buffers)' $(call flow_dir,$*)/hold_$(HOLD_STAGE).txt
 
 # worst setup paths of each clock at the slow corner (SETUP_STAGE: 4_cts, 5_1_grt or 6_final)
 SETUP_STAGE ?= 6_final
-.PHONY: $(addprefix setup-report-,$(FLOW_KITS))
-$(addprefix setup-report-,$(FLOW_KITS)): setup-report-%:
+.PHONY: $(addprefix setup-report-,$(BUILDS))
+$(addprefix setup-report-,$(BUILDS)): setup-report-%:
 	@$(call flow_script,$*,flow/report_setup.tcl,$(call flow_dir,$*)/setup_$(SETUP_STAGE).txt,\
 	  REPORT_STAGE=$(SETUP_STAGE) CORNERS=slow REPORT_FILE=$(CURDIR)/$(call flow_dir,$*)/setup_$(SETUP_STAGE).txt)
 	@grep -E '^(Startpoint|Endpoint)|slack' $(call flow_dir,$*)/setup_$(SETUP_STAGE).txt
 
+# setup endpoints at the slow corner by class of path (multiply, network stages, N6 and N7
+# reductions, look-ahead, ports, register interface, counters), with the worst path of each
+# (SETUP_STAGE as above; REPORT_SLACK_MAX counts endpoints under that slack as well)
+.PHONY: $(addprefix setup-classes-,$(BUILDS))
+$(addprefix setup-classes-,$(BUILDS)): setup-classes-%:
+	@$(call flow_script,$*,flow/report_setup_classes.tcl,$(call flow_dir,$*)/setup_classes_$(SETUP_STAGE).txt,\
+	  REPORT_STAGE=$(SETUP_STAGE) CORNERS=slow $(if $(REPORT_SLACK_MAX),REPORT_SLACK_MAX=$(REPORT_SLACK_MAX)) \
+	  REPORT_FILE=$(CURDIR)/$(call flow_dir,$*)/setup_classes_$(SETUP_STAGE).txt)
+	@sed -n '1,/^setup_tns/p' $(call flow_dir,$*)/setup_classes_$(SETUP_STAGE).txt
+
 # global and detailed route, antennas and fill
-$(addprefix route-,$(FLOW_KITS)): route-%: synth-%
+$(addprefix route-,$(BUILDS)): route-%: synth-%
 	$(call flow_through,$*,5_3_fillcell)
 
 # final database, DEF, netlist and GDS
-$(addprefix final-,$(FLOW_KITS)): final-%: synth-%
+$(addprefix final-,$(BUILDS)): final-%: synth-%
 	$(call flow_through,$*,6_gds)
 	@ls -l $(addprefix $(call flow_results,$*)/6_final.,gds def v)
 
-$(addprefix picture-,$(FLOW_KITS)): picture-%:
+$(addprefix picture-,$(BUILDS)): picture-%:
 	@$(call flow_script,$*,flow/picture.tcl,doc/images/pum_$*_placed.png,\
 	  OPENROAD_EXE=$$(command -v openroad) QT_QPA_PLATFORM=offscreen \
-	  PICTURE_DEF=$(CURDIR)/$(call flow_results,$*)/3_place.def "PICTURE_LAYERS=$(PICTURE_LAYERS_$*)" \
+	  PICTURE_DEF=$(CURDIR)/$(call flow_results,$*)/3_place.def "PICTURE_LAYERS=$(PICTURE_LAYERS_$(KIT_$*))" \
 	  PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_FILE=$(CURDIR)/doc/images/pum_$*_placed.png)
 	@ls -l doc/images/pum_$*_placed.png
 
 # the routed layout, with the two top signal layers
-$(addprefix picture-routed-,$(FLOW_KITS)): picture-routed-%:
+$(addprefix picture-routed-,$(BUILDS)): picture-routed-%:
 	@$(call flow_script,$*,flow/picture.tcl,doc/images/pum_$*_routed.png,\
 	  OPENROAD_EXE=$$(command -v openroad) QT_QPA_PLATFORM=offscreen \
-	  PICTURE_DEF=$(CURDIR)/$(call flow_results,$*)/6_final.def "PICTURE_LAYERS=$(ROUTED_PICTURE_LAYERS_$*)" \
+	  PICTURE_DEF=$(CURDIR)/$(call flow_results,$*)/6_final.def "PICTURE_LAYERS=$(ROUTED_PICTURE_LAYERS_$(KIT_$*))" \
 	  PICTURE_WIDTH=$(ROUTED_PICTURE_WIDTH) PICTURE_FILE=$(CURDIR)/doc/images/pum_$*_routed.png)
 	@ls -l doc/images/pum_$*_routed.png
 
-# Both builds through placement, failing on an unconstrained endpoint, a constraint that
+# Every build through placement, failing on an unconstrained endpoint, a constraint that
 # matches nothing, an unconnected supply pin or an illegal macro. The flow goes on to the
 # legalized placement, a few seconds more, because only legal cells show that none lies in
 # the notch. The placed netlist is then proven equal to the RTL.
-ci-flow: $(addprefix ci-flow-,$(FLOW_KITS))
+ci-flow: $(addprefix ci-flow-,$(BUILDS))
 
-$(addprefix ci-flow-,$(FLOW_KITS)): ci-flow-%: synth-%
+$(addprefix ci-flow-,$(BUILDS)): ci-flow-%: synth-%
 	$(call flow_through,$*,3_5_place_dp)
 	@$(call flow_script,$*,flow/ci_checks.tcl,$(call flow_dir,$*)/ci_checks.txt,\
 	  CHECK_STAGE=3_place CHECK_SDC=$(CURDIR)/constraints/func.sdc \
@@ -129,31 +168,31 @@ $(addprefix ci-flow-,$(FLOW_KITS)): ci-flow-%: synth-%
 	$(MAKE) --no-print-directory eq-$* NETLIST=$(call flow_results,$*)/3_place.v
 
 # the constraints and taps of the placed design, by the sign-off command's early run
-$(addprefix early-,$(FLOW_KITS)): early-%:
+$(addprefix early-,$(BUILDS)): early-%:
 	signoff run signoff/pum_$*.toml --early $(call flow_results,$*)/3_place.def --out build/pum_$*/early -j $(FLOW_THREADS)
 
-# the checks of every landing: model, bench and mutants on both levels, the flow through
+# the checks of every landing: model, bench and mutants on every level, the flow through
 # placement, equivalence, and the early sign-off of the placed layouts
 .PHONY: ci test
 ci test:
 	python3 scripts/ci.py
 
-# Sign-off of both builds, side by side, each run logging to build/signoff/LEVEL.log; both
-# levels run even when one fails. Then the project's own checks. SIGNOFF_ARGS passes options
+# Sign-off of every build, side by side, each run logging to build/signoff/LEVEL.log; every
+# level runs even when another fails. Then the project's own checks. SIGNOFF_ARGS passes options
 # such as --record.
 SIGNOFF_OWN ?=
 SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-own
-signoff: $(addprefix final-,$(FLOW_KITS))
+signoff: $(addprefix final-,$(BUILDS))
 	@mkdir -p build/signoff
-	@for kit in $(FLOW_KITS); do \
-	  signoff run signoff/pum_$$kit.toml --out build/signoff/pum_$$kit -j $(FLOW_THREADS) $(SIGNOFF_ARGS) \
-	    > build/signoff/pum_$$kit.log 2>&1 & \
+	@for build in $(BUILDS); do \
+	  signoff run signoff/pum_$$build.toml --out build/signoff/pum_$$build -j $(FLOW_THREADS) $(SIGNOFF_ARGS) \
+	    > build/signoff/pum_$$build.log 2>&1 & \
 	  jobs="$$jobs $$!"; \
 	done; \
 	failed=0; \
 	for job in $$jobs; do wait $$job || failed=1; done; \
-	for level in $(foreach kit,$(FLOW_KITS),pum_$(kit)); do \
+	for level in $(addprefix pum_,$(BUILDS)); do \
 	  echo "== $$level"; grep -E '^(FAIL|OPEN)|^SIGNOFF' build/signoff/$$level.log || echo "$$level: no verdict"; \
 	done; \
 	$(MAKE) --no-print-directory signoff-own || failed=1; \
@@ -162,20 +201,21 @@ signoff: $(addprefix final-,$(FLOW_KITS))
 # The own checks take the RTL, for the resets and the clock gates, and the layouts: the
 # floorplan check and the network's figures of the placed layouts, the clock arrival and
 # slew at each corner, the scan shift through the final netlists, the Vt mix of the final
-# ASAP7 layout, TopMetal2 of the IHP GDS, equal latency from both reports, the hand-off
+# ASAP7 layouts, TopMetal2 of the IHP GDS, equal latency from the reports, the hand-off
 # views with the notch check, and the views' port arcs against sign-off's.
 signoff-own: $(SIGNOFF_OWN)
 	@failed=0; \
 	$(MAKE) --no-print-directory xcheck || failed=1; \
 	$(MAKE) --no-print-directory gating-check || failed=1; \
-	$(foreach kit,$(FLOW_KITS),$(MAKE) --no-print-directory place-report-$(kit) || failed=1; ) \
-	$(foreach kit,$(FLOW_KITS),$(MAKE) --no-print-directory clock-report-$(kit) || failed=1; ) \
-	$(foreach kit,$(FLOW_KITS),$(MAKE) --no-print-directory scan-sim-$(kit) \
-	  NETLIST=$(call flow_results,$(kit))/6_final.v || failed=1; ) \
-	$(MAKE) --no-print-directory vt-mix DEF=$(call flow_results,asap7)/6_final.def || failed=1; \
+	$(foreach build,$(BUILDS),$(MAKE) --no-print-directory place-report-$(build) || failed=1; ) \
+	$(foreach build,$(BUILDS),$(MAKE) --no-print-directory clock-report-$(build) || failed=1; ) \
+	$(foreach build,$(BUILDS),$(MAKE) --no-print-directory scan-sim-$(build) \
+	  NETLIST=$(call flow_results,$(build))/6_final.v || failed=1; ) \
+	$(foreach build,$(filter-out sg13g2,$(BUILDS)),$(MAKE) --no-print-directory vt-mix \
+	  DEF=$(call flow_results,$(build))/6_final.def || failed=1; ) \
 	$(MAKE) --no-print-directory tm2-spacing || failed=1; \
 	$(MAKE) --no-print-directory latency-equal || failed=1; \
-	$(MAKE) --no-print-directory $(addprefix views-,$(FLOW_KITS)) || failed=1; \
-	$(foreach kit,$(FLOW_KITS),$(MAKE) --no-print-directory views-compare-$(kit) \
-	  VIEWS_SIGNOFF=build/signoff/pum_$(kit) || failed=1; ) \
+	$(MAKE) --no-print-directory $(addprefix views-,$(BUILDS)) || failed=1; \
+	$(foreach build,$(BUILDS),$(MAKE) --no-print-directory views-compare-$(build) \
+	  VIEWS_SIGNOFF=build/signoff/pum_$(build) || failed=1; ) \
 	exit $$failed

@@ -1,8 +1,13 @@
+# core clock period of the level, in ns
+if {![info exists ::env(PUM_CLK_PERIOD_NS)]} {
+    error "PUM_CLK_PERIOD_NS is not set: each level gives its core clock period"
+}
+
 # kit figures
 # The ASAP7 libraries count in ps and fF, the IHP libraries in ns and pF.
 switch -- $::env(KIT) {
     asap7 {
-        set core_period 1000
+        set core_period [expr {round(1000 * $::env(PUM_CLK_PERIOD_NS))}]
         set apb_period 5000
         set setup_uncertainty 30
         set hold_uncertainty 8
@@ -13,7 +18,7 @@ switch -- $::env(KIT) {
         set port_load 4
     }
     sg13g2 {
-        set core_period 6.0
+        set core_period [expr {double($::env(PUM_CLK_PERIOD_NS))}]
         set apb_period 20.0
         set setup_uncertainty 0.18
         set hold_uncertainty 0.05

@@ -1,7 +1,6 @@
 # hand-off views of each build, from the final layout unless VIEWS_STAGE names another stage
 # of the flow's results, or VIEWS_DEF gives a DEF or database. VIEWS_DIR names another folder
 # for them, such as that of an ECO layout.
-VIEWS_KITS := asap7 sg13g2
 VIEWS_STAGE ?= 6_final
 VIEWS_DIR ?=
 
@@ -32,6 +31,8 @@ NOTCH_CHANNEL_sg13g2 := 10
 NOTCH_INPUTS := 291
 
 views_dir = $(or $(VIEWS_DIR),build/views/pum_$(1))
+# one pin order for each kit, which the speed grade shares
+PIN_ORDER_KITS := asap7 sg13g2
 views_design = $(abspath $(or $(VIEWS_DEF),$(call flow_results,$(1))/$(VIEWS_STAGE).def))
 views_def = $(strip $(if $(filter %.odb,$(call views_design,$(1))),$(call views_dir,$(1))/work/almere_pum.def,\
   $(call views_design,$(1))))
@@ -41,7 +42,7 @@ views_field = $(word $(2),$(subst :, ,$(1)))
 # logs go to the flow's work folder, or to VIEWS_WORK, which keeps a rebuilt flow apart.
 VIEWS_WORK ?=
 views_work = $(abspath $(or $(VIEWS_WORK),$(call flow_dir,$(1))))
-views_logs = $(call views_work,$(1))/logs/$(FLOW_PLATFORM_$(1))/almere_pum/base
+views_logs = $(call views_work,$(1))/logs/$(FLOW_PLATFORM_$(KIT_$(1)))/almere_pum/base
 views_script = rm -f $(3); \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(call views_work,$(1)) $(call flow_tool_args,$(1)) "SCAN_KEEP=$(scan_keep)" run \
@@ -50,12 +51,12 @@ views_script = rm -f $(3); \
   VIEWS_TOOL_TCL=$(CURDIR)/tools/views.tcl $(4) > /dev/null; \
   test -s $(3) || { tail -20 $(call views_logs,$(1))/$(basename $(notdir $(2))).log; echo "$(2) did not finish"; exit 1; }
 
-.PHONY: $(addprefix views-,$(VIEWS_KITS)) $(addprefix views-lef-,$(VIEWS_KITS)) \
-  $(addprefix pin-order-,$(VIEWS_KITS)) $(addprefix notch-check-,$(VIEWS_KITS)) \
-  $(addprefix notch-check-fault-,$(VIEWS_KITS)) $(addprefix views-compare-,$(VIEWS_KITS)) \
-  $(addprefix views-repeat-,$(VIEWS_KITS))
+.PHONY: $(addprefix views-,$(BUILDS)) $(addprefix views-lef-,$(BUILDS)) \
+  $(addprefix pin-order-,$(PIN_ORDER_KITS)) $(addprefix notch-check-,$(BUILDS)) \
+  $(addprefix notch-check-fault-,$(BUILDS)) $(addprefix views-compare-,$(BUILDS)) \
+  $(addprefix views-repeat-,$(BUILDS))
 
-$(addprefix views-lef-,$(VIEWS_KITS)): views-lef-%:
+$(addprefix views-lef-,$(BUILDS)): views-lef-%:
 	@test -f $(call views_design,$*) || { echo "views: $(call views_design,$*) is missing;" \
 	  "route the build, or name a stage as VIEWS_STAGE=3_place"; exit 1; }
 	@mkdir -p $(call views_dir,$*)
@@ -69,26 +70,30 @@ $(addprefix views-lef-,$(VIEWS_KITS)): views-lef-%:
 # extraction read 12% more capacitance than sign-off's on ASAP7 and 4% more on IHP, spread
 # unevenly over the nets, and its models were up to 6 ps (ASAP7) and 24 ps (IHP) optimistic
 # at the ports (runs/views_against_signoff.rst).
-$(addprefix views-,$(VIEWS_KITS)): views-%: views-lef-% notch-check-%
+$(addprefix views-,$(BUILDS)): views-%: views-lef-% notch-check-%
 	@awk '/^[ \t]*set_driving_cell/ { dropped++; next } { print } END { exit !dropped }' \
 	  constraints/func.sdc > $(call views_dir,$*)/work/timing_views.sdc \
 	  || { echo "views: constraints/func.sdc has no set_driving_cell line to leave out"; exit 1; }
 	@$(call views_script,$*,flow/views/parasitics.tcl,$(call views_dir,$*)/work/parasitics.txt,\
-	  OPENROAD_EXE=$$(command -v openroad) VIEWS_LAYOUT_DEF=$(call views_def,$*) VIEWS_RULES=$(VIEWS_RULES_$*) \
-	  "VIEWS_VIA_OHMS=$(VIEWS_VIA_OHMS_$*)" \
-	  "VIEWS_SCALES=$(foreach corner,$(VIEWS_CORNERS_$*),$(call views_field,$(corner),1) $(call views_field,$(corner),3))")
+	  OPENROAD_EXE=$$(command -v openroad) VIEWS_LAYOUT_DEF=$(call views_def,$*) VIEWS_RULES=$(VIEWS_RULES_$(KIT_$*)) \
+	  "VIEWS_VIA_OHMS=$(VIEWS_VIA_OHMS_$(KIT_$*))" \
+	  "VIEWS_SCALES=$(foreach corner,$(VIEWS_CORNERS_$(KIT_$*)),$(call views_field,$(corner),1) $(call views_field,$(corner),3))")
 	@cat $(call views_dir,$*)/work/parasitics.txt
-	@$(foreach corner,$(VIEWS_CORNERS_$*),\
+	@$(foreach corner,$(VIEWS_CORNERS_$(KIT_$*)),\
 	  $(call views_script,$*,flow/views/timing.tcl,\
 	    $(call views_dir,$*)/almere_pum_$(call views_field,$(corner),1).lib,\
 	    VIEWS_CORNER=$(call views_field,$(corner),1) VIEWS_LIBRARIES=$(call views_field,$(corner),2) \
-	    VIEWS_SDC=$(abspath $(call views_dir,$*))/work/timing_views.sdc VIEWS_GUARD=$(VIEWS_GUARD_$*));)
+	    VIEWS_SDC=$(abspath $(call views_dir,$*))/work/timing_views.sdc VIEWS_GUARD=$(VIEWS_GUARD_$(KIT_$*)));)
 	@$(call views_script,$*,flow/views/netlist.tcl,$(call views_dir,$*)/almere_pum.sdc,\
-	  VIEWS_LIBRARIES=$(call views_field,$(firstword $(VIEWS_CORNERS_$*)),2) \
+	  VIEWS_LIBRARIES=$(call views_field,$(firstword $(VIEWS_CORNERS_$(KIT_$*))),2) \
 	  VIEWS_SDC=$(CURDIR)/constraints/func.sdc)
-	@python3 flow/views/pin_order.py --def $(call views_def,$*) --kit $* \
-	  --out $(call views_dir,$*)/almere_pum_pins.csv --check doc/pins/pum_$*.csv \
-	  || { echo "views: make pin-order-$* writes the new order to doc/pins"; exit 1; }
+	@python3 flow/views/pin_order.py --def $(call views_def,$*) --kit $(KIT_$*) \
+	  --out $(call views_dir,$*)/almere_pum_pins.csv --check doc/pins/pum_$(KIT_$*).csv \
+	  || { echo "views: make pin-order-$(KIT_$*) writes the new order to doc/pins"; exit 1; }
+	@$(if $(SAME_OUTLINE_$*),abstract=build/views/pum_$(SAME_OUTLINE_$*)/almere_pum.lef; \
+	  cmp -s $(call views_dir,$*)/almere_pum.lef $$abstract \
+	    || { echo "views: the abstract of pum_$* differs from $$abstract"; exit 1; }; \
+	  echo "views: the abstract of pum_$* equals $$abstract")
 	@gds=$(basename $(call views_design,$*)).gds; \
 	  if [ -f $$gds ]; then python3 flow/views/gds_copy.py $$gds $(call views_dir,$*)/almere_pum.gds || exit 1; \
 	  elif [ "$(notdir $(basename $(call views_design,$*)))" = 6_final ]; then \
@@ -100,7 +105,7 @@ $(addprefix views-,$(VIEWS_KITS)): views-%: views-lef-% notch-check-%
 
 # The set written a second time, from the design that its manifest names, into repeat/ beside
 # it. Every file must come out with the checksum of the first.
-$(addprefix views-repeat-,$(VIEWS_KITS)): views-repeat-%:
+$(addprefix views-repeat-,$(BUILDS)): views-repeat-%:
 	@test -s $(call views_dir,$*)/manifest.txt || { echo "views-repeat-$*: make views-$* first"; exit 1; }
 	@rm -rf $(call views_dir,$*)/repeat && mkdir -p $(call views_dir,$*)/repeat
 	@$(MAKE) --no-print-directory views-$* VIEWS_DEF=$$(head -1 $(call views_dir,$*)/manifest.txt | cut -d' ' -f3) \
@@ -113,7 +118,7 @@ $(addprefix views-repeat-,$(VIEWS_KITS)): views-repeat-%:
 	  "$(call views_dir,$*) have the checksums of a second build"
 
 # the pin order of the layout, committed in doc/pins
-$(addprefix pin-order-,$(VIEWS_KITS)): pin-order-%: $(if $(filter %.odb,$(VIEWS_DEF)),views-lef-%)
+$(addprefix pin-order-,$(PIN_ORDER_KITS)): pin-order-%: $(if $(filter %.odb,$(VIEWS_DEF)),views-lef-%)
 	python3 flow/views/pin_order.py --def $(call views_def,$*) --kit $* --out doc/pins/pum_$*.csv
 
 # The receiver block in the notch, nets to the 291 tower inputs, placement check, global and
@@ -122,10 +127,10 @@ $(addprefix pin-order-,$(VIEWS_KITS)): pin-order-%: $(if $(filter %.odb,$(VIEWS_
 NOTCH_DIR ?=
 notch_dir = $(abspath $(or $(NOTCH_DIR),$(call views_dir,$(1))/notch))
 
-$(addprefix notch-check-,$(VIEWS_KITS)): notch-check-%: $(if $(NOTCH_LEF),,views-lef-%)
+$(addprefix notch-check-,$(BUILDS)): notch-check-%: $(if $(NOTCH_LEF),,views-lef-%)
 	@rm -rf $(call notch_dir,$*)
 	@python3 tests/notch/notch_top.py --block-lef $(or $(NOTCH_LEF),$(call views_dir,$*)/almere_pum.lef) \
-	  --block-def $(call views_def,$*) --channel $(NOTCH_CHANNEL_$*) --count $(NOTCH_INPUTS) \
+	  --block-def $(call views_def,$*) --channel $(NOTCH_CHANNEL_$(KIT_$*)) --count $(NOTCH_INPUTS) \
 	  --out $(call notch_dir,$*)
 	@$(call views_script,$*,tests/notch/notch_check.tcl,$(call notch_dir,$*)/result.txt,\
 	  NOTCH_BLOCK_LEF=$(abspath $(or $(NOTCH_LEF),$(call views_dir,$*)/almere_pum.lef)) NOTCH_DIR=$(call notch_dir,$*))
@@ -133,7 +138,7 @@ $(addprefix notch-check-,$(VIEWS_KITS)): notch-check-%: $(if $(NOTCH_LEF),,views
 
 # The same check on the router's abstract as written, before the L outline is applied: it
 # must fail on the overlap of the two blocks and on violations at the tower inputs.
-$(addprefix notch-check-fault-,$(VIEWS_KITS)): notch-check-fault-%: views-lef-%
+$(addprefix notch-check-fault-,$(BUILDS)): notch-check-fault-%: views-lef-%
 	@if $(MAKE) --no-print-directory notch-check-$* NOTCH_LEF=$(call views_dir,$*)/work/almere_pum_raw.lef \
 	    NOTCH_DIR=$(call views_dir,$*)/notch_fault; then \
 	  echo "notch-check-fault-$* FAIL: the check passed on $(call views_dir,$*)/work/almere_pum_raw.lef"; exit 1; fi
@@ -150,25 +155,25 @@ $(addprefix notch-check-fault-,$(VIEWS_KITS)): notch-check-fault-%: views-lef-%
 # (runs/views_against_signoff.rst).
 VIEWS_SIGNOFF ?=
 VIEWS_COMPARE_TOLERANCE := 0
-views_corner_names = $(foreach corner,$(VIEWS_CORNERS_$(1)),$(call views_field,$(corner),1))
-$(addprefix views-compare-,$(VIEWS_KITS)): views-compare-%:
+views_corner_names = $(foreach corner,$(VIEWS_CORNERS_$(KIT_$(1))),$(call views_field,$(corner),1))
+$(addprefix views-compare-,$(BUILDS)): views-compare-%:
 	@python3 flow/views/compare_signoff.py --signoff $(or $(VIEWS_SIGNOFF),build/signoff/pum_$*) \
 	  --views $(call views_dir,$*) --work $(call views_dir,$*)/compare --threads $(FLOW_THREADS) \
 	  --tolerance $(VIEWS_COMPARE_TOLERANCE) --corners $(call views_corner_names,$*) \
 	  --shift-corners $(call views_corner_names,$*)
 
-# The hand-off set of both builds: each build's views as its manifest lists them, the pin
+# The hand-off set of every build: each build's views as its manifest lists them, the pin
 # orders, and the reference model with its vectors. HANDOFF_VIEWS gives the views' folders in
-# the order of VIEWS_KITS. Each set is written a second time first, and must agree.
-HANDOFF_VIEWS ?= $(foreach kit,$(VIEWS_KITS),build/views/pum_$(kit))
+# the order of BUILDS. Each set is written a second time first, and must agree.
+HANDOFF_VIEWS ?= $(foreach kit,$(BUILDS),build/views/pum_$(kit))
 HANDOFF_MANIFEST ?= build/views/handoff_manifest.txt
 HANDOFF_FILES ?= doc/pins/*.csv model/*.py model/README.rst tests/cases/*.hex
 .PHONY: handoff-manifest
 handoff-manifest:
-	@test $(words $(HANDOFF_VIEWS)) -eq $(words $(VIEWS_KITS)) \
-	  || { echo "handoff: HANDOFF_VIEWS names $(words $(HANDOFF_VIEWS)) folders, not one for each of $(VIEWS_KITS)"; exit 1; }
-	@$(foreach index,$(shell seq $(words $(VIEWS_KITS))),\
-	  $(MAKE) --no-print-directory views-repeat-$(word $(index),$(VIEWS_KITS)) \
+	@test $(words $(HANDOFF_VIEWS)) -eq $(words $(BUILDS)) \
+	  || { echo "handoff: HANDOFF_VIEWS names $(words $(HANDOFF_VIEWS)) folders, not one for each of $(BUILDS)"; exit 1; }
+	@$(foreach index,$(shell seq $(words $(BUILDS))),\
+	  $(MAKE) --no-print-directory views-repeat-$(word $(index),$(BUILDS)) \
 	    VIEWS_DIR=$(word $(index),$(HANDOFF_VIEWS)) || exit 1;)
 	@mkdir -p $(dir $(HANDOFF_MANIFEST))
 	@for views in $(HANDOFF_VIEWS); do \

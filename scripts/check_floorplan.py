@@ -364,6 +364,25 @@ def check_chains(design, macros, scan, data_pin, check):
           "; ".join(problems[:4]) or "lengths " + " ".join(str(length) for length in lengths))
 
 
+def check_same_outline(design, other, other_path, check):
+    differences = []
+    if (design["units"], design["die"]) != (other["units"], other["die"]):
+        differences.append(f"die {design['die']} against {other['die']}")
+    if sorted(design["rows"]) != sorted(other["rows"]):
+        differences.append(f"{len(set(design['rows']) ^ set(other['rows']))} rows differ")
+    for name in sorted(set(design["pins"]) | set(other["pins"])):
+        if name not in design["pins"] or name not in other["pins"]:
+            differences.append(f"pin {name} only in {'the other' if name in other['pins'] else 'this'} layout")
+        elif design["pins"][name] != other["pins"][name]:
+            differences.append(f"pin {name} at {design['pins'][name][1]} against {other['pins'][name][1]}")
+    for net in sorted({shape[1] for shape in design["special"] + other["special"]}):
+        if sorted(shape for shape in design["special"] if shape[1] == net) \
+                != sorted(shape for shape in other["special"] if shape[1] == net):
+            differences.append(f"supply net {net} is laid otherwise")
+    check(f"die, rows, pins and grid as in {other_path}", not differences,
+          "; ".join(differences[:4]) or f"{len(design['pins'])} pins, {len(design['rows'])} rows")
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Hold a placed DEF and the flow's settings to the floorplan and scan targets.")
@@ -372,6 +391,8 @@ def main():
     parser.add_argument("--vars", type=pathlib.Path, required=True, help="vars.sh of the flow")
     parser.add_argument("--netlist", type=pathlib.Path, help="synthesized netlist, for the starting utilization")
     parser.add_argument("--scan-keep", default="", help="globs of the flops that stay plain")
+    parser.add_argument("--same-outline", type=pathlib.Path,
+                        help="DEF of another build whose die, rows, pins and power grid this one must repeat")
     args = parser.parse_args()
     kit = KITS[args.kit]
 
@@ -384,6 +405,7 @@ def main():
         variables = read_variables(args.vars)
         layers, tech_vias, sites, macros = read_lef(lef_files(variables))
         design = parse_def(args.def_file)
+        other = parse_def(args.same_outline) if args.same_outline else None
     except (Failure, OSError, ValueError, KeyError, IndexError) as error:
         print(f"check_floorplan: FAIL, cannot read the inputs: {error}")
         return 1
@@ -595,6 +617,10 @@ def main():
     # chains, traced from each scan input through buffers, inverters and scan flops
     if design["connections"]:
         check_chains(design, macros, scan, variables["SCAN_DATA_PIN"], check)
+
+    # outline shared with another build, so that either fits the same place in a chip
+    if other is not None:
+        check_same_outline(design, other, args.same_outline, check)
 
     width = max(len(name) for name, _, _ in results)
     for name, passed, detail in results:

@@ -2,7 +2,7 @@
 CHECKS_DIR ?= build/checks
 
 .PHONY: vt-mix vt-mix-fault tm2-spacing tm2-spacing-fault latency-equal latency-equal-fault
-.PHONY: unit-counts-asap7 unit-counts-sg13g2 unit-counts-fault
+.PHONY: $(addprefix unit-counts-,$(BUILDS)) unit-counts-fault
 
 # ASAP7 threshold-voltage mix of a placed DEF or a netlist, the placed DEF unless DEF names one
 VT_MIX_SLVT_MAX := 25
@@ -37,9 +37,9 @@ tm2-spacing-fault:
 	  echo "tm2-spacing-fault FAIL: the check passed on $(CHECKS_DIR)/faults/tm2_lines.gds"; exit 1; fi
 	@echo "tm2-spacing-fault PASS: the check failed on $(CHECKS_DIR)/faults/tm2_lines.gds"
 
-# latency of the two builds, from their sign-off reports, against the limits of both
-LATENCY_REPORTS ?= build/signoff/pum_asap7/report.json build/signoff/pum_sg13g2/report.json
-LATENCY_LIMITS := signoff/pum_asap7.limits.toml signoff/pum_sg13g2.limits.toml
+# latency of every build, from their sign-off reports, against the limits of all
+LATENCY_REPORTS ?= $(foreach build,$(BUILDS),build/signoff/pum_$(build)/report.json)
+LATENCY_LIMITS := $(foreach build,$(BUILDS),signoff/pum_$(build).limits.toml)
 latency_equal = python3 scripts/latency_equal.py --reports $(1) --limits $(LATENCY_LIMITS)
 
 latency-equal:
@@ -63,8 +63,8 @@ UNIT_LIBERTY_asap7 = $(wildcard $(foreach vt,LVT RVT SLVT,$(FLOW_HOME)/platforms
 UNIT_LIBERTY_sg13g2 = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 unit_counts = python3 scripts/unit_counts.py --netlist $(1) --liberty $(UNIT_LIBERTY_$(2))
 
-unit-counts-asap7 unit-counts-sg13g2: unit-counts-%:
-	@$(call unit_counts,$(or $(NETLIST),build/pum_$*/synth/almere_pum.v),$*)
+$(addprefix unit-counts-,$(BUILDS)): unit-counts-%:
+	@$(call unit_counts,$(or $(NETLIST),build/pum_$*/synth/almere_pum.v),$(KIT_$*))
 
 # an instance of no known unit and a cell of no library given, each of which must fail
 # the count by name
@@ -101,7 +101,7 @@ drc-windows-fault:
 # that layout, build/signoff/pum_KIT by default, and POWER_RESULTS the flow's results folder
 # that holds it, where the layout comes from another checkout's build. POWER_CSV names a
 # copy of the breakdown as CSV.
-.PHONY: power-breakdown-asap7 power-breakdown-sg13g2 power-breakdown-fault
+.PHONY: $(addprefix power-breakdown-,$(BUILDS)) power-breakdown-fault
 clock_network = $(call flow_dir,$(1))/clock_network_$(CLOCK_STAGE).tsv
 power_results = $(abspath $(or $(POWER_RESULTS),$(call flow_results,$(1))))
 clock_network_table = rm -f $(call clock_network,$(1)).summary; \
@@ -111,7 +111,7 @@ power_signoff = $(or $(POWER_SIGNOFF),build/signoff/pum_$(1))
 power_breakdown = python3 scripts/power_breakdown.py --instances $(1)/instances.tsv --report $(2) \
   --clock-network $(call clock_network,$(3)) --layout $(call power_results,$(3))/$(CLOCK_STAGE).def
 
-power-breakdown-asap7 power-breakdown-sg13g2: power-breakdown-%:
+$(addprefix power-breakdown-,$(BUILDS)): power-breakdown-%:
 	@$(call clock_network_table,$*)
 	@cat $(call clock_network,$*).summary
 	@$(call power_breakdown,$(call power_signoff,$*)/power,$(call power_signoff,$*)/report.json,$*) \

@@ -2,7 +2,7 @@ import subprocess
 import sys
 import time
 
-LEVELS = ["pum_asap7", "pum_sg13g2"]
+LEVELS = ["pum_asap7", "pum_sg13g2", "pum_asap7_1g1"]
 
 steps = [("model tests", ["python3", "-m", "pytest", "-q", "-p", "no:cacheprovider", "model"]),
          ("vector files", ["python3", "model/make_cases.py", "--check"])]
@@ -13,9 +13,9 @@ for level in LEVELS:
 steps.append(("flow through placement, constraints, supplies, floorplan, equivalence",
               ["make", "--no-print-directory", "ci-flow"]))
 for level in LEVELS:
-    kit = level.split("_")[1]
+    build = level.removeprefix("pum_")
     steps.append((f"{level} early sign-off of the placed layout",
-                  ["make", "--no-print-directory", f"early-{kit}"]))
+                  ["make", "--no-print-directory", f"early-{build}"]))
 
 passed = 0
 failed = []

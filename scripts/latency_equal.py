@@ -34,8 +34,8 @@ def latency_limit(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare the measured latency of the two builds.")
-    parser.add_argument("--reports", nargs=2, required=True, help="the sign-off report of each build")
+    parser = argparse.ArgumentParser(description="Compare the measured latency of the builds.")
+    parser.add_argument("--reports", nargs="+", required=True, help="the sign-off report of each build")
     parser.add_argument("--limits", nargs="+", required=True, help="the limits files that bound the latency")
     arguments = parser.parse_args()
 
@@ -44,14 +44,16 @@ def main():
         latencies = [measured_latency(path) for path in arguments.reports]
         for path, latency in zip(arguments.reports, latencies):
             print(f"{path}: {FIGURE} {latency}")
-        if latencies[0] != latencies[1]:
-            raise Failure(f"the builds differ in latency, {latencies[0]} and {latencies[1]} cycles")
+        if len(latencies) < 2:
+            raise Failure("one report alone has nothing to compare")
+        if len(set(latencies)) != 1:
+            raise Failure(f"the builds differ in latency: {', '.join(str(latency) for latency in latencies)} cycles")
         if latencies[0] > limit:
             raise Failure(f"the latency of {latencies[0]} cycles is over the limit of {limit}")
     except (Failure, OSError, ValueError, tomllib.TOMLDecodeError) as error:
         print(f"latency FAIL: {error}")
         return 1
-    print(f"latency PASS: {latencies[0]} cycles in both builds, at most {limit}")
+    print(f"latency PASS: {latencies[0]} cycles in all {len(latencies)} builds, at most {limit}")
     return 0
 
 

@@ -30,12 +30,22 @@ class Failure(Exception):
     pass
 
 
-def flow_settings(path):
-    settings = {}
-    for line in pathlib.Path(path).read_text().splitlines():
+def read_settings(path, settings):
+    # a speed grade's settings include those of its build, relative to its own folder
+    for line in path.read_text().splitlines():
+        included = re.match(r"^\s*include\s+\$\(dir \$\(DESIGN_CONFIG\)\)(\S+)\s*$", line)
+        if included:
+            read_settings((path.parent / included.group(1)).resolve(), settings)
+        elif re.match(r"^\s*-?include\b", line):
+            raise Failure(f"{path}: cannot follow {line.strip()!r}")
         match = re.match(r"^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*:?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
+
+
+def flow_settings(path):
+    settings = {}
+    read_settings(pathlib.Path(path), settings)
     for name in ("SCAN_FLOP_MAP", "SCAN_DATA_PIN", "SCAN_ENABLE_PIN"):
         if name not in settings:
             raise Failure(f"{path} sets no {name}")

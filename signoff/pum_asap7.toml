@@ -20,7 +20,7 @@ gds = "build/pum_asap7/flow/results/asap7/almere_pum/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
-vars = { KIT = "asap7" }
+vars = { KIT = "asap7", PUM_CLK_PERIOD_NS = "1.0" }
 
 [[mode]]
 name = "shift"

@@ -20,7 +20,7 @@ gds = "build/pum_sg13g2/flow/results/ihp-sg13g2/almere_pum/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
-vars = { KIT = "sg13g2" }
+vars = { KIT = "sg13g2", PUM_CLK_PERIOD_NS = "6.0" }
 
 [[mode]]
 name = "shift"

@@ -3,6 +3,7 @@ export PLATFORM = asap7
 export KIT = asap7
 export FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
 export SDC_FILE = $(abspath $(FLOW_DIR)/../constraints/func.sdc)
+export PUM_CLK_PERIOD_NS = 1.0
 
 # libraries and corners
 # LVT comes first, so taps, ties and fillers are LVT. SLVT is there for repair only.

@@ -3,6 +3,8 @@ export PLATFORM = ihp-sg13g2
 export KIT = sg13g2
 export FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
 export SDC_FILE = $(abspath $(FLOW_DIR)/../constraints/func.sdc)
+# the core clock at 6.0 ns, a little under the specification's 6.024 ns
+export PUM_CLK_PERIOD_NS = 6.0
 
 # libraries and corners
 # The platform adds the pad library whenever FOOTPRINT_TCL is set, which this block needs not.
