@@ -119,13 +119,15 @@ $(addprefix setup-report-,$(BUILDS)): setup-report-%:
 
 # setup endpoints at the slow corner by class of path (multiply, network stages, N6 and N7
 # reductions, look-ahead, ports, register interface, counters), with the worst path of each
-# (SETUP_STAGE as above; REPORT_SLACK_MAX counts endpoints under that slack as well)
+# (SETUP_STAGE as above; REPORT_SLACK_MAX counts endpoints under that slack as well, and
+# REPORT_SPEF reads sign-off's parasitics of a routed stage)
 .PHONY: $(addprefix setup-classes-,$(BUILDS))
 $(addprefix setup-classes-,$(BUILDS)): setup-classes-%:
 	@$(call flow_script,$*,flow/report_setup_classes.tcl,$(call flow_dir,$*)/setup_classes_$(SETUP_STAGE).txt,\
 	  REPORT_STAGE=$(SETUP_STAGE) CORNERS=slow $(if $(REPORT_SLACK_MAX),REPORT_SLACK_MAX=$(REPORT_SLACK_MAX)) \
+	  $(if $(REPORT_SPEF),REPORT_SPEF=$(abspath $(REPORT_SPEF))) \
 	  REPORT_FILE=$(CURDIR)/$(call flow_dir,$*)/setup_classes_$(SETUP_STAGE).txt)
-	@sed -n '1,/^setup_tns/p' $(call flow_dir,$*)/setup_classes_$(SETUP_STAGE).txt
+	@sed -n '1,/^setup_wns/p' $(call flow_dir,$*)/setup_classes_$(SETUP_STAGE).txt
 
 # global and detailed route, antennas and fill
 $(addprefix route-,$(BUILDS)): route-%: synth-%

@@ -13,7 +13,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
-if {[grt::have_routes] && [string match {[56]_*} $::env(REPORT_STAGE)]} {
+# REPORT_SPEF names sign-off's parasitics of the same layout, which read up to 30 ps
+# slower than the flow's own extraction on the longest paths
+if {[env_var_exists_and_non_empty REPORT_SPEF]} {
+  read_spef $::env(REPORT_SPEF)
+  set parasitics "sign-off's [file tail $::env(REPORT_SPEF)]"
+} elseif {[grt::have_routes] && [string match {[56]_*} $::env(REPORT_STAGE)]} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set parasitics extracted
 } elseif {[grt::have_routes]} {
@@ -89,14 +94,20 @@ foreach path_end $ends {
 }
 
 set out [open $::env(REPORT_FILE) w]
+puts $out "# written by flow/report_setup_classes.tcl (make setup-classes-BUILD)"
 puts $out "stage $::env(REPORT_STAGE) corner slow parasitics $parasitics margin $margin"
 puts $out [format "%-18s %9s %9s %9s %9s" class worst tns failing under_margin]
 foreach class $classes {
   set slack [expr {$worst($class) eq "" ? "-" : [format %.1f [lindex $worst($class) 0]]}]
   puts $out [format "%-18s %9s %9.1f %9d %9d" $class $slack $total($class) $failing($class) $count($class)]
 }
-puts $out [format "setup_wns %.1f" [sta::worst_slack_cmd max]]
-puts $out [format "setup_tns %.1f" [sta::total_negative_slack_cmd max]]
+set all_tns 0.0
+set all_failing 0
+foreach class $classes {
+  set all_tns [expr {$all_tns + $total($class)}]
+  incr all_failing $failing($class)
+}
+puts $out [format "setup_wns %.1f failing %d tns %.1f" [worst_slack -max] $all_failing $all_tns]
 
 # worst path of each class, with the clock paths and the cells' drive
 foreach class $classes {
