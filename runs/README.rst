@@ -439,3 +439,13 @@ named in the last column gives the commands, the report lines and what the run c
      - 0 in each
      - not read
      - release_1_2.rst
+   * - trial of the 1.1 GHz speed grade, 1.0 GHz flow at 0.9 ns, ``--only power,slack,electrical,clocks``
+     - 9a7249e
+     - GDS, 4 of 4 groups passed
+     - +0.070
+     - 0
+     - +0.0099
+     - not read
+     - not run
+     - not read
+     - speed_grade_1_3.rst
