@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-The sign-off command does not measure every target of the specification. The short checks described here cover the rest: a four-state simulation of the resets, a scan shift simulation through every chain, the ASAP7 threshold-voltage mix, the TopMetal2 wide-line spacing of the IHP layout and the equal latency of both builds. The make targets of the checks that run the simulator are in ``tools/checks.mk``, and the others in ``scripts/checks.mk``. Results and copies go to ``build/checks/``.
+The sign-off command does not measure every target of the specification. The short checks described here cover the rest: a four-state simulation of the resets, a scan shift simulation through every chain, the ASAP7 threshold-voltage mix, the TopMetal2 wide-line spacing of the IHP layout and the equal latency of every build. The make targets of the checks that run the simulator are in ``tools/checks.mk``, and the others in ``scripts/checks.mk``. Results and copies go to ``build/checks/``.
 
 Every check prints a last line ``NAME PASS`` or ``NAME FAIL`` and exits non-zero when it fails. A check that cannot run fails in the same way: a missing netlist, GDS, report, cell model or kit file, a line that the script cannot parse, a crash of the simulator or a run without a verdict line is never a pass.
 
@@ -31,7 +31,7 @@ Every check prints a last line ``NAME PASS`` or ``NAME FAIL`` and exits non-zero
      - every other TopMetal2 rule, and the presence of TopMetal2, which is only reported
    * - latency
      - ``make latency-equal``
-     - both sign-off reports give the bench latency, the two are equal, and they are within the specification's limit of 16 cycles
+     - every build's sign-off report gives the bench latency, all are equal, and they are within the specification's limit of 16 cycles
      - how the sign-off command forms the figure
    * - notch of the hand-off LEF
      - ``make notch-check-asap7``, ``make notch-check-sg13g2``
@@ -39,7 +39,7 @@ Every check prints a last line ``NAME PASS`` or ``NAME FAIL`` and exits non-zero
      - the chip's own technology LEF, which must define the OVERLAP layer on ASAP7 (Almere-PUM integration notes)
    * - clock gating
      - ``make gating-check``
-     - in the bench's run ``clock_gating`` with ``tb/pum_gating_checks.sv`` bound in, every gated register of the RTL holds through an empty slot while ``scan_en`` is low and loads while ``scan_en`` is high or its slot is full, at the clocks of both builds (``tb/README.rst``, Clock gating checks)
+     - in the bench's run ``clock_gating`` with ``tb/pum_gating_checks.sv`` bound in, every gated register of the RTL holds through an empty slot while ``scan_en`` is low and loads while ``scan_en`` is high or its slot is full, at the clocks of every build (``tb/README.rst``, Clock gating checks)
      - netlists, in which ``scan_en`` shifts the chains
    * - hand-off models against sign-off
      - ``make views-compare-KIT VIEWS_SIGNOFF=build/signoff/pum_KIT`` (``VIEWS_DIR=`` another set of views)
@@ -49,6 +49,14 @@ Every check prints a last line ``NAME PASS`` or ``NAME FAIL`` and exits non-zero
      - ``make views-repeat-KIT``, ``make handoff-manifest``
      - the views written a second time from the same layout have the same bytes, GDS, SPEF and Liberty included
      - a rebuild of the layout itself, whose final DEF is compared by checksum in the run records
+   * - outline of the speed grade
+     - ``make place-report-asap7_1g1``, ``make views-asap7_1g1``
+     - the floorplan check finds the grade's die, rows, pins and power grid in its placed DEF equal to those of the 1.0 GHz build's placed DEF, and its hand-off abstract and pin order have the bytes of the 1.0 GHz build's
+     - cells, wires and blockages inside the L, which follow each build's own netlist
+   * - setup by class
+     - ``make setup-classes-KIT SETUP_STAGE=STAGE`` (``REPORT_SLACK_MAX=``, ``REPORT_SPEF=`` sign-off's parasitics)
+     - reports the setup endpoints at the slow corner under the margin, their WNS, TNS and failing count by class of path, with the worst path of each class (``runs/speed_grade_1_3.rst``)
+     - a bound: the figures are reported, not judged
    * - sorting network figures
      - ``make place-report-KIT``
      - reports the network's placed cell area, extent and longest net
@@ -72,7 +80,7 @@ Every check prints a last line ``NAME PASS`` or ``NAME FAIL`` and exits non-zero
 
 ``make signoff-own`` runs the four-state reset check, the clock gating check, the scan
 shift, the Vt mix, TopMetal2, latency, the views with the notch check and the comparison
-of the models with sign-off, after ``make signoff`` has signed off both levels. The reports
+of the models with sign-off, after ``make signoff`` has signed off every level. The reports
 of size, hold, power and DRC windows are run by hand. The checks of the ECO stage of release 1.1.1
 are described at that release's commit, 7ed9b6b.
 
@@ -146,7 +154,7 @@ Not covered: every other TopMetal2 rule, which the sign-off DRC checks, and shap
 Latency
 -------
 
-``scripts/latency_equal.py`` reads the figure ``bench_latency_cycles`` from the figures of the two sign-off reports, ``build/signoff/pum_asap7/report.json`` and ``build/signoff/pum_sg13g2/report.json`` (``LATENCY_REPORTS=`` names others). The sign-off command takes it from the testbench's line ``FIGURE latency_cycles``. The limit is the maximum of the goal on that figure in both limits files (16 cycles). The check passes when both figures exist, are whole numbers, are equal and are within the limit. It fails when a report is missing or unreadable, or gives no such figure, which is the case until the bench check of sign-off has run.
+``scripts/latency_equal.py`` reads the figure ``bench_latency_cycles`` from the figures of the sign-off reports of every build, ``build/signoff/pum_BUILD/report.json`` (``LATENCY_REPORTS=`` names others). The sign-off command takes it from the testbench's line ``FIGURE latency_cycles``. The limit is the smallest maximum of the goal on that figure in the limits files (16 cycles). The check passes when every figure exists, is a whole number, all are equal and they are within the limit. It fails when a report is missing or unreadable, or gives no such figure, which is the case until the bench check of sign-off has run.
 
 Not covered: how the sign-off command forms the figure, and the latency of the netlists.
 
@@ -224,6 +232,9 @@ Each check has a bad input under ``tests/cases/faults/`` and a target that runs 
    * - ``make power-breakdown-fault``
      - ``clock_network_odb.tcl`` writes a copy of the final ASAP7 database in which the first register by name loses its clock and the first NAND2 gate takes an input from the second register's clock net. ``power_instances.py`` writes three copies of the ASAP7 sign-off's power table and report (``POWER_SIGNOFF``) into ``build/checks/faults/power/``: an added instance ``u_spare.rebuffer_extra``, the largest instance's total raised by 10%, and the report's ``power_mw`` raised by 1%.
      - the register without a clock and the NAND2 gate on the clock net by name, then the added instance, the instance whose total is not the sum of its parts, and the sum that differs from the report
+   * - ``make floorplan-outline-fault``
+     - ``moved_pin_def.py`` writes a copy of the speed grade's placed DEF with ``tower_in_data[0]`` moved by 216 database units (one M5 track) along its edge
+     - the pin, by name, against the 1.0 GHz build's placed DEF
    * - ``make latency-equal-fault``
      - ``latency_reports.py`` writes three pairs of reports, copies of the ASAP7 report where it exists: latencies of 14 and 15 cycles, 17 in both, and one report without the figure
      - each pair fails, for the difference, the limit and the missing figure

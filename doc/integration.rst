@@ -3,14 +3,16 @@ Almere-PUM integration
 
 Almere-PUM is handed to chip integration as a hard macro, cell ``almere_pum``, of which each product carries one instance. The ASAP7 build serves the time-multiplexed Level-1 calorimeter trigger processor and the IHP SG13G2 build the radiation-tolerant trigger ASIC. Both builds have the ports, register map and latency that the Almere-PUM interface document gives. The macro has the outline of an L. Its notch, the north-west quarter of its bounding box, holds the link receiver. The tower inputs sit on the notch's two inner edges, the tower outputs on the east edge, and the clocks, resets, register interface and scan ports on the south edge.
 
-Release 1.2 holds the register ``PHI_MASK`` in its RTL, as release 1.1.1 held it by an ECO on the layouts of release 1.0, and keeps their ports, pins, outline and latency. Its layouts are new, so the chip must take the views of release 1.2 as a whole, in place of those of release 1.1.1. The figures of this document were measured on release 1.0 unless they are marked otherwise. The release notes list the hand-off sets of the earlier releases.
+Release 1.2 holds the register ``PHI_MASK`` in its RTL, as release 1.1.1 held it by an ECO on the layouts of release 1.0, and keeps their ports, pins, outline and latency. Its layouts are new, so the chip must take the views of release 1.2 as a whole, in place of those of release 1.1.1.
+
+Release 1.3 adds a second ASAP7 macro, the 1.1 GHz speed grade ``pum_asap7_1g1``, signed off at a 0.9 ns ``clk`` period. It is the same RTL with its own synthesis and layout, and its abstract (``almere_pum.lef``) and pin order have the bytes of the 1.0 GHz macro's, so a chip can place either grade in the same spot and connect it the same way. Its Liberty, SPEF, netlists, GDS and SDC are its own, and its SDC declares ``clk`` at 0.9 ns. The tower port budgets are absolute (0.4 ns in, 0.5 ns out), as for the 1.0 GHz macro. The 1.0 GHz macro and the IHP macro of release 1.3 are those of release 1.2, with the same final DEF files. The figures of this document were measured on release 1.0 unless they are marked otherwise. The release notes list the hand-off sets of the earlier releases.
 
 A figure marked (layout of 56b00af) was measured on the routed layouts of the sign-off run recorded at commit 56b00af, or on the views written from them, and changes with the layout. A later commit that leaves the flow's inputs unchanged (the RTL, the constraints and the flow's scripts and settings) rebuilds these layouts byte for byte, with the same final DEF, whose SHA-256 the views' ``manifest.txt`` gives. The command that measures a figure again is given beside it.
 
 Views
 -----
 
-``make views-asap7`` and ``make views-sg13g2`` write the views of a build into ``build/views/pum_asap7/`` and ``build/views/pum_sg13g2/`` from the flow's final layout (``6_final.def``) and the committed scripts alone. ``VIEWS_DEF`` names another DEF or database of the flow and ``VIEWS_STAGE`` another stage of its results. ``VIEWS_DIR`` names another folder for the views. ``VIEWS_WORK`` names a folder for the runs' logs in place of the flow's own work folder, so that views of a kept layout can be made while the flow is rebuilt. Views of a placed layout (``VIEWS_STAGE=3_place``) have ideal clocks, estimated parasitics and no GDS, and serve only to try the chip's flow early.
+``make views-asap7``, ``make views-asap7_1g1`` and ``make views-sg13g2`` write the views of a build into ``build/views/pum_BUILD/`` from the flow's final layout (``6_final.def``) and the committed scripts alone. ``VIEWS_DEF`` names another DEF or database of the flow and ``VIEWS_STAGE`` another stage of its results. ``VIEWS_DIR`` names another folder for the views. ``VIEWS_WORK`` names a folder for the runs' logs in place of the flow's own work folder, so that views of a kept layout can be made while the flow is rebuilt. Views of a placed layout (``VIEWS_STAGE=3_place``) have ideal clocks, estimated parasitics and no GDS, and serve only to try the chip's flow early.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +41,7 @@ Views
 
 The corners carry the kit's names: ``SS``, ``TT`` and ``FF`` on ASAP7, ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` on IHP. Beside the views, ``work/`` keeps the extracted parasitics, each corner's worst paths (``timing_CORNER.txt``) and the models as the place-and-route tool wrote them, ``notch/`` the notch check, ``compare/`` the comparison with sign-off and ``repeat/`` a second build of the set. None of these is part of the hand-off.
 
-No view holds a date or a path of the machine that wrote it, so the same layout always gives the same bytes. ``make views-repeat-KIT`` writes the set a second time into ``repeat/``, from the layout that the manifest names, and fails unless every checksum agrees. ``make handoff-manifest`` runs it for each build, then lists the views, the pin orders and the reference model with its vectors, with their SHA-256, in ``build/views/handoff_manifest.txt``. ``HANDOFF_VIEWS`` names the views' folders, one for each build in the order ASAP7, IHP, ``HANDOFF_FILES`` the files listed after them and ``HANDOFF_MANIFEST`` another list. The flow's own ``6_final.gds``, which sign-off checked, keeps its dates. The hand-off copy differs from it in those bytes alone.
+No view holds a date or a path of the machine that wrote it, so the same layout always gives the same bytes. ``make views-repeat-KIT`` writes the set a second time into ``repeat/``, from the layout that the manifest names, and fails unless every checksum agrees. ``make handoff-manifest`` runs it for each build, then lists the views, the pin orders and the reference model with its vectors, with their SHA-256, in ``build/views/handoff_manifest.txt``. ``HANDOFF_VIEWS`` names the views' folders, one for each build in the order ASAP7, IHP, ASAP7 speed grade, ``HANDOFF_FILES`` the files listed after them and ``HANDOFF_MANIFEST`` another list. The flow's own ``6_final.gds``, which sign-off checked, keeps its dates. The hand-off copy differs from it in those bytes alone.
 
 A run takes about 30 seconds on either routed build, the notch check included, and a second build as long (layout of 56b00af, ``make views-KIT`` and ``make views-repeat-KIT``). It fails when the notch check fails, when the layout's pins differ from ``doc/pins/``, when the final stage has no GDS and when the constraints hold a derate that the models cannot carry. The scripts are in ``flow/views/``: ``abstract.tcl`` and ``abstract_outline.py`` for the LEF, ``parasitics.tcl`` for the SPEF files, ``timing.tcl`` for each corner's model, ``netlist.tcl`` for the netlists and the SDC, ``pin_order.py``, and ``compare_signoff.py`` with ``signoff_ports.tcl`` for the comparison with sign-off.
 

@@ -1,7 +1,7 @@
 Almere-PUM specification
 ========================
 
-Almere-PUM estimates the pileup density of each eta ring of calorimeter towers and subtracts it from every tower of the ring. In the Level-1 calorimeter trigger it sits between the link receiver, which delivers one ring of 32 phi towers per beat, and the jet stage, which takes the subtracted towers. One SystemVerilog RTL is hardened twice as a flat block without macros, on ASAP7 at 1.0 GHz and on IHP SG13G2 at 166 MHz. Both builds have the same ports, register map and latency.
+Almere-PUM estimates the pileup density of each eta ring of calorimeter towers and subtracts it from every tower of the ring. In the Level-1 calorimeter trigger it sits between the link receiver, which delivers one ring of 32 phi towers per beat, and the jet stage, which takes the subtracted towers. One SystemVerilog RTL is hardened twice as a flat block without macros, on ASAP7 at 1.0 GHz and on IHP SG13G2 at 166 MHz. From release 1.3 on, the ASAP7 build has a second speed grade, signed off at 0.9 ns so that it runs at 1.1 GHz, with the outline, pins and pin order of the 1.0 GHz macro. All builds have the same ports, register map and latency.
 
 Everything seen at the ports and registers is given in the Almere-PUM interface document. This document describes the design behind it.
 
@@ -465,21 +465,26 @@ Clocks
 
    * - clock
      - ASAP7
+     - ASAP7, 1.1 GHz grade
      - IHP SG13G2
    * - ``clk``, mode ``func``
      - 1.0 GHz (1.000 ns)
+     - 1.11 GHz (0.900 ns)
      - 166 MHz (6.024 ns, 6.0 ns in the SDC)
    * - ``pclk``, mode ``func``
+     - 200 MHz (5 ns)
      - 200 MHz (5 ns)
      - 50 MHz (20 ns)
    * - ``clk`` and ``pclk``, mode ``shift``
      - 100 MHz
+     - 100 MHz
      - 25 MHz
    * - ratio of the ``func`` periods, ``pclk`` to ``clk``
      - 5.0
+     - 5.6
      - 3.3
 
-The crossing rules below rely on ``clk`` being more than three times as fast as ``pclk``, which both builds meet.
+The crossing rules below rely on ``clk`` being more than three times as fast as ``pclk``, which every build meets. The functional constraints take the ``clk`` period from the level that is built or signed off. The tower port delays (0.4 ns in, 0.5 ns out on ASAP7) are absolute, so the speed grade's input and output hops have 100 ps less than the 1.0 GHz build's.
 
 Each clock has its own tree. ``clk`` enters a root buffer above its pin on the south edge, which drives one trunk buffer for each part of the L, and the tree builder builds the branches behind the clock gates first and then the rest below the trunk. From release 1.2 on, the builder may drive the tree only with buffers up to ``BUFx8`` in LVT on ASAP7 and up to ``sg13g2_buf_4`` on IHP, so that each leaf takes the smallest buffer that keeps the clock slew within the limit, since it had taken the largest buffer of the libraries for almost every leaf. The timing repair afterwards has every buffer again. The sign-off figures of the tree are in the Almere-PUM release record of release 1.2.
 
@@ -984,6 +989,8 @@ The time left for logic in each stage is the period less the setup uncertainty, 
      - about 2,050 ps
 
 Two network levels therefore fit a stage in both builds, with the wire delay of the IHP build taking most of its slack. The weight read (about 2.2 ns on IHP) and the product with rounding (about 3.5 ns) are in separate stages for that reason. Synthesis maps ASAP7 with LVT and RVT cells and takes RVT wherever a path has time (92.7% of the cells of the frozen netlist). SLVT cells are left to timing repair, within the limit of 25% of ASAP7 cells.
+
+The speed grade is synthesized at 0.9 ns and laid out with the 1.0 GHz build's flow settings, outline, pins and power grid. Synthesis at the shorter clock gave 0.6% more cell area and LVT on 12.2% of the cells, and the placed and routed grade kept every stage within the period without a change of the RTL or of the flow, with the network's worst stage about 68 ps inside it at the slow corner (Almere-PUM closure record, speed grade at 0.9 ns).
 
 Port timing
 ~~~~~~~~~~~

@@ -449,3 +449,13 @@ named in the last column gives the commands, the report lines and what the run c
      - not run
      - not read
      - speed_grade_1_3.rst
+   * - IHP tree with larger buffers above the leaves, ``--only power,slack,electrical,clocks``, not taken
+     - 8d8e5cf + ``clock_tree_1_3/ihp_upper_levels.diff``
+     - GDS, 4 of 4 groups passed
+     - +0.454
+     - 0
+     - +0.055
+     - not read
+     - not run
+     - not read
+     - clock_tree_1_3.rst
