@@ -1,12 +1,169 @@
 Almere-PUM release notes
 ========================
 
-Releases 1.0 to 1.1.1 of Almere-PUM, with their commits, sign-off runs and figures. The
+Releases 1.0 to 1.2 of Almere-PUM, with their commits, sign-off runs and figures. The
 checkout of each release commit rebuilds that release. Since the bench, its vectors and the
 own-check benches of release 1.2 carry the phi-column mask, the checkouts of releases 1.0 and
 1.1.1 no longer pass the sign-off command's lock check against the files of release 1.2, so
-their sign-off stands in their release records and is not run again.
-Release 1.2, the current release, is described in the README and in its run records.
+their sign-off stands in their release records and is not run again. The open-item list of
+release 1.3 no longer allows the row that release 1.2's list holds, so the checkout of release
+1.2 no longer passes the lock check either, and its sign-off stands in its record.
+Release 1.3, the current release, is described in the README and in its run records.
+
+Release 1.2
+-----------
+
+Release 1.2 was the base-layer revision of both builds before release 1.3 added the ASAP7
+speed grade. The phi-column mask of
+release 1.1.1 (``PHI_MASK``, 0x010) is part of the RTL, with the ports, pins, pin orders,
+outline, register map, function and latency of release 1.1.1, and the power on the sign-off
+workload is recovered: 11.62 mW on ASAP7 and 62.79 mW on IHP, against 13.33 mW and
+79.40 mW in release 1.1.1 and 13.83 mW and 81.72 mW for the same RTL laid out with release
+1.1.1's flow. Two changes made the saving (``runs/power_1_2.rst``):
+
+- Four clock gates clock the register file, which had been clocked at every edge: one for
+  the request, response and written registers and one for each counter. The registers keep
+  their hold multiplexers, so ``scan_en`` leaves their values as they were.
+- The clock tree's leaves take the smallest buffers that keep the clock slew within the
+  limit. The tree builder had taken the largest buffer of the libraries for almost every
+  leaf, and clock-buffer power fell from 3.96 to 2.51 mW (ASAP7) and from 27.80 to
+  12.41 mW (IHP).
+
+Release 1.2 is commit 2806c0d. From an empty build folder on a clean checkout of that
+commit, ``make signoff SIGNOFF_ARGS=--release`` rebuilt both levels and ran the own checks
+(``runs/release_1_2.rst``). ``pum_asap7`` and ``pum_sg13g2`` gave SIGNOFF PASS with the
+release bars, their goals of at most 12.44 mW and 73.54 mW (90% of the baseline) and of a
+setup slack of at least +0.055 ns and +0.51 ns met, and the own checks passed: release 1.2
+is signed off on both builds. Its figures were recorded on a clean clone of df8822f, with the
+same final DEF files. Later commits change documents and records only.
+
+The hand-off set of release 1.2, which ``make signoff`` and then ``make handoff-manifest
+HANDOFF_MANIFEST=build/views/handoff_manifest_1_2.txt`` write and list with the SHA-256 of
+each file, each build's views written twice to the same bytes (``runs/release_1_2.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - files
+     - content
+   * - ``build/views/pum_asap7/``, ``build/views/pum_sg13g2/``
+     - for each build: ``almere_pum.gds``, the L-shaped ``almere_pum.lef``, Liberty and SPEF
+       at each corner (``SS``, ``TT``, ``FF``; ``slow_1p08V_125C``, ``typ_1p20V_25C``,
+       ``fast_1p32V_m40C``), ``almere_pum.v`` and ``almere_pum_physical.v``,
+       ``almere_pum.sdc`` and ``almere_pum_pins.csv``
+   * - ``doc/pins/pum_asap7.csv``, ``doc/pins/pum_sg13g2.csv``
+     - the pin orders
+   * - ``model/``, ``tests/cases/*.hex``
+     - the reference model with its README, and its vector files
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - ASAP7 1.1.1
+     - ASAP7 1.2
+     - IHP SG13G2 1.1.1
+     - IHP SG13G2 1.2
+   * - sign-off verdict, with the release bars
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - core clock 1.0 ns / 6.0 ns (SS 0.63 V 100 C / slow 1.08 V 125 C), worst setup slack
+     - +75.7 ps
+     - +75.9 ps (goal +55 ps)
+     - +0.636 ns
+     - +0.605 ns (goal +0.51 ns)
+   * - hold, worst of all corners and modes
+     - +9.5 ps
+     - +10.1 ps
+     - +34 ps
+     - +64 ps
+   * - power on the sign-off workload, typical corner
+     - 13.33 mW
+     - 11.62 mW (goal 12.44 mW)
+     - 79.40 mW
+     - 62.79 mW (goal 73.54 mW)
+   * - clock power, sign-off's clock group
+     - 3.51 mW
+     - 2.57 mW
+     - 25.88 mW
+     - 12.62 mW
+   * - latency, beat to beat, at most 16 cycles
+     - 14
+     - 14
+     - 14
+     - 14
+   * - throughput, one ring per cycle
+     - 1.000 cycles per ring
+     - 1.000
+     - 1.000 cycles per ring
+     - 1.000
+   * - cells: limit 44,000 / 46,000
+     - 22,267 synthesized, 24,363 placed
+     - 22,298 synthesized, 24,513 placed
+     - 23,465 synthesized, 27,647 placed
+     - 23,081 synthesized, 28,157 placed
+   * - clock gates
+     - 40
+     - 44
+     - 40
+     - 44
+   * - die area, at most 9,766 / 1,463,133 um2 (box of the frozen outline)
+     - 9,765 um2
+     - 9,765 um2
+     - 1,463,132 um2
+     - 1,463,132 um2
+   * - cell area over the area of the L
+     - 53.8%
+     - 53.2%
+     - 57.1%
+     - 55.2%
+   * - wire
+     - 121,660 um
+     - 122,652 um
+     - 1,615,756 um
+     - 1,629,120 um
+   * - clock skew, port registers' offset from the mean (at most 50 ps / 0.3 ns)
+     - 48.4 ps, 30.6 ps
+     - 53.3 ps, 39.4 ps
+     - 0.294 ns, 0.233 ns
+     - 0.365 ns, 0.245 ns
+   * - clock slew at the registers, typical corner (at most 60 ps / 150 ps)
+     - 46.7 ps
+     - 35.4 ps
+     - 81.7 ps
+     - 82.5 ps
+   * - static IR drop at most 3% / 2% per rail
+     - 1.41%
+     - 1.23%
+     - 0.11%
+     - 0.10%
+   * - SLVT at most 25% of cells
+     - 6.4%
+     - 5.5%
+     - not applicable
+     - not applicable
+   * - DRC and LVS
+     - clean
+     - clean
+     - clean
+     - clean
+   * - mutants caught (bars 26 of 30, 14 of 20)
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - coverage (bar 90%)
+     - 100% of lines, 99.1% of branches
+     - 100% of lines, 99.2% of branches
+     - 100% of lines, 99.1% of branches
+     - 100% of lines, 99.2% of branches
+
+The release 1.1.1 figures are those of its ECO levels' recorded run (section Release 1.1.1,
+``runs/release_1_1_1.rst``). The release 1.2 figures come from the recorded run of df8822f,
+whose figures ``runs/signoff.csv`` holds, and whose layouts the release run rebuilt byte for
+byte.
 
 Release 1.1.1
 -------------

@@ -990,7 +990,7 @@ The time left for logic in each stage is the period less the setup uncertainty, 
 
 Two network levels therefore fit a stage in both builds, with the wire delay of the IHP build taking most of its slack. The weight read (about 2.2 ns on IHP) and the product with rounding (about 3.5 ns) are in separate stages for that reason. Synthesis maps ASAP7 with LVT and RVT cells and takes RVT wherever a path has time (92.7% of the cells of the frozen netlist). SLVT cells are left to timing repair, within the limit of 25% of ASAP7 cells.
 
-The speed grade is synthesized at 0.9 ns and laid out with the 1.0 GHz build's flow settings, outline, pins and power grid. Synthesis at the shorter clock gave 0.6% more cell area and LVT on 12.2% of the cells, and the placed and routed grade kept every stage within the period without a change of the RTL or of the flow, with the network's worst stage about 68 ps inside it at the slow corner (Almere-PUM closure record, speed grade at 0.9 ns).
+The speed grade is synthesized at 0.9 ns and laid out with the 1.0 GHz build's flow settings, outline, pins and power grid. Synthesis at the shorter clock gave 0.6% more cell area and LVT on 12.2% of the cells, and the placed and routed grade kept every stage within the period without a change of the RTL. Its flow settings differ from the 1.0 GHz build's in the period and in the lead of the stream input registers' clock (10 ps in place of 20 ps), which keeps those registers within the 45 ps that sign-off allows them at 0.9 ns. The worst path, in the multiply, ends about 60 ps inside the period at the slow corner, and the network's worst stage about 82 ps (Almere-PUM closure record, speed grade at 0.9 ns).
 
 Port timing
 ~~~~~~~~~~~

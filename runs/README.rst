@@ -459,3 +459,13 @@ named in the last column gives the commands, the report lines and what the run c
      - not run
      - not read
      - clock_tree_1_3.rst
+   * - speed grade with a stream-input lead of 10 ps, ``--only power,slack,electrical,clocks``
+     - 703ec14 + ``PORT_CLOCK_LEAD = 10``
+     - GDS, 4 of 4 groups passed
+     - +0.060
+     - 0
+     - +0.0071
+     - not read
+     - not run
+     - not read
+     - speed_grade_1_3.rst

@@ -143,14 +143,57 @@ The answer to the network's risk is that it closes without RTL: its worst stage 
 Closure
 -------
 
-No lever of the closure plan was applied. The trial met every setup, hold, clock and
-electrical bar of the grade with the 1.0 GHz flow, and the power goal with 9% to spare, so
-SLVT, buffer trees, clock-tree changes and an RTL change had no failing path to act on. The
-port registers are 40.1 ps from the mean, 89% of the 45 ps that sign-off allows at 0.9 ns.
-The lead that the flow sets for the stream input registers (``PORT_CLOCK_LEAD``, 20 ps) was
-left as it is: the clock gates move one level of the tree at a time (about 30 ps), so a
-smaller lead would move them one level less and give the 42 stream-input hold buffers more
-work, and the offset is within the bar.
+No lever of the closure plan for timing was needed. The trial met every setup, hold, clock
+and electrical bar of the grade with the 1.0 GHz flow, and the power goal with 9% to spare,
+so SLVT, buffer trees, clock-tree changes and an RTL change had no failing path to act on.
+
+One setting was set again for the grade: the lead of the stream input registers' clock
+(``PORT_CLOCK_LEAD``). The flow moves their clock gates up the tree one level at a time,
+about 30 ps a level, until the registers are clocked at least that far ahead of the mean
+arrival, so that the clock makes their hold at the tower inputs. With the 1.0 GHz build's
+20 ps the trial's input registers were 40.1 ps ahead, 89% of the 45 ps that sign-off allows
+at 0.9 ns (50 ps at 1.0 ns). With 10 ps the gates move one level less. Run at 703ec14 with
+``PORT_CLOCK_LEAD = 10`` added to ``flow/asap7_1g1/config.mk`` (committed in the next
+commit), ``make final-asap7_1g1``, ``signoff run signoff/pum_asap7_1g1.toml --only
+power,slack,electrical,clocks -j 4`` (4 of 4 groups passed) and the reports above
+(``runs/speed_grade_1_3/lead10_*.txt``):
+
+.. list-table:: Lead of the stream input registers, 20 ps (trial) and 10 ps
+   :header-rows: 1
+
+   * - figure
+     - 20 ps
+     - 10 ps
+   * - port registers from the mean, SS (limit 45 ps)
+     - 40.1 ps
+     - 24.1 ps
+   * - clock skew, SS
+     - 52.8 ps
+     - 40.0 ps
+   * - setup slack, SS
+     - +69.8 ps (network stage)
+     - +59.7 ps (multiply, ``weight_aligned_q[2]`` to ``pileup[9]``)
+   * - hold slack, FF
+     - +9.9 ps
+     - +7.1 ps (``tower_in_data[148]`` to a framer input register)
+   * - hold buffers (stream input, register interface, scan ports, scan links, functional)
+     - 349 (42, 44, 5, 12, 246)
+     - 283 (143, 44, 4, 12, 80)
+   * - power on the workload (goal 13.82 mW)
+     - 12.574 mW
+     - 12.604 mW
+   * - final DEF
+     - (trial)
+     - c072b59a3e39
+
+The later clock moves the hold of the input hop from the clock to 101 more delay cells on
+the tower inputs, and takes 166 buffers off the hop from the input registers into the delay
+line, whose only hold margin is the flop's clock-to-output. Setup lost 10 ps on a layout
+that differs in every stage from the tree on. The multiply is now the worst class, at
++59.3 ps with sign-off's parasitics, the network stages at +82.5 ps and the N6 and N7
+reductions at +71.4 ps (``runs/speed_grade_1_3/lead10_setup_6_final.txt``). The 10 ps lead
+was taken: the port registers keep 20.9 ps of their 45 ps where the trial kept 4.9 ps, and
+the grade keeps 59.7 ps of setup, 50 ps more than running at 1.1 GHz needs.
 
 The flow's own extraction reads the routed layout about 30 ps faster than sign-off's on the
 longest paths (the smoother path: +100.8 ps against +69.4 ps), from smaller wire
