@@ -16,6 +16,23 @@ pum_asap7,setup_slack_ns,0.075881
 pum_asap7,synth_cells,22298
 pum_asap7,timed_endpoints,26860
 pum_asap7,wire_length_um,122652
+pum_asap7_1g1,bench_cycles_per_ring,1
+pum_asap7_1g1,bench_latency_cycles,14
+pum_asap7_1g1,bench_sustained_from_ns,2787.75
+pum_asap7_1g1,bench_sustained_to_ns,4720.95
+pum_asap7_1g1,cell_area_um2,3900
+pum_asap7_1g1,core_area_um2,9553.11
+pum_asap7_1g1,die_area_um2,9765.39
+pum_asap7_1g1,excepted_endpoints,1510
+pum_asap7_1g1,exceptions,18
+pum_asap7_1g1,hold_slack_ns,0.007127
+pum_asap7_1g1,max_delays_ns,15.9
+pum_asap7_1g1,period_ns,0.9
+pum_asap7_1g1,power_mw,12.6041
+pum_asap7_1g1,setup_slack_ns,0.059711
+pum_asap7_1g1,synth_cells,22483
+pum_asap7_1g1,timed_endpoints,26859
+pum_asap7_1g1,wire_length_um,122804
 pum_asap7_eco,bench_cycles_per_ring,1
 pum_asap7_eco,bench_latency_cycles,14
 pum_asap7_eco,bench_sustained_from_ns,2870.5
