@@ -193,7 +193,7 @@ that differs in every stage from the tree on. The multiply is now the worst clas
 +59.3 ps with sign-off's parasitics, the network stages at +82.5 ps and the N6 and N7
 reductions at +71.4 ps (``runs/speed_grade_1_3/lead10_setup_6_final.txt``). The 10 ps lead
 was taken: the port registers keep 20.9 ps of their 45 ps where the trial kept 4.9 ps, and
-the grade keeps 59.7 ps of setup, 50 ps more than running at 1.1 GHz needs.
+the grade keeps 59.7 ps of setup at 0.9 ns, and 68.7 ps at the 0.909 ns period of 1.1 GHz.
 
 The flow's own extraction reads the routed layout about 30 ps faster than sign-off's on the
 longest paths (the smoother path: +100.8 ps against +69.4 ps), from smaller wire
