@@ -249,3 +249,43 @@ The register file's clock gates were planned and that plan was reviewed once bef
      - minor
      - The saving is measured against the baseline of release 1.2, and the clock tree is the second lever.
      - The power breakdown in the release 1.2 record.
+
+Release 1.3
+-----------
+
+The plan of release 1.3 adds a speed grade of the ASAP7 build at a 0.9 ns core clock, with the outline and pins of the 1.0 GHz macro (Almere-PUM specification, section Clocks). Rows S1 to S5 are the faults found in that plan. No RTL change was needed, so none was reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Moving logic across a stage boundary could not relieve the sorting network. Its compare levels and the median sum fill eight stages at two levels each, the stage before them is the input register at the pins, and the look-ahead stage after them has no room at 0.9 ns, so every stage but one would still hold two levels.
+     - serious
+     - The network closes with synthesis, threshold voltage, load and the clock tree, shown early by a placement trial at 0.9 ns. An RTL change is limited to the multiply.
+     - The placement and routed trial by class of endpoint (``runs/speed_grade_1_3.rst``): no network endpoint failed, the worst stage at +68.3 ps routed. The setup slack of the grade's sign-off runs.
+   * - S2
+     - The load lever offered copies of the multiply's weight register made by the timing repair. Synthesis keeps every register for equivalence, the repair copies only combinational drivers, and a register copied after the chains are stitched would sit on no chain.
+     - serious
+     - The repair copies no register. A copied register is an RTL change.
+     - The scan chain trace and shift simulation of the grade's final netlist, and the equivalence of its placed netlist in CI.
+   * - S3
+     - The shared outline leaves about 135 um2 between the 1.0 GHz netlist's starting utilization of 52.1% and the floorplan check's 54%. Synthesis at 0.9 ns could grow the netlist past it, and the check would fail or its window be widened.
+     - serious
+     - The grade's synthesis runs first and its starting utilization is read. Past 54% synthesis keeps the 1.0 GHz settings or those that fit. The outline and the window stay.
+     - The floorplan check of the grade in CI and in the own checks: 52.4% of the L's rows. The die-area goal of the grade's sign-off.
+   * - S4
+     - The open-item list allowed the row ``*``, which matches every level, so a miss of a released level after a change for the grade could be listed and signed off as OPEN.
+     - serious
+     - The list allows rows of the grade alone, ``pum_asap7_1g1:*``, and own checks under keys ending in ``_1g1``. The project's row ``*`` is removed, and ``tb/pending`` holds no row.
+     - The lock check of every level.
+   * - S5
+     - The power goal of the grade was called a bound on the energy of a ring, while about 2,400 ns of the workload run are register transfers and reset waits timed by ``pclk``, which do not shorten with ``clk``.
+     - minor
+     - The goal is release 1.2's goal scaled by the clock ratio on the same whole run, with that note in the grade's configuration.
+     - The ``power_mw`` goal of the grade's sign-off runs: 12.604 mW against 13.82, and the workload's energy beside the 1.0 GHz build's in the release 1.3 record.
