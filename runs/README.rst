@@ -469,3 +469,23 @@ named in the last column gives the commands, the report lines and what the run c
      - not run
      - not read
      - speed_grade_1_3.rst
+   * - recorded sign-off of release 1.3, the three levels
+     - 9432b89
+     - GDS, SIGNOFF PASS on the three
+     - +0.076 / +0.060 / +0.605
+     - 0
+     - +0.0101 / +0.0071 / +0.064
+     - not read
+     - 0
+     - 3,898 / 3,900 / 605,520
+     - release_1_3.rst
+   * - release run of 1.3, the three levels with the release bars
+     - 3b2b01e
+     - GDS, SIGNOFF PASS on the three
+     - +0.076 / +0.060 / +0.605
+     - 0
+     - +0.0101 / +0.0071 / +0.064
+     - not read
+     - 0
+     - 3,898 / 3,900 / 605,520
+     - release_1_3.rst
