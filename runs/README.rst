@@ -469,7 +469,7 @@ named in the last column gives the commands, the report lines and what the run c
      - not run
      - not read
      - speed_grade_1_3.rst
-   * - recorded sign-off of release 1.3, the three levels
+   * - recorded sign-off of release 1.3, the three levels (ASAP7 / grade / IHP)
      - 9432b89
      - GDS, SIGNOFF PASS on the three
      - +0.076 / +0.060 / +0.605
@@ -479,7 +479,7 @@ named in the last column gives the commands, the report lines and what the run c
      - 0
      - 3,898 / 3,900 / 605,520
      - release_1_3.rst
-   * - release run of 1.3, the three levels with the release bars
+   * - release run of 1.3, the three levels with the release bars (ASAP7 / grade / IHP)
      - 3b2b01e
      - GDS, SIGNOFF PASS on the three
      - +0.076 / +0.060 / +0.605
