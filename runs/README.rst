@@ -489,3 +489,13 @@ named in the last column gives the commands, the report lines and what the run c
      - 0
      - 3,898 / 3,900 / 605,520
      - release_1_3.rst
+   * - DRC draws 2 to 13, speed grade's layout of release 1.3, ``--only drc --seed N``
+     - layout of 9432b89
+     - GDS
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 in each
+     - not read
+     - release_1_3.rst

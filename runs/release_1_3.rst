@@ -233,3 +233,15 @@ The grade's run of the workload is 526 ns shorter, since only its ``clk`` cycles
 it drew 0.9% more energy on it. Its synthesis gave 0.6% more cell area at 0.9 ns. The final
 cell areas differ by 1.5 um2, with the grade's network 171.8 um2 (14%) larger and the rest of
 its cells that much smaller.
+
+DRC windows
+-----------
+
+The ASAP7 deck reads 36 of the die's 100 windows in a run. Twelve further draws on the grade's
+layout, ``signoff run signoff/pum_asap7_1g1.toml --only drc --seed N --out build/drc13/seedN
+-j 2`` for N from 2 to 13 on the working build of the same layout (final DEF c072b59a3e39), two
+at a time beside the recorded and release runs, each took 11 to 15 minutes and passed with 0
+violations. ``make drc-windows`` placed their clips and those of the recorded and release
+runs: 79 windows read, all 75 of the L. The last window of the L to be read was 00, in the draw
+of seed 12. The layouts of ``pum_asap7`` and ``pum_sg13g2`` are release 1.2's, whose draws are
+in ``runs/release_1_2.rst``.
