@@ -245,3 +245,14 @@ violations. ``make drc-windows`` placed their clips and those of the recorded an
 runs: 79 windows read, all 75 of the L. The last window of the L to be read was 00, in the draw
 of seed 12. The layouts of ``pum_asap7`` and ``pum_sg13g2`` are release 1.2's, whose draws are
 in ``runs/release_1_2.rst``.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 1664b3e with an empty ``HOME`` passed 9 of 9 steps in 805 s,
+beside two DRC draws: the model's tests, the vector files, lock, design, bench, mutants and
+coverage on each of the three levels (2.6, 2.3 and 2.6 minutes), the three builds through
+placement with the constraint, supply and floorplan checks and the equivalence of the placed
+netlists with the RTL (3.0 minutes together), and the early sign-off of each placed layout
+(1.2, 0.4 and 1.3 minutes). The grade's steps took 2.6, about 1 and 1.3 minutes, within the 20
+minutes that CI has. An earlier clean clone, of 9a7249e, passed in 765 s.
