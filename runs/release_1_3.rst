@@ -254,5 +254,6 @@ beside two DRC draws: the model's tests, the vector files, lock, design, bench, 
 coverage on each of the three levels (2.6, 2.3 and 2.6 minutes), the three builds through
 placement with the constraint, supply and floorplan checks and the equivalence of the placed
 netlists with the RTL (3.0 minutes together), and the early sign-off of each placed layout
-(1.2, 0.4 and 1.3 minutes). The grade's steps took 2.6, about 1 and 1.3 minutes, within the 20
-minutes that CI has. An earlier clean clone, of 9a7249e, passed in 765 s.
+(1.2, 0.4 and 1.3 minutes). The grade added its own bench step, its share of the flow step,
+whose parts were not timed apart, and its early sign-off, and the whole run stayed within the
+20 minutes that CI has. An earlier clean clone, of 9a7249e, passed in 765 s.
