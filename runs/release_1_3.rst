@@ -229,6 +229,13 @@ bench entries at their own ``clk``.
      - 5.5%
      - 5.8%
 
+``make power-breakdown-asap7_1g1`` on the release run's layout and sign-off folder
+(``runs/release_1_3/power_asap7_1g1.txt``, against ``runs/power_1_2/release_asap7.txt`` of
+the same 1.0 GHz layout) puts the grade's extra 0.982 mW mostly in the sorting network
+(3.376 mW in 9,414 cells against 2.866 mW in 7,741), the delay line (4.580 against 4.244 mW)
+and the clock buffers (2.721 against 2.506 mW). Power rose by 8.4% for 11.1% more clock
+frequency, since the run's ``pclk`` sections do not shorten.
+
 The grade's run of the workload is 526 ns shorter, since only its ``clk`` cycles shorten, and
 it drew 0.9% more energy on it. Its synthesis gave 0.6% more cell area at 0.9 ns. The final
 cell areas differ by 1.5 um2, with the grade's network 171.8 um2 (14%) larger and the rest of
