@@ -4,6 +4,7 @@
     "rtl/pum_pkg.sv",
     "rtl/pum_compare_exchange.sv",
     "rtl/pum_clock_gate.sv",
+    "rtl/pum_tie_pair.sv",
     "rtl/pum_sync.sv",
     "rtl/pum_reset_sync.sv",
     "rtl/pum_framer.sv",
@@ -18,6 +19,9 @@
     "rtl/almere_pum.sv"
   ],
   "inc": [],
+  "defines": [
+    "PUM_BUILD=3"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -66,6 +70,9 @@
       "+test=weights +seed=2 +pclk_ns=20.0",
       "+test=resets +seed=2 +pclk_ns=20.0",
       "+test=reset_min +seed=2 +pclk_ns=20.0"
+    ],
+    "defines": [
+      "PUM_BUILD=3"
     ]
   },
   "spec": "doc/spec.rst",

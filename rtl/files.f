@@ -1,6 +1,7 @@
 rtl/pum_pkg.sv
 rtl/pum_compare_exchange.sv
 rtl/pum_clock_gate.sv
+rtl/pum_tie_pair.sv
 rtl/pum_sync.sv
 rtl/pum_reset_sync.sv
 rtl/pum_framer.sv

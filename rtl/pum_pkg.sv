@@ -44,9 +44,18 @@ package pum_pkg;
   localparam logic [ADDRESS_WIDTH-1:0] SATURATION_COUNT_ADDRESS = 12'h008;
   localparam logic [ADDRESS_WIDTH-1:0] FRAME_ERRORS_ADDRESS = 12'h00C;
   localparam logic [ADDRESS_WIDTH-1:0] PHI_MASK_ADDRESS = 12'h010;
+  localparam logic [ADDRESS_WIDTH-1:0] REVISION_ADDRESS = 12'h014;
   localparam logic [ADDRESS_WIDTH-1:0] AREA_WEIGHT_ADDRESS = 12'h100;
   localparam logic [RING_INDEX_WIDTH-1:0] RING_COUNT_RESET = 6'd40;
   localparam logic [WEIGHT_WIDTH-1:0] AREA_WEIGHT_RESET = 8'h80;
+
+  // revision: build, major release, minor release, metal revision
+  // Each level's design description defines PUM_BUILD, so that its RTL and netlist agree.
+  localparam logic [7:0] REVISION_BUILD = 8'(`PUM_BUILD);
+  localparam logic [7:0] REVISION_MAJOR = 8'd1;
+  localparam logic [7:0] REVISION_MINOR = 8'd4;
+  localparam logic [7:0] REVISION_METAL = 8'd0;
+  localparam logic [DATA_WIDTH-1:0] REVISION = {REVISION_BUILD, REVISION_MAJOR, REVISION_MINOR, REVISION_METAL};
 
   // control of a ring up to the look-ahead stage
   typedef struct packed {

@@ -101,6 +101,7 @@ module pum_regs
   logic       saturation_count_selected;
   logic       frame_errors_selected;
   logic       phi_mask_selected;
+  logic       revision_selected;
   logic       area_weight_selected;
   logic       ring_count_legal;
 
@@ -110,6 +111,7 @@ module pum_regs
   assign saturation_count_selected = address_q == SATURATION_COUNT_ADDRESS;
   assign frame_errors_selected = address_q == FRAME_ERRORS_ADDRESS;
   assign phi_mask_selected = address_q == PHI_MASK_ADDRESS;
+  assign revision_selected = address_q == REVISION_ADDRESS;
   assign area_weight_selected = address_q[11:8] == AREA_WEIGHT_ADDRESS[11:8] && address_q[1:0] == 2'b00 && weight_entry < 6'(RING_MAX);
   assign ring_count_legal = write_data_q != '0 && write_data_q <= DATA_WIDTH'(RING_MAX);
 
@@ -172,6 +174,18 @@ module pum_regs
     end
   end
 
+  // revision, one tie pair a bit
+  logic [DATA_WIDTH-1:0] revision;
+
+  for (genvar i = 0; i < DATA_WIDTH; i++) begin : revision_bit
+    pum_tie_pair #(
+      .KIT(KIT),
+      .VALUE(REVISION[i])
+    ) u_tie_pair (
+      .value(revision[i])
+    );
+  end
+
   // read data and error
   logic [DATA_WIDTH-1:0] read_value;
   logic                  access_error;
@@ -194,6 +208,9 @@ module pum_regs
     end else if (phi_mask_selected) begin
       read_value = phi_mask;
       access_error = 1'b0;
+    end else if (revision_selected) begin
+      read_value = revision;
+      access_error = write_q;
     end else if (area_weight_selected) begin
       read_value = DATA_WIDTH'(area_weight[weight_entry]);
       access_error = 1'b0;
