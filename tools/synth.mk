@@ -16,6 +16,9 @@ SYNTH_VIEWS_sg13g2 = \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
+# the defines of a level's design description, which its bench and sign-off read too
+design_defines = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["defines"]))' designs/pum_$(1).json)
+
 SYNTH_SOURCES = rtl/files.f $(shell sed -e 's://.*::' -e 's:\#.*::' rtl/files.f 2>/dev/null)
 
 .PHONY: $(addprefix synth-,$(BUILDS)) $(addprefix eq-,$(BUILDS)) synth-inputs
@@ -29,12 +32,13 @@ $(addprefix synth-,$(BUILDS)): synth-%: build/pum_%/$(SYNTH_FOLDER)/almere_pum.v
 build/pum_%/$(SYNTH_FOLDER)/inputs.sha256: synth-inputs
 	@mkdir -p $(@D)
 	@{ gatesyn --version; echo "kit $(KIT_$*) period $(call clk_period_ns,$*) ns phi_bins $(PHI_BINS)"; \
+	   echo "defines $(call design_defines,$*)"; \
 	   sha256sum $(SYNTH_SOURCES) tools/synth.tcl constraints/func.sdc /opt/signoff/sdc.tcl $(SYNTH_VIEWS_$(KIT_$*)); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 build/pum_%/$(SYNTH_FOLDER)/almere_pum.v: build/pum_%/$(SYNTH_FOLDER)/inputs.sha256
 	@rm -f $@
-	KIT=$(KIT_$*) PUM_CLK_PERIOD_NS=$(call clk_period_ns,$*) \
+	KIT=$(KIT_$*) PUM_CLK_PERIOD_NS=$(call clk_period_ns,$*) PUM_DEFINES="$(call design_defines,$*)" \
 	  gatesyn --run-record $(@D)/run.json tools/synth.tcl $(KIT_$*) $(@D) $(PHI_BINS) > $(@D)/synth.log 2>&1 \
 	  || { grep -E '^(ERROR|Warning)' $(@D)/synth.log; rm -f $@; exit 1; }
 	@grep -E 'FLOW-04[012]' $(@D)/synth.log

@@ -61,7 +61,16 @@ if {$phi_bins ne ""} {
     close $file
     set sources [lreplace $sources [lsearch $sources $package] [lsearch $sources $package] $copy]
 }
-read_rtl -top almere_pum -parameter KIT=\"$kit\" $sources
+# The level's defines, among them the build field of REVISION, come from its design
+# description, which the bench and sign-off read as well.
+if {![info exists ::env(PUM_DEFINES)] || [llength $::env(PUM_DEFINES)] == 0} {
+    error "PUM_DEFINES is not set: each level's design description gives its defines"
+}
+set define_options {}
+foreach define $::env(PUM_DEFINES) {
+    lappend define_options -define $define
+}
+read_rtl -top almere_pum -parameter KIT=\"$kit\" {*}$define_options $sources
 
 # unit names on every cell
 set_keep_hierarchy -all -across
@@ -86,6 +95,19 @@ set period [get_property [get_clocks clk] period]
 if {abs($period - $time_unit * $::env(PUM_CLK_PERIOD_NS)) > 1e-6 * $period} {
     error "clk has a period of $period, not $::env(PUM_CLK_PERIOD_NS) ns"
 }
+
+# revision ties
+# Both ties of each REVISION bit stay, the unused one too, for a change of metal alone.
+set revision_ties {}
+foreach cell [get_cells -hierarchical *u_tie_*] {
+    if {[string match {u_regs/revision_bit\[*\].u_tie_pair/*.u_tie_*} [get_full_name $cell]]} {
+        lappend revision_ties $cell
+    }
+}
+if {[llength $revision_ties] != 64} {
+    error "[llength $revision_ties] revision ties found, not 64"
+}
+set_dont_touch $revision_ties
 
 # synthesis
 synthesize -stages $out/stages
