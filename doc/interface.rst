@@ -177,6 +177,11 @@ All registers are in the ``clk`` domain and 32 bits wide. Addresses are byte add
      - RW
      - 0
      - Bit ``i`` set masks tower ``i`` of every ring (bits ``9i+8:9i``). Every 32-bit value is legal, and all 32 bits read back.
+   * - 0x014
+     - ``REVISION``
+     - RO
+     - constant
+     - bits 7:0 metal revision, 15:8 minor release (4), 23:16 major release (1), 31:24 build (1 ASAP7 at 1.0 GHz, 2 the ASAP7 1.1 GHz grade, 3 IHP SG13G2)
    * - 0x100 + 4i, i = 0 to 39
      - ``AREA_WEIGHT[i]``
      - RW
@@ -185,7 +190,7 @@ All registers are in the ``clk`` domain and 32 bits wide. Addresses are byte add
 
 An access ends with ``apb_pslverr`` high and changes nothing when
 
-* the address is not in the table, which includes every address with bits 1:0 not zero, 0x014 to 0x0FC (0x010 to 0x0FC in release 1.0) and 0x1A0 to 0xFFC,
+* the address is not in the table, which includes every address with bits 1:0 not zero, 0x018 to 0x0FC (0x014 to 0x0FC up to release 1.3, 0x010 to 0x0FC in release 1.0) and 0x1A0 to 0xFFC,
 * it writes a read-only register,
 * it writes ``RING_COUNT`` with a 32-bit value outside 1 to 40,
 * the core is in reset, as given in the section Resets.
@@ -193,6 +198,27 @@ An access ends with ``apb_pslverr`` high and changes nothing when
 A read that ends with ``apb_pslverr`` returns ``apb_prdata`` 0. For a write, ``apb_prdata`` carries no meaning. A core reset returns every register to its reset value, the area table and ``PHI_MASK`` included. A reset of ``presetn`` alone changes no register.
 
 Release 1.0 has no mask and ends every access to 0x010 with ``apb_pslverr``, as for the other addresses not in its table. From release 1.1 on, ``PHI_MASK`` is read and written there without error, and every other address keeps the response of release 1.0.
+
+Up to release 1.3, 0x014 is not in the table. From release 1.4 on, a read of ``REVISION`` returns the constant of the build without error, a write ends with ``apb_pslverr`` as for every read-only register, and every other address keeps the response of release 1.3. The base layers of release 1.4 (revision A) read metal revision 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - build
+     - revision A
+     - revision B
+   * - ASAP7 at 1.0 GHz
+     - 0x01010400
+     - 0x01010401
+   * - ASAP7 at 1.1 GHz
+     - 0x02010400
+     - 0x02010401
+   * - IHP SG13G2
+     - 0x03010400
+     - 0x03010401
+
+Each bit of ``REVISION`` is taken from one of a pair of tie cells, so a later metal revision changes bits 7:0 without new base layers. Revision B is the metal-only change of release 1.4, given in the section Event count.
 
 Phi-column mask
 ~~~~~~~~~~~~~~~

@@ -710,6 +710,93 @@ Power grid
 
 The grid covers the L and leaves the notch empty. At the slow corner the IR-drop limits are 19 mV on ASAP7 (0.63 V) and 22 mV on IHP (1.08 V).
 
+Spare cells and metal revisions
+-------------------------------
+
+From release 1.4 on, each layout holds spare cells and a revision register whose value is set in metal, so that a later change of function can be made in the metal layers alone. Release 1.4 has two revisions of each build. Revision A is the base: the layouts of release 1.3 rebuilt with the spares and ``REVISION``. Revision B is a metal-only change on revision A, given in the Almere-PUM interface document, section Event count.
+
+Spare groups
+~~~~~~~~~~~~
+
+Spare cells stand in 40 groups. The box is divided into 7 by 7 squares of side ``s/7`` (14.1 um on ASAP7, 172.8 um on IHP), and a group is placed at the center of every square that is not in the notch. The nine squares of the notch get none. Every site of the L then lies within about ``s/(7 sqrt 2)`` of a group, 10 um on ASAP7 and 122 um on IHP. The groups are placed after the first global placement, at the free sites nearest their points and whatever unit's area a point falls in, and are then fixed, so that no later stage moves them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - cell in a group
+     - count
+     - ASAP7
+     - IHP SG13G2
+   * - inverter
+     - 2
+     - ``INVx1_ASAP7_75t_L``
+     - ``sg13g2_inv_1``
+   * - 2-input NAND
+     - 2
+     - ``NAND2x1_ASAP7_75t_L``
+     - ``sg13g2_nand2_1``
+   * - 2-input NOR
+     - 2
+     - ``NOR2x1_ASAP7_75t_L``
+     - ``sg13g2_nor2_1``
+   * - AND-OR-invert 2-2
+     - 1
+     - ``AOI22x1_ASAP7_75t_L``
+     - ``sg13g2_a22oi_1``
+   * - XOR
+     - 1
+     - ``XOR2x1_ASAP7_75t_L``
+     - ``sg13g2_xor2_1``
+   * - buffer
+     - 1
+     - ``BUFx2_ASAP7_75t_L``
+     - ``sg13g2_buf_2``
+   * - hold delay cell
+     - 1
+     - ``HB1xp67_ASAP7_75t_L``
+     - ``sg13g2_dlygate4sd3_1``
+   * - scan flop
+     - 1
+     - ``SDFHx1_ASAP7_75t_L``
+     - ``sg13g2_sdfrbp_1``
+   * - tie-high and tie-low
+     - 1 each
+     - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+   * - antenna diode
+     - 2 (IHP)
+     - none, the kit has no antenna rule
+     - ``sg13g2_antennanp``
+   * - cells in a group
+     -
+     - 13
+     - 15
+
+Every gate input of a group is tied to the group's tie-low cell and every gate output is open. The gates are ``dont_touch``, so that no repair removes or resizes them. The spare flop takes ``D`` from the tie-low, is clocked by ``clk`` as an ungated sink of the tree, and is stitched into the nearest chain of the ``clk`` group, so that logic put on it later stays testable and the tree builder balances it with the other sinks. It is not ``dont_touch``, because the tree builder stops at such a flop. The IHP groups hold two antenna diodes, because a net of a metal-only change may not climb above ``Metal3`` and a long ``Metal2`` run to a gate input breaks the antenna ratio. Spares are the only cells that serve no function in revision A.
+
+A spare flop's ``D`` pin is driven by a constant, so it is an endpoint without a clocked arrival. The flow's check of unconstrained endpoints passes such an endpoint only where its driver is a tie cell, and lists it by name.
+
+Revision ties
+~~~~~~~~~~~~~
+
+Each bit of ``REVISION`` comes from its own ``pum_tie_pair``, a tie-high and a tie-low cell placed side by side in the register file's area, with the bit's read term wired to one of them. Both ties are kept ``dont_touch`` from synthesis on, and from before the floorplan step in the flow, whose dead-logic removal would delete the unused tie and whose tie repair would move the used one beside its load. The build field of ``REVISION`` is the define ``PUM_BUILD`` of each level's design description, which synthesis, the bench and sign-off read alike, so the three netlists differ there only in the tie that each bit takes.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A metal-only change keeps every base layer: diffusion, poly, implants, wells, contacts and the place of every cell, fill and tap cells included. It also keeps the upper routing layers, ``V4`` and ``M5`` to ``M9`` on ASAP7 and ``Via3``, ``Metal4`` and above on IHP. The change
+
+* adds, removes, moves and resizes no cell, and changes only connections,
+* puts new logic on spare cells of the needed type, the nearest free ones, which keep their names,
+* mends a hold or slew problem of a new path only with a spare buffer or delay cell,
+* releases ``dont_touch`` on an instance only for its rewiring and sets it again after it,
+* cuts an old connection on the lowest layer next to the pin that leaves the net, and leaves the rest of the old wiring in place as part of its net,
+* keeps every shape that a changed net has on a held layer, and runs new wiring on the low layers only,
+* holds every unchanged net, clock nets included.
+
+Sign-off compares the held layers net by net with revision A's layout, and times the changed layout with its own extraction of it, because new low-layer wires change the coupling of their unchanged neighbours.
+
 Budgets
 -------
 
