@@ -83,6 +83,21 @@ floorplan-outline-fault:
 	    || { echo "floorplan-outline-fault FAIL: the check failed without naming $(OUTLINE_FAULT_PIN)"; exit 1; }
 	@echo "floorplan-outline-fault PASS: the check failed on the moved pin"
 
+# the 1.0 GHz build's placed layout without one spare group, its scan link closed over the
+# group's flop, which the floorplan check must fail by the group's place
+SPARE_FAULT_GROUP := c5_r1
+.PHONY: floorplan-spare-fault
+floorplan-spare-fault:
+	@mkdir -p build/checks/faults
+	@python3 tests/cases/faults/missing_spare_group_def.py --def $(call flow_results,asap7)/3_place.def \
+	  --group $(SPARE_FAULT_GROUP) --out build/checks/faults/missing_spare_group.def
+	@if output=$$($(call check_floorplan,asap7,3_place,build/checks/faults/missing_spare_group.def)); then \
+	  echo "$$output"; echo "floorplan-spare-fault FAIL: the check passed without a spare group"; exit 1; fi; \
+	  echo "$$output" | grep FAIL; \
+	  echo "$$output" | grep -q -F 'no group at $(SPARE_FAULT_GROUP)' \
+	    || { echo "floorplan-spare-fault FAIL: the check failed without naming $(SPARE_FAULT_GROUP)"; exit 1; }
+	@echo "floorplan-spare-fault PASS: the check failed without the spare group $(SPARE_FAULT_GROUP)"
+
 # clock tree with its timing repair, then the skew and insertion delay at each corner
 $(addprefix cts-,$(BUILDS)): cts-%: synth-%
 	$(call flow_through,$*,4_1_cts)
@@ -145,6 +160,20 @@ $(addprefix picture-,$(BUILDS)): picture-%:
 	  PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_FILE=$(CURDIR)/doc/images/pum_$*_placed.png)
 	@ls -l doc/images/pum_$*_placed.png
 
+# the placed layout with the spare groups and the revision tie pairs marked on two layers
+# that carry nothing else in the picture
+SPARE_PICTURE_MARKS_asap7 := M9 ^spare_ M8 ^u_regs\.revision_bit
+SPARE_PICTURE_MARKS_sg13g2 := TopMetal2 ^spare_ TopMetal1 ^u_regs\.revision_bit
+.PHONY: $(addprefix picture-spares-,$(BUILDS))
+$(addprefix picture-spares-,$(BUILDS)): picture-spares-%:
+	@$(call flow_script,$*,flow/picture.tcl,doc/images/pum_$*_spares.png,\
+	  OPENROAD_EXE=$$(command -v openroad) QT_QPA_PLATFORM=offscreen \
+	  PICTURE_DEF=$(CURDIR)/$(call flow_results,$*)/3_place.def \
+	  "PICTURE_MARKS=$(SPARE_PICTURE_MARKS_$(KIT_$*))" \
+	  "PICTURE_LAYERS=$(filter-out ^%,$(SPARE_PICTURE_MARKS_$(KIT_$*)))" \
+	  PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_FILE=$(CURDIR)/doc/images/pum_$*_spares.png)
+	@ls -l doc/images/pum_$*_spares.png
+
 # the routed layout, with the two top signal layers
 $(addprefix picture-routed-,$(BUILDS)): picture-routed-%:
 	@$(call flow_script,$*,flow/picture.tcl,doc/images/pum_$*_routed.png,\
@@ -168,6 +197,26 @@ $(addprefix ci-flow-,$(BUILDS)): ci-flow-%: synth-%
 	  || { echo "ci-flow: a constraint of constraints/func.sdc matches nothing"; exit 1; }
 	$(call check_floorplan,$*,3_place)
 	$(MAKE) --no-print-directory eq-$* NETLIST=$(call flow_results,$*)/3_place.v
+
+# the 1.0 GHz build's placed layout with one register's D on a new input port that has no
+# input delay, which the flow's check must fail by the register's name
+CI_FAULT_BUILD := asap7
+CI_FAULTS = $(CHECKS_DIR)/faults/unconstrained
+.PHONY: ci-flow-fault
+ci-flow-fault:
+	@rm -rf $(CI_FAULTS) && mkdir -p $(CI_FAULTS)
+	@$(call flow_script,$(CI_FAULT_BUILD),tests/cases/faults/unconstrained_odb.tcl,$(CI_FAULTS)/fault.txt,\
+	  FAULT_STAGE=3_place FAULT_ODB=$(CURDIR)/$(CI_FAULTS)/unconstrained.odb FAULT_NOTE=$(CURDIR)/$(CI_FAULTS)/fault.txt)
+	@cat $(CI_FAULTS)/fault.txt
+	@if ( $(call flow_script,$(CI_FAULT_BUILD),flow/ci_checks.tcl,$(CI_FAULTS)/ci_checks.txt,\
+	    RESULTS_DIR=$(CURDIR)/$(CI_FAULTS) LOG_DIR=$(CURDIR)/$(CI_FAULTS) REPORTS_DIR=$(CURDIR)/$(CI_FAULTS) \
+	    CHECK_STAGE=unconstrained CHECK_SDC=$(CURDIR)/constraints/func.sdc \
+	    CHECK_RESULT=$(CURDIR)/$(CI_FAULTS)/ci_checks.txt) ) > /dev/null 2>&1; then \
+	  echo "ci-flow-fault FAIL: the check passed on $(CI_FAULTS)/unconstrained.odb"; exit 1; fi
+	@grep -E '^(ci check failed|tie-driven endpoints:)' $(CI_FAULTS)/ci_checks.log
+	@grep '^ci check failed' $(CI_FAULTS)/ci_checks.log | grep -q -F "$$(cut -d' ' -f2 $(CI_FAULTS)/fault.txt)" \
+	  || { echo "ci-flow-fault FAIL: the check failed without naming $$(cut -d' ' -f2 $(CI_FAULTS)/fault.txt)"; exit 1; }
+	@echo "ci-flow-fault PASS: the check failed on the unconstrained endpoint"
 
 # the constraints and taps of the placed design, by the sign-off command's early run
 $(addprefix early-,$(BUILDS)): early-%:

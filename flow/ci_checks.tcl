@@ -8,15 +8,59 @@ set failures {}
 read_sdc $::env(CHECK_SDC)
 
 # unconstrained endpoints
-# The report also catches the tool's tagged messages from the timing update, which are not
-# findings of the check.
+# A spare flop takes D from its group's tie-low, so that endpoint has no arrival to time.
+# Every register D driven by a tie cell is named in the log, and passes where the report
+# lists it. Every other unconstrained endpoint fails. The report also catches the tool's
+# tagged messages from the timing update, which are not findings of the check.
+proc tie_cell {master} {
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      return 0
+    }
+    incr outputs [expr {[$mterm getIoType] eq "OUTPUT"}]
+  }
+  return [expr {$outputs > 0}]
+}
+set tie_driven {}
+foreach inst [$block getInsts] {
+  set data [$inst findITerm D]
+  if {![[$inst getMaster] isSequential] || $data eq "NULL" || [$data getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$data getNet] getFirstOutput]
+  if {$driver ne "NULL" && [tie_cell [[$driver getInst] getMaster]]} {
+    dict set tie_driven [string map {\\ {}} [$inst getName]]/D [string map {\\ {}} [[$driver getInst] getName]]
+  }
+}
+
 set report $::env(REPORTS_DIR)/$::env(CHECK_STAGE)_unconstrained.rpt
 check_setup -verbose -unconstrained_endpoints > $report
 set channel [open $report]
-set findings [lsearch -all -inline -not -regexp [split [string trim [read $channel]] \n] {^\[}]
+set findings [lsearch -all -inline -not -regexp [split [read $channel] \n] {^\[|^\s*$}]
 close $channel
-if {[llength $findings] > 0} {
-  lappend failures "unconstrained endpoints: [lindex $findings 0], see $report"
+set listed {}
+set others {}
+foreach line $findings {
+  if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} {
+    continue
+  } elseif {[regexp {^\s+(\S+)$} $line -> pin] && [dict exists $tie_driven $pin]} {
+    lappend listed $pin
+  } elseif {[regexp {^\s+(\S+)$} $line -> pin]} {
+    lappend others $pin
+  } else {
+    lappend others "unread line '$line'"
+  }
+}
+dict for {pin tie} $tie_driven {
+  puts "tie-driven endpoint: $pin from $tie, [expr {$pin in $listed ? "listed" : "not listed"}] as unconstrained"
+}
+puts "tie-driven endpoints: [dict size $tie_driven], [llength $listed] of them listed as unconstrained"
+if {[llength $others] > 0} {
+  lappend failures "[llength $others] unconstrained endpoints not driven by a tie cell, such as [join [lrange $others 0 4] {, }], see $report"
 }
 
 # every supply pin on its supply net
@@ -79,5 +123,5 @@ if {[llength $failures] > 0} {
   exit 1
 }
 set channel [open $::env(CHECK_RESULT) w]
-puts $channel "passed: constraints, supply pins, macros"
+puts $channel "passed: constraints, [dict size $tie_driven] tie-driven endpoints, supply pins, macros"
 close $channel

@@ -31,8 +31,30 @@ foreach {unit pattern} $units {
   }
 }
 
+# PICTURE_MARKS gives pairs of layer and pattern, for cells too small to see at this scale.
+# Each matching cell gets a square obstruction on its layer, in this session only, and every
+# cell then keeps one color.
+set marked 0
+if {[info exists ::env(PICTURE_MARKS)] && $::env(PICTURE_MARKS) ne ""} {
+  set tech [[ord::get_db] getTech]
+  set reach [expr {[[$block getDieArea] xMax] / 100}]
+  foreach {layer_name pattern} $::env(PICTURE_MARKS) {
+    set layer [$tech findLayer $layer_name]
+    foreach inst [$block getInsts] {
+      if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        odb::dbObstruction_create $block $layer [expr {$x - $reach}] [expr {$y - $reach}] \
+          [expr {$x + $reach}] [expr {$y + $reach}]
+        incr marked
+      }
+    }
+  }
+}
+
 # cells, the notch and the pins, without the grid
-set options [list -display_option {{Misc/Module view} true} -display_option {Nets/Power false} \
+set options [list -display_option [list {Misc/Module view} [expr {$marked == 0}]] -display_option {Nets/Power false} \
   -display_option {Nets/Ground false}]
 foreach control {Names Pins Blockages} {
   lappend options -display_option [list Misc/Instances/$control false]

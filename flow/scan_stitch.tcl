@@ -1,3 +1,6 @@
+# spare cells and revision ties first, so that each spare flop joins a chain
+source [file join [file dirname [info script]] spares.tcl]
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set side [[$block getDieArea] xMax]

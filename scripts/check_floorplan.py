@@ -14,6 +14,14 @@ KITS = {
         "forbidden_layers": [],
         "plain_flop": r"^(DFF|DHL|DLL)",
         "scan_flop": r"^SDF",
+        "ties": {"high": "TIEHIx1_ASAP7_75t_L", "low": "TIELOx1_ASAP7_75t_L"},
+        "spares": {
+            "inv": ("INVx1_ASAP7_75t_L", 2), "nand2": ("NAND2x1_ASAP7_75t_L", 2),
+            "nor2": ("NOR2x1_ASAP7_75t_L", 2), "aoi22": ("AOI22x1_ASAP7_75t_L", 1),
+            "xor2": ("XOR2x1_ASAP7_75t_L", 1), "buf": ("BUFx2_ASAP7_75t_L", 1),
+            "delay": ("HB1xp67_ASAP7_75t_L", 1), "flop": ("SDFHx1_ASAP7_75t_L", 1),
+            "tiehi": ("TIEHIx1_ASAP7_75t_L", 1), "tielo": ("TIELOx1_ASAP7_75t_L", 1),
+        },
     },
     "sg13g2": {
         "signal_layers": ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"],
@@ -21,6 +29,13 @@ KITS = {
         "forbidden_layers": ["TopVia2", "TopMetal2"],
         "plain_flop": r"^sg13g2_(df\w+|dlh\w*|dll\w*)$",
         "scan_flop": r"^sg13g2_sdf",
+        "ties": {"high": "sg13g2_tiehi", "low": "sg13g2_tielo"},
+        "spares": {
+            "inv": ("sg13g2_inv_1", 2), "nand2": ("sg13g2_nand2_1", 2), "nor2": ("sg13g2_nor2_1", 2),
+            "aoi22": ("sg13g2_a22oi_1", 1), "xor2": ("sg13g2_xor2_1", 1), "buf": ("sg13g2_buf_2", 1),
+            "delay": ("sg13g2_dlygate4sd3_1", 1), "flop": ("sg13g2_sdfrbp_1", 1),
+            "tiehi": ("sg13g2_tiehi", 1), "tielo": ("sg13g2_tielo", 1), "antenna": ("sg13g2_antennanp", 2),
+        },
     },
 }
 
@@ -383,6 +398,202 @@ def check_same_outline(design, other, other_path, check):
           "; ".join(differences[:4]) or f"{len(design['pins'])} pins, {len(design['rows'])} rows")
 
 
+# Spare groups stand on a grid of 7 by 7 points over the box, less the points in the notch,
+# and every cell of a group within 0.2 of the pitch from its point.
+SPARE_GRID = 7
+SPARE_NEAR = 0.2
+SPARE_NAME = re.compile(r"^spare_c(\d+)_r(\d+)_([a-z0-9]+)_(\d+)$")
+# Each revision tie pair stands beside the read gate of its bit, within 5% of the side.
+REVISION_NEAR = 0.05
+REVISION_TIE = re.compile(r"^u_regs\.revision_bit\[(\d+)\]\.u_tie_pair\.\w+\.u_tie_(high|low)$")
+
+
+def spare_points(side):
+    pitch = side / SPARE_GRID
+    half = side / 2
+    points = {}
+    for column in range(SPARE_GRID):
+        for row in range(SPARE_GRID):
+            x, y = (column + 0.5) * pitch, (row + 0.5) * pitch
+            if not (x < half and y > half):
+                points[(column, row)] = (x, y)
+    return points
+
+
+def cell_centre(macros, master, where, units):
+    width, height = macros[master]["size"]
+    return where[0] + width * units / 2, where[1] + height * units / 2
+
+
+def farthest_site(design, sites, centres):
+    """Largest distance from a row site's centre to the nearest of the centres, and that site."""
+    units = design["units"]
+    worst = (0.0, None)
+    for site, x, y, count_x, count_y, step_x in design["rows"]:
+        width, height = sites[site]
+        middle = y + height * units / 2
+        first = x + width * units / 2
+        last = first + (count_x - 1) * step_x
+        # squared distances along the row as lines in x, whose lower envelope changes only
+        # where the nearest centre does
+        lines = {}
+        for centre_x, centre_y in centres:
+            slope = -2 * centre_x
+            lines[slope] = min(lines.get(slope, math.inf), centre_x ** 2 + (middle - centre_y) ** 2)
+        hull = []
+        for line in sorted(lines.items(), reverse=True):
+            while len(hull) >= 2 and (line[1] - hull[-2][1]) * (hull[-2][0] - hull[-1][0]) \
+                    <= (hull[-1][1] - hull[-2][1]) * (hull[-2][0] - line[0]):
+                hull.pop()
+            hull.append(line)
+        candidates = [first, last]
+        for (slope_a, offset_a), (slope_b, offset_b) in zip(hull, hull[1:]):
+            crossing = (offset_b - offset_a) / (slope_a - slope_b)
+            if first < crossing < last:
+                step = (crossing - first) // step_x
+                candidates += [first + step * step_x, first + (step + 1) * step_x]
+        for site_x in candidates:
+            distance = min(math.hypot(site_x - cx, middle - cy) for cx, cy in centres)
+            if distance > worst[0]:
+                worst = (distance, (site_x, middle))
+    return worst
+
+
+def check_spares(design, macros, sites, kit, check):
+    units = design["units"]
+    side = design["die"][2] - design["die"][0]
+    pitch = side / SPARE_GRID
+    points = spare_points(side)
+    expected = kit["spares"]
+    groups = {}
+    strays = []
+    for name, (master, status, where) in design["components"].items():
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        point = (int(match.group(1)), int(match.group(2))) if match else None
+        if point not in points or match.group(3) not in expected:
+            strays.append(name)
+            continue
+        groups.setdefault(point, []).append((name, match.group(3), master, status, where))
+
+    # cells by type
+    counts = {}
+    for cells in groups.values():
+        for name, role, master, status, where in cells:
+            counts[(role, master)] = counts.get((role, master), 0) + 1
+    wanted = {(role, master): count * len(points) for role, (master, count) in expected.items()}
+    wrong = [f"{role} {master}: {counts.get((role, master), 0)} of {count}"
+             for (role, master), count in wanted.items() if counts.get((role, master), 0) != count]
+    wrong += [f"{role} {master}: {count} not in the table" for (role, master), count in counts.items()
+              if (role, master) not in wanted]
+    total = sum(count for _, count in expected.values())
+    check(f"spare cells by type, {total} in each of {len(points)} groups", not wrong and not strays,
+          "; ".join((wrong + [f"{len(strays)} cells named spare_ outside the grid, such as {strays[0]}"]
+                     if strays else wrong)[:4])
+          or ", ".join(f"{count} {role}" for (role, _), count in sorted(wanted.items())))
+
+    # one group at each point
+    problems = []
+    farthest = 0.0
+    centres = []
+    for point, (x, y) in sorted(points.items()):
+        cells = groups.get(point, [])
+        label = f"c{point[0]}_r{point[1]}"
+        if not cells:
+            problems.append(f"no group at {label}")
+            continue
+        loose = [name for name, role, master, status, where in cells if status != "FIXED"]
+        if loose:
+            problems.append(f"{label}: {len(loose)} cells not fixed, such as {loose[0]}")
+        sum_x = sum_y = 0.0
+        for name, role, master, status, where in cells:
+            if where is None or master not in macros:
+                problems.append(f"{name} is not placed")
+                continue
+            cell_x, cell_y = cell_centre(macros, master, where, units)
+            sum_x += cell_x
+            sum_y += cell_y
+            farthest = max(farthest, math.hypot(cell_x - x, cell_y - y))
+        centres.append((sum_x / len(cells), sum_y / len(cells)))
+        roles = sorted(role for _, role, _, _, _ in cells)
+        if roles != sorted(role for role, (_, count) in expected.items() for _ in range(count)):
+            problems.append(f"{label} holds {len(cells)} cells, not the group's {total}")
+    if farthest > SPARE_NEAR * pitch:
+        problems.append(f"a spare cell stands {farthest / units:.2f} um from its point")
+    check(f"one fixed group at each of the {len(points)} points, within {SPARE_NEAR * pitch / units:.2f} um",
+          not problems, "; ".join(problems[:4])
+          or f"pitch {pitch / units:.2f} um, farthest cell {farthest / units:.2f} um from its point")
+
+    # reach of the groups
+    if centres and design["rows"]:
+        distance, at = farthest_site(design, sites, centres)
+        bound = (math.sqrt(0.5) + SPARE_NEAR) * pitch
+        check(f"every row site within {bound / units:.1f} um of a group", distance <= bound,
+              f"farthest site {distance / units:.2f} um from the nearest group, at "
+              f"({at[0] / units:.2f}, {at[1] / units:.2f}) um")
+    else:
+        check("every row site near a group", False, "no group or no rows")
+
+
+def check_revision_ties(design, macros, kit, check):
+    units = design["units"]
+    pairs = {}
+    area = [math.inf, math.inf, -math.inf, -math.inf]
+    for name, (master, status, where) in design["components"].items():
+        plain = unescape(name)
+        match = REVISION_TIE.match(plain)
+        if match:
+            pairs.setdefault(int(match.group(1)), {})[match.group(2)] = (plain, master, status, where)
+        elif plain.startswith("u_regs.") and where is not None and master in macros:
+            x, y = cell_centre(macros, master, where, units)
+            area = [min(area[0], x), min(area[1], y), max(area[2], x), max(area[3], y)]
+    nets_of = {}
+    for net, connections in design["connections"].items():
+        for inst, _ in connections:
+            nets_of.setdefault(unescape(inst), []).append(net)
+    side = design["die"][2] - design["die"][0]
+    farthest = 0.0
+    problems = []
+    found = sum(len(pair) for pair in pairs.values())
+    for bit in range(32):
+        pair = pairs.get(bit, {})
+        if set(pair) != {"high", "low"}:
+            problems.append(f"bit {bit} has {' and '.join(sorted(pair)) or 'no'} tie")
+            continue
+        for level, (name, master, status, where) in pair.items():
+            if master != kit["ties"][level]:
+                problems.append(f"{name} is a {master}")
+            if where is None or status != "FIXED":
+                problems.append(f"{name} is not fixed")
+        if any(where is None or master not in macros for _, master, _, where in pair.values()):
+            continue
+        (_, high_master, _, high), (_, low_master, _, low) = pair["high"], pair["low"]
+        high_width = round(macros[high_master]["size"][0] * units)
+        low_width = round(macros[low_master]["size"][0] * units)
+        if high[1] != low[1] or (low[0] != high[0] + high_width and high[0] != low[0] + low_width):
+            problems.append(f"the ties of bit {bit} are not side by side")
+        x, y = cell_centre(macros, high_master, high, units)
+        if not (area[0] <= x <= area[2] and area[1] <= y <= area[3]):
+            problems.append(f"the ties of bit {bit} lie outside the register file's cells")
+        loads = [inst for level in ("high", "low") for net in nets_of.get(pair[level][0], [])
+                 for inst, _ in design["connections"][net] if unescape(inst) != pair[level][0] and inst != "PIN"]
+        if not loads:
+            problems.append(f"the ties of bit {bit} drive no read gate")
+        for inst in loads:
+            master, _, where = design["components"].get(inst, (None, None, None))
+            if where is not None and master in macros:
+                load_x, load_y = cell_centre(macros, master, where, units)
+                farthest = max(farthest, math.hypot(load_x - x, load_y - y))
+    if farthest > REVISION_NEAR * side:
+        problems.append(f"a tie pair stands {farthest / units:.1f} um from its read gate")
+    check(f"64 revision ties, in fixed pairs side by side within {REVISION_NEAR * side / units:.1f} um "
+          "of their read gates", not problems,
+          "; ".join(problems[:4]) or f"{found} ties found by name, farthest read gate {farthest / units:.2f} um, "
+          f"in the register file's box ({area[0] / units:.1f}, {area[1] / units:.1f}) to "
+          f"({area[2] / units:.1f}, {area[3] / units:.1f}) um")
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Hold a placed DEF and the flow's settings to the floorplan and scan targets.")
@@ -454,10 +665,15 @@ def main():
     if args.netlist:
         try:
             scan_map = [pair.split(":") for pair in variables.get("SCAN_FLOP_MAP", "").split()]
-            start = 100 * netlist_area(args.netlist, macros, scan_map, args.scan_keep.split()) / row_area
+            # Spares are added in the layout, so their area comes from the DEF.
+            spare_area = sum(macros[master]["size"][0] * macros[master]["size"][1]
+                             for name, (master, _, _) in design["components"].items()
+                             if name.startswith("spare_") and master in macros)
+            start = 100 * (netlist_area(args.netlist, macros, scan_map, args.scan_keep.split()) + spare_area) / row_area
             highest = float(variables.get("PUM_UTILIZATION_MAX", target))
             check(f"starting utilization within {target - 2:g} to {highest:g}%", target - 2 <= start <= highest,
-                  f"{start:.1f}% of the L's rows for the scan-inserted netlist")
+                  f"{start:.1f}% of the L's rows for the scan-inserted netlist and "
+                  f"{spare_area:.1f} um2 of spare cells")
         except (Failure, OSError) as error:
             check("starting utilization", False, str(error))
 
@@ -613,6 +829,10 @@ def main():
     check("every flop a scan flop but the synchronizers", not unscanned and scan_count > 0,
           f"{scan_count} scan flops, {kept} synchronizer flops"
           + (f"; plain: {', '.join(unscanned[:5])}" if unscanned else ""))
+
+    # spare groups and revision ties
+    check_spares(design, macros, sites, kit, check)
+    check_revision_ties(design, macros, kit, check)
 
     # chains, traced from each scan input through buffers, inverters and scan flops
     if design["connections"]:

@@ -27,6 +27,7 @@ export PUM_UTILIZATION = 52
 export PUM_UTILIZATION_MAX = 54
 export PUM_CORE_MARGIN = 0.54
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/revision_ties.tcl
 export PINS_ON_HORIZONTAL_EDGES = M5
 export PINS_ON_VERTICAL_EDGES = M4
 
@@ -48,7 +49,11 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 
-# scan stitching and placement repair
+# spare cells, scan stitching and placement repair
+# roles, cells and counts of each spare group
+export SPARE_CELLS = inv:INVx1_ASAP7_75t_L:2 nand2:NAND2x1_ASAP7_75t_L:2 nor2:NOR2x1_ASAP7_75t_L:2 \
+  aoi22:AOI22x1_ASAP7_75t_L:1 xor2:XOR2x1_ASAP7_75t_L:1 buf:BUFx2_ASAP7_75t_L:1 delay:HB1xp67_ASAP7_75t_L:1 \
+  flop:SDFHx1_ASAP7_75t_L:1 tiehi:TIEHIx1_ASAP7_75t_L:1 tielo:TIELOx1_ASAP7_75t_L:1
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L A Y
 # Links kept inside their clock group cut the scan-link hold buffers from 346 to 18, for

@@ -21,6 +21,7 @@ export PUM_UTILIZATION = 52
 export PUM_UTILIZATION_MAX = 54
 export PUM_CORE_MARGIN = 3.78
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/revision_ties.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks_sg13g2.tcl
 export PINS_ON_HORIZONTAL_EDGES = Metal2
 export PINS_ON_VERTICAL_EDGES = Metal3
@@ -42,7 +43,12 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 
-# scan stitching and placement repair
+# spare cells, scan stitching and placement repair
+# Roles, cells and counts of each spare group. The two antenna diodes are there for a
+# metal-only change, whose new nets cannot climb above the held layers to a jumper.
+export SPARE_CELLS = inv:sg13g2_inv_1:2 nand2:sg13g2_nand2_1:2 nor2:sg13g2_nor2_1:2 aoi22:sg13g2_a22oi_1:1 \
+  xor2:sg13g2_xor2_1:1 buf:sg13g2_buf_2:1 delay:sg13g2_dlygate4sd3_1:1 flop:sg13g2_sdfrbp_1:1 \
+  tiehi:sg13g2_tiehi:1 tielo:sg13g2_tielo:1 antenna:sg13g2_antennanp:2
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_PORT_BUFFER = sg13g2_buf_2 A X
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
