@@ -17,7 +17,14 @@ ADDRESS_EVENT_COUNT = 0x004
 ADDRESS_SATURATION_COUNT = 0x008
 ADDRESS_FRAME_ERRORS = 0x00C
 ADDRESS_PHI_MASK = 0x010
+ADDRESS_REVISION = 0x014
 ADDRESS_AREA_WEIGHT = 0x100
+
+# REVISION: build, major release, minor release, metal revision
+BUILDS = (1, 2, 3)
+RELEASE_MAJOR = 1
+RELEASE_MINOR = 4
+METAL_REVISION = 0
 
 PHI_BINS_LEGAL = (32, 16)
 
@@ -133,8 +140,16 @@ def network_median(towers, phi_bins=32):
 
 # register file
 
+def revision(build):
+    """REVISION of a build: 1 is ASAP7 at 1.0 GHz, 2 the ASAP7 1.1 GHz grade, 3 IHP SG13G2."""
+    if build not in BUILDS:
+        raise ValueError(f"the build must be one of {BUILDS}, not {build}")
+    return build << 24 | RELEASE_MAJOR << 16 | RELEASE_MINOR << 8 | METAL_REVISION
+
+
 class Registers:
-    def __init__(self):
+    def __init__(self, build):
+        self.revision = revision(build)
         self.reset()
 
     def reset(self):
@@ -162,6 +177,7 @@ class Registers:
             ADDRESS_SATURATION_COUNT: self.saturation_count,
             ADDRESS_FRAME_ERRORS: self.frame_errors,
             ADDRESS_PHI_MASK: self.phi_mask,
+            ADDRESS_REVISION: self.revision,
         }
         if address in values:
             return values[address], False
@@ -221,11 +237,11 @@ class PumStream:
     framer works at edge 1 of a beat and the counters add the beat at edge 2.
     """
 
-    def __init__(self, phi_bins=32):
+    def __init__(self, phi_bins=32, *, build):
         if phi_bins not in PHI_BINS_LEGAL:
             raise ValueError(f"PHI_BINS must be 32 or 16, not {phi_bins}")
         self.phi_bins = phi_bins
-        self.registers = Registers()
+        self.registers = Registers(build)
         self._clear()
 
     def _clear(self):

@@ -8,6 +8,9 @@ from pum_model import LATENCY, SATURATED, PumStream
 
 IDLE = (False, False, False, None)
 
+# a build for the tests that do not read REVISION
+BUILD = 1
+
 
 def flat(value):
     return [value] * model.TOWERS
@@ -138,7 +141,7 @@ def test_network_levels(phi_bins, half_sorter_levels, total_levels):
 
 def test_illegal_phi_bins():
     with pytest.raises(ValueError):
-        PumStream(24)
+        PumStream(24, build=BUILD)
     with pytest.raises(ValueError):
         model.median(flat(0), 8)
 
@@ -147,7 +150,7 @@ def test_illegal_phi_bins():
 
 @pytest.mark.parametrize("phi_bins", model.PHI_BINS_LEGAL)
 def test_latency_is_14_beat_to_beat(phi_bins):
-    stream = PumStream(phi_bins)
+    stream = PumStream(phi_bins, build=BUILD)
     seen = [stream.step(*(beat(flat(7), True, True) if n == 0 else IDLE)) for n in range(30)]
     assert [n for n, out in enumerate(seen) if out.valid] == [14]
     assert seen[14].first and seen[14].last
@@ -155,7 +158,7 @@ def test_latency_is_14_beat_to_beat(phi_bins):
 
 @pytest.mark.parametrize("phi_bins", model.PHI_BINS_LEGAL)
 def test_sustained_events_one_ring_per_cycle(phi_bins):
-    stream = PumStream(phi_bins)
+    stream = PumStream(phi_bins, build=BUILD)
     beats = [beat(ramp(e), ring == 0, ring == 39) for e in range(5) for ring in range(40)]
     outputs = drive(stream, beats)
     assert all(out.valid for out in outputs)
@@ -165,7 +168,7 @@ def test_sustained_events_one_ring_per_cycle(phi_bins):
 
 
 def test_idle_outputs_hold_data_and_drop_flags():
-    stream = PumStream()
+    stream = PumStream(build=BUILD)
     outputs = drive(stream, [beat(ramp(), True, True), IDLE, IDLE])
     assert outputs[0].valid and outputs[0].first and outputs[0].last
     for out in outputs[1:]:
@@ -175,7 +178,7 @@ def test_idle_outputs_hold_data_and_drop_flags():
 
 
 def test_outputs_unknown_after_reset():
-    stream = PumStream()
+    stream = PumStream(build=BUILD)
     out = stream.step()
     assert not out.valid and out.density is None and out.towers is None
 
@@ -187,7 +190,7 @@ def medians_of(rings):
 
 
 def test_linked_event_smooths_with_neighbors_and_weights_by_index():
-    stream = PumStream()
+    stream = PumStream(build=BUILD)
     for entry, weight in enumerate((0x40, 0x80, 0xC0, 0xFF)):
         assert not stream.write(model.ADDRESS_AREA_WEIGHT + 4 * entry, weight)
     rings = [flat(10), flat(30), ramp(), flat(100)]
@@ -202,7 +205,7 @@ def test_linked_event_smooths_with_neighbors_and_weights_by_index():
 
 
 def test_back_to_back_events_are_not_mixed():
-    stream = PumStream()
+    stream = PumStream(build=BUILD)
     beats = [beat(flat(10), True, False), beat(flat(20), False, True),
              beat(flat(300), True, False), beat(flat(400), False, True)]
     outputs = drive(stream, beats)
@@ -213,20 +216,20 @@ def test_back_to_back_events_are_not_mixed():
 # framing cases
 
 def test_single_ring_event():
-    stream = PumStream()
+    stream = PumStream(build=BUILD)
     outputs = drive(stream, [beat(flat(10), True, True)])
     assert outputs[0].density == 80
     assert stream.counters() == (1, 0, 0)
 
 
 def test_short_event_is_not_an_error():
-    stream = PumStream()
+    stream = PumStream(build=BUILD)
     drive(stream, [beat(flat(1), n == 0, n == 4) for n in range(5)])
     assert stream.counters() == (1, 0, 0)
 
 
 def test_gap_inside_open_event():
-    stream = PumStream()
+    stream = PumStream(build=BUILD)
     rings = [flat(10), flat(20), flat(30), flat(40)]
     beats = [beat(rings[0], True), beat(rings[1]), IDLE, beat(rings[2]), beat(rings[3], last=True)]
     outputs = drive(stream, beats)
@@ -237,14 +240,14 @@ def test_gap_inside_open_event():
 
 
 def test_first_ring_inside_open_event_after_gap():
-    stream = PumStream()
+    stream = PumStream(build=BUILD)
     drive(stream, [beat(flat(1), True), beat(flat(1)), IDLE, beat(flat(1), True), beat(flat(1), last=True)])
     assert stream.counters() == (2, 0, 1)
     assert stream.previous_index == 1
 
 
 def test_first_ring_directly_after_last_low():
-    stream = PumStream()
+    stream = PumStream(build=BUILD)
     beats = [beat(flat(10), True), beat(flat(20)), beat(flat(300), True), beat(flat(400), last=True)]
     outputs = drive(stream, beats)
     assert outputs[1].density == 20 + 3 * 40
@@ -253,7 +256,7 @@ def test_first_ring_directly_after_last_low():
 
 
 def test_stray_beat_after_closed_event():
-    stream = PumStream()
+    stream = PumStream(build=BUILD)
     beats = [beat(flat(10), True), beat(flat(10), last=True), beat(flat(50))]
     outputs = drive(stream, beats)
     assert outputs[1].density == 80
@@ -263,7 +266,7 @@ def test_stray_beat_after_closed_event():
 
 
 def test_stray_run_after_short_event_counts_its_first_beat():
-    stream = PumStream()
+    stream = PumStream(build=BUILD)
     beats = [beat(flat(10), True, True), beat(flat(20)), beat(flat(30)), IDLE, beat(flat(40))]
     outputs = drive(stream, beats)
     assert outputs[1].density == 40 * 3 + 60
@@ -274,7 +277,7 @@ def test_stray_run_after_short_event_counts_its_first_beat():
 
 
 def test_event_longer_than_ring_count():
-    stream = PumStream()
+    stream = PumStream(build=BUILD)
     weights = list(range(1, 41))
     for entry, weight in enumerate(weights):
         stream.write(model.ADDRESS_AREA_WEIGHT + 4 * entry, weight)
@@ -287,21 +290,21 @@ def test_event_longer_than_ring_count():
 
 
 def test_stray_past_ring_count_counts_once():
-    stream = PumStream()
+    stream = PumStream(build=BUILD)
     beats = [beat(flat(1), n == 0, n == 39) for n in range(40)] + [beat(flat(1))]
     drive(stream, beats)
     assert stream.counters() == (1, 0, 1)
 
 
 def test_stray_run_past_ring_count_counts_every_beat():
-    stream = PumStream()
+    stream = PumStream(build=BUILD)
     beats = [beat(flat(1), n == 0, n == 39) for n in range(40)] + [beat(flat(1)), beat(flat(1))]
     drive(stream, beats)
     assert stream.counters() == (1, 0, 2)
 
 
 def test_beats_dropped_until_first_ring_after_reset():
-    stream = PumStream()
+    stream = PumStream(build=BUILD)
     beats = [beat(flat(SATURATED)), beat(flat(SATURATED), last=True), IDLE,
              beat(flat(SATURATED), True), beat(flat(1), last=True)]
     outputs = drive(stream, beats)
@@ -311,7 +314,7 @@ def test_beats_dropped_until_first_ring_after_reset():
 
 
 def test_beats_during_reset_are_dropped_silently():
-    stream = PumStream()
+    stream = PumStream(build=BUILD)
     for _ in range(3):
         stream.step(*beat(flat(SATURATED)), reset=True)
     stream.step(*beat(flat(2), True, True))
@@ -321,7 +324,7 @@ def test_beats_during_reset_are_dropped_silently():
 
 
 def test_reset_flushes_rings_in_flight():
-    stream = PumStream()
+    stream = PumStream(build=BUILD)
     seen = []
     for n in range(40):
         if n == 20:
@@ -336,7 +339,7 @@ def test_reset_flushes_rings_in_flight():
 
 
 def test_reset_restores_registers_and_counters():
-    stream = PumStream()
+    stream = PumStream(build=BUILD)
     stream.write(model.ADDRESS_RING_COUNT, 5)
     stream.write(model.ADDRESS_AREA_WEIGHT + 4 * 7, 0x11)
     drive(stream, [beat(flat(SATURATED), True, True)])
@@ -347,7 +350,7 @@ def test_reset_restores_registers_and_counters():
 
 
 def test_ring_count_lowered_during_event():
-    stream = PumStream()
+    stream = PumStream(build=BUILD)
     for n in range(10):
         stream.step(*beat(flat(1), n == 0))
     assert stream.write(model.ADDRESS_RING_COUNT, 8) is False
@@ -360,7 +363,7 @@ def test_ring_count_lowered_during_event():
 
 
 def test_ring_count_raised_during_event():
-    stream = PumStream()
+    stream = PumStream(build=BUILD)
     stream.write(model.ADDRESS_RING_COUNT, 4)
     for n in range(3):
         stream.step(*beat(flat(1), n == 0))
@@ -373,7 +376,7 @@ def test_ring_count_raised_during_event():
 
 
 def test_ring_count_one():
-    stream = PumStream()
+    stream = PumStream(build=BUILD)
     stream.write(model.ADDRESS_RING_COUNT, 1)
     drive(stream, [beat(flat(1), True), beat(flat(1)), beat(flat(1), last=True)])
     assert stream.previous_index == 0
@@ -381,7 +384,7 @@ def test_ring_count_one():
 
 
 def test_weight_is_read_at_edge_9():
-    stream = PumStream()
+    stream = PumStream(build=BUILD)
     seen = []
     for n in range(20):
         if n == 10:
@@ -392,7 +395,7 @@ def test_weight_is_read_at_edge_9():
 
 
 def test_counters_add_a_beat_at_edge_2_and_wrap():
-    stream = PumStream()
+    stream = PumStream(build=BUILD)
     stream.registers.saturation_count = model.WORD_MASK
     stream.registers.event_count = model.WORD_MASK
     stream.registers.frame_errors = model.WORD_MASK
@@ -408,7 +411,7 @@ def test_counters_add_a_beat_at_edge_2_and_wrap():
 # registers
 
 def test_register_reset_values():
-    registers = model.Registers()
+    registers = model.Registers(BUILD)
     assert registers.read(0x000) == (40, False)
     for address in (0x004, 0x008, 0x00C):
         assert registers.read(address) == (0, False)
@@ -418,28 +421,28 @@ def test_register_reset_values():
 
 @pytest.mark.parametrize("value, error", [(0, True), (1, False), (40, False), (41, True), (0x10001, True)])
 def test_ring_count_write_range(value, error):
-    registers = model.Registers()
+    registers = model.Registers(BUILD)
     assert registers.write(0x000, value) is error
     assert registers.read(0x000) == (40 if error else value, False)
 
 
 def test_weight_write_keeps_bits_7_to_0():
-    registers = model.Registers()
+    registers = model.Registers(BUILD)
     assert registers.write(0x100 + 4 * 39, 0xFFFFFF5A) is False
     assert registers.read(0x100 + 4 * 39) == (0x5A, False)
 
 
 @pytest.mark.parametrize("address", [0x004, 0x008, 0x00C])
 def test_write_to_read_only_register_errs(address):
-    registers = model.Registers()
+    registers = model.Registers(BUILD)
     registers.event_count = registers.saturation_count = registers.frame_errors = 9
     assert registers.write(address, 0) is True
     assert registers.read(address) == (9, False)
 
 
-@pytest.mark.parametrize("address", [0x001, 0x002, 0x011, 0x014, 0x0FC, 0x101, 0x1A0, 0x200, 0xFFC])
+@pytest.mark.parametrize("address", [0x001, 0x002, 0x011, 0x015, 0x018, 0x0FC, 0x101, 0x1A0, 0x200, 0xFFC])
 def test_other_addresses_err(address):
-    registers = model.Registers()
+    registers = model.Registers(BUILD)
     assert registers.read(address) == (0, True)
     assert registers.write(address, 3) is True
     assert registers.read(0x000) == (40, False)
@@ -447,8 +450,51 @@ def test_other_addresses_err(address):
     assert all(w == 0x80 for w in registers.weights)
 
 
+# revision
+
+@pytest.mark.parametrize("build, value", [(1, 0x01010400), (2, 0x02010400), (3, 0x03010400)])
+def test_revision_reads_the_build(build, value):
+    assert model.revision(build) == value
+    assert model.Registers(build).read(model.ADDRESS_REVISION) == (value, False)
+    stream = PumStream(build=build)
+    assert stream.read(model.ADDRESS_REVISION) == (value, False)
+    stream.step(reset=True)
+    assert stream.read(model.ADDRESS_REVISION) == (value, False)
+
+
+@pytest.mark.parametrize("build", model.BUILDS)
+def test_revision_write_errs_and_changes_nothing(build):
+    registers = model.Registers(build)
+    before = registers.read(model.ADDRESS_REVISION)
+    for value in (0, model.WORD_MASK, ~model.revision(build) & model.WORD_MASK, 0x01010401):
+        assert registers.write(model.ADDRESS_REVISION, value) is True
+        assert registers.read(model.ADDRESS_REVISION) == before
+    assert registers.read(0x000) == (40, False)
+    assert registers.read(model.ADDRESS_PHI_MASK) == (0, False)
+    assert all(w == 0x80 for w in registers.weights)
+    assert (registers.event_count, registers.saturation_count, registers.frame_errors) == (0, 0, 0)
+
+
+def test_build_has_no_default():
+    with pytest.raises(TypeError):
+        model.Registers()
+    with pytest.raises(TypeError):
+        PumStream()
+    with pytest.raises(TypeError):
+        PumStream(32)
+    for build in (0, 4, None):
+        with pytest.raises(ValueError):
+            model.Registers(build)
+
+
+def test_vector_files_are_those_of_every_build():
+    files = make_cases.build_cases(make_cases.BUILD)
+    for build in model.BUILDS:
+        assert make_cases.build_cases(build) == files
+
+
 def test_phi_mask_takes_every_value():
-    registers = model.Registers()
+    registers = model.Registers(BUILD)
     assert registers.read(model.ADDRESS_PHI_MASK) == (0, False)
     for value in (1, 0x80000000, 0xAAAAAAAA, model.WORD_MASK, 0x5A5A5A5A, 0):
         assert registers.write(model.ADDRESS_PHI_MASK, value) is False
@@ -506,7 +552,7 @@ def test_mask_zero_gives_the_release_vectors(phi_bins):
 
 
 def test_masked_saturated_towers_leave_the_ranking_and_the_count():
-    stream = PumStream()
+    stream = PumStream(build=BUILD)
     assert stream.write(model.ADDRESS_PHI_MASK, 0x000000FF) is False
     towers = [SATURATED] * 20 + [40] * 12
     assert model.median(towers) == 1022
@@ -521,7 +567,7 @@ def test_masked_saturated_towers_leave_the_ranking_and_the_count():
 
 
 def test_masked_tower_is_never_511_at_the_output():
-    stream = PumStream()
+    stream = PumStream(build=BUILD)
     stream.write(model.ADDRESS_PHI_MASK, 0x55555555)
     stream.write(model.ADDRESS_AREA_WEIGHT, 0xFF)
     rings = [flat(SATURATED), [SATURATED, 7] * 16, [0, SATURATED] * 16]
@@ -536,7 +582,7 @@ def test_masked_tower_is_never_511_at_the_output():
 
 @pytest.mark.parametrize("phi_bins", model.PHI_BINS_LEGAL)
 def test_all_columns_masked(phi_bins):
-    stream = PumStream(phi_bins)
+    stream = PumStream(phi_bins, build=BUILD)
     stream.write(model.ADDRESS_PHI_MASK, model.WORD_MASK)
     stream.write(model.ADDRESS_AREA_WEIGHT + 4, 0xFF)
     rings = [flat(SATURATED), ramp(), flat(300)] + [ramp(n) for n in range(5)]
@@ -561,7 +607,7 @@ def test_16_bins_count_a_masked_tower_as_0_in_its_pair():
     assert model.median(saturated, 16) == 1022
     assert model.median(model.mask_towers(saturated, 0x0002AAAA), 16) == 511
 
-    stream = PumStream(16)
+    stream = PumStream(16, build=BUILD)
     stream.write(model.ADDRESS_PHI_MASK, 0xAAAAAAAA)
     outputs = drive(stream, [beat(towers, True, True)])
     assert outputs[0].density == 4 * 107
@@ -571,7 +617,7 @@ def test_16_bins_count_a_masked_tower_as_0_in_its_pair():
 
 @pytest.mark.parametrize("phi_bins", model.PHI_BINS_LEGAL)
 def test_mask_changed_between_rings(phi_bins):
-    stream = PumStream(phi_bins)
+    stream = PumStream(phi_bins, build=BUILD)
     rings = [ramp(10 * n) for n in range(6)]
     masks = [0, 0, 0x0000FFFF, 0x0000FFFF, 0xFFFF0000, 0]
     seen = []
@@ -587,7 +633,7 @@ def test_mask_changed_between_rings(phi_bins):
 
 
 def test_mask_written_after_a_ring_is_sampled_does_not_reach_it():
-    stream = PumStream()
+    stream = PumStream(build=BUILD)
     seen = [stream.step(*beat(ramp(50), True, True))]
     stream.write(model.ADDRESS_PHI_MASK, model.WORD_MASK)
     seen += [stream.step() for _ in range(LATENCY)]
@@ -596,7 +642,7 @@ def test_mask_written_after_a_ring_is_sampled_does_not_reach_it():
 
 
 def test_core_reset_clears_the_mask():
-    stream = PumStream()
+    stream = PumStream(build=BUILD)
     stream.write(model.ADDRESS_PHI_MASK, 0x0F0F0F0F)
     stream.step(reset=True)
     assert stream.read(model.ADDRESS_PHI_MASK) == (0, False)

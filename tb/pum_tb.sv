@@ -16,11 +16,15 @@ module pum_tb;
   localparam int SATURATION_COUNT_ADDRESS = 'h008;
   localparam int FRAME_ERRORS_ADDRESS = 'h00C;
   localparam int PHI_MASK_ADDRESS = 'h010;
+  localparam int REVISION_ADDRESS = 'h014;
   localparam int AREA_WEIGHT_ADDRESS = 'h100;
   localparam int RING_COUNT_RESET = 40;
   localparam int AREA_WEIGHT_RESET = 'h80;
   localparam int PHI_MASK_RESET = 0;
   localparam int ALL_REGISTERS = -1;
+
+  // REVISION: build from the level's design description, release 1.4, metal revision 0
+  localparam bit [31:0] REVISION = {8'(`PUM_BUILD), 8'd1, 8'd4, 8'd0};
 
   localparam longint FOREVER_PS = 64'h3FFF_FFFF_FFFF_FFFF;
 
@@ -1953,7 +1957,8 @@ module pum_tb;
       return 1'b0;
     if (address == RING_COUNT_ADDRESS)
       return write && (data < 1 || data > RING_MAX);
-    if (address == EVENT_COUNT_ADDRESS || address == SATURATION_COUNT_ADDRESS || address == FRAME_ERRORS_ADDRESS)
+    if (address == EVENT_COUNT_ADDRESS || address == SATURATION_COUNT_ADDRESS || address == FRAME_ERRORS_ADDRESS
+        || address == REVISION_ADDRESS)
       return write;
     if (address >= AREA_WEIGHT_ADDRESS && address < AREA_WEIGHT_ADDRESS + 4 * RING_MAX)
       return 1'b0;
@@ -2140,6 +2145,12 @@ module pum_tb;
     longint     high;
     bit         found;
     int         which;
+
+    if (t.address == REVISION_ADDRESS) begin
+      if (t.rdata !== REVISION)
+        report_error($sformatf("read of REVISION returned 0x%08h, expected 0x%08h", t.rdata, REVISION));
+      return;
+    end
 
     if (t.address == EVENT_COUNT_ADDRESS || t.address == SATURATION_COUNT_ADDRESS || t.address == FRAME_ERRORS_ADDRESS) begin
       which = (t.address == EVENT_COUNT_ADDRESS) ? 0 : (t.address == SATURATION_COUNT_ADDRESS) ? 1 : 2;
@@ -2653,6 +2664,14 @@ module pum_tb;
     write_register(SATURATION_COUNT_ADDRESS, 'hFFFF_FFFF);
     write_register(FRAME_ERRORS_ADDRESS, 'h5555_5555);
     read_counters();
+
+    // revision reads its constant and refuses writes
+    read_register(REVISION_ADDRESS);
+    write_register(REVISION_ADDRESS, ~REVISION);
+    read_register(REVISION_ADDRESS);
+    write_register(REVISION_ADDRESS, 'h0000_0000);
+    write_register(REVISION_ADDRESS, 'hFFFF_FFFF);
+    read_register(REVISION_ADDRESS);
 
     // unaligned and unmapped addresses
     addresses = '{'h001, 'h002, 'h003, 'h005, 'h00E, 'h101, 'h102, 'h103, 'h19F, 'h010, 'h014, 'h0FC, 'h0F0,
@@ -3212,7 +3231,7 @@ module pum_tb;
       report_error($sformatf("PHI_MASK %s: %s 0x%08h, expected okay 0x%08h", when, response_name(t.response), t.rdata, value));
   endtask
 
-  // every address but 0x010 keeps the response of release 1.0, and none of them moves the mask
+  // every address but 0x010 and 0x014 keeps the response of release 1.0, and none of them moves the mask
   task automatic check_other_addresses();
     int addresses [$];
 
