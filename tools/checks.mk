@@ -7,30 +7,34 @@ CHECKS_POPPY = poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_TH
 checks_verdict = grep -q -E '^$(2) (PASS|FAIL)' $(1) \
   || { tail -20 $(1); echo "$(2) FAIL: no verdict in $(1)"; exit 1; }
 
+# defines and clock periods of a build's RTL runs, from its design description as sign-off reads it
+checks_defines = $(addprefix +define+,$(or $(call design_defines,$(1)),$(error designs/pum_$(1).json gives no defines)))
+design_period_ns = $(or $(shell python3 -c 'import json, sys; print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == sys.argv[2]))' designs/pum_$(1).json $(2)),\
+  $(error designs/pum_$(1).json gives no period for $(2)))
+
 .PHONY: xcheck xcheck-fault $(addprefix scan-sim-,$(BUILDS)) $(addprefix scan-sim-fault-,$(BUILDS)) \
   gating-check gating-check-fault cut-check-fault
 
 # four-state reset check
-# The RTL runs from x at the clocks of each build, busy and idle, with both resets at their
-# minimum lengths.
+# The RTL of each build runs from x at that build's clocks, busy and idle, with both resets at
+# their minimum lengths.
 XCHECK_SEED ?= 1
-XCHECK_CLOCKS := 1.0/5.0 6.024/20.0 0.9/5.0
+XCHECK_BUILDS := $(BUILDS)
 XCHECK_TRAFFIC := busy idle
 XCHECK_FAULT := tests/cases/faults/xcheck_valid_reset.patch
 
 define xcheck_runs
 mkdir -p $(2); \
 failed=0; \
-for clocks in $(XCHECK_CLOCKS); do \
-  for traffic in $(XCHECK_TRAFFIC); do \
-    log=$(2)/$${traffic}_clk$${clocks%/*}.log; \
-    $(CHECKS_POPPY) -f $(1) $(or $(3),tb)/pum_reset_x_tb.sv --top pum_reset_x_tb --seed $(XCHECK_SEED) \
-      +clk_ns=$${clocks%/*} +pclk_ns=$${clocks#*/} +traffic=$$traffic > $$log 2>&1 || failed=1; \
+$(foreach build,$(XCHECK_BUILDS),for traffic in $(XCHECK_TRAFFIC); do \
+    log=$(2)/$${traffic}_clk$(call design_period_ns,$(build),clk).log; \
+    $(CHECKS_POPPY) $(call checks_defines,$(build)) -f $(1) $(or $(3),tb)/pum_reset_x_tb.sv --top pum_reset_x_tb \
+      --seed $(XCHECK_SEED) +clk_ns=$(call design_period_ns,$(build),clk) +pclk_ns=$(call design_period_ns,$(build),pclk) \
+      +traffic=$$traffic > $$log 2>&1 || failed=1; \
     awk '/^ERROR/ && ++errors > 3 { next } /^(ERROR|xcheck)/' $$log; \
     grep -q '^xcheck PASS' $$log || failed=1; \
     $(call checks_verdict,$$log,xcheck) || failed=1; \
-  done; \
-done; \
+  done; ) \
 test $$failed -eq 0
 endef
 
@@ -49,11 +53,11 @@ xcheck-fault:
 	@echo "xcheck-fault PASS: xcheck failed on $(XCHECK_FAULT)"
 
 # clock gating at every gated register: the bench's run clock_gating with the register
-# checks of tb/pum_gating_checks.sv bound in, at the clocks of each build, and the runs that
-# write and read every register, step the saturation counter by more than one and take the
-# reset bypass, with the same checks (the bench judges each gate's three kinds of edge in
-# clock_gating alone)
-GATING_CLOCKS := 1.0/5.0 6.024/20.0 0.9/5.0
+# checks of tb/pum_gating_checks.sv bound in, on the RTL of each build at its clocks, and the
+# runs that write and read every register, step the saturation counter by more than one and
+# take the reset bypass, with the same checks (the bench judges each gate's three kinds of
+# edge in clock_gating alone)
+GATING_BUILDS := $(BUILDS)
 GATING_TESTS := clock_gating registers:mask_window saturation:mask_saturation test_mode
 GATING_FAULTS := $(addprefix tests/cases/faults/,gating_test_enable.patch gating_access_open.patch \
   gating_access_test_enable.patch gating_saturation_term.patch)
@@ -61,18 +65,17 @@ GATING_FAULTS := $(addprefix tests/cases/faults/,gating_test_enable.patch gating
 define gating_runs
 mkdir -p $(2); \
 failed=0; \
-for clocks in $(GATING_CLOCKS); do \
-  for run in $(GATING_TESTS); do \
-    log=$(2)/$${run%%:*}_clk$${clocks%/*}.log; \
-    then=$$(case $$run in *:*) echo "+then=$${run#*:}";; esac); \
-    $(CHECKS_POPPY) -f $(1) $(addprefix $(or $(3),tb)/,pum_tb_model.sv pum_tb.sv pum_gating_checks.sv) --top pum_tb \
-      --timescale 1ns/1ps --seed 1 +test=$${run%%:*} $$then +period_ns=$${clocks%/*} +pclk_ns=$${clocks#*/} \
+$(foreach build,$(GATING_BUILDS),for run in $(GATING_TESTS); do \
+    log=$(2)/$${run%%:*}_clk$(call design_period_ns,$(build),clk).log; \
+    then=$$(echo $$run | sed -n 's/^[^:]*:/+then=/p'); \
+    $(CHECKS_POPPY) $(call checks_defines,$(build)) -f $(1) $(addprefix $(or $(3),tb)/,pum_tb_model.sv pum_tb.sv pum_gating_checks.sv) \
+      --top pum_tb --timescale 1ns/1ps --seed 1 +test=$${run%%:*} $$then \
+      +period_ns=$(call design_period_ns,$(build),clk) +pclk_ns=$(call design_period_ns,$(build),pclk) \
       > $$log 2>&1 || failed=1; \
     awk '/^ERROR/ && ++errors > 3 { next } /^(ERROR|clock gating|BENCH)/' $$log; \
     grep -q '^BENCH PASS' $$log || failed=1; \
     $(call checks_verdict,$$log,BENCH) || failed=1; \
-  done; \
-done; \
+  done; ) \
 test $$failed -eq 0
 endef
 
@@ -95,25 +98,25 @@ gating-check-fault:
 	@echo "gating-check-fault PASS: the gating check failed on every broken copy"
 
 # reset cuts of mask_resets on copies of the RTL, each broken so that one branch of the cut
-# checks fails, in the bench entry resets then mask_resets at the clocks of each build
+# checks fails, in the bench entry resets then mask_resets on the RTL of the 1.0 GHz and the
+# IHP build at their clocks
 # A copy counts only where the bench fails with the message of its branch, because most
 # broken copies end on other checks first. The unchanged RTL must pass the same runs.
-CUT_CLOCKS := 1.0/5.0 6.024/20.0
+CUT_BUILDS := asap7 sg13g2
 CUT_FAULTS := cut_presetn_ready
 cut_message_cut_presetn_ready := cut by presetn in cycle [0-9]+: okay, [^,]+, where the interface allows no pready,
 
-cut_run = $(CHECKS_POPPY) -f $(1) tb/pum_tb_model.sv tb/pum_tb.sv --top pum_tb --timescale 1ns/1ps --seed 1 \
-  +test=resets +then=mask_resets +period_ns=$(2) +pclk_ns=$(3) > $(4) 2>&1
+cut_run = $(CHECKS_POPPY) $(call checks_defines,$(2)) -f $(1) tb/pum_tb_model.sv tb/pum_tb.sv --top pum_tb \
+  --timescale 1ns/1ps --seed 1 +test=resets +then=mask_resets \
+  +period_ns=$(call design_period_ns,$(2),clk) +pclk_ns=$(call design_period_ns,$(2),pclk) > $(3) 2>&1
 
 cut-check-fault:
 	@mkdir -p $(CHECKS_DIR)/cut_fault/unchanged
-	@for clocks in $(CUT_CLOCKS); do \
-	  log=$(CHECKS_DIR)/cut_fault/unchanged/clk$${clocks%/*}.log; \
-	  $(call cut_run,rtl/files.f,$${clocks%/*},$${clocks#*/},$$log) || { tail -20 $$log; \
+	@$(foreach build,$(CUT_BUILDS),log=$(CHECKS_DIR)/cut_fault/unchanged/clk$(call design_period_ns,$(build),clk).log; \
+	  $(call cut_run,rtl/files.f,$(build),$$log) || { tail -20 $$log; \
 	    echo "cut-check-fault FAIL: the simulator failed on the unchanged RTL"; exit 1; }; \
 	  grep -q '^BENCH PASS' $$log || { grep -m 3 '^ERROR' $$log; \
-	    echo "cut-check-fault FAIL: the unchanged RTL failed at clk $${clocks%/*} ns"; exit 1; }; \
-	done
+	    echo "cut-check-fault FAIL: the unchanged RTL failed at clk $(call design_period_ns,$(build),clk) ns"; exit 1; }; )
 	@echo "cut-check-fault: the unchanged RTL passed at every clock"
 	@for fault in $(foreach name,$(CUT_FAULTS),"$(name)|$(cut_message_$(name))"); do \
 	  name=$${fault%%|*}; \
@@ -123,15 +126,13 @@ cut-check-fault:
 	  cp -r rtl $$folder/rtl; \
 	  patch -s -p1 -d $$folder < tests/cases/faults/$$name.patch || exit 1; \
 	  sed "s:^rtl/:$$folder/rtl/:" rtl/files.f > $$folder/files.f; \
-	  for clocks in $(CUT_CLOCKS); do \
-	    log=$$folder/clk$${clocks%/*}.log; \
-	    $(call cut_run,$$folder/files.f,$${clocks%/*},$${clocks#*/},$$log); \
+	  $(foreach build,$(CUT_BUILDS),log=$$folder/clk$(call design_period_ns,$(build),clk).log; \
+	    $(call cut_run,$$folder/files.f,$(build),$$log); \
 	    grep -q '^BENCH FAIL' $$log || { tail -20 $$log; \
-	      echo "cut-check-fault FAIL: the bench did not fail on $$name.patch at clk $${clocks%/*} ns"; exit 1; }; \
+	      echo "cut-check-fault FAIL: the bench did not fail on $$name.patch at clk $(call design_period_ns,$(build),clk) ns"; exit 1; }; \
 	    line=$$(grep -m 1 -E "$${fault#*|}" $$log) || { grep -m 3 '^ERROR' $$log; \
-	      echo "cut-check-fault FAIL: $$name.patch failed at clk $${clocks%/*} ns without the message of its branch"; exit 1; }; \
-	    echo "clk $${clocks%/*} ns: $$line"; \
-	  done; \
+	      echo "cut-check-fault FAIL: $$name.patch failed at clk $(call design_period_ns,$(build),clk) ns without the message of its branch"; exit 1; }; \
+	    echo "clk $(call design_period_ns,$(build),clk) ns: $$line"; ) \
 	  echo "cut-check-fault: the cut checks failed on $$name.patch"; \
 	done
 	@echo "cut-check-fault PASS: the cut checks failed on every broken copy with the message of its branch"
