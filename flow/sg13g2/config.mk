@@ -79,7 +79,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 # (one level of the tree gives 0.13 to 0.22 ns)
 export PORT_CLOCK_LEAD = 0.1
 # The flow's extraction reads the network bus from the west arm to the corner about 0.3 ns
-# more optimistic than sign-off's (0.80 against 0.49 ns on the first layout with spares),
+# more optimistic than sign-off's (about 0.8 against 0.49 ns on the first layout with spares),
 # so at a margin of 0.05 ns the repair never reached it and the setup goal of 0.51 ns was
 # missed. At 0.9 ns it reads +1.20 ns at sign-off for 0.28 mW more.
 export SETUP_SLACK_MARGIN = 0.9
