@@ -15,6 +15,7 @@ include tools/flow.mk
 include tools/checks.mk
 include scripts/checks.mk
 include flow/views.mk
+include flow/metal_eco/eco.mk
 
 FLOW_PLATFORM_asap7 := asap7
 FLOW_PLATFORM_sg13g2 := ihp-sg13g2
