@@ -11,6 +11,7 @@ clk_period_ns = $(or $(shell sed -n -E 's/^export PUM_CLK_PERIOD_NS = ([0-9.]+)$
   $(error flow/$(1)/config.mk sets no PUM_CLK_PERIOD_NS))
 
 include tools/synth.mk
+include flow/metal_eco.mk
 include tools/flow.mk
 include tools/checks.mk
 include scripts/checks.mk

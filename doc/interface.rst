@@ -218,7 +218,35 @@ Up to release 1.3, 0x014 is not in the table. From release 1.4 on, a read of ``R
      - 0x03010400
      - 0x03010401
 
-Each bit of ``REVISION`` is taken from one of a pair of tie cells, so a later metal revision changes bits 7:0 without new base layers. Revision B is the metal-only change of release 1.4, given in the section Event count.
+Each bit of ``REVISION`` is taken from one of a pair of tie cells, so a later metal revision changes bits 7:0 without new base layers. Revision B is the metal-only change of release 1.4, given in the section Event count in revision B.
+
+Event count in revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B, the metal revision 1 of each build, counts complete events in ``EVENT_COUNT`` in place of first-ring beats. An event is counted at the beat of its last ring when every accepted beat of it, from its first ring on, broke no framing rule. A first-ring beat begins a new event clean, even when it breaks the event before it. The framing rules are those of the Almere-PUM specification, section Framing. ``FRAME_ERRORS``, ``SATURATION_COUNT``, the output stream and the latency are the same in both revisions, and revision B returns 1 in bits 7:0 of ``REVISION``.
+
+For a last ring sampled at edge ``n``, the step is formed at edge ``n + 1`` and the counter adds it at edge ``n + 2``, the edges at which revision A counts a first ring. The window of a counter read given in the section Requests that meet holds for both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - ``EVENT_COUNT`` in revision B
+   * - one-ring event
+     - A beat with both flags is a complete event and is counted, also where it breaks an open event.
+   * - first ring inside an open event
+     - The open event is never counted. The first ring counts in ``FRAME_ERRORS`` and begins a new event, which is counted at its last ring if no later beat of it breaks a rule.
+   * - gap inside an open event
+     - The beat after the empty slot breaks a rule, so the event is not counted. A beat with only the last-ring flag after a closed event belongs to no event and counts nothing.
+   * - ring past ``RING_COUNT``
+     - An event of more rings than ``RING_COUNT`` is not counted. An event of exactly ``RING_COUNT`` rings is counted.
+   * - ``RING_COUNT`` changed within an event
+     - Each beat is judged with the value that it reads at edge ``n + 1``, with the window of a ``RING_COUNT`` write. A lower value that a later beat of the event reaches leaves the event uncounted. A higher value lets a beat pass that the old value would have broken.
+   * - beats dropped after a core reset
+     - The event open at the reset is never counted. The beats dropped after the reset belong to no event, so a last-ring flag among them counts nothing. The first first-ring beat accepted after the reset begins a clean event.
+   * - edge of the step
+     - An event is counted at edge ``n + 2`` of its last ring. A counter read includes every event whose last ring was sampled at least 3 ``clk`` edges before ``S``, and no event whose last ring was sampled after ``E``.
 
 Phi-column mask
 ~~~~~~~~~~~~~~~

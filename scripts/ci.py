@@ -10,6 +10,17 @@ for level in LEVELS:
     steps.append((f"{level} lock, design, bench, mutants, coverage",
                   ["signoff", "run", f"signoff/{level}.toml", "--only", "lock,design,bench,mutants,coverage",
                    "--out", f"build/ci/{level}"]))
+
+# revision B: the patched copy, its model and vector files, and its bench on one level
+METAL_ECO_LEVEL = "pum_asap7_metal_eco"
+steps.append(("revision B copy, model tests and vector files", ["make", "--no-print-directory", "metal-eco-model"]))
+steps.append((f"{METAL_ECO_LEVEL} lock, design, bench, mutants, coverage",
+              ["signoff", "run", f"signoff/{METAL_ECO_LEVEL}.toml", "--only", "lock,design,bench,mutants,coverage",
+               "--out", f"build/ci/{METAL_ECO_LEVEL}"]))
+
+# A step whose input could not be made fails without running, as a stale copy could pass it.
+needs = {f"{METAL_ECO_LEVEL} lock, design, bench, mutants, coverage": "revision B copy, model tests and vector files"}
+
 steps.append(("flow through placement, constraints, supplies, floorplan, equivalence",
               ["make", "--no-print-directory", "ci-flow"]))
 for level in LEVELS:
@@ -20,6 +31,10 @@ for level in LEVELS:
 passed = 0
 failed = []
 for name, command in steps:
+    if needs.get(name) in failed:
+        failed.append(name)
+        print(f"ci: FAIL {name}, not run after the failed step {needs[name]}", flush=True)
+        continue
     start = time.time()
     print(f"ci: {name}: {' '.join(command)}", flush=True)
     result = subprocess.run(command)
