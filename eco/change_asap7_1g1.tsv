@@ -1,22 +1,19 @@
 # Revision B on the ASAP7 1.1 GHz layout: the clean-event flag and the event-step register on spare
-# cells. Register outputs are QN only, so the true values are formed by spare inverters.
+# cells. The first-ring, last-ring and framing-error terms are the next values of control.first,
+# control.last and frame_error_step, taken from those flops' D pins. Flops have QN only.
 # gate		type	pins
-valid		inv	A=pin:u_framer.input_valid*/QN
-first		inv	A=pin:u_framer.input_first*/QN
-open_first	nand2	A=pin:u_framer.event_open_q*/QN B=first	# event open, or not a first ring
-valid_open	nand2	A=valid B=open_first
-link_error	nor2	A=net:u_framer._0052_ B=net:u_framer._0032_	# a ring not linked, or past the ring count
-error		nor2	A=valid_open B=link_error	# valid beat that breaks a framing rule
-kept_clean	nor2	A=clean_flop.QN B=error
-clean_n		aoi22	A1=valid A2=first B1=kept_clean B2=kept_clean
+clean_kept	nor2	A=clean_flop.QN B=pin:u_framer.frame_error_step*/D
+clean_n		nor2	A=pin:u_framer.control[8]*/D B=clean_kept
 clean		inv	A=clean_n
 clean_flop	flop	D=clean
-last_valid	nor2	A=pin:u_framer.input_valid*/QN B=pin:u_framer.input_last*/QN
-last_valid_n	inv	A=last_valid
-step		aoi22	A1=clean_n A2=clean_n B1=last_valid_n B2=last_valid_n
+step_n		nand2	A=pin:u_framer.control[7]*/D B=clean
+step		inv	A=step_n
 step_flop	flop	D=step
+step_true	inv	A=step_flop.QN	# the step itself, as _2229_ forms control.first
 
-# The event counter and its clock gate read the complement of control.first, which the step
-# flop's QN replaces. The flag's scan link stays.
-event_step	move	from=pin:u_framer.control[8]*/QN loads=*/*,!*/SI to=step_flop.QN
+# Two counter terms read the complement of control.first, which the step flop's QN replaces.
+# The counter's other terms and its clock gate read control.first through the inverter _2229_,
+# which step_true replaces. The sort network's first flag and the scan link stay.
+event_step	move	from=pin:u_framer.control[8]*/QN loads=remap2985/B,remap3578/C to=step_flop.QN
+event_step_true	move	from=pin:_2229_/Y loads=u_regs._3164_/A2,u_regs._3165_/A,u_regs.u_event_count_clock_gate._02_/B to=step_true
 revision_metal	move	from=pin:u_regs.revision_bit[0].u_tie_pair.*.u_tie_low/L loads=*/* to=pin:u_regs.revision_bit[0].u_tie_pair.*.u_tie_high/H

@@ -80,6 +80,57 @@ class Design:
                 points.extend(element.points)
         return points
 
+    def covered(self, instances, keep_pins, grid=10000):
+        """Signal pins of the given cells whose shapes another net's wiring on the layer above
+        covers for more than half of their area. The router finds no access point on such a
+        pin, and new wiring may not move the held wire."""
+        area = {}
+        overlap = {}
+        buckets = {}
+        for instance in instances:
+            macro = self.lef.macros[self.layout.components[instance]["master"]]
+            for pin, direction in macro["directions"].items():
+                if pin in keep_pins or direction not in ("INPUT", "OUTPUT") or not macro["pins"].get(pin):
+                    continue
+                area[(instance, pin)] = 0
+                overlap[(instance, pin)] = 0
+                for layer, shape in layout.pin_shapes(self.lef, self.layout, instance, pin):
+                    rect = tuple(round(v) for v in shape)
+                    area[(instance, pin)] += (rect[2] - rect[0]) * (rect[3] - rect[1])
+                    above = self.lef.layers[self.lef.index(layer) + 2]
+                    for bx in range(rect[0] // grid, rect[2] // grid + 1):
+                        for by in range(rect[1] // grid, rect[3] // grid + 1):
+                            buckets.setdefault((above, bx, by), []).append((instance, pin, rect))
+        widths = layout.rules(self.layout)
+        for net in self.layout.nets:
+            for element in net.elements:
+                if element.via:
+                    x, y = element.points[0]
+                    shapes = []
+                    for layer in self.via_order[element.via]:
+                        half = round(self.lef.width.get(layer, 0) * self.layout.units) // 2
+                        shapes.append((layer, (x - half, y - half, x + half, y + half)))
+                else:
+                    shapes = [(element.layer, layout.element_rect(element, self.lef, self.layout,
+                                                                  layout.rule_of(net, widths)))]
+                for layer, (x1, y1, x2, y2) in shapes:
+                    seen = set()
+                    for bx in range(x1 // grid, x2 // grid + 1):
+                        for by in range(y1 // grid, y2 // grid + 1):
+                            for instance, pin, rect in buckets.get((layer, bx, by), []):
+                                if (instance, pin, rect) in seen or self.owner.get((instance, pin)) == net.name:
+                                    continue
+                                seen.add((instance, pin, rect))
+                                width = min(x2, rect[2]) - max(x1, rect[0])
+                                height = min(y2, rect[3]) - max(y1, rect[1])
+                                if width > 0 and height > 0:
+                                    overlap[(instance, pin)] += width * height
+        blocked = {}
+        for (instance, pin), covered in overlap.items():
+            if covered * 2 > area[(instance, pin)]:
+                blocked.setdefault(instance, []).append(pin)
+        return blocked
+
     def layers(self, net_name):
         used = set()
         for element in self.layout.net(net_name).elements:
@@ -133,6 +184,9 @@ def main():
     for kind, found in masters.items():
         if len(found) != 1:
             raise SystemExit(f"choose: spares of type {kind} have masters {' '.join(sorted(found))}")
+    blocked = design.covered([name for names in spares.values() for name in names], set(args.keep_pins))
+    for kind in spares:
+        spares[kind] = [name for name in spares[kind] if name not in blocked]
 
     # existing nets of the change, with the layers that they use in the start layout
     existing = {}
@@ -216,6 +270,7 @@ def main():
         results.append((total(chosen), start, chosen))
     cost, start, chosen = min(results, key=lambda result: result[:2])
     report = [f"cost\t{cost / design.layout.units:.1f} um"]
+    report += [f"blocked\t{name}\t{' '.join(sorted(pins))}" for name, pins in sorted(blocked.items())]
     for gate, kind, pins in change.gates:
         report.append(f"spare\t{gate}\t{kind}\t{chosen[gate]}")
 
@@ -223,9 +278,12 @@ def main():
     new_nets = {}
     edits = []
 
-    def output_pin(gate):
+    def output_pins(gate):
         macro = lef.macros[components[chosen[gate]]["master"]]
-        outputs = [pin for pin, direction in macro["directions"].items() if direction == "OUTPUT"]
+        return [pin for pin, direction in macro["directions"].items() if direction == "OUTPUT"]
+
+    def output_pin(gate):
+        outputs = output_pins(gate)
         if len(outputs) != 1:
             raise SystemExit(f"choose: {gate} has outputs {' '.join(outputs)}; name one as {gate}.PIN")
         return outputs[0]
@@ -240,7 +298,7 @@ def main():
         net = design.owner.get((chosen[gate], pin))
         if net and design.direction(chosen[gate], pin) == "OUTPUT":
             return net
-        return new_nets.setdefault((gate, pin), f"eco_{gate}" if pin == output_pin(gate) else f"eco_{gate}_{pin}")
+        return new_nets.setdefault((gate, pin), f"eco_{gate}" if output_pins(gate) == [pin] else f"eco_{gate}_{pin}")
 
     for gate, kind, pins in change.gates:
         instance = chosen[gate]
