@@ -31,6 +31,15 @@ NOTCH_CHANNEL_sg13g2 := 10
 NOTCH_INPUTS := 291
 
 views_dir = $(or $(VIEWS_DIR),build/views/pum_$(1))
+
+# abstracts that the new one must equal byte for byte, beside that of SAME_OUTLINE_BUILD
+VIEWS_SAME_ABSTRACT ?=
+same_abstract = for abstract in $(2); do \
+    test -f $$abstract || { echo "views: $$abstract, which the abstract must equal, is missing"; exit 1; }; \
+    cmp -s $(1) $$abstract || { echo "views: the abstract $(1) differs from $$abstract"; exit 1; }; \
+    echo "views: the abstract $(1) equals $$abstract"; \
+  done
+
 # one pin order for each kit, which the speed grade shares
 PIN_ORDER_KITS := asap7 sg13g2
 views_design = $(abspath $(or $(VIEWS_DEF),$(call flow_results,$(1))/$(VIEWS_STAGE).def))
@@ -90,10 +99,8 @@ $(addprefix views-,$(BUILDS)): views-%: views-lef-% notch-check-%
 	@python3 flow/views/pin_order.py --def $(call views_def,$*) --kit $(KIT_$*) \
 	  --out $(call views_dir,$*)/almere_pum_pins.csv --check doc/pins/pum_$(KIT_$*).csv \
 	  || { echo "views: make pin-order-$(KIT_$*) writes the new order to doc/pins"; exit 1; }
-	@$(if $(SAME_OUTLINE_$*),abstract=build/views/pum_$(SAME_OUTLINE_$*)/almere_pum.lef; \
-	  cmp -s $(call views_dir,$*)/almere_pum.lef $$abstract \
-	    || { echo "views: the abstract of pum_$* differs from $$abstract"; exit 1; }; \
-	  echo "views: the abstract of pum_$* equals $$abstract")
+	@$(call same_abstract,$(call views_dir,$*)/almere_pum.lef,\
+	  $(if $(SAME_OUTLINE_$*),build/views/pum_$(SAME_OUTLINE_$*)/almere_pum.lef) $(VIEWS_SAME_ABSTRACT))
 	@gds=$(basename $(call views_design,$*)).gds; \
 	  if [ -f $$gds ]; then python3 flow/views/gds_copy.py $$gds $(call views_dir,$*)/almere_pum.gds || exit 1; \
 	  elif [ "$(notdir $(basename $(call views_design,$*)))" = 6_final ]; then \
@@ -162,22 +169,62 @@ $(addprefix views-compare-,$(BUILDS)): views-compare-%:
 	  --tolerance $(VIEWS_COMPARE_TOLERANCE) --corners $(call views_corner_names,$*) \
 	  --shift-corners $(call views_corner_names,$*)
 
-# The hand-off set of every build: each build's views as its manifest lists them, the pin
-# orders, and the reference model with its vectors. HANDOFF_VIEWS gives the views' folders in
-# the order of BUILDS. Each set is written a second time first, and must agree.
+# Revision B's views, written by its build's targets from the change's final layout into a
+# folder of their own, with logs apart from revision A's. Its abstract must have the bytes of
+# revision A's, which its build's views write first.
+metal_eco_views = VIEWS_DEF=$(abspath $(call metal_eco_dir,$(1)))/6_final.def \
+  VIEWS_DIR=$(or $(VIEWS_DIR),build/views/pum_$(1)_metal_eco) \
+  VIEWS_WORK=$(abspath build/pum_$(1)_metal_eco/views_flow) \
+  VIEWS_SAME_ABSTRACT=build/views/pum_$(1)/almere_pum.lef
+
+.PHONY: $(foreach step,views views-repeat views-compare,$(addprefix $(step)-,$(REVISION_B_BUILDS)))
+$(addprefix views-,$(REVISION_B_BUILDS)): views-%_metal_eco:
+	@$(MAKE) --no-print-directory views-$* $(call metal_eco_views,$*)
+
+$(addprefix views-repeat-,$(REVISION_B_BUILDS)): views-repeat-%_metal_eco:
+	@$(MAKE) --no-print-directory views-repeat-$* $(call metal_eco_views,$*)
+
+$(addprefix views-compare-,$(REVISION_B_BUILDS)): views-compare-%_metal_eco:
+	@$(MAKE) --no-print-directory views-compare-$* $(call metal_eco_views,$*) \
+	  VIEWS_SIGNOFF=$(or $(VIEWS_SIGNOFF),build/signoff/pum_$*_metal_eco)
+
+# revision B's abstract against a copy of revision A's with one tower input moved 0.036 um east,
+# which must fail
+VIEWS_ABSTRACT_FAULT_PIN := tower_in_data[0]
+.PHONY: views-abstract-fault
+views-abstract-fault:
+	@rm -rf $(CHECKS_DIR)/faults/abstract && mkdir -p $(CHECKS_DIR)/faults/abstract
+	@awk '$$1 == "PIN" { pin = $$2 } pin == "$(VIEWS_ABSTRACT_FAULT_PIN)" && $$1 == "RECT" && !moved { $$2 += 0.036; $$4 += 0.036; moved = 1 } \
+	  { print } END { exit !moved }' build/views/pum_asap7/almere_pum.lef > $(CHECKS_DIR)/faults/abstract/almere_pum.lef \
+	  || { echo "views-abstract-fault FAIL: no pin $(VIEWS_ABSTRACT_FAULT_PIN) in build/views/pum_asap7/almere_pum.lef"; exit 1; }
+	@if ( $(call same_abstract,build/views/pum_asap7_metal_eco/almere_pum.lef,$(CHECKS_DIR)/faults/abstract/almere_pum.lef) ); then \
+	  echo "views-abstract-fault FAIL: the abstracts compared equal with $(VIEWS_ABSTRACT_FAULT_PIN) moved"; exit 1; fi
+	@echo "views-abstract-fault PASS: the abstract differs from a copy with $(VIEWS_ABSTRACT_FAULT_PIN) moved"
+
+# The hand-off set of every build, revision A and revision B: each set's views as its manifest
+# lists them, the pin orders, and each revision's reference model with its vectors, revision
+# B's from the patched copy. HANDOFF_VIEWS gives revision A's folders in the order of BUILDS,
+# and HANDOFF_METAL_ECO_VIEWS revision B's. Each set is written a second time first, and must
+# agree.
 HANDOFF_VIEWS ?= $(foreach kit,$(BUILDS),build/views/pum_$(kit))
+HANDOFF_METAL_ECO_VIEWS ?= $(foreach kit,$(BUILDS),build/views/pum_$(kit)_metal_eco)
 HANDOFF_MANIFEST ?= build/views/handoff_manifest.txt
 HANDOFF_FILES ?= doc/pins/*.csv model/*.py model/README.rst tests/cases/*.hex
+HANDOFF_METAL_ECO_FILES ?= $(addprefix $(METAL_ECO_SOURCE)/,model/*.py model/README.rst tests/cases/*.hex)
+handoff_sets = $(join $(addsuffix :,$(BUILDS) $(REVISION_B_BUILDS)),$(HANDOFF_VIEWS) $(HANDOFF_METAL_ECO_VIEWS))
 .PHONY: handoff-manifest
 handoff-manifest:
 	@test $(words $(HANDOFF_VIEWS)) -eq $(words $(BUILDS)) \
 	  || { echo "handoff: HANDOFF_VIEWS names $(words $(HANDOFF_VIEWS)) folders, not one for each of $(BUILDS)"; exit 1; }
-	@$(foreach index,$(shell seq $(words $(BUILDS))),\
-	  $(MAKE) --no-print-directory views-repeat-$(word $(index),$(BUILDS)) \
-	    VIEWS_DIR=$(word $(index),$(HANDOFF_VIEWS)) || exit 1;)
+	@test $(words $(HANDOFF_METAL_ECO_VIEWS)) -eq $(words $(BUILDS)) \
+	  || { echo "handoff: HANDOFF_METAL_ECO_VIEWS names $(words $(HANDOFF_METAL_ECO_VIEWS)) folders," \
+	    "not one for each of $(BUILDS)"; exit 1; }
+	@$(foreach set,$(handoff_sets),\
+	  $(MAKE) --no-print-directory views-repeat-$(call views_field,$(set),1) VIEWS_DIR=$(call views_field,$(set),2) \
+	    || exit 1;)
 	@mkdir -p $(dir $(HANDOFF_MANIFEST))
-	@for views in $(HANDOFF_VIEWS); do \
+	@for views in $(HANDOFF_VIEWS) $(HANDOFF_METAL_ECO_VIEWS); do \
 	  grep -v ' /' $$views/manifest.txt | sed "s#  #  $$views/#"; \
 	done > $(HANDOFF_MANIFEST)
-	@sha256sum $(HANDOFF_FILES) >> $(HANDOFF_MANIFEST)
+	@sha256sum $(HANDOFF_FILES) $(HANDOFF_METAL_ECO_FILES) >> $(HANDOFF_MANIFEST)
 	@cat $(HANDOFF_MANIFEST)
