@@ -8,9 +8,10 @@ set ::clock_tree_built 1
 read_sdc $::env(PUM_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] routed.tcl]
 
 # Routed stages are extracted, the others estimated from the placement.
-if {[grt::have_routes] && [string match {[56]_*} $::env(REPORT_STAGE)]} {
+if {$::routed} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 } else {
   estimate_parasitics -placement

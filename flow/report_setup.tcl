@@ -7,7 +7,8 @@ set ::clock_tree_built 1
 read_sdc $::env(PUM_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-if {[grt::have_routes] && [string match {[56]_*} $::env(REPORT_STAGE)]} {
+source [file join [file dirname [info script]] routed.tcl]
+if {$::routed} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 } else {
   estimate_parasitics -placement

@@ -105,7 +105,7 @@ def statements(tokens, start):
 
 
 def parse_def(path):
-    tokens = path.read_text().split()
+    tokens = " ".join(line for line in path.read_text().splitlines() if not line.lstrip().startswith("#")).split()
     design = {"rows": [], "pins": {}, "components": {}, "blockages": [], "vias": {},
               "special": [], "nets": [], "connections": {}}
     index = 0
@@ -227,6 +227,10 @@ def read_wiring(store, name, tokens, special):
                 while tokens[index] == "+" and tokens[index + 1] in ("SHAPE", "STYLE", "MASK", "TAPER",
                                                                     "TAPERRULE"):
                     index += 3 if tokens[index + 1] != "TAPER" else 2
+                if tokens[index] == "TAPER":
+                    index += 1
+                elif tokens[index] in ("TAPERRULE", "STYLE"):
+                    index += 2
                 last = None
                 while index < len(tokens) and tokens[index] not in ("NEW", "+"):
                     if tokens[index] == "(":
@@ -239,7 +243,7 @@ def read_wiring(store, name, tokens, special):
                         last = (x, y)
                         index = close + 1
                     elif tokens[index] == "RECT":
-                        close = tokens.index(")", tokens.index(")", index) + 1)
+                        close = tokens.index(")", index)
                         values = [int(value) for value in tokens[index + 1:close + 1] if value not in "()"]
                         store.append(("rect", name, layer, 0, (last[0] + values[0], last[1] + values[1],
                                                               last[0] + values[2], last[1] + values[3])))
@@ -680,9 +684,15 @@ def main():
     # the notch
     blocked = {layer for layer, box in design["blockages"]
                if box[0] <= notch[0] and box[1] <= notch[1] and box[2] >= notch[2] and box[3] >= notch[3]}
-    wanted = {name for name, kind, _ in layers if kind in ("ROUTING", "CUT")} | {"PLACEMENT"}
-    check("notch blocked for cells and on every routing and cut layer", wanted <= blocked,
-          "missing: " + " ".join(sorted(wanted - blocked)) if wanted - blocked else f"{len(wanted)} blockages")
+    # A routed layout's DEF keeps the placement blockage alone, so there the notch's wiring is
+    # judged below in place of its routing blockages.
+    if design["nets"]:
+        check("notch blocked for cells (routed layout: wiring judged below)", "PLACEMENT" in blocked,
+              "placement blockage" if "PLACEMENT" in blocked else "missing: PLACEMENT")
+    else:
+        wanted = {name for name, kind, _ in layers if kind in ("ROUTING", "CUT")} | {"PLACEMENT"}
+        check("notch blocked for cells and on every routing and cut layer", wanted <= blocked,
+              "missing: " + " ".join(sorted(wanted - blocked)) if wanted - blocked else f"{len(wanted)} blockages")
 
     placed_in_notch = []
     macro_cells = []
