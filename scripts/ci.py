@@ -12,14 +12,16 @@ for level in LEVELS:
                    "--out", f"build/ci/{level}"]))
 
 # revision B: the patched copy, its model and vector files, and its bench on one level
+# Its mutants and coverage run in the sign-off of the revision B levels, which keeps CI within
+# 20 minutes.
 METAL_ECO_LEVEL = "pum_asap7_metal_eco"
 steps.append(("revision B copy, model tests and vector files", ["make", "--no-print-directory", "metal-eco-model"]))
-steps.append((f"{METAL_ECO_LEVEL} lock, design, bench, mutants, coverage",
-              ["signoff", "run", f"signoff/{METAL_ECO_LEVEL}.toml", "--only", "lock,design,bench,mutants,coverage",
+steps.append((f"{METAL_ECO_LEVEL} lock, design, bench",
+              ["signoff", "run", f"signoff/{METAL_ECO_LEVEL}.toml", "--only", "lock,design,bench",
                "--out", f"build/ci/{METAL_ECO_LEVEL}"]))
 
 # A step whose input could not be made fails without running, as a stale copy could pass it.
-needs = {f"{METAL_ECO_LEVEL} lock, design, bench, mutants, coverage": "revision B copy, model tests and vector files"}
+needs = {f"{METAL_ECO_LEVEL} lock, design, bench": "revision B copy, model tests and vector files"}
 
 steps.append(("flow through placement, constraints, supplies, floorplan, equivalence",
               ["make", "--no-print-directory", "ci-flow"]))

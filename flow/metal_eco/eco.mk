@@ -141,13 +141,18 @@ metal_eco_paths = rm -f $(6); \
     REPORT_FILE=$(CURDIR)/$(6) > /dev/null; \
   test -s $(6) || { echo "metal-eco-paths: no report of $(2) at $(3)"; exit 1; }
 
+# With METAL_ECO_PATHS_SIGNOFF=1 the parasitics come from the levels' whole sign-off runs in
+# build/signoff instead.
+metal_eco_paths_before = $(if $(METAL_ECO_PATHS_SIGNOFF),build/signoff/pum_$(1),build/so_$(1)_metal_eco_before)
+metal_eco_paths_after = $(if $(METAL_ECO_PATHS_SIGNOFF),build/signoff/pum_$(1)_metal_eco,build/so_$(1)_metal_eco_slack)
+
 $(addprefix metal-eco-paths-,$(METAL_ECO_BUILDS)): metal-eco-paths-%:
 	@for corner in slow fast; do \
 	  spef=$$(test $$corner = slow && echo $(METAL_ECO_SPEF_slow_$(KIT_$*)) || echo $(METAL_ECO_SPEF_fast_$(KIT_$*))); \
 	  before=$(call metal_eco_start,$*)/6_final.odb; \
 	  after=$(call metal_eco_dir,$*)/6_final.odb; \
-	  $(call metal_eco_paths,$*,before,$$corner,$$before,build/so_$*_metal_eco_before/parasitics/$$spef.spef,$(call metal_eco_dir,$*)/paths_before_$$corner.txt) && \
-	  $(call metal_eco_paths,$*,after,$$corner,$$after,build/so_$*_metal_eco_slack/parasitics/$$spef.spef,$(call metal_eco_dir,$*)/paths_after_$$corner.txt) || exit 1; \
+	  $(call metal_eco_paths,$*,before,$$corner,$$before,$(call metal_eco_paths_before,$*)/parasitics/$$spef.spef,$(call metal_eco_dir,$*)/paths_before_$$corner.txt) && \
+	  $(call metal_eco_paths,$*,after,$$corner,$$after,$(call metal_eco_paths_after,$*)/parasitics/$$spef.spef,$(call metal_eco_dir,$*)/paths_after_$$corner.txt) || exit 1; \
 	  for when in before after; do \
 	    echo "== $$when $$corner"; \
 	    grep -A10 '^== ' $(call metal_eco_dir,$*)/paths_$${when}_$$corner.txt | grep -E '^== |(MET|VIOLATED)' | head -12; \
