@@ -3,36 +3,53 @@ pum_asap7,bench_cycles_per_ring,1
 pum_asap7,bench_latency_cycles,14
 pum_asap7,bench_sustained_from_ns,2870.5
 pum_asap7,bench_sustained_to_ns,5002.5
-pum_asap7,cell_area_um2,3898.46
+pum_asap7,cell_area_um2,3974.04
 pum_asap7,core_area_um2,9553.11
 pum_asap7,die_area_um2,9765.39
-pum_asap7,excepted_endpoints,1512
+pum_asap7,excepted_endpoints,1510
 pum_asap7,exceptions,18
-pum_asap7,hold_slack_ns,0.010075
+pum_asap7,hold_slack_ns,0.009473
 pum_asap7,max_delays_ns,16
 pum_asap7,period_ns,1
-pum_asap7,power_mw,11.6216
-pum_asap7,setup_slack_ns,0.075881
-pum_asap7,synth_cells,22298
-pum_asap7,timed_endpoints,26860
-pum_asap7,wire_length_um,122652
+pum_asap7,power_mw,11.7054
+pum_asap7,setup_slack_ns,0.072651
+pum_asap7,synth_cells,22336
+pum_asap7,timed_endpoints,26939
+pum_asap7,wire_length_um,122142
 pum_asap7_1g1,bench_cycles_per_ring,1
 pum_asap7_1g1,bench_latency_cycles,14
 pum_asap7_1g1,bench_sustained_from_ns,2787.75
 pum_asap7_1g1,bench_sustained_to_ns,4720.95
-pum_asap7_1g1,cell_area_um2,3900
+pum_asap7_1g1,cell_area_um2,3966.28
 pum_asap7_1g1,core_area_um2,9553.11
 pum_asap7_1g1,die_area_um2,9765.39
 pum_asap7_1g1,excepted_endpoints,1510
 pum_asap7_1g1,exceptions,18
-pum_asap7_1g1,hold_slack_ns,0.007127
+pum_asap7_1g1,hold_slack_ns,0.00859
 pum_asap7_1g1,max_delays_ns,15.9
 pum_asap7_1g1,period_ns,0.9
-pum_asap7_1g1,power_mw,12.6041
-pum_asap7_1g1,setup_slack_ns,0.059711
-pum_asap7_1g1,synth_cells,22483
-pum_asap7_1g1,timed_endpoints,26859
-pum_asap7_1g1,wire_length_um,122804
+pum_asap7_1g1,power_mw,12.7574
+pum_asap7_1g1,setup_slack_ns,0.108994
+pum_asap7_1g1,synth_cells,22561
+pum_asap7_1g1,timed_endpoints,26939
+pum_asap7_1g1,wire_length_um,123608
+pum_asap7_1g1_metal_eco,bench_cycles_per_ring,1
+pum_asap7_1g1_metal_eco,bench_latency_cycles,14
+pum_asap7_1g1_metal_eco,bench_sustained_from_ns,2787.75
+pum_asap7_1g1_metal_eco,bench_sustained_to_ns,4720.95
+pum_asap7_1g1_metal_eco,cell_area_um2,3966.28
+pum_asap7_1g1_metal_eco,core_area_um2,9553.11
+pum_asap7_1g1_metal_eco,die_area_um2,9765.39
+pum_asap7_1g1_metal_eco,excepted_endpoints,1514
+pum_asap7_1g1_metal_eco,exceptions,18
+pum_asap7_1g1_metal_eco,hold_slack_ns,0.008584
+pum_asap7_1g1_metal_eco,max_delays_ns,15.9
+pum_asap7_1g1_metal_eco,period_ns,0.9
+pum_asap7_1g1_metal_eco,power_mw,12.758
+pum_asap7_1g1_metal_eco,setup_slack_ns,0.108993
+pum_asap7_1g1_metal_eco,synth_cells,22594
+pum_asap7_1g1_metal_eco,timed_endpoints,26943
+pum_asap7_1g1_metal_eco,wire_length_um,123668
 pum_asap7_eco,bench_cycles_per_ring,1
 pum_asap7_eco,bench_latency_cycles,14
 pum_asap7_eco,bench_sustained_from_ns,2870.5
@@ -50,23 +67,40 @@ pum_asap7_eco,setup_slack_ns,0.075686
 pum_asap7_eco,synth_cells,22267
 pum_asap7_eco,timed_endpoints,26851
 pum_asap7_eco,wire_length_um,121660
+pum_asap7_metal_eco,bench_cycles_per_ring,1
+pum_asap7_metal_eco,bench_latency_cycles,14
+pum_asap7_metal_eco,bench_sustained_from_ns,2870.5
+pum_asap7_metal_eco,bench_sustained_to_ns,5002.5
+pum_asap7_metal_eco,cell_area_um2,3974.04
+pum_asap7_metal_eco,core_area_um2,9553.11
+pum_asap7_metal_eco,die_area_um2,9765.39
+pum_asap7_metal_eco,excepted_endpoints,1514
+pum_asap7_metal_eco,exceptions,18
+pum_asap7_metal_eco,hold_slack_ns,0.009473
+pum_asap7_metal_eco,max_delays_ns,16
+pum_asap7_metal_eco,period_ns,1
+pum_asap7_metal_eco,power_mw,11.7059
+pum_asap7_metal_eco,setup_slack_ns,0.072649
+pum_asap7_metal_eco,synth_cells,22382
+pum_asap7_metal_eco,timed_endpoints,26943
+pum_asap7_metal_eco,wire_length_um,122189
 pum_sg13g2,bench_cycles_per_ring,1
 pum_sg13g2,bench_latency_cycles,14
 pum_sg13g2,bench_sustained_from_ns,13569.1
 pum_sg13g2,bench_sustained_to_ns,26177.3
-pum_sg13g2,cell_area_um2,605520
+pum_sg13g2,cell_area_um2,620200
 pum_sg13g2,core_area_um2,1.44476e+06
 pum_sg13g2,die_area_um2,1.46313e+06
 pum_sg13g2,excepted_endpoints,1508
 pum_sg13g2,exceptions,18
-pum_sg13g2,hold_slack_ns,0.064428
+pum_sg13g2,hold_slack_ns,0.053717
 pum_sg13g2,max_delays_ns,66
 pum_sg13g2,period_ns,6
-pum_sg13g2,power_mw,62.7934
-pum_sg13g2,setup_slack_ns,0.604879
-pum_sg13g2,synth_cells,23081
-pum_sg13g2,timed_endpoints,26858
-pum_sg13g2,wire_length_um,1.62912e+06
+pum_sg13g2,power_mw,64.2188
+pum_sg13g2,setup_slack_ns,1.19682
+pum_sg13g2,synth_cells,23177
+pum_sg13g2,timed_endpoints,26938
+pum_sg13g2,wire_length_um,1.60147e+06
 pum_sg13g2_eco,bench_cycles_per_ring,1
 pum_sg13g2_eco,bench_latency_cycles,14
 pum_sg13g2_eco,bench_sustained_from_ns,13569.1
@@ -84,3 +118,20 @@ pum_sg13g2_eco,setup_slack_ns,0.63558
 pum_sg13g2_eco,synth_cells,23465
 pum_sg13g2_eco,timed_endpoints,26850
 pum_sg13g2_eco,wire_length_um,1.61576e+06
+pum_sg13g2_metal_eco,bench_cycles_per_ring,1
+pum_sg13g2_metal_eco,bench_latency_cycles,14
+pum_sg13g2_metal_eco,bench_sustained_from_ns,13569.1
+pum_sg13g2_metal_eco,bench_sustained_to_ns,26177.3
+pum_sg13g2_metal_eco,cell_area_um2,620200
+pum_sg13g2_metal_eco,core_area_um2,1.44476e+06
+pum_sg13g2_metal_eco,die_area_um2,1.46313e+06
+pum_sg13g2_metal_eco,excepted_endpoints,1512
+pum_sg13g2_metal_eco,exceptions,18
+pum_sg13g2_metal_eco,hold_slack_ns,0.053723
+pum_sg13g2_metal_eco,max_delays_ns,66
+pum_sg13g2_metal_eco,period_ns,6
+pum_sg13g2_metal_eco,power_mw,64.2229
+pum_sg13g2_metal_eco,setup_slack_ns,1.19674
+pum_sg13g2_metal_eco,synth_cells,23216
+pum_sg13g2_metal_eco,timed_endpoints,26942
+pum_sg13g2_metal_eco,wire_length_um,1.60265e+06
