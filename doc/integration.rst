@@ -7,6 +7,8 @@ Release 1.2 holds the register ``PHI_MASK`` in its RTL, as release 1.1.1 held it
 
 Release 1.3 adds a second ASAP7 macro, the 1.1 GHz speed grade ``pum_asap7_1g1``, signed off at a 0.9 ns ``clk`` period. It is the same RTL with its own synthesis and layout, and its abstract (``almere_pum.lef``) and pin order have the bytes of the 1.0 GHz macro's, so a chip can place either grade in the same spot and connect it the same way. Its Liberty, SPEF, netlists, GDS and SDC are its own, and its SDC declares ``clk`` at 0.9 ns. The tower port budgets are absolute (0.4 ns in, 0.5 ns out), as for the 1.0 GHz macro. The 1.0 GHz macro and the IHP macro of release 1.3 are those of release 1.2, with the same final DEF files. The figures of this document were measured on release 1.0 unless they are marked otherwise. The release notes list the hand-off sets of the earlier releases.
 
+Release 1.4 rebuilds the three macros with 40 groups of spare cells and a ``REVISION`` register whose bits are set in metal (Almere-PUM specification, section Spare cells and metal revisions), and adds a second revision of each, revision B, made in the metal layers below ``M5`` (ASAP7) and ``Metal4`` (IHP) alone. A chip takes one revision of each macro. Both revisions of a build have the same abstract byte for byte, so the chip's placement and top-level routing do not change between them. Their GDS, netlists, Liberty and SPEF are each revision's own. The chip's software tells the builds and revisions apart by ``REVISION`` (Almere-PUM interface, section Registers). The views' folders are ``build/views/pum_BUILD/`` for revision A and ``build/views/pum_BUILD_metal_eco/`` for revision B, and ``make handoff-manifest`` lists the six sets. The spare cells are placed and powered cells whose outputs are open. They appear in the netlists, the spare flops on the ``clk`` scan chains.
+
 A figure marked (layout of 56b00af) was measured on the routed layouts of the sign-off run recorded at commit 56b00af, or on the views written from them, and changes with the layout. A later commit that leaves the flow's inputs unchanged (the RTL, the constraints and the flow's scripts and settings) rebuilds these layouts byte for byte, with the same final DEF, whose SHA-256 the views' ``manifest.txt`` gives. The command that measures a figure again is given beside it.
 
 Views

@@ -1,7 +1,7 @@
 Almere-PUM specification
 ========================
 
-Almere-PUM estimates the pileup density of each eta ring of calorimeter towers and subtracts it from every tower of the ring. In the Level-1 calorimeter trigger it sits between the link receiver, which delivers one ring of 32 phi towers per beat, and the jet stage, which takes the subtracted towers. One SystemVerilog RTL is hardened twice as a flat block without macros, on ASAP7 at 1.0 GHz and on IHP SG13G2 at 166 MHz. From release 1.3 on, the ASAP7 build has a second speed grade, signed off at 0.9 ns so that it runs at 1.1 GHz, with the outline, pins and pin order of the 1.0 GHz macro. All builds have the same ports, register map and latency.
+Almere-PUM estimates the pileup density of each eta ring of calorimeter towers and subtracts it from every tower of the ring. In the Level-1 calorimeter trigger it sits between the link receiver, which delivers one ring of 32 phi towers per beat, and the jet stage, which takes the subtracted towers. One SystemVerilog RTL is hardened twice as a flat block without macros, on ASAP7 at 1.0 GHz and on IHP SG13G2 at 166 MHz. From release 1.3 on, the ASAP7 build has a second speed grade, signed off at 0.9 ns so that it runs at 1.1 GHz, with the outline, pins and pin order of the 1.0 GHz macro. From release 1.4 on, every layout holds spare cells and a metal-programmable ``REVISION`` register, and each build has a second revision made in metal alone. All builds have the same ports, register map and latency.
 
 Everything seen at the ports and registers is given in the Almere-PUM interface document. This document describes the design behind it.
 
@@ -587,7 +587,7 @@ The multi-bit paths are launched at least two edges before the receiving logic u
 Scan and clock gating
 ---------------------
 
-Every flop is a scan flop except the four flops of the two reset synchronizers. Chains 0 to 7 hold the ``clk`` flops and chain 8 the ``pclk`` flops, so no chain crosses a clock domain and no lockup latch is needed. The flops are swapped to scan flops after the floorplan and stitched by location after the first global placement, so each ``clk`` chain collects the flops of one part of the L. The synthesized netlists of commit 3f5864e hold 6,485 flops to scan, 6,395 on ``clk`` and 90 on ``pclk`` (the bridge and its two synchronizers), so each ``clk`` chain holds 799 or 800 flops and chain 8 holds 90. ``scan_out`` is tied low in the RTL and connected when the chains are stitched.
+Every flop is a scan flop except the four flops of the two reset synchronizers. Chains 0 to 7 hold the ``clk`` flops and chain 8 the ``pclk`` flops, so no chain crosses a clock domain and no lockup latch is needed. The flops are swapped to scan flops after the floorplan and stitched by location after the first global placement, so each ``clk`` chain collects the flops of one part of the L. The synthesized netlists of commit 3f5864e hold 6,485 flops to scan, 6,395 on ``clk`` and 90 on ``pclk`` (the bridge and its two synchronizers), so each ``clk`` chain holds 799 or 800 flops and chain 8 holds 90. ``scan_out`` is tied low in the RTL and connected when the chains are stitched. From release 1.4 on, the 40 spare flops (section Spare cells and metal revisions) join the ``clk`` chains by the same stitching, so the chains hold 6,557 flops, 808 or 809 on each ``clk`` chain and 90 on chain 8, as the floorplan check of the release 1.4 layouts counts them.
 
 In the ``shift`` mode ``scan_en`` and ``test_mode`` are high by case analysis, every clock gate is open through its test enable, and ``test_mode`` bypasses the reset synchronizers.
 
