@@ -245,6 +245,20 @@ $(addprefix picture-spares-,$(BUILDS)): picture-spares-%:
 	  PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_FILE=$(CURDIR)/doc/images/pum_$*_spares.png)
 	@ls -l doc/images/pum_$*_spares.png
 
+# revision B's layout with every spare group marked on one layer and the spares that the
+# change took on the layer drawn above it
+.PHONY: $(addprefix picture-metal-eco-,$(BUILDS))
+$(addprefix picture-metal-eco-,$(BUILDS)): picture-metal-eco-%:
+	@used=$$(awk '$$1 == "spare" { printf "%s%s", sep, $$4; sep = "|" }' $(call metal_eco_dir,$*)/choose.txt); \
+	  test -n "$$used" || { echo "picture-metal-eco-$*: no spare in $(call metal_eco_dir,$*)/choose.txt"; exit 1; }; \
+	  $(call flow_script,$*,flow/picture.tcl,doc/images/pum_$*_metal_eco.png,\
+	  OPENROAD_EXE=$$(command -v openroad) QT_QPA_PLATFORM=offscreen \
+	  PICTURE_DEF=$(CURDIR)/$(call metal_eco_dir,$*)/6_final.def \
+	  "PICTURE_MARKS=$(word 3,$(SPARE_PICTURE_MARKS_$(KIT_$*))) ^spare_ $(word 1,$(SPARE_PICTURE_MARKS_$(KIT_$*))) ^($$used)\$$" \
+	  "PICTURE_LAYERS=$(filter-out ^%,$(SPARE_PICTURE_MARKS_$(KIT_$*)))" \
+	  PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_FILE=$(CURDIR)/doc/images/pum_$*_metal_eco.png)
+	@ls -l doc/images/pum_$*_metal_eco.png
+
 # the routed layout, with the two top signal layers
 $(addprefix picture-routed-,$(BUILDS)): picture-routed-%:
 	@$(call flow_script,$*,flow/picture.tcl,doc/images/pum_$*_routed.png,\
