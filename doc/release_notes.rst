@@ -1,14 +1,154 @@
 Almere-PUM release notes
 ========================
 
-Releases 1.0 to 1.2 of Almere-PUM, with their commits, sign-off runs and figures. The
+Releases 1.0 to 1.3 of Almere-PUM, with their commits, sign-off runs and figures. The
 checkout of each release commit rebuilds that release. Since the bench, its vectors and the
 own-check benches of release 1.2 carry the phi-column mask, the checkouts of releases 1.0 and
 1.1.1 no longer pass the sign-off command's lock check against the files of release 1.2, so
 their sign-off stands in their release records and is not run again. The open-item list of
 release 1.3 no longer allows the row that release 1.2's list holds, so the checkout of release
-1.2 no longer passes the lock check either, and its sign-off stands in its record.
-Release 1.3, the current release, is described in the README and in its run records.
+1.2 no longer passes the lock check either, and its sign-off stands in its record. The lock
+of release 1.4 holds the limits of the three revision B levels, which the checkout of release
+1.3 lacks, so that checkout no longer passes the lock check either, and its sign-off stands
+in its record too. Release 1.4, the current release, is
+described in the README and in its run records.
+
+Release 1.3
+-----------
+
+Release 1.3 was the release before release 1.4 added spare cells and the metal-programmable
+``REVISION`` register. It added a 1.1 GHz speed grade of the ASAP7 macro, the level ``pum_asap7_1g1``: the
+same RTL, function, latency, ports, pin order and outline, synthesized and laid out at a
+0.9 ns ``clk`` period, 9 ps under the period of 1.1 GHz, so that the part can run at 1.1 GHz. Its abstract and
+pin order have the bytes of the 1.0 GHz macro's, so a chip can take either grade in the same
+place. The 1.0 GHz ASAP7 macro and the IHP macro are release 1.2's, with the same final DEF
+files, limits and goals.
+
+Synthesis at 0.9 ns and the 1.0 GHz flow met every bar of the grade at the first trial, so no
+lever of the closure plan was needed, and the network closed without a change of the RTL.
+Only the lead of the stream input registers' clock was set again for the grade (10 ps in
+place of 20 ps), which keeps those registers 24.1 ps from the mean arrival against the 45 ps
+that sign-off allows at 0.9 ns (``runs/speed_grade_1_3.rst``). A run with larger buffers
+above the leaves of the IHP clock tree shortened its latency and removed most of its hold
+buffers, but lost setup under release 1.2's goal and was not taken
+(``runs/clock_tree_1_3.rst``).
+
+Release 1.3 is commit 3b2b01e. From an empty build folder on a clean checkout of that
+commit, ``make signoff SIGNOFF_ARGS=--release`` rebuilt the three levels and ran the own checks
+in 2,659 s (``runs/release_1_3.rst``). ``pum_asap7``, ``pum_asap7_1g1`` and ``pum_sg13g2``
+gave SIGNOFF PASS with the release bars and every goal met, nothing is on the open-item list,
+and the own checks passed: release 1.3 is signed off on the three levels. Its figures were
+recorded on a clean clone of 9432b89 (2,602 s), with the same final DEF files. Later commits
+change documents and records only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - ASAP7 1.0 GHz
+     - ASAP7 1.1 GHz grade
+     - IHP SG13G2
+   * - sign-off verdict, with the release bars
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - core clock (SS 0.63 V 100 C / slow 1.08 V 125 C), worst setup slack
+     - 1.0 ns, +75.9 ps (goal +55 ps)
+     - 0.9 ns, +59.7 ps
+     - 6.0 ns, +0.605 ns (goal +0.51 ns)
+   * - hold, worst of all corners and modes
+     - +10.1 ps
+     - +7.1 ps
+     - +64 ps
+   * - power on the sign-off workload, typical corner
+     - 11.62 mW (goal 12.44 mW)
+     - 12.60 mW (goal 13.82 mW)
+     - 62.79 mW (goal 73.54 mW)
+   * - energy of the workload run
+     - 87.4 nJ in 7,522 ns
+     - 88.2 nJ in 6,995 ns
+     - 2,594 nJ in 41,310 ns
+   * - clock power, sign-off's clock group
+     - 2.57 mW
+     - 2.79 mW
+     - 12.62 mW
+   * - latency, beat to beat, at most 16 cycles
+     - 14
+     - 14
+     - 14
+   * - throughput, one ring per cycle
+     - 1.000 cycles per ring
+     - 1.000
+     - 1.000
+   * - cells: limit 44,000 / 46,000
+     - 22,298 synthesized, 24,513 placed
+     - 22,483 synthesized, 24,752 placed
+     - 23,081 synthesized, 28,157 placed
+   * - clock gates
+     - 44
+     - 44
+     - 44
+   * - die area, at most 9,766 / 1,463,133 um2 (box of the frozen outline)
+     - 9,765 um2
+     - 9,765 um2
+     - 1,463,132 um2
+   * - starting utilization, cell area over the area of the L
+     - 52.1% of the rows, 53.2%
+     - 52.4% of the rows, 53.2%
+     - 51.9% of the rows, 55.2%
+   * - wire
+     - 122,652 um
+     - 122,804 um
+     - 1,629,120 um
+   * - clock latency, skew
+     - 249 ps, 53.3 ps
+     - 250 ps, 40.0 ps
+     - 2.172 ns, 0.365 ns
+   * - port registers' offset from the mean (at most 50 ps / 45 ps / 0.3 ns)
+     - 39.4 ps
+     - 24.1 ps
+     - 0.245 ns
+   * - clock slew at the registers, typical corner (at most 60 ps / 60 ps / 150 ps)
+     - 35.4 ps
+     - 36.4 ps
+     - 82.5 ps
+   * - static IR drop at most 3% / 3% / 2% per rail
+     - 1.23%
+     - 1.28%
+     - 0.10%
+   * - SLVT at most 25% of cells (own Vt check)
+     - 5.5%
+     - 5.8%
+     - not applicable
+   * - DRC and LVS
+     - clean
+     - clean
+     - clean
+   * - mutants caught (bars 26 of 30, 14 of 20)
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - coverage (bar 90%)
+     - 100% of lines, 99.2% of branches
+     - 100% of lines, 99.2% of branches
+     - 100% of lines, 99.2% of branches
+
+Every figure comes from the recorded run of 9432b89, whose figures ``runs/signoff.csv`` holds,
+except the SLVT share, from the own checks of the same run (``make vt-mix``), and the
+starting utilization, from its floorplan check. The 1.0 GHz and IHP layouts of that run are
+release 1.2's byte for byte, and so are their figures. The power goal of the grade is release
+1.2's 12.44 mW scaled by the clock ratio on the same whole run. About 2,400 ns of that run are
+register transfers and reset waits timed by ``pclk``, so it is no bound on the energy of a
+ring, and the grade used 0.9% more energy than the 1.0 GHz macro on it.
+
+The hand-off set of release 1.3 is each build's views (``build/views/pum_asap7/``,
+``build/views/pum_asap7_1g1/``, ``build/views/pum_sg13g2/``: GDS, the L-shaped LEF, Liberty
+and SPEF at each corner, the netlists, the SDC, with ``clk`` at 0.9 ns for the grade, and the
+pin order), the pin orders of ``doc/pins/``, which the grade shares with the 1.0 GHz macro,
+and the reference model with its vectors. ``make signoff`` and then ``make handoff-manifest
+HANDOFF_MANIFEST=build/views/handoff_manifest_1_3.txt`` write it, each build's views twice
+to the same bytes, and list it with the SHA-256 of each file (``runs/release_1_3.rst``).
+Release 1.2's hand-off set is given below.
 
 Release 1.2
 -----------
