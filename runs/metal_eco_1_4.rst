@@ -138,7 +138,42 @@ On ASAP7 the router added wiring only. On IHP it moved the old low-layer wiring 
 Function and timing
 -------------------
 
-Sign-off's ``equiv`` check proves each revision B netlist equal to the synthesized revision B RTL (``make synth-BUILD_metal_eco``) with no exception. The two spare flops pair with ``u_framer.event_clean_q`` and ``u_framer.event_step_q``, and all 6,523 registers' next states are proved. The change was timed with sign-off's own extraction of the changed layout. Setup and hold of the whole design moved by less than 0.01 ps on ASAP7. The worst paths into the event counter, its clock gate and the two flops, before and after, are in the release record (``make metal-eco-paths-BUILD METAL_ECO_PATHS_SIGNOFF=1``).
+Sign-off's ``equiv`` check proves each revision B netlist equal to the synthesized revision B RTL (``make synth-BUILD_metal_eco``) with no exception. The two spare flops pair with ``u_framer.event_clean_q`` and ``u_framer.event_step_q``, and all 6,523 registers' next states are proved. The change was timed with sign-off's own extraction of the changed layout. Setup and hold of the whole design moved by less than 0.01 ps on ASAP7. The worst paths into the event counter and into the two flops, before and after, each layout timed with the parasitics of its own recorded sign-off run (``make metal-eco-paths-BUILD METAL_ECO_PATHS_SIGNOFF=1``, reports ``paths_before_CORNER.txt`` and ``paths_after_CORNER.txt`` in the stage's folder), are all met:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - worst slack, before and after
+     - ASAP7 1.0 GHz (ps)
+     - ASAP7 1.1 GHz (ps)
+     - IHP (ns)
+   * - counter setup, slow corner
+     - 278.3, 288.4
+     - 244.1, 244.3
+     - 1.874, 1.688
+   * - counter hold, slow corner
+     - 94.6, 86.9
+     - 92.3, 77.7
+     - 0.682, 0.631
+   * - counter setup, fast corner
+     - 611.7, 617.6
+     - 561.3, 561.5
+     - 4.320, 4.259
+   * - counter hold, fast corner
+     - 39.5, 37.8
+     - 38.6, 35.1
+     - 0.245, 0.212
+   * - new flops, setup at the slow corner
+     - 176.2
+     - 164.4
+     - 1.343
+   * - new flops, hold at the fast corner
+     - 41.0
+     - 41.2
+     - 0.226
+
+No path of the change needed a spare buffer or delay cell.
 
 Attempts
 --------
