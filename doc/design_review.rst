@@ -308,29 +308,29 @@ The plan of release 1.4 adds spare cells and a metal-programmable ``REVISION`` r
      - The build field of ``REVISION`` was a parameter of synthesis only. Sign-off runs the RTL and the bench with the design description's defines, never top parameters, so on ``pum_sg13g2`` a read of 0x014 would give 0x03010400 from the netlist and 0x01010400 from the RTL, and the ``rtl`` check and the bench on one side would fail.
      - serious
      - The build field is the define ``PUM_BUILD`` of each level's design description, read by synthesis, the bench and sign-off's runs of the RTL alike.
-     - The bench and gate-level runs of each level reading 0x014, and the ``rtl`` and ``equiv`` checks of each level.
+     - The bench and gate-level runs of each level reading 0x014, which failed on copies with a bit on its other tie and with another build's define (``tb/README.rst``), and the ``rtl`` and ``equiv`` checks of the six levels in the recorded runs of release 1.4.
    * - M2
      - The spare flops' ``D`` pins are driven by a tie cell, so they have no clocked arrival, and the flow's check for unconstrained endpoints in CI would list them at placement and fail every landing.
      - serious
      - That check passes an endpoint driven by a tie cell only by name in its log, and still fails on any other unconstrained endpoint.
-     - The flow check of the three revision A levels in CI, and its fault target on another unconstrained endpoint.
+     - The flow check of the three revision A levels in CI, which names the 40 tie-driven endpoints, and ``make ci-flow-fault``, which fails on ``u_regs.acknowledge``'s input hung on an unconstrained port. The flow's timer listed none of the tie-driven endpoints, so the branch that passes a listed one has not run.
    * - M3
      - Sign-off's comparison of held layers is per net. A rewired net that already has wiring on ``M5`` or ``Metal4`` would lose those shapes if routed afresh below them, and the ``frozen`` check would fail with no routing choice to restore them. Clock wiring is not confined to ``M5``, so holding that layer alone does not hold the clock nets.
      - serious
      - A changed net keeps every shape on a held layer. An old connection is cut on the lowest layer next to the leaving pin and the rest stays as part of its net, new wiring runs on the low layers, the changed nets' layers are read from revision A's layout before taps are chosen, every unchanged net is held, and the ``frozen`` check judges the changed layout first.
-     - The ``frozen`` check of each revision B level, layers and base layers.
+     - The ``frozen`` check of each revision B level, layers and base layers, passed in the recorded runs with no cell added, removed, moved or resized and 18, 17 and 21 nets rerouted; ``make metal-eco-splice-fault-KIT`` refuses a wire on a held layer (``runs/metal_eco_1_4.rst``).
    * - M4
      - The revision tie pairs would not survive the floorplan step, whose dead-logic removal deletes each unused tie and whose tie repair moves each used tie beside its load, so bit 0 would have no tie-high beside it in revision B. An instance that is ``dont_touch`` also refuses new connections.
      - minor
      - The pairs are ``dont_touch`` before the floorplan step and are found by name by the floorplan check. The change releases ``dont_touch`` on an instance for its rewiring and sets it again.
-     - The floorplan check of the 64 ties, and the ``frozen`` base layers of revision B.
+     - The floorplan check of the 64 ties, found by name in fixed pairs beside their read gates on the three layouts, and the ``frozen`` base layers of revision B.
    * - M5
      - Timing the change with revision A's parasitics for the unchanged nets would hide the coupling that new low-layer wires add to them, with no resizing allowed afterwards.
      - minor
      - The changed layout is timed with sign-off's own extraction of it, and the event counter's paths are reported before and after.
-     - Setup and hold in each revision B sign-off run.
+     - Setup and hold in each revision B sign-off run, and the counter paths before and after (``runs/metal_eco_1_4.rst``): all met, the worst counter setup moving from +278.3 to +288.4 ps (ASAP7) and from +1.874 to +1.688 ns (IHP).
    * - M6
      - On IHP a net of the change may not climb above ``Metal3``, so it has no antenna repair: no cell may be added and no jumper can use a held layer, and a ``Metal2`` run of about 240 um to a ``nor2_1`` input breaks the cumulative ratio of 200.
      - minor
      - Each IHP spare group holds two antenna diodes.
-     - The antenna check of ``pum_sg13g2_metal_eco``.
+     - The antenna check of ``pum_sg13g2_metal_eco``, passed in its recorded run. The change's nets needed no diode, so the diodes stay unconnected.
