@@ -499,3 +499,63 @@ named in the last column gives the commands, the report lines and what the run c
      - 0 in each
      - not read
      - release_1_3.rst
+   * - first layouts with spares, ``--only power,slack,electrical,clocks`` (ASAP7 / grade / IHP)
+     - 3e271ce
+     - GDS; IHP missed its setup goal of +0.51 ns
+     - +0.0727 / +0.1090 / +0.491
+     - 0
+     - +0.0095 / +0.0086 / +0.053
+     - not read
+     - not run
+     - 3,974 / 3,966 / not read
+     - release_1_4.rst
+   * - IHP with the setup repair's margin at 0.9 ns, same checks
+     - ff4d045
+     - GDS
+     - +1.197
+     - 0
+     - +0.054
+     - not read
+     - not run
+     - 620,200
+     - release_1_4.rst
+   * - recorded sign-off of revision A of release 1.4, working build (ASAP7 / grade / IHP)
+     - ff4d045
+     - GDS, SIGNOFF PASS on the three
+     - +0.0727 / +0.1090 / +1.197
+     - 0
+     - +0.0095 / +0.0086 / +0.054
+     - not read
+     - 0
+     - 3,974 / 3,966 / 620,200
+     - release_1_4.rst
+   * - metal-only change, first tables, ``--only equiv`` on IHP
+     - 61a895b
+     - revision B layout; equivalence failed on 33 registers
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - metal_eco_1_4.rst
+   * - first sign-off of ``pum_sg13g2_metal_eco``, stopped after the electrical check failed
+     - 64885de
+     - revision B layout; ``rebuffer9755/X`` drove 9 inputs against 8
+     - +1.197
+     - 0
+     - not read
+     - not read
+     - not run
+     - not read
+     - metal_eco_1_4.rst
+   * - recorded sign-off of revision B of release 1.4, working build (ASAP7 / grade / IHP)
+     - 3061441
+     - GDS, SIGNOFF PASS on the three
+     - +0.0726 / +0.1090 / +1.197
+     - 0
+     - +0.0095 / +0.0086 / +0.054
+     - not read
+     - 0
+     - 3,974 / 3,966 / 620,200
+     - metal_eco_1_4.rst
