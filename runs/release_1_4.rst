@@ -1,0 +1,142 @@
+Release 1.4
+===========
+
+Release 1.4 rebuilds the three levels of release 1.3 as revision A, with 40 spare-cell groups and the register ``REVISION``, and adds revision B of each, a metal-only change of the revision A layout (``runs/metal_eco_1_4.rst``). Six levels are signed off: ``pum_asap7``, ``pum_asap7_1g1`` and ``pum_sg13g2`` (revision A) and ``pum_asap7_metal_eco``, ``pum_asap7_1g1_metal_eco`` and ``pum_sg13g2_metal_eco`` (revision B).
+
+Lock
+----
+
+The limits of the three revision B levels were taken from the lock byte for byte, and each equals the limits of the revision A level below it. The project's open-item list, ``tb/pending``, holds no row. ``signoff lock`` passes on every level.
+
+Changes to the bench and the test inputs
+----------------------------------------
+
+The bench and the test inputs are out of the lock for this release, because ``REVISION`` changes the response at 0x014. Every change to ``tb/`` and ``tests/``:
+
+- ``tb/pum_tb.sv``: the expected ``REVISION`` value, ``{PUM_BUILD, 1, 4, 0}``, from the define that the bench takes from the level's design description, so each level expects its own value.
+- ``tb/pum_tb.sv``, ``access_fails``: a read of 0x014 ends without ``apb_pslverr`` and a write ends with it, as for every read-only register. Up to release 1.3 both ended with it.
+- ``tb/pum_tb.sv``, ``check_read_data``: every read of 0x014 that ends without error must return the level's value.
+- ``tb/pum_tb.sv``, the run ``registers``: a group that reads 0x014, writes its complement, reads it again, writes 0 and all ones, and reads it, on every level. It draws no random number, so the stimulus after it is unchanged.
+- ``tb/pum_tb.sv``: one comment of ``check_other_addresses`` names 0x010 and 0x014.
+- ``tb/README.rst``: the runs ``registers`` and ``mask_window``, the expectations changed in release 1.4, and the runs of release 1.4 with their fault results.
+- ``tests/cases/``: no change. The vector files hold no access to 0x014, and ``model/make_cases.py --check`` passes.
+- ``tests/cases/faults/``: three new bad inputs for the new checks, ``missing_spare_group_def.py``, ``unconstrained_odb.tcl`` and ``held_wire_def.py`` (``doc/checks.rst``).
+
+Every other check of the bench is as it was. Revision B's bench, model, test inputs and interface text are patches in ``eco/`` applied to a copy, and revision A's files are not changed by them.
+
+Revision A
+----------
+
+Synthesis takes the build field of ``REVISION`` from the define ``PUM_BUILD`` of each level's design description and keeps the 64 tie cells. The flow sets the ties ``dont_touch`` before the floorplan step (``flow/revision_ties.tcl``), places each pair side by side at the place of the tie that its bit uses, and places the 40 spare groups after global placement, at the free sites nearest their grid points, fixed (``flow/spares.tcl``). The spare flops join the ``clk`` chains by the stitching, which then holds 808 or 809 flops on each ``clk`` chain and 90 on chain 8, 6,557 in all.
+
+The starting utilization was read first, in the floorplan checks of the first layouts with spares, and is within the check's 54% on each build. The outline and the window are release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ASAP7 1.0 GHz
+     - ASAP7 1.1 GHz
+     - IHP
+   * - starting utilization of the L's rows, release 1.3, release 1.4 with the spares
+     - 52.1%, 53.0%
+     - 52.4%, 53.2%
+     - 51.9%, 52.6%
+   * - spare cells, their area
+     - 520, 53.7 um2
+     - 520, 53.7 um2
+     - 600, 7,402.8 um2
+   * - farthest cell of a group from its grid point
+     - 1.76 um
+     - 1.98 um
+     - 18.44 um
+   * - farthest row site of the L from a group
+     - 10.01 um
+     - 10.05 um
+     - 122.31 um
+   * - farthest revision tie from its read gate
+     - 0.60 um
+     - 0.89 um
+     - 11.48 um
+
+The first layouts with spares met every bar on ASAP7, and missed the IHP setup goal: ``signoff run --only power,slack,electrical,clocks`` read +0.491 ns against +0.51 ns. The worst path ran from ``u_sort_network.half[0].level[10]`` in the west arm to ``u_sort_network.reduction[1]`` in the corner, the network bus that ``runs/clock_tree_1_3.rst`` names. Release 1.3's layout read +0.599 ns on it in the same check, with a data path 0.30 ns faster: the spares had shifted the placement, and the repair sized the bus differently. The flow's own extraction read that layout's worst setup at about +0.8 ns, and with sign-off's parasitics loaded the flow's timer read about +0.5 ns (``make setup-classes-sg13g2 SETUP_STAGE=6_final`` with and without ``REPORT_SPEF``), so the repair, working to a margin of 0.05 ns, never reached the path. With the margin at 0.9 ns (commit ff4d045), the same check read +1.197 ns for 64.22 mW, against 63.94 mW before.
+
+Revision A against release 1.3, from the recorded runs of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ASAP7 1.0 GHz, 1.3 / 1.4
+     - ASAP7 1.1 GHz, 1.3 / 1.4
+     - IHP, 1.3 / 1.4
+   * - setup
+     - +75.9 / +72.7 ps
+     - +59.7 / +109.0 ps
+     - +0.605 / +1.197 ns
+   * - hold
+     - +10.1 / +9.5 ps
+     - +7.1 / +8.6 ps
+     - +64 / +54 ps
+   * - power
+     - 11.622 / 11.705 mW
+     - 12.604 / 12.757 mW
+     - 62.793 / 64.219 mW
+   * - clock power
+     - 2.566 / 2.565 mW
+     - 2.786 / 2.855 mW
+     - 12.623 / 13.591 mW
+   * - placed cells
+     - 24,513 / 25,350
+     - 24,752 / 25,416
+     - 28,157 / 29,939
+   * - cell area
+     - 3,898 / 3,974 um2
+     - 3,900 / 3,966 um2
+     - 605,520 / 620,200 um2
+   * - utilization, sign-off's figure
+     - 41.1 / 41.9%
+     - 41.2 / 41.9%
+     - 41.9 / 42.9%
+   * - wire
+     - 122,652 / 122,142 um
+     - 122,804 / 123,608 um
+     - 1,629,120 / 1,601,473 um
+   * - hold buffers (``make hold-report-BUILD``)
+     - 347 / 410
+     - 283 / 294
+     - 362 / 128
+
+By class, release 1.3 against revision A (``make hold-report-BUILD``; stream input, register interface, scan ports, scan links, functional, and on IHP the outputs): ASAP7 45, 43, 9, 24, 226 against 125, 44, 7, 48, 186; the grade 143, 44, 4, 12, 80 against 48, 42, 5, 32, 167; IHP 7, 0, 5, 67, 22, 261 against 8, 0, 2, 65, 43, 10. The scan links of the ASAP7 builds doubled, and the spare flops' links, which span up to a grid pitch, are among them. The other moves follow a rebuilt tree and repair, and their causes were not read. The pictures ``doc/images/pum_BUILD_spares.png`` mark the groups and the tie pairs on the placed layouts.
+
+Recorded runs
+-------------
+
+``signoff run signoff/LEVEL.toml --record`` on the working build gave SIGNOFF PASS on each of the six levels, with every goal met, and wrote ``runs/signoff.csv`` (commit 0d5ea2c). Revision A was recorded on the layouts of ff4d045 and revision B on those of 3061441, whose final DEF files the release run below rebuilt byte for byte.
+
+.. list-table:: Sign-off excerpt of the recorded runs
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - goals
+   * - ``pum_asap7``
+     - SIGNOFF PASS pum_asap7: 27 passed
+     - power_mw 11.705 (at most 12.44), setup_slack_ns 0.072651 (at least 0.055)
+   * - ``pum_asap7_metal_eco``
+     - SIGNOFF PASS pum_asap7_metal_eco: 28 passed
+     - power_mw 11.706, setup_slack_ns 0.072649, cells_added, cells_removed, cells_moved, cells_resized 0, nets_rerouted 18
+   * - ``pum_asap7_1g1``
+     - SIGNOFF PASS pum_asap7_1g1: 27 passed
+     - power_mw 12.757 (at most 13.82)
+   * - ``pum_asap7_1g1_metal_eco``
+     - SIGNOFF PASS pum_asap7_1g1_metal_eco: 28 passed
+     - power_mw 12.758, cells 0, 0, 0, 0, nets_rerouted 17
+   * - ``pum_sg13g2``
+     - SIGNOFF PASS pum_sg13g2: 28 passed
+     - power_mw 64.219 (at most 73.54), setup_slack_ns 1.19682 (at least 0.51)
+   * - ``pum_sg13g2_metal_eco``
+     - SIGNOFF PASS pum_sg13g2_metal_eco: 29 passed
+     - power_mw 64.223, setup_slack_ns 1.196735, cells 0, 0, 0, 0, nets_rerouted 21
+
+The revision B levels pass ``frozen`` against revision A's final DEF, with the ports, pins, pin order, outline, placement, base layers and clock tree kept and the held layers compared net by net, and ``equiv`` against the synthesized revision B RTL with no exception.
