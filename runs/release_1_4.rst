@@ -59,7 +59,7 @@ The starting utilization was read first, in the floorplan checks of the first la
      - 0.89 um
      - 11.48 um
 
-The first layouts with spares met every bar on ASAP7, and missed the IHP setup goal: ``signoff run --only power,slack,electrical,clocks`` read +0.491 ns against +0.51 ns. The worst path ran from ``u_sort_network.half[0].level[10]`` in the west arm to ``u_sort_network.reduction[1]`` in the corner, the network bus that ``runs/clock_tree_1_3.rst`` names. Release 1.3's layout read +0.599 ns on it in the same check, with a data path 0.30 ns faster: the spares had shifted the placement, and the repair sized the bus differently. The flow's own extraction read that layout's worst setup at about +0.8 ns, and with sign-off's parasitics loaded the flow's timer read about +0.5 ns (``make setup-classes-sg13g2 SETUP_STAGE=6_final`` with and without ``REPORT_SPEF``), so the repair, working to a margin of 0.05 ns, never reached the path. With the margin at 0.9 ns (commit ff4d045), the same check read +1.197 ns for 64.22 mW, against 63.94 mW before.
+The first layouts with spares met every bar on ASAP7, and missed the IHP setup goal: ``signoff run --only power,slack,electrical,clocks`` read +0.491 ns against +0.51 ns. The worst path ran from ``u_sort_network.half[0].level[10]`` in the west arm to ``u_sort_network.reduction[1]`` in the corner, the network bus that ``runs/clock_tree_1_3.rst`` names. A layout of the same netlist without the spares read +0.599 ns in a slack-only run, with the same path's data 0.30 ns faster: the spares had shifted the placement, the path's launching register sat 58 um further west, and the repair sized the bus differently. The flow's own extraction read that layout's worst setup at about +0.8 ns, and with sign-off's parasitics loaded the flow's timer read about +0.5 ns (``make setup-classes-sg13g2 SETUP_STAGE=6_final`` with and without ``REPORT_SPEF``), so the repair, working to a margin of 0.05 ns, never reached the path. With the margin at 0.9 ns (commit ff4d045), the same check read +1.197 ns for 64.22 mW, against 63.94 mW before.
 
 Revision A against release 1.3, from the recorded runs of each:
 
