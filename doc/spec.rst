@@ -713,7 +713,7 @@ The grid covers the L and leaves the notch empty. At the slow corner the IR-drop
 Spare cells and metal revisions
 -------------------------------
 
-From release 1.4 on, each layout holds spare cells and a revision register whose value is set in metal, so that a later change of function can be made in the metal layers alone. Release 1.4 has two revisions of each build. Revision A is the base: the layouts of release 1.3 rebuilt with the spares and ``REVISION``. Revision B is a metal-only change on revision A, given in the Almere-PUM interface document, section Event count.
+From release 1.4 on, each layout holds spare cells and a revision register whose value is set in metal, so that a later change of function can be made in the metal layers alone. Release 1.4 has two revisions of each build. Revision A is the base: the layouts of release 1.3 rebuilt with the spares and ``REVISION``. Revision B is a metal-only change on revision A, given in the Almere-PUM interface document, section Event count in revision B.
 
 Spare groups
 ~~~~~~~~~~~~
