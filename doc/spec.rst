@@ -102,7 +102,7 @@ After a core reset
    Beats are dropped until the first accepted beat with ``tower_in_first`` high. A dropped beat gives no output and moves neither ``EVENT_COUNT`` nor ``SATURATION_COUNT``. Each beat dropped this way after the reset has ended counts in ``FRAME_ERRORS`` under rule a.
 
 Counters
-   ``EVENT_COUNT`` counts accepted first-ring beats in revision A of each build. Revision B counts complete events, and its clean-event flag and event-step register in the framer form the step from the next values of the control and error flops, so the counter still adds it at edge 2 of the last ring's step (Almere-PUM interface, section Event count in revision B). ``SATURATION_COUNT`` adds the number of towers equal to 511 in each accepted beat, 0 to 32, as held by the input register. A masked tower is 0 there and never counts. All three counters are 32 bits wide and wrap. The framer forms the step of each counter at edge 1 of the beat, and the counters add it at edge 2.
+   ``EVENT_COUNT`` counts accepted first-ring beats in revision A of each build. Revision B counts complete events, and its clean-event flag and event-step register in the framer form the step from the next values of the control and error flops, at edge 1 of the last ring's beat, and the counter adds it at edge 2 (Almere-PUM interface, section Event count in revision B). ``SATURATION_COUNT`` adds the number of towers equal to 511 in each accepted beat, 0 to 32, as held by the input register. A masked tower is 0 there and never counts. All three counters are 32 bits wide and wrap. The framer forms the step of each counter at edge 1 of the beat, and the counters add it at edge 2.
 
 A beat that breaks a rule is still processed and output like any other. Its index selects the area weight, so an event longer than ``RING_COUNT`` rings uses ``AREA_WEIGHT[RING_COUNT - 1]`` for every ring past the last index.
 
