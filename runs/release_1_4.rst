@@ -140,3 +140,28 @@ Recorded runs
      - power_mw 64.223, setup_slack_ns 1.196735, cells 0, 0, 0, 0, nets_rerouted 21
 
 The revision B levels pass ``frozen`` against revision A's final DEF, with the ports, pins, pin order, outline, placement, base layers and clock tree kept and the held layers compared net by net, and ``equiv`` against the synthesized revision B RTL with no exception.
+
+CI
+--
+
+``.ci/run`` on a clean clone of d49312b with an empty ``HOME`` passed 11 of 11 steps in 1,070 s, beside the first wave of the release run and the own checks on the working build, which shared the machine's cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - minutes
+   * - model tests, vector files
+     - 0.0, 0.0
+   * - ``pum_asap7``, ``pum_sg13g2``, ``pum_asap7_1g1``: lock, design, bench, mutants, coverage
+     - 2.8, 2.7, 2.9
+   * - revision B's patched copy, its model tests and vector files
+     - 0.0
+   * - ``pum_asap7_metal_eco``: lock, design, bench (the patched bench)
+     - 1.4
+   * - the three builds through placement, with the checks of constraints, unconstrained endpoints, supplies and floorplan, and equivalence
+     - 4.1
+   * - early sign-off of the placed layouts, ``pum_asap7``, ``pum_sg13g2``, ``pum_asap7_1g1``
+     - 1.5, 0.6, 1.7
+
+An earlier run on a clean clone of f5d4538, which ran revision B's mutants and coverage in CI as well, passed 11 of 11 in 1,277 s beside three sign-off runs. The revision B step was then cut to the bench, since the sign-off runs of the revision B levels run its mutants and coverage, and CI must stay within 20 minutes.
