@@ -109,6 +109,11 @@ Revision A against release 1.3, from the recorded runs of each:
 
 By class, release 1.3 against revision A (``make hold-report-BUILD``; stream input, register interface, scan ports, scan links, functional, and on IHP the outputs): ASAP7 45, 43, 9, 24, 226 against 125, 44, 7, 48, 186; the grade 143, 44, 4, 12, 80 against 48, 42, 5, 32, 167; IHP 7, 0, 5, 67, 22, 261 against 8, 0, 2, 65, 43, 10. The scan links of the ASAP7 builds doubled, and the spare flops' links, which span up to a grid pitch, are among them. The other moves follow a rebuilt tree and repair, and their causes were not read. The pictures ``doc/images/pum_BUILD_spares.png`` mark the groups and the tie pairs on the placed layouts.
 
+Equivalence and scan with the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's equivalence of the placed netlists with the RTL (``make eq-BUILD`` in CI) passes with the spare flops present and no exception. In the CI run on d49312b the ASAP7 reference had 6,565 sequential outputs and the placed netlist 6,605: the 40 spare flops appear as 40 more free sequential outputs, whose only load is the next flop's scan input, which ``scan_en`` held at 0 shuts off, so none reaches a compare point. On IHP the checker also let off 80 cells of the placed netlist that only load a net, the 80 antenna diodes. Sign-off's ``equiv`` and ``rtl`` checks of the revision A levels pass with no ``[[retimed]]`` entry or other exception. The scan shift through every chain, spare flops included, and the four-state reset check pass on each build in the own checks (9 chains, 6,557 flops).
+
 Recorded runs
 -------------
 
