@@ -175,6 +175,8 @@ Sign-off's ``equiv`` check proves each revision B netlist equal to the synthesiz
 
 No path of the change needed a spare buffer or delay cell.
 
+Sign-off's antenna check of ``pum_sg13g2_metal_eco`` passed in the recorded and release runs, and the router's own antenna check of the changed IHP layout found no violation, so no antenna diode of the spare groups was connected. ASAP7 has no antenna rule. DRC and LVS of the three revision B layouts passed in the same runs. ``make metal-eco-frozen-BUILD`` judges the held layers alone before the timing (``runs/README.rst``), and the whole sign-off runs of the revision B levels judge ``frozen`` with the rest.
+
 Attempts
 --------
 
