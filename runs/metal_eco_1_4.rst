@@ -175,7 +175,7 @@ Sign-off's ``equiv`` check proves each revision B netlist equal to the synthesiz
 
 No path of the change needed a spare buffer or delay cell.
 
-Sign-off's antenna check of ``pum_sg13g2_metal_eco`` passed in the recorded and release runs, and the router's own antenna check of the changed IHP layout found no violation, so no antenna diode of the spare groups was connected. ASAP7 has no antenna rule. DRC and LVS of the three revision B layouts passed in the same runs. ``make metal-eco-frozen-BUILD`` judges the held layers alone before the timing (``runs/README.rst``), and the whole sign-off runs of the revision B levels judge ``frozen`` with the rest.
+Sign-off's antenna check of ``pum_sg13g2_metal_eco`` passed in the recorded and release runs, and the router's own antenna check of the changed IHP layout found no violation, so no antenna diode of the spare groups was connected. ASAP7 has no antenna rule. DRC and LVS of the three revision B layouts passed in the same runs. ``make metal-eco-frozen-BUILD`` judges the changed layout against revision A's alone, before any timing: on the working build at commit 84e93fe it passed 17 of 17 items on both ASAP7 builds and 15 of 15 on IHP (50, 54 and 49 s), with no cell added, removed, resized or moved and 18, 17 and 21 nets rerouted. The whole sign-off runs of the revision B levels judge ``frozen`` with the rest.
 
 Attempts
 --------
