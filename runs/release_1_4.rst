@@ -146,6 +146,45 @@ Recorded runs
 
 The revision B levels pass ``frozen`` against revision A's final DEF, with the ports, pins, pin order, outline, placement, base layers and clock tree kept and the held layers compared net by net, and ``equiv`` against the synthesized revision B RTL with no exception.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of 0d5ea2c with an empty build folder rebuilt the three revision A layouts, made revision B's patched copy, its reference netlists and the three metal-only changes, signed off the revision A levels side by side and then the revision B levels, and ran the own checks of both revisions, in 5,841 s, and exited 0. Every level gave SIGNOFF PASS with the release bars, every goal met and the record check within its bounds, and nothing is on the open-item list: release 1.4 is signed off on the six levels.
+
+.. list-table:: Sign-off excerpt of the release run
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - goals, record, and for revision B frozen
+     - final DEF (SHA-256, first 12)
+   * - ``pum_asap7``
+     - SIGNOFF PASS pum_asap7: 28 passed
+     - goals 5 of 5, record 19 of 19
+     - 85ee81b82cb4
+   * - ``pum_asap7_metal_eco``
+     - SIGNOFF PASS pum_asap7_metal_eco: 29 passed
+     - goals 9 of 9, record 19 of 19, frozen 17 of 17
+     - c56366636e22
+   * - ``pum_asap7_1g1``
+     - SIGNOFF PASS pum_asap7_1g1: 28 passed
+     - goals 4 of 4, record 19 of 19
+     - 58a11d59fd4a
+   * - ``pum_asap7_1g1_metal_eco``
+     - SIGNOFF PASS pum_asap7_1g1_metal_eco: 29 passed
+     - goals 8 of 8, record 19 of 19, frozen 17 of 17
+     - a7504bc6ca74
+   * - ``pum_sg13g2``
+     - SIGNOFF PASS pum_sg13g2: 29 passed
+     - goals 5 of 5, record 19 of 19
+     - 686f87fe8e47
+   * - ``pum_sg13g2_metal_eco``
+     - SIGNOFF PASS pum_sg13g2_metal_eco: 30 passed
+     - goals 9 of 9, record 19 of 19, frozen 15 of 15
+     - 5ce3dda9cb2c
+
+The final DEF files are those of the recorded runs byte for byte. The own checks passed on both revisions: the four-state reset check in 12 runs (the three builds' RTL and revision B's patched copy, busy and idle), the gating check of both RTLs, the floorplan checks (revision A's placed layouts, 40 spare groups and 64 ties on each, and revision B's final layouts with every spare of revision A in place), the clock reports, the scan shift through every chain of the six final netlists (9 chains, 6,557 flops), the Vt mix of the four ASAP7 layouts (SLVT 5.2% on the 1.0 GHz build, 6.9% on the grade, the same in both revisions), TopMetal2 of both IHP layouts, equal latency (14 cycles), the views with the notch check, revision B's abstract equal to revision A's byte for byte on each build, and the models against sign-off (120 rows each, none optimistic).
+
 CI
 --
 
