@@ -185,6 +185,38 @@ Release run
 
 The final DEF files are those of the recorded runs byte for byte. The own checks passed on both revisions: the four-state reset check in 12 runs (the three builds' RTL and revision B's patched copy, busy and idle), the gating check of both RTLs, the floorplan checks (revision A's placed layouts, 40 spare groups and 64 ties on each, and revision B's final layouts with every spare of revision A in place), the clock reports, the scan shift through every chain of the six final netlists (9 chains, 6,557 flops), the Vt mix of the four ASAP7 layouts (SLVT 5.2% on the 1.0 GHz build, 6.9% on the grade, the same in both revisions), TopMetal2 of both IHP layouts, equal latency (14 cycles), the views with the notch check, revision B's abstract equal to revision A's byte for byte on each build, and the models against sign-off (120 rows each, none optimistic).
 
+Hand-off
+--------
+
+After the release run, ``make handoff-manifest HANDOFF_MANIFEST=build/views/handoff_manifest_1_4.txt`` in the same clone wrote each of the six sets of views a second time and found every checksum equal (``views-repeat`` PASS, 12 views in each set), and listed 114 files with their SHA-256 in 200 s: the six sets, the pin orders, and the reference model with its vectors of each revision, revision B's from the patched copy. The abstracts and GDS files, by the first 12 digits of their SHA-256:
+
+.. list-table::
+   :header-rows: 1
+
+   * - set
+     - ``almere_pum.lef``
+     - ``almere_pum.gds``
+   * - ``build/views/pum_asap7``
+     - a61307b46199
+     - 5b086c029c6d
+   * - ``build/views/pum_asap7_metal_eco``
+     - a61307b46199
+     - ca618a08737f
+   * - ``build/views/pum_asap7_1g1``
+     - a61307b46199
+     - 337e9c27e9cb
+   * - ``build/views/pum_asap7_1g1_metal_eco``
+     - a61307b46199
+     - 61cccaf5581d
+   * - ``build/views/pum_sg13g2``
+     - e9181507b091
+     - ce1fcf231ecb
+   * - ``build/views/pum_sg13g2_metal_eco``
+     - e9181507b091
+     - a2eb0366d7de
+
+The four ASAP7 sets share one abstract, and each IHP revision has the other's.
+
 CI
 --
 
