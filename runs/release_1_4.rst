@@ -215,7 +215,7 @@ After the release run, ``make handoff-manifest HANDOFF_MANIFEST=build/views/hand
      - e9181507b091
      - a2eb0366d7de
 
-The four ASAP7 sets share one abstract, and each IHP revision has the other's.
+The four ASAP7 sets share one abstract, and the two IHP sets another.
 
 CI
 --
