@@ -240,4 +240,6 @@ CI
    * - early sign-off of the placed layouts, ``pum_asap7``, ``pum_sg13g2``, ``pum_asap7_1g1``
      - 1.5, 0.6, 1.7
 
+On the release's records, a clean clone of 9d3b3d1 passed 11 of 11 in 1,066 s, beside two DRC draws: 3.3, 3.0 and 3.2 minutes for the revision A levels, 1.3 for the revision B bench, 3.7 for the flow and 1.3, 0.5 and 1.3 for the early sign-off.
+
 An earlier run on a clean clone of f5d4538, which ran revision B's mutants and coverage in CI as well, passed 11 of 11 in 1,277 s beside three sign-off runs. The revision B step was then cut to the bench, since the sign-off runs of the revision B levels run its mutants and coverage, and CI must stay within 20 minutes.
