@@ -559,3 +559,23 @@ named in the last column gives the commands, the report lines and what the run c
      - 0
      - 3,974 / 3,966 / 620,200
      - metal_eco_1_4.rst
+   * - release run of 1.4, the six levels with the release bars (ASAP7 A / B, grade A / B, IHP A / B)
+     - 0d5ea2c
+     - GDS, SIGNOFF PASS on the six
+     - +0.0727 / +0.0726, +0.1090 / +0.1090, +1.197 / +1.197
+     - 0
+     - +0.0095, +0.0086, +0.054 (both revisions)
+     - not read
+     - 0
+     - 3,974, 3,966, 620,200 (both revisions)
+     - release_1_4.rst
+   * - DRC draws on the four ASAP7 layouts of release 1.4, seeds 2, 3, 4, 20 and 21, ``--only drc --seed N``
+     - layouts of 0d5ea2c
+     - GDS
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 in each
+     - not read
+     - release_1_4.rst

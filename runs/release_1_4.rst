@@ -217,6 +217,37 @@ After the release run, ``make handoff-manifest HANDOFF_MANIFEST=build/views/hand
 
 The four ASAP7 sets share one abstract, and the two IHP sets another.
 
+DRC windows
+-----------
+
+The ASAP7 deck reads 36 of the die's 100 windows in a run. Further draws with ``signoff run signoff/LEVEL.toml --only drc --seed N --out build/drc14/LEVEL_seedN -j 2`` on the working build's layouts, which are the release run's byte for byte, each found 0 violations in 13 to 15 minutes. ``make drc-windows`` placed their clips with those of the recorded and release runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - further draws, seeds
+     - windows of the L read
+     - windows of the L not read
+   * - ``pum_asap7``
+     - 2, 3, 4, 20, 21
+     - 74 of 75
+     - 10
+   * - ``pum_asap7_metal_eco``
+     - 2, 3, 4, 20, 21
+     - 74 of 75
+     - 10
+   * - ``pum_asap7_1g1``
+     - 2, 3, 4, 20
+     - 73 of 75
+     - 10, 79
+   * - ``pum_asap7_1g1_metal_eco``
+     - 2, 3, 4, 20
+     - 73 of 75
+     - 10, 79
+
+The draws of seeds 5 (1.0 GHz layouts) and 21 (grade) were stopped unfinished at the end of the session and are not counted. Window 10 (row 1, column 0, in the west arm) is unread on the four layouts and window 79 on the grade's two, so the DRC coverage of each revision is not complete. The spares that revision B took on both ASAP7 builds, groups ``c4_r1`` and ``c4_r2``, lie in windows 26 and 36, which every count above includes. Where the rest of the changed wiring runs was not mapped to windows.
+
 CI
 --
 
