@@ -230,23 +230,23 @@ The ASAP7 deck reads 36 of the die's 100 windows in a run. Further draws with ``
      - windows of the L read
      - windows of the L not read
    * - ``pum_asap7``
-     - 2, 3, 4, 20, 21
+     - 2, 3, 4, 6, 20, 21
      - 74 of 75
      - 10
    * - ``pum_asap7_metal_eco``
-     - 2, 3, 4, 20, 21
+     - 2, 3, 4, 6, 20, 21
      - 74 of 75
      - 10
    * - ``pum_asap7_1g1``
-     - 2, 3, 4, 20
-     - 73 of 75
-     - 10, 79
+     - 2, 3, 4, 5, 20
+     - 74 of 75
+     - 10
    * - ``pum_asap7_1g1_metal_eco``
-     - 2, 3, 4, 20
-     - 73 of 75
-     - 10, 79
+     - 2, 3, 4, 5, 20
+     - 74 of 75
+     - 10
 
-The draws of seeds 5 (1.0 GHz layouts) and 21 (grade) were stopped unfinished at the end of the session and are not counted. Window 10 (row 1, column 0, in the west arm) is unread on the four layouts and window 79 on the grade's two, so the DRC coverage of each revision is not complete. The spares that revision B took on both ASAP7 builds, groups ``c4_r1`` and ``c4_r2``, lie in windows 26 and 36, which every count above includes. Where the rest of the changed wiring runs was not mapped to windows.
+Window 10 (row 1, column 0, in the west arm) was drawn by none of the eight or nine runs on any of the four layouts, so the DRC coverage of each revision is not complete. Draws of seed 5 on the 1.0 GHz layouts and of seed 21 on the grade's were stopped unfinished and are not counted. The spares that revision B took on both ASAP7 builds, groups ``c4_r1`` and ``c4_r2``, lie in windows 26 and 36, which every count above includes. Where the rest of the changed wiring runs was not mapped to windows.
 
 CI
 --
