@@ -569,7 +569,7 @@ named in the last column gives the commands, the report lines and what the run c
      - 0
      - 3,974, 3,966, 620,200 (both revisions)
      - release_1_4.rst
-   * - DRC draws on the four ASAP7 layouts of release 1.4, seeds 2 to 6, 20 and 21 (five or six a layout), ``--only drc --seed N``
+   * - DRC draws on the four ASAP7 layouts of release 1.4, seeds 2 to 15, 20 and 21 (6 to 15 a layout), ``--only drc --seed N``
      - layouts of 0d5ea2c
      - GDS
      - not run

@@ -220,7 +220,7 @@ The four ASAP7 sets share one abstract, and the two IHP sets another.
 DRC windows
 -----------
 
-The ASAP7 deck reads 36 of the die's 100 windows in a run. Further draws with ``signoff run signoff/LEVEL.toml --only drc --seed N --out build/drc14/LEVEL_seedN -j 2`` on the working build's layouts, which are the release run's byte for byte, each found 0 violations in 13 to 15 minutes. ``make drc-windows`` placed their clips with those of the recorded and release runs:
+The ASAP7 deck reads 36 of the die's 100 windows in a run. Further draws with ``signoff run signoff/LEVEL.toml --only drc --seed N --out build/drc14/LEVEL_seedN -j 2`` on the working build's layouts each found 0 violations in 12 to 16 minutes (718 to 964 s). Each draw's report gives the sha256 of the DEF that it read, which is the release run's final DEF of that layout (85ee81b82cb4, c56366636e22, 58a11d59fd4a, a7504bc6ca74); the GDS files differ from the release run's only in the date fields of their library and structure headers. ``make drc-windows`` placed their clips with those of the recorded and release runs:
 
 .. list-table::
    :header-rows: 1
@@ -228,25 +228,25 @@ The ASAP7 deck reads 36 of the die's 100 windows in a run. Further draws with ``
    * - layout
      - further draws, seeds
      - windows of the L read
-     - windows of the L not read
+     - windows read of the die's 100
    * - ``pum_asap7``
-     - 2, 3, 4, 6, 20, 21
-     - 74 of 75
-     - 10
+     - 2, 3, 4, 6 to 15, 20, 21
+     - 75 of 75
+     - 78
    * - ``pum_asap7_metal_eco``
-     - 2, 3, 4, 6, 20, 21
-     - 74 of 75
-     - 10
+     - 2, 3, 4, 6, 8, 20, 21
+     - 75 of 75
+     - 77
    * - ``pum_asap7_1g1``
-     - 2, 3, 4, 5, 20
-     - 74 of 75
-     - 10
+     - 2, 3, 4, 5, 8, 20
+     - 75 of 75
+     - 78
    * - ``pum_asap7_1g1_metal_eco``
-     - 2, 3, 4, 5, 20
-     - 74 of 75
-     - 10
+     - 2, 3, 4, 5, 8, 20
+     - 75 of 75
+     - 78
 
-Window 10 (row 1, column 0, in the west arm) was drawn by none of the eight or nine runs on any of the four layouts, so the DRC coverage of each revision is not complete. Draws of seed 5 on the 1.0 GHz layouts and of seed 21 on the grade's were stopped unfinished and are not counted. The spares that revision B took on both ASAP7 builds, groups ``c4_r1`` and ``c4_r2``, lie in windows 26 and 36, which every count above includes. Where the rest of the changed wiring runs was not mapped to windows.
+Every window of the L is read on each of the four layouts, so each revision of both ASAP7 builds has a full DRC coverage of its L. The windows not read lie in the notch (rows 5 to 9, columns 0 to 4), which holds no layout; the notch windows that the count does name hold only the L's shapes that reach across the notch's edge. The last window of the L to be read was 10 (row 1, column 0, in the west arm). The first 22 draws and the recorded and release runs left it unread on all four layouts; seeds 7 to 15 were then drawn on ``pum_asap7``, where seeds 8 and 15 read it, and seed 8 was drawn on the other three layouts and read it on each. The windows follow the seed: in the seeds drawn on several layouts (2, 3, 4, 8, 20), the placed windows of a draw differ in at most two of its 36 clips, and only between a 1.0 GHz layout and a grade's layout, never between the two revisions of one build. ``make drc-windows`` places a clip by the median centre of its shapes, so a clip at a window's edge may land in its neighbour; whether that or the draw itself makes the difference was not read further. Draws of seed 5 on the 1.0 GHz layouts and of seed 21 on the grade's were stopped unfinished and are not counted. The spares that revision B took on both ASAP7 builds, groups ``c4_r1`` and ``c4_r2``, lie in windows 26 and 36, which every count above includes.
 
 CI
 --
