@@ -47,10 +47,10 @@ build/pum_%/$(SYNTH_FOLDER)/almere_pum.v: build/pum_%/$(SYNTH_FOLDER)/inputs.sha
 # Revision B's netlist, for reference: the patched copy of the RTL (flow/metal_eco.mk) with
 # the defines of its level and the period and settings of the build below it, by the copy's
 # synthesis script, which reads the copy's RTL and constraints.
-.PHONY: $(addprefix synth-,$(addsuffix _metal_eco,$(BUILDS)))
+.PHONY: $(addprefix synth-,$(REVISION_B_BUILDS))
 .PRECIOUS: build/pum_%_metal_eco/synth/almere_pum.v build/pum_%_metal_eco/synth/inputs.sha256
 
-$(addprefix synth-,$(addsuffix _metal_eco,$(BUILDS))): synth-%: build/pum_%/synth/almere_pum.v
+$(addprefix synth-,$(REVISION_B_BUILDS)): synth-%: build/pum_%/synth/almere_pum.v
 
 build/pum_%_metal_eco/synth/inputs.sha256: metal-eco-source synth-inputs
 	@mkdir -p $(@D)
