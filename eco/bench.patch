@@ -19,6 +19,28 @@
  * A write to 0x014 still ends with ``apb_pslverr``.
  
  Sign-off passes the define from the bench's defines in the level's design description, and the own checks that compile the bench pass it from the level's defines. Without it the bench does not compile. ``registers`` reads ``REVISION``, writes its complement, 0 and all ones, and reads it after each write. The lists of addresses in ``registers`` and ``mask_window`` reach 0x014 as well, and the random accesses of ``reset_min`` and ``test_mode`` can reach it.
+@@ -345,6 +348,21 @@
+ 
+ The synthesized netlist of ``pum_asap7`` with the bench built for build 2 failed the same way, reading 0x01010400 where 0x02010400 was expected.
+ 
++The runs above were made on revision A, whose ``REVISION`` holds metal revision 0, and their messages give revision A's values. The entry ``+test=registers +then=mask_window`` of this bench was also run in the simulator on the RTL of revision B, with the defines and clocks of each revision B level, and passed on all three. It failed on two copies of that RTL, on every level unless the table says otherwise:
++
++.. list-table::
++   :header-rows: 1
++   :widths: 40 60
++
++   * - copy
++     - first failure
++   * - bit 10 of ``REVISION`` on the other tie
++     - ``read of REVISION returned 0x01010001, expected 0x01010401`` (0x02010001 and 0x03010001 on the other levels)
++   * - the build field fixed at 3
++     - ``read of REVISION returned 0x03010401, expected 0x01010401`` on ``pum_asap7_metal_eco`` and 0x02010401 expected on ``pum_asap7_1g1_metal_eco``. ``pum_sg13g2_metal_eco`` passes, as it must.
++
++The copies that leave 0x014 undecoded or let a write there end okay, and the synthesized netlists, were not run on revision B.
++
+ Mutants
+ -------
+ 
 --- a/tb/pum_tb.sv
 +++ b/tb/pum_tb.sv
 @@ -23,8 +23,8 @@

@@ -8,15 +8,20 @@
 +
  ``PHI_MASK`` (0x010) is a register of ``Registers`` with reset value 0, and bit ``i`` masks tower ``i`` of every ring. ``PumStream`` applies the mask that the register holds at a beat's edge as the beat enters the input register, so a masked tower is ranked as 0 (with 16 bins its pair sum counts it as 0), its copy in the delay line is 0, its output tower is 0 and never 511, and it is not counted in ``SATURATION_COUNT``. ``ring_output`` takes the mask as ``phi_mask`` and expects the neighbor medians of the masked neighbors. With the mask at 0 every result is that of release 1.0.
  
--``Registers`` and ``PumStream`` take the build as the argument ``build``, which has no default: 1 for ASAP7 at 1.0 GHz, 2 for the ASAP7 1.1 GHz grade and 3 for IHP SG13G2. A read of ``REVISION`` (0x014) returns the build in bits 31:24, release 1.4 in bits 23:8 and metal revision 0 in bits 7:0, so 0x01010400, 0x02010400 or 0x03010400. A write there ends with an error and changes nothing, and a core reset leaves the value. Every other address answers as in release 1.3. The vector files hold no access to ``REVISION``, so ``make_cases.py`` writes them with build 1 and a test shows that the three builds give the same files.
-+``Registers`` and ``PumStream`` take the build as the argument ``build``, which has no default: 1 for ASAP7 at 1.0 GHz, 2 for the ASAP7 1.1 GHz grade and 3 for IHP SG13G2. A read of ``REVISION`` (0x014) returns the build in bits 31:24, release 1.4 in bits 23:8 and metal revision 1 in bits 7:0, so 0x01010401, 0x02010401 or 0x03010401. A write there ends with an error and changes nothing, and a core reset leaves the value. Every other address answers as in release 1.3. The vector files hold no access to ``REVISION``, so ``make_cases.py`` writes them with build 1 and a test shows that the three builds give the same files.
+-``Registers`` and ``PumStream`` take the build as the argument ``build``, which has no default: 1 for ASAP7 at 1.0 GHz, 2 for the ASAP7 1.1 GHz grade, 3 for IHP SG13G2 and 4 for the compact ASAP7 1.0 GHz derivative. A read of ``REVISION`` (0x014) returns the build in bits 31:24, the release of the RTL that the layout holds in bits 23:8 and metal revision 0 in bits 7:0. Every build holds the RTL of release 1.4, build 4 included, although its layout was added in release 1.5. The value is therefore 0x01010400, 0x02010400, 0x03010400 or 0x04010400. A write there ends with an error and changes nothing, and a core reset leaves the value. Every other address answers as in release 1.3. The vector files hold no access to ``REVISION``, so ``make_cases.py`` writes them with build 1 and a test shows that the four builds give the same files.
++``Registers`` and ``PumStream`` take the build as the argument ``build``, which has no default: 1 for ASAP7 at 1.0 GHz, 2 for the ASAP7 1.1 GHz grade and 3 for IHP SG13G2. Revision B is made of these three builds alone, and the copy refuses build 4, the compact ASAP7 1.0 GHz derivative, as it refuses any other value. A read of ``REVISION`` (0x014) returns the build in bits 31:24, the release of the RTL that the layout holds in bits 23:8 and metal revision 1 in bits 7:0, so 0x01010401, 0x02010401 or 0x03010401. A write there ends with an error and changes nothing, and a core reset leaves the value. Every other address answers as in release 1.3. The vector files hold no access to ``REVISION``, so ``make_cases.py`` writes them with build 1 and a test shows that the three builds give the same files.
  
  The tests run from the top of the checkout::
  
 --- a/model/pum_model.py
 +++ b/model/pum_model.py
-@@ -24,7 +24,7 @@
- BUILDS = (1, 2, 3)
+@@ -21,10 +21,11 @@
+ ADDRESS_AREA_WEIGHT = 0x100
+ 
+ # REVISION: build, major and minor release of the RTL, metal revision
+-BUILDS = (1, 2, 3, 4)
++# Build 4 is refused, since revision B is made of builds 1 to 3 alone.
++BUILDS = (1, 2, 3)
  RELEASE_MAJOR = 1
  RELEASE_MINOR = 4
 -METAL_REVISION = 0
@@ -24,7 +29,17 @@
  
  PHI_BINS_LEGAL = (32, 16)
  
-@@ -249,6 +249,7 @@
+@@ -143,8 +144,7 @@
+ def revision(build):
+     """REVISION of a build.
+ 
+-    1 is ASAP7 at 1.0 GHz, 2 the ASAP7 1.1 GHz grade, 3 IHP SG13G2 and 4 the
+-    compact ASAP7 1.0 GHz derivative.
++    1 is ASAP7 at 1.0 GHz, 2 the ASAP7 1.1 GHz grade and 3 IHP SG13G2.
+     """
+     if build not in BUILDS:
+         raise ValueError(f"the build must be one of {BUILDS}, not {build}")
+@@ -253,6 +253,7 @@
          self.output = OutputBeat()
          self.synchronized = False
          self.event_open = False
@@ -32,7 +47,7 @@
          self.previous_accepted = False
          self.previous_last = False
          self.previous_index = 0
-@@ -292,8 +293,10 @@
+@@ -296,8 +297,10 @@
              error = not link or unsaturated >= ring_count
  
          # counter steps, added at the next edge
@@ -44,7 +59,7 @@
  
          # framer state
          if ring.first:
-@@ -301,6 +304,7 @@
+@@ -305,6 +308,7 @@
              self.event_open = not ring.last
          elif ring.last:
              self.event_open = False
@@ -254,11 +269,28 @@
  
  # revision
  
--@pytest.mark.parametrize("build, value", [(1, 0x01010400), (2, 0x02010400), (3, 0x03010400)])
+-@pytest.mark.parametrize("build, value", [(1, 0x01010400), (2, 0x02010400), (3, 0x03010400), (4, 0x04010400)])
 +@pytest.mark.parametrize("build, value", [(1, 0x01010401), (2, 0x02010401), (3, 0x03010401)])
  def test_revision_reads_the_build(build, value):
      assert model.revision(build) == value
      assert model.Registers(build).read(model.ADDRESS_REVISION) == (value, False)
+@@ -482,14 +611,14 @@
+         PumStream()
+     with pytest.raises(TypeError):
+         PumStream(32)
+-    for build in (0, 5, None):
++    for build in (0, 4, 5, None):
+         with pytest.raises(ValueError):
+             model.Registers(build)
+ 
+ 
+ def test_vector_files_are_those_of_every_build():
+     files = make_cases.build_cases(make_cases.BUILD)
+-    for build in (1, 2, 3, 4):
++    for build in (1, 2, 3):
+         assert make_cases.build_cases(build) == files
+ 
+ 
 @@ -684,7 +813,7 @@
          accepted = accepted or (valid and first)
          if valid and accepted:

@@ -20,8 +20,8 @@ ADDRESS_PHI_MASK = 0x010
 ADDRESS_REVISION = 0x014
 ADDRESS_AREA_WEIGHT = 0x100
 
-# REVISION: build, major release, minor release, metal revision
-BUILDS = (1, 2, 3)
+# REVISION: build, major and minor release of the RTL, metal revision
+BUILDS = (1, 2, 3, 4)
 RELEASE_MAJOR = 1
 RELEASE_MINOR = 4
 METAL_REVISION = 0
@@ -141,7 +141,11 @@ def network_median(towers, phi_bins=32):
 # register file
 
 def revision(build):
-    """REVISION of a build: 1 is ASAP7 at 1.0 GHz, 2 the ASAP7 1.1 GHz grade, 3 IHP SG13G2."""
+    """REVISION of a build.
+
+    1 is ASAP7 at 1.0 GHz, 2 the ASAP7 1.1 GHz grade, 3 IHP SG13G2 and 4 the
+    compact ASAP7 1.0 GHz derivative.
+    """
     if build not in BUILDS:
         raise ValueError(f"the build must be one of {BUILDS}, not {build}")
     return build << 24 | RELEASE_MAJOR << 16 | RELEASE_MINOR << 8 | METAL_REVISION

@@ -452,7 +452,7 @@ def test_other_addresses_err(address):
 
 # revision
 
-@pytest.mark.parametrize("build, value", [(1, 0x01010400), (2, 0x02010400), (3, 0x03010400)])
+@pytest.mark.parametrize("build, value", [(1, 0x01010400), (2, 0x02010400), (3, 0x03010400), (4, 0x04010400)])
 def test_revision_reads_the_build(build, value):
     assert model.revision(build) == value
     assert model.Registers(build).read(model.ADDRESS_REVISION) == (value, False)
@@ -466,7 +466,7 @@ def test_revision_reads_the_build(build, value):
 def test_revision_write_errs_and_changes_nothing(build):
     registers = model.Registers(build)
     before = registers.read(model.ADDRESS_REVISION)
-    for value in (0, model.WORD_MASK, ~model.revision(build) & model.WORD_MASK, 0x01010401):
+    for value in (0, model.WORD_MASK, ~model.revision(build) & model.WORD_MASK, model.revision(build)):
         assert registers.write(model.ADDRESS_REVISION, value) is True
         assert registers.read(model.ADDRESS_REVISION) == before
     assert registers.read(0x000) == (40, False)
@@ -482,14 +482,14 @@ def test_build_has_no_default():
         PumStream()
     with pytest.raises(TypeError):
         PumStream(32)
-    for build in (0, 4, None):
+    for build in (0, 5, None):
         with pytest.raises(ValueError):
             model.Registers(build)
 
 
 def test_vector_files_are_those_of_every_build():
     files = make_cases.build_cases(make_cases.BUILD)
-    for build in model.BUILDS:
+    for build in (1, 2, 3, 4):
         assert make_cases.build_cases(build) == files
 
 
