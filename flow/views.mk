@@ -111,17 +111,21 @@ $(addprefix views-,$(BUILDS)): views-%: views-lef-% notch-check-%
 	@cat $(call views_dir,$*)/manifest.txt
 
 # The set written a second time, from the design that its manifest names, into repeat/ beside
-# it. Every file must come out with the checksum of the first.
+# it. Every file must come out with the checksum of the first. VIEWS_BUILD_NAME gives the build
+# that its messages name, which revision B's target sets to its own.
+VIEWS_BUILD_NAME ?=
+views_build_name = $(or $(VIEWS_BUILD_NAME),$(1))
 $(addprefix views-repeat-,$(BUILDS)): views-repeat-%:
-	@test -s $(call views_dir,$*)/manifest.txt || { echo "views-repeat-$*: make views-$* first"; exit 1; }
+	@test -s $(call views_dir,$*)/manifest.txt \
+	  || { echo "views-repeat-$(call views_build_name,$*): make views-$(call views_build_name,$*) first"; exit 1; }
 	@rm -rf $(call views_dir,$*)/repeat && mkdir -p $(call views_dir,$*)/repeat
 	@$(MAKE) --no-print-directory views-$* VIEWS_DEF=$$(head -1 $(call views_dir,$*)/manifest.txt | cut -d' ' -f3) \
 	  VIEWS_DIR=$(abspath $(call views_dir,$*))/repeat > $(call views_dir,$*)/repeat/views.log 2>&1 \
-	  || { tail -20 $(call views_dir,$*)/repeat/views.log; echo "views-repeat-$*: the second build failed"; exit 1; }
+	  || { tail -20 $(call views_dir,$*)/repeat/views.log; echo "views-repeat-$(call views_build_name,$*): the second build failed"; exit 1; }
 	@cmp -s $(call views_dir,$*)/manifest.txt $(call views_dir,$*)/repeat/manifest.txt \
 	  || { diff $(call views_dir,$*)/manifest.txt $(call views_dir,$*)/repeat/manifest.txt; \
-	       echo "views-repeat-$* FAIL: the checksums of a second build differ in $(call views_dir,$*)"; exit 1; }
-	@echo "views-repeat-$* PASS: $$(grep -c ' almere_pum' $(call views_dir,$*)/manifest.txt) views in" \
+	       echo "views-repeat-$(call views_build_name,$*) FAIL: the checksums of a second build differ in $(call views_dir,$*)"; exit 1; }
+	@echo "views-repeat-$(call views_build_name,$*) PASS: $$(grep -c ' almere_pum' $(call views_dir,$*)/manifest.txt) views in" \
 	  "$(call views_dir,$*) have the checksums of a second build"
 
 # the pin order of the layout, committed in doc/pins
@@ -182,7 +186,7 @@ $(addprefix views-,$(REVISION_B_BUILDS)): views-%_metal_eco:
 	@$(MAKE) --no-print-directory views-$* $(call metal_eco_views,$*)
 
 $(addprefix views-repeat-,$(REVISION_B_BUILDS)): views-repeat-%_metal_eco:
-	@$(MAKE) --no-print-directory views-repeat-$* $(call metal_eco_views,$*)
+	@$(MAKE) --no-print-directory views-repeat-$* $(call metal_eco_views,$*) VIEWS_BUILD_NAME=$*_metal_eco
 
 $(addprefix views-compare-,$(REVISION_B_BUILDS)): views-compare-%_metal_eco:
 	@$(MAKE) --no-print-directory views-compare-$* $(call metal_eco_views,$*) \
@@ -204,10 +208,10 @@ views-abstract-fault:
 # The hand-off set of every build, revision A and revision B: each set's views as its manifest
 # lists them, the pin orders, and each revision's reference model with its vectors, revision
 # B's from the patched copy. HANDOFF_VIEWS gives revision A's folders in the order of BUILDS,
-# and HANDOFF_METAL_ECO_VIEWS revision B's. Each set is written a second time first, and must
-# agree.
+# and HANDOFF_METAL_ECO_VIEWS revision B's in the order of RELEASED_BUILDS. Each set is
+# written a second time first, and must agree.
 HANDOFF_VIEWS ?= $(foreach kit,$(BUILDS),build/views/pum_$(kit))
-HANDOFF_METAL_ECO_VIEWS ?= $(foreach kit,$(BUILDS),build/views/pum_$(kit)_metal_eco)
+HANDOFF_METAL_ECO_VIEWS ?= $(foreach kit,$(RELEASED_BUILDS),build/views/pum_$(kit)_metal_eco)
 HANDOFF_MANIFEST ?= build/views/handoff_manifest.txt
 HANDOFF_FILES ?= doc/pins/*.csv model/*.py model/README.rst tests/cases/*.hex
 HANDOFF_METAL_ECO_FILES ?= $(addprefix $(METAL_ECO_SOURCE)/,model/*.py model/README.rst tests/cases/*.hex)
@@ -216,9 +220,9 @@ handoff_sets = $(join $(addsuffix :,$(BUILDS) $(REVISION_B_BUILDS)),$(HANDOFF_VI
 handoff-manifest:
 	@test $(words $(HANDOFF_VIEWS)) -eq $(words $(BUILDS)) \
 	  || { echo "handoff: HANDOFF_VIEWS names $(words $(HANDOFF_VIEWS)) folders, not one for each of $(BUILDS)"; exit 1; }
-	@test $(words $(HANDOFF_METAL_ECO_VIEWS)) -eq $(words $(BUILDS)) \
+	@test $(words $(HANDOFF_METAL_ECO_VIEWS)) -eq $(words $(RELEASED_BUILDS)) \
 	  || { echo "handoff: HANDOFF_METAL_ECO_VIEWS names $(words $(HANDOFF_METAL_ECO_VIEWS)) folders," \
-	    "not one for each of $(BUILDS)"; exit 1; }
+	    "not one for each of $(RELEASED_BUILDS)"; exit 1; }
 	@$(foreach set,$(handoff_sets),\
 	  $(MAKE) --no-print-directory views-repeat-$(call views_field,$(set),1) VIEWS_DIR=$(call views_field,$(set),2) \
 	    || exit 1;)
