@@ -1,14 +1,17 @@
 # builds: each is signed off as the level pum_BUILD, on the kit KIT_BUILD, with its flow
 # settings in flow/BUILD/config.mk. The speed grade shares the 1.0 GHz build's outline, pins
-# and scripts.
-BUILDS := asap7 sg13g2 asap7_1g1
+# and scripts. The compact derivative takes the 1.0 GHz build's settings into a smaller box,
+# and its own checks end in _compact.
+RELEASED_BUILDS := asap7 sg13g2 asap7_1g1
+BUILDS := $(RELEASED_BUILDS) asap7_compact
 KIT_asap7 := asap7
 KIT_sg13g2 := sg13g2
 KIT_asap7_1g1 := asap7
+KIT_asap7_compact := asap7
 
-# Revision B of each build is the metal-only change of its final layout, signed off as the
-# level pum_BUILD_metal_eco. Its own checks end in the same suffix.
-REVISION_B_BUILDS := $(addsuffix _metal_eco,$(BUILDS))
+# Revision B of each released build is the metal-only change of its final layout, signed off
+# as the level pum_BUILD_metal_eco. Its own checks end in the same suffix.
+REVISION_B_BUILDS := $(addsuffix _metal_eco,$(RELEASED_BUILDS))
 
 # core clock period of a build in ns, which the constraints read as PUM_CLK_PERIOD_NS
 clk_period_ns = $(or $(shell sed -n -E 's/^export PUM_CLK_PERIOD_NS = ([0-9.]+)$$/\1/p' flow/$(1)/config.mk),\
@@ -215,6 +218,11 @@ $(addprefix setup-classes-,$(BUILDS)): setup-classes-%:
 	  REPORT_FILE=$(CURDIR)/$(call flow_dir,$*)/setup_classes_$(SETUP_STAGE).txt)
 	@sed -n '1,/^setup_wns/p' $(call flow_dir,$*)/setup_classes_$(SETUP_STAGE).txt
 
+# global route with its timing repair, where each attempt is judged before detailed routing
+.PHONY: $(addprefix grt-,$(BUILDS))
+$(addprefix grt-,$(BUILDS)): grt-%: synth-%
+	$(call flow_through,$*,5_1_grt)
+
 # global and detailed route, antennas and fill
 $(addprefix route-,$(BUILDS)): route-%: synth-%
 	$(call flow_through,$*,5_3_fillcell)
@@ -324,7 +332,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_REVISION_A := $(addprefix pum_,$(BUILDS))
 SIGNOFF_REVISION_B := $(addprefix pum_,$(REVISION_B_BUILDS))
 .PHONY: signoff signoff-own
-signoff: $(addprefix final-,$(BUILDS)) $(addprefix metal-eco-,$(BUILDS)) metal-eco-source \
+signoff: $(addprefix final-,$(BUILDS)) $(addprefix metal-eco-,$(RELEASED_BUILDS)) metal-eco-source \
   $(addprefix synth-,$(REVISION_B_BUILDS))
 	@mkdir -p build/signoff
 	@failed=0; \
@@ -369,6 +377,6 @@ signoff-own: $(SIGNOFF_OWN)
 	$(MAKE) --no-print-directory $(addprefix views-,$(BUILDS)) || failed=1; \
 	$(foreach build,$(BUILDS),$(MAKE) --no-print-directory views-compare-$(build) \
 	  VIEWS_SIGNOFF=build/signoff/pum_$(build) || failed=1; ) \
-	$(foreach build,$(BUILDS),$(foreach check,$(call revision_b_checks,$(build)),\
+	$(foreach build,$(RELEASED_BUILDS),$(foreach check,$(call revision_b_checks,$(build)),\
 	  $(MAKE) --no-print-directory $(check) || failed=1; )) \
 	exit $$failed

@@ -13,7 +13,7 @@ vt-mix:
 	@$(call vt_mix,$(or $(DEF),build/pum_asap7/flow/results/asap7/almere_pum/base/3_place.def))
 
 # revision B's final DEF of each ASAP7 build
-VT_MIX_REVISION_B := $(addsuffix _metal_eco,$(foreach build,$(BUILDS),$(if $(filter asap7,$(KIT_$(build))),$(build))))
+VT_MIX_REVISION_B := $(addsuffix _metal_eco,$(foreach build,$(RELEASED_BUILDS),$(if $(filter asap7,$(KIT_$(build))),$(build))))
 .PHONY: $(addprefix vt-mix-,$(VT_MIX_REVISION_B))
 $(addprefix vt-mix-,$(VT_MIX_REVISION_B)): vt-mix-%_metal_eco:
 	@$(call vt_mix,$(call metal_eco_dir,$*)/6_final.def)
@@ -36,7 +36,7 @@ tm2-spacing:
 	@$(call tm2_spacing,$(or $(GDS),build/pum_sg13g2/flow/results/ihp-sg13g2/almere_pum/base/6_final.gds),almere_pum)
 
 # revision B's GDS of each IHP build
-TM2_REVISION_B := $(addsuffix _metal_eco,$(foreach build,$(BUILDS),$(if $(filter sg13g2,$(KIT_$(build))),$(build))))
+TM2_REVISION_B := $(addsuffix _metal_eco,$(foreach build,$(RELEASED_BUILDS),$(if $(filter sg13g2,$(KIT_$(build))),$(build))))
 .PHONY: $(addprefix tm2-spacing-,$(TM2_REVISION_B))
 $(addprefix tm2-spacing-,$(TM2_REVISION_B)): tm2-spacing-%_metal_eco:
 	@$(call tm2_spacing,$(call metal_eco_dir,$*)/6_final.gds,almere_pum)

@@ -1,7 +1,7 @@
 # Revision B is a change of metal alone on each revision A layout. Its logic is mapped by hand
 # onto spare cells in eco/change_BUILD.tsv, and the stage below rewires the spares and
 # routes the changed nets below the held layers, with every other net held as it is.
-METAL_ECO_BUILDS := $(BUILDS)
+METAL_ECO_BUILDS := $(RELEASED_BUILDS)
 
 # held layers, which keep every shape, and the layers that new wiring may use
 METAL_ECO_HELD_asap7 := V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
