@@ -5,11 +5,15 @@ read_db $::env(RESULTS_DIR)/$::env(REPORT_STAGE).odb
 # the project's constraints over the built tree, one corner loaded, as sign-off times it
 set ::clock_tree_built 1
 read_sdc $::env(PUM_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] routed.tcl]
 if {$::routed} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_for_timing $::env(RCX_RULES)
 } else {
   estimate_parasitics -placement
 }

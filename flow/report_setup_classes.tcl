@@ -9,18 +9,22 @@ if {$tree_built} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(PUM_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] routed.tcl]
 }
-# REPORT_SPEF names sign-off's parasitics of the same layout, which read up to 30 ps
-# slower than the flow's own extraction on the longest paths
+# REPORT_SPEF names sign-off's parasitics of the same layout, read in place of the flow's
+# own extraction
 if {[env_var_exists_and_non_empty REPORT_SPEF]} {
   read_spef $::env(REPORT_SPEF)
   set parasitics "sign-off's [file tail $::env(REPORT_SPEF)]"
 } elseif {$::routed} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_for_timing $::env(RCX_RULES)
   set parasitics extracted
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing

@@ -7,3 +7,11 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
+
+# Extracted parasitics reach the timer once they are written and read back as a SPEF.
+proc extract_for_timing {rules} {
+  extract_parasitics -ext_model_file $rules
+  set spef [file join $::env(REPORTS_DIR) [file rootname [file tail $::env(REPORT_FILE)]].spef]
+  write_spef $spef
+  read_spef $spef
+}

@@ -3,7 +3,11 @@ set corner $::env(VIEWS_CORNER)
 foreach library $::env($::env(VIEWS_LIBRARIES)) {
   read_liberty $library
 }
-source [file join $::env(PLATFORM_DIR) setRC.tcl]
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source [file join $::env(PLATFORM_DIR) setRC.tcl]
+}
 read_sdc $::env(VIEWS_SDC)
 
 # parasitics, those of the corner's file on a routed layout

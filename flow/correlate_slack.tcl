@@ -1,0 +1,103 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set check $::env(CORRELATE_CHECK)
+set delay [dict get {setup max hold min} $check]
+set count $::env(CORRELATE_COUNT)
+
+# Sign-off's view is the final database with its SPEF, read before the constraints as
+# sign-off reads it, so that the port budgets count from the extracted clock arrivals.
+# The flow's view is the database after global route, estimated from its global routes as
+# the repair there estimates it. Both keep the functional mode, scan_en at 0, where the
+# repair frees scan_en.
+set ::clock_tree_built 1
+if {$::env(CORRELATE_VIEW) eq "signoff"} {
+  read_db $::env(RESULTS_DIR)/6_final.odb
+  read_spef $::env(CORRELATE_SPEF)
+  read_sdc $::env(PUM_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(CORRELATE_SPEF)
+} else {
+  read_db $::env(RESULTS_DIR)/5_1_grt.odb
+  read_sdc $::env(PUM_SDC)
+  if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+    source $::env(LAYER_PARASITICS_FILE)
+  } else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+  }
+  set_propagated_clock [all_clocks]
+  if {![grt::have_routes]} {
+    error "correlate_slack: 5_1_grt.odb holds no global routes"
+  }
+  if {[env_var_exists_and_non_empty CORRELATE_ESTIMATE_SPEF]} {
+    estimate_parasitics -global_routing -spef_file $::env(CORRELATE_ESTIMATE_SPEF)
+  } else {
+    estimate_parasitics -global_routing
+  }
+}
+
+proc exact {name} {
+  return [string map {[ \\[ ] \\] * \\* ? \\?} $name]
+}
+
+# sign-off's worst endpoints, worst path of each
+if {$::env(CORRELATE_VIEW) eq "signoff"} {
+  set out [open $::env(CORRELATE_ENDPOINTS) w]
+  puts $out "# [file tail $::env(CORRELATE_SPEF)] $check worst [format %.4f [worst_slack -$delay]]"
+  set ends [find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+  foreach path_end [lrange $ends 0 [expr {$count - 1}]] {
+    puts $out "[get_full_name [get_property $path_end endpoint]]\t[format %.4f [get_property $path_end slack]]"
+  }
+  close $out
+  exit
+}
+
+# the flow's slack at the same endpoints
+set table [expr {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE] ? \
+  [file tail $::env(LAYER_PARASITICS_FILE)] : "platform's setRC.tcl"}]
+set in [open $::env(CORRELATE_ENDPOINTS)]
+set header [gets $in]
+set rows {}
+while {[gets $in line] >= 0} {
+  lassign [split $line \t] name signoff
+  set pin [get_pins -quiet [exact $name]]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet [exact $name]]
+  }
+  if {$pin eq ""} {
+    error "correlate_slack: endpoint $name is not in 5_1_grt.odb"
+  }
+  set path_end [lindex [find_timing_paths -path_delay $delay -to $pin -endpoint_path_count 1] 0]
+  if {$path_end eq ""} {
+    error "correlate_slack: no $check path to $name in 5_1_grt.odb"
+  }
+  lappend rows [list $name $signoff [get_property $path_end slack]]
+}
+close $in
+if {[llength $rows] != $count} {
+  error "correlate_slack: [llength $rows] endpoints in $::env(CORRELATE_ENDPOINTS), $count expected"
+}
+
+set out [open $::env(CORRELATE_FILE) w]
+puts $out "# written by flow/correlate_slack.tcl: $check, corner $::env(CORNERS), sign-off [string range $header 2 end],\
+  flow 5_1_grt.odb estimated from global routes with $table"
+puts $out [format "%-72s %9s %9s %9s" endpoint signoff flow optimism]
+set sum 0.0
+set optimistic 0
+set worst ""
+foreach row $rows {
+  lassign $row name signoff flow
+  set optimism [expr {$flow - $signoff}]
+  set sum [expr {$sum + $optimism}]
+  if {$optimism > 10} {
+    incr optimistic
+  }
+  if {$worst eq "" || $optimism > [lindex $worst 0]} {
+    set worst [list $optimism $name]
+  }
+  puts $out [format "%-72s %9.1f %9.1f %9.1f" $name $signoff $flow $optimism]
+}
+puts $out [format "%s worst_optimism %.1f at %s" $check {*}$worst]
+puts $out [format "%s mean_optimism %.1f" $check [expr {$sum / [llength $rows]}]]
+puts $out [format "%s optimistic_over_10 %d of %d" $check $optimistic [llength $rows]]
+close $out

@@ -1,0 +1,91 @@
+# layer parasitics of the compact build, fitted to sign-off's extraction of release 1.4's
+# routed pum_asap7, which does not change. The three corners' SPEF files of that run are
+# the same file, since the kit has one set of extraction rules.
+LAYER_RC_FILE := flow/asap7_compact/layer_rc.tcl
+LAYER_RC_RUN := sign-off of pum_asap7, release 1.4
+LAYER_RC_DEF = $(call flow_results,asap7)/6_final.def
+LAYER_RC_SPEF := build/signoff/pum_asap7/parasitics/SS.spef
+LAYER_RC_DIR := build/layer_rc
+
+layer_rc_fit = python3 flow/fit_layer_rc.py --def $(1) --spef $(2) \
+  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  --platform $(FLOW_HOME)/platforms/asap7/setRC.tcl --run "$(LAYER_RC_RUN)" --out $(3) --report $(4)
+
+.PHONY: layer-rc layer-rc-check layer-rc-fault
+layer-rc:
+	@mkdir -p $(LAYER_RC_DIR)
+	$(call layer_rc_fit,$(LAYER_RC_DEF),$(LAYER_RC_SPEF),$(LAYER_RC_FILE),$(LAYER_RC_DIR)/fit.txt)
+
+layer-rc-check:
+	@mkdir -p $(LAYER_RC_DIR)
+	@$(call layer_rc_fit,$(LAYER_RC_DEF),$(LAYER_RC_SPEF),$(LAYER_RC_DIR)/layer_rc.tcl,$(LAYER_RC_DIR)/fit.txt) \
+	  > /dev/null
+	@cmp $(LAYER_RC_DIR)/layer_rc.tcl $(LAYER_RC_FILE) \
+	  || { echo "layer-rc-check FAIL: $(LAYER_RC_FILE) differs from the fit of its inputs"; exit 1; }
+	@echo "layer-rc-check PASS: $(LAYER_RC_FILE) is the fit of its inputs byte for byte"
+
+# the fit on a copy of the SPEF without every tenth net, which it must refuse as the
+# extraction of another layout
+LAYER_RC_FAULTS = $(CHECKS_DIR)/faults/layer_rc
+layer-rc-fault:
+	@rm -rf $(LAYER_RC_FAULTS) && mkdir -p $(LAYER_RC_FAULTS)
+	@python3 tests/cases/faults/spef_missing_nets.py --spef $(LAYER_RC_SPEF) --every 10 \
+	  --out $(LAYER_RC_FAULTS)/missing_nets.spef
+	@if $(call layer_rc_fit,$(LAYER_RC_DEF),$(LAYER_RC_FAULTS)/missing_nets.spef,$(LAYER_RC_FAULTS)/layer_rc.tcl,\
+	    $(LAYER_RC_FAULTS)/fit.txt) > $(LAYER_RC_FAULTS)/fit.log 2>&1; then \
+	  echo "layer-rc-fault FAIL: the fit took $(LAYER_RC_FAULTS)/missing_nets.spef"; exit 1; fi
+	@cat $(LAYER_RC_FAULTS)/fit.log
+	@grep -q 'are missing from .*the SPEF does not belong to the DEF' $(LAYER_RC_FAULTS)/fit.log \
+	  || { echo "layer-rc-fault FAIL: the fit failed without naming the missing nets"; exit 1; }
+	@echo "layer-rc-fault PASS: the fit refused a SPEF without some of the DEF's nets"
+
+# The flow's slack after global route against sign-off's on the final database, at the
+# worst setup endpoints of the slow corner and the worst hold endpoints of the fast one,
+# one session a corner and view. SLACK_TABLE names a layer parasitics file, by default the
+# platform's table, and SLACK_LABEL the folder of the results, which also holds the flow's
+# estimate of every net as a SPEF.
+SLACK_TABLE ?=
+SLACK_LABEL ?= $(if $(SLACK_TABLE),$(basename $(notdir $(SLACK_TABLE))),platform)
+SLACK_COUNT ?= 100
+
+# Sign-off's view must repeat the worst slack of sign-off's own run within 1 ps. It reads the
+# flow's libraries, and on release 1.4's pum_asap7 it read 0.34 ps (setup) and 0.10 ps (hold)
+# under sign-off. The unit of time of the kit's libraries is ps on ASAP7 and ns on IHP.
+SLACK_UNIT_asap7 := 1000
+SLACK_UNIT_sg13g2 := 1
+define SLACK_AGREEMENT
+import json, sys
+figures = json.load(open(sys.argv[1]))["figures"]
+unit = float(sys.argv[2])
+failed = False
+for path, key, tolerance in ((sys.argv[3], "setup_slack_func_SS_ns", 0.001), (sys.argv[4], "hold_slack_func_FF_ns", 0.001)):
+    here = float(open(path).readline().split()[-1]) / unit
+    failed |= abs(here - figures[key]) > tolerance
+    print(f"{key}: sign-off {figures[key]:.6f}, its SPEF read here {here:.6f}, difference {here - figures[key]:+.6f} ns")
+sys.exit("slack-correlation: sign-off's view does not repeat sign-off's worst slack" if failed else 0)
+endef
+export SLACK_AGREEMENT
+SLACK_SIGNOFF = build/signoff/pum_$(1)
+slack_dir = build/pum_$(1)/slack_correlation
+
+.PHONY: $(addprefix slack-correlation-,$(BUILDS))
+$(addprefix slack-correlation-,$(BUILDS)): slack-correlation-%:
+	@mkdir -p $(call slack_dir,$*)/$(SLACK_LABEL)
+	@for pair in setup:slow:SS hold:fast:FF; do \
+	  check=$${pair%%:*}; corner=$$(echo $$pair | cut -d: -f2); spef=$${pair##*:}; \
+	  test -s $(call SLACK_SIGNOFF,$*)/parasitics/$$spef.spef \
+	    || { echo "slack-correlation-$*: $(call SLACK_SIGNOFF,$*)/parasitics/$$spef.spef is missing"; exit 1; }; \
+	  $(call flow_script,$*,flow/correlate_slack.tcl,$(call slack_dir,$*)/signoff_$$check.tsv,\
+	    CORNERS=$$corner CORRELATE_VIEW=signoff CORRELATE_CHECK=$$check CORRELATE_COUNT=$(SLACK_COUNT) \
+	    CORRELATE_SPEF=$(CURDIR)/$(call SLACK_SIGNOFF,$*)/parasitics/$$spef.spef \
+	    CORRELATE_ENDPOINTS=$(CURDIR)/$(call slack_dir,$*)/signoff_$$check.tsv) || exit 1; \
+	  $(call flow_script,$*,flow/correlate_slack.tcl,$(call slack_dir,$*)/$(SLACK_LABEL)/$$check.txt,\
+	    CORNERS=$$corner CORRELATE_VIEW=flow CORRELATE_CHECK=$$check CORRELATE_COUNT=$(SLACK_COUNT) \
+	    CORRELATE_ENDPOINTS=$(CURDIR)/$(call slack_dir,$*)/signoff_$$check.tsv \
+	    LAYER_PARASITICS_FILE=$(if $(SLACK_TABLE),$(abspath $(SLACK_TABLE))) \
+	    $$(test $$check = setup && echo CORRELATE_ESTIMATE_SPEF=$(CURDIR)/$(call slack_dir,$*)/$(SLACK_LABEL)/estimate.spef) \
+	    CORRELATE_FILE=$(CURDIR)/$(call slack_dir,$*)/$(SLACK_LABEL)/$$check.txt) || exit 1; \
+	done
+	@python3 -c "$$SLACK_AGREEMENT" $(call SLACK_SIGNOFF,$*)/report.json $(SLACK_UNIT_$(KIT_$*)) \
+	  $(call slack_dir,$*)/signoff_setup.tsv $(call slack_dir,$*)/signoff_hold.tsv
+	@grep -h -E '^(setup|hold) ' $(call slack_dir,$*)/$(SLACK_LABEL)/setup.txt $(call slack_dir,$*)/$(SLACK_LABEL)/hold.txt
