@@ -23,6 +23,7 @@ include tools/flow.mk
 include tools/checks.mk
 include scripts/checks.mk
 include flow/views.mk
+include flow/layer_rc.mk
 include flow/metal_eco/eco.mk
 
 FLOW_PLATFORM_asap7 := asap7
@@ -222,6 +223,15 @@ $(addprefix setup-classes-,$(BUILDS)): setup-classes-%:
 .PHONY: $(addprefix grt-,$(BUILDS))
 $(addprefix grt-,$(BUILDS)): grt-%: synth-%
 	$(call flow_through,$*,5_1_grt)
+
+# nets across each side of the pinch between the arms and the corner, against the tracks
+# there (PINCH_STAGE: 3_place or a later stage)
+PINCH_STAGE ?= 3_place
+.PHONY: $(addprefix pinch-report-,$(BUILDS))
+$(addprefix pinch-report-,$(BUILDS)): pinch-report-%:
+	@$(call flow_script,$*,flow/report_pinch.tcl,$(call flow_dir,$*)/pinch_$(PINCH_STAGE).txt,\
+	  REPORT_STAGE=$(PINCH_STAGE) REPORT_FILE=$(CURDIR)/$(call flow_dir,$*)/pinch_$(PINCH_STAGE).txt)
+	@cat $(call flow_dir,$*)/pinch_$(PINCH_STAGE).txt
 
 # global and detailed route, antennas and fill
 $(addprefix route-,$(BUILDS)): route-%: synth-%

@@ -15,6 +15,17 @@ set regions {
   corner_north_delay {^u_delay_line\.half\[1\]\.stage\[(9|1[0-2])\]\.} {{0.75 0.30 0.99 0.49}}
 }
 
+# DELAY_REGION_BOXES gives other boxes for some regions, by name, in another outline.
+if {[env_var_exists_and_non_empty DELAY_REGION_BOXES]} {
+  foreach {name boxes} $::env(DELAY_REGION_BOXES) {
+    set index [lsearch -exact $regions $name]
+    if {$index < 0 || $index % 3 != 0} {
+      error "DELAY_REGION_BOXES names $name, which is no region"
+    }
+    lset regions [expr {$index + 2}] $boxes
+  }
+}
+
 # The placer closes every region to the cells of no region, so regions hold only what they
 # list, and release_regions.tcl removes them once the global placement is made: repair and
 # clock tree buffers, and the legalizer, are then free.

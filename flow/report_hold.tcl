@@ -35,7 +35,15 @@ proc hold_class {start end} {
   if {[string match */$::scan_pin $end_name]} {
     return scan_link
   }
-  return functional
+  # register-to-register paths by the unit that they end in
+  set end_name [string map {\\ {}} $end_name]
+  if {[regexp {^u_(regs|apb_bridge)\.} $end_name]} {
+    return register_interface
+  }
+  if {[regexp {^u_sort_network\.} $end_name]} {
+    return network
+  }
+  return other_functional
 }
 proc pin_key {pin} {
   return [list [get_full_name $pin] [get_property $pin is_port]]
@@ -43,7 +51,7 @@ proc pin_key {pin} {
 
 # endpoints inside the repair's margin, worst path of each
 set ends [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) -group_path_count 100000 -endpoint_path_count 1]
-set classes {stream_input apb_input scan_port other_input scan_link functional output}
+set classes {stream_input apb_input scan_port other_input scan_link register_interface network other_functional output}
 foreach class $classes {
   set count($class) 0
   set worst($class) ""

@@ -174,6 +174,22 @@ proc nearest_scan_enable {x y} {
   return $best
 }
 
+# The corner's routing channel, where the half-sorter buses and the density broadcast cross,
+# is closed to the groups, so that a group whose point falls in it takes the nearest free
+# sites outside.
+if {[env_var_exists_and_non_empty SPARE_CHANNEL]} {
+  lassign [lmap fraction $::env(SPARE_CHANNEL) { expr {round($fraction * $side)} }] x1 y1 x2 y2
+  foreach row $::spare_rows {
+    lassign $row row_low row_high
+    if {$row_high > $y1 && $row_low < $y2} {
+      lappend ::spare_taken($row_low) [list $x1 $x2]
+      set ::spare_taken($row_low) [lsort -integer -index 0 $::spare_taken($row_low)]
+    }
+  }
+  puts [format "spares: channel (%.2f, %.2f) to (%.2f, %.2f) um closed to the groups" \
+    [expr {$x1 / double($units)}] [expr {$y1 / double($units)}] [expr {$x2 / double($units)}] [expr {$y2 / double($units)}]]
+}
+
 set groups 0
 set spare_count 0
 set farthest 0.0

@@ -42,18 +42,21 @@ OUTPUTS = {
     "6_gds": ["6_final.gds"],
 }
 
-# hooks, scripts and the project's own settings, each read first by one step
+# hooks, scripts and the project's own settings, each read first by one step; a change of
+# one reruns that step and all after it
 STEP_VARIABLES = {
     "2_1_floorplan": ["PRE_FLOORPLAN_TCL", "POST_FLOORPLAN_TCL", "FOOTPRINT_TCL", "MAKE_TRACKS",
                       "PUM_UTILIZATION", "PUM_CORE_MARGIN", "PUM_FIXED_SIDE", "PINS_ON_HORIZONTAL_EDGES",
-                      "PINS_ON_VERTICAL_EDGES", "SCAN_FLOP_MAP", "SCAN_DATA_PIN", "SCAN_ENABLE_PIN", "SCAN_KEEP"],
+                      "PINS_ON_VERTICAL_EDGES", "SCAN_FLOP_MAP", "SCAN_DATA_PIN", "SCAN_ENABLE_PIN", "SCAN_KEEP",
+                      "LAYER_PARASITICS_FILE"],
     "2_2_floorplan_macro": ["PRE_MACRO_PLACE_TCL", "POST_MACRO_PLACE_TCL"],
     "2_3_floorplan_tapcell": ["PRE_TAPCELL_TCL", "POST_TAPCELL_TCL", "TAPCELL_TCL"],
     "2_4_floorplan_pdn": ["PRE_PDN_TCL", "POST_PDN_TCL", "PDN_TCL"],
     "3_1_place_gp_skip_io": ["PRE_GLOBAL_PLACE_SKIP_IO_TCL", "POST_GLOBAL_PLACE_SKIP_IO_TCL"],
     "3_2_place_iop": ["PRE_IO_PLACEMENT_TCL", "POST_IO_PLACEMENT_TCL"],
-    "3_3_place_gp": ["PRE_GLOBAL_PLACE_TCL", "POST_GLOBAL_PLACE_TCL"],
-    "3_4_place_resized": ["PRE_RESIZE_TCL", "POST_RESIZE_TCL", "SCAN_PORT_BUFFER", "SCAN_CLOCK_GROUPS", "SPARE_CELLS"],
+    "3_3_place_gp": ["PRE_GLOBAL_PLACE_TCL", "POST_GLOBAL_PLACE_TCL", "DELAY_REGION_BOXES"],
+    "3_4_place_resized": ["PRE_RESIZE_TCL", "POST_RESIZE_TCL", "SCAN_PORT_BUFFER", "SCAN_CLOCK_GROUPS", "SPARE_CELLS",
+                          "SPARE_CHANNEL"],
     "3_5_place_dp": ["PRE_DETAIL_PLACE_TCL", "POST_DETAIL_PLACE_TCL"],
     "4_1_cts": ["PRE_CTS_TCL", "POST_CTS_TCL", "PUM_SDC", "CTS_LIMITS", "CTS_DONT_USE", "CLOCK_WIRE_LAYER", "CLOCK_TRUNK_BUFFER",
                 "PORT_CLOCK_LEAD", "HOLD_DELAY_CELLS"],

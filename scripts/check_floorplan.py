@@ -463,11 +463,24 @@ def farthest_site(design, sites, centres):
     return worst
 
 
-def check_spares(design, macros, sites, kit, check):
+def check_spares(design, macros, sites, kit, check, channel=None):
     units = design["units"]
     side = design["die"][2] - design["die"][0]
     pitch = side / SPARE_GRID
     points = spare_points(side)
+    # A group whose point falls in the corner's channel stands outside it, so its cells may be
+    # as far from the point as the channel's nearest edge, and no spare cell stands inside.
+    channel_box = [round(fraction * side) for fraction in channel] if channel else None
+
+    def in_channel(x, y):
+        return channel_box is not None and channel_box[0] <= x <= channel_box[2] \
+            and channel_box[1] <= y <= channel_box[3]
+
+    def exit_distance(x, y):
+        if not in_channel(x, y):
+            return 0.0
+        cx1, cy1, cx2, cy2 = channel_box
+        return min(x - cx1, cx2 - x, y - cy1, cy2 - y)
     expected = kit["spares"]
     groups = {}
     strays = []
@@ -511,6 +524,7 @@ def check_spares(design, macros, sites, kit, check):
         if loose:
             problems.append(f"{label}: {len(loose)} cells not fixed, such as {loose[0]}")
         sum_x = sum_y = 0.0
+        moved = exit_distance(x, y)
         for name, role, master, status, where in cells:
             if where is None or master not in macros:
                 problems.append(f"{name} is not placed")
@@ -518,14 +532,21 @@ def check_spares(design, macros, sites, kit, check):
             cell_x, cell_y = cell_centre(macros, master, where, units)
             sum_x += cell_x
             sum_y += cell_y
-            farthest = max(farthest, math.hypot(cell_x - x, cell_y - y))
+            farthest = max(farthest, math.hypot(cell_x - x, cell_y - y) - moved)
+            if channel_box is not None:
+                width, height = macros[master]["size"]
+                cx1, cy1, cx2, cy2 = channel_box
+                if where[0] < cx2 and where[0] + width * units > cx1 and where[1] < cy2 and where[1] + height * units > cy1:
+                    problems.append(f"{name} stands in the corner's channel")
         centres.append((sum_x / len(cells), sum_y / len(cells)))
         roles = sorted(role for _, role, _, _, _ in cells)
         if roles != sorted(role for role, (_, count) in expected.items() for _ in range(count)):
             problems.append(f"{label} holds {len(cells)} cells, not the group's {total}")
     if farthest > SPARE_NEAR * pitch:
         problems.append(f"a spare cell stands {farthest / units:.2f} um from its point")
-    check(f"one fixed group at each of the {len(points)} points, within {SPARE_NEAR * pitch / units:.2f} um",
+    in_it = sum(1 for x, y in points.values() if in_channel(x, y))
+    channel_note = f", or of the channel's edge for the {in_it} in the corner's channel" if channel_box else ""
+    check(f"one fixed group at each of the {len(points)} points, within {SPARE_NEAR * pitch / units:.2f} um{channel_note}",
           not problems, "; ".join(problems[:4])
           or f"pitch {pitch / units:.2f} um, farthest cell {farthest / units:.2f} um from its point")
 
@@ -841,7 +862,11 @@ def main():
           + (f"; plain: {', '.join(unscanned[:5])}" if unscanned else ""))
 
     # spare groups and revision ties
-    check_spares(design, macros, sites, kit, check)
+    channel = [float(value) for value in variables.get("SPARE_CHANNEL", "").split()]
+    if channel and len(channel) != 4:
+        check("spare channel", False, f"SPARE_CHANNEL holds {len(channel)} numbers, not four fractions of the side")
+        channel = None
+    check_spares(design, macros, sites, kit, check, channel)
     check_revision_ties(design, macros, kit, check)
 
     # chains, traced from each scan input through buffers, inverters and scan flops
