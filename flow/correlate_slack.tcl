@@ -5,51 +5,29 @@ set check $::env(CORRELATE_CHECK)
 set delay [dict get {setup max hold min} $check]
 set count $::env(CORRELATE_COUNT)
 
-# Sign-off's view is the final database with its SPEF, read before the constraints as
-# sign-off reads it, so that the port budgets count from the extracted clock arrivals.
 # The flow's view is the database after global route, estimated from its global routes as
-# the repair there estimates it. Both keep the functional mode, scan_en at 0, where the
-# repair frees scan_en.
+# the repair there estimates it, in the functional mode, scan_en at 0, where the repair frees
+# scan_en.
 set ::clock_tree_built 1
-if {$::env(CORRELATE_VIEW) eq "signoff"} {
-  read_db $::env(RESULTS_DIR)/6_final.odb
-  read_spef $::env(CORRELATE_SPEF)
-  read_sdc $::env(PUM_SDC)
-  set_propagated_clock [all_clocks]
-  read_spef $::env(CORRELATE_SPEF)
+read_db $::env(RESULTS_DIR)/5_1_grt.odb
+read_sdc $::env(PUM_SDC)
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
 } else {
-  read_db $::env(RESULTS_DIR)/5_1_grt.odb
-  read_sdc $::env(PUM_SDC)
-  if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
-    source $::env(LAYER_PARASITICS_FILE)
-  } else {
-    source $::env(PLATFORM_DIR)/setRC.tcl
-  }
-  set_propagated_clock [all_clocks]
-  if {![grt::have_routes]} {
-    error "correlate_slack: 5_1_grt.odb holds no global routes"
-  }
-  if {[env_var_exists_and_non_empty CORRELATE_ESTIMATE_SPEF]} {
-    estimate_parasitics -global_routing -spef_file $::env(CORRELATE_ESTIMATE_SPEF)
-  } else {
-    estimate_parasitics -global_routing
-  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+set_propagated_clock [all_clocks]
+if {![grt::have_routes]} {
+  error "correlate_slack: 5_1_grt.odb holds no global routes"
+}
+if {[env_var_exists_and_non_empty CORRELATE_ESTIMATE_SPEF]} {
+  estimate_parasitics -global_routing -spef_file $::env(CORRELATE_ESTIMATE_SPEF)
+} else {
+  estimate_parasitics -global_routing
 }
 
 proc exact {name} {
   return [string map {[ \\[ ] \\] * \\* ? \\?} $name]
-}
-
-# sign-off's worst endpoints, worst path of each
-if {$::env(CORRELATE_VIEW) eq "signoff"} {
-  set out [open $::env(CORRELATE_ENDPOINTS) w]
-  puts $out "# [file tail $::env(CORRELATE_SPEF)] $check worst [format %.4f [worst_slack -$delay]]"
-  set ends [find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
-  foreach path_end [lrange $ends 0 [expr {$count - 1}]] {
-    puts $out "[get_full_name [get_property $path_end endpoint]]\t[format %.4f [get_property $path_end slack]]"
-  }
-  close $out
-  exit
 }
 
 # the flow's slack at the same endpoints

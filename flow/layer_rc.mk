@@ -41,30 +41,43 @@ layer-rc-fault:
 
 # The flow's slack after global route against sign-off's on the final database, at the
 # worst setup endpoints of the slow corner and the worst hold endpoints of the fast one,
-# one session a corner and view. SLACK_TABLE names a layer parasitics file, by default the
+# one session a corner. SLACK_TABLE names a layer parasitics file, by default the
 # platform's table, and SLACK_LABEL the folder of the results, which also holds the flow's
 # estimate of every net as a SPEF.
 SLACK_TABLE ?=
 SLACK_LABEL ?= $(if $(SLACK_TABLE),$(basename $(notdir $(SLACK_TABLE))),platform)
 SLACK_COUNT ?= 100
 
-# Sign-off's view must repeat the worst slack of sign-off's own run within 1 ps. It reads the
-# flow's libraries, and on release 1.4's pum_asap7 it read 0.34 ps (setup) and 0.10 ps (hold)
-# under sign-off. The unit of time of the kit's libraries is ps on ASAP7 and ns on IHP.
+# Sign-off's slack of each endpoint is read from the table of its own timing session of that
+# corner (timing/func/CORNER/sta.tsv), in the unit of time of the kit's libraries: ps on ASAP7
+# and ns on IHP. A session of the flow's timer that read sign-off's SPEF repeated sign-off's
+# worst slack within 0.34 ps on release 1.4's pum_asap7, but read 4.5 ps under it on the
+# compact build's first routed layout, so the table is taken as it stands.
 SLACK_UNIT_asap7 := 1000
 SLACK_UNIT_sg13g2 := 1
-define SLACK_AGREEMENT
-import json, sys
-figures = json.load(open(sys.argv[1]))["figures"]
-unit = float(sys.argv[2])
-failed = False
-for path, key, tolerance in ((sys.argv[3], "setup_slack_func_SS_ns", 0.001), (sys.argv[4], "hold_slack_func_FF_ns", 0.001)):
-    here = float(open(path).readline().split()[-1]) / unit
-    failed |= abs(here - figures[key]) > tolerance
-    print(f"{key}: sign-off {figures[key]:.6f}, its SPEF read here {here:.6f}, difference {here - figures[key]:+.6f} ns")
-sys.exit("slack-correlation: sign-off's view does not repeat sign-off's worst slack" if failed else 0)
+define SLACK_ENDPOINTS
+import sys
+table, check, count, unit, out = sys.argv[1], sys.argv[2], int(sys.argv[3]), float(sys.argv[4]), sys.argv[5]
+kind = {"setup": ("max", "setup"), "hold": ("min", "hold")}[check]
+rows, worst = [], None
+for line in open(table):
+    fields = line.rstrip("\n").split("\t")
+    if fields[0] == "slack" and tuple(fields[1:3]) == kind:
+        rows.append((float(fields[4]), fields[5]))
+    elif fields[0] == "worst" and fields[1] == kind[0]:
+        worst = float(fields[2])
+if worst is None or len(rows) < count:
+    sys.exit(f"slack-correlation: {table} holds {len(rows)} {check} endpoints and "
+             f"{'no' if worst is None else 'a'} worst line, {count} endpoints wanted")
+rows.sort()
+if abs(rows[0][0] - worst) > 1e-6:
+    sys.exit(f"slack-correlation: {table}: worst {check} slack {worst} is not that of its worst endpoint {rows[0][0]}")
+with open(out, "w") as handle:
+    handle.write(f"# {table} {check} worst {worst * unit:.4f}\n")
+    for slack, name in rows[:count]:
+        handle.write(f"{name}\t{slack * unit:.4f}\n")
 endef
-export SLACK_AGREEMENT
+export SLACK_ENDPOINTS
 SLACK_SIGNOFF = build/signoff/pum_$(1)
 slack_dir = build/pum_$(1)/slack_correlation
 
@@ -72,20 +85,14 @@ slack_dir = build/pum_$(1)/slack_correlation
 $(addprefix slack-correlation-,$(BUILDS)): slack-correlation-%:
 	@mkdir -p $(call slack_dir,$*)/$(SLACK_LABEL)
 	@for pair in setup:slow:SS hold:fast:FF; do \
-	  check=$${pair%%:*}; corner=$$(echo $$pair | cut -d: -f2); spef=$${pair##*:}; \
-	  test -s $(call SLACK_SIGNOFF,$*)/parasitics/$$spef.spef \
-	    || { echo "slack-correlation-$*: $(call SLACK_SIGNOFF,$*)/parasitics/$$spef.spef is missing"; exit 1; }; \
-	  $(call flow_script,$*,flow/correlate_slack.tcl,$(call slack_dir,$*)/signoff_$$check.tsv,\
-	    CORNERS=$$corner CORRELATE_VIEW=signoff CORRELATE_CHECK=$$check CORRELATE_COUNT=$(SLACK_COUNT) \
-	    CORRELATE_SPEF=$(CURDIR)/$(call SLACK_SIGNOFF,$*)/parasitics/$$spef.spef \
-	    CORRELATE_ENDPOINTS=$(CURDIR)/$(call slack_dir,$*)/signoff_$$check.tsv) || exit 1; \
+	  check=$${pair%%:*}; corner=$$(echo $$pair | cut -d: -f2); table=$(call SLACK_SIGNOFF,$*)/timing/func/$${pair##*:}/sta.tsv; \
+	  python3 -c "$$SLACK_ENDPOINTS" $$table $$check $(SLACK_COUNT) $(SLACK_UNIT_$(KIT_$*)) \
+	    $(call slack_dir,$*)/signoff_$$check.tsv || exit 1; \
 	  $(call flow_script,$*,flow/correlate_slack.tcl,$(call slack_dir,$*)/$(SLACK_LABEL)/$$check.txt,\
-	    CORNERS=$$corner CORRELATE_VIEW=flow CORRELATE_CHECK=$$check CORRELATE_COUNT=$(SLACK_COUNT) \
+	    CORNERS=$$corner CORRELATE_CHECK=$$check CORRELATE_COUNT=$(SLACK_COUNT) \
 	    CORRELATE_ENDPOINTS=$(CURDIR)/$(call slack_dir,$*)/signoff_$$check.tsv \
 	    LAYER_PARASITICS_FILE=$(if $(SLACK_TABLE),$(abspath $(SLACK_TABLE))) \
 	    $$(test $$check = setup && echo CORRELATE_ESTIMATE_SPEF=$(CURDIR)/$(call slack_dir,$*)/$(SLACK_LABEL)/estimate.spef) \
 	    CORRELATE_FILE=$(CURDIR)/$(call slack_dir,$*)/$(SLACK_LABEL)/$$check.txt) || exit 1; \
 	done
-	@python3 -c "$$SLACK_AGREEMENT" $(call SLACK_SIGNOFF,$*)/report.json $(SLACK_UNIT_$(KIT_$*)) \
-	  $(call slack_dir,$*)/signoff_setup.tsv $(call slack_dir,$*)/signoff_hold.tsv
 	@grep -h -E '^(setup|hold) ' $(call slack_dir,$*)/$(SLACK_LABEL)/setup.txt $(call slack_dir,$*)/$(SLACK_LABEL)/hold.txt
