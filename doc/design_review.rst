@@ -334,3 +334,43 @@ The plan of release 1.4 adds spare cells and a metal-programmable ``REVISION`` r
      - minor
      - Each IHP spare group holds two antenna diodes.
      - The antenna check of ``pum_sg13g2_metal_eco``, passed in its recorded run. The change's nets needed no diode, so the diodes stay unconnected.
+
+Release 1.5
+-----------
+
+The plan of release 1.5 adds a compact derivative of the ASAP7 1.0 GHz macro, ``pum_asap7_compact``, in the box of at most 8,400 um2 that a second chip gives the block (Almere-PUM specification, section Compact derivative). The tracks across the pinch (about 300 to 450 crossing bits against more than 2,000 tracks of ``M2`` to ``M7`` over 45.6 um), the pin pitch, the IR drop, the area of a spare group and the reach of the setup and power goals were worked and held. Rows D1 to D5 are the faults found in the plan, which leaves the RTL as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - An open-item list that allows every row (``*``) would take a row of a released level, such as ``pum_asap7:goals:setup_slack_ns``, and the run would end SIGNOFF OPEN with exit 0. This release edits scripts that the released levels share (spares, stitching, regions, parasitics), so such a miss can arise. It is the fault S4 of release 1.3 again.
+     - serious
+     - The locked list allows rows of the derivative alone, ``pum_asap7_compact:*``, and own checks under keys ending in ``_compact``.
+     - The lock check of every level, which must read LOCK PASS, and the six released levels' final DEF files compared with release 1.4's in the release run (record "Release 1.5", ``runs/release_1_5.rst``).
+   * - D2
+     - The outline arithmetic was off. The outline script moves the side in steps of 0.54 um, so the largest side within 8,400 um2 is 91.26 um (8,328 um2), where revision A's cells fill 62.3% of the 6,050 um2 of rows, not 61.7%. The 1.0 GHz build's placement density of 0.62 lies below the 0.63 that the cells and port buffers need there. The plan did not state that the derivative departs from the starting utilization of 52%.
+     - serious
+     - Side 91.26 um, with its figures corrected. The 52% stays with the two product builds. The derivative's starting utilization follows from its chip's box and is stated beside the box in the specification and the README. The derivative sets its own placement density, 0.68, with its reason in its settings.
+     - The floorplan check of ``pum_asap7_compact`` with its own window of 60.3 to 63.5%, and the locked die-area goal in its sign-off run.
+   * - D3
+     - Stitching each spare flop next to its nearest chain flop would join a trunk leaf to a gated leaf in about 80 links. Each is a hold path with about 35 ps of skew against about 37 ps of clock-to-output at the fast corner, the class that keeping links inside their clock group had cut from 346 to 18 buffers. Long links were not the cause of the rise of the ASAP7 scan-link buffers from 24 to 48 in release 1.4.
+     - serious
+     - Spare flops stay in the chains of their clock group, ordered by clock leaf and then by place. The scan-link class is counted against 48 before the change is taken.
+     - The hold buffers by class in the record "Compact derivative, release 1.5" (``make hold-report-asap7_compact``), and the scan shift simulation (``make scan-sim-asap7_compact``).
+   * - D4
+     - CI runs its steps one after another, and took 1,066 and 1,070 s on clean clones in release 1.4 (record "Release 1.4", section CI). The derivative's synthesis, placement, equivalence and early sign-off add about 150 to 175 s, past 20 minutes, before its bench.
+     - serious
+     - The independent steps of the levels run side by side at a fixed thread count, and CI is timed on a clean clone. The derivative's bench runs in CI, as the one RTL run that reads build 4.
+     - The CI time on a clean clone in the record "Release 1.5".
+   * - D5
+     - The reference model refused build 4 (``Registers(4)`` raised, and a test asserted that 4 is invalid). Make reads each level's clock period from its own settings file, and a file that only includes the 1.0 GHz build's settings does not state it. The derivative's hand-off set also left out the reference model.
+     - minor
+     - Build 4 is added to the model and its tests, the derivative's settings state ``PUM_CLK_PERIOD_NS``, and the model with its vectors is in the derivative's hand-off set.
+     - The model tests in CI, ``make synth-asap7_compact``, and the hand-off manifest.

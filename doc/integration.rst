@@ -9,6 +9,8 @@ Release 1.3 adds a second ASAP7 macro, the 1.1 GHz speed grade ``pum_asap7_1g1``
 
 Release 1.4 rebuilds the three macros with 40 groups of spare cells and a ``REVISION`` register whose bits are set in metal (Almere-PUM specification, section Spare cells and metal revisions), and adds a second revision of each, revision B, made in the metal layers below ``M5`` (ASAP7) and ``Metal4`` (IHP) alone. A chip takes one revision of each macro. Both revisions of a build have the same abstract byte for byte, so the chip's placement and top-level routing do not change between them. Their GDS, netlists, Liberty and SPEF are each revision's own. The chip's software tells the builds and revisions apart by ``REVISION`` (Almere-PUM interface, section Registers). The views' folders are ``build/views/pum_BUILD/`` for revision A and ``build/views/pum_BUILD_metal_eco/`` for revision B, and ``make handoff-manifest`` lists the six sets. The spare cells are placed and powered cells whose outputs are open. They appear in the netlists, the spare flops on the ``clk`` scan chains.
 
+Release 1.5 adds a third ASAP7 macro, the compact derivative ``pum_asap7_compact``, for a chip that gives the block a box of at most 8,400 um2. It is revision A's RTL of release 1.4 at 1.0 GHz, with the ports, clocks, modes, latency and spare groups of the 1.0 GHz macro, laid out in a box of side 91.26 um with the same L shape, notch and pin sides (Almere-PUM specification, section Compact derivative). Unlike the speed grade, it does not share the 1.0 GHz macro's abstract. It is a macro of its own, with its own LEF, GDS, Liberty, SPEF, netlists and SDC, and its own pin positions in ``doc/pins/pum_asap7_compact.csv``. Its pins keep the order by edge and the layers of ``pum_asap7``, at the closer pitch that the smaller side gives, so the chip connects it in the same order but can't place it in the footprint of the 1.0 GHz macro. A chip that leaves the block the 9,765 um2 box of the 1.0 GHz macro takes that macro or the speed grade, and a chip that leaves it less takes the derivative. The derivative reads ``REVISION`` 0x04010400 and has no revision B. ``make views-asap7_compact`` writes its views into ``build/views/pum_asap7_compact/``. No figure of this document was measured on it.
+
 A figure marked (layout of 56b00af) was measured on the routed layouts of the sign-off run recorded at commit 56b00af, or on the views written from them, and changes with the layout. A later commit that leaves the flow's inputs unchanged (the RTL, the constraints and the flow's scripts and settings) rebuilds these layouts byte for byte, with the same final DEF, whose SHA-256 the views' ``manifest.txt`` gives. The command that measures a figure again is given beside it.
 
 Views
@@ -92,7 +94,7 @@ The abstract of the routed IHP build carries the antenna figures of its ports (`
 Pins
 ----
 
-The pin order is the one that the Almere-PUM specification gives in section Floorplan, Pins. ``doc/pins/pum_asap7.csv`` and ``doc/pins/pum_sg13g2.csv`` give every signal pin with its edge, its place along the edge, the centre of its shape and its layer. Every pin is a rectangle inside the L with one side on the L's edge, centred on a track of its layer.
+The pin order is the one that the Almere-PUM specification gives in section Floorplan, Pins. ``doc/pins/pum_asap7.csv`` and ``doc/pins/pum_sg13g2.csv`` give every signal pin with its edge, its place along the edge, the centre of its shape and its layer. ``doc/pins/pum_asap7_compact.csv`` gives the compact derivative's pins in the same form, in the order of ``pum_asap7.csv`` on each edge. Every pin is a rectangle inside the L with one side on the L's edge, centred on a track of its layer.
 
 .. list-table::
    :header-rows: 1

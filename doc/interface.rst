@@ -181,7 +181,7 @@ All registers are in the ``clk`` domain and 32 bits wide. Addresses are byte add
      - ``REVISION``
      - RO
      - constant
-     - bits 7:0 metal revision, 15:8 minor release (4), 23:16 major release (1), 31:24 build (1 ASAP7 at 1.0 GHz, 2 the ASAP7 1.1 GHz grade, 3 IHP SG13G2)
+     - bits 7:0 metal revision, 15:8 minor and 23:16 major release of the RTL that the layout holds (1.4), 31:24 build, the layout product (1 ASAP7 at 1.0 GHz, 2 the ASAP7 1.1 GHz grade, 3 IHP SG13G2, 4 the compact ASAP7 1.0 GHz derivative)
    * - 0x100 + 4i, i = 0 to 39
      - ``AREA_WEIGHT[i]``
      - RW
@@ -199,7 +199,7 @@ A read that ends with ``apb_pslverr`` returns ``apb_prdata`` 0. For a write, ``a
 
 Release 1.0 has no mask and ends every access to 0x010 with ``apb_pslverr``, as for the other addresses not in its table. From release 1.1 on, ``PHI_MASK`` is read and written there without error, and every other address keeps the response of release 1.0.
 
-Up to release 1.3, 0x014 is not in the table. From release 1.4 on, a read of ``REVISION`` returns the constant of the build without error, a write ends with ``apb_pslverr`` as for every read-only register, and every other address keeps the response of release 1.3. The base layers of release 1.4 (revision A) read metal revision 0:
+Up to release 1.3, 0x014 is not in the table. From release 1.4 on, a read of ``REVISION`` returns the constant of the build without error, a write ends with ``apb_pslverr`` as for every read-only register, and every other address keeps the response of release 1.3. Every revision A layout reads metal revision 0:
 
 .. list-table::
    :header-rows: 1
@@ -217,8 +217,11 @@ Up to release 1.3, 0x014 is not in the table. From release 1.4 on, a read of ``R
    * - IHP SG13G2
      - 0x03010400
      - 0x03010401
+   * - compact ASAP7 1.0 GHz derivative
+     - 0x04010400
+     - none
 
-Each bit of ``REVISION`` is taken from one of a pair of tie cells, so a later metal revision changes bits 7:0 without new base layers. Revision B is the metal-only change of release 1.4, given in the section Event count in revision B.
+Bits 23:8 give the release of the RTL that a layout holds, not the release in which the layout was made. The compact derivative is laid out in release 1.5 from the RTL of release 1.4, so it reads 0x0104 there. Bits 31:24 tell the layout products apart. Each bit of ``REVISION`` is taken from one of a pair of tie cells, so a later metal revision changes bits 7:0 without new base layers. Revision B is the metal-only change of release 1.4 on builds 1 to 3, given in the section Event count in revision B. Build 4 has no revision B.
 
 Event count in revision B
 ~~~~~~~~~~~~~~~~~~~~~~~~~

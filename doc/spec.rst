@@ -1,7 +1,7 @@
 Almere-PUM specification
 ========================
 
-Almere-PUM estimates the pileup density of each eta ring of calorimeter towers and subtracts it from every tower of the ring. In the Level-1 calorimeter trigger it sits between the link receiver, which delivers one ring of 32 phi towers per beat, and the jet stage, which takes the subtracted towers. One SystemVerilog RTL is hardened twice as a flat block without macros, on ASAP7 at 1.0 GHz and on IHP SG13G2 at 166 MHz. From release 1.3 on, the ASAP7 build has a second speed grade, signed off at 0.9 ns so that it runs at 1.1 GHz, with the outline, pins and pin order of the 1.0 GHz macro. From release 1.4 on, every layout holds spare cells and a metal-programmable ``REVISION`` register, and each build has a second revision made in metal alone. All builds have the same ports, register map and latency.
+Almere-PUM estimates the pileup density of each eta ring of calorimeter towers and subtracts it from every tower of the ring. In the Level-1 calorimeter trigger it sits between the link receiver, which delivers one ring of 32 phi towers per beat, and the jet stage, which takes the subtracted towers. One SystemVerilog RTL is hardened twice as a flat block without macros, on ASAP7 at 1.0 GHz and on IHP SG13G2 at 166 MHz. From release 1.3 on, the ASAP7 build has a second speed grade, signed off at 0.9 ns so that it runs at 1.1 GHz, with the outline, pins and pin order of the 1.0 GHz macro. From release 1.4 on, every layout holds spare cells and a metal-programmable ``REVISION`` register, and each build has a second revision made in metal alone. Release 1.5 adds a compact derivative of the ASAP7 1.0 GHz macro for a second chip, laid out in a smaller box from the same RTL (section Compact derivative). All builds have the same ports, register map and latency.
 
 Everything seen at the ports and registers is given in the Almere-PUM interface document. This document describes the design behind it.
 
@@ -636,7 +636,7 @@ The synchronized core reset is part of each register-file gate's enable, so the 
 Floorplan
 ---------
 
-The outline is a square box of side ``s`` without its north-west quarter, where the link-receiver block sits. The origin is the south-west corner of the box. The notch is the quarter ``0 <= x <= s/2``, ``s/2 <= y <= s``, and its inner corner is at (``s/2``, ``s/2``). The south-west, south-east and north-east quarters are called the west arm, the corner and the north arm. The notch has no rows and is kept free on every layer. ``s`` was fixed at RTL freeze so that the cells of the synthesized netlist, with scan flops in place of its flops, fill at most 52% of the L's rows. It is 98.82 um on ASAP7 and 1,209.60 um on IHP, as the section Budgets derives.
+The outline is a square box of side ``s`` without its north-west quarter, where the link-receiver block sits. The origin is the south-west corner of the box. The notch is the quarter ``0 <= x <= s/2``, ``s/2 <= y <= s``, and its inner corner is at (``s/2``, ``s/2``). The south-west, south-east and north-east quarters are called the west arm, the corner and the north arm. The notch has no rows and is kept free on every layer. For the two product builds ``s`` was fixed at RTL freeze so that the cells of the synthesized netlist, with scan flops in place of its flops, fill at most 52% of the L's rows. It is 98.82 um on ASAP7 and 1,209.60 um on IHP, as the section Budgets derives. The compact derivative takes its side from the box that its chip gives it, and its starting utilization follows from that box (section Compact derivative).
 
 .. list-table::
    :header-rows: 1
@@ -796,6 +796,106 @@ A metal-only change keeps every base layer: diffusion, poly, implants, wells, co
 * holds every unchanged net, clock nets included.
 
 Sign-off compares the held layers net by net with revision A's layout, and times the changed layout with its own extraction of it, because new low-layer wires change the coupling of their unchanged neighbours.
+
+Compact derivative
+------------------
+
+A second chip of the trigger processor keeps the link receiver in the north-west quarter of the block but gives the block a box of at most 8,400 um2, 14% under the 9,765 um2 box of the released ASAP7 macro. Release 1.5 adds a derivative of the ASAP7 1.0 GHz macro for it, the level ``pum_asap7_compact``. It holds revision A's RTL of release 1.4 with no change, and with it the function, ports, pin order by edge, clocks, modes, latency of 14 cycles and spare groups of the 1.0 GHz build, at a ``clk`` period of 1.0 ns. Its ``REVISION`` reads build 4 (0x04010400), and it has no revision B. The derivative is a macro of its own, with its own layout and views.
+
+Its flow settings (``flow/asap7_compact/config.mk``) include those of the 1.0 GHz build and override only the side, the utilization window, the placement density, the delay-line regions, the spare channel and the layer parasitics described below. Its limits are those of ``pum_asap7`` with the die area at most 8,400 um2 (``signoff/pum_asap7_compact.limits.toml``). Its goals in ``signoff/pum_asap7_compact.toml`` are a setup slack of at least +55 ps and a power of at most 11.71 mW on the workload. The power goal is the 11.705 mW of the 1.0 GHz build's revision A in release 1.4, so that the smaller macro draws no more than the macro it comes from.
+
+Outline
+~~~~~~~
+
+The outline script moves the side in steps of two rows (0.54 um), and 91.26 um is the largest side whose box fits within 8,400 um2. The L keeps its shape, its notch and its pin sides. Each side is fixed in the flow settings (``PUM_FIXED_SIDE``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ASAP7 1.0 GHz build
+     - compact derivative
+   * - box side ``s``
+     - 98.82 um
+     - 91.26 um
+   * - box area ``s^2``
+     - 9,765 um2
+     - 8,328 um2
+   * - area of the L
+     - 7,324 um2
+     - 6,246 um2
+   * - area of the L's rows
+     - 7,112 um2
+     - 6,050 um2
+   * - width of the pinch between each arm and the corner, ``s/2``
+     - 49.41 um
+     - 45.63 um
+   * - starting utilization of the L's rows, release 1.4's netlist and spares
+     - 53.0%
+     - 62.3%
+   * - window of the floorplan check
+     - 50 to 54%
+     - 60.3 to 63.5%
+   * - placement density
+     - 0.62
+     - 0.68
+   * - spare grid pitch ``s/7``
+     - 14.1 um
+     - 13.04 um
+
+The starting utilization of 52%, by which the side was fixed at RTL freeze, holds for the two product builds, ASAP7 at 98.82 um and IHP at 1,209.60 um, which keep it and the floorplan check's window of 54%. With the spares of release 1.4, the floorplan check of that release read 53.0% on the ASAP7 build, within that window. The derivative's chip fixes its box, so its starting utilization follows from the box and the netlist and is a figure of the derivative alone. At 91.26 um the 3,713.0 um2 of the scan-inserted netlist and the 53.7 um2 of spare cells fill 62.3% of the L's rows. The floorplan check holds this level to a window of 60.3 to 63.5% (``PUM_UTILIZATION`` 62.3, ``PUM_UTILIZATION_MAX`` 63.5).
+
+The placement density is raised from 0.62 to 0.68. The movable cells and the port buffers need 0.63 of the free rows at this side, so the placer would raise the 1.0 GHz build's setting on every run.
+
+Delay-line regions
+~~~~~~~~~~~~~~~~~~
+
+The delay line is placed in four regions, whose boxes are given as fractions of the side (x1 y1 x2 y2, from the south-west corner of the box). The fill is the area of the region's cells over the area of its box. At 91.26 um the regions of the 1.0 GHz build would hold their cells at 62% to 63%, within the placement density, except the north arm's, which would be 84% full. That region grows south to 0.81 of the side. The derivative's boxes are set in its flow settings as ``DELAY_REGION_BOXES``, by region name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 28 28
+
+   * - region
+     - cells
+     - 1.0 GHz build, box and fill
+     - compact derivative, box and fill
+   * - ``west_arm_delay``
+     - towers 0 to 15, stages 1 to 6
+     - 0.01 0.01 0.49 0.15, 54%
+     - 0.01 0.01 0.49 0.15, 63%
+   * - ``corner_south_delay``
+     - towers 0 to 15, stages 7 to 12
+     - 0.51 0.04 0.99 0.18, 54%
+     - 0.51 0.04 0.99 0.18, 63%
+   * - ``north_arm_delay``
+     - towers 16 to 31, stages 1 to 8
+     - 0.51 0.85 0.99 0.99, 72%
+     - 0.51 0.81 0.99 0.99, 66%
+   * - ``corner_north_delay``
+     - towers 16 to 31, stages 9 to 12
+     - 0.75 0.30 0.99 0.49, 53%
+     - 0.75 0.30 0.99 0.49, 62%
+
+The global placement prints each fill in its log (lines starting ``region``). The figures of the 1.0 GHz build are those of release 1.4's ``pum_asap7``, and those of the derivative are from its placement in the record "Compact derivative, release 1.5" (``runs/compact_1_5.rst``).
+
+Corner channel
+~~~~~~~~~~~~~~
+
+The half-sorter buses and the density broadcast cross the pinch at the inner corner. In the derivative a square of a fifth of the side about the inner corner, 0.40 to 0.60 of the side in x and in y, is closed to the spare groups where it lies inside the L (``SPARE_CHANNEL``). The point of group ``c3_r3`` is the inner corner itself, so that group takes the nearest free sites outside the channel. A first trial closed only the part from 0.50 to 0.60 in x and 0.40 to 0.50 in y. It placed that group in the west arm's corner under the notch, where the global router's tightest area rose from 76% to 85% of what detailed routing can fill (record "Compact derivative, release 1.5").
+
+Pins, grid and spares
+~~~~~~~~~~~~~~~~~~~~~
+
+The pins keep the order and the layers of section Pins, spread at the pitch that the side gives. The tower inputs on the notch edges stand about 0.28 um apart, against about 0.31 um at 98.82 um. The derivative's pin positions are listed in ``doc/pins/pum_asap7_compact.csv``. The power grid keeps the pattern and pitches of the 1.0 GHz build (section Power grid). The 40 spare groups stand on the 7 by 7 grid of section Spare groups at a pitch of 13.04 um.
+
+The pinch report (``make pinch-report-BUILD``) counts the nets that cross each side of the pinch between the arms and the corner, 45.63 um wide, and the free tracks of ``M2`` to ``M7`` there. Its figures for the derivative are in the record "Compact derivative, release 1.5".
+
+Layer parasitics
+~~~~~~~~~~~~~~~~
+
+The derivative's flow estimates wires with the project's own layer parasitics, ``flow/asap7_compact/layer_rc.tcl`` (``LAYER_PARASITICS_FILE``), and not with the platform's table. ``flow/fit_layer_rc.py`` (``make layer-rc``) generates the file from release 1.4's routed ``pum_asap7`` and sign-off's SPEF of that layout, fitted net by net. It gives the resistance and capacitance per um of ``M2`` to ``M7``, the resistance of vias ``V1`` to ``V6``, and the wire values that placement uses (``set_wire_rc``). ``make layer-rc-check`` fits the file again and compares it byte for byte. The released levels keep the platform's table, because their final layouts must stay those of release 1.4 and their base layers are frozen. The record "Compact derivative, release 1.5" gives the gap between that table and sign-off's extraction that they carry.
 
 Budgets
 -------

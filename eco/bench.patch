@@ -10,16 +10,25 @@
     * - ``counters``
       - 4,200 back-to-back one-ring events, then 4,200 back-to-back stray beats, all towers saturated, with the counters read during and after them: ``EVENT_COUNT`` and ``FRAME_ERRORS`` past 4,096 and ``SATURATION_COUNT`` past 2^18.
       - Specification: Framing. Interface: Registers.
-@@ -182,7 +185,7 @@
+@@ -168,7 +171,7 @@
+ 
+ The first run comes with its own seed and stimulus, and a line with its counts and errors is printed before the second starts. Every run reads the vector files of ``tests/cases`` in the checkout. The ECO levels passed ``+cases`` with the vector files of their patched copy, which release 1.2 holds in ``tests/cases`` itself. Only the first run of an entry prints figures, so sign-off's figures are still those of ``workload``.
+ 
+-The compact derivative's level, ``pum_asap7_compact``, runs the twelve entries of ``pum_asap7`` at the same clocks, with the define ``PUM_BUILD=4`` in its design description, so its bench expects 0x04010400 at 0x014. Its runs are given in the record "Compact derivative, release 1.5" (``runs/compact_1_5.rst``).
++Revision B is made of builds 1 to 3 alone. The compact derivative's level, ``pum_asap7_compact``, runs the bench of revision A and not this one.
+ 
+ Expectations changed in release 1.1
+ -----------------------------------
+@@ -184,7 +187,7 @@
  
  The bench of release 1.4 changes these expectations of release 1.3, and no others:
  
--* A read of 0x014 ends okay with ``REVISION``, where release 1.3 expected ``apb_pslverr`` and read data 0. The bench forms the value from the define ``PUM_BUILD`` in bits 31:24, 1 in bits 23:16, 4 in bits 15:8 and 0 in bits 7:0, so a level reads 0x01010400 (``pum_asap7``), 0x02010400 (``pum_asap7_1g1``) or 0x03010400 (``pum_sg13g2``). Every read of 0x014 that ends okay must return that value.
+-* A read of 0x014 ends okay with ``REVISION``, where release 1.3 expected ``apb_pslverr`` and read data 0. The bench forms the value from the define ``PUM_BUILD`` in bits 31:24, 1 in bits 23:16, 4 in bits 15:8 and 0 in bits 7:0, so a level reads 0x01010400 (``pum_asap7``), 0x02010400 (``pum_asap7_1g1``), 0x03010400 (``pum_sg13g2``) or, from release 1.5 on, 0x04010400 (``pum_asap7_compact``). Every read of 0x014 that ends okay must return that value.
 +* A read of 0x014 ends okay with ``REVISION``, where release 1.3 expected ``apb_pslverr`` and read data 0. The bench forms the value from the define ``PUM_BUILD`` in bits 31:24, 1 in bits 23:16, 4 in bits 15:8 and 1 in bits 7:0, so a level reads 0x01010401 (``pum_asap7``), 0x02010401 (``pum_asap7_1g1``) or 0x03010401 (``pum_sg13g2``). Every read of 0x014 that ends okay must return that value.
  * A write to 0x014 still ends with ``apb_pslverr``.
  
  Sign-off passes the define from the bench's defines in the level's design description, and the own checks that compile the bench pass it from the level's defines. Without it the bench does not compile. ``registers`` reads ``REVISION``, writes its complement, 0 and all ones, and reads it after each write. The lists of addresses in ``registers`` and ``mask_window`` reach 0x014 as well, and the random accesses of ``reset_min`` and ``test_mode`` can reach it.
-@@ -345,6 +348,21 @@
+@@ -347,6 +350,21 @@
  
  The synthesized netlist of ``pum_asap7`` with the bench built for build 2 failed the same way, reading 0x01010400 where 0x02010400 was expected.
  

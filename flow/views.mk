@@ -40,8 +40,12 @@ same_abstract = for abstract in $(2); do \
     echo "views: the abstract $(1) equals $$abstract"; \
   done
 
-# one pin order for each kit, which the speed grade shares
-PIN_ORDER_KITS := asap7 sg13g2
+# one pin order for each kit, which the speed grade shares, and one for the compact build,
+# whose pins stand elsewhere in the same order by edge as those of the 1.0 GHz build
+PIN_ORDER_KITS := asap7 sg13g2 asap7_compact
+pin_order_set = $(if $(filter asap7_compact,$(1)),asap7_compact,$(KIT_$(1)))
+PIN_ORDER_SAME_asap7_compact := asap7
+same_pin_order = awk -F, '!/^\#/ { print $$1 "," $$2 "," $$3 "," $$6 }' $(1)
 views_design = $(abspath $(or $(VIEWS_DEF),$(call flow_results,$(1))/$(VIEWS_STAGE).def))
 views_def = $(strip $(if $(filter %.odb,$(call views_design,$(1))),$(call views_dir,$(1))/work/almere_pum.def,\
   $(call views_design,$(1))))
@@ -96,9 +100,14 @@ $(addprefix views-,$(BUILDS)): views-%: views-lef-% notch-check-%
 	@$(call views_script,$*,flow/views/netlist.tcl,$(call views_dir,$*)/almere_pum.sdc,\
 	  VIEWS_LIBRARIES=$(call views_field,$(firstword $(VIEWS_CORNERS_$(KIT_$*))),2) \
 	  VIEWS_SDC=$(CURDIR)/constraints/func.sdc)
-	@python3 flow/views/pin_order.py --def $(call views_def,$*) --kit $(KIT_$*) \
-	  --out $(call views_dir,$*)/almere_pum_pins.csv --check doc/pins/pum_$(KIT_$*).csv \
-	  || { echo "views: make pin-order-$(KIT_$*) writes the new order to doc/pins"; exit 1; }
+	@python3 flow/views/pin_order.py --def $(call views_def,$*) --kit $(call pin_order_set,$*) \
+	  --out $(call views_dir,$*)/almere_pum_pins.csv --check doc/pins/pum_$(call pin_order_set,$*).csv \
+	  || { echo "views: make pin-order-$(call pin_order_set,$*) writes the new order to doc/pins"; exit 1; }
+	@$(if $(PIN_ORDER_SAME_$*),$(call same_pin_order,doc/pins/pum_$(PIN_ORDER_SAME_$*).csv) > $(call views_dir,$*)/work/order_wanted.csv; \
+	  $(call same_pin_order,$(call views_dir,$*)/almere_pum_pins.csv) > $(call views_dir,$*)/work/order_here.csv; \
+	  cmp -s $(call views_dir,$*)/work/order_wanted.csv $(call views_dir,$*)/work/order_here.csv \
+	  && echo "views: the pins of $* keep the order and layers of doc/pins/pum_$(PIN_ORDER_SAME_$*).csv" \
+	  || { echo "views: the pins of $* differ in order or layer from doc/pins/pum_$(PIN_ORDER_SAME_$*).csv"; exit 1; },true)
 	@$(call same_abstract,$(call views_dir,$*)/almere_pum.lef,\
 	  $(if $(SAME_OUTLINE_$*),build/views/pum_$(SAME_OUTLINE_$*)/almere_pum.lef) $(VIEWS_SAME_ABSTRACT))
 	@gds=$(basename $(call views_design,$*)).gds; \

@@ -23,7 +23,7 @@ export PLACE_DENSITY = 0.68
 
 # The delay line's regions keep the 1.0 GHz build's fractions of the side, which its cells fill
 # 62% to 63% at this side, within the density. The north arm's, filled 84%, grows south to
-# 0.81 of the side, 65% full, so the placer need not raise the density there.
+# 0.81 of the side, 66% full, so the placer need not raise the density there.
 export DELAY_REGION_BOXES = north_arm_delay {{0.51 0.81 0.99 0.99}}
 
 # spare cells
