@@ -334,9 +334,10 @@ ci test:
 # Sign-off of every level, revision A and revision B of each build, each run logging to
 # build/signoff/LEVEL.log; every level runs even when another fails. Then the project's own
 # checks. SIGNOFF_ARGS passes options such as --record.
-# Three runs go side by side, revision A's and then revision B's. Sampled every 10 s, three
-# runs of release 1.4 at -j 4 held up to 10 GB each and 24 GB together, so six at once would
-# need about all of the machine's 48 GB, which other work shares.
+# Revision A's three runs and the compact build's go side by side, then revision B's three.
+# Sampled every 10 s, three runs of release 1.4 at -j 4 held up to 10 GB each and 24 GB
+# together, so seven at once would need about all of the machine's 48 GB, which other work
+# shares.
 SIGNOFF_OWN ?=
 SIGNOFF_ARGS ?=
 SIGNOFF_REVISION_A := $(addprefix pum_,$(BUILDS))
@@ -364,8 +365,9 @@ signoff: $(addprefix final-,$(BUILDS)) $(addprefix metal-eco-,$(RELEASED_BUILDS)
 # The own checks take the RTL, for the resets and the clock gates, and the layouts: the
 # floorplan check and the network's figures of the placed layouts, the clock arrival and
 # slew at each corner, the scan shift through the final netlists, the Vt mix of the final
-# ASAP7 layouts, TopMetal2 of the IHP GDS, equal latency from the reports, the hand-off
-# views with the notch check, and the views' port arcs against sign-off's.
+# ASAP7 layouts, TopMetal2 of the IHP GDS, equal latency from the reports, the compact
+# build's layer parasitics fitted again to the 1.0 GHz build's sign-off, the hand-off views
+# with the notch check, and the views' port arcs against sign-off's.
 # Revision B gets each of them under its own target: the patched RTL, the floorplan check
 # of the change's final layout with revision A's spares in place, and its latency against
 # revision A's. Its views follow revision A's, whose abstract they must repeat.
@@ -384,6 +386,7 @@ signoff-own: $(SIGNOFF_OWN)
 	  DEF=$(call flow_results,$(build))/6_final.def || failed=1; ) \
 	$(MAKE) --no-print-directory tm2-spacing || failed=1; \
 	$(MAKE) --no-print-directory latency-equal || failed=1; \
+	$(MAKE) --no-print-directory layer-rc-check || failed=1; \
 	$(MAKE) --no-print-directory $(addprefix views-,$(BUILDS)) || failed=1; \
 	$(foreach build,$(BUILDS),$(MAKE) --no-print-directory views-compare-$(build) \
 	  VIEWS_SIGNOFF=build/signoff/pum_$(build) || failed=1; ) \
