@@ -1,54 +1,125 @@
+import os
+import pathlib
+import re
 import subprocess
 import sys
 import time
 
 LEVELS = ["pum_asap7", "pum_sg13g2", "pum_asap7_1g1"]
+COMPACT_LEVEL = "pum_asap7_compact"
+METAL_ECO_LEVEL = "pum_asap7_metal_eco"
 
-steps = [("model tests", ["python3", "-m", "pytest", "-q", "-p", "no:cacheprovider", "model"]),
-         ("vector files", ["python3", "model/make_cases.py", "--check"])]
+# Each step runs at a fixed thread count, since the flow repeats exactly only at one. Steps
+# run side by side while their threads fit the machine's cores.
+BENCH_THREADS = 3
+LOGS = pathlib.Path("build/ci/logs")
+
+
+def flow_threads():
+    text = pathlib.Path("tools/flow.mk").read_text()
+    match = re.search(r"^FLOW_THREADS := (\d+)$", text, re.M)
+    if not match:
+        sys.exit("ci: tools/flow.mk sets no FLOW_THREADS")
+    return int(match.group(1))
+
+
+steps = []
+
+
+def step(name, command, threads=1, needs=()):
+    steps.append({"name": name, "command": command, "threads": threads, "needs": list(needs)})
+
+
+step("model tests", ["python3", "-m", "pytest", "-q", "-p", "no:cacheprovider", "model"])
+step("vector files", ["python3", "model/make_cases.py", "--check"])
 for level in LEVELS:
-    steps.append((f"{level} lock, design, bench, mutants, coverage",
-                  ["signoff", "run", f"signoff/{level}.toml", "--only", "lock,design,bench,mutants,coverage",
-                   "--out", f"build/ci/{level}"]))
+    step(f"{level} lock, design, bench, mutants, coverage",
+         ["signoff", "run", f"signoff/{level}.toml", "--only", "lock,design,bench,mutants,coverage",
+          "--out", f"build/ci/{level}", "-j", str(BENCH_THREADS)], BENCH_THREADS)
+
+# the derivative's bench, the one run of the RTL that reads its build
+step(f"{COMPACT_LEVEL} lock, design, bench",
+     ["signoff", "run", f"signoff/{COMPACT_LEVEL}.toml", "--only", "lock,design,bench",
+      "--out", f"build/ci/{COMPACT_LEVEL}", "-j", str(BENCH_THREADS)], BENCH_THREADS)
 
 # revision B: the patched copy, its model and vector files, and its bench on one level
-# Its mutants and coverage run in the sign-off of the revision B levels, which keeps CI within
-# 20 minutes.
-METAL_ECO_LEVEL = "pum_asap7_metal_eco"
-steps.append(("revision B copy, model tests and vector files", ["make", "--no-print-directory", "metal-eco-model"]))
-steps.append((f"{METAL_ECO_LEVEL} lock, design, bench",
-              ["signoff", "run", f"signoff/{METAL_ECO_LEVEL}.toml", "--only", "lock,design,bench",
-               "--out", f"build/ci/{METAL_ECO_LEVEL}"]))
+# Its mutants and coverage run in the sign-off of the revision B levels.
+step("revision B copy, model tests and vector files", ["make", "--no-print-directory", "metal-eco-model"])
+step(f"{METAL_ECO_LEVEL} lock, design, bench",
+     ["signoff", "run", f"signoff/{METAL_ECO_LEVEL}.toml", "--only", "lock,design,bench",
+      "--out", f"build/ci/{METAL_ECO_LEVEL}", "-j", str(BENCH_THREADS)], BENCH_THREADS,
+     needs=["revision B copy, model tests and vector files"])
 
-# A step whose input could not be made fails without running, as a stale copy could pass it.
-needs = {f"{METAL_ECO_LEVEL} lock, design, bench": "revision B copy, model tests and vector files"}
-
-steps.append(("flow through placement, constraints, supplies, floorplan, equivalence",
-              ["make", "--no-print-directory", "ci-flow"]))
-for level in LEVELS:
+# The flow through placement, constraints, supplies, floorplan and equivalence, then the
+# early sign-off of the placed layout. The speed grade's floorplan check reads the 1.0 GHz
+# build's placed layout, so it follows that build.
+threads = flow_threads()
+for level in LEVELS + [COMPACT_LEVEL]:
     build = level.removeprefix("pum_")
-    steps.append((f"{level} early sign-off of the placed layout",
-                  ["make", "--no-print-directory", f"early-{build}"]))
+    after = ["pum_asap7 flow through placement"] if build == "asap7_1g1" else []
+    step(f"{level} flow through placement", ["make", "--no-print-directory", f"ci-flow-{build}"], threads, after)
+    step(f"{level} early sign-off of the placed layout", ["make", "--no-print-directory", f"early-{build}"],
+         threads, [f"{level} flow through placement"])
 
-passed = 0
+budget = max(threads, (os.cpu_count() or 1) - 1)
+LOGS.mkdir(parents=True, exist_ok=True)
+start_all = time.time()
+waiting = list(steps)
+running = {}
+passed = []
 failed = []
-for name, command in steps:
-    if needs.get(name) in failed:
-        failed.append(name)
-        print(f"ci: FAIL {name}, not run after the failed step {needs[name]}", flush=True)
-        continue
-    start = time.time()
-    print(f"ci: {name}: {' '.join(command)}", flush=True)
-    result = subprocess.run(command)
-    minutes = (time.time() - start) / 60
-    if result.returncode == 0:
-        passed += 1
-        print(f"ci: pass {name} ({minutes:.1f} min)", flush=True)
+
+
+def report(entry, code):
+    minutes = (time.time() - entry["start"]) / 60
+    log = entry["log"]
+    print(f"ci: ---- {entry['name']}: {' '.join(entry['command'])}", flush=True)
+    sys.stdout.write(log.read_text(errors="replace"))
+    if code == 0:
+        passed.append(entry["name"])
+        print(f"ci: pass {entry['name']} ({minutes:.1f} min)", flush=True)
     else:
-        failed.append(name)
-        print(f"ci: FAIL {name}, exit {result.returncode} ({minutes:.1f} min)", flush=True)
+        failed.append(entry["name"])
+        print(f"ci: FAIL {entry['name']}, exit {code} ({minutes:.1f} min)", flush=True)
+
+
+while waiting or running:
+    # A step whose input could not be made fails without running, as a stale copy could pass it.
+    for entry in list(waiting):
+        missed = [need for need in entry["needs"] if need in failed]
+        if missed:
+            waiting.remove(entry)
+            failed.append(entry["name"])
+            print(f"ci: FAIL {entry['name']}, not run after the failed step {missed[0]}", flush=True)
+
+    used = sum(entry["threads"] for entry in running.values())
+    for entry in list(waiting):
+        if any(need not in passed for need in entry["needs"]):
+            continue
+        if running and used + entry["threads"] > budget:
+            continue
+        waiting.remove(entry)
+        entry["log"] = LOGS / (re.sub(r"\W+", "_", entry["name"]).strip("_") + ".log")
+        entry["start"] = time.time()
+        with entry["log"].open("w") as output:
+            process = subprocess.Popen(entry["command"], stdout=output, stderr=subprocess.STDOUT)
+        running[process.pid] = entry
+        entry["process"] = process
+        used += entry["threads"]
+        print(f"ci: start {entry['name']} ({entry['threads']} threads, {used} of {budget} in use)", flush=True)
+
+    if not running:
+        for entry in waiting:
+            failed.append(entry["name"])
+            print(f"ci: FAIL {entry['name']}, its steps before it never ran", flush=True)
+        break
+    pid, status = os.wait()
+    if pid not in running:
+        continue
+    entry = running.pop(pid)
+    report(entry, os.waitstatus_to_exitcode(status))
 
 for name in failed:
     print(f"ci: failed step: {name}")
-print(f"{passed} passed, {len(failed)} failed")
+print(f"{len(passed)} passed, {len(failed)} failed in {(time.time() - start_all) / 60:.1f} min")
 sys.exit(1 if failed else 0)
