@@ -10,7 +10,8 @@ COMPACT_LEVEL = "pum_asap7_compact"
 METAL_ECO_LEVEL = "pum_asap7_metal_eco"
 
 # Each step runs at a fixed thread count, since the flow repeats exactly only at one. Steps
-# run side by side while their threads fit the machine's cores.
+# run side by side while their threads fit the machine's cores, in the order below, where
+# a step that does not fit lets a later one start.
 BENCH_THREADS = 3
 LOGS = pathlib.Path("build/ci/logs")
 
@@ -30,13 +31,25 @@ def step(name, command, threads=1, needs=()):
     steps.append({"name": name, "command": command, "threads": threads, "needs": list(needs)})
 
 
-step("model tests", ["python3", "-m", "pytest", "-q", "-p", "no:cacheprovider", "model"])
-step("vector files", ["python3", "model/make_cases.py", "--check"])
+# the longest steps first
 for level in LEVELS:
     step(f"{level} lock, design, bench, mutants, coverage",
          ["signoff", "run", f"signoff/{level}.toml", "--only", "lock,design,bench,mutants,coverage",
           "--out", f"build/ci/{level}", "-j", str(BENCH_THREADS)], BENCH_THREADS)
 
+# The flow through placement, constraints, supplies, floorplan and equivalence, then the
+# early sign-off of the placed layout. The speed grade's floorplan check reads the 1.0 GHz
+# build's placed layout, so it follows that build.
+threads = flow_threads()
+for level in LEVELS + [COMPACT_LEVEL]:
+    build = level.removeprefix("pum_")
+    after = ["pum_asap7 flow through placement"] if build == "asap7_1g1" else []
+    step(f"{level} flow through placement", ["make", "--no-print-directory", f"ci-flow-{build}"], threads, after)
+    step(f"{level} early sign-off of the placed layout", ["make", "--no-print-directory", f"early-{build}"],
+         threads, [f"{level} flow through placement"])
+
+step("model tests", ["python3", "-m", "pytest", "-q", "-p", "no:cacheprovider", "model"])
+step("vector files", ["python3", "model/make_cases.py", "--check"])
 # the derivative's bench, the one run of the RTL that reads its build
 step(f"{COMPACT_LEVEL} lock, design, bench",
      ["signoff", "run", f"signoff/{COMPACT_LEVEL}.toml", "--only", "lock,design,bench",
@@ -49,17 +62,6 @@ step(f"{METAL_ECO_LEVEL} lock, design, bench",
      ["signoff", "run", f"signoff/{METAL_ECO_LEVEL}.toml", "--only", "lock,design,bench",
       "--out", f"build/ci/{METAL_ECO_LEVEL}", "-j", str(BENCH_THREADS)], BENCH_THREADS,
      needs=["revision B copy, model tests and vector files"])
-
-# The flow through placement, constraints, supplies, floorplan and equivalence, then the
-# early sign-off of the placed layout. The speed grade's floorplan check reads the 1.0 GHz
-# build's placed layout, so it follows that build.
-threads = flow_threads()
-for level in LEVELS + [COMPACT_LEVEL]:
-    build = level.removeprefix("pum_")
-    after = ["pum_asap7 flow through placement"] if build == "asap7_1g1" else []
-    step(f"{level} flow through placement", ["make", "--no-print-directory", f"ci-flow-{build}"], threads, after)
-    step(f"{level} early sign-off of the placed layout", ["make", "--no-print-directory", f"early-{build}"],
-         threads, [f"{level} flow through placement"])
 
 budget = max(threads, (os.cpu_count() or 1) - 1)
 LOGS.mkdir(parents=True, exist_ok=True)
