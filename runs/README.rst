@@ -579,3 +579,43 @@ named in the last column gives the commands, the report lines and what the run c
      - 0 in each
      - not read
      - release_1_4.rst
+   * - ``pum_asap7_compact`` attempt 1, the 1.0 GHz build's settings at side 91.26 um
+     - e6023b9
+     - routed, sign-off stopped after timing
+     - +0.0709
+     - 0
+     - +0.0089
+     - 0
+     - 0 router markers
+     - not read
+     - compact_1_5.rst
+   * - ``pum_asap7_compact`` attempts 2 to 4 and trials: derived regions, corner channel, fitted layer parasitics, margins
+     - 745bba5 and the working settings of the record
+     - global route; attempt 4 routed
+     - +0.0730 (attempt 4, sign-off)
+     - 0
+     - +0.0078 (attempt 4)
+     - 1 track (attempt 4)
+     - 0 router markers (attempt 4)
+     - not read
+     - compact_1_5.rst
+   * - ``pum_asap7_compact`` final, margins from the correlation, ``signoff run`` of the level
+     - e6a9c42
+     - GDS
+     - +0.0834
+     - 0
+     - +0.0057
+     - 0
+     - 0
+     - 3,922
+     - compact_1_5.rst
+   * - slack correlation of the flow's timer with sign-off, platform and fitted tables, on release 1.4's ``pum_asap7`` and the derivative
+     - 493a755
+     - reports
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - compact_1_5.rst

@@ -50,6 +50,23 @@ pum_asap7_1g1_metal_eco,setup_slack_ns,0.108993
 pum_asap7_1g1_metal_eco,synth_cells,22594
 pum_asap7_1g1_metal_eco,timed_endpoints,26943
 pum_asap7_1g1_metal_eco,wire_length_um,123668
+pum_asap7_compact,bench_cycles_per_ring,1
+pum_asap7_compact,bench_latency_cycles,14
+pum_asap7_compact,bench_sustained_from_ns,2870.5
+pum_asap7_compact,bench_sustained_to_ns,5002.5
+pum_asap7_compact,cell_area_um2,3921.66
+pum_asap7_compact,core_area_um2,8132.43
+pum_asap7_compact,die_area_um2,8328.39
+pum_asap7_compact,excepted_endpoints,1510
+pum_asap7_compact,exceptions,18
+pum_asap7_compact,hold_slack_ns,0.005658
+pum_asap7_compact,max_delays_ns,16
+pum_asap7_compact,period_ns,1
+pum_asap7_compact,power_mw,11.6551
+pum_asap7_compact,setup_slack_ns,0.083363
+pum_asap7_compact,synth_cells,22341
+pum_asap7_compact,timed_endpoints,26939
+pum_asap7_compact,wire_length_um,118034
 pum_asap7_eco,bench_cycles_per_ring,1
 pum_asap7_eco,bench_latency_cycles,14
 pum_asap7_eco,bench_sustained_from_ns,2870.5
