@@ -110,6 +110,23 @@ floorplan-spare-fault:
 	    || { echo "floorplan-spare-fault FAIL: the check failed without naming $(SPARE_FAULT_GROUP)"; exit 1; }
 	@echo "floorplan-spare-fault PASS: the check failed without the spare group $(SPARE_FAULT_GROUP)"
 
+# the compact build's placed layout with one spare cell of another group moved into the
+# corner's channel, which the floorplan check must fail by the cell's name
+CHANNEL_FAULT_CELL := spare_c3_r2_nand2_1
+CHANNEL_FAULTS = $(CHECKS_DIR)/faults/channel
+.PHONY: floorplan-channel-fault
+floorplan-channel-fault:
+	@rm -rf $(CHANNEL_FAULTS) && mkdir -p $(CHANNEL_FAULTS)
+	@awk '$$1 == "-" && $$2 == "$(CHANNEL_FAULT_CELL)" && $$5 == "FIXED" { $$7 = 46656; $$8 = 40500; moved++ } { print } \
+	  END { exit !moved }' $(call flow_results,asap7_compact)/3_place.def > $(CHANNEL_FAULTS)/3_place.def \
+	  || { echo "floorplan-channel-fault FAIL: no fixed $(CHANNEL_FAULT_CELL) in $(call flow_results,asap7_compact)/3_place.def"; exit 1; }
+	@if output=$$($(call check_floorplan,asap7_compact,3_place,$(CHANNEL_FAULTS)/3_place.def)); then \
+	  echo "$$output"; echo "floorplan-channel-fault FAIL: the check passed with a spare cell in the channel"; exit 1; fi; \
+	  echo "$$output" | grep FAIL; \
+	  echo "$$output" | grep -q -F '$(CHANNEL_FAULT_CELL) stands in the corner'"'"'s channel' \
+	    || { echo "floorplan-channel-fault FAIL: the check failed without naming $(CHANNEL_FAULT_CELL)"; exit 1; }
+	@echo "floorplan-channel-fault PASS: the check failed on $(CHANNEL_FAULT_CELL) in the channel"
+
 # Revision B's final layout: the floorplan check, which takes revision A's final layout as the
 # outline to repeat, and every spare cell of revision A in its place, of its type and fixed.
 # Spares keep their names when the change takes them.

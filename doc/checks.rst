@@ -89,14 +89,35 @@ Every check prints a last line ``NAME PASS`` or ``NAME FAIL`` and exits non-zero
      - ``make metal-eco-KIT``
      - the splice of the change's routed nets into the patched DEF adds no cell and no shape on a held layer, and the router's rule, wiring and antenna check of the changed layout finds nothing
      - the held layers against revision A, which sign-off's ``frozen`` check judges
+   * - corner channel of the compact build
+     - ``make place-report-asap7_compact`` (fault: ``make floorplan-channel-fault``)
+     - no spare cell stands in the channel that the build's settings close to the groups (``SPARE_CHANNEL``), and the group whose point falls in it stands within 0.2 of the pitch of the channel's nearest edge in place of its point
+     - the routing that the channel keeps free, which the global router's congestion and the pinch report show
+   * - pin order of the compact build
+     - ``make views-asap7_compact`` (fault: ``make views-pin-order-fault``)
+     - the pins of the compact build's layout have the edges, order and layers of ``doc/pins/pum_asap7.csv``, and their places those of ``doc/pins/pum_asap7_compact.csv``
+     - the pitch along each edge, which follows the side
+   * - layer parasitics of the compact build
+     - ``make layer-rc-check`` (fault: ``make layer-rc-fault``)
+     - the fit of release 1.4's ``pum_asap7`` routed layout to sign-off's SPEF of it, made again, has the bytes of ``flow/asap7_compact/layer_rc.tcl``, and the fit stops on a SPEF that lacks nets of the DEF, on too few nets on a layer, on an unparsed line and on a value that is not positive and finite
+     - how well a per-um value stands for a net's coupling, which the fit reports (``runs/compact_1_5.rst``)
+   * - flow's slack against sign-off's
+     - ``make slack-correlation-BUILD SLACK_TABLE=...`` (fault: ``make slack-correlation-fault``)
+     - reports the flow's slack after global route at sign-off's 100 worst setup and 100 worst hold endpoints, read from sign-off's own timing table of the slow and the fast corner, and stops when the table holds fewer endpoints or no worst line
+     - a bound: the figures are reported, not judged
+   * - nets across the pinch
+     - ``make pinch-report-BUILD``
+     - reports the nets that cross each side of the pinch and the free tracks there
+     - a bound: the figures are reported, not judged
    * - DRC windows read
      - ``make drc-windows DRC_FOLDERS=...``
      - places each clip of the ASAP7 sign-off DRC runs on the die's 10 x 10 grid and lists the windows read and not read, and fails on a clip that it cannot read or place
      - empty clips deep in the notch, which it counts without placing them
 
 ``make signoff-own`` runs the four-state reset check, the clock gating check, the scan
-shift, the Vt mix, TopMetal2, latency, the views with the notch check and the comparison
-of the models with sign-off, after ``make signoff`` has signed off every level, and the same
+shift, the Vt mix, TopMetal2, latency, the compact build's layer parasitics, the views with
+the notch check and the comparison of the models with sign-off, on every build, the compact
+one included, after ``make signoff`` has signed off every level, and the same
 checks of revision B under the targets that end in ``_metal_eco``. The reports
 of size, hold, power and DRC windows are run by hand. The checks of the ECO stage of release 1.1.1
 are described at that release's commit, 7ed9b6b.

@@ -96,3 +96,19 @@ $(addprefix slack-correlation-,$(BUILDS)): slack-correlation-%:
 	    CORRELATE_FILE=$(CURDIR)/$(call slack_dir,$*)/$(SLACK_LABEL)/$$check.txt) || exit 1; \
 	done
 	@grep -h -E '^(setup|hold) ' $(call slack_dir,$*)/$(SLACK_LABEL)/setup.txt $(call slack_dir,$*)/$(SLACK_LABEL)/hold.txt
+
+# sign-off's timing table of the compact build's slow corner with all but 50 of its setup
+# endpoints left out, from which 100 endpoints cannot be read, so the reading must stop
+SLACK_FAULTS = $(CHECKS_DIR)/faults/slack_correlation
+.PHONY: slack-correlation-fault
+slack-correlation-fault:
+	@rm -rf $(SLACK_FAULTS) && mkdir -p $(SLACK_FAULTS)
+	@test -s $(call SLACK_SIGNOFF,asap7_compact)/timing/func/SS/sta.tsv \
+	  || { echo "slack-correlation-fault FAIL: $(call SLACK_SIGNOFF,asap7_compact)/timing/func/SS/sta.tsv is missing"; exit 1; }
+	@awk -F'\t' '$$1 == "slack" && $$3 == "setup" && ++count > 50 { next } { print }' \
+	  $(call SLACK_SIGNOFF,asap7_compact)/timing/func/SS/sta.tsv > $(SLACK_FAULTS)/sta.tsv
+	@if python3 -c "$$SLACK_ENDPOINTS" $(SLACK_FAULTS)/sta.tsv setup $(SLACK_COUNT) 1000 $(SLACK_FAULTS)/signoff_setup.tsv \
+	    > $(SLACK_FAULTS)/read.log 2>&1; then \
+	  echo "slack-correlation-fault FAIL: the cut table was read"; exit 1; fi
+	@cat $(SLACK_FAULTS)/read.log
+	@echo "slack-correlation-fault PASS: the reading stopped on a table with too few endpoints"

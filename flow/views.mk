@@ -46,6 +46,13 @@ PIN_ORDER_KITS := asap7 sg13g2 asap7_compact
 pin_order_set = $(if $(filter asap7_compact,$(1)),asap7_compact,$(KIT_$(1)))
 PIN_ORDER_SAME_asap7_compact := asap7
 same_pin_order = awk -F, '!/^\#/ { print $$1 "," $$2 "," $$3 "," $$6 }' $(1)
+# pins of $(2) against the order and layers of $(1), with copies in the folder $(3)
+pin_order_compare = $(call same_pin_order,$(1)) > $(3)/order_wanted.csv; \
+  $(call same_pin_order,$(2)) > $(3)/order_here.csv; \
+  cmp -s $(3)/order_wanted.csv $(3)/order_here.csv \
+  && echo "views: the pins of $(2) keep the order and layers of $(1)" \
+  || { diff $(3)/order_wanted.csv $(3)/order_here.csv | head -4; \
+       echo "views: the pins of $(2) differ in order or layer from $(1)"; exit 1; }
 views_design = $(abspath $(or $(VIEWS_DEF),$(call flow_results,$(1))/$(VIEWS_STAGE).def))
 views_def = $(strip $(if $(filter %.odb,$(call views_design,$(1))),$(call views_dir,$(1))/work/almere_pum.def,\
   $(call views_design,$(1))))
@@ -103,11 +110,8 @@ $(addprefix views-,$(BUILDS)): views-%: views-lef-% notch-check-%
 	@python3 flow/views/pin_order.py --def $(call views_def,$*) --kit $(call pin_order_set,$*) \
 	  --out $(call views_dir,$*)/almere_pum_pins.csv --check doc/pins/pum_$(call pin_order_set,$*).csv \
 	  || { echo "views: make pin-order-$(call pin_order_set,$*) writes the new order to doc/pins"; exit 1; }
-	@$(if $(PIN_ORDER_SAME_$*),$(call same_pin_order,doc/pins/pum_$(PIN_ORDER_SAME_$*).csv) > $(call views_dir,$*)/work/order_wanted.csv; \
-	  $(call same_pin_order,$(call views_dir,$*)/almere_pum_pins.csv) > $(call views_dir,$*)/work/order_here.csv; \
-	  cmp -s $(call views_dir,$*)/work/order_wanted.csv $(call views_dir,$*)/work/order_here.csv \
-	  && echo "views: the pins of $* keep the order and layers of doc/pins/pum_$(PIN_ORDER_SAME_$*).csv" \
-	  || { echo "views: the pins of $* differ in order or layer from doc/pins/pum_$(PIN_ORDER_SAME_$*).csv"; exit 1; },true)
+	@$(if $(PIN_ORDER_SAME_$*),$(call pin_order_compare,doc/pins/pum_$(PIN_ORDER_SAME_$*).csv,\
+	  $(call views_dir,$*)/almere_pum_pins.csv,$(call views_dir,$*)/work),true)
 	@$(call same_abstract,$(call views_dir,$*)/almere_pum.lef,\
 	  $(if $(SAME_OUTLINE_$*),build/views/pum_$(SAME_OUTLINE_$*)/almere_pum.lef) $(VIEWS_SAME_ABSTRACT))
 	@gds=$(basename $(call views_design,$*)).gds; \
@@ -136,6 +140,20 @@ $(addprefix views-repeat-,$(BUILDS)): views-repeat-%:
 	       echo "views-repeat-$(call views_build_name,$*) FAIL: the checksums of a second build differ in $(call views_dir,$*)"; exit 1; }
 	@echo "views-repeat-$(call views_build_name,$*) PASS: $$(grep -c ' almere_pum' $(call views_dir,$*)/manifest.txt) views in" \
 	  "$(call views_dir,$*) have the checksums of a second build"
+
+# the compact build's pin order with two tower inputs swapped, which the comparison with the
+# 1.0 GHz build's order must fail
+PIN_ORDER_FAULTS = $(CHECKS_DIR)/faults/pin_order
+.PHONY: views-pin-order-fault
+views-pin-order-fault:
+	@rm -rf $(PIN_ORDER_FAULTS) && mkdir -p $(PIN_ORDER_FAULTS)
+	@awk -F, -v OFS=, '$$1 == "tower_in_data[0]" { $$1 = "tower_in_data[1]"; swapped++; print; next } \
+	  $$1 == "tower_in_data[1]" { $$1 = "tower_in_data[0]"; swapped++ } { print } END { exit swapped != 2 }' \
+	  doc/pins/pum_asap7_compact.csv > $(PIN_ORDER_FAULTS)/almere_pum_pins.csv \
+	  || { echo "views-pin-order-fault FAIL: no tower_in_data[0] in doc/pins/pum_asap7_compact.csv"; exit 1; }
+	@if ( $(call pin_order_compare,doc/pins/pum_asap7.csv,$(PIN_ORDER_FAULTS)/almere_pum_pins.csv,$(PIN_ORDER_FAULTS)) ); then \
+	  echo "views-pin-order-fault FAIL: the comparison passed with two pins swapped"; exit 1; fi
+	@echo "views-pin-order-fault PASS: the comparison failed with two pins swapped"
 
 # the pin order of the layout, committed in doc/pins
 $(addprefix pin-order-,$(PIN_ORDER_KITS)): pin-order-%: $(if $(filter %.odb,$(VIEWS_DEF)),views-lef-%)
