@@ -107,6 +107,12 @@ and that group stands at the nearest free sites outside it, at most 9.46 um from
 floorplan check passed: 40 groups of 13 cells, every other cell within 1.9 um of its point, every
 row site within 11.8 um of a group (farthest 9.31 um), 64 revision ties in their pairs.
 
+Each group's tie-low drives 19 inputs (two inverters, two NAND2, two NOR2, the AOI22, the XOR2,
+the buffer, the delay cell and the flop's ``D``), read from the final DEF's 40 nets
+``spare_cC_rR_low``, and each tie-high drives none. The ASAP7 libraries set no fanout limit,
+and sign-off's electrical check of capacitance and slew passed on every net, so no group needed
+a second tie-low.
+
 Layer parasitics
 ----------------
 
