@@ -276,6 +276,14 @@ timing at the slow corner within 5% of the period.
      - no overflow, tightest 76%
      - 496
      - 144 stream-input and 42 register-interface buffers; not taken
+   * - trials 5c and 5d
+     - margins 55 and 5 ps, the tree builder's skew bound 20 ps and 15 ps in place of 30 ps
+       (``CTS_LIMITS``)
+     - not read
+     - one track of horizontal overflow left in each; tightest 89% and 85%; WNS +92.6 and
+       +90.2 ps
+     - 587 and 505
+     - 467 and 373 buffers on the framer's and the delay line's own hops; not taken
    * - 5, final
      - margins 55 and 5 ps from the correlation
      - +96
@@ -283,7 +291,7 @@ timing at the slow corner within 5% of the period.
      - 254
      - routed with no router marker; every check of the level passed at sign-off
 
-Trials 5a and 5b were run in scratch folders with the settings on the command line of
+Trials 5a to 5d were run in scratch folders with the settings on the command line of
 ``flow/stages.py``. The hold buffer counts moved by up to 100 between runs that changed only a
 margin, so the count of one run says little about a single setting.
 
@@ -339,9 +347,14 @@ stream input registers, which ``flow/port_clock.tcl`` clocks ahead of the mean a
 ahead of the mean helps the hold of the tower inputs but takes the same time from the hold of the
 next hop, a register-to-register path whose clock-to-output is all its hold. The two classes
 trade against each other, and the move goes by whole levels of the tree, so the registers stand
-up to 40 ps ahead. A lead of 10 ps (trial 5b) gave more buffers on both. A finer lead, such as a
-delay on the gates' clock in place of a level, was not tried; this class is the largest and stays
-open.
+up to 40 ps ahead. In the final layout the two framer gates stand 29.2 and 30.1 ps ahead at the slow corner,
+against the 20 ps asked. A lead of 10 ps (trial 5b) left one framer gate in place and gave 144
+stream-input buffers, and its buffers moved to the hop between two delay-line stages (220),
+as they did in trial 5a. The buffers thus follow the skew between the leaves of different clock
+gates along the shift paths, framer to delay line and stage to stage, which changes from one
+tree to the next. A tighter skew bound for the tree builder did not cut it (trials 5c and 5d).
+A finer lead, such as a delay on a gate's clock in place of a level, and a balance of the gated
+subtrees against each other were not tried. This class is the largest and stays open.
 
 The network's 6 buffers and the register interface's one other buffer sit on paths from the
 core reset synchronizer's output register to the network's control registers and to
