@@ -117,7 +117,8 @@ Layer parasitics
 ----------------
 
 ``make layer-rc`` fitted the file ``flow/asap7_compact/layer_rc.tcl`` to release 1.4's routed
-``pum_asap7`` (final DEF 85ee81b82cb4) and sign-off's SPEF of it (12f4fef37f10; its three corner
+``pum_asap7`` (final DEF 85ee81b82cb4) and sign-off's SPEF of it (2618ed661d0f, its checksum taken without the line
+``*DATE``, which changes with every extraction; its three corner
 files are the same file). 25,011 signal nets of default width were fitted, and 513 clock nets were
 read apart. Per um, in kOhm and fF:
 
