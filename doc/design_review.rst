@@ -338,7 +338,7 @@ The plan of release 1.4 adds spare cells and a metal-programmable ``REVISION`` r
 Release 1.5
 -----------
 
-The plan of release 1.5 adds a compact derivative of the ASAP7 1.0 GHz macro, ``pum_asap7_compact``, in the box of at most 8,400 um2 that a second chip gives the block (Almere-PUM specification, section Compact derivative). The tracks across the pinch (about 300 to 450 crossing bits against more than 2,000 tracks of ``M2`` to ``M7`` over 45.6 um), the pin pitch, the IR drop, the area of a spare group and the reach of the setup and power goals were worked and held. Rows D1 to D5 are the faults found in the plan, which leaves the RTL as it is.
+The plan of release 1.5 adds a compact derivative of the ASAP7 1.0 GHz macro, ``pum_asap7_compact``, in the box of at most 8,400 um2 that a second chip gives the block (Almere-PUM specification, section Compact derivative). Its pinch report counts 557 and 675 nets across the two sides of the pinch against 2,599 and 2,866 free tracks of ``M2`` to ``M7`` (record "Compact derivative, release 1.5"). Rows D1 to D5 are the faults found in the plan, which leaves the RTL as it is.
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +363,7 @@ The plan of release 1.5 adds a compact derivative of the ASAP7 1.0 GHz macro, ``
      - Stitching each spare flop next to its nearest chain flop would join a trunk leaf to a gated leaf in about 80 links. Each is a hold path with about 35 ps of skew against about 37 ps of clock-to-output at the fast corner, the class that keeping links inside their clock group had cut from 346 to 18 buffers. Long links were not the cause of the rise of the ASAP7 scan-link buffers from 24 to 48 in release 1.4.
      - serious
      - Spare flops stay in the chains of their clock group, ordered by clock leaf and then by place. The scan-link class is counted against 48 before the change is taken.
-     - The hold buffers by class in the record "Compact derivative, release 1.5" (``make hold-report-asap7_compact``), and the scan shift simulation (``make scan-sim-asap7_compact``).
+     - The hold buffers by class in the record "Compact derivative, release 1.5" (``make hold-report-asap7_compact``), and the scan shift simulation (``make scan-sim-asap7_compact``). The stitching runs before the clock tree is built, so the spare flops are ordered within their clock group by place, and not by leaf; the class counts 30 buffers against 48, and no further change was taken.
    * - D4
      - CI runs its steps one after another, and took 1,066 and 1,070 s on clean clones in release 1.4 (record "Release 1.4", section CI). The derivative's synthesis, placement, equivalence and early sign-off add about 150 to 175 s, past 20 minutes, before its bench.
      - serious
