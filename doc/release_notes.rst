@@ -1,17 +1,276 @@
 Almere-PUM release notes
 ========================
 
-Releases 1.0 to 1.3 of Almere-PUM, with their commits, sign-off runs and figures. The
-checkout of each release commit rebuilds that release. Since the bench, its vectors and the
-own-check benches of release 1.2 carry the phi-column mask, the checkouts of releases 1.0 and
-1.1.1 no longer pass the sign-off command's lock check against the files of release 1.2, so
-their sign-off stands in their release records and is not run again. The open-item list of
-release 1.3 no longer allows the row that release 1.2's list holds, so the checkout of release
-1.2 no longer passes the lock check either, and its sign-off stands in its record. The lock
-of release 1.4 holds the limits of the three revision B levels, which the checkout of release
-1.3 lacks, so that checkout no longer passes the lock check either, and its sign-off stands
-in its record too. Release 1.4, the current release, is
-described in the README and in its run records.
+Releases 1.0 to 1.5 of Almere-PUM, with their commits, sign-off runs and figures. The checkout
+of each release commit rebuilds that release with the commands of the table below. Since the
+bench, its vectors and the own-check benches of release 1.2 carry the phi-column mask, the
+checkouts of releases 1.0 and 1.1.1 no longer pass the sign-off command's lock check against
+the files of release 1.2, so their sign-off stands in their release records and is not run
+again. The open-item list of release 1.3 no longer allows the row that release 1.2's list
+holds, so the checkout of release 1.2 no longer passes the lock check either, and its sign-off
+stands in its record. The lock of release 1.4 holds the limits of the three revision B levels,
+which the checkout of release 1.3 lacks, so that checkout no longer passes the lock check
+either, and its sign-off stands in its record too. The lock of release 1.5 adds the limits of
+``pum_asap7_compact``. The checkout of release 1.4 has not been run against it, and the
+sign-off of release 1.4 stands in its record and in the section below. Release 1.5, the
+current release, adds the compact derivative of the ASAP7 1.0 GHz macro (section Release 1.5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - rebuild, on a clean checkout of the commit
+   * - 1.0
+     - 3d275dc
+     - ``make final-asap7 final-sg13g2 views-asap7 views-sg13g2 handoff-manifest``
+   * - 1.1.1
+     - 7ed9b6b
+     - ``make eco-asap7 eco-sg13g2 signoff-own-eco handoff-manifest-eco``
+   * - 1.2
+     - 2806c0d
+     - ``make final-asap7 final-sg13g2 views-asap7 views-sg13g2``, then ``make handoff-manifest
+       HANDOFF_MANIFEST=build/views/handoff_manifest_1_2.txt``
+   * - 1.3
+     - 3b2b01e
+     - ``make signoff``, then ``make handoff-manifest HANDOFF_MANIFEST=build/views/handoff_manifest_1_3.txt``
+   * - 1.4
+     - 0d5ea2c
+     - ``make signoff``, then ``make handoff-manifest HANDOFF_MANIFEST=build/views/handoff_manifest_1_4.txt``
+   * - 1.5
+     - fe6ca97
+     - ``make signoff``, then ``make handoff-manifest HANDOFF_MANIFEST=build/views/handoff_manifest_1_5.txt``
+
+Release 1.5
+-----------
+
+Release 1.5 adds ``pum_asap7_compact``, a derivative of the ASAP7 1.0 GHz macro for a second
+chip that keeps the link receiver in the north-west quarter but gives the block at most
+8,400 um2. It holds revision A's RTL of release 1.4, whose ``REVISION`` reads build 4
+(0x04010400), with the ports, pin order by edge, clocks, modes, latency and spare groups of
+``pum_asap7``, in a box of side 91.26 um (8,328 um2 against 9,765 um2). Its starting utilization
+is its own figure, 62.3% of the L's rows, while the product builds keep 52% (Almere-PUM
+specification, section Compact derivative). The six levels of release 1.4 are unchanged, and the
+release run rebuilt their final DEF files byte for byte.
+
+The derivative's flow reads layer parasitics fitted net by net to sign-off's extraction of
+release 1.4's routed ``pum_asap7``, in place of the platform's table. With them the flow's slack
+after global route reads at most 0.2 ps over sign-off's at the 100 worst setup endpoints of the
+final layout and at most 5.2 ps over it at the 100 worst hold endpoints, and the repair margins
+follow from that: setup at the goal of 55 ps, hold at 5 ps. The fit also showed that the reports
+of routed stages had timed them without their wires, the source of the 30 ps of optimism that
+earlier records gave. The delay line's north-arm region grew to hold its cells within the
+placement density, and a channel at the inner corner keeps the spare groups off the buses that
+cross the pinch. The first layout already closed; the final one, the fifth attempt, reads setup
++83.4 ps, hold +5.7 ps and 11.655 mW against the goals of +55 ps and 11.71 mW, with 254 hold
+buffers against ``pum_asap7``'s 410 (``runs/compact_1_5.rst``). The largest class of hold buffers,
+on the hop from the framer into the delay line, follows the skew between gated subtrees and
+stays open.
+
+Release 1.5 is commit fe6ca97. From an empty build folder on a clean checkout of that commit,
+``make signoff SIGNOFF_ARGS=--release`` rebuilt and signed off the seven levels and ran the own
+checks (``runs/release_1_5.rst``). A first release run, on 328bd97, signed off the seven levels
+but failed the own check of the compact build's layer parasitics, since the file named sign-off's
+SPEF by a checksum that took in the SPEF's date line; fe6ca97 leaves that line out. Each level gave SIGNOFF PASS with the release bars and every
+goal met, and nothing is on the open-item list. The derivative's figures were recorded with
+``--record`` on the working build, on the same final DEF. Later commits add bad inputs for the
+new checks, gather the comparison of pin orders into one function, and change documents and
+records.
+
+Release 1.4
+-----------
+
+Release 1.4 was the release before release 1.5 added the compact ASAP7 derivative. It readied
+the three macros for changes in metal alone and then made one. Revision A is the base: the
+levels ``pum_asap7``, ``pum_asap7_1g1`` and ``pum_sg13g2`` rebuilt with 40 groups of spare
+cells on a 7 by 7 grid over the L and a register ``REVISION`` (0x014) whose 32 bits each come
+from a pair of tie cells, so that a metal change can set any bit. Revision B, the levels
+``pum_asap7_metal_eco``, ``pum_asap7_1g1_metal_eco`` and ``pum_sg13g2_metal_eco``, is a change
+of each revision A layout in the metal layers below ``M5`` (ASAP7) and ``Metal4`` (IHP):
+``EVENT_COUNT`` counts complete events, events whose every accepted beat broke no framing
+rule, in place of first-ring beats, and the metal revision of ``REVISION`` becomes 1
+(Almere-PUM interface, sections Registers and Event count in revision B). Revision B adds,
+removes, moves and resizes no cell. Its new logic, a clean-event flag and an event-step
+register, takes 8 spare cells on each build, and the spares keep their names
+(``runs/metal_eco_1_4.rst``).
+
+The spares cost little on ASAP7: setup went from +75.9 to +72.7 ps on the 1.0 GHz macro and
+the power from 11.62 to 11.71 mW. On IHP the first layout with spares read +0.491 ns of setup
+at sign-off, under the goal of +0.51 ns, on the network bus from the west arm to the corner,
+which the flow's own extraction read about 0.3 ns more optimistic than sign-off's, so the
+repair never reached it. The repair's setup margin went from 0.05 to 0.9 ns, and setup was
++1.197 ns for 64.22 mW (``flow/sg13g2/config.mk``). The change of revision B took three
+attempts: the first mapping missed the reset and failed sign-off's equivalence check, the
+first IHP routing found two spare pins under other nets' wiring, and the first IHP revision B
+pushed a buffer's fanout to 9 against the library's 8. The upper layers were held each time.
+
+Release 1.4 is commit 0d5ea2c. From an empty build folder on a clean checkout of that commit,
+``make signoff SIGNOFF_ARGS=--release`` rebuilt both revisions of the three builds, signed off
+the six levels and ran the own checks of both revisions in 5,841 s (``runs/release_1_4.rst``).
+Each level gave SIGNOFF PASS with the release bars and every goal met, nothing is on the
+open-item list, and the own checks passed: release 1.4 is signed off on the six levels. Its
+figures were recorded with ``--record`` on the working build, revision A on the layouts of
+ff4d045 and revision B on those of 3061441, with the same final DEF files. Later commits
+of release 1.4 changed documents, pictures and records, and added a picture target, only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - ASAP7 1.0 GHz, A
+     - ASAP7 1.0 GHz, B
+     - ASAP7 1.1 GHz, A
+     - ASAP7 1.1 GHz, B
+     - IHP, A
+     - IHP, B
+   * - sign-off verdict, with the release bars
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - ``REVISION``
+     - 0x01010400
+     - 0x01010401
+     - 0x02010400
+     - 0x02010401
+     - 0x03010400
+     - 0x03010401
+   * - core clock, worst setup slack (goals +55 ps, +0.51 ns)
+     - 1.0 ns, +72.7 ps
+     - +72.6 ps
+     - 0.9 ns, +109.0 ps
+     - +109.0 ps
+     - 6.0 ns, +1.197 ns
+     - +1.197 ns
+   * - hold, worst of all corners and modes
+     - +9.5 ps
+     - +9.5 ps
+     - +8.6 ps
+     - +8.6 ps
+     - +53.7 ps
+     - +53.7 ps
+   * - power on the sign-off workload (goals 12.44, 13.82, 73.54 mW)
+     - 11.71 mW
+     - 11.71 mW
+     - 12.76 mW
+     - 12.76 mW
+     - 64.22 mW
+     - 64.22 mW
+   * - clock power, sign-off's clock group
+     - 2.56 mW
+     - 2.56 mW
+     - 2.86 mW
+     - 2.86 mW
+     - 13.59 mW
+     - 13.59 mW
+   * - latency, beat to beat, at most 16 cycles; throughput
+     - 14, 1 ring a cycle
+     - 14, 1
+     - 14, 1
+     - 14, 1
+     - 14, 1
+     - 14, 1
+   * - cells: synthesized (revision B: the patched RTL), placed
+     - 22,336, 25,350
+     - 22,382, 25,350
+     - 22,561, 25,416
+     - 22,594, 25,416
+     - 23,177, 29,939
+     - 23,216, 29,939
+   * - spare cells, of them taken by revision B
+     - 520
+     - 520, 8 taken
+     - 520
+     - 520, 8 taken
+     - 600
+     - 600, 8 taken
+   * - cells added, removed, moved, resized; nets rerouted
+     - 
+     - 0, 0, 0, 0; 18
+     - 
+     - 0, 0, 0, 0; 17
+     - 
+     - 0, 0, 0, 0; 21
+   * - starting utilization of the L's rows, spares included (at most 54%)
+     - 53.0%
+     - 
+     - 53.2%
+     - 
+     - 52.6%
+     - 
+   * - farthest row site from a spare group
+     - 10.01 um
+     - 
+     - 10.05 um
+     - 
+     - 122.31 um
+     - 
+   * - wire
+     - 122,142 um
+     - 122,189 um
+     - 123,608 um
+     - 123,668 um
+     - 1,601,473 um
+     - 1,602,654 um
+   * - clock latency, skew
+     - 253 ps, 58.0 ps
+     - 253 ps, 58.0 ps
+     - 254 ps, 45.6 ps
+     - 254 ps, 45.6 ps
+     - 2.276 ns, 0.339 ns
+     - 2.276 ns, 0.339 ns
+   * - port registers' offset from the mean (at most 50 ps / 45 ps / 0.3 ns)
+     - 37.9 ps
+     - 37.9 ps
+     - 32.5 ps
+     - 32.5 ps
+     - 0.193 ns
+     - 0.193 ns
+   * - clock slew, typical corner (at most 60 ps / 60 ps / 150 ps)
+     - 35.4 ps
+     - 35.4 ps
+     - 33.8 ps
+     - 33.8 ps
+     - 83.6 ps
+     - 83.6 ps
+   * - static IR drop, at most 3% / 3% / 2% per rail
+     - 1.27%
+     - 1.27%
+     - 1.37%
+     - 1.37%
+     - 0.12%
+     - 0.12%
+   * - DRC, LVS, antenna (IHP)
+     - clean
+     - clean
+     - clean
+     - clean
+     - clean
+     - clean
+   * - mutants caught (bars 26 of 30, 14 of 20); coverage (bar 90%)
+     - 29 of 30, 19 of 20; 100% of lines, 99.2% of branches
+     - same
+     - same
+     - same
+     - same
+     - same
+
+Every figure comes from the recorded runs, whose figures ``runs/signoff.csv`` holds, except
+the spare figures and the starting utilization, from the floorplan checks of the same layouts
+in the own checks (``make place-report-BUILD``). The die, outline, pins and pin order are
+release 1.3's, and so are the goals. The register ``REVISION`` is read in the bench of every
+level, on the RTL and on the netlists.
+
+The hand-off set of release 1.4 is six sets of views, one for each revision of each build
+(``build/views/pum_BUILD/`` and ``build/views/pum_BUILD_metal_eco/``: GDS, the L-shaped LEF,
+Liberty and SPEF at each corner, the netlists, the SDC and the pin order), the pin orders of
+``doc/pins/``, and each revision's reference model with its vectors, revision B's from the
+patched copy. Revision B's abstract has the bytes of revision A's. ``make signoff`` and then
+``make handoff-manifest HANDOFF_MANIFEST=build/views/handoff_manifest_1_4.txt`` write it,
+each set twice to the same bytes, and list it with the SHA-256 of each file
+(``runs/release_1_4.rst``).
 
 Release 1.3
 -----------

@@ -619,3 +619,13 @@ named in the last column gives the commands, the report lines and what the run c
      - not run
      - not read
      - compact_1_5.rst
+   * - release run of release 1.5, ``make signoff SIGNOFF_ARGS=--release`` from an empty build folder, seven levels and the own checks
+     - fe6ca97
+     - GDS, sign-off of seven levels
+     - +0.0727, +0.109, +1.197, +0.0834 (revision A and the compact one)
+     - 0
+     - +0.0095, +0.0086, +0.054, +0.0057
+     - not read
+     - 0 in each
+     - 3,974, 3,966, 620,200, 3,922
+     - release_1_5.rst
