@@ -2,29 +2,22 @@
 # settings in flow/BUILD/config.mk. The speed grade shares the 1.0 GHz build's outline, pins
 # and scripts. The compact derivative takes the 1.0 GHz build's settings into a smaller box,
 # and its own checks end in _compact.
-RELEASED_BUILDS := asap7 sg13g2 asap7_1g1
-BUILDS := $(RELEASED_BUILDS) asap7_compact
+BUILDS := asap7 sg13g2 asap7_1g1 asap7_compact
 KIT_asap7 := asap7
 KIT_sg13g2 := sg13g2
 KIT_asap7_1g1 := asap7
 KIT_asap7_compact := asap7
-
-# Revision B of each released build is the metal-only change of its final layout, signed off
-# as the level pum_BUILD_metal_eco. Its own checks end in the same suffix.
-REVISION_B_BUILDS := $(addsuffix _metal_eco,$(RELEASED_BUILDS))
 
 # core clock period of a build in ns, which the constraints read as PUM_CLK_PERIOD_NS
 clk_period_ns = $(or $(shell sed -n -E 's/^export PUM_CLK_PERIOD_NS = ([0-9.]+)$$/\1/p' flow/$(1)/config.mk),\
   $(error flow/$(1)/config.mk sets no PUM_CLK_PERIOD_NS))
 
 include tools/synth.mk
-include flow/metal_eco.mk
 include tools/flow.mk
 include tools/checks.mk
 include scripts/checks.mk
 include flow/views.mk
 include flow/layer_rc.mk
-include flow/metal_eco/eco.mk
 
 FLOW_PLATFORM_asap7 := asap7
 FLOW_PLATFORM_sg13g2 := ihp-sg13g2
@@ -37,7 +30,7 @@ ROUTED_PICTURE_WIDTH := 400
 
 flow_dir = build/pum_$(1)/flow
 flow_results = $(call flow_dir,$(1))/results/$(FLOW_PLATFORM_$(KIT_$(1)))/almere_pum/base
-flow_logs = $(call flow_dir,$(1))/logs/$(FLOW_PLATFORM_$(KIT_$(1)))/almere_pum/$(or $(2),base)
+flow_logs = $(call flow_dir,$(1))/logs/$(FLOW_PLATFORM_$(KIT_$(1)))/almere_pum/base
 flow_vars = $(call flow_dir,$(1))/objects/$(FLOW_PLATFORM_$(KIT_$(1)))/almere_pum/base/vars.sh
 scan_keep = $(shell python3 flow/wrappers.py rtl/files.f pum_reset_sync)
 
@@ -46,20 +39,18 @@ flow_through = python3 flow/stages.py --config flow/$(1)/config.mk --work $(call
   --netlist build/pum_$(1)/synth/almere_pum.v --sdc constraints/func.sdc --through $(2) \
   $(call flow_tool_args,$(1)) "SCAN_KEEP=$(scan_keep)"
 
-# one script in the flow's environment, in the flow variant $(5) if given; its output file
-# tells that it ran to the end
+# one script in the flow's environment; its output file tells that it ran to the end
 flow_script = rm -f $(3); \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/$(call flow_dir,$(1)) $(call flow_tool_args,$(1)) "SCAN_KEEP=$(scan_keep)" run \
-  RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $(2))) $(4) $(if $(5),FLOW_VARIANT=$(5)) > /dev/null; \
-  test -s $(3) || { tail -20 $(call flow_logs,$(1),$(5))/$(basename $(notdir $(2))).log; echo "$(2) did not finish"; exit 1; }
+  RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $(2))) $(4) > /dev/null; \
+  test -s $(3) || { tail -20 $(call flow_logs,$(1))/$(basename $(notdir $(2))).log; echo "$(2) did not finish"; exit 1; }
 
-# The speed grade must repeat the 1.0 GHz build's die, rows, pins and power grid, and a
-# layout given as $(4) those of that one.
+# The speed grade must repeat the 1.0 GHz build's die, rows, pins and power grid.
 SAME_OUTLINE_asap7_1g1 := asap7
 check_floorplan = python3 scripts/check_floorplan.py --kit $(KIT_$(1)) --def $(or $(3),$(call flow_results,$(1))/$(2).def) \
   --vars $(call flow_vars,$(1)) --netlist build/pum_$(1)/synth/almere_pum.v --scan-keep "$(scan_keep)" \
-  $(if $(4),--same-outline $(4),$(if $(SAME_OUTLINE_$(1)),--same-outline $(call flow_results,$(SAME_OUTLINE_$(1)))/$(2).def))
+  $(if $(SAME_OUTLINE_$(1)),--same-outline $(call flow_results,$(SAME_OUTLINE_$(1)))/$(2).def)
 
 .PHONY: $(foreach step,cts route final clock-report picture-routed,$(addprefix $(step)-,$(BUILDS)))
 .PHONY: $(addprefix place-,$(BUILDS)) $(addprefix place-report-,$(BUILDS)) \
@@ -127,57 +118,6 @@ floorplan-channel-fault:
 	    || { echo "floorplan-channel-fault FAIL: the check failed without naming $(CHANNEL_FAULT_CELL)"; exit 1; }
 	@echo "floorplan-channel-fault PASS: the check failed on $(CHANNEL_FAULT_CELL) in the channel"
 
-# Revision B's final layout: the floorplan check, which takes revision A's final layout as the
-# outline to repeat, and every spare cell of revision A in its place, of its type and fixed.
-# Spares keep their names when the change takes them.
-spare_cells = awk '/^COMPONENTS / { inside = 1; next } /^END COMPONENTS/ { inside = 0 } \
-  inside { statement = statement " " $$0 } \
-  inside && /;/ { $$0 = statement; statement = ""; $$1 = $$1; if ($$2 ~ /^spare_/) print }' $(1) | sort
-
-define spares_kept
-mkdir -p $(3); \
-for layout in $(1) $(2); do \
-  test -s $$layout || { echo "FAIL  spares kept: $$layout is missing"; exit 1; }; \
-done; \
-$(call spare_cells,$(1)) > $(3)/spares_revision_a.txt; \
-$(call spare_cells,$(2)) > $(3)/spares_revision_b.txt; \
-count=$$(wc -l < $(3)/spares_revision_a.txt); \
-if [ $$count -eq 0 ]; then \
-  echo "FAIL  spares kept: $(1) holds no spare cell"; exit 1; \
-elif ! diff $(3)/spares_revision_a.txt $(3)/spares_revision_b.txt > $(3)/spares.diff; then \
-  grep '^[<>]' $(3)/spares.diff | head -6; \
-  echo "FAIL  spares kept: $$(grep -c '^<' $(3)/spares.diff) of the $$count spare cells of $(1)" \
-    "are missing or changed in $(2), which differs in $$(grep -c '^>' $(3)/spares.diff) lines"; exit 1; \
-fi; \
-echo "pass  spares kept: $$count spare cells, each fixed at the place and of the type that $(1) gives"
-endef
-
-$(addprefix floorplan-,$(REVISION_B_BUILDS)): floorplan-%_metal_eco:
-	@failed=0; \
-	$(call check_floorplan,$*,6_final,$(call metal_eco_dir,$*)/6_final.def,$(call flow_results,$*)/6_final.def) \
-	  || failed=1; \
-	( $(call spares_kept,$(call flow_results,$*)/6_final.def,$(call metal_eco_dir,$*)/6_final.def,\
-	  $(CHECKS_DIR)/floorplan_$*_metal_eco) ) || failed=1; \
-	test $$failed -eq 0
-
-# the spare check on a copy of revision B's final ASAP7 layout with one spare cell moved by
-# one site, which it must fail by the cell's name
-SPARE_MOVED_FAULT_CELL := spare_c3_r3_nand2_1
-SPARE_MOVED_FAULTS = $(CHECKS_DIR)/faults/spare_moved
-.PHONY: floorplan-spare-moved-fault
-floorplan-spare-moved-fault:
-	@rm -rf $(SPARE_MOVED_FAULTS) && mkdir -p $(SPARE_MOVED_FAULTS)
-	@awk '$$1 == "-" && $$2 == "$(SPARE_MOVED_FAULT_CELL)" && $$5 == "FIXED" { $$7 += 54; moved++ } { print } \
-	  END { exit !moved }' $(call metal_eco_dir,asap7)/6_final.def > $(SPARE_MOVED_FAULTS)/6_final.def \
-	  || { echo "floorplan-spare-moved-fault FAIL: no fixed $(SPARE_MOVED_FAULT_CELL) in $(call metal_eco_dir,asap7)/6_final.def"; exit 1; }
-	@if output=$$( $(call spares_kept,$(call flow_results,asap7)/6_final.def,$(SPARE_MOVED_FAULTS)/6_final.def,\
-	    $(SPARE_MOVED_FAULTS)) ); then \
-	  echo "$$output"; echo "floorplan-spare-moved-fault FAIL: the check passed on a moved spare cell"; exit 1; fi; \
-	  echo "$$output"; \
-	  echo "$$output" | grep -q -F -w '$(SPARE_MOVED_FAULT_CELL)' \
-	    || { echo "floorplan-spare-moved-fault FAIL: the check failed without naming $(SPARE_MOVED_FAULT_CELL)"; exit 1; }
-	@echo "floorplan-spare-moved-fault PASS: the check failed on the moved spare cell $(SPARE_MOVED_FAULT_CELL)"
-
 # clock tree with its timing repair, then the skew and insertion delay at each corner
 $(addprefix cts-,$(BUILDS)): cts-%: synth-%
 	$(call flow_through,$*,4_1_cts)
@@ -189,23 +129,12 @@ $(addprefix cts-,$(BUILDS)): cts-%: synth-%
 CLOCK_STAGE ?= 6_final
 clock_report = for corner in slow typical fast; do \
     $(call flow_script,$(1),flow/report_clock.tcl,$(2)_$$corner.txt,\
-      REPORT_STAGE=$(3) CORNERS=$$corner REPORT_FILE=$(CURDIR)/$(2)_$$corner.txt $(4),$(5)); \
+      REPORT_STAGE=$(3) CORNERS=$$corner REPORT_FILE=$(CURDIR)/$(2)_$$corner.txt); \
   done; \
   cat $(foreach corner,slow typical fast,$(2)_$(corner).txt) | tee $(2).txt
 
 $(addprefix clock-report-,$(BUILDS)): clock-report-%:
 	@$(call clock_report,$*,$(call flow_dir,$*)/clock_$(CLOCK_STAGE),$(CLOCK_STAGE))
-
-# Revision B's final database, in the change's flow variant. The report extracts the wiring
-# only where the database holds global routes, which the change's database lacks, so the
-# target fails where its last session estimated the wires instead.
-$(addprefix clock-report-,$(REVISION_B_BUILDS)): clock-report-%_metal_eco:
-	@mkdir -p build/pum_$*_metal_eco
-	@$(call clock_report,$*,build/pum_$*_metal_eco/clock_6_final,6_final,\
-	  RESULTS_DIR=$(CURDIR)/$(call metal_eco_dir,$*),metal_eco)
-	@grep -q '^\[INFO RCX-0045\] Extract' $(call flow_logs,$*,metal_eco)/report_clock.log \
-	  || { echo "clock-report-$*_metal_eco FAIL: the figures above are of estimated wires, not of the" \
-	    "extracted wiring of $(call metal_eco_dir,$*)/6_final.odb"; exit 1; }
 
 # hold endpoints by class, with the worst path of each, and the hold buffers by the class
 # of path that they serve (HOLD_STAGE: 4_1_cts_tree before the repair, a later stage after)
@@ -280,20 +209,6 @@ $(addprefix picture-spares-,$(BUILDS)): picture-spares-%:
 	  PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_FILE=$(CURDIR)/doc/images/pum_$*_spares.png)
 	@ls -l doc/images/pum_$*_spares.png
 
-# revision B's layout with every spare group marked on one layer and the spares that the
-# change took on the layer drawn above it
-.PHONY: $(addprefix picture-metal-eco-,$(BUILDS))
-$(addprefix picture-metal-eco-,$(BUILDS)): picture-metal-eco-%:
-	@used=$$(awk '$$1 == "spare" { printf "%s%s", sep, $$4; sep = "|" }' $(call metal_eco_dir,$*)/choose.txt); \
-	  test -n "$$used" || { echo "picture-metal-eco-$*: no spare in $(call metal_eco_dir,$*)/choose.txt"; exit 1; }; \
-	  $(call flow_script,$*,flow/picture.tcl,doc/images/pum_$*_metal_eco.png,\
-	  OPENROAD_EXE=$$(command -v openroad) QT_QPA_PLATFORM=offscreen \
-	  PICTURE_DEF=$(CURDIR)/$(call metal_eco_dir,$*)/6_final.def \
-	  "PICTURE_MARKS=$(word 3,$(SPARE_PICTURE_MARKS_$(KIT_$*))) ^spare_ $(word 1,$(SPARE_PICTURE_MARKS_$(KIT_$*))) ^($$used)\$$" \
-	  "PICTURE_LAYERS=$(filter-out ^%,$(SPARE_PICTURE_MARKS_$(KIT_$*)))" \
-	  PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_FILE=$(CURDIR)/doc/images/pum_$*_metal_eco.png)
-	@ls -l doc/images/pum_$*_metal_eco.png
-
 # the routed layout, with the two top signal layers
 $(addprefix picture-routed-,$(BUILDS)): picture-routed-%:
 	@$(call flow_script,$*,flow/picture.tcl,doc/images/pum_$*_routed.png,\
@@ -348,32 +263,26 @@ $(addprefix early-,$(BUILDS)): early-%:
 ci test:
 	python3 scripts/ci.py
 
-# Sign-off of every level, revision A and revision B of each build, each run logging to
-# build/signoff/LEVEL.log; every level runs even when another fails. Then the project's own
-# checks. SIGNOFF_ARGS passes options such as --record.
-# Revision A's three runs and the compact build's go side by side, then revision B's three.
+# Sign-off of every level, side by side, each run logging to build/signoff/LEVEL.log; every
+# level runs even when another fails. Then the project's own checks. SIGNOFF_ARGS passes
+# options such as --record.
 # Sampled every 10 s, three runs of release 1.4 at -j 4 held up to 10 GB each and 24 GB
-# together, so seven at once would need about all of the machine's 48 GB, which other work
-# shares.
+# together, on a machine of 48 GB that other work shares.
 SIGNOFF_OWN ?=
 SIGNOFF_ARGS ?=
-SIGNOFF_REVISION_A := $(addprefix pum_,$(BUILDS))
-SIGNOFF_REVISION_B := $(addprefix pum_,$(REVISION_B_BUILDS))
+SIGNOFF_LEVELS := $(addprefix pum_,$(BUILDS))
 .PHONY: signoff signoff-own
-signoff: $(addprefix final-,$(BUILDS)) $(addprefix metal-eco-,$(RELEASED_BUILDS)) metal-eco-source \
-  $(addprefix synth-,$(REVISION_B_BUILDS))
+signoff: $(addprefix final-,$(BUILDS))
 	@mkdir -p build/signoff
 	@failed=0; \
-	for wave in "$(SIGNOFF_REVISION_A)" "$(SIGNOFF_REVISION_B)"; do \
-	  jobs=; \
-	  for level in $$wave; do \
-	    signoff run signoff/$$level.toml --out build/signoff/$$level -j $(FLOW_THREADS) $(SIGNOFF_ARGS) \
-	      > build/signoff/$$level.log 2>&1 & \
-	    jobs="$$jobs $$!"; \
-	  done; \
-	  for job in $$jobs; do wait $$job || failed=1; done; \
+	jobs=; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level -j $(FLOW_THREADS) $(SIGNOFF_ARGS) \
+	    > build/signoff/$$level.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
 	done; \
-	for level in $(SIGNOFF_REVISION_A) $(SIGNOFF_REVISION_B); do \
+	for job in $$jobs; do wait $$job || failed=1; done; \
+	for level in $(SIGNOFF_LEVELS); do \
 	  echo "== $$level"; grep -E '^(FAIL|OPEN)|^SIGNOFF' build/signoff/$$level.log || echo "$$level: no verdict"; \
 	done; \
 	$(MAKE) --no-print-directory signoff-own || failed=1; \
@@ -385,12 +294,6 @@ signoff: $(addprefix final-,$(BUILDS)) $(addprefix metal-eco-,$(RELEASED_BUILDS)
 # ASAP7 layouts, TopMetal2 of the IHP GDS, equal latency from the reports, the compact
 # build's layer parasitics fitted again to the 1.0 GHz build's sign-off, the hand-off views
 # with the notch check, and the views' port arcs against sign-off's.
-# Revision B gets each of them under its own target: the patched RTL, the floorplan check
-# of the change's final layout with revision A's spares in place, and its latency against
-# revision A's. Its views follow revision A's, whose abstract they must repeat.
-revision_b_checks = $(addsuffix -$(1)_metal_eco,xcheck gating-check floorplan clock-report scan-sim \
-  $(if $(filter asap7,$(KIT_$(1))),vt-mix,tm2-spacing) latency-equal views views-compare)
-
 signoff-own: $(SIGNOFF_OWN)
 	@failed=0; \
 	$(MAKE) --no-print-directory xcheck || failed=1; \
@@ -407,6 +310,4 @@ signoff-own: $(SIGNOFF_OWN)
 	$(MAKE) --no-print-directory $(addprefix views-,$(BUILDS)) || failed=1; \
 	$(foreach build,$(BUILDS),$(MAKE) --no-print-directory views-compare-$(build) \
 	  VIEWS_SIGNOFF=build/signoff/pum_$(build) || failed=1; ) \
-	$(foreach build,$(RELEASED_BUILDS),$(foreach check,$(call revision_b_checks,$(build)),\
-	  $(MAKE) --no-print-directory $(check) || failed=1; )) \
 	exit $$failed

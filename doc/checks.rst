@@ -74,21 +74,13 @@ Every check prints a last line ``NAME PASS`` or ``NAME FAIL`` and exits non-zero
      - reports sign-off's power of the final layout by unit, by cell class and by register group, and fails when a register is reached by no clock, a cell other than a buffer, inverter, clock gate or register sits on a clock net, a loaded clock net of the routed layout has no wire, the report names another layout, an instance of the power table is no cell of the layout, or the per-instance sum is more than 0.5% off the report's total
      - a bound: the figures are reported, not judged
    * - spare cells and revision ties
-     - ``make place-report-KIT``, ``make floorplan-KIT_metal_eco``
-     - the placed layout holds 40 fixed spare groups, one within 0.2 of the grid pitch of each of the 40 points of the L, with the cells of the specification's table by type, every row site of the L lies within ``(1/sqrt 2 + 0.2)`` pitches of a group, the 64 revision ties are found by name in fixed pairs side by side in the register file's area, and the starting utilization with the spares' area is at most 54%. On a revision B layout every spare cell of revision A's final DEF also stands at the same place with the same master
-     - whether a spare still serves: the spare flops' scan shift and the ECO's equivalence stand for that
+     - ``make place-report-KIT`` (fault: ``make floorplan-spare-fault``)
+     - the placed layout holds 40 fixed spare groups, one within 0.2 of the grid pitch of each of the 40 points of the L, with the cells of the specification's table by type, every row site of the L lies within ``(1/sqrt 2 + 0.2)`` pitches of a group, the 64 revision ties are found by name in fixed pairs side by side in the register file's area, and the starting utilization with the spares' area is at most 54%
+     - whether a spare gate works, which no check exercises (the scan shift reaches the spare flops alone)
    * - unconstrained endpoints
      - ``make ci-flow-KIT``
      - every endpoint that the timer lists as unconstrained is a register input driven by a tie cell, each such endpoint is named in the log, and any other unconstrained endpoint fails the step
      - endpoints that the timer does not list, since neither the flow's timer nor OpenROAD listed a tie-driven ``D`` pin on these layouts, so the passing branch for a listed one has not run
-   * - revision B
-     - ``make xcheck-KIT_metal_eco``, ``gating-check-``, ``floorplan-``, ``clock-report-``, ``scan-sim-``, ``vt-mix-`` or ``tm2-spacing-``, ``latency-equal-``, ``views-``, ``views-compare-KIT_metal_eco``
-     - each check above passes on revision B: the patched RTL's copy for the reset and gating checks, the change's final layout, database and netlist for the rest, its latency equal to revision A's, and its hand-off abstract equal to revision A's byte for byte
-     - as for each check on revision A
-   * - metal-only splice
-     - ``make metal-eco-KIT``
-     - the splice of the change's routed nets into the patched DEF adds no cell and no shape on a held layer, and the router's rule, wiring and antenna check of the changed layout finds nothing
-     - the held layers against revision A, which sign-off's ``frozen`` check judges
    * - corner channel of the compact build
      - ``make place-report-asap7_compact`` (fault: ``make floorplan-channel-fault``)
      - no spare cell stands in the channel that the build's settings close to the groups (``SPARE_CHANNEL``), and the group whose point falls in it stands within 0.2 of the pitch of the channel's nearest edge in place of its point
@@ -114,13 +106,13 @@ Every check prints a last line ``NAME PASS`` or ``NAME FAIL`` and exits non-zero
      - places each clip of the ASAP7 sign-off DRC runs on the die's 10 x 10 grid and lists the windows read and not read, and fails on a clip that it cannot read or place
      - empty clips deep in the notch, which it counts without placing them
 
-``make signoff-own`` runs the four-state reset check, the clock gating check, the scan
-shift, the Vt mix, TopMetal2, latency, the compact build's layer parasitics, the views with
-the notch check and the comparison of the models with sign-off, on every build, the compact
-one included, after ``make signoff`` has signed off every level, and the same
-checks of revision B under the targets that end in ``_metal_eco``. The reports
-of size, hold, power and DRC windows are run by hand. The checks of the ECO stage of release 1.1.1
-are described at that release's commit, 7ed9b6b.
+``make signoff-own`` runs the four-state reset check, the clock gating check, the floorplan
+check, the clock report, the scan shift, the Vt mix, TopMetal2, latency, the compact build's
+layer parasitics, the views with the notch check and the comparison of the models with
+sign-off, on every build, after ``make signoff`` has signed off every level. The reports of
+size, hold, power and DRC windows are run by hand. The checks of the ECO stage of release
+1.1.1 are described at that release's commit, 7ed9b6b, and those of revision B of release 1.4
+at the commit of release 1.5, fe6ca97.
 
 Two checks of the requirements do not apply here. The block is flat, one level, so there
 is no flat timing across a hierarchy to run. The constraints set no maximum transition on
@@ -276,18 +268,12 @@ Each check has a bad input under ``tests/cases/faults/`` and a target that runs 
    * - ``make floorplan-spare-fault``
      - ``missing_spare_group_def.py`` writes a copy of the 1.0 GHz build's placed DEF without the spare group ``c5_r1``
      - the spare count by type, no group at ``c5_r1``, and a row site 13.98 um from the nearest group
-   * - ``make floorplan-spare-moved-fault``
-     - a copy of revision B's final DEF with ``spare_c3_r3_nand2_1`` moved one site
-     - that spare cell, by name, against revision A's final DEF
    * - ``make ci-flow-fault``
      - ``unconstrained_odb.tcl`` writes a copy of the placed database in which the ``D`` pin of the first register of the register file by name, ``u_regs.acknowledge``, hangs on a new input port without an input delay
      - that endpoint, by name, as an unconstrained endpoint not driven by a tie cell
    * - ``make views-abstract-fault``
-     - a copy of revision A's abstract with ``tower_in_data[0]`` moved 0.036 um east
-     - the abstracts differ
-   * - ``make metal-eco-splice-fault-KIT``
-     - a copy of the routed scratch layout in which one linked net has a wire on ``M5`` (ASAP7) or ``Metal4`` (IHP)
-     - the net that would change shapes on a held layer, by name
+     - a copy of the 1.0 GHz build's abstract with ``tower_in_data[0]`` moved 0.036 um east
+     - the speed grade's abstract differs from it
    * - ``make latency-equal-fault``
      - ``latency_reports.py`` writes three pairs of reports, copies of the ASAP7 report where it exists: latencies of 14 and 15 cycles, 17 in both, and one report without the figure
      - each pair fails, for the difference, the limit and the missing figure

@@ -7,7 +7,7 @@ Release 1.2 holds the register ``PHI_MASK`` in its RTL, as release 1.1.1 held it
 
 Release 1.3 adds a second ASAP7 macro, the 1.1 GHz speed grade ``pum_asap7_1g1``, signed off at a 0.9 ns ``clk`` period. It is the same RTL with its own synthesis and layout, and its abstract (``almere_pum.lef``) and pin order have the bytes of the 1.0 GHz macro's, so a chip can place either grade in the same spot and connect it the same way. Its Liberty, SPEF, netlists, GDS and SDC are its own, and its SDC declares ``clk`` at 0.9 ns. The tower port budgets are absolute (0.4 ns in, 0.5 ns out), as for the 1.0 GHz macro. The 1.0 GHz macro and the IHP macro of release 1.3 are those of release 1.2, with the same final DEF files. The figures of this document were measured on release 1.0 unless they are marked otherwise. The release notes list the hand-off sets of the earlier releases.
 
-Release 1.4 rebuilds the three macros with 40 groups of spare cells and a ``REVISION`` register whose bits are set in metal (Almere-PUM specification, section Spare cells and metal revisions), and adds a second revision of each, revision B, made in the metal layers below ``M5`` (ASAP7) and ``Metal4`` (IHP) alone. A chip takes one revision of each macro. Both revisions of a build have the same abstract byte for byte, so the chip's placement and top-level routing do not change between them. Their GDS, netlists, Liberty and SPEF are each revision's own. The chip's software tells the builds and revisions apart by ``REVISION`` (Almere-PUM interface, section Registers). The views' folders are ``build/views/pum_BUILD/`` for revision A and ``build/views/pum_BUILD_metal_eco/`` for revision B, and ``make handoff-manifest`` lists the six sets. The spare cells are placed and powered cells whose outputs are open. They appear in the netlists, the spare flops on the ``clk`` scan chains.
+Release 1.4 rebuilds the three macros with 40 groups of spare cells and a ``REVISION`` register whose bits are set in metal (Almere-PUM specification, section Spare cells and metal revisions), and adds a second revision of each, revision B, made in the metal layers below ``M5`` (ASAP7) and ``Metal4`` (IHP) alone. A chip takes one revision of each macro. Both revisions of a build have the same abstract byte for byte, so the chip's placement and top-level routing do not change between them. Their GDS, netlists, Liberty and SPEF are each revision's own. The chip's software tells the builds and revisions apart by ``REVISION`` (Almere-PUM interface, section Registers). Revision B is not built from this checkout. Its layouts and its three hand-off sets, in ``build/views/pum_BUILD_metal_eco/``, rebuild from the commit of release 1.5, fe6ca97 (Almere-PUM release notes, section Release 1.5). The spare cells are placed and powered cells whose outputs are open. They appear in the netlists, the spare flops on the ``clk`` scan chains.
 
 Release 1.5 adds a third ASAP7 macro, the compact derivative ``pum_asap7_compact``, for a chip that gives the block a box of at most 8,400 um2. It is revision A's RTL of release 1.4 at 1.0 GHz, with the ports, clocks, modes, latency and spare groups of the 1.0 GHz macro, laid out in a box of side 91.26 um with the same L shape, notch and pin sides (Almere-PUM specification, section Compact derivative). Unlike the speed grade, it does not share the 1.0 GHz macro's abstract. It is a macro of its own, with its own LEF, GDS, Liberty, SPEF, netlists and SDC, and its own pin positions in ``doc/pins/pum_asap7_compact.csv``. Its pins keep the order by edge and the layers of ``pum_asap7``, at the closer pitch that the smaller side gives, so the chip connects it in the same order but can't place it in the footprint of the 1.0 GHz macro. A chip that leaves the block the 9,765 um2 box of the 1.0 GHz macro takes that macro or the speed grade, and a chip that leaves it less takes the derivative. The derivative reads ``REVISION`` 0x04010400 and has no revision B. ``make views-asap7_compact`` writes its views into ``build/views/pum_asap7_compact/``. No figure of this document was measured on it.
 
@@ -45,7 +45,7 @@ Views
 
 The corners carry the kit's names: ``SS``, ``TT`` and ``FF`` on ASAP7, ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` on IHP. Beside the views, ``work/`` keeps the extracted parasitics, each corner's worst paths (``timing_CORNER.txt``) and the models as the place-and-route tool wrote them, ``notch/`` the notch check, ``compare/`` the comparison with sign-off and ``repeat/`` a second build of the set. None of these is part of the hand-off.
 
-No view holds a date or a path of the machine that wrote it, so the same layout always gives the same bytes. ``make views-repeat-KIT`` writes the set a second time into ``repeat/``, from the layout that the manifest names, and fails unless every checksum agrees. ``make handoff-manifest`` runs it for each build, then lists the views, the pin orders and the reference model with its vectors, with their SHA-256, in ``build/views/handoff_manifest.txt``. ``HANDOFF_VIEWS`` names the views' folders, one for each build in the order ASAP7, IHP, ASAP7 speed grade, ``HANDOFF_FILES`` the files listed after them and ``HANDOFF_MANIFEST`` another list. The flow's own ``6_final.gds``, which sign-off checked, keeps its dates. The hand-off copy differs from it in those bytes alone.
+No view holds a date or a path of the machine that wrote it, so the same layout always gives the same bytes. ``make views-repeat-KIT`` writes the set a second time into ``repeat/``, from the layout that the manifest names, and fails unless every checksum agrees. ``make handoff-manifest`` runs it for each build, then lists the views, the pin orders and the reference model with its vectors, with their SHA-256, in ``build/views/handoff_manifest.txt``. ``HANDOFF_VIEWS`` names the views' folders, one for each build in the order ``asap7``, ``sg13g2``, ``asap7_1g1``, ``asap7_compact``, ``HANDOFF_FILES`` the files listed after them and ``HANDOFF_MANIFEST`` another list. The flow's own ``6_final.gds``, which sign-off checked, keeps its dates. The hand-off copy differs from it in those bytes alone.
 
 A run takes about 30 seconds on either routed build, the notch check included, and a second build as long (layout of 56b00af, ``make views-KIT`` and ``make views-repeat-KIT``). It fails when the notch check fails, when the layout's pins differ from ``doc/pins/``, when the final stage has no GDS and when the constraints hold a derate that the models cannot carry. The scripts are in ``flow/views/``: ``abstract.tcl`` and ``abstract_outline.py`` for the LEF, ``parasitics.tcl`` for the SPEF files, ``timing.tcl`` for each corner's model, ``netlist.tcl`` for the netlists and the SDC, ``pin_order.py``, and ``compare_signoff.py`` with ``signoff_ports.tcl`` for the comparison with sign-off.
 

@@ -69,13 +69,27 @@ stays open.
 
 Release 1.5 is commit fe6ca97. From an empty build folder on a clean checkout of that commit,
 ``make signoff SIGNOFF_ARGS=--release`` rebuilt and signed off the seven levels and ran the own
-checks (``runs/release_1_5.rst``). A first release run, on 328bd97, signed off the seven levels
+checks in 7,949 s (``runs/release_1_5.rst``). A first release run, on 328bd97, signed off the seven levels
 but failed the own check of the compact build's layer parasitics, since the file named sign-off's
 SPEF by a checksum that took in the SPEF's date line; fe6ca97 leaves that line out. Each level gave SIGNOFF PASS with the release bars and every
 goal met, and nothing is on the open-item list. The derivative's figures were recorded with
 ``--record`` on the working build, on the same final DEF. Later commits add bad inputs for the
 new checks, gather the comparison of pin orders into one function, and change documents and
 records.
+
+Release 1.5 keeps revision B, the metal-only ECO of release 1.4: the patches of its RTL, model,
+bench and interface document and its change tables in ``eco/``, its stage in
+``flow/metal_eco.mk`` and ``flow/metal_eco/``, and the three levels ``pum_asap7_metal_eco``,
+``pum_asap7_1g1_metal_eco`` and ``pum_sg13g2_metal_eco``. Later commits remove them from the
+working tree. The seven levels of release 1.5 rebuild on a clean clone of the repository with
+these commands, which took 7,949 s in the release run::
+
+    git checkout fe6ca97
+    make signoff SIGNOFF_ARGS=--release
+
+The lock of release 1.6 no longer holds the limits of the revision B levels, the main bench or
+``tests/cases/framing_counts.hex``, and its open-item list has the one row ``*``. The checkout
+of release 1.5 has not been run against it.
 
 Release 1.4
 -----------

@@ -1,6 +1,6 @@
 # hand-off views of each build, from the final layout unless VIEWS_STAGE names another stage
 # of the flow's results, or VIEWS_DEF gives a DEF or database. VIEWS_DIR names another folder
-# for them, such as that of an ECO layout.
+# for them.
 VIEWS_STAGE ?= 6_final
 VIEWS_DIR ?=
 
@@ -32,8 +32,7 @@ NOTCH_INPUTS := 291
 
 views_dir = $(or $(VIEWS_DIR),build/views/pum_$(1))
 
-# abstracts that the new one must equal byte for byte, beside that of SAME_OUTLINE_BUILD
-VIEWS_SAME_ABSTRACT ?=
+# the abstract $(1) against each of the abstracts $(2), byte for byte
 same_abstract = for abstract in $(2); do \
     test -f $$abstract || { echo "views: $$abstract, which the abstract must equal, is missing"; exit 1; }; \
     cmp -s $(1) $$abstract || { echo "views: the abstract $(1) differs from $$abstract"; exit 1; }; \
@@ -113,7 +112,7 @@ $(addprefix views-,$(BUILDS)): views-%: views-lef-% notch-check-%
 	@$(if $(PIN_ORDER_SAME_$*),$(call pin_order_compare,doc/pins/pum_$(PIN_ORDER_SAME_$*).csv,\
 	  $(call views_dir,$*)/almere_pum_pins.csv,$(call views_dir,$*)/work),true)
 	@$(call same_abstract,$(call views_dir,$*)/almere_pum.lef,\
-	  $(if $(SAME_OUTLINE_$*),build/views/pum_$(SAME_OUTLINE_$*)/almere_pum.lef) $(VIEWS_SAME_ABSTRACT))
+	  $(if $(SAME_OUTLINE_$*),build/views/pum_$(SAME_OUTLINE_$*)/almere_pum.lef))
 	@gds=$(basename $(call views_design,$*)).gds; \
 	  if [ -f $$gds ]; then python3 flow/views/gds_copy.py $$gds $(call views_dir,$*)/almere_pum.gds || exit 1; \
 	  elif [ "$(notdir $(basename $(call views_design,$*)))" = 6_final ]; then \
@@ -124,21 +123,18 @@ $(addprefix views-,$(BUILDS)): views-%: views-lef-% notch-check-%
 	@cat $(call views_dir,$*)/manifest.txt
 
 # The set written a second time, from the design that its manifest names, into repeat/ beside
-# it. Every file must come out with the checksum of the first. VIEWS_BUILD_NAME gives the build
-# that its messages name, which revision B's target sets to its own.
-VIEWS_BUILD_NAME ?=
-views_build_name = $(or $(VIEWS_BUILD_NAME),$(1))
+# it. Every file must come out with the checksum of the first.
 $(addprefix views-repeat-,$(BUILDS)): views-repeat-%:
 	@test -s $(call views_dir,$*)/manifest.txt \
-	  || { echo "views-repeat-$(call views_build_name,$*): make views-$(call views_build_name,$*) first"; exit 1; }
+	  || { echo "views-repeat-$*: make views-$* first"; exit 1; }
 	@rm -rf $(call views_dir,$*)/repeat && mkdir -p $(call views_dir,$*)/repeat
 	@$(MAKE) --no-print-directory views-$* VIEWS_DEF=$$(head -1 $(call views_dir,$*)/manifest.txt | cut -d' ' -f3) \
 	  VIEWS_DIR=$(abspath $(call views_dir,$*))/repeat > $(call views_dir,$*)/repeat/views.log 2>&1 \
-	  || { tail -20 $(call views_dir,$*)/repeat/views.log; echo "views-repeat-$(call views_build_name,$*): the second build failed"; exit 1; }
+	  || { tail -20 $(call views_dir,$*)/repeat/views.log; echo "views-repeat-$*: the second build failed"; exit 1; }
 	@cmp -s $(call views_dir,$*)/manifest.txt $(call views_dir,$*)/repeat/manifest.txt \
 	  || { diff $(call views_dir,$*)/manifest.txt $(call views_dir,$*)/repeat/manifest.txt; \
-	       echo "views-repeat-$(call views_build_name,$*) FAIL: the checksums of a second build differ in $(call views_dir,$*)"; exit 1; }
-	@echo "views-repeat-$(call views_build_name,$*) PASS: $$(grep -c ' almere_pum' $(call views_dir,$*)/manifest.txt) views in" \
+	       echo "views-repeat-$* FAIL: the checksums of a second build differ in $(call views_dir,$*)"; exit 1; }
+	@echo "views-repeat-$* PASS: $$(grep -c ' almere_pum' $(call views_dir,$*)/manifest.txt) views in" \
 	  "$(call views_dir,$*) have the checksums of a second build"
 
 # the compact build's pin order with two tower inputs swapped, which the comparison with the
@@ -200,27 +196,8 @@ $(addprefix views-compare-,$(BUILDS)): views-compare-%:
 	  --tolerance $(VIEWS_COMPARE_TOLERANCE) --corners $(call views_corner_names,$*) \
 	  --shift-corners $(call views_corner_names,$*)
 
-# Revision B's views, written by its build's targets from the change's final layout into a
-# folder of their own, with logs apart from revision A's. Its abstract must have the bytes of
-# revision A's, which its build's views write first.
-metal_eco_views = VIEWS_DEF=$(abspath $(call metal_eco_dir,$(1)))/6_final.def \
-  VIEWS_DIR=$(or $(VIEWS_DIR),build/views/pum_$(1)_metal_eco) \
-  VIEWS_WORK=$(abspath build/pum_$(1)_metal_eco/views_flow) \
-  VIEWS_SAME_ABSTRACT=build/views/pum_$(1)/almere_pum.lef
-
-.PHONY: $(foreach step,views views-repeat views-compare,$(addprefix $(step)-,$(REVISION_B_BUILDS)))
-$(addprefix views-,$(REVISION_B_BUILDS)): views-%_metal_eco:
-	@$(MAKE) --no-print-directory views-$* $(call metal_eco_views,$*)
-
-$(addprefix views-repeat-,$(REVISION_B_BUILDS)): views-repeat-%_metal_eco:
-	@$(MAKE) --no-print-directory views-repeat-$* $(call metal_eco_views,$*) VIEWS_BUILD_NAME=$*_metal_eco
-
-$(addprefix views-compare-,$(REVISION_B_BUILDS)): views-compare-%_metal_eco:
-	@$(MAKE) --no-print-directory views-compare-$* $(call metal_eco_views,$*) \
-	  VIEWS_SIGNOFF=$(or $(VIEWS_SIGNOFF),build/signoff/pum_$*_metal_eco)
-
-# revision B's abstract against a copy of revision A's with one tower input moved 0.036 um east,
-# which must fail
+# the speed grade's abstract against a copy of the 1.0 GHz build's with one tower input moved
+# 0.036 um east, which must fail
 VIEWS_ABSTRACT_FAULT_PIN := tower_in_data[0]
 .PHONY: views-abstract-fault
 views-abstract-fault:
@@ -228,34 +205,27 @@ views-abstract-fault:
 	@awk '$$1 == "PIN" { pin = $$2 } pin == "$(VIEWS_ABSTRACT_FAULT_PIN)" && $$1 == "RECT" && !moved { $$2 += 0.036; $$4 += 0.036; moved = 1 } \
 	  { print } END { exit !moved }' build/views/pum_asap7/almere_pum.lef > $(CHECKS_DIR)/faults/abstract/almere_pum.lef \
 	  || { echo "views-abstract-fault FAIL: no pin $(VIEWS_ABSTRACT_FAULT_PIN) in build/views/pum_asap7/almere_pum.lef"; exit 1; }
-	@if ( $(call same_abstract,build/views/pum_asap7_metal_eco/almere_pum.lef,$(CHECKS_DIR)/faults/abstract/almere_pum.lef) ); then \
+	@if ( $(call same_abstract,build/views/pum_asap7_1g1/almere_pum.lef,$(CHECKS_DIR)/faults/abstract/almere_pum.lef) ); then \
 	  echo "views-abstract-fault FAIL: the abstracts compared equal with $(VIEWS_ABSTRACT_FAULT_PIN) moved"; exit 1; fi
 	@echo "views-abstract-fault PASS: the abstract differs from a copy with $(VIEWS_ABSTRACT_FAULT_PIN) moved"
 
-# The hand-off set of every build, revision A and revision B: each set's views as its manifest
-# lists them, the pin orders, and each revision's reference model with its vectors, revision
-# B's from the patched copy. HANDOFF_VIEWS gives revision A's folders in the order of BUILDS,
-# and HANDOFF_METAL_ECO_VIEWS revision B's in the order of RELEASED_BUILDS. Each set is
-# written a second time first, and must agree.
+# The hand-off set of every build: each build's views as its manifest lists them, the pin
+# orders, and the reference model with its vectors. HANDOFF_VIEWS gives the views' folders in
+# the order of BUILDS. Each set is written a second time first, and must agree.
 HANDOFF_VIEWS ?= $(foreach kit,$(BUILDS),build/views/pum_$(kit))
-HANDOFF_METAL_ECO_VIEWS ?= $(foreach kit,$(RELEASED_BUILDS),build/views/pum_$(kit)_metal_eco)
 HANDOFF_MANIFEST ?= build/views/handoff_manifest.txt
 HANDOFF_FILES ?= doc/pins/*.csv model/*.py model/README.rst tests/cases/*.hex
-HANDOFF_METAL_ECO_FILES ?= $(addprefix $(METAL_ECO_SOURCE)/,model/*.py model/README.rst tests/cases/*.hex)
-handoff_sets = $(join $(addsuffix :,$(BUILDS) $(REVISION_B_BUILDS)),$(HANDOFF_VIEWS) $(HANDOFF_METAL_ECO_VIEWS))
+handoff_sets = $(join $(addsuffix :,$(BUILDS)),$(HANDOFF_VIEWS))
 .PHONY: handoff-manifest
 handoff-manifest:
 	@test $(words $(HANDOFF_VIEWS)) -eq $(words $(BUILDS)) \
 	  || { echo "handoff: HANDOFF_VIEWS names $(words $(HANDOFF_VIEWS)) folders, not one for each of $(BUILDS)"; exit 1; }
-	@test $(words $(HANDOFF_METAL_ECO_VIEWS)) -eq $(words $(RELEASED_BUILDS)) \
-	  || { echo "handoff: HANDOFF_METAL_ECO_VIEWS names $(words $(HANDOFF_METAL_ECO_VIEWS)) folders," \
-	    "not one for each of $(RELEASED_BUILDS)"; exit 1; }
 	@$(foreach set,$(handoff_sets),\
 	  $(MAKE) --no-print-directory views-repeat-$(call views_field,$(set),1) VIEWS_DIR=$(call views_field,$(set),2) \
 	    || exit 1;)
 	@mkdir -p $(dir $(HANDOFF_MANIFEST))
-	@for views in $(HANDOFF_VIEWS) $(HANDOFF_METAL_ECO_VIEWS); do \
+	@for views in $(HANDOFF_VIEWS); do \
 	  grep -v ' /' $$views/manifest.txt | sed "s#  #  $$views/#"; \
 	done > $(HANDOFF_MANIFEST)
-	@sha256sum $(HANDOFF_FILES) $(HANDOFF_METAL_ECO_FILES) >> $(HANDOFF_MANIFEST)
+	@sha256sum $(HANDOFF_FILES) >> $(HANDOFF_MANIFEST)
 	@cat $(HANDOFF_MANIFEST)

@@ -5,6 +5,11 @@ One row for each run that decided something. Slack is at the slow corner with th
 derates and the setup uncertainty, in ns. Area is the standard-cell area. The record
 named in the last column gives the commands, the report lines and what the run changed.
 
+The records of the ECO stages of releases 1.1 and 1.1.1 and of revision B of release 1.4
+(``metal_eco_1_4.rst``) name make targets, scripts and sign-off levels that the working tree no
+longer holds. Their commands run on a checkout of the commit in their row, or of the release
+commit that keeps the stage: 7ed9b6b for release 1.1.1 and fe6ca97 for revision B.
+
 .. list-table::
    :header-rows: 1
 

@@ -12,12 +12,6 @@ vt_mix = python3 scripts/vt_mix.py --layout $(1) --lef $(VT_MIX_LEF) --slvt-max 
 vt-mix:
 	@$(call vt_mix,$(or $(DEF),build/pum_asap7/flow/results/asap7/almere_pum/base/3_place.def))
 
-# revision B's final DEF of each ASAP7 build
-VT_MIX_REVISION_B := $(addsuffix _metal_eco,$(foreach build,$(RELEASED_BUILDS),$(if $(filter asap7,$(KIT_$(build))),$(build))))
-.PHONY: $(addprefix vt-mix-,$(VT_MIX_REVISION_B))
-$(addprefix vt-mix-,$(VT_MIX_REVISION_B)): vt-mix-%_metal_eco:
-	@$(call vt_mix,$(call metal_eco_dir,$*)/6_final.def)
-
 vt-mix-fault:
 	@mkdir -p $(CHECKS_DIR)/faults
 	@python3 tests/cases/faults/vt_mix_def.py --out $(CHECKS_DIR)/faults/vt_mix.def
@@ -35,12 +29,6 @@ tm2_spacing = "$${PYTHON_EXE:?the Python with the layout module}" scripts/tm2_sp
 tm2-spacing:
 	@$(call tm2_spacing,$(or $(GDS),build/pum_sg13g2/flow/results/ihp-sg13g2/almere_pum/base/6_final.gds),almere_pum)
 
-# revision B's GDS of each IHP build
-TM2_REVISION_B := $(addsuffix _metal_eco,$(foreach build,$(RELEASED_BUILDS),$(if $(filter sg13g2,$(KIT_$(build))),$(build))))
-.PHONY: $(addprefix tm2-spacing-,$(TM2_REVISION_B))
-$(addprefix tm2-spacing-,$(TM2_REVISION_B)): tm2-spacing-%_metal_eco:
-	@$(call tm2_spacing,$(call metal_eco_dir,$*)/6_final.gds,almere_pum)
-
 tm2-spacing-fault:
 	@mkdir -p $(CHECKS_DIR)/faults
 	@"$${PYTHON_EXE:?the Python with the layout module}" tests/cases/faults/tm2_lines.py \
@@ -49,20 +37,13 @@ tm2-spacing-fault:
 	  echo "tm2-spacing-fault FAIL: the check passed on $(CHECKS_DIR)/faults/tm2_lines.gds"; exit 1; fi
 	@echo "tm2-spacing-fault PASS: the check failed on $(CHECKS_DIR)/faults/tm2_lines.gds"
 
-# latency of every build, from their sign-off reports, against the limits of all (or those
-# given as $(2))
+# latency of every build, from their sign-off reports, against the limits of all
 LATENCY_REPORTS ?= $(foreach build,$(BUILDS),build/signoff/pum_$(build)/report.json)
 LATENCY_LIMITS := $(foreach build,$(BUILDS),signoff/pum_$(build).limits.toml)
-latency_equal = python3 scripts/latency_equal.py --reports $(1) --limits $(or $(2),$(LATENCY_LIMITS))
+latency_equal = python3 scripts/latency_equal.py --reports $(1) --limits $(LATENCY_LIMITS)
 
 latency-equal:
 	@$(call latency_equal,$(LATENCY_REPORTS))
-
-# revision B of a build against its revision A, within the limits of both
-.PHONY: $(addprefix latency-equal-,$(REVISION_B_BUILDS))
-$(addprefix latency-equal-,$(REVISION_B_BUILDS)): latency-equal-%_metal_eco:
-	@$(call latency_equal,$(foreach level,pum_$* pum_$*_metal_eco,build/signoff/$(level)/report.json),\
-	  $(foreach level,pum_$* pum_$*_metal_eco,signoff/$(level).limits.toml))
 
 # doctored copies of the ASAP7 report, or bare figures where it is missing: unequal, over
 # the limit, and one without the figure

@@ -7,7 +7,6 @@ import time
 
 LEVELS = ["pum_asap7", "pum_sg13g2", "pum_asap7_1g1"]
 COMPACT_LEVEL = "pum_asap7_compact"
-METAL_ECO_LEVEL = "pum_asap7_metal_eco"
 
 # Each step runs at a fixed thread count, since the flow repeats exactly only at one. Steps
 # run side by side while their threads fit the machine's cores, in the order below, where
@@ -54,14 +53,6 @@ step("vector files", ["python3", "model/make_cases.py", "--check"])
 step(f"{COMPACT_LEVEL} lock, design, bench",
      ["signoff", "run", f"signoff/{COMPACT_LEVEL}.toml", "--only", "lock,design,bench",
       "--out", f"build/ci/{COMPACT_LEVEL}", "-j", str(BENCH_THREADS)], BENCH_THREADS)
-
-# revision B: the patched copy, its model and vector files, and its bench on one level
-# Its mutants and coverage run in the sign-off of the revision B levels.
-step("revision B copy, model tests and vector files", ["make", "--no-print-directory", "metal-eco-model"])
-step(f"{METAL_ECO_LEVEL} lock, design, bench",
-     ["signoff", "run", f"signoff/{METAL_ECO_LEVEL}.toml", "--only", "lock,design,bench",
-      "--out", f"build/ci/{METAL_ECO_LEVEL}", "-j", str(BENCH_THREADS)], BENCH_THREADS,
-     needs=["revision B copy, model tests and vector files"])
 
 budget = max(threads, (os.cpu_count() or 1) - 1)
 LOGS.mkdir(parents=True, exist_ok=True)

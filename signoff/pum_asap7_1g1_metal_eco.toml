@@ -1,113 +1,0 @@
-include = "signoff/pum_asap7_1g1_metal_eco.limits.toml"
-design = "designs/pum_asap7_1g1_metal_eco.json"
-
-# release 1.2's power goal of 12.44 mW at 1.0 GHz scaled by the clock ratio, on the same
-# whole workload run. About 2,400 ns of that run are register transfers and reset waits timed
-# by pclk, which do not shorten with clk, so this is no bound on the energy of a ring.
-[[goal]]
-figure = "power_mw"
-max = 13.82
-
-# The metal-only change adds, removes, moves and resizes no cell: its new logic takes spare
-# cells, and only connections change.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-
-[files]
-synth = "build/pum_asap7_1g1_metal_eco/synth/almere_pum.v"
-def = "build/pum_asap7_1g1_metal_eco/eco/6_final.def"
-gds = "build/pum_asap7_1g1_metal_eco/eco/6_final.gds"
-
-# Revision B changes metal alone on revision A's final layout, whose cells, base layers, clock
-# tree and upper layers stay as they are.
-[frozen]
-start = "build/pum_asap7_1g1/flow/results/asap7/almere_pum/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-vars = { KIT = "asap7", PUM_CLK_PERIOD_NS = "0.9" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-vars = { KIT = "asap7" }
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# port budgets in scan shift, where the stream and the register interface are idle
-[[timing.port]]
-name = "tower_*"
-modes = ["shift"]
-input_pct = [0, 45]
-output_pct = [0, 45]
-
-[[timing.port]]
-name = "apb_*"
-modes = ["shift"]
-input_pct = [0, 45]
-output_pct = [0, 45]
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-input_pct = [0, 45]
-output_pct = [0, 45]
-
-# IR drop is judged from flip-chip bumps on a 25 um checkerboard, so that each rail's bumps
-# stand 50 um apart, with 16 um pads over the M9 straps. Each point is an M9 strap of the
-# bump's rail under its pad (flow/feed_points.py --bumps 25 --pad 16).
-[power]
-sources.VDD = [["M9", 9.345, 12.5], ["M9", 20.145, 12.5], ["M9", 30.945, 37.5], ["M9", 41.745, 37.5], ["M9", 63.345, 12.5], ["M9", 63.345, 62.5], ["M9", 84.945, 37.5], ["M9", 84.945, 87.5]]
-sources.VSS = [["M9", 14.745, 37.5], ["M9", 36.345, 12.5], ["M9", 57.945, 37.5], ["M9", 57.945, 87.5], ["M9", 68.745, 37.5], ["M9", 68.745, 87.5], ["M9", 79.545, 12.5], ["M9", 79.545, 62.5], ["M9", 90.345, 12.5], ["M9", 90.345, 62.5]]
-
-# clock domain crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn"]
-modes = ["func"]
-reason = "each reset pin enters its own domain through a two-flop synchronizer that times both edges"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode takes each reset pin past its synchronizer, so that scan controls the resets; the pins are held still while the chains shift"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_bridge.request", "u_regs.acknowledge", "u_regs.core_ready"]
-reason = "request, acknowledge and core-ready are levels of the four-phase handshake, each through a two-flop pum_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_bridge.request_write", "u_apb_bridge.request_address", "u_apb_bridge.request_write_data"]
-gated_by = ["u_regs.u_request_sync.stable_q"]
-reason = "the bridge holds the request fields from before the request rises until the acknowledge returns, and the register file captures them after the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.response_data", "u_regs.response_error"]
-gated_by = ["u_apb_bridge.u_acknowledge_sync.stable_q"]
-reason = "the register file holds read data and error while the acknowledge is high, and the bridge loads them after the synchronized acknowledge"
