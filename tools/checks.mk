@@ -14,21 +14,10 @@ design_period_ns = $(or $(shell python3 -c 'import json, sys; print(next(c["peri
 
 .PHONY: xcheck xcheck-fault $(addprefix scan-sim-,$(BUILDS)) $(addprefix scan-sim-fault-,$(BUILDS)) \
   gating-check gating-check-fault cut-check-fault
-.PHONY: $(foreach check,xcheck gating-check scan-sim,$(addprefix $(check)-,$(REVISION_B_BUILDS)))
-
-# Revision B's RTL and benches are the patched copy (flow/metal_eco.mk), whose file list
-# names revision A's folders, so each run takes a copy of the list that points into it.
-define metal_eco_file_list
-test -s $(METAL_ECO_SOURCE)/rtl/files.f || { echo "$(2): no patched copy at $(METAL_ECO_SOURCE); make metal-eco-source"; exit 1; }; \
-mkdir -p $(1); \
-sed 's:^rtl/:$(METAL_ECO_SOURCE)/rtl/:' $(METAL_ECO_SOURCE)/rtl/files.f > $(1)/files.f; \
-if grep -v -E '^[[:space:]]*(//|$$)' $(1)/files.f | grep -v -F '$(METAL_ECO_SOURCE)/rtl/'; then \
-  echo "$(2): the lines above of $(METAL_ECO_SOURCE)/rtl/files.f name files outside the patched copy"; exit 1; fi
-endef
 
 # four-state reset check
-# The RTL of each build (or of the builds $(4)) runs from x at that build's clocks, busy and
-# idle, with both resets at their minimum lengths.
+# The RTL runs from x at the clocks of each build, busy and idle, with both resets at their
+# minimum lengths.
 XCHECK_SEED ?= 1
 XCHECK_BUILDS := $(BUILDS)
 XCHECK_TRAFFIC := busy idle
@@ -37,9 +26,9 @@ XCHECK_FAULT := tests/cases/faults/xcheck_valid_reset.patch
 define xcheck_runs
 mkdir -p $(2); \
 failed=0; \
-$(foreach build,$(or $(4),$(XCHECK_BUILDS)),for traffic in $(XCHECK_TRAFFIC); do \
+$(foreach build,$(XCHECK_BUILDS),for traffic in $(XCHECK_TRAFFIC); do \
     log=$(2)/$${traffic}_clk$(call design_period_ns,$(build),clk).log; \
-    $(CHECKS_POPPY) $(call checks_defines,$(build)) -f $(1) $(or $(3),tb)/pum_reset_x_tb.sv --top pum_reset_x_tb \
+    $(CHECKS_POPPY) $(call checks_defines,$(build)) -f $(1) tb/pum_reset_x_tb.sv --top pum_reset_x_tb \
       --seed $(XCHECK_SEED) +clk_ns=$(call design_period_ns,$(build),clk) +pclk_ns=$(call design_period_ns,$(build),pclk) \
       +traffic=$$traffic > $$log 2>&1 || failed=1; \
     awk '/^ERROR/ && ++errors > 3 { next } /^(ERROR|xcheck)/' $$log; \
@@ -51,10 +40,6 @@ endef
 
 xcheck:
 	@$(call xcheck_runs,rtl/files.f,$(CHECKS_DIR)/xcheck)
-
-$(addprefix xcheck-,$(REVISION_B_BUILDS)): xcheck-%:
-	@$(call metal_eco_file_list,$(CHECKS_DIR)/xcheck_$*,xcheck-$*)
-	@$(call xcheck_runs,$(CHECKS_DIR)/xcheck_$*/files.f,$(CHECKS_DIR)/xcheck_$*,$(METAL_ECO_SOURCE)/tb,$*)
 
 # the same runs on a copy of the RTL in which tower_out_valid has lost its reset
 xcheck-fault:
@@ -71,7 +56,7 @@ xcheck-fault:
 # checks of tb/pum_gating_checks.sv bound in, on the RTL of each build at its clocks, and the
 # runs that write and read every register, step the saturation counter by more than one and
 # take the reset bypass, with the same checks (the bench judges each gate's three kinds of
-# edge in clock_gating alone); $(4) names other builds and $(5) adds plusargs
+# edge in clock_gating alone)
 GATING_BUILDS := $(BUILDS)
 GATING_TESTS := clock_gating registers:mask_window saturation:mask_saturation test_mode
 GATING_FAULTS := $(addprefix tests/cases/faults/,gating_test_enable.patch gating_access_open.patch \
@@ -80,12 +65,12 @@ GATING_FAULTS := $(addprefix tests/cases/faults/,gating_test_enable.patch gating
 define gating_runs
 mkdir -p $(2); \
 failed=0; \
-$(foreach build,$(or $(4),$(GATING_BUILDS)),for run in $(GATING_TESTS); do \
+$(foreach build,$(GATING_BUILDS),for run in $(GATING_TESTS); do \
     log=$(2)/$${run%%:*}_clk$(call design_period_ns,$(build),clk).log; \
     then=$$(echo $$run | sed -n 's/^[^:]*:/+then=/p'); \
-    $(CHECKS_POPPY) $(call checks_defines,$(build)) -f $(1) $(addprefix $(or $(3),tb)/,pum_tb_model.sv pum_tb.sv pum_gating_checks.sv) \
+    $(CHECKS_POPPY) $(call checks_defines,$(build)) -f $(1) $(addprefix tb/,pum_tb_model.sv pum_tb.sv pum_gating_checks.sv) \
       --top pum_tb --timescale 1ns/1ps --seed 1 +test=$${run%%:*} $$then \
-      +period_ns=$(call design_period_ns,$(build),clk) +pclk_ns=$(call design_period_ns,$(build),pclk) $(5) \
+      +period_ns=$(call design_period_ns,$(build),clk) +pclk_ns=$(call design_period_ns,$(build),pclk) \
       > $$log 2>&1 || failed=1; \
     awk '/^ERROR/ && ++errors > 3 { next } /^(ERROR|clock gating|BENCH)/' $$log; \
     grep -q '^BENCH PASS' $$log || failed=1; \
@@ -96,12 +81,6 @@ endef
 
 gating-check:
 	@$(call gating_runs,rtl/files.f,$(CHECKS_DIR)/gating)
-
-# revision B's runs read the test inputs that its patched model wrote
-$(addprefix gating-check-,$(REVISION_B_BUILDS)): gating-check-%:
-	@$(call metal_eco_file_list,$(CHECKS_DIR)/gating_$*,gating-check-$*)
-	@$(call gating_runs,$(CHECKS_DIR)/gating_$*/files.f,$(CHECKS_DIR)/gating_$*,$(METAL_ECO_SOURCE)/tb,$*,\
-	  +cases=$(METAL_ECO_SOURCE)/tests/cases)
 
 # the same runs on copies of the RTL, each with one broken gate, every one of which must fail
 gating-check-fault:
@@ -199,10 +178,6 @@ endef
 
 $(addprefix scan-sim-,$(BUILDS)): scan-sim-%:
 	@$(call scan_sim,$*,$(call scan_netlist,$*),$(CHECKS_DIR)/scan_$*,$(call scan_log,$*))
-
-# revision B's final netlist, whose chains are those that revision A's stitching logged
-$(addprefix scan-sim-,$(REVISION_B_BUILDS)): scan-sim-%_metal_eco:
-	@$(call scan_sim,$*,$(call metal_eco_dir,$*)/6_final.v,$(CHECKS_DIR)/scan_$*_metal_eco,$(call scan_log,$*))
 
 # the same check on two copies of the netlist: one with the scan inputs of two flops
 # swapped, and one with the test enable of a clock gate tied low

@@ -44,30 +44,6 @@ build/pum_%/$(SYNTH_FOLDER)/almere_pum.v: build/pum_%/$(SYNTH_FOLDER)/inputs.sha
 	@grep -E 'FLOW-04[012]' $(@D)/synth.log
 	@cat $(@D)/counts.txt
 
-# Revision B's netlist, for reference: the patched copy of the RTL (flow/metal_eco.mk) with
-# the defines of its level and the period and settings of the build below it, by the copy's
-# synthesis script, which reads the copy's RTL and constraints.
-.PHONY: $(addprefix synth-,$(REVISION_B_BUILDS))
-.PRECIOUS: build/pum_%_metal_eco/synth/almere_pum.v build/pum_%_metal_eco/synth/inputs.sha256
-
-$(addprefix synth-,$(REVISION_B_BUILDS)): synth-%: build/pum_%/synth/almere_pum.v
-
-build/pum_%_metal_eco/synth/inputs.sha256: metal-eco-source synth-inputs
-	@mkdir -p $(@D)
-	@{ gatesyn --version; echo "kit $(KIT_$*) period $(call clk_period_ns,$*) ns"; \
-	   echo "defines $(call design_defines,$*_metal_eco)"; \
-	   grep -E ' (rtl/|constraints/|tools/synth.tcl)' $(METAL_ECO_SOURCE)/patched.sha256; \
-	   sha256sum /opt/signoff/sdc.tcl $(SYNTH_VIEWS_$(KIT_$*)); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-build/pum_%_metal_eco/synth/almere_pum.v: build/pum_%_metal_eco/synth/inputs.sha256
-	@rm -f $@
-	KIT=$(KIT_$*) PUM_CLK_PERIOD_NS=$(call clk_period_ns,$*) PUM_DEFINES="$(call design_defines,$*_metal_eco)" \
-	  gatesyn --run-record $(@D)/run.json $(METAL_ECO_SOURCE)/tools/synth.tcl $(KIT_$*) $(@D) > $(@D)/synth.log 2>&1 \
-	  || { grep -E '^(ERROR|Warning)' $(@D)/synth.log; rm -f $@; exit 1; }
-	@grep -E 'FLOW-04[012]' $(@D)/synth.log
-	@cat $(@D)/counts.txt
-
 # equivalence of a netlist, by default the synthesized one, with the RTL
 NETLIST ?=
 EQ_BUDGET ?= 3600
