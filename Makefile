@@ -101,6 +101,23 @@ floorplan-spare-fault:
 	    || { echo "floorplan-spare-fault FAIL: the check failed without naming $(SPARE_FAULT_GROUP)"; exit 1; }
 	@echo "floorplan-spare-fault PASS: the check failed without the spare group $(SPARE_FAULT_GROUP)"
 
+# the IHP build's placed layout with two tie-low nets of one spare group joined into one,
+# which the floorplan check must fail by the net's name and a count over the limit of 8
+TIE_FANOUT_FAULT_GROUP := c5_r1
+TIE_FANOUT_FAULTS = $(CHECKS_DIR)/faults/tie_fanout
+.PHONY: floorplan-tie-fanout-fault
+floorplan-tie-fanout-fault:
+	@rm -rf $(TIE_FANOUT_FAULTS) && mkdir -p $(TIE_FANOUT_FAULTS)
+	@python3 tests/cases/faults/joined_tie_nets_def.py --def $(call flow_results,sg13g2)/3_place.def \
+	  --into spare_$(TIE_FANOUT_FAULT_GROUP)_low --from spare_$(TIE_FANOUT_FAULT_GROUP)_low_2 \
+	  --out $(TIE_FANOUT_FAULTS)/3_place.def
+	@if output=$$($(call check_floorplan,sg13g2,3_place,$(TIE_FANOUT_FAULTS)/3_place.def)); then \
+	  echo "$$output"; echo "floorplan-tie-fanout-fault FAIL: the check passed with two tie-low nets joined"; exit 1; fi; \
+	  echo "$$output" | grep FAIL; \
+	  echo "$$output" | grep -q -E 'net spare_$(TIE_FANOUT_FAULT_GROUP)_low carries (9|[1-9][0-9]+) loads' \
+	    || { echo "floorplan-tie-fanout-fault FAIL: the check failed without naming spare_$(TIE_FANOUT_FAULT_GROUP)_low over 8 loads"; exit 1; }
+	@echo "floorplan-tie-fanout-fault PASS: the check failed on the joined tie-low net spare_$(TIE_FANOUT_FAULT_GROUP)_low"
+
 # the compact build's placed layout with one spare cell of another group moved into the
 # corner's channel, which the floorplan check must fail by the cell's name
 CHANNEL_FAULT_CELL := spare_c3_r2_nand2_1

@@ -140,11 +140,13 @@ puts [format "revision ties: %d pairs placed side by side, at most %.2f um from 
 # A grid of 7 by 7 points over the box, each at the centre of its square, less the nine in
 # the notch. Each group's cells take the free sites nearest to its point, largest first, and
 # are then fixed. Names are spare_cCOLUMN_rROW_ROLE_N, columns counted from the west and rows
-# from the south, so that an ECO finds a spare by its prefix and master.
+# from the south, so that an ECO finds a spare by its prefix and master. The tie-low nets are
+# spare_cCOLUMN_rROW_low, then _low_2 and on where a group has more than one tie-low.
 set scan_enable_pin $::env(SCAN_ENABLE_PIN)
 set clock_net [[$block findBTerm clk] getNet]
 set pitch [expr {$side / 7.0}]
 set cells {}
+set tie_lows 0
 foreach entry $::env(SPARE_CELLS) {
   lassign [split $entry :] role master_name count
   set master [$db findMaster $master_name]
@@ -152,8 +154,31 @@ foreach entry $::env(SPARE_CELLS) {
     error "spares: no cell $master_name in the libraries"
   }
   lappend cells [list $role $master $count [$master getWidth]]
+  if {$role eq "tielo"} {
+    set tie_lows $count
+  }
 }
 set cells [lsort -integer -decreasing -index 3 $cells]
+
+# Where the libraries limit the fanout, each tie-low takes tied inputs up to the limit before
+# the next one takes any.
+set tie_fanout inf
+if {[env_var_exists_and_non_empty SPARE_TIE_FANOUT]} {
+  set tie_fanout $::env(SPARE_TIE_FANOUT)
+}
+
+proc tie_low_net {nets limit} {
+  foreach net $nets {
+    set inputs 0
+    foreach iterm [$net getITerms] {
+      incr inputs [$iterm isInputSignal]
+    }
+    if {$inputs < $limit} {
+      return $net
+    }
+  }
+  error "spares: the tie-lows of [[lindex $nets 0] getName] have no room for another input at a fanout of $limit"
+}
 
 # the scan enable of the nearest scan flop, whichever buffer drives it
 proc nearest_scan_enable {x y} {
@@ -206,6 +231,11 @@ for {set column 0} {$column < 7} {incr column} {
     set low_net [odb::dbNet_create $block ${prefix}_low]
     set high_net [odb::dbNet_create $block ${prefix}_high]
     lappend kept_nets ${prefix}_low ${prefix}_high
+    set low_nets [list $low_net]
+    for {set number 2} {$number <= $tie_lows} {incr number} {
+      lappend low_nets [odb::dbNet_create $block ${prefix}_low_$number]
+      lappend kept_nets ${prefix}_low_$number
+    }
     set flops {}
     foreach cell $cells {
       lassign $cell role master count box_width
@@ -230,10 +260,10 @@ for {set column 0} {$column < 7} {incr column} {
             if {$role eq "tiehi"} {
               $iterm connect $high_net
             } elseif {$role eq "tielo"} {
-              $iterm connect $low_net
+              $iterm connect [lindex $low_nets [expr {$number - 1}]]
             }
           } elseif {[$master getType] ne "CORE_ANTENNACELL"} {
-            $iterm connect $low_net
+            $iterm connect [tie_low_net $low_nets $tie_fanout]
           }
         }
       }
@@ -251,7 +281,7 @@ for {set column 0} {$column < 7} {incr column} {
         if {[$iterm isOutputSignal]} {
           continue
         } elseif {$pin eq "D"} {
-          $iterm connect $low_net
+          $iterm connect [tie_low_net $low_nets $tie_fanout]
         } elseif {$pin eq "CLK"} {
           $iterm connect $clock_net
         } elseif {$pin eq $scan_enable_pin} {
@@ -275,3 +305,5 @@ set_dont_touch [get_nets $kept_nets]
 global_connect
 puts [format "spares: %d groups, %d cells, at most %.2f um from their points" \
   $groups $spare_count [expr {$farthest / $units}]]
+set loads [lmap net $low_nets { expr {[llength [$net getITerms]] - 1} }]
+puts "spares: the tie-low nets of ${prefix} drive [join $loads {, }] inputs"

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import gzip
 import math
 import os
 import pathlib
@@ -34,7 +35,7 @@ KITS = {
             "inv": ("sg13g2_inv_1", 2), "nand2": ("sg13g2_nand2_1", 2), "nor2": ("sg13g2_nor2_1", 2),
             "aoi22": ("sg13g2_a22oi_1", 1), "xor2": ("sg13g2_xor2_1", 1), "buf": ("sg13g2_buf_2", 1),
             "delay": ("sg13g2_dlygate4sd3_1", 1), "flop": ("sg13g2_sdfrbp_1", 1),
-            "tiehi": ("sg13g2_tiehi", 1), "tielo": ("sg13g2_tielo", 1), "antenna": ("sg13g2_antennanp", 2),
+            "tiehi": ("sg13g2_tiehi", 1), "tielo": ("sg13g2_tielo", 3), "antenna": ("sg13g2_antennanp", 2),
         },
     },
 }
@@ -619,6 +620,140 @@ def check_revision_ties(design, macros, kit, check):
           f"({area[2] / units:.1f}, {area[3] / units:.1f}) um")
 
 
+LIBERTY_CELL = re.compile(r"^\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)", re.M)
+DEFAULT_MAX_FANOUT = re.compile(r"^\s*default_max_fanout\s*:\s*([\d.eE+-]+)\s*;", re.M)
+MAX_FANOUT = re.compile(r"\bmax_fanout\s*:\s*([\d.eE+-]+)\s*;")
+FANOUT_LOAD = re.compile(r"fanout_load\s*:\s*([\d.eE+-]+)\s*;")
+
+
+def liberty_files(variables):
+    """The Liberty files that the flow reads: those of each corner, or LIB_FILES without corners."""
+    corners = variables.get("CORNERS", "").split()
+    names = [f"{corner.upper()}_LIB_FILES" for corner in corners] or ["LIB_FILES"]
+    paths = []
+    for name in names:
+        if not variables.get(name, "").split():
+            raise Failure(f"the flow's {name} names no Liberty file")
+        paths += [pathlib.Path(path) for path in variables[name].split()]
+    return list(dict.fromkeys(paths))
+
+
+def fanout_limits(paths, masters):
+    """Each master's smallest fanout limit over the libraries, with the attributes that set it,
+    and the fanout_load values that the libraries give."""
+    limits = {}
+    weights = set()
+    found = set()
+    for path in paths:
+        with (gzip.open(path, "rt") if path.suffix == ".gz" else open(path)) as handle:
+            text = handle.read()
+        default = DEFAULT_MAX_FANOUT.search(text)
+        weights |= {float(value) for value in FANOUT_LOAD.findall(text)}
+        for master in masters:
+            cell = re.search(rf"^\s*cell\s*\(\s*\"?{re.escape(master)}\"?\s*\)", text, flags=re.M) \
+                if master in text else None
+            if cell is None:
+                continue
+            found.add(master)
+            following = LIBERTY_CELL.search(text, cell.end())
+            own = MAX_FANOUT.search(text, cell.end(), following.start() if following else len(text))
+            if own:
+                limit, source = float(own.group(1)), (f"max_fanout of {master}", path.name)
+            elif default:
+                limit, source = float(default.group(1)), ("default_max_fanout", path.name)
+            else:
+                continue
+            best = limits.get(master)
+            if best is None or limit < best[0]:
+                limits[master] = (limit, [source])
+            elif limit == best[0]:
+                best[1].append(source)
+    missing = set(masters) - found
+    if missing:
+        raise Failure(f"no Liberty cell {', '.join(sorted(missing))} in the {len(paths)} libraries that the flow reads")
+    return limits, weights
+
+
+def check_tie_fanout(design, macros, variables, check):
+    components = design["components"]
+    ties = {master for master, _, _ in components.values() if master in macros
+            and "OUTPUT" in macros[master]["pins"].values() and "INPUT" not in macros[master]["pins"].values()}
+    name = "every tie net within the libraries' fanout limit"
+    try:
+        if not design["connections"]:
+            raise Failure("the DEF has no nets")
+        if not ties:
+            raise Failure("the DEF has no tie cells")
+        paths = liberty_files(variables)
+        limits, weights = fanout_limits(paths, ties)
+    except (Failure, OSError, UnicodeDecodeError) as error:
+        check(name, False, f"cannot count: {error}")
+        return
+    if limits and weights - {1.0}:
+        check(name, False, f"cannot count: the libraries weight loads by fanout_load "
+              f"{', '.join(f'{weight:g}' for weight in sorted(weights - {1.0}))}, and this check counts pins")
+        return
+
+    # loads of each net that a tie cell drives, by the kind of its first tie
+    problems = []
+    kinds = {}
+    groups = {}
+    for net, connections in design["connections"].items():
+        drivers = [inst for inst, pin in connections if components.get(inst, (None,))[0] in ties
+                   and macros[components[inst][0]]["pins"].get(pin) == "OUTPUT"]
+        if not drivers:
+            continue
+        loads = len(connections) - len(drivers)
+        master = components[drivers[0]][0]
+        driver = unescape(drivers[0])
+        spare = SPARE_NAME.match(driver)
+        if spare and spare.group(3) == "tielo":
+            kind = "spare tie-low"
+            groups.setdefault(spare.group(1, 2), []).append((unescape(net), loads))
+        elif spare:
+            kind = "spare tie-high"
+        elif REVISION_TIE.match(driver):
+            kind = "revision tie"
+        else:
+            kind = "other tie"
+        kinds.setdefault(kind, []).append(loads)
+        if master in limits and loads > limits[master][0]:
+            problems.append(f"net {unescape(net)} carries {loads} loads, over the limit of {limits[master][0]:g} "
+                            f"of {master}" + (f", with {len(drivers)} ties driving it" if len(drivers) > 1 else ""))
+
+    patterns = {}
+    for nets in groups.values():
+        pattern = ", ".join(str(loads) for _, loads in sorted(nets, key=lambda item: (len(item[0]), item[0])))
+        patterns[pattern] = patterns.get(pattern, 0) + 1
+    summary = []
+    sources = {}
+    for master, (limit, found) in sorted(limits.items()):
+        sources.setdefault((limit, tuple(found)), []).append(master)
+    for (limit, found), masters in sources.items():
+        files = {}
+        for attribute, file in found:
+            files.setdefault(attribute, []).append(file)
+        read = " and the ".join(f"{attribute} of {' and '.join(names)}" for attribute, names in files.items())
+        summary.append(f"limit {limit:g} for {' and '.join(masters)}, the {read}")
+    unlimited = sorted(ties - set(limits))
+    if unlimited:
+        summary.append(f"no max_fanout or default_max_fanout for {', '.join(unlimited)} in the {len(paths)} "
+                       "libraries that the flow reads, so their nets are counted without a limit")
+        if not limits:
+            name = "every tie net counted, without a fanout limit in the libraries"
+    summary.append("spare tie-low nets of " + " and ".join(
+        f"{pattern} loads in {count} groups" for pattern, count in sorted(patterns.items())))
+    summary += [f"{len(loads)} {kind} nets of at most {max(loads)}" for kind, loads in sorted(kinds.items())
+                if kind != "spare tie-low"]
+    if problems:
+        detail = "; ".join(problems[:4]) + (f"; {len(problems) - 4} more nets over" if len(problems) > 4 else "")
+    elif not groups:
+        detail = "no spare tie-low net found"
+    else:
+        detail = "; ".join(summary)
+    check(name, not problems and bool(groups), detail)
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Hold a placed DEF and the flow's settings to the floorplan and scan targets.")
@@ -868,6 +1003,7 @@ def main():
         channel = None
     check_spares(design, macros, sites, kit, check, channel)
     check_revision_ties(design, macros, kit, check)
+    check_tie_fanout(design, macros, variables, check)
 
     # chains, traced from each scan input through buffers, inverters and scan flops
     if design["connections"]:

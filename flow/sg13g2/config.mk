@@ -48,7 +48,10 @@ export PLACE_DENSITY = 0.62
 # metal-only change, whose new nets cannot climb above the held layers to a jumper.
 export SPARE_CELLS = inv:sg13g2_inv_1:2 nand2:sg13g2_nand2_1:2 nor2:sg13g2_nor2_1:2 aoi22:sg13g2_a22oi_1:1 \
   xor2:sg13g2_xor2_1:1 buf:sg13g2_buf_2:1 delay:sg13g2_dlygate4sd3_1:1 flop:sg13g2_sdfrbp_1:1 \
-  tiehi:sg13g2_tiehi:1 tielo:sg13g2_tielo:1 antenna:sg13g2_antennanp:2
+  tiehi:sg13g2_tiehi:1 tielo:sg13g2_tielo:3 antenna:sg13g2_antennanp:2
+# A group ties 19 inputs low and the libraries' default_max_fanout is 8, so its three
+# tie-lows drive 8, 8 and 3.
+export SPARE_TIE_FANOUT = 8
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_PORT_BUFFER = sg13g2_buf_2 A X
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
