@@ -4,6 +4,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set check $::env(CORRELATE_CHECK)
 set delay [dict get {setup max hold min} $check]
 set count $::env(CORRELATE_COUNT)
+set unit $::env(CORRELATE_UNIT_PS)
 
 # The flow's view is the database after global route, estimated from its global routes as
 # the repair there estimates it, in the functional mode, scan_en at 0, where the repair frees
@@ -17,6 +18,13 @@ if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 set_propagated_clock [all_clocks]
+
+# Every figure below is in ps. The flow's unit is that of the kit's libraries, which the
+# core clock's period shows.
+set period [expr {[get_property [get_clocks clk] period] * $unit}]
+if {abs($period - 1000 * $::env(PUM_CLK_PERIOD_NS)) > 0.5} {
+  error "correlate_slack: clk has a period of $period ps at $unit ps a unit, not $::env(PUM_CLK_PERIOD_NS) ns"
+}
 if {![grt::have_routes]} {
   error "correlate_slack: 5_1_grt.odb holds no global routes"
 }
@@ -49,7 +57,7 @@ while {[gets $in line] >= 0} {
   if {$path_end eq ""} {
     error "correlate_slack: no $check path to $name in 5_1_grt.odb"
   }
-  lappend rows [list $name $signoff [get_property $path_end slack]]
+  lappend rows [list $name $signoff [expr {[get_property $path_end slack] * $unit}]]
 }
 close $in
 if {[llength $rows] != $count} {
@@ -58,7 +66,7 @@ if {[llength $rows] != $count} {
 
 set out [open $::env(CORRELATE_FILE) w]
 puts $out "# written by flow/correlate_slack.tcl: $check, corner $::env(CORNERS), sign-off [string range $header 2 end],\
-  flow 5_1_grt.odb estimated from global routes with $table"
+  flow 5_1_grt.odb estimated from global routes with $table, slack in ps"
 puts $out [format "%-72s %9s %9s %9s" endpoint signoff flow optimism]
 set sum 0.0
 set optimistic 0

@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
 import argparse
+import gzip
 import hashlib
 import math
 import os
 import re
 import sys
 
-# Units of the table are those of the first Liberty file that the timer reads: kOhm and fF
-# on ASAP7, per um of wire and per via.
-SPEF_CAPACITANCE_TO_FF = {"PF": 1e3, "FF": 1.0}
-SPEF_RESISTANCE_TO_KOHM = {"OHM": 1e-3, "KOHM": 1.0}
+# Units of the table are those of the first Liberty file that the timer reads, per um of
+# wire and per via: kOhm and fF on ASAP7, kOhm and pF on IHP.
+CAPACITANCE_TO_FF = {"PF": 1e3, "FF": 1.0}
+RESISTANCE_TO_KOHM = {"OHM": 1e-3, "KOHM": 1.0}
 
 
 class InputError(Exception):
@@ -47,30 +48,55 @@ def read_lef(path):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "LAYER" and via is None and len(words) == 2:
+            # IHP's LEF writes some keywords in mixed case (Via)
+            keyword = words[0].upper()
+            if keyword == "LAYER" and via is None and len(words) == 2:
                 layer = words[1]
-            elif words[0] == "TYPE" and layer is not None and layer not in routing + cuts:
+            elif keyword == "TYPE" and layer is not None and layer not in routing + cuts:
                 if words[1] == "ROUTING":
                     routing.append(layer)
                 elif words[1] == "CUT":
                     cuts.append(layer)
-            elif words[0] == "END" and len(words) == 2 and words[1] == layer:
+            elif keyword == "END" and len(words) == 2 and words[1] == layer:
                 layer = None
-            elif words[0] == "VIA" and len(words) >= 2:
+            elif keyword == "VIA" and len(words) >= 2:
                 via = words[1]
-            elif words[0] == "LAYER" and via is not None:
+            elif keyword == "LAYER" and via is not None:
                 via_cut.setdefault(via, []).append(words[1].rstrip(";"))
-            elif words[0] == "END" and len(words) == 2 and words[1] == via:
+            elif keyword == "END" and len(words) == 2 and words[1] == via:
                 via = None
+    # A via of two cuts names its cut layer twice and counts as one via.
     fixed = {}
     for name, layers in via_cut.items():
-        found = [item for item in layers if item in cuts]
+        found = sorted({item for item in layers if item in cuts})
         if len(found) != 1:
             raise InputError(f"{path}: via {name} has no single cut layer")
         fixed[name] = found[0]
     if not routing or not cuts:
         raise InputError(f"{path}: no routing or cut layers")
     return routing, cuts, fixed
+
+
+# units of the first Liberty file that the timer reads: their names, and their sizes in fF
+# and kOhm
+def read_liberty_units(path):
+    opener = gzip.open if path.endswith(".gz") else open
+    units = {}
+    patterns = {"capacitance": (r"\s*capacitive_load_unit\s*\(\s*([0-9.]+)\s*,\s*(\w+)\s*\)", CAPACITANCE_TO_FF),
+                "resistance": (r'\s*pulling_resistance_unit\s*:\s*"\s*([0-9.]+)\s*(\w+)\s*"', RESISTANCE_TO_KOHM)}
+    with opener(path, "rt") as stream:
+        for line in stream:
+            if re.match(r"\s*cell\s*\(", line):
+                break
+            for kind, (pattern, table) in patterns.items():
+                match = re.match(pattern, line)
+                if match and match.group(2).upper() in table:
+                    units[kind] = (match.group(1) + match.group(2), float(match.group(1)) * table[match.group(2).upper()])
+                elif match:
+                    raise InputError(f"{path}: unknown unit in: {line.strip()}")
+            if len(units) == 2:
+                return units["capacitance"], units["resistance"]
+    raise InputError(f"{path}: no capacitive_load_unit or pulling_resistance_unit before its first cell")
 
 
 # DEF statements with the line of their first word
@@ -246,9 +272,9 @@ def read_spef(path):
             head = words[0]
             try:
                 if head == "*C_UNIT":
-                    capacitance_unit = float(words[1]) * SPEF_CAPACITANCE_TO_FF[words[2].upper()]
+                    capacitance_unit = float(words[1]) * CAPACITANCE_TO_FF[words[2].upper()]
                 elif head == "*R_UNIT":
-                    resistance_unit = float(words[1]) * SPEF_RESISTANCE_TO_KOHM[words[2].upper()]
+                    resistance_unit = float(words[1]) * RESISTANCE_TO_KOHM[words[2].upper()]
                 elif head == "*NAME_MAP":
                     section = "map"
                 elif head == "*PORTS":
@@ -418,9 +444,10 @@ def percentile(values, fraction):
 def error_line(label, predicted, actual, lengths, floor):
     relative = [p / a - 1.0 for p, a, length in zip(predicted, actual, lengths) if length >= floor and a > 0]
     magnitude = [abs(value) for value in relative]
-    return (f"  {label:<26} sum {sum(predicted) / sum(actual):6.3f}  median {percentile(relative, 0.5):+7.1%}"
-            f"  mean |err| {sum(magnitude) / max(1, len(magnitude)):6.1%}  p95 |err| {percentile(magnitude, 0.95):6.1%}"
-            f"  nets {len(relative)}")
+    rms = math.sqrt(sum(value * value for value in relative) / max(1, len(relative)))
+    return (f"  {label:<32} sum {sum(predicted) / sum(actual):6.3f}  median {percentile(relative, 0.5):+7.1%}"
+            f"  mean |err| {sum(magnitude) / max(1, len(magnitude)):6.1%}  rms {rms:6.1%}"
+            f"  p95 |err| {percentile(magnitude, 0.95):6.1%}  nets {len(relative)}")
 
 
 def main():
@@ -429,8 +456,10 @@ def main():
     parser.add_argument("--spef", required=True, help="extraction of the same layout")
     parser.add_argument("--lef", required=True, help="technology LEF")
     parser.add_argument("--platform", required=True, help="platform's set_layer_rc table")
+    parser.add_argument("--liberty", required=True, help="first Liberty file that the timer reads, for its units")
     parser.add_argument("--run", required=True, help="run that made the DEF and the SPEF")
-    parser.add_argument("--layers", default="M2 M3 M4 M5 M6 M7", help="routing layers to fit")
+    parser.add_argument("--compare", help="another layer parasitics file, whose estimate is reported too")
+    parser.add_argument("--layers", required=True, help="routing layers to fit")
     parser.add_argument("--min-nets", type=int, default=200, help="nets that a fitted layer or via needs")
     parser.add_argument("--floor", type=float, default=5.0, help="shortest net, um, in the relative errors")
     parser.add_argument("--out", required=True)
@@ -440,10 +469,15 @@ def main():
     try:
         routing, cuts, fixed_vias = read_lef(args.lef)
         platform_layers, platform_vias, platform_wires = read_platform(args.platform)
+        compared = read_platform(args.compare) if args.compare else None
         nets = read_def(args.def_file, routing, cuts, fixed_vias)
         extracted = read_spef(args.spef)
+        capacitance_unit, resistance_unit = read_liberty_units(args.liberty)
     except (InputError, OSError) as error:
         fail(str(error))
+    for net in extracted.values():
+        net["capacitance"] /= capacitance_unit[1]
+        net["resistance"] /= resistance_unit[1]
 
     # nets of the two files
     routed = [name for name, net in nets.items() if net["lengths"] or net["vias"]]
@@ -468,6 +502,12 @@ def main():
     if unfitted:
         fail(f"signal wiring on {' '.join(unfitted)}, which the fit leaves out")
     via_layers = sorted({cut for name in fitted for cut in nets[name]["vias"]}, key=cuts.index)
+    if compared:
+        used = {layer for name in routed for layer in nets[name]["lengths"]}
+        used_vias = {cut for name in routed for cut in nets[name]["vias"]}
+        absent = sorted(used - set(compared[0]), key=routing.index) + sorted(used_vias - set(compared[1]), key=cuts.index)
+        if absent:
+            fail(f"{args.compare} has no values for {' '.join(absent)}, which routed nets use")
 
     report = []
     counts = {}
@@ -527,7 +567,8 @@ def main():
     report.append(f"nets: {len(nets)} in the DEF, {len(routed)} routed, {len(extracted)} in the SPEF,"
                   f" {len(fitted)} signal nets of default width fitted, {len(clocks)} clock nets"
                   f" ({sum(1 for name in clocks if nets[name]['rule'])} with a non-default rule)")
-    report.append("units: kOhm/um and fF/um for layers, kOhm for a via")
+    report.append(f"units of {os.path.basename(args.liberty)}: {resistance_unit[0]} and {capacitance_unit[0]}"
+                  f" per um for layers, {resistance_unit[0]} for a via")
     report.append("")
     report.append("layer  nets  dominant  r platform  r fitted (+-se)        c platform  c fitted (+-se)"
                   "        R2 c  R2 r  rms c  rms r")
@@ -567,8 +608,10 @@ def main():
         actual_c = [extracted[name]["capacitance"] for name in names]
         actual_r = [extracted[name]["resistance"] for name in names]
         lengths = [sum(nets[name]["lengths"].values()) for name in names]
-        for label, layer_table, via_table in (("platform", platform_layers, platform_vias),
-                                              ("fitted", fitted_table, fitted_vias)):
+        tables = [("platform", platform_layers, platform_vias), ("fitted", fitted_table, fitted_vias)]
+        if compared:
+            tables.append((os.path.basename(args.compare), compared[0], compared[1]))
+        for label, layer_table, via_table in tables:
             figures = [estimate(name, layer_table, via_table) for name in names]
             report.append(error_line(f"{group}, {label}, C", [f[1] for f in figures], actual_c, lengths, args.floor))
             report.append(error_line(f"{group}, {label}, R", [f[0] for f in figures], actual_r, lengths, args.floor))

@@ -61,6 +61,10 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L A Y
 export SCAN_CLOCK_GROUPS = 1
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 
+# layer parasitics fitted to sign-off's extraction of release 1.4's routed layout of this
+# build (make layer-rc), read at every stage that estimates wires
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/asap7/layer_rc.tcl
+
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -4,10 +4,6 @@ include $(dir $(DESIGN_CONFIG))../asap7/config.mk
 
 export PUM_CLK_PERIOD_NS = 1.0
 
-# layer parasitics fitted to sign-off's extraction of the 1.0 GHz build's routed layout
-# (make layer-rc), read at every stage that estimates wires
-export LAYER_PARASITICS_FILE = $(FLOW_DIR)/asap7_compact/layer_rc.tcl
-
 # floorplan
 # The largest side in steps of two rows within 8,400 um2. The box is fixed, so the starting
 # utilization follows from it and the netlist, about 62.3% of the rows, and the floorplan
