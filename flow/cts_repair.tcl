@@ -14,8 +14,12 @@ unset_case_analysis [get_ports scan_en]
 # the tree before its repair, for the hold report
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
-# stream input registers clocked ahead of the mean arrival
-source [file join [file dirname [info script]] port_clock.tcl]
+# setup first, since its resizing of registers moves their clock arrivals
+estimate_parasitics -placement
+repair_timing_helper -setup
+
+# gated subtrees balanced, and the stream input and tower output registers set
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # delay cells for the hold repair
 # The platform's dont-use list bars every cell with an xp size, the kit's delay cells
@@ -24,9 +28,9 @@ if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
 
-# setup and hold at the slow and fast corners
+# hold at the slow and fast corners
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -hold
 report_tns
 report_wns
 report_worst_slack -min

@@ -31,3 +31,11 @@ if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ADJUSTMENTS]} {
 if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
+
+# Before detailed routing the repair also pads every endpoint that meets hold by less than
+# its own allowance for coupling and variation, up to 0.6% of the area, or 3% where the
+# clock is skewed on purpose, unless the hold margin is below zero. Hold is repaired to the
+# derived margin after the clock tree, and here only where it fails.
+if {[env_var_exists_and_non_empty GLOBAL_ROUTE_HOLD_SLACK_MARGIN]} {
+  set ::env(HOLD_SLACK_MARGIN) $::env(GLOBAL_ROUTE_HOLD_SLACK_MARGIN)
+}

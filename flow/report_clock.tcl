@@ -76,6 +76,87 @@ foreach clock {clk pclk} {
     $worst_slew $worst_slew_pin]
 }
 
+# The stream input registers are led, and the tower output registers set, under gates of
+# their own. The skew of the registers outside the led group, the lead of the led ones, the
+# offset of the output groups and the largest offset of any other gate's registers from the
+# free registers are given for clk.
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {[[$driver getMTerm] getName] eq "GCLK"} {
+      return [[$driver getInst] getName]
+    }
+    set net "NULL"
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return ""
+}
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set stream_registers {}
+foreach pin [get_fanout -from [get_ports tower_in_data*] -endpoints_only] {
+  dict set stream_registers [get_full_name [get_cells -of_objects $pin]] 1
+}
+set output_registers {}
+foreach pin [get_fanin -to [get_ports tower_out_*] -startpoints_only] {
+  if {![get_property $pin is_port]} {
+    dict set output_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+set groups [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  dict lappend groups [clock_gate_of [sta::sta_to_db_inst $cell]] [list [get_full_name $cell] [pin_time $pin arrival_max_rise]]
+}
+set led {}
+set outside {}
+set output_gates {}
+dict for {gate members} $groups {
+  set times [lmap member $members { lindex $member 1 }]
+  set others [llength [lmap member $members { expr {[dict exists $stream_registers [lindex $member 0]] ? [continue] : 1} }]]
+  if {$gate ne "" && $others == 0} {
+    set led [concat $led $times]
+    continue
+  }
+  set outside [concat $outside $times]
+  foreach member $members {
+    if {$gate ne "" && [dict exists $output_registers [lindex $member 0]]} {
+      lappend output_gates $gate
+      break
+    }
+  }
+}
+set free_mean [mean [lmap member [dict get $groups ""] { lindex $member 1 }]]
+set all_mean [mean [concat $led $outside]]
+set gate_offset 0.0
+set gate_name "-"
+set output_offsets {}
+dict for {gate members} $groups {
+  set times [lmap member $members { lindex $member 1 }]
+  if {$gate eq ""} {
+    continue
+  }
+  set offset [expr {[mean $times] - $free_mean}]
+  if {$gate in $output_gates} {
+    lappend output_offsets [format %.4g $offset]
+  } elseif {[dict exists $stream_registers [lindex $members 0 0]]} {
+    continue
+  } elseif {abs($offset) > abs($gate_offset)} {
+    set gate_offset $offset
+    set gate_name $gate
+  }
+}
+puts $out [format "%s clk outside_led registers %d skew %.4g led_registers %d lead %.4g output_offsets %s gate_offset %.4g at %s" \
+  $corner [llength $outside] [expr {[tcl::mathfunc::max {*}$outside] - [tcl::mathfunc::min {*}$outside]}] \
+  [llength $led] [expr {$all_mean - ([llength $led] ? [mean $led] : $all_mean)}] \
+  [expr {[llength $output_offsets] ? [join $output_offsets /] : "-"}] $gate_offset $gate_name]
+
 # scan enable tree: its levels and the largest fanout in it
 set frontier [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
 set level 0

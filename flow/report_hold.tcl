@@ -37,6 +37,10 @@ proc hold_class {start end} {
   }
   # register-to-register paths by the unit that they end in
   set end_name [string map {\\ {}} $end_name]
+  set start_name [string map {\\ {}} $start_name]
+  if {[regexp {^u_framer\.half} $start_name] && [regexp {^u_delay_line\.} $end_name]} {
+    return framer_delay_line
+  }
   if {[regexp {^u_(regs|apb_bridge)\.} $end_name]} {
     return register_interface
   }
@@ -51,7 +55,7 @@ proc pin_key {pin} {
 
 # endpoints inside the repair's margin, worst path of each
 set ends [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) -group_path_count 100000 -endpoint_path_count 1]
-set classes {stream_input apb_input scan_port other_input scan_link register_interface network other_functional output}
+set classes {stream_input apb_input scan_port other_input scan_link framer_delay_line register_interface network other_functional output}
 foreach class $classes {
   set count($class) 0
   set worst($class) ""

@@ -88,15 +88,25 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 # the kit's delay cells, freed for the hold repair
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
-# Stream input registers clocked this far ahead of the mean arrival, at the slow corner.
-# One level of the tree gives about 30 ps. Two levels (60 ps) moved 166 hold misses onto
-# the hop into the delay line, whose clock-to-output of about 37 ps is all its hold.
-export PORT_CLOCK_LEAD = 20
-# The repair acts only on paths under this margin, and the flow's estimate of the routed
-# slack reads 10 to 15 ps under sign-off's. At 5 ps a rebuild after the hold changes
-# left the network's two-level stage at +54 ps at sign-off, 40 ps under the earlier run.
-export SETUP_SLACK_MARGIN = 40
-export HOLD_SLACK_MARGIN = 10
+# The gates' subtrees are brought to the free registers' mean arrival at the fast corner, and
+# the stream input registers' gates to the lead that clock_balance.tcl chooses from the two
+# hold classes that it trades. A gate ahead of its mark takes up to two of these buffers at
+# its clock pin and one of these sizes, by trial.
+export CLOCK_BALANCE_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R
+export CLOCK_BALANCE_GATES = ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L \
+  ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R
+export CLOCK_BALANCE_TOLERANCE = 2.5
+# Sign-off holds port registers within 5% of the period of the mean at every corner, 45 ps on
+# the grade, and the slow corner reads the lead about a third larger than the fast one.
+export CLOCK_LEAD_MAX = 30
+export CLOCK_LEAD_LEVELS = 3
+# The repair acts only on paths under these margins. Each is the worst optimism of the flow's
+# slack after global route against sign-off's, plus a guard, and the setup margin also the
+# setup goal of +55 ps.
+export SETUP_SLACK_MARGIN = 65
+export HOLD_SLACK_MARGIN = 5
+# after global routing, hold is repaired only where it fails (global_route.tcl)
+export GLOBAL_ROUTE_HOLD_SLACK_MARGIN = -0.001
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

@@ -29,12 +29,3 @@ export DELAY_REGION_BOXES = north_arm_delay {{0.51 0.81 0.99 0.99}}
 # the global router allows against 76% without it. The group whose point falls in the
 # channel stands outside it.
 export SPARE_CHANNEL = 0.40 0.40 0.60 0.60
-
-# timing repair
-# With the fitted parasitics the flow's slack after global route read at least 2.0 ps under
-# sign-off's at each of the 100 worst setup endpoints of the first layout routed with them,
-# and at most 3.7 ps over it at the 100 worst hold endpoints (make
-# slack-correlation-asap7_compact). The setup margin is then the setup goal of +55 ps
-# itself, and the hold margin covers the 3.7 ps.
-export SETUP_SLACK_MARGIN = 55
-export HOLD_SLACK_MARGIN = 5

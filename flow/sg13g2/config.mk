@@ -78,15 +78,22 @@ export CTS_ARGS = -root_buf sg13g2_buf_4 -buf_list {sg13g2_buf_2 sg13g2_buf_4} \
 export CTS_DONT_USE = sg13g2_buf_8 sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
-# stream input registers clocked this far ahead of the mean arrival, at the slow corner
-# (one level of the tree gives 0.13 to 0.22 ns)
-export PORT_CLOCK_LEAD = 0.1
-# The flow's extraction reads the network bus from the west arm to the corner about 0.3 ns
-# more optimistic than sign-off's (about 0.8 against 0.49 ns on the first layout with spares),
-# so at a margin of 0.05 ns the repair never reached it and the setup goal of 0.51 ns was
-# missed. At 0.9 ns it reads +1.20 ns at sign-off for 0.28 mW more.
-export SETUP_SLACK_MARGIN = 0.9
+# The gates' subtrees are brought to the free registers' mean arrival at the fast corner, and
+# the stream input registers' gates to the lead that clock_balance.tcl chooses. The library
+# has one clock gate with a test enable, so only buffers at a gate's clock pin tune it, and a
+# level of the tree or a buffer is 50 to 100 ps at the fast corner: a gate within 25 ps of its
+# mark, half the hold uncertainty, is left where it is.
+export CLOCK_BALANCE_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CLOCK_BALANCE_GATES = sg13g2_slgcp_1
+export CLOCK_BALANCE_TOLERANCE = 0.025
+export CLOCK_LEAD_MAX = 0.3
+export CLOCK_LEAD_LEVELS = 2
+# The repair acts only on paths under these margins: the setup goal of +0.51 ns and the worst
+# optimism of the flow's slack after global route against sign-off's, with a guard.
+export SETUP_SLACK_MARGIN = 0.57
 export HOLD_SLACK_MARGIN = 0.05
+# after global routing, hold is repaired only where it fails (global_route.tcl)
+export GLOBAL_ROUTE_HOLD_SLACK_MARGIN = -0.000001
 
 # global route
 # Metal2 carries the pin access of every cell and the pins of the horizontal edges, so the
