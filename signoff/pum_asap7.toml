@@ -12,6 +12,12 @@ max = 12.44
 figure = "setup_slack_ns"
 min = 0.055
 
+# release 1.6: release 1.4's power (11.705 mW) plus 1%, rounded to 0.01 mW, which leaves room for
+# a balanced tree's extra clock buffers
+[[goal]]
+figure = "power_mw"
+max = 11.82
+
 [files]
 synth = "build/pum_asap7/synth/almere_pum.v"
 def = "build/pum_asap7/flow/results/asap7/almere_pum/base/6_final.def"

@@ -8,6 +8,12 @@ design = "designs/pum_asap7_1g1.json"
 figure = "power_mw"
 max = 13.82
 
+# release 1.6: release 1.4's power (12.757 mW) plus 1%, rounded to 0.01 mW, which leaves room for
+# a balanced tree's extra clock buffers
+[[goal]]
+figure = "power_mw"
+max = 12.89
+
 [files]
 synth = "build/pum_asap7_1g1/synth/almere_pum.v"
 def = "build/pum_asap7_1g1/flow/results/asap7/almere_pum/base/6_final.def"

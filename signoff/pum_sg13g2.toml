@@ -12,6 +12,12 @@ max = 73.54
 figure = "setup_slack_ns"
 min = 0.51
 
+# release 1.6: release 1.4's power (64.219 mW) plus 1%, rounded to 0.01 mW, which leaves room for
+# a balanced tree's extra clock buffers
+[[goal]]
+figure = "power_mw"
+max = 64.86
+
 [files]
 synth = "build/pum_sg13g2/synth/almere_pum.v"
 def = "build/pum_sg13g2/flow/results/ihp-sg13g2/almere_pum/base/6_final.def"
