@@ -372,6 +372,7 @@ proc schedule_gate {gate kind} {
   set name "clock_balance_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]_0"
   set best ""
   set trials 0
+  set offsets {}
   foreach net $nets {
     $clock_pin disconnect
     $clock_pin connect $net
@@ -383,6 +384,7 @@ proc schedule_gate {gate kind} {
         $gate swapMaster [[ord::get_db] findMaster $master]
         lassign [hold_shortfall $gate $kind] shortfall worst ports others setup
         set offset [gate_offset $gate]
+        lappend offsets $offset
         incr trials
         if {$setup >= $::env(SETUP_SLACK_MARGIN) && abs($offset) <= $::env(CLOCK_LEAD_MAX) && ($best eq "" \
             || $shortfall < [lindex $best 0] - 1e-6 || ($shortfall < [lindex $best 0] + 1e-6 && $worst > [lindex $best 1]))} {
@@ -408,9 +410,15 @@ proc schedule_gate {gate kind} {
   if {$cell ne ""} {
     pad_gate $gate $cell $name
   }
-  puts [format "clock schedule: %s gate %s %s, up %d, pad %s, offset %.4g from %.4g, %d port and %d other endpoints under the margin, shortfall %.4g, worst %.4g, port setup %.4g, %d settings tried" \
+  # the widest step between the offsets that the settings reach within the bound
+  set reached [lsort -real [lmap value $offsets { expr {abs($value) <= $::env(CLOCK_LEAD_MAX) ? $value : [continue]} }]]
+  set step 0.0
+  foreach low [lrange $reached 0 end-1] high [lrange $reached 1 end] {
+    set step [expr {max($step, $high - $low)}]
+  }
+  puts [format "clock schedule: %s gate %s %s, up %d, pad %s, offset %.4g from %.4g, %d port and %d other endpoints under the margin, shortfall %.4g, worst %.4g, port setup %.4g, %d settings tried, reaching %.4g to %.4g in steps of at most %.4g" \
     $kind [$gate getName] $master [lsearch -exact $nets $net] [expr {$cell eq "" ? "none" : $cell}] $offset $start \
-    $ports $others $shortfall $worst $setup $trials]
+    $ports $others $shortfall $worst $setup $trials [lindex $reached 0] [lindex $reached end] $step]
 }
 
 # registers of the port groups, whose paths among themselves the schedule leaves alone

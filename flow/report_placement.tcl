@@ -24,6 +24,8 @@ set cells 0
 set slvt 0
 set area 0.0
 set network_area 0.0
+set named_area 0.0
+set network {}
 set network_box {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -37,15 +39,84 @@ foreach inst [$block getInsts] {
     incr slvt
   }
   if {[string match u_sort_network.* [$inst getName]]} {
-    set network_area [expr {$network_area + $cell_area}]
-    set box [$inst getBBox]
-    if {$network_box eq ""} {
-      set network_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    } else {
-      lassign $network_box x1 y1 x2 y2
-      set network_box [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
-        [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+    set named_area [expr {$named_area + $cell_area}]
+    dict set network $inst 1
+  }
+}
+
+# The repair rebuilds logic cones under new names, which leave the network's name behind,
+# so a cell that the flow added counts with the network when every load or every driver of
+# it is a network cell, taken again until no cell joins.
+proc signal_iterms {inst input} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+      continue
     }
+    if {($input && [$iterm isInputSignal]) || (!$input && [$iterm isOutputSignal])} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+proc all_network {insts} {
+  upvar network network
+  if {[llength $insts] == 0} {
+    return 0
+  }
+  foreach inst $insts {
+    if {![dict exists $network $inst]} {
+      return 0
+    }
+  }
+  return 1
+}
+set candidates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE" && ![dict exists $network $inst]
+      && ![regexp {^(u_|spare_|clk|clock_|input|output|scan)} [$inst getName]]} {
+    lappend candidates $inst
+  }
+}
+set joined 1
+while {$joined} {
+  set joined 0
+  foreach inst $candidates {
+    if {[dict exists $network $inst]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [signal_iterms $inst 0] {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [$load getInst]
+        }
+      }
+      if {[llength [[$iterm getNet] getBTerms]]} {
+        lappend loads port
+      }
+    }
+    set drivers {}
+    foreach iterm [signal_iterms $inst 1] {
+      set driver [[$iterm getNet] getFirstOutput]
+      lappend drivers [expr {$driver eq "NULL" ? "none" : [$driver getInst]}]
+    }
+    if {[all_network $loads] || [all_network $drivers]} {
+      dict set network $inst 1
+      set joined 1
+    }
+  }
+}
+dict for {inst flag} $network {
+  set master [$inst getMaster]
+  set network_area [expr {$network_area + [$master getWidth] * [$master getHeight] / $microns / $microns}]
+  set box [$inst getBBox]
+  if {$network_box eq ""} {
+    set network_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    lassign $network_box x1 y1 x2 y2
+    set network_box [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+      [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
   }
 }
 set rows 0.0
@@ -118,6 +189,7 @@ foreach {unit part pattern} $plan {
 }
 figure slvt_share_pct [format %.1f [expr {100.0 * $slvt / $cells}]]
 figure network_cell_area_um2 [format %.1f $network_area]
+figure network_named_cell_area_um2 [format %.1f $named_area]
 lassign $network_box x1 y1 x2 y2
 figure network_extent_um [format "%.1fx%.1f" [expr {($x2 - $x1) / $microns}] [expr {($y2 - $y1) / $microns}]]
 
