@@ -59,7 +59,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +then=mask_workload +period_ns=0.9 +pclk_ns=5.0",
-      "+test=framing +period_ns=0.9 +pclk_ns=5.0",
+      "+test=framing +then=events +period_ns=0.9 +pclk_ns=5.0",
       "+test=saturation +then=mask_saturation +period_ns=0.9 +pclk_ns=5.0",
       "+test=registers +then=mask_window +period_ns=0.9 +pclk_ns=5.0",
       "+test=weights +period_ns=0.9 +pclk_ns=5.0",

@@ -59,7 +59,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +then=mask_workload +pclk_ns=5.0",
-      "+test=framing +pclk_ns=5.0",
+      "+test=framing +then=events +pclk_ns=5.0",
       "+test=saturation +then=mask_saturation +pclk_ns=5.0",
       "+test=registers +then=mask_window +pclk_ns=5.0",
       "+test=weights +pclk_ns=5.0",

@@ -23,7 +23,7 @@ ADDRESS_AREA_WEIGHT = 0x100
 # REVISION: build, major and minor release of the RTL, metal revision
 BUILDS = (1, 2, 3, 4)
 RELEASE_MAJOR = 1
-RELEASE_MINOR = 4
+RELEASE_MINOR = 6
 METAL_REVISION = 0
 
 PHI_BINS_LEGAL = (32, 16)
@@ -253,6 +253,7 @@ class PumStream:
         self.output = OutputBeat()
         self.synchronized = False
         self.event_open = False
+        self.event_clean = False
         self.previous_accepted = False
         self.previous_last = False
         self.previous_index = 0
@@ -296,8 +297,10 @@ class PumStream:
             error = not link or unsaturated >= ring_count
 
         # counter steps, added at the next edge
+        # An event counts at its last ring when no beat of it from its first ring on broke a rule.
+        clean = ring.first or (self.event_clean and not error)
         saturated = sum(1 for t in ring.towers if t == SATURATED)
-        self.counter_steps = (int(ring.first), saturated, int(error))
+        self.counter_steps = (int(ring.last and clean), saturated, int(error))
 
         # framer state
         if ring.first:
@@ -305,6 +308,7 @@ class PumStream:
             self.event_open = not ring.last
         elif ring.last:
             self.event_open = False
+        self.event_clean = clean
         self.previous_accepted = True
         self.previous_last = ring.last
         self.previous_index = index

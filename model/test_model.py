@@ -235,14 +235,14 @@ def test_gap_inside_open_event():
     outputs = drive(stream, beats)
     valid = [out for out in outputs if out.valid]
     assert [out.density for out in valid] == [20 * 3 + 40, 20 + 3 * 40, 60 * 3 + 80, 60 + 3 * 80]
-    assert stream.counters() == (1, 0, 1)
+    assert stream.counters() == (0, 0, 1)
     assert stream.previous_index == 3
 
 
 def test_first_ring_inside_open_event_after_gap():
     stream = PumStream(build=BUILD)
     drive(stream, [beat(flat(1), True), beat(flat(1)), IDLE, beat(flat(1), True), beat(flat(1), last=True)])
-    assert stream.counters() == (2, 0, 1)
+    assert stream.counters() == (1, 0, 1)
     assert stream.previous_index == 1
 
 
@@ -252,7 +252,7 @@ def test_first_ring_directly_after_last_low():
     outputs = drive(stream, beats)
     assert outputs[1].density == 20 + 3 * 40
     assert outputs[2].density == 600 * 3 + 800
-    assert stream.counters() == (2, 0, 1)
+    assert stream.counters() == (1, 0, 1)
 
 
 def test_stray_beat_after_closed_event():
@@ -285,7 +285,7 @@ def test_event_longer_than_ring_count():
     outputs = drive(stream, beats)
     pileups = [100 - out.towers[0] for out in outputs]
     assert pileups == [model.pileup(800, w) for w in weights] + [model.pileup(800, 40)] * 5
-    assert stream.counters() == (1, 0, 5)
+    assert stream.counters() == (0, 0, 5)
     assert stream.previous_index == 39
 
 
@@ -359,7 +359,7 @@ def test_ring_count_lowered_during_event():
     for _ in range(2):
         stream.step()
     assert stream.previous_index == 7
-    assert stream.counters() == (1, 0, 4)
+    assert stream.counters() == (0, 0, 4)
 
 
 def test_ring_count_raised_during_event():
@@ -371,6 +371,7 @@ def test_ring_count_raised_during_event():
     for n in range(3):
         stream.step(*beat(flat(1), last=n == 2))
     stream.step()
+    stream.step()
     assert stream.previous_index == 5
     assert stream.counters() == (1, 0, 0)
 
@@ -380,7 +381,7 @@ def test_ring_count_one():
     stream.write(model.ADDRESS_RING_COUNT, 1)
     drive(stream, [beat(flat(1), True), beat(flat(1)), beat(flat(1), last=True)])
     assert stream.previous_index == 0
-    assert stream.counters() == (1, 0, 2)
+    assert stream.counters() == (0, 0, 2)
 
 
 def test_weight_is_read_at_edge_9():
@@ -406,6 +407,168 @@ def test_counters_add_a_beat_at_edge_2_and_wrap():
     assert stream.counters() == (0, 1, model.WORD_MASK)
     stream.step()
     assert stream.counters() == (0, 1, 0)
+
+
+# complete events
+
+def events(stream):
+    return stream.counters()[0]
+
+
+def test_event_counted_at_edge_2_of_its_last_ring():
+    stream = PumStream(build=BUILD)
+    seen = []
+    for n in range(8):
+        stream.step(*(beat(flat(1), n == 0, n == 3) if n < 4 else IDLE))
+        seen.append(events(stream))
+    assert seen == [0, 0, 0, 0, 0, 1, 1, 1]
+
+
+def test_one_ring_event_is_counted():
+    stream = PumStream(build=BUILD)
+    drive(stream, [beat(flat(1), True, True), IDLE, beat(flat(1), True, True), beat(flat(1), True, True)])
+    assert stream.counters() == (3, 0, 0)
+
+
+def test_first_ring_that_breaks_an_open_event_starts_clean():
+    stream = PumStream(build=BUILD)
+    drive(stream, [beat(flat(1), True), beat(flat(1)), beat(flat(1), True), beat(flat(1)), beat(flat(1), last=True)])
+    assert stream.counters() == (1, 0, 1)
+
+
+def test_one_ring_event_that_breaks_an_open_event_is_counted():
+    stream = PumStream(build=BUILD)
+    drive(stream, [beat(flat(1), True), beat(flat(1)), beat(flat(1), True, True)])
+    assert stream.counters() == (1, 0, 1)
+
+
+def test_gap_leaves_the_event_uncounted():
+    stream = PumStream(build=BUILD)
+    drive(stream, [beat(flat(1), True), beat(flat(1)), IDLE, beat(flat(1)), beat(flat(1), last=True),
+                   beat(flat(1), True), beat(flat(1), last=True)])
+    assert stream.counters() == (1, 0, 1)
+
+
+def test_gap_before_the_last_ring_leaves_the_event_uncounted():
+    stream = PumStream(build=BUILD)
+    drive(stream, [beat(flat(1), True), beat(flat(1)), IDLE, beat(flat(1), last=True)])
+    assert stream.counters() == (0, 0, 1)
+
+
+def test_stray_last_ring_is_not_an_event():
+    stream = PumStream(build=BUILD)
+    drive(stream, [beat(flat(1), True, True), beat(flat(1), last=True), IDLE, beat(flat(1), last=True)])
+    assert stream.counters() == (1, 0, 2)
+
+
+def test_event_of_ring_count_rings_is_counted_and_one_more_is_not():
+    stream = PumStream(build=BUILD)
+    drive(stream, [beat(flat(1), n == 0, n == 39) for n in range(40)])
+    assert stream.counters() == (1, 0, 0)
+    drive(stream, [beat(flat(1), n == 0, n == 40) for n in range(41)])
+    assert stream.counters() == (1, 0, 1)
+    assert not stream.write(model.ADDRESS_RING_COUNT, 5)
+    drive(stream, [beat(flat(1), n == 0, n == 4) for n in range(5)] + [beat(flat(1), n == 0, n == 5) for n in range(6)])
+    assert stream.counters() == (2, 0, 2)
+
+
+def test_last_ring_past_ring_count_is_not_counted():
+    stream = PumStream(build=BUILD)
+    stream.write(model.ADDRESS_RING_COUNT, 3)
+    drive(stream, [beat(flat(1), n == 0, n == 3) for n in range(4)])
+    assert stream.counters() == (0, 0, 1)
+
+
+def test_ring_count_lowered_within_an_event_below_its_length():
+    stream = PumStream(build=BUILD)
+    for n in range(6):
+        stream.step(*beat(flat(1), n == 0))
+    assert not stream.write(model.ADDRESS_RING_COUNT, 8)
+    drive(stream, [beat(flat(1), last=n == 3) for n in range(4)])
+    assert stream.counters() == (0, 0, 2)
+
+
+def test_ring_count_lowered_within_an_event_to_its_length():
+    stream = PumStream(build=BUILD)
+    for n in range(6):
+        stream.step(*beat(flat(1), n == 0))
+    assert not stream.write(model.ADDRESS_RING_COUNT, 8)
+    drive(stream, [beat(flat(1), last=n == 1) for n in range(2)])
+    assert stream.counters() == (1, 0, 0)
+
+
+def test_ring_count_raised_within_an_event_past_the_old_length():
+    stream = PumStream(build=BUILD)
+    assert not stream.write(model.ADDRESS_RING_COUNT, 4)
+    for n in range(4):
+        stream.step(*beat(flat(1), n == 0))
+    assert not stream.write(model.ADDRESS_RING_COUNT, 6)
+    drive(stream, [beat(flat(1), last=n == 1) for n in range(2)])
+    assert stream.counters() == (1, 0, 0)
+
+
+def test_ring_count_raised_too_late_in_an_event():
+    stream = PumStream(build=BUILD)
+    assert not stream.write(model.ADDRESS_RING_COUNT, 4)
+    for n in range(6):
+        stream.step(*beat(flat(1), n == 0))
+    assert not stream.write(model.ADDRESS_RING_COUNT, 40)
+    drive(stream, [beat(flat(1), last=True)])
+    assert stream.counters() == (0, 0, 1)
+
+
+def test_beats_dropped_after_a_reset_end_no_event():
+    stream = PumStream(build=BUILD)
+    for n in range(5):
+        stream.step(*beat(flat(1), n == 0))
+    stream.step(reset=True)
+    stream.step(reset=True)
+    drive(stream, [beat(flat(1)), beat(flat(1), last=True), beat(flat(1), True, True)])
+    assert stream.counters() == (1, 0, 2)
+
+
+def test_reset_after_a_clean_last_ring_drops_its_count():
+    stream = PumStream(build=BUILD)
+    stream.step(*beat(flat(1), True))
+    stream.step(*beat(flat(1), last=True))
+    stream.step(reset=True)
+    stream.step(reset=True)
+    drive(stream, [])
+    assert stream.counters() == (0, 0, 0)
+
+
+def reset_for_three_edges(stream):
+    for _ in range(3):
+        stream.step(*beat(flat(1), last=True), reset=True)
+
+
+@pytest.mark.parametrize("offset", [0, 1, 2, 3])
+def test_core_reset_from_the_last_ring_to_after_its_add(offset):
+    stream = PumStream(build=BUILD)
+    stream.step(*beat(flat(1), True))
+    edges = [beat(flat(1), last=True), IDLE, IDLE]
+    for inputs in edges[:offset]:
+        stream.step(*inputs)
+    assert stream.counters()[0] == (1 if offset == 3 else 0)
+    reset_for_three_edges(stream)
+    assert stream.counters() == (0, 0, 0)
+    drive(stream, [IDLE] * 3)
+    assert stream.counters() == (0, 0, 0)
+    drive(stream, [beat(flat(1), last=True), beat(flat(1), True), beat(flat(1), last=True)])
+    assert stream.counters() == (1, 0, 1)
+
+
+@pytest.mark.parametrize("offset", [1, 2, 3])
+def test_core_reset_after_a_beat_that_broke_a_rule(offset):
+    stream = PumStream(build=BUILD)
+    drive(stream, [beat(flat(1), True), beat(flat(1)), IDLE])
+    stream.step(*beat(flat(1)))
+    for _ in range(offset - 1):
+        stream.step()
+    assert stream.counters()[2] == (1 if offset == 3 else 0)
+    reset_for_three_edges(stream)
+    drive(stream, [beat(flat(1)), beat(flat(1), last=True), IDLE, beat(flat(1), True), beat(flat(1), last=True)])
+    assert stream.counters() == (1, 0, 2)
 
 
 # registers
@@ -452,7 +615,7 @@ def test_other_addresses_err(address):
 
 # revision
 
-@pytest.mark.parametrize("build, value", [(1, 0x01010400), (2, 0x02010400), (3, 0x03010400), (4, 0x04010400)])
+@pytest.mark.parametrize("build, value", [(1, 0x01010600), (2, 0x02010600), (3, 0x03010600), (4, 0x04010600)])
 def test_revision_reads_the_build(build, value):
     assert model.revision(build) == value
     assert model.Registers(build).read(model.ADDRESS_REVISION) == (value, False)
@@ -684,7 +847,7 @@ def test_framing_counts_file():
         accepted = accepted or (valid and first)
         if valid and accepted:
             saturated += model.unpack_towers(word).count(SATURATED)
-    assert read_hex("framing_counts.hex") == [9, saturated, 13]
+    assert read_hex("framing_counts.hex") == [5, saturated, 13]
 
 
 @pytest.mark.parametrize("phi_bins", model.PHI_BINS_LEGAL)

@@ -140,7 +140,24 @@ module pum_framer
     end
   end
 
-  // every first-ring beat is kept, so its flag is the event step
-  assign event_step = control.first;
+  // complete events
+  // A first-ring beat opens its event clean even where it breaks the open event, which is then
+  // never counted.
+  logic event_clean;
+  logic event_clean_q;
+
+  assign event_clean = input_first | (event_clean_q & !frame_error);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      event_clean_q <= 1'b0;
+      event_step <= 1'b0;
+    end else begin
+      if (input_valid) begin
+        event_clean_q <= event_clean;
+      end
+      event_step <= kept & input_last & event_clean;
+    end
+  end
 
 endmodule

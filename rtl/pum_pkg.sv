@@ -53,7 +53,7 @@ package pum_pkg;
   // Each level's design description defines PUM_BUILD, so that its RTL and netlist agree.
   localparam logic [7:0] REVISION_BUILD = 8'(`PUM_BUILD);
   localparam logic [7:0] REVISION_MAJOR = 8'd1;
-  localparam logic [7:0] REVISION_MINOR = 8'd4;
+  localparam logic [7:0] REVISION_MINOR = 8'd6;
   localparam logic [7:0] REVISION_METAL = 8'd0;
   localparam logic [DATA_WIDTH-1:0] REVISION = {REVISION_BUILD, REVISION_MAJOR, REVISION_MINOR, REVISION_METAL};
 

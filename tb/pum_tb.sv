@@ -23,8 +23,8 @@ module pum_tb;
   localparam int PHI_MASK_RESET = 0;
   localparam int ALL_REGISTERS = -1;
 
-  // REVISION: build from the level's design description, release 1.4, metal revision 0
-  localparam bit [31:0] REVISION = {8'(`PUM_BUILD), 8'd1, 8'd4, 8'd0};
+  // REVISION: build from the level's design description, release 1.6, metal revision 0
+  localparam bit [31:0] REVISION = {8'(`PUM_BUILD), 8'd1, 8'd6, 8'd0};
 
   localparam longint FOREVER_PS = 64'h3FFF_FFFF_FFFF_FFFF;
 
@@ -681,6 +681,7 @@ module pum_tb;
 
   count_step_t count_steps [$];
   longint      count_reset_ps = 0;
+  int unsigned count_reset_edge = 0;
   longint      counts_before_reset [3];
 
   function automatic int step_amount(count_step_t step, int which);
@@ -768,6 +769,7 @@ module pum_tb;
 
   bit model_gate_open = 1'b0;
   bit model_event_open = 1'b0;
+  bit model_event_clean = 1'b0;
   bit model_previous_accepted = 1'b0;
   bit model_previous_last = 1'b0;
   int model_previous_index = 0;
@@ -1190,6 +1192,7 @@ module pum_tb;
 
     model_gate_open = 1'b0;
     model_event_open = 1'b0;
+    model_event_clean = 1'b0;
     model_previous_accepted = 1'b0;
     model_previous_last = 1'b0;
     model_previous_index = 0;
@@ -1208,6 +1211,7 @@ module pum_tb;
       end
       count_steps.delete();
       count_reset_ps = clk_edge_ps;
+      count_reset_edge = clk_edge;
       core_reset_edges.push_back(clk_edge_ps);
 
       // a request raised before the reset can only have taken effect before it
@@ -1287,7 +1291,9 @@ module pum_tb;
               report_error("testbench: a RING_COUNT write in flight reached a ring whose index depends on it");
         end
 
-        step.events = tower_in_first;
+        // an event counts at its last ring when no beat of it from its first ring on broke a rule
+        model_event_clean = tower_in_first || (model_event_clean && !error);
+        step.events = tower_in_last && model_event_clean;
         step.saturated = (saturated < saturated_new) ? saturated : saturated_new;
         step.saturated_extra = (saturated < saturated_new) ? saturated_new - saturated : saturated - saturated_new;
         step.errors = error;
@@ -1490,7 +1496,8 @@ module pum_tb;
     TRAFFIC_SINGLES,
     TRAFFIC_STRAYS,
     TRAFFIC_DISTINCT,
-    TRAFFIC_VECTORS
+    TRAFFIC_VECTORS,
+    TRAFFIC_PLANNED
   } traffic_t;
 
   typedef enum int {
@@ -1516,6 +1523,8 @@ module pum_tb;
   bit       must_start_event = 1'b0;
   bit       new_idle_data = 1'b0;
   int       driven_beats = 0;
+  logic [2:0] planned_beats [$];
+  int       planned_slots = 0;
 
   function automatic logic [287:0] random_ring();
     logic [287:0] ring;
@@ -1631,10 +1640,12 @@ module pum_tb;
     logic [287:0] data;
     int           lowest;
     longint       sample_ps;
+    bit           planned;
 
     valid = 1'b0;
     first = 1'b0;
     last = 1'b0;
+    planned = 1'b0;
     data = tower_in_data;
     drive_vector_line = -1;
     sample_ps = now_ps() + period_ps / 2;
@@ -1688,6 +1699,14 @@ module pum_tb;
           drive_vector_line = vector_position;
           vector_position++;
         end
+      TRAFFIC_PLANNED:
+        if (planned_beats.size() == 0)
+          traffic = TRAFFIC_IDLE;
+        else begin
+          {valid, first, last} = planned_beats.pop_front();
+          planned = 1'b1;
+          planned_slots++;
+        end
       default: ;
     endcase
 
@@ -1695,14 +1714,15 @@ module pum_tb;
       data = (traffic == TRAFFIC_DISTINCT) ? distinct_ring() : random_ring();
 
       // the core reset may release at this edge or the next, so the beat must stand alone
-      if (release_unsure()) begin
+      // A planned beat keeps its flags, and the scoreboard fails one that a reset or a write in flight leaves unsure.
+      if (release_unsure() && !planned) begin
         first = 1'b1;
         last = 1'b1;
         restart_event(1'b1);
-      end else if (must_start_event && !first) begin
+      end else if (must_start_event && !first && !planned) begin
         first = 1'b1;
         restart_event(last);
-      end else if (!first && ring_count_unsettled(sample_ps, lowest) && model_previous_index + 1 >= lowest) begin
+      end else if (!first && !planned && ring_count_unsettled(sample_ps, lowest) && model_previous_index + 1 >= lowest) begin
         first = 1'b1;
         restart_event(last);
       end
@@ -3134,6 +3154,192 @@ module pum_tb;
     read_counters();
   endtask
 
+  // EVENT_COUNT: one directed case for each row of the rule's table, each judged by the scoreboard and ended by an
+  // exact count
+  int events_expected = 0;
+
+  // one slot a letter: F first ring, O one-ring event, x ring inside an event, L last ring, - empty slot
+  function automatic void plan_beats(string text);
+    foreach (text[i])
+      planned_beats.push_back({text[i] != "-", text[i] == "F" || text[i] == "O", text[i] == "L" || text[i] == "O"});
+  endfunction
+
+  task automatic play_beats(string text);
+    plan_beats(text);
+    @(posedge clk);
+    traffic = TRAFFIC_PLANNED;
+    wait (traffic == TRAFFIC_IDLE);
+  endtask
+
+  function automatic string event_beats(int rings, string middle = "x");
+    string text;
+
+    if (rings == 1)
+      return "O";
+    text = "F";
+    for (int i = 2; i < rings; i++)
+      text = {text, middle};
+    return {text, "L"};
+  endfunction
+
+  task automatic expect_events(int added, string name);
+    transfer_t t;
+
+    drain();
+    events_expected += added;
+    access(1'b0, EVENT_COUNT_ADDRESS, '0, t);
+    if (t.response != RESPONSE_OKAY || t.rdata != events_expected)
+      report_error($sformatf("EVENT_COUNT after %s reads %0d, expected %0d", name, t.rdata, events_expected));
+    read_register(FRAME_ERRORS_ADDRESS);
+  endtask
+
+  // A 40-ring event starts within two clk edges of the access phase of a RING_COUNT write, which is performed at
+  // the fourth clk edge after it or later, so the write lands inside the event. The write must have ended before
+  // the last ring reads RING_COUNT, or the scoreboard fails the ring.
+  task automatic event_across_ring_count_write(int value);
+    transfer_t t;
+
+    fork
+      access(1'b1, RING_COUNT_ADDRESS, value, t);
+      begin
+        do
+          @(posedge pclk);
+        while (!(apb_psel === 1'b1 && apb_penable === 1'b1));
+        play_beats(event_beats(40));
+      end
+    join
+    if (t.response != RESPONSE_OKAY)
+      report_error($sformatf("RING_COUNT write of %0d inside an event ended with %s", value, response_name(t.response)));
+  endtask
+
+  // The synchronized core reset acts at edge n + offset, where edge n samples the slot at position. The pin falls
+  // just after the slot at position + offset - 2 is driven, since the reset acts at the third edge after the fall,
+  // and rises after the minimum length at a random point of a pclk cycle. An access follows in the first pclk cycle
+  // after the rise, and then an exact count.
+  task automatic play_into_core_reset(string text, int position, int offset, string name);
+    int          fall_slot;
+    int          slots_before;
+    int unsigned sample_edge;
+    longint      fall_ps;
+    transfer_t   t;
+
+    fall_slot = position + offset - 2;
+    while (text.len() <= fall_slot)
+      text = {text, "-"};
+    plan_beats(text);
+    @(posedge clk);
+    slots_before = planned_slots;
+    traffic = TRAFFIC_PLANNED;
+    fork
+      begin
+        wait (planned_slots > slots_before + position);
+        sample_edge = clk_edge + 1;
+      end
+      begin
+        wait (planned_slots > slots_before + fall_slot);
+        wait_quiet(1);
+        fall_ps = now_ps();
+        set_core_reset(1'b0);
+      end
+    join
+    wait (traffic == TRAFFIC_IDLE);
+    wait_quiet(fall_ps + core_reset_minimum() - now_ps());
+    @(negedge pclk);
+    wait_quiet(random_below(SEQUENCE, int'(pclk_period_ps)));
+    set_core_reset(1'b1);
+    access(1'b0, EVENT_COUNT_ADDRESS, '0, t);
+    if (t.response == RESPONSE_OKAY && t.rdata != 0)
+      report_error($sformatf("EVENT_COUNT read in the first cycle after %s reads %0d, expected 0", name, t.rdata));
+    if (count_reset_edge != sample_edge + offset)
+      report_error($sformatf("testbench: %s acted at clk edge %0d, planned %0d", name, count_reset_edge,
+                             sample_edge + offset));
+    events_expected = 0;
+    expect_events(0, name);
+    play_beats("L-FxL");
+    expect_events(1, {name, " and an event after it"});
+  endtask
+
+  task automatic run_events();
+    int        beats_before;
+    transfer_t t;
+
+    set_watchdog(20000);
+    start_run();
+    events_expected = 0;
+
+    // one-ring events
+    play_beats("O-OO");
+    expect_events(3, "one-ring events");
+
+    // a first ring inside an open event begins a clean event
+    play_beats("FxxFxL");
+    expect_events(1, "a first ring inside an open event");
+    play_beats("Fx-FxL-FxO");
+    expect_events(2, "a first ring after a gap and a one-ring event inside open events");
+
+    // a gap, and last rings outside an event
+    play_beats("Fx-xL-Fxx-L");
+    expect_events(0, "events with a gap");
+    play_beats("FxL-OL-L");
+    expect_events(2, "stray last rings after closed events");
+
+    // a ring past RING_COUNT
+    play_beats({event_beats(40), event_beats(41)});
+    expect_events(1, "events of 40 and 41 rings");
+    write_register(RING_COUNT_ADDRESS, 5);
+    play_beats({event_beats(5), event_beats(6), "-", event_beats(5)});
+    expect_events(2, "events of 5, 6 and 5 rings at RING_COUNT 5");
+
+    // RING_COUNT changed within an event
+    write_register(RING_COUNT_ADDRESS, 40);
+    event_across_ring_count_write(39);
+    expect_events(0, "a 40-ring event with RING_COUNT lowered to 39 inside it");
+    event_across_ring_count_write(40);
+    expect_events(1, "a 40-ring event with RING_COUNT raised from 39 to 40 inside it");
+
+    // beats dropped after a core reset: the open event is lost, and its last ring after the reset counts nothing
+    play_beats("Fxxxxxx");
+    pulse_core_reset(core_reset_minimum());
+    events_expected = 0;
+    wait_clk(8);
+    play_beats("xxL-xL-FxL");
+    expect_events(1, "beats dropped after a core reset");
+
+    // a core reset at the last ring's edge, at each edge up to the add and at the edge after it, and after a beat
+    // that broke a rule: the counter is cleared, and the cut event is never counted
+    play_into_core_reset("FxxxL", 4, 0, "a core reset at the edge of a last ring");
+    play_into_core_reset("FxxxL", 4, 1, "a core reset at the edge that forms the event's step");
+    play_into_core_reset("FxxxL", 4, 2, "a core reset at the edge that adds the event");
+    play_into_core_reset("FxxxL", 4, 3, "a core reset at the edge after the add");
+    play_into_core_reset("Fx-xxL", 3, 1, "a core reset at the edge after a beat that broke a rule");
+    play_into_core_reset("Fx-xxL", 3, 2, "a core reset two edges after a beat that broke a rule");
+
+    // The count steps at edge 2 of the last ring: first rings alone never move it, and reads among back-to-back
+    // events are judged by the read window.
+    fork
+      play_beats(event_beats(300, "F"));
+      for (int i = 0; i < 4; i++) begin
+        access(1'b0, EVENT_COUNT_ADDRESS, '0, t);
+        if (t.rdata != events_expected)
+          report_error($sformatf("EVENT_COUNT reads %0d among first rings alone, expected %0d", t.rdata, events_expected));
+      end
+    join
+    expect_events(1, "a run of first rings");
+    beats_before = driven_beats;
+    start_traffic(TRAFFIC_SINGLES);
+    repeat (4)
+      read_register(EVENT_COUNT_ADDRESS);
+    stop_traffic();
+    expect_events(driven_beats - beats_before, "back-to-back one-ring events");
+    beats_before = driven_beats;
+    event_length = 40;
+    start_traffic(TRAFFIC_EVENTS);
+    repeat (6)
+      read_register(EVENT_COUNT_ADDRESS);
+    stop_traffic();
+    expect_events((driven_beats - beats_before) / 40, "back-to-back 40-ring events");
+  endtask
+
   task automatic pulse_scan_enable(int cycles);
     @(negedge clk);
     scan_en = 1'b1;
@@ -3803,6 +4009,7 @@ module pum_tb;
       "reset_min": run_reset_min();
       "test_mode": run_test_mode();
       "counters": run_counters();
+      "events": run_events();
       "clock_gating": run_clock_gating();
       "mask_window": run_mask_window();
       "mask_saturation": run_mask_saturation();
