@@ -161,7 +161,7 @@ All registers are in the ``clk`` domain and 32 bits wide. Addresses are byte add
      - ``EVENT_COUNT``
      - RO
      - 0
-     - accepted first-ring beats, wraps at 2^32
+     - complete events, wraps at 2^32, as given in the section Event count
    * - 0x008
      - ``SATURATION_COUNT``
      - RO
@@ -181,7 +181,7 @@ All registers are in the ``clk`` domain and 32 bits wide. Addresses are byte add
      - ``REVISION``
      - RO
      - constant
-     - bits 7:0 metal revision, 15:8 minor and 23:16 major release of the RTL that the layout holds (1.4), 31:24 build, the layout product (1 ASAP7 at 1.0 GHz, 2 the ASAP7 1.1 GHz grade, 3 IHP SG13G2, 4 the compact ASAP7 1.0 GHz derivative)
+     - bits 7:0 metal revision (0), 15:8 minor and 23:16 major release of the RTL that the layout holds (1.6), 31:24 build, the layout product (1 ASAP7 at 1.0 GHz, 2 the ASAP7 1.1 GHz grade, 3 IHP SG13G2, 4 the compact ASAP7 1.0 GHz derivative)
    * - 0x100 + 4i, i = 0 to 39
      - ``AREA_WEIGHT[i]``
      - RW
@@ -199,43 +199,38 @@ A read that ends with ``apb_pslverr`` returns ``apb_prdata`` 0. For a write, ``a
 
 Release 1.0 has no mask and ends every access to 0x010 with ``apb_pslverr``, as for the other addresses not in its table. From release 1.1 on, ``PHI_MASK`` is read and written there without error, and every other address keeps the response of release 1.0.
 
-Up to release 1.3, 0x014 is not in the table. From release 1.4 on, a read of ``REVISION`` returns the constant of the build without error, a write ends with ``apb_pslverr`` as for every read-only register, and every other address keeps the response of release 1.3. Every revision A layout reads metal revision 0:
+Up to release 1.3, 0x014 is not in the table. From release 1.4 on, a read of ``REVISION`` returns the constant of the build without error, a write ends with ``apb_pslverr`` as for every read-only register, and every other address keeps the response of release 1.3. The layouts of release 1.6 read:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 50 30
 
    * - build
-     - revision A
-     - revision B
+     - ``REVISION``
    * - ASAP7 at 1.0 GHz
-     - 0x01010400
-     - 0x01010401
+     - 0x01010600
    * - ASAP7 at 1.1 GHz
-     - 0x02010400
-     - 0x02010401
+     - 0x02010600
    * - IHP SG13G2
-     - 0x03010400
-     - 0x03010401
+     - 0x03010600
    * - compact ASAP7 1.0 GHz derivative
-     - 0x04010400
-     - none
+     - 0x04010600
 
-Bits 23:8 give the release of the RTL that a layout holds, not the release in which the layout was made. The compact derivative is laid out in release 1.5 from the RTL of release 1.4, so it reads 0x0104 there. Bits 31:24 tell the layout products apart. Each bit of ``REVISION`` is taken from one of a pair of tie cells, so a later metal revision changes bits 7:0 without new base layers. Revision B is the metal-only change of release 1.4 on builds 1 to 3, given in the section Event count in revision B. Build 4 has no revision B.
+Bits 23:8 give the release of the RTL that a layout holds, not the release in which the layout was made, and bits 31:24 tell the layout products apart. The layouts of releases 1.4 and 1.5 hold the RTL of release 1.4 and read 0x0104 in bits 23:8. Each bit of ``REVISION`` is taken from one of a pair of tie cells, so a later metal revision changes bits 7:0 without new base layers.
 
-Event count in revision B
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Event count
+~~~~~~~~~~~
 
-Revision B, the metal revision 1 of each build, counts complete events in ``EVENT_COUNT`` in place of first-ring beats. An event is counted at the beat of its last ring when every accepted beat of it, from its first ring on, broke no framing rule. A first-ring beat begins a new event clean, even when it breaks the event before it. The framing rules are those of the Almere-PUM specification, section Framing. ``FRAME_ERRORS``, ``SATURATION_COUNT``, the output stream and the latency are the same in both revisions, and revision B returns 1 in bits 7:0 of ``REVISION``.
+``EVENT_COUNT`` counts complete events. An event is counted at the beat of its last ring when every accepted beat of it, from its first ring on, broke no framing rule. A first-ring beat begins a new event clean, even when it breaks the event before it. The framing rules are those of the Almere-PUM specification, section Framing.
 
-For a last ring sampled at edge ``n``, the step is formed at edge ``n + 1`` and the counter adds it at edge ``n + 2``, the edges at which revision A counts a first ring. The window of a counter read given in the section Requests that meet holds for both revisions.
+For a last ring sampled at edge ``n``, the step is formed at edge ``n + 1`` and the counter adds it at edge ``n + 2``. The window of a counter read given in the section Requests that meet holds for ``EVENT_COUNT`` as for the other counters.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - case
-     - ``EVENT_COUNT`` in revision B
+     - ``EVENT_COUNT``
    * - one-ring event
      - A beat with both flags is a complete event and is counted, also where it breaks an open event.
    * - first ring inside an open event
@@ -246,10 +241,14 @@ For a last ring sampled at edge ``n``, the step is formed at edge ``n + 1`` and 
      - An event of more rings than ``RING_COUNT`` is not counted. An event of exactly ``RING_COUNT`` rings is counted.
    * - ``RING_COUNT`` changed within an event
      - Each beat is judged with the value that it reads at edge ``n + 1``, with the window of a ``RING_COUNT`` write. A lower value that a later beat of the event reaches leaves the event uncounted. A higher value lets a beat pass that the old value would have broken.
+   * - core reset
+     - The counter reads 0 after edge ``R`` (section Resets) until it adds the first event whose first-ring beat is accepted at ``G`` or later. No event with a beat sampled before ``G`` is counted after the reset. A reset that acts at edge ``n`` of the event's last ring drops the beat, one that acts at ``n + 1`` clears the step, and one that acts at ``n + 2`` clears the counter in place of the add, so in none of these cases is the event counted.
    * - beats dropped after a core reset
      - The event open at the reset is never counted. The beats dropped after the reset belong to no event, so a last-ring flag among them counts nothing. The first first-ring beat accepted after the reset begins a clean event.
    * - edge of the step
      - An event is counted at edge ``n + 2`` of its last ring. A counter read includes every event whose last ring was sampled at least 3 ``clk`` edges before ``S``, and no event whose last ring was sampled after ``E``.
+
+Up to release 1.5, ``EVENT_COUNT`` counts accepted first-ring beats on every layout of metal revision 0. The metal-only change of release 1.4 on builds 1 to 3, which reads 1 in bits 7:0 of ``REVISION``, counts complete events by the rule given here.
 
 Phi-column mask
 ~~~~~~~~~~~~~~~
@@ -261,7 +260,7 @@ A ring takes the mask at the edge that samples its beat, and a masked tower is t
 * It is not counted in ``SATURATION_COUNT``.
 * The unmasked towers of the ring are subtracted as in release 1.0, against the pileup of a density whose medians count the masked towers as 0.
 
-The flags, ``EVENT_COUNT``, ``FRAME_ERRORS`` and the latency do not depend on the mask. With ``PHI_MASK`` at 0, every output beat, register and counter equals that of release 1.0.
+The flags, ``EVENT_COUNT``, ``FRAME_ERRORS`` and the latency do not depend on the mask. With ``PHI_MASK`` at 0, every output beat equals that of release 1.0, and so does every register but ``EVENT_COUNT`` and ``REVISION``.
 
 APB transfers
 -------------
@@ -370,6 +369,8 @@ The synchronized core reset asserts at edge ``R``, the third or fourth ``clk`` e
      - Beats sampled from ``R`` to ``G - 1`` are dropped and not counted. From ``G`` on, beats are dropped until the first first-ring beat, and each such dropped beat counts in ``FRAME_ERRORS``. The first beat that can be accepted is therefore sampled at the third or fourth ``clk`` edge after ``rst_n`` rises.
    * - registers
      - Every register holds its reset value after edge ``R``, ``PHI_MASK`` included.
+   * - ``EVENT_COUNT``
+     - Reads 0 after edge ``R`` until it adds the first event whose first-ring beat is accepted at ``G`` or later. An event cut by the reset is never counted, nor is one whose last ring is sampled at ``R - 2``, ``R - 1`` or ``R`` (section Event count).
    * - APB
      - An access phase sampled from the fourth ``pclk`` edge after the fifth ``clk`` edge after ``rst_n`` falls is refused with ``apb_pslverr`` after one wait state, and refusal continues until the bridge sees the core out of reset. This is the refusal window. An access phase sampled from the fourth ``pclk`` edge after the fifth ``clk`` edge after ``rst_n`` rises is performed. One sampled before the third ``pclk`` edge after the third ``clk`` edge after ``rst_n`` rises is refused. One sampled between those two edges is refused or performed.
    * - access in progress

@@ -1,11 +1,11 @@
 Almere-PUM specification
 ========================
 
-Almere-PUM estimates the pileup density of each eta ring of calorimeter towers and subtracts it from every tower of the ring. In the Level-1 calorimeter trigger it sits between the link receiver, which delivers one ring of 32 phi towers per beat, and the jet stage, which takes the subtracted towers. One SystemVerilog RTL is hardened twice as a flat block without macros, on ASAP7 at 1.0 GHz and on IHP SG13G2 at 166 MHz. From release 1.3 on, the ASAP7 build has a second speed grade, signed off at 0.9 ns so that it runs at 1.1 GHz, with the outline, pins and pin order of the 1.0 GHz macro. From release 1.4 on, every layout holds spare cells and a metal-programmable ``REVISION`` register, and each build has a second revision made in metal alone. Release 1.5 adds a compact derivative of the ASAP7 1.0 GHz macro for a second chip, laid out in a smaller box from the same RTL (section Compact derivative). All builds have the same ports, register map and latency.
+Almere-PUM estimates the pileup density of each eta ring of calorimeter towers and subtracts it from every tower of the ring. In the Level-1 calorimeter trigger it sits between the link receiver, which delivers one ring of 32 phi towers per beat, and the jet stage, which takes the subtracted towers. One SystemVerilog RTL is hardened twice as a flat block without macros, on ASAP7 at 1.0 GHz and on IHP SG13G2 at 166 MHz. From release 1.3 on, the ASAP7 build has a second speed grade, signed off at 0.9 ns so that it runs at 1.1 GHz, with the outline, pins and pin order of the 1.0 GHz macro. From release 1.4 on, every layout holds spare cells and a metal-programmable ``REVISION`` register, so that a later change of function can be made in metal alone. Release 1.5 adds a compact derivative of the ASAP7 1.0 GHz macro for a second chip, laid out in a smaller box from the same RTL (section Compact derivative). Release 1.6 lays out every build again from an RTL that counts complete events in ``EVENT_COUNT``. All builds have the same ports, register map and latency.
 
 Everything seen at the ports and registers is given in the Almere-PUM interface document. This document describes the design behind it.
 
-The outline was fixed at the RTL freeze of release 1.0, and a change to the RTL needs a reason from a report, a review or a failing test. Release 1.2 holds the phi-column mask of release 1.1.1 in its RTL (section Phi-column mask). Figures measured on netlists and layouts name the release that they were measured on.
+The outline was fixed at the RTL freeze of release 1.0, and a change to the RTL needs a reason from a report, a review or a failing test. Release 1.2 holds the phi-column mask of release 1.1.1 in its RTL (section Phi-column mask). Release 1.6 changes the RTL once more, to take in the rule by which ``EVENT_COUNT`` counts complete events (section Framing). The metal-only change of release 1.4 had made that rule on spare cells of the layouts of builds 1 to 3 alone, and every build now holds it in its RTL and its base layers. The RTL is frozen again on this change. Figures measured on netlists and layouts name the release that they were measured on.
 
 Function
 --------
@@ -102,7 +102,7 @@ After a core reset
    Beats are dropped until the first accepted beat with ``tower_in_first`` high. A dropped beat gives no output and moves neither ``EVENT_COUNT`` nor ``SATURATION_COUNT``. Each beat dropped this way after the reset has ended counts in ``FRAME_ERRORS`` under rule a.
 
 Counters
-   ``EVENT_COUNT`` counts accepted first-ring beats in revision A of each build. Revision B counts complete events, and its clean-event flag and event-step register in the framer form the step from the next values of the control and error flops, at edge 1 of the last ring's beat, and the counter adds it at edge 2 (Almere-PUM interface, section Event count in revision B). ``SATURATION_COUNT`` adds the number of towers equal to 511 in each accepted beat, 0 to 32, as held by the input register. A masked tower is 0 there and never counts. All three counters are 32 bits wide and wrap. The framer forms the step of each counter at edge 1 of the beat, and the counters add it at edge 2.
+   ``EVENT_COUNT`` counts complete events. An event is counted at the beat of its last ring when no accepted beat of it, from its first ring on, broke a rule above. A first-ring beat begins a new event clean, even when it breaks the event before it, which is then never counted. The framer keeps a flag that the open event is clean, which a first-ring beat sets and a beat that breaks a rule clears, and the event step of a last-ring beat is that flag as the beat leaves it (Almere-PUM interface, section Event count). ``SATURATION_COUNT`` adds the number of towers equal to 511 in each accepted beat, 0 to 32, as held by the input register. A masked tower is 0 there and never counts. All three counters are 32 bits wide and wrap. The framer forms the step of each counter at edge 1 of the beat, and the counters add it at edge 2.
 
 A beat that breaks a rule is still processed and output like any other. Its index selects the area weight, so an event longer than ``RING_COUNT`` rings uses ``AREA_WEIGHT[RING_COUNT - 1]`` for every ring past the last index.
 
@@ -119,7 +119,7 @@ and forms previous + 2 * median(k) + next. A gap, a last-ring flag on ring ``k``
 Cases
 ~~~~~
 
-The counter columns give the change caused by the beat. ``n`` is the number of towers of the beat equal to 511, and ``p`` is the index of the previous accepted beat.
+The counter columns give the change caused by the beat. ``n`` is the number of towers of the beat equal to 511, and ``p`` is the index of the previous accepted beat. A beat adds to ``EVENT_COUNT`` only where it carries the last-ring flag and ends a clean event, so a first-ring beat that also carries the last-ring flag adds 1 as a one-ring event in every row in which it can stand, and a last-ring beat that breaks a rule adds 0.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +136,7 @@ The counter columns give the change caused by the beat. ``n`` is the number of t
      - processed
      - 0
      - 0
-     - +1
+     - 0
      - +n
      - 0
    * - linked beat with p + 1 below ``RING_COUNT``
@@ -150,7 +150,7 @@ The counter columns give the change caused by the beat. ``n`` is the number of t
      - processed
      - p + 1
      - 1
-     - 0
+     - +1 if clean
      - +n
      - 0
    * - first-ring beat with last-ring flag (one-ring event)
@@ -164,7 +164,7 @@ The counter columns give the change caused by the beat. ``n`` is the number of t
      - processed
      - 0
      - 0
-     - +1
+     - 0
      - +n
      - 0
    * - linked beat with p + 1 at or above ``RING_COUNT`` (event too long, or ``RING_COUNT`` lowered during the event)
@@ -185,7 +185,7 @@ The counter columns give the change caused by the beat. ``n`` is the number of t
      - processed
      - 0
      - 0
-     - +1
+     - 0
      - +n
      - +1 (c)
    * - stray beat after a closed event, in the next cycle or after a gap
@@ -350,7 +350,7 @@ The mask is applied at one point, the D side of the 288 data flops of the input 
 
 With all 32 columns masked, every tower of the ring is 0, its median is 0 and every output tower is 0. Its density is 0 when each of its linked neighbors is fully masked as well. The flags, the link bit, the ring index, ``EVENT_COUNT``, ``FRAME_ERRORS``, the latency and the throughput do not depend on the mask.
 
-With ``PHI_MASK`` at 0 the gates pass ``tower_in_data`` unchanged, so every output beat, register and counter equals that of release 1.0. The only difference seen at the ports is then the response at address 0x010.
+With ``PHI_MASK`` at 0 the gates pass ``tower_in_data`` unchanged, so the mask changes nothing that is seen at the ports but the value read at address 0x010.
 
 Mask write
 ~~~~~~~~~~
@@ -508,6 +508,8 @@ The synchronized core reset asserts at the third or fourth ``clk`` edge after ``
 * ``pum_regs`` lowers its acknowledge, clears its armed flag and drives the core-ready level low.
 
 The synchronized core reset is released at the third or fourth ``clk`` edge after ``rst_n`` rises. The input register samples normally from that edge on, and the framer drops beats until the first first-ring beat. The core-ready level rises at the same edge.
+
+The framer's clean-event flag and event step are cleared with the rest of the framer state, and ``EVENT_COUNT`` is cleared at every edge at which the reset is asserted, three or more for a reset of the minimum length. The counter therefore reads 0 from the first of these edges until it adds the first event after the reset. If the first edge of the reset samples an event's last ring, the beat is dropped. If it is the next edge, it clears the event's step, and if it is the edge after that, at which the counter would add the event, the counter is cleared instead. After the release the framer drops beats until a first-ring beat, so no event cut by the reset is ever counted, and only events whose first-ring beat is accepted after the release are counted.
 
 On the ``pclk`` side the bridge sees the core-ready level low from the third or fourth ``pclk`` edge after it falls. From then on a new access ends with ``apb_pslverr`` after one wait state and raises no request. A request that is still high is withdrawn. The bridge lowers it, waits until it sees the acknowledge low, and ends the access with ``apb_pslverr``. An access whose acknowledge the bridge saw before the core-ready level fell ends with its own response. A write that ``pum_regs`` performed before the reset is undone by the reset itself, so the error response never hides a write that stays in effect.
 
@@ -713,7 +715,7 @@ The grid covers the L and leaves the notch empty. At the slow corner the IR-drop
 Spare cells and metal revisions
 -------------------------------
 
-From release 1.4 on, each layout holds spare cells and a revision register whose value is set in metal, so that a later change of function can be made in the metal layers alone. Release 1.4 has two revisions of each build. Revision A is the base: the layouts of release 1.3 rebuilt with the spares and ``REVISION``. Revision B is a metal-only change on revision A, given in the Almere-PUM interface document, section Event count in revision B.
+From release 1.4 on, each layout holds spare cells and a revision register whose value is set in metal, so that a later change of function can be made in the metal layers alone. Release 1.4 has two revisions of each build. Release 1.4 rebuilt the layouts of release 1.3 with the spares and ``REVISION``, and then made one such change on builds 1 to 3, the rule by which ``EVENT_COUNT`` counts complete events, with metal revision 1. Release 1.6 takes that rule into the RTL of every build, so the layouts of release 1.6 hold fresh spare groups and read metal revision 0.
 
 Spare groups
 ~~~~~~~~~~~~
@@ -773,14 +775,14 @@ Spare cells stand in 40 groups. The box is divided into 7 by 7 squares of side `
      - 13
      - 15
 
-Every gate input of a group is tied to the group's tie-low cell and every gate output is open. The gates are ``dont_touch``, so that no repair removes or resizes them. The spare flop takes ``D`` from the tie-low, is clocked by ``clk`` as an ungated sink of the tree, and is stitched into the nearest chain of the ``clk`` group, so that logic put on it later stays testable and the tree builder balances it with the other sinks. It is not ``dont_touch``, because the tree builder stops at such a flop. The IHP groups hold two antenna diodes, because a net of a metal-only change may not climb above ``Metal3`` and a long ``Metal2`` run to a gate input breaks the antenna ratio. Spares are the only cells that serve no function in revision A.
+Every gate input of a group is tied to the group's tie-low cell and every gate output is open. The gates are ``dont_touch``, so that no repair removes or resizes them. The spare flop takes ``D`` from the tie-low, is clocked by ``clk`` as an ungated sink of the tree, and is stitched into the nearest chain of the ``clk`` group, so that logic put on it later stays testable and the tree builder balances it with the other sinks. It is not ``dont_touch``, because the tree builder stops at such a flop. The IHP groups hold two antenna diodes, because a net of a metal-only change may not climb above ``Metal3`` and a long ``Metal2`` run to a gate input breaks the antenna ratio. Spares are the only cells that serve no function.
 
 A spare flop's ``D`` pin is driven by a constant, so it is an endpoint without a clocked arrival. The flow's check of unconstrained endpoints passes such an endpoint only where its driver is a tie cell, and lists it by name.
 
 Revision ties
 ~~~~~~~~~~~~~
 
-Each bit of ``REVISION`` comes from its own ``pum_tie_pair``, a tie-high and a tie-low cell placed side by side in the register file's area, with the bit's read term wired to one of them. Both ties are kept ``dont_touch`` from synthesis on, and from before the floorplan step in the flow, whose dead-logic removal would delete the unused tie and whose tie repair would move the used one beside its load. The build field of ``REVISION`` is the define ``PUM_BUILD`` of each level's design description, which synthesis, the bench and sign-off read alike, so the three netlists differ there only in the tie that each bit takes.
+Each bit of ``REVISION`` comes from its own ``pum_tie_pair``, a tie-high and a tie-low cell placed side by side in the register file's area, with the bit's read term wired to one of them. Both ties are kept ``dont_touch`` from synthesis on, and from before the floorplan step in the flow, whose dead-logic removal would delete the unused tie and whose tie repair would move the used one beside its load. The build field of ``REVISION`` is the define ``PUM_BUILD`` of each level's design description, which synthesis, the bench and sign-off read alike, so the netlists of the four builds differ there only in the tie that each bit takes.
 
 Metal-only change
 ~~~~~~~~~~~~~~~~~
@@ -795,14 +797,14 @@ A metal-only change keeps every base layer: diffusion, poly, implants, wells, co
 * keeps every shape that a changed net has on a held layer, and runs new wiring on the low layers only,
 * holds every unchanged net, clock nets included.
 
-Sign-off compares the held layers net by net with revision A's layout, and times the changed layout with its own extraction of it, because new low-layer wires change the coupling of their unchanged neighbours.
+Sign-off compares the held layers net by net with the base layout, and times the changed layout with its own extraction of it, because new low-layer wires change the coupling of their unchanged neighbours.
 
 Compact derivative
 ------------------
 
-A second chip of the trigger processor keeps the link receiver in the north-west quarter of the block but gives the block a box of at most 8,400 um2, 14% under the 9,765 um2 box of the released ASAP7 macro. Release 1.5 adds a derivative of the ASAP7 1.0 GHz macro for it, the level ``pum_asap7_compact``. It holds revision A's RTL of release 1.4 with no change, and with it the function, ports, pin order by edge, clocks, modes, latency of 14 cycles and spare groups of the 1.0 GHz build, at a ``clk`` period of 1.0 ns. Its ``REVISION`` reads build 4 (0x04010400), and it has no revision B. The derivative is a macro of its own, with its own layout and views.
+A second chip of the trigger processor keeps the link receiver in the north-west quarter of the block but gives the block a box of at most 8,400 um2, 14% under the 9,765 um2 box of the released ASAP7 macro. Release 1.5 adds a derivative of the ASAP7 1.0 GHz macro for it, the level ``pum_asap7_compact``. It holds the RTL of the other builds with no change, and with it the function, ports, pin order by edge, clocks, modes, latency of 14 cycles and spare groups of the 1.0 GHz build, at a ``clk`` period of 1.0 ns. Its ``REVISION`` reads build 4, 0x04010400 in release 1.5 and 0x04010600 from release 1.6 on. The derivative is a macro of its own, with its own layout and views.
 
-Its flow settings (``flow/asap7_compact/config.mk``) include those of the 1.0 GHz build and override only the side, the utilization window, the placement density, the delay-line regions, the spare channel and the layer parasitics described below. Its limits are those of ``pum_asap7`` with the die area at most 8,400 um2 (``signoff/pum_asap7_compact.limits.toml``). Its goals in ``signoff/pum_asap7_compact.toml`` are a setup slack of at least +55 ps and a power of at most 11.71 mW on the workload. The power goal is the 11.705 mW of the 1.0 GHz build's revision A in release 1.4, so that the smaller macro draws no more than the macro it comes from.
+Its flow settings (``flow/asap7_compact/config.mk``) include those of the 1.0 GHz build and override only the side, the utilization window, the placement density, the delay-line regions, the spare channel and the layer parasitics described below. Its limits are those of ``pum_asap7`` with the die area at most 8,400 um2 (``signoff/pum_asap7_compact.limits.toml``). Its goals in ``signoff/pum_asap7_compact.toml`` are a setup slack of at least +55 ps and a power of at most 11.71 mW on the workload. The power goal is the 11.705 mW of the 1.0 GHz build in release 1.4, so that the smaller macro draws no more than the macro it comes from.
 
 Outline
 ~~~~~~~
