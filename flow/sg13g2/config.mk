@@ -56,6 +56,10 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_PORT_BUFFER = sg13g2_buf_2 A X
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 
+# layer parasitics fitted to sign-off's extraction of release 1.4's routed layout of this
+# build (make layer-rc), read at every stage that estimates wires
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/sg13g2/layer_rc.tcl
+
 # routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
