@@ -57,7 +57,8 @@ while {[gets $in line] >= 0} {
   if {$path_end eq ""} {
     error "correlate_slack: no $check path to $name in 5_1_grt.odb"
   }
-  lappend rows [list $name $signoff [expr {[get_property $path_end slack] * $unit}]]
+  set start [expr {[get_property [get_property $path_end startpoint] is_port] ? "port" : "register"}]
+  lappend rows [list $name $signoff [expr {[get_property $path_end slack] * $unit}] $start]
 }
 close $in
 if {[llength $rows] != $count} {
@@ -67,12 +68,15 @@ if {[llength $rows] != $count} {
 set out [open $::env(CORRELATE_FILE) w]
 puts $out "# written by flow/correlate_slack.tcl: $check, corner $::env(CORNERS), sign-off [string range $header 2 end],\
   flow 5_1_grt.odb estimated from global routes with $table, slack in ps"
-puts $out [format "%-72s %9s %9s %9s" endpoint signoff flow optimism]
+puts $out [format "%-72s %9s %9s %9s %9s" endpoint signoff flow optimism start]
+# Paths from ports count from a register that each timer picks at the mean clock arrival, and
+# the two timers may pick different ones, so register paths are also summed apart.
 set sum 0.0
 set optimistic 0
 set worst ""
+set worst_register ""
 foreach row $rows {
-  lassign $row name signoff flow
+  lassign $row name signoff flow start
   set optimism [expr {$flow - $signoff}]
   set sum [expr {$sum + $optimism}]
   if {$optimism > 10} {
@@ -81,9 +85,17 @@ foreach row $rows {
   if {$worst eq "" || $optimism > [lindex $worst 0]} {
     set worst [list $optimism $name]
   }
-  puts $out [format "%-72s %9.1f %9.1f %9.1f" $name $signoff $flow $optimism]
+  if {$start eq "register" && ($worst_register eq "" || $optimism > [lindex $worst_register 0])} {
+    set worst_register [list $optimism $name]
+  }
+  puts $out [format "%-72s %9.1f %9.1f %9.1f %9s" $name $signoff $flow $optimism $start]
 }
 puts $out [format "%s worst_optimism %.1f at %s" $check {*}$worst]
+if {$worst_register ne ""} {
+  puts $out [format "%s worst_optimism_from_registers %.1f at %s" $check {*}$worst_register]
+} else {
+  puts $out "$check worst_optimism_from_registers - (every path starts at a port)"
+}
 puts $out [format "%s mean_optimism %.1f" $check [expr {$sum / [llength $rows]}]]
 puts $out [format "%s optimistic_over_10 %d of %d" $check $optimistic [llength $rows]]
 close $out
