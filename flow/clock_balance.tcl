@@ -224,7 +224,7 @@ proc balance_gate {gate target} {
   set pads {}
   set base [$gate getMaster]
   while {abs($offset - $target) > $::tolerance && [llength $pads] < 2} {
-    set name "clock_balance_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]_[llength $pads]"
+    set name "clock_balance_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]_[incr ::pad_count($gate)]"
     set best [list [expr {abs($offset - $target)}] "" [$base getName] $offset]
     foreach cell [concat [list ""] $::pad_cells] {
       if {$cell ne ""} {
@@ -270,11 +270,39 @@ proc upper_net {net} {
   return $upper
 }
 
-foreach gate $gates {
-  if {$gate ni $led_gates && $gate ni $::output_gates} {
-    balance_gate $gate 0.0
+# Each gate moved or padded changes the load, and so the arrival, of the tree above it and of
+# the gates already set, so the gates are taken again, pass by pass, until every one is within
+# the tolerance or CLOCK_BALANCE_PASSES have run.
+proc balance_passes {gates} {
+  for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
+    foreach gate $gates {
+      if {abs([gate_offset $gate]) > $::tolerance} {
+        balance_gate $gate 0.0
+      }
+    }
+    set worst 0.0
+    set worst_gate ""
+    foreach gate $gates {
+      set offset [gate_offset $gate]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+        set worst_gate [$gate getName]
+      }
+    }
+    puts [format "clock balance: pass %d, largest offset %.4g at %s" $pass $worst $worst_gate]
+    if {abs($worst) <= $::tolerance} {
+      break
+    }
   }
 }
+
+set balanced {}
+foreach gate $gates {
+  if {$gate ni $led_gates && $gate ni $::output_gates} {
+    lappend balanced $gate
+  }
+}
+balance_passes $balanced
 
 # port budgets count from the mean arrival, which the balance has moved
 read_sdc $::env(PUM_SDC)
@@ -436,5 +464,8 @@ foreach gate $::output_gates {
     schedule_gate $gate output
   }
 }
+
+# the other gates again, after the port registers' gates have moved
+balance_passes $balanced
 read_sdc $::env(PUM_SDC)
 unset_case_analysis [get_ports scan_en]
