@@ -96,15 +96,21 @@ export CLOCK_BALANCE_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t
 export CLOCK_BALANCE_GATES = ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L \
   ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R
 export CLOCK_BALANCE_TOLERANCE = 2.5
+export CLOCK_BALANCE_PASSES = 3
 # Sign-off holds port registers within 5% of the period of the mean at every corner, 45 ps on
 # the grade, and the slow corner reads the lead about a third larger than the fast one.
 export CLOCK_LEAD_MAX = 30
 export CLOCK_LEAD_LEVELS = 3
-# The repair acts only on paths under these margins. Each is the worst optimism of the flow's
-# slack after global route against sign-off's, plus a guard, and the setup margin also the
-# setup goal of +55 ps.
-export SETUP_SLACK_MARGIN = 65
-export HOLD_SLACK_MARGIN = 5
+# The repair acts only on paths under these margins. The setup margin is the setup goal of
+# +55 ps, the worst optimism of the flow's slack after global route against sign-off's at the
+# 100 worst setup endpoints, and a guard of 10 ps. The hold margin is the worst optimism of
+# register paths at the 100 worst hold endpoints and a guard of 2 ps. On the first layout of
+# revision C the optimism read +0.9 ps for setup and +1.4 ps for hold (make
+# slack-correlation-asap7 SLACK_TABLE=flow/asap7/layer_rc.tcl). Paths from ports read up to
+# 13.3 ps, because the flow's timer and sign-off count them from different registers at the
+# mean clock arrival, and they met hold by 7.9 ps or more at sign-off.
+export SETUP_SLACK_MARGIN = 66
+export HOLD_SLACK_MARGIN = 4
 # after global routing, hold is repaired only where it fails (global_route.tcl)
 export GLOBAL_ROUTE_HOLD_SLACK_MARGIN = -0.001
 

@@ -29,3 +29,10 @@ export DELAY_REGION_BOXES = north_arm_delay {{0.51 0.81 0.99 0.99}}
 # the global router allows against 76% without it. The group whose point falls in the
 # channel stands outside it.
 export SPARE_CHANNEL = 0.40 0.40 0.60 0.60
+
+# repair margins
+# The setup goal of +55 ps with no optimism left on the first layout of revision C (its worst
+# read -2.8 ps) and the guard of 10 ps; the hold optimism of register paths, +1.0 ps, and
+# the guard of 2 ps.
+export SETUP_SLACK_MARGIN = 65
+export HOLD_SLACK_MARGIN = 3

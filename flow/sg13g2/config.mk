@@ -90,12 +90,18 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export CLOCK_BALANCE_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CLOCK_BALANCE_GATES = sg13g2_slgcp_1
 export CLOCK_BALANCE_TOLERANCE = 0.025
+export CLOCK_BALANCE_PASSES = 3
 export CLOCK_LEAD_MAX = 0.3
 export CLOCK_LEAD_LEVELS = 2
-# The repair acts only on paths under these margins: the setup goal of +0.51 ns and the worst
-# optimism of the flow's slack after global route against sign-off's, with a guard.
-export SETUP_SLACK_MARGIN = 0.57
-export HOLD_SLACK_MARGIN = 0.05
+# The repair acts only on paths under these margins. The setup margin is the setup goal of
+# +0.51 ns, the worst optimism of the flow's slack after global route against sign-off's at
+# the 100 worst setup endpoints and a guard of 0.02 ns; the hold margin is the worst optimism
+# of register paths at the 100 worst hold endpoints and a guard of 0.01 ns. On the first layout
+# of revision C the optimism read +0.103 ns and +0.033 ns (make slack-correlation-sg13g2
+# SLACK_TABLE=flow/sg13g2/layer_rc.tcl), and on the second, repaired to 0.64 ns, +0.134 ns
+# and +0.032 ns, so the setup margin takes the larger. Release 1.4 repaired setup to 0.9 ns.
+export SETUP_SLACK_MARGIN = 0.67
+export HOLD_SLACK_MARGIN = 0.045
 # after global routing, hold is repaired only where it fails (global_route.tcl)
 export GLOBAL_ROUTE_HOLD_SLACK_MARGIN = -0.000001
 
