@@ -59,7 +59,7 @@ Every check prints a last line ``NAME PASS`` or ``NAME FAIL`` and exits non-zero
      - a bound: the figures are reported, not judged
    * - sorting network figures
      - ``make place-report-KIT``
-     - reports the network's placed cell area, extent and longest net
+     - reports the network's placed cell area, extent and longest net. The area and extent count the cells that the repair rebuilt on the network's nets, which lose the unit's name. A cell that the flow added joins the network when all its loads or all its drivers are network cells, taken again until no cell joins. The area of the cells named for the network is given beside it
      - a bound: the figures are reported, not judged
    * - size by unit
      - ``make unit-counts-KIT``
@@ -67,7 +67,7 @@ Every check prints a last line ``NAME PASS`` or ``NAME FAIL`` and exits non-zero
      - a bound: the figures are reported, not judged
    * - hold by class
      - ``make hold-report-KIT HOLD_STAGE=STAGE``
-     - reports the hold endpoints within the repair's margin and the hold buffers by class of path, with the worst path of each class (``runs/closure.rst``)
+     - reports the hold endpoints within the repair's margin and the hold buffers by class of path, with the worst path of each class (``runs/closure.rst``). The classes are the stream, APB and other inputs, the scan ports, the scan links, the hop from the framer's tower registers into the delay line (``framer_delay_line``), the register interface, the network, other register paths and the outputs
      - a bound: the figures are reported, not judged
    * - power breakdown
      - ``make power-breakdown-KIT`` (``POWER_SIGNOFF=`` the sign-off folder, ``POWER_RESULTS=`` the flow's results folder of its layout, ``CLOCK_STAGE=`` another stage)
@@ -77,6 +77,10 @@ Every check prints a last line ``NAME PASS`` or ``NAME FAIL`` and exits non-zero
      - ``make place-report-KIT`` (fault: ``make floorplan-spare-fault``)
      - the placed layout holds 40 fixed spare groups, one within 0.2 of the grid pitch of each of the 40 points of the L, with the cells of the specification's table by type, every row site of the L lies within ``(1/sqrt 2 + 0.2)`` pitches of a group, the 64 revision ties are found by name in fixed pairs side by side in the register file's area, and the starting utilization with the spares' area is at most 54%
      - whether a spare gate works, which no check exercises (the scan shift reaches the spare flops alone)
+   * - tie fanout
+     - ``make place-report-KIT`` (fault: ``make floorplan-tie-fanout-fault``)
+     - every net of the placed layout that a tie cell drives carries no more loads than the smallest fanout limit that the flow's Liberty files set for that cell, its own ``max_fanout`` or else the library's ``default_max_fanout``, and the spare groups' tie-low nets are found. A tie cell without a limit in any library is counted and listed without one, as on ASAP7. The check fails when the flow names no Liberty file, a tie cell is in none of them, or a library weights loads by a ``fanout_load`` other than 1, since it counts pins
+     - the capacitance and slew of the tie nets, which sign-off judges
    * - unconstrained endpoints
      - ``make ci-flow-KIT``
      - every endpoint that the timer lists as unconstrained is a register input driven by a tie cell, each such endpoint is named in the log, and any other unconstrained endpoint fails the step
@@ -89,13 +93,13 @@ Every check prints a last line ``NAME PASS`` or ``NAME FAIL`` and exits non-zero
      - ``make views-asap7_compact`` (fault: ``make views-pin-order-fault``)
      - the pins of the compact build's layout have the edges, order and layers of ``doc/pins/pum_asap7.csv``, and their places those of ``doc/pins/pum_asap7_compact.csv``
      - the pitch along each edge, which follows the side
-   * - layer parasitics of the compact build
+   * - layer parasitics
      - ``make layer-rc-check`` (fault: ``make layer-rc-fault``)
-     - the fit of release 1.4's ``pum_asap7`` routed layout to sign-off's SPEF of it, made again, has the bytes of ``flow/asap7_compact/layer_rc.tcl``, and the fit stops on a SPEF that lacks nets of the DEF, on too few nets on a layer, on an unparsed line and on a value that is not positive and finite
-     - how well a per-um value stands for a net's coupling, which the fit reports (``runs/compact_1_5.rst``)
+     - release 1.4's routed ``pum_asap7`` and ``pum_sg13g2``, rebuilt from release 1.5's commit fe6ca97 with that commit's Makefile, have the checksums of release 1.4's final DEF files, and the fit of each to sign-off's SPEF of it, made again, has the bytes of ``flow/asap7/layer_rc.tcl`` and ``flow/sg13g2/layer_rc.tcl``. The fit stops on a SPEF that lacks nets of the DEF, on signal wiring on a layer that it leaves out, on too few nets on a layer, on an unparsed line, on a Liberty unit that it does not know and on a value that is not positive and finite
+     - how well a per-um value stands for a net's coupling, which the fit reports (``runs/compact_1_5.rst`` for ASAP7), and the fast corner on IHP, whose table is that of the slow corner (Almere-PUM specification, section Layer parasitics)
    * - flow's slack against sign-off's
      - ``make slack-correlation-BUILD SLACK_TABLE=...`` (fault: ``make slack-correlation-fault``)
-     - reports the flow's slack after global route at sign-off's 100 worst setup and 100 worst hold endpoints, read from sign-off's own timing table of the slow and the fast corner, and stops when the table holds fewer endpoints or no worst line
+     - reports the flow's slack after global route at sign-off's 100 worst setup and 100 worst hold endpoints, read from sign-off's own timing table of the slow and the fast corner, in ps on both kits. Each row says whether the flow's path starts at a port or a register, and the worst optimism of the paths from registers is given apart from the worst of all. The reading stops when the table holds fewer endpoints or no worst line, and the report when an endpoint or its path is not in the flow's database or the clock period read in the kit's time unit is not the build's
      - a bound: the figures are reported, not judged
    * - nets across the pinch
      - ``make pinch-report-BUILD``
@@ -107,10 +111,10 @@ Every check prints a last line ``NAME PASS`` or ``NAME FAIL`` and exits non-zero
      - empty clips deep in the notch, which it counts without placing them
 
 ``make signoff-own`` runs the four-state reset check, the clock gating check, the floorplan
-check, the clock report, the scan shift, the Vt mix, TopMetal2, latency, the compact build's
-layer parasitics, the views with the notch check and the comparison of the models with
+check, the clock report, the scan shift, the Vt mix, TopMetal2, latency, the layer
+parasitics of both kits, the views with the notch check and the comparison of the models with
 sign-off, on every build, after ``make signoff`` has signed off every level. The reports of
-size, hold, power and DRC windows are run by hand. The checks of the ECO stage of release
+size, hold, power, slack correlation, pinch and DRC windows are run by hand. The checks of the ECO stage of release
 1.1.1 are described at that release's commit, 7ed9b6b, and those of revision B of release 1.4
 at the commit of release 1.5, fe6ca97.
 
@@ -268,6 +272,12 @@ Each check has a bad input under ``tests/cases/faults/`` and a target that runs 
    * - ``make floorplan-spare-fault``
      - ``missing_spare_group_def.py`` writes a copy of the 1.0 GHz build's placed DEF without the spare group ``c5_r1``
      - the spare count by type, no group at ``c5_r1``, and a row site 13.98 um from the nearest group
+   * - ``make floorplan-tie-fanout-fault``
+     - ``joined_tie_nets_def.py`` writes a copy of the IHP build's placed DEF in which the loads of the tie-low net ``spare_c5_r1_low_2`` are moved onto ``spare_c5_r1_low``
+     - the net ``spare_c5_r1_low`` by name, with more loads than the limit of 8
+   * - ``make layer-rc-fault``
+     - ``spef_missing_nets.py`` writes a copy of each kit's SPEF of release 1.4's layout without every tenth net
+     - for each kit, the routed nets of the DEF that are missing from the SPEF, which therefore does not belong to the DEF
    * - ``make ci-flow-fault``
      - ``unconstrained_odb.tcl`` writes a copy of the placed database in which the ``D`` pin of the first register of the register file by name, ``u_regs.acknowledge``, hangs on a new input port without an input delay
      - that endpoint, by name, as an unconstrained endpoint not driven by a tie cell

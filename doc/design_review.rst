@@ -374,3 +374,44 @@ The plan of release 1.5 adds a compact derivative of the ASAP7 1.0 GHz macro, ``
      - minor
      - Build 4 is added to the model and its tests, the derivative's settings state ``PUM_CLK_PERIOD_NS``, and the model with its vectors is in the derivative's hand-off set.
      - The model tests in CI, ``make synth-asap7_compact``, and the hand-off manifest.
+
+Release 1.6
+-----------
+
+The plan of release 1.6 takes the event rule of revision B into the RTL of every build and lays out the four builds again as revision C, with the flow's timer correlated to sign-off's extraction on every build, repair margins derived from that correlation and the hold buffers cut at their cause in the clock tree (Almere-PUM specification, sections Framing, Clocks and Layer parasitics). Rows C1 to C5 are the faults found in that plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The setup repair margins were to come from the correlation table alone, while the setup goals stand. On IHP a margin of the remaining gap plus a guard of about 0.1 ns stops the repair near +0.1 ns in the flow, about +0.04 ns at sign-off, against the goal of +0.51 ns, and on ASAP7 near +20 ps against +55 ps. The margins were also to be derived on the final layout, which is already built with the old ones.
+     - serious
+     - The setup margin is the setup goal plus the worst remaining optimism plus a stated guard, and the hold margin the hold optimism plus a guard. Both are derived on the first routed layout of revision C and confirmed on its final layout.
+     - The correlation tables of each build and the setup goals in each level's sign-off run (record "Revision C, release 1.6", ``runs/revision_c_1_6.rst``).
+   * - C2
+     - Each IHP spare group ties 19 inputs low against a fanout limit of 8. A second tie-low leaves nets of 10 and 9 loads, so every group would still be over.
+     - serious
+     - Three tie-lows a group on IHP, with 8, 8 and 3 loads, and the spare check counts the loads of every tie net against the limit of the flow's libraries.
+     - The floorplan check of ``pum_sg13g2``, which fails on two joined tie-low nets (``make floorplan-tie-fanout-fault``), and the electrical check of its sign-off run.
+   * - C3
+     - The lead trades hold classes. Bringing the stream input registers from 29 or 30 ps ahead to 20 ps ahead helps the hop into the delay line and captures every tower input up to 10 ps later, in the class of 125 buffers whose cause had not been found. Removing all 67 framer-to-delay-line buffers and the 48 scan-link buffers leaves about 295 on ``pum_asap7`` against the aim of 205.
+     - moderate
+     - The setting of the stream input registers' gates is chosen at the fast corner from both classes that it trades, with the input paths' setup at the slow corner, and both classes are counted before and after. Every class's cause is named with the count that its fix should reach. The aim of 205 stays, with the three-attempts rule.
+     - The hold buffers by class of each build in the record "Revision C, release 1.6".
+   * - C4
+     - The power goals were the last figures rounded up, a room of under 0.1%, while a balanced tree adds clock buffers. The main bench, which runs the power workload, leaves the lock.
+     - moderate
+     - Goals at the last figure plus 1% (11.82, 12.89 and 64.86 mW; the derivative keeps 11.71 mW), with release 1.2's goals beside them. The workload's inputs stay locked, and the bench's difference from release 1.5 is confined to the events run and ``REVISION``.
+     - The power goals in each sign-off run, and the bench's difference in the record "Release 1.6" (``runs/release_1_6.rst``).
+   * - C5
+     - The event logic's flops may take the core reset, a new state under reset, yet the reset bench stays locked and the main bench took only revision B's events run, whose one reset case cuts an open event. A reset between a last-ring beat and the counter's add two edges later was not tested.
+     - moderate
+     - The events run gains a reset at the last-ring beat, at each edge until the add and after a beat that broke a framing rule, each ended by an exact count and an access in the first cycle after the reset ends.
+     - The events run of the main bench on every level, on the RTL and the netlists (``tb/README.rst``).
+

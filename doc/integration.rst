@@ -9,7 +9,9 @@ Release 1.3 adds a second ASAP7 macro, the 1.1 GHz speed grade ``pum_asap7_1g1``
 
 Release 1.4 rebuilds the three macros with 40 groups of spare cells and a ``REVISION`` register whose bits are set in metal (Almere-PUM specification, section Spare cells and metal revisions), and adds a second revision of each, revision B, made in the metal layers below ``M5`` (ASAP7) and ``Metal4`` (IHP) alone. A chip takes one revision of each macro. Both revisions of a build have the same abstract byte for byte, so the chip's placement and top-level routing do not change between them. Their GDS, netlists, Liberty and SPEF are each revision's own. The chip's software tells the builds and revisions apart by ``REVISION`` (Almere-PUM interface, section Registers). Revision B is not built from this checkout. Its layouts and its three hand-off sets, in ``build/views/pum_BUILD_metal_eco/``, rebuild from the commit of release 1.5, fe6ca97 (Almere-PUM release notes, section Release 1.5). The spare cells are placed and powered cells whose outputs are open. They appear in the netlists, the spare flops on the ``clk`` scan chains.
 
-Release 1.5 adds a third ASAP7 macro, the compact derivative ``pum_asap7_compact``, for a chip that gives the block a box of at most 8,400 um2. It is revision A's RTL of release 1.4 at 1.0 GHz, with the ports, clocks, modes, latency and spare groups of the 1.0 GHz macro, laid out in a box of side 91.26 um with the same L shape, notch and pin sides (Almere-PUM specification, section Compact derivative). Unlike the speed grade, it does not share the 1.0 GHz macro's abstract. It is a macro of its own, with its own LEF, GDS, Liberty, SPEF, netlists and SDC, and its own pin positions in ``doc/pins/pum_asap7_compact.csv``. Its pins keep the order by edge and the layers of ``pum_asap7``, at the closer pitch that the smaller side gives, so the chip connects it in the same order but can't place it in the footprint of the 1.0 GHz macro. A chip that leaves the block the 9,765 um2 box of the 1.0 GHz macro takes that macro or the speed grade, and a chip that leaves it less takes the derivative. The derivative reads ``REVISION`` 0x04010400 and has no revision B. ``make views-asap7_compact`` writes its views into ``build/views/pum_asap7_compact/``. No figure of this document was measured on it.
+Release 1.5 adds a third ASAP7 macro, the compact derivative ``pum_asap7_compact``, for a chip that gives the block a box of at most 8,400 um2. It is revision A's RTL of release 1.4 at 1.0 GHz, with the ports, clocks, modes, latency and spare groups of the 1.0 GHz macro, laid out in a box of side 91.26 um with the same L shape, notch and pin sides (Almere-PUM specification, section Compact derivative). Unlike the speed grade, it does not share the 1.0 GHz macro's abstract. It is a macro of its own, with its own LEF, GDS, Liberty, SPEF, netlists and SDC, and its own pin positions in ``doc/pins/pum_asap7_compact.csv``. Its pins keep the order by edge and the layers of ``pum_asap7``, at the closer pitch that the smaller side gives, so the chip connects it in the same order but can't place it in the footprint of the 1.0 GHz macro. A chip that leaves the block the 9,765 um2 box of the 1.0 GHz macro takes that macro or the speed grade, and a chip that leaves it less takes the derivative. In release 1.5 the derivative reads ``REVISION`` 0x04010400 and has no revision B. ``make views-asap7_compact`` writes its views into ``build/views/pum_asap7_compact/``. No figure of this document was measured on it.
+
+Release 1.6 lays out the four macros again from an RTL in which ``EVENT_COUNT`` counts complete events on every build, the rule that revision B of release 1.4 made in metal on builds 1 to 3 (Almere-PUM interface, section Event count). Ports, pins, pin order, outlines, clocks, modes and latency do not change, and the spare groups keep their grid and cells, except that each IHP group has two more tie-lows (Almere-PUM specification, section Spare groups). Every layout is new, so a chip takes the views of release 1.6 of each macro as a whole. The macros of release 1.6 read metal revision 0 and RTL release 1.6 in ``REVISION``: 0x01010600 on the ASAP7 1.0 GHz macro, 0x02010600 on the speed grade, 0x03010600 on the IHP macro and 0x04010600 on the compact derivative. A chip that took revision B of release 1.4 sees ``EVENT_COUNT`` count by the same rule in release 1.6, and tells the releases apart by ``REVISION``.
 
 A figure marked (layout of 56b00af) was measured on the routed layouts of the sign-off run recorded at commit 56b00af, or on the views written from them, and changes with the layout. A later commit that leaves the flow's inputs unchanged (the RTL, the constraints and the flow's scripts and settings) rebuilds these layouts byte for byte, with the same final DEF, whose SHA-256 the views' ``manifest.txt`` gives. The command that measures a figure again is given beside it.
 
@@ -197,7 +199,7 @@ The insertion delays of the trees stand in the models as ``min_clock_tree_path``
 
 These carry the early derate on the minimum and the late derate on the maximum, and no guard band (layout of 56b00af, ``make views-compare-KIT``, lines ``insertion delay of the model``). The typical models hold theirs too. The block's registers see a clock edge later than its pin by these delays, so the tower inputs need their data held up to 176 ps (ASAP7 SS) and 943 ps (IHP slow) after the edge at the pin (section Timing views). The chip's tree therefore clocks the sender about as late as the block's registers, or the chip pays that hold on its wires.
 
-The framer's registers that take ``tower_in_data`` are clocked ahead of the mean arrival of ``clk``, because their clock gates are moved up the tree (``flow/port_clock.tcl``). This is useful skew and not a timing exception, and the port budgets of section Timing views still count from the mean. Sign-off's clock check, which holds every port register within 5% of the period from the mean, reads the framer's registers up to 30.7 ps ahead at SS and 17.3 ps at FF on ASAP7, and 0.235 ns at slow and 0.090 ns at fast on IHP (layout of 56b00af, ``signoff run``, items ``port_skew`` of the check ``clocks``). A register clocked earlier also captures earlier. At the tower inputs the hold is therefore easier to meet than at a register clocked at the mean, and the setup must be met against the earlier capture. The models' setup and hold arcs at these pins include the lead, so the chip needs no constraint of its own for it.
+The registers at the tower ports are clocked off the mean arrival of ``clk`` on purpose. From release 1.6 on, the flow sets the clock gates of the framer's registers that take ``tower_in_data`` and of the output registers that drive ``tower_out_*`` by trial, from the hold of the paths on both sides of them, within a bound of the flow's settings (Almere-PUM specification, section Clocks). Releases 1.0 to 1.5 clocked the framer's registers ahead of the mean by a fixed lead instead. This is useful skew and not a timing exception, and the port budgets of section Timing views still count from the mean. Sign-off's clock check holds every port register within 5% of the period from the mean. On the layout of 56b00af, with the fixed lead, it read the framer's registers up to 30.7 ps ahead at SS and 17.3 ps at FF on ASAP7, and 0.235 ns at slow and 0.090 ns at fast on IHP (``signoff run``, items ``port_skew`` of the check ``clocks``). A register clocked earlier also captures earlier. At the tower inputs the hold is therefore easier to meet than at a register clocked at the mean, and the setup must be met against the earlier capture. An output register clocked later launches later, which helps the hold and costs the setup at the receiver in the same way. The models' arcs at these pins include the offset, so the chip needs no constraint of its own for it.
 
 Resets
 ------

@@ -488,6 +488,72 @@ The crossing rules below rely on ``clk`` being more than three times as fast as 
 
 Each clock has its own tree. ``clk`` enters a root buffer above its pin on the south edge, which drives one trunk buffer for each part of the L, and the tree builder builds the branches behind the clock gates first and then the rest below the trunk. From release 1.2 on, the builder may drive the tree only with buffers up to ``BUFx8`` in LVT on ASAP7 and up to ``sg13g2_buf_4`` on IHP, so that each leaf takes the smallest buffer that keeps the clock slew within the limit, since it had taken the largest buffer of the libraries for almost every leaf. The timing repair afterwards has every buffer again. The sign-off figures of the tree are in the Almere-PUM release record of release 1.2.
 
+The repair after the tree (``flow/cts_repair.tcl``) repairs setup first, because its resizing of registers moves their clock arrivals. The tree is then balanced at the fast corner, where hold is judged (``flow/clock_balance.tcl``). The builder balances each gated subtree on its own and then the trunk over the gates and the free registers, the ``clk`` registers behind no gate, so each gate's registers can arrive ahead of the free registers or behind them. Each gate of ``clk`` other than those of the stream input and tower output registers is brought to the mean arrival of the free registers, within ``CLOCK_BALANCE_TOLERANCE``. A gate whose registers arrive late is moved up the tree one level at a time, and a tree buffer that this leaves without load is removed. A gate still outside the tolerance, which then arrives early, is tried with each size among ``CLOCK_BALANCE_GATES``, without a buffer and with each buffer of ``CLOCK_BALANCE_CELLS`` at its clock pin, and keeps the setting that brings it nearest the mean. It takes at most two such buffers in a pass. Each gate moved or padded changes the load, and so the arrival, of the tree above it and of the gates already set, so the gates are taken again, pass by pass, until every gate is within the tolerance or ``CLOCK_BALANCE_PASSES`` have run, and once more after the port registers' gates are set.
+
+The gates of the stream input registers and of the tower output registers are scheduled after the balance. This replaces the fixed lead that releases 1.0 to 1.5 gave the stream input registers. Each of these gates trades two classes of hold paths. An earlier clock at the stream input registers helps the paths from ``tower_in_data`` into them and costs the paths that leave them, which are the hop into the delay line and the scan links. A later clock at the tower output registers helps the paths to ``tower_out_*`` and costs the paths into them. A gate moved up the tree also shares less of its clock path with its neighbours, whose paths then carry the derate of the part that is no longer shared, so the setting is found by trial. Each gate is tried on the tree net that drives it and on each of the ``CLOCK_LEAD_LEVELS`` nets above it, without a buffer or with one buffer of ``CLOCK_BALANCE_CELLS`` at its clock pin, and with each size among ``CLOCK_BALANCE_GATES``. It keeps the setting at which the endpoints of both classes fall least under the hold margin at the fast corner, summed over the endpoints, and among equal settings the one with the most slack at the worst endpoint. A setting is not taken when it brings the setup of the port paths under the setup margin or puts the registers more than ``CLOCK_LEAD_MAX`` from the free registers' mean, and the stage stops with an error when no setting is left. Paths between the registers of these gates are not counted. The port budgets count from the mean arrival, which the balance moves, so the constraints are read again after it. Hold is then repaired at the slow and fast corners.
+
+The repair after global routing (``flow/global_route.tcl``) repairs hold only where it fails, with a margin just below zero (``GLOBAL_ROUTE_HOLD_SLACK_MARGIN``). With a margin of zero or more, that repair also pads every endpoint that meets hold by less than an allowance of the repair for coupling and variation. On a trial of the 1.0 GHz build this padding added 325 hold buffers while no endpoint failed hold (``tools/logs/hold_padding.log``). The derived hold margin is kept for the repair after the clock tree.
+
+The repair acts only on paths under its margins. The setup margin is the build's setup goal plus the worst optimism of the flow's slack after global route against sign-off's and a guard. The hold margin is the worst hold optimism of paths from registers and a guard (section Layer parasitics). The guards are 10 ps for setup and 2 ps for hold on ASAP7, and 0.02 ns and 0.01 ns on IHP. The margins were derived on the first routed layout of each build in release 1.6 and are confirmed on its final layout (Almere-PUM release record, revision C). The compact derivative takes the settings of the ASAP7 column except its margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - setting
+     - ASAP7
+     - IHP SG13G2
+   * - ``CLOCK_BALANCE_CELLS``, buffers tried at a gate's clock pin
+     - ``BUFx2``, ``BUFx3`` and ``BUFx4`` in LVT, ``BUFx2`` and ``BUFx3`` in RVT
+     - ``sg13g2_buf_1``, ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8``
+   * - ``CLOCK_BALANCE_GATES``, gate sizes tried
+     - ``ICGx1``, ``ICGx2`` and ``ICGx3`` in LVT and RVT
+     - ``sg13g2_slgcp_1``, the library's one clock gate with a test enable
+   * - ``CLOCK_BALANCE_TOLERANCE``
+     - 2.5 ps
+     - 25 ps, half the hold uncertainty
+   * - ``CLOCK_BALANCE_PASSES``, passes over the gates
+     - 3
+     - 3
+   * - ``CLOCK_LEAD_LEVELS``, tree levels tried above a port register's gate
+     - 3
+     - 2
+   * - ``CLOCK_LEAD_MAX``, largest offset of a port register's gate
+     - 30 ps
+     - 0.3 ns
+   * - ``SETUP_SLACK_MARGIN``
+     - 66 ps on ``pum_asap7``, 13 ps on the speed grade, whose setup goal is a pass, and 65 ps on the derivative
+     - 0.67 ns
+   * - ``HOLD_SLACK_MARGIN``
+     - 4 ps, and 3 ps on the derivative
+     - 0.045 ns
+   * - ``GLOBAL_ROUTE_HOLD_SLACK_MARGIN``
+     - -0.001 ps
+     - -0.001 ps
+
+``CLOCK_LEAD_MAX`` is set against sign-off's bound on the port registers, 5% of the period from the mean arrival at every corner. On ASAP7 it is set for the speed grade's period, the shortest of the three builds. The schedule measures the offset at the fast corner alone. On IHP the bound is the whole 5% of the 6.0 ns period, so at the slow corner only sign-off's clock check holds the offset within it. The clock report (``make clock-report-BUILD``) gives at each corner the skew of the ``clk`` registers outside the stream input registers' gates, the lead of the stream input registers, the offset of each output register group and the largest offset of any other gate's registers from the free registers. The log of the clock tree stage gives each gate's setting and the widest step between the offsets that the settings of a port register's gate reach.
+
+Trials of these steps on the RTL of release 1.5, with the flow of commit 76c10e3, left fewer hold buffers on every build than its last release. The flow settings of that commit did not yet read the IHP build's fitted layer parasitics, which commit a7c0d38 added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - hold buffers in the last release
+     - hold buffers in the trial
+   * - ``pum_asap7``
+     - 410 (release 1.4)
+     - 122
+   * - ``pum_asap7_1g1``
+     - 294 (release 1.4)
+     - 65
+   * - ``pum_sg13g2``
+     - 128 (release 1.4)
+     - 4
+   * - ``pum_asap7_compact``
+     - 254 (release 1.5)
+     - 77
+
 Resets
 ------
 
@@ -712,6 +778,40 @@ Power grid
 
 The grid covers the L and leaves the notch empty. At the slow corner the IR-drop limits are 19 mV on ASAP7 (0.63 V) and 22 mV on IHP (1.08 V).
 
+Layer parasitics
+----------------
+
+Each build estimates its wires with layer parasitics fitted to sign-off's extraction, in place of the platform's table. The flow reads the file that ``LAYER_PARASITICS_FILE`` names at every stage that estimates wires. ``flow/fit_layer_rc.py`` (``make layer-rc``) writes each file, fitted net by net to sign-off's SPEF of a routed layout of release 1.4. A file gives the resistance and capacitance per um of each routing layer that carries signal wiring, the resistance of each via between them, and the wire values that placement uses (``set_wire_rc``). The other layers and vias keep the platform's values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - ASAP7
+     - IHP SG13G2
+   * - file
+     - ``flow/asap7/layer_rc.tcl``
+     - ``flow/sg13g2/layer_rc.tcl``
+   * - builds that read it
+     - ``pum_asap7``, ``pum_asap7_1g1``, ``pum_asap7_compact``
+     - ``pum_sg13g2``
+   * - layout and extraction fitted
+     - release 1.4's ``pum_asap7``, ``SS.spef``
+     - release 1.4's ``pum_sg13g2``, ``slow_1p08V_125C.spef``
+   * - layers fitted
+     - ``M2`` to ``M7``
+     - ``Metal2`` to ``Metal5``
+   * - vias fitted
+     - ``V1`` to ``V6``
+     - ``Via1`` to ``Via4``
+
+The three ASAP7 builds share one file, since they share the kit, the layer stack and the router's settings. Sign-off's ASAP7 corners hold the same parasitics, since the kit has one set of extraction rules. Its IHP corners are one extraction with the capacitance scaled for each corner, and the IHP file is one table for both corners, fitted to the slow corner's extraction, where setup is repaired. A table for each corner is not used, because the flow's timer misreads per-corner tables when both corners are loaded (``tools/README.rst``). The fast corner's estimate therefore carries the slow corner's capacitance.
+
+This checkout no longer builds release 1.4's layouts. ``make layer-rc`` unpacks release 1.5's commit fe6ca97, whose final layouts are those of release 1.4, into ``build/release_1_5/``, builds both layouts there with that commit's Makefile, and requires each final DEF to have the checksum of release 1.4's final DEF. Sign-off then extracts each DEF (``signoff run --only parasitics``), and the extraction is kept while the DEF is unchanged. ``make layer-rc-check`` fits both files again from these inputs and compares each with the committed file byte for byte. Run with commit ee87bf3, it took 559 s and found both files equal. ``make layer-rc-fault`` gives the fit of each kit a copy of its SPEF without every tenth net, which the fit must refuse as the extraction of another layout. Release 1.5 used the fitted table on the compact derivative alone, and the record "Compact derivative, release 1.5" gives the gap that the platform's table left against sign-off's extraction.
+
+``make slack-correlation-BUILD`` sets the flow's slack after global route against sign-off's, at the 100 worst setup endpoints of the slow corner and the 100 worst hold endpoints of the fast corner, which it reads from sign-off's timing tables. The flow's side is estimated with the table that ``SLACK_TABLE`` names, or with the platform's table where it names none. The repair margins of section Clocks are built on the worst optimism that it reports. Each row says whether the flow's path starts at a port or at a register, and the worst optimism of the paths from registers is given apart. A path from a port counts from a register that each timer picks at the mean clock arrival, and the two timers can pick different registers. On the first routed layout of ``pum_asap7`` in release 1.6, sign-off picked ``u_regs.event_count[27]`` and the flow a register of the network, which made 13.3 ps of the hold gap at the stream inputs, against 1.4 ps on the paths from registers (commit cc1348a).
+
 Spare cells and metal revisions
 -------------------------------
 
@@ -762,10 +862,14 @@ Spare cells stand in 40 groups. The box is divided into 7 by 7 squares of side `
      - 1
      - ``SDFHx1_ASAP7_75t_L``
      - ``sg13g2_sdfrbp_1``
-   * - tie-high and tie-low
-     - 1 each
-     - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
-     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+   * - tie-high
+     - 1
+     - ``TIEHIx1_ASAP7_75t_L``
+     - ``sg13g2_tiehi``
+   * - tie-low
+     - 1 (ASAP7), 3 (IHP)
+     - ``TIELOx1_ASAP7_75t_L``
+     - ``sg13g2_tielo``
    * - antenna diode
      - 2 (IHP)
      - none, the kit has no antenna rule
@@ -773,9 +877,11 @@ Spare cells stand in 40 groups. The box is divided into 7 by 7 squares of side `
    * - cells in a group
      -
      - 13
-     - 15
+     - 17
 
-Every gate input of a group is tied to the group's tie-low cell and every gate output is open. The gates are ``dont_touch``, so that no repair removes or resizes them. The spare flop takes ``D`` from the tie-low, is clocked by ``clk`` as an ungated sink of the tree, and is stitched into the nearest chain of the ``clk`` group, so that logic put on it later stays testable and the tree builder balances it with the other sinks. It is not ``dont_touch``, because the tree builder stops at such a flop. The IHP groups hold two antenna diodes, because a net of a metal-only change may not climb above ``Metal3`` and a long ``Metal2`` run to a gate input breaks the antenna ratio. Spares are the only cells that serve no function.
+Every gate input of a group is tied low and every gate output is open. The gates are ``dont_touch``, so that no repair removes or resizes them. The spare flop takes ``D`` from a tie-low and any other input, such as the IHP flop's reset, from the tie-high. It is clocked by ``clk`` as an ungated sink of the tree, and is stitched into the nearest chain of the ``clk`` group, so that logic put on it later stays testable and the tree builder balances it with the other sinks. It is not ``dont_touch``, because the tree builder stops at such a flop. The IHP groups hold two antenna diodes, because a net of a metal-only change may not climb above ``Metal3`` and a long ``Metal2`` run to a gate input breaks the antenna ratio. Spares are the only cells that serve no function.
+
+A group ties 19 inputs low: those of the eight gates, the buffer and the delay cell, and the flop's ``D``. The IHP libraries set a fanout limit of 8 (``default_max_fanout``), so each IHP group has three tie-lows, which take the inputs in turn up to that limit (``SPARE_TIE_FANOUT``). Their nets carry 8, 8 and 3 loads, named ``spare_cCOLUMN_rROW_low``, ``_low_2`` and ``_low_3``. The ASAP7 libraries set no fanout limit, and each ASAP7 group keeps one tie-low of 19 loads. The floorplan check counts the loads of every tie net of the placed layout against the limit that the flow's libraries set for its tie cell, and it fails on a net over the limit.
 
 A spare flop's ``D`` pin is driven by a constant, so it is an endpoint without a clocked arrival. The flow's check of unconstrained endpoints passes such an endpoint only where its driver is a tie cell, and lists it by name.
 
@@ -797,14 +903,14 @@ A metal-only change keeps every base layer: diffusion, poly, implants, wells, co
 * keeps every shape that a changed net has on a held layer, and runs new wiring on the low layers only,
 * holds every unchanged net, clock nets included.
 
-Sign-off compares the held layers net by net with the base layout, and times the changed layout with its own extraction of it, because new low-layer wires change the coupling of their unchanged neighbours.
+Sign-off compares the held layers net by net with the base layout, and times the changed layout with its own extraction of it, because new low-layer wires change the coupling of their unchanged neighbours. The scripted stage that made the change of release 1.4 is not part of this checkout. It is kept at release 1.5's commit fe6ca97.
 
 Compact derivative
 ------------------
 
 A second chip of the trigger processor keeps the link receiver in the north-west quarter of the block but gives the block a box of at most 8,400 um2, 14% under the 9,765 um2 box of the released ASAP7 macro. Release 1.5 adds a derivative of the ASAP7 1.0 GHz macro for it, the level ``pum_asap7_compact``. It holds the RTL of the other builds with no change, and with it the function, ports, pin order by edge, clocks, modes, latency of 14 cycles and spare groups of the 1.0 GHz build, at a ``clk`` period of 1.0 ns. Its ``REVISION`` reads build 4, 0x04010400 in release 1.5 and 0x04010600 from release 1.6 on. The derivative is a macro of its own, with its own layout and views.
 
-Its flow settings (``flow/asap7_compact/config.mk``) include those of the 1.0 GHz build and override only the side, the utilization window, the placement density, the delay-line regions, the spare channel and the layer parasitics described below. Its limits are those of ``pum_asap7`` with the die area at most 8,400 um2 (``signoff/pum_asap7_compact.limits.toml``). Its goals in ``signoff/pum_asap7_compact.toml`` are a setup slack of at least +55 ps and a power of at most 11.71 mW on the workload. The power goal is the 11.705 mW of the 1.0 GHz build in release 1.4, so that the smaller macro draws no more than the macro it comes from.
+Its flow settings (``flow/asap7_compact/config.mk``) include those of the 1.0 GHz build and override only the side, the utilization window, the placement density, the delay-line regions and the spare channel described below. It reads the layer parasitics of the other ASAP7 builds (section Layer parasitics). Its limits are those of ``pum_asap7`` with the die area at most 8,400 um2 (``signoff/pum_asap7_compact.limits.toml``). Its goals in ``signoff/pum_asap7_compact.toml`` are a setup slack of at least +55 ps and a power of at most 11.71 mW on the workload. The power goal is the 11.705 mW of the 1.0 GHz build in release 1.4, so that the smaller macro draws no more than the macro it comes from.
 
 Outline
 ~~~~~~~
@@ -893,11 +999,6 @@ Pins, grid and spares
 The pins keep the order and the layers of section Pins, spread at the pitch that the side gives. The tower inputs on the notch edges stand about 0.28 um apart, against about 0.31 um at 98.82 um. The derivative's pin positions are listed in ``doc/pins/pum_asap7_compact.csv``. The power grid keeps the pattern and pitches of the 1.0 GHz build (section Power grid). The 40 spare groups stand on the 7 by 7 grid of section Spare groups at a pitch of 13.04 um.
 
 The pinch report (``make pinch-report-BUILD``) counts the nets that cross each side of the pinch between the arms and the corner, 45.63 um wide, and the free tracks of ``M2`` to ``M7`` there. Its figures for the derivative are in the record "Compact derivative, release 1.5".
-
-Layer parasitics
-~~~~~~~~~~~~~~~~
-
-The derivative's flow estimates wires with the project's own layer parasitics, ``flow/asap7_compact/layer_rc.tcl`` (``LAYER_PARASITICS_FILE``), and not with the platform's table. ``flow/fit_layer_rc.py`` (``make layer-rc``) generates the file from release 1.4's routed ``pum_asap7`` and sign-off's SPEF of that layout, fitted net by net. It gives the resistance and capacitance per um of ``M2`` to ``M7``, the resistance of vias ``V1`` to ``V6``, and the wire values that placement uses (``set_wire_rc``). ``make layer-rc-check`` fits the file again and compares it byte for byte. The released levels keep the platform's table, because their final layouts must stay those of release 1.4 and their base layers are frozen. The record "Compact derivative, release 1.5" gives the gap between that table and sign-off's extraction that they carry.
 
 Budgets
 -------
@@ -1179,7 +1280,7 @@ The time left for logic in each stage is the period less the setup uncertainty, 
 
 Two network levels therefore fit a stage in both builds, with the wire delay of the IHP build taking most of its slack. The weight read (about 2.2 ns on IHP) and the product with rounding (about 3.5 ns) are in separate stages for that reason. Synthesis maps ASAP7 with LVT and RVT cells and takes RVT wherever a path has time (92.7% of the cells of the frozen netlist). SLVT cells are left to timing repair, within the limit of 25% of ASAP7 cells.
 
-The speed grade is synthesized at 0.9 ns and laid out with the 1.0 GHz build's flow settings, outline, pins and power grid. Synthesis at the shorter clock gave 0.6% more cell area and LVT on 12.2% of the cells, and the placed and routed grade kept every stage within the period without a change of the RTL. Its flow settings differ from the 1.0 GHz build's in the period and in the lead of the stream input registers' clock (10 ps in place of 20 ps), which keeps those registers within the 45 ps that sign-off allows them at 0.9 ns. The worst path, in the multiply, ends about 60 ps inside the period at the slow corner, and the network's worst stage about 82 ps (Almere-PUM closure record, speed grade at 0.9 ns).
+The speed grade is synthesized at 0.9 ns and laid out with the 1.0 GHz build's flow settings, outline, pins and power grid. Synthesis at the shorter clock gave 0.6% more cell area and LVT on 12.2% of the cells, and the placed and routed grade of release 1.3 kept every stage within the period without a change of the RTL. Its worst path, in the multiply, ended about 60 ps inside the period at the slow corner, and the network's worst stage about 82 ps (Almere-PUM closure record, speed grade at 0.9 ns). Up to release 1.5 the grade's flow settings differed from the 1.0 GHz build's in the period and in a smaller fixed lead of the stream input registers' clock, which kept those registers within the 45 ps that sign-off allows them at 0.9 ns. From release 1.6 on the grade has no lead of its own, and its settings differ from the 1.0 GHz build's in the period and the setup repair margin (section Clocks).
 
 Port timing
 ~~~~~~~~~~~
