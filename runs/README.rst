@@ -634,3 +634,33 @@ commit that keeps the stage: 7ed9b6b for release 1.1.1 and fe6ca97 for revision 
      - 0 in each
      - 3,974, 3,966, 620,200, 3,922
      - release_1_5.rst
+   * - trials a0 to a3 of the clock balance and port-register schedule, on release 1.5's RTL, ``pum_asap7`` and ``pum_sg13g2`` (a3 also the grade and the derivative)
+     - 76c10e3 (a3)
+     - GDS, sign-off timing of a3
+     - +0.0884, +0.026, +0.672, +0.0832 (a3)
+     - 0
+     - +0.0049, +0.0053, +0.028, +0.0039 (a3)
+     - not read
+     - not run
+     - not read
+     - revision_c_1_6.rst
+   * - revision C, attempts c1 (margins of the trials) and c2 (derived margins), four levels
+     - 7b67850 (c1), 788e62f before the passes (c2)
+     - GDS, ``signoff run`` of each level
+     - c1: +0.0947, +0.0308, +0.904, +0.0903
+     - 0
+     - c1: +0.0047, +0.0054, +0.022, +0.0045
+     - 0
+     - 0 in each
+     - c1: 3,925, 3,970, 613,977, 3,960
+     - revision_c_1_6.rst
+   * - revision C final, balance in passes, ``signoff run --record`` of the four levels
+     - 788e62f
+     - GDS, sign-off of four levels
+     - +0.0825, +0.0276, +0.877, +0.0873
+     - 0
+     - +0.0044, +0.0026, +0.017, +0.0039
+     - 0 (IHP 1 track)
+     - 0 in each
+     - 3,917, 3,957, 612,587, 3,960
+     - revision_c_1_6.rst

@@ -3,36 +3,36 @@ pum_asap7,bench_cycles_per_ring,1
 pum_asap7,bench_latency_cycles,14
 pum_asap7,bench_sustained_from_ns,2870.5
 pum_asap7,bench_sustained_to_ns,5002.5
-pum_asap7,cell_area_um2,3974.04
+pum_asap7,cell_area_um2,3917.49
 pum_asap7,core_area_um2,9553.11
 pum_asap7,die_area_um2,9765.39
-pum_asap7,excepted_endpoints,1510
+pum_asap7,excepted_endpoints,1512
 pum_asap7,exceptions,18
-pum_asap7,hold_slack_ns,0.009473
+pum_asap7,hold_slack_ns,0.004448
 pum_asap7,max_delays_ns,16
 pum_asap7,period_ns,1
-pum_asap7,power_mw,11.7054
-pum_asap7,setup_slack_ns,0.072651
-pum_asap7,synth_cells,22336
-pum_asap7,timed_endpoints,26939
-pum_asap7,wire_length_um,122142
+pum_asap7,power_mw,11.6608
+pum_asap7,setup_slack_ns,0.082529
+pum_asap7,synth_cells,22413
+pum_asap7,timed_endpoints,26946
+pum_asap7,wire_length_um,122746
 pum_asap7_1g1,bench_cycles_per_ring,1
 pum_asap7_1g1,bench_latency_cycles,14
 pum_asap7_1g1,bench_sustained_from_ns,2787.75
 pum_asap7_1g1,bench_sustained_to_ns,4720.95
-pum_asap7_1g1,cell_area_um2,3966.28
+pum_asap7_1g1,cell_area_um2,3956.66
 pum_asap7_1g1,core_area_um2,9553.11
 pum_asap7_1g1,die_area_um2,9765.39
-pum_asap7_1g1,excepted_endpoints,1510
+pum_asap7_1g1,excepted_endpoints,1512
 pum_asap7_1g1,exceptions,18
-pum_asap7_1g1,hold_slack_ns,0.00859
+pum_asap7_1g1,hold_slack_ns,0.002563
 pum_asap7_1g1,max_delays_ns,15.9
 pum_asap7_1g1,period_ns,0.9
-pum_asap7_1g1,power_mw,12.7574
-pum_asap7_1g1,setup_slack_ns,0.108994
-pum_asap7_1g1,synth_cells,22561
-pum_asap7_1g1,timed_endpoints,26939
-pum_asap7_1g1,wire_length_um,123608
+pum_asap7_1g1,power_mw,12.7184
+pum_asap7_1g1,setup_slack_ns,0.027603
+pum_asap7_1g1,synth_cells,22590
+pum_asap7_1g1,timed_endpoints,26946
+pum_asap7_1g1,wire_length_um,122458
 pum_asap7_1g1_metal_eco,bench_cycles_per_ring,1
 pum_asap7_1g1_metal_eco,bench_latency_cycles,14
 pum_asap7_1g1_metal_eco,bench_sustained_from_ns,2787.75
@@ -54,19 +54,19 @@ pum_asap7_compact,bench_cycles_per_ring,1
 pum_asap7_compact,bench_latency_cycles,14
 pum_asap7_compact,bench_sustained_from_ns,2870.5
 pum_asap7_compact,bench_sustained_to_ns,5002.5
-pum_asap7_compact,cell_area_um2,3921.66
+pum_asap7_compact,cell_area_um2,3959.52
 pum_asap7_compact,core_area_um2,8132.43
 pum_asap7_compact,die_area_um2,8328.39
-pum_asap7_compact,excepted_endpoints,1510
+pum_asap7_compact,excepted_endpoints,1512
 pum_asap7_compact,exceptions,18
-pum_asap7_compact,hold_slack_ns,0.005658
+pum_asap7_compact,hold_slack_ns,0.003889
 pum_asap7_compact,max_delays_ns,16
 pum_asap7_compact,period_ns,1
-pum_asap7_compact,power_mw,11.6551
-pum_asap7_compact,setup_slack_ns,0.083363
-pum_asap7_compact,synth_cells,22341
-pum_asap7_compact,timed_endpoints,26939
-pum_asap7_compact,wire_length_um,118034
+pum_asap7_compact,power_mw,11.5614
+pum_asap7_compact,setup_slack_ns,0.087348
+pum_asap7_compact,synth_cells,22428
+pum_asap7_compact,timed_endpoints,26946
+pum_asap7_compact,wire_length_um,118936
 pum_asap7_eco,bench_cycles_per_ring,1
 pum_asap7_eco,bench_latency_cycles,14
 pum_asap7_eco,bench_sustained_from_ns,2870.5
@@ -105,19 +105,19 @@ pum_sg13g2,bench_cycles_per_ring,1
 pum_sg13g2,bench_latency_cycles,14
 pum_sg13g2,bench_sustained_from_ns,13569.1
 pum_sg13g2,bench_sustained_to_ns,26177.3
-pum_sg13g2,cell_area_um2,620200
+pum_sg13g2,cell_area_um2,612587
 pum_sg13g2,core_area_um2,1.44476e+06
 pum_sg13g2,die_area_um2,1.46313e+06
-pum_sg13g2,excepted_endpoints,1508
+pum_sg13g2,excepted_endpoints,1512
 pum_sg13g2,exceptions,18
-pum_sg13g2,hold_slack_ns,0.053717
+pum_sg13g2,hold_slack_ns,0.017237
 pum_sg13g2,max_delays_ns,66
 pum_sg13g2,period_ns,6
-pum_sg13g2,power_mw,64.2188
-pum_sg13g2,setup_slack_ns,1.19682
-pum_sg13g2,synth_cells,23177
-pum_sg13g2,timed_endpoints,26938
-pum_sg13g2,wire_length_um,1.60147e+06
+pum_sg13g2,power_mw,63.7214
+pum_sg13g2,setup_slack_ns,0.877133
+pum_sg13g2,synth_cells,23337
+pum_sg13g2,timed_endpoints,26946
+pum_sg13g2,wire_length_um,1.61182e+06
 pum_sg13g2_eco,bench_cycles_per_ring,1
 pum_sg13g2_eco,bench_latency_cycles,14
 pum_sg13g2_eco,bench_sustained_from_ns,13569.1
