@@ -91,6 +91,30 @@ The lock of release 1.6 no longer holds the limits of the revision B levels, the
 ``tests/cases/framing_counts.hex``, and its open-item list has the one row ``*``. The checkout
 of release 1.5 has not been run against it.
 
+The targets table of release 1.5's README, from release 1.4's recorded sign-off runs for the
+six released levels (``runs/release_1_4.rst``) and the derivative's recorded run
+(``runs/compact_1_5.rst``):
+
+=================================  ======================  ======================  =========================  =================
+target                             pum_asap7               pum_asap7_1g1           pum_sg13g2                 pum_asap7_compact
+=================================  ======================  ======================  =========================  =================
+sign-off verdict, release bars     SIGNOFF PASS            SIGNOFF PASS            SIGNOFF PASS               SIGNOFF PASS
+revision B level, verdict          SIGNOFF PASS            SIGNOFF PASS            SIGNOFF PASS               none
+``REVISION``, revision A, B        0x01010400, 0x01010401  0x02010400, 0x02010401  0x03010400, 0x03010401     0x04010400
+``clk`` period                     1.0 ns                  0.9 ns                  6.0 ns                     1.0 ns
+setup slack, A, B (goal)           +72.7, +72.6 ps (+55)   +109.0, +109.0 ps       +1.197, +1.197 ns (+0.51)  +83.4 ps (+55)
+hold slack, all corners and modes  +9.5 ps                 +8.6 ps                 +53.7 ps                   +5.7 ps
+power on the workload (goal)       11.71 mW (12.44)        12.76 mW (13.82)        64.22 mW (73.54)           11.66 mW (11.71)
+latency, cycles per ring           14, 1                   14, 1                   14, 1                      14, 1
+cells, synthesized and placed      22,336, 25,350          22,561, 25,416          23,177, 29,939             22,341, 24,769
+die area, the box                  9,765 um2               9,765 um2               1,463,132 um2              8,328 um2
+starting utilization of the rows   53.0%                   53.2%                   52.6%                      62.3%
+static IR drop, worst rail         1.27%                   1.37%                   0.12%                      1.31%
+DRC, LVS, antenna                  clean                   clean                   clean                      clean
+mutants caught (bars 26, 14)       29 of 30, 19 of 20      29 of 30, 19 of 20      29 of 30, 19 of 20         29 of 30, 19 of 20
+coverage, lines and branches       100%, 99.2%             100%, 99.2%             100%, 99.2%                100%, 99.2%
+=================================  ======================  ======================  =========================  =================
+
 Release 1.4
 -----------
 

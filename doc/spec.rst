@@ -533,26 +533,26 @@ The repair acts only on paths under its margins. The setup margin is the build's
 
 ``CLOCK_LEAD_MAX`` is set against sign-off's bound on the port registers, 5% of the period from the mean arrival at every corner. On ASAP7 it is set for the speed grade's period, the shortest of the three builds. The schedule measures the offset at the fast corner alone. On IHP the bound is the whole 5% of the 6.0 ns period, so at the slow corner only sign-off's clock check holds the offset within it. The clock report (``make clock-report-BUILD``) gives at each corner the skew of the ``clk`` registers outside the stream input registers' gates, the lead of the stream input registers, the offset of each output register group and the largest offset of any other gate's registers from the free registers. The log of the clock tree stage gives each gate's setting and the widest step between the offsets that the settings of a port register's gate reach.
 
-Trials of these steps on the RTL of release 1.5, with the flow of commit 76c10e3, left fewer hold buffers on every build than its last release. The flow settings of that commit did not yet read the IHP build's fitted layer parasitics, which commit a7c0d38 added.
+The final layouts of release 1.6 hold fewer hold buffers than each build's last release (Almere-PUM release record, revision C, ``runs/revision_c_1_6.rst``):
 
 .. list-table::
    :header-rows: 1
 
    * - build
      - hold buffers in the last release
-     - hold buffers in the trial
+     - hold buffers in release 1.6
    * - ``pum_asap7``
      - 410 (release 1.4)
-     - 122
+     - 43
    * - ``pum_asap7_1g1``
      - 294 (release 1.4)
-     - 65
+     - 37
    * - ``pum_sg13g2``
      - 128 (release 1.4)
-     - 4
+     - 6
    * - ``pum_asap7_compact``
      - 254 (release 1.5)
-     - 77
+     - 27
 
 Resets
 ------
