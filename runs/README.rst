@@ -645,7 +645,7 @@ commit that keeps the stage: 7ed9b6b for release 1.1.1 and fe6ca97 for revision 
      - not read
      - revision_c_1_6.rst
    * - revision C, attempts c1 (margins of the trials) and c2 (derived margins), four levels
-     - 7b67850 (c1), 788e62f before the passes (c2)
+     - a7c0d38 (c1); c2 with 788e62f's margins, IHP at 0.64 ns, without the passes of 5234c4f
      - GDS, ``signoff run`` of each level
      - c1: +0.0947, +0.0308, +0.904, +0.0903
      - 0

@@ -100,7 +100,7 @@ ns, was larger than c1's.
      - see the final figures
      - see the final figures
 
-The runs of c1 and c2 are ``signoff run ... --out build/so16/BUILD_c1`` and ``_c2``. The
+Attempt c1 is the flow of commit a7c0d38, and c2 that flow with the margins of commit 788e62f (IHP at 0.64 ns) and without the passes of commit 5234c4f. Their runs are ``signoff run ... --out build/so16/BUILD_c1`` and ``_c2``. The
 c1 runs failed only the record check, whose rows were release 1.5's. The grade's c2 run and an
 IHP run of a margin of 0.67 ns without passes were stopped when the passes were taken.
 
