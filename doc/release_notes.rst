@@ -1,7 +1,7 @@
 Almere-PUM release notes
 ========================
 
-Releases 1.0 to 1.5 of Almere-PUM, with their commits, sign-off runs and figures. The checkout
+Releases 1.0 to 1.6 of Almere-PUM, with their commits, sign-off runs and figures. The checkout
 of each release commit rebuilds that release with the commands of the table below. Since the
 bench, its vectors and the own-check benches of release 1.2 carry the phi-column mask, the
 checkouts of releases 1.0 and 1.1.1 no longer pass the sign-off command's lock check against
@@ -12,8 +12,11 @@ stands in its record. The lock of release 1.4 holds the limits of the three revi
 which the checkout of release 1.3 lacks, so that checkout no longer passes the lock check
 either, and its sign-off stands in its record too. The lock of release 1.5 adds the limits of
 ``pum_asap7_compact``. The checkout of release 1.4 has not been run against it, and the
-sign-off of release 1.4 stands in its record and in the section below. Release 1.5, the
-current release, adds the compact derivative of the ASAP7 1.0 GHz macro (section Release 1.5).
+sign-off of release 1.4 stands in its record and in the section below. The lock of release 1.6
+no longer holds the revision B levels' limits, the main bench or ``framing_counts.hex``, and
+its open-item list has the one row ``*``; the checkout of release 1.5 has not been run against
+it. Release 1.6, the current release, lays out the four builds again as revision C (section
+Release 1.6).
 
 .. list-table::
    :header-rows: 1
@@ -40,6 +43,37 @@ current release, adds the compact derivative of the ASAP7 1.0 GHz macro (section
    * - 1.5
      - fe6ca97
      - ``make signoff``, then ``make handoff-manifest HANDOFF_MANIFEST=build/views/handoff_manifest_1_5.txt``
+   * - 1.6
+     - 0a9e354
+     - ``make signoff``, then ``make handoff-manifest HANDOFF_MANIFEST=build/views/handoff_manifest_1_6.txt``
+
+Release 1.6
+-----------
+
+Release 1.6 is revision C, the next base layers of every build. ``EVENT_COUNT`` counts complete
+events on every build, edge for edge as revision B of release 1.4 counted them in metal alone,
+by RTL of its own whose two flops take the core reset, and ``REVISION`` reads 0x01010600,
+0x02010600, 0x03010600 and 0x04010600 (Almere-PUM specification, section Framing; Almere-PUM
+interface). The main bench takes revision B's events run with six reset cases around the
+last-ring beat and the counter's add, and its workload runs do not change. Revision B's levels,
+patches and stage left the working tree; release 1.5 keeps them.
+
+All four builds were laid out again. The flow's timer estimates wires with layer parasitics
+fitted to sign-off's extraction on every build, the IHP build with a fit of its own, and each
+repair margin is the setup goal, the worst optimism of that estimate and a guard, derived on the
+first layout of revision C and confirmed on the final one: 66 and 4 ps on ``pum_asap7``, 13 ps
+setup on the grade, 65 and 3 ps on the derivative, and 0.67 and 0.045 ns on IHP in place of
+release 1.4's 0.9 ns. The clock tree balances every gated subtree to the free registers' mean,
+in passes, and sets the gates of the stream input and tower output registers by trial from the
+hold of the classes that each trades; the repair before detailed routing no longer pads
+endpoints that meet hold. Hold buffers fell from 410, 294, 128 and 254 to 43, 37, 6 and 27.
+Each IHP spare group has three tie-lows within the libraries' fanout limit of 8. The record
+"Revision C, release 1.6" (``runs/revision_c_1_6.rst``) gives the attempts, the correlation
+tables and every figure against the last release.
+
+Release 1.6 is commit 0a9e354. From an empty build folder on a clean checkout of that commit,
+``make signoff SIGNOFF_ARGS=--release`` rebuilt and signed off the four levels and ran the own
+checks (``runs/release_1_6.rst``). Later commits change documents and records.
 
 Release 1.5
 -----------

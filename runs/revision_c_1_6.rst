@@ -533,7 +533,7 @@ grade and IHP.
      - 55, 5 / 65, 3 ps
    * - final DEF, sha256
      - 85ee81b82cb4 / 125efd88a2d1
-     - c56366636e22 / b963eff5f842
+     - 58a11d59fd4a / b963eff5f842
      - 686f87fe8e47 / bab39130b518
      - b2035c9aa438 / 1b18f392772d
 
