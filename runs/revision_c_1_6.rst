@@ -555,6 +555,26 @@ not read on revision C.
 DRC windows
 -----------
 
-Sign-off's ASAP7 deck reads a draw of the die's windows in each run. The draws of the final
-layouts' recorded runs are in their reports; further draws by seed (``signoff run ... --only
-drc --seed N``) were not run on revision C's layouts in this record.
+Sign-off's ASAP7 deck reads a draw of 36 of the die's 100 windows in each run. Beside the
+recorded run of each final ASAP7 layout, ``signoff run signoff/LEVEL.toml --only drc --seed N
+--out build/drc16/LEVEL_seedN -j 2`` ran with seeds 2 to 9 on each, and every draw passed with
+no violation. ``make drc-windows DRC_FOLDERS=...`` over the nine draws of each layout counts the
+windows read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - windows read, of the L's 75
+     - windows of the L not read (row, column)
+   * - ``pum_asap7``
+     - 73
+     - 00, 23
+   * - ``pum_asap7_1g1``
+     - 74
+     - 00
+   * - ``pum_asap7_compact``
+     - 74
+     - 00
+
+Every window of the L is not yet read on any of the three layouts; further seeds were not run.
