@@ -193,3 +193,202 @@ $(addprefix scan-sim-fault-,$(BUILDS)): scan-sim-fault-%:
 
 # The TopMetal2 check of scripts/checks.mk reads the GDS with KLayout's Python module:
 # laypnr writes GDS (write_gds) but has no command that reads one.
+
+# manufacturing test patterns: per-cell parities, serial simulation of both sets, and the
+# injection of drawn detected faults
+# The netlist is the final one unless NETLIST names another, and the pattern generator's files
+# are in build/test/pum_BUILD unless PATTERNS names another folder.
+PATTERN_SETS ?= full embedded
+DETECT_DRAW ?= 3000
+DETECT_SEED ?= 1
+
+pattern_netlist = $(or $(NETLIST),$(call scan_results,$(1))/6_final.v)
+pattern_folder = $(or $(PATTERNS),build/test/pum_$(1))
+pattern_models = $(SCAN_MODELS_$(KIT_$(1))) $(if $(filter asap7,$(KIT_$(1))),$(2)/vt_wrappers.v)
+stopwatch = $$(date +%s)
+seconds_since = $$(( $$(date +%s) - $(1) ))
+
+# models, wrappers and the trace of the netlist's chains with each cell's parities
+# $(1) build, $(2) netlist, $(3) folder
+define pattern_setup
+mkdir -p $(3); \
+rm -f $(3)/cells.txt; \
+for model in $(SCAN_MODELS_$(KIT_$(1))); do \
+  test -f $$model || { echo "pattern setup FAIL: no cell models at $$model"; exit 1; }; \
+done; \
+python3 scripts/scan_chains.py --kit $(KIT_$(1)) --config flow/$(1)/config.mk --netlist $(2) --clocks "$(SCAN_CLOCKS)" \
+  --stitch-log none --plusargs $(3)/chains.f --cells $(3)/cells.txt > $(3)/trace.log \
+  || { cat $(3)/trace.log; exit 1; }; \
+$(if $(filter asap7,$(KIT_$(1))),python3 scripts/cell_wrappers.py --models $(SCAN_MODELS_asap7) \
+  --suffix _ASAP7_75t_R --as _ASAP7_75t_L _ASAP7_75t_SL --out $(3)/vt_wrappers.v > /dev/null || exit 1,true)
+endef
+
+# serial simulation of one set: $(1) build, $(2) netlist, $(3) folder, $(4) pattern folder,
+# $(5) set, $(6) cell file of the chains that the vectors take, $(7) STIL file, $(8) masked-bit file,
+# $(9) folder of the setup
+define pattern_sim_set
+mkdir -p $(3)/$(5); \
+rm -f $(3)/$(5)/sim.log; \
+start=$(stopwatch); \
+python3 scripts/stil_vectors.py --stil $(7) --set $(5) --cells $(6) --masked $(8) \
+  --period-ns $(SCAN_SHIFT_NS_$(KIT_$(1))) --vectors $(3)/$(5)/vectors.txt --cell-names $(3)/$(5)/cells.txt \
+  > $(3)/$(5)/vectors.log; \
+cat $(3)/$(5)/vectors.log; \
+grep -q '^stil vectors PASS' $(3)/$(5)/vectors.log || { echo "pattern sim FAIL: $(5) set unreadable"; exit 1; }; \
+$(CHECKS_POPPY) -nospecify $(call pattern_models,$(1),$(9)) $(2) tb/pum_pattern_tb.sv --top pum_pattern_tb \
+  --seed 1 +shift_ns=$(SCAN_SHIFT_NS_$(KIT_$(1))) +vectors=$(3)/$(5)/vectors.txt +cells=$(3)/$(5)/cells.txt \
+  $(if $(filter embedded,$(5)),+embedded) > $(3)/$(5)/sim.log 2>&1; \
+status=$$?; \
+grep -h -E '^mismatch|^pattern sim' $(3)/$(5)/sim.log; \
+echo "$(5) set: $(call seconds_since,$$start) s to read and simulate"; \
+$(call checks_verdict,$(3)/$(5)/sim.log,pattern sim) || exit 1; \
+test $$status -eq 0 && grep -q '^pattern sim PASS' $(3)/$(5)/sim.log
+endef
+
+define pattern_sim
+$(call pattern_setup,$(1),$(2),$(3)); \
+failed=0; \
+for set in $(PATTERN_SETS); do \
+  ( $(call pattern_sim_set,$(1),$(2),$(3),$(4),$$set,$(3)/cells.txt,$(4)/$$set.stil,$(4)/$${set}_masked.txt,$(3)) ) \
+    || failed=1; \
+done; \
+test $$failed -eq 0 || { echo "pattern sim FAIL: $(PATTERN_SETS) on $(2)"; exit 1; }; \
+echo "pattern sim PASS: $(PATTERN_SETS) on $(2)"
+endef
+
+.PHONY: $(addprefix pattern-sim-,$(BUILDS)) $(addprefix pattern-sim-fault-,$(BUILDS)) \
+  $(addprefix parity-compare-,$(BUILDS)) $(addprefix parity-compare-fault-,$(BUILDS)) \
+  $(addprefix detect-check-,$(BUILDS)) $(addprefix detect-check-fault-,$(BUILDS))
+
+$(addprefix pattern-sim-,$(BUILDS)): pattern-sim-%:
+	@$(call pattern_sim,$*,$(call pattern_netlist,$*),$(CHECKS_DIR)/patterns_$*,$(call pattern_folder,$*))
+
+# the scan check's per-cell parities against the pattern generator's chain file, and against a
+# copy of that file with one cell's unload parity flipped, which must fail
+$(addprefix parity-compare-,$(BUILDS)): parity-compare-%:
+	@$(call pattern_setup,$*,$(call pattern_netlist,$*),$(CHECKS_DIR)/parities_$*)
+	@python3 scripts/parity_compare.py --scan $(CHECKS_DIR)/parities_$*/cells.txt \
+	  --generator $(call pattern_folder,$*)/chains.txt
+
+$(addprefix parity-compare-fault-,$(BUILDS)): parity-compare-fault-%:
+	@$(call pattern_setup,$*,$(call pattern_netlist,$*),$(CHECKS_DIR)/parities_$*)
+	@awk 'NR == 100 { $$5 = 1 - $$5 } { print }' $(call pattern_folder,$*)/chains.txt \
+	  > $(CHECKS_DIR)/parities_$*/chains_flipped.txt
+	@if python3 scripts/parity_compare.py --scan $(CHECKS_DIR)/parities_$*/cells.txt \
+	    --generator $(CHECKS_DIR)/parities_$*/chains_flipped.txt; then \
+	  echo "parity-compare-fault-$* FAIL: the comparison passed with an unload parity flipped"; exit 1; fi
+	@echo "parity-compare-fault-$* PASS: the comparison failed with the unload parity of line 100 flipped"
+
+# bad inputs of the pattern simulation, each of which must fail: the netlist with two
+# neighbouring cells exchanged on an even-length and on an odd-length chain (checked whole,
+# and simulated with the vectors of the unchanged chains so that the simulation itself is
+# seen to fail), the full set with one expected unload bit flipped, and a set whose
+# masked-bit list has lost one line (where neither set masks a bit, the full set with one
+# unload bit masked and its list unchanged)
+PATTERN_SWAP_CHAINS ?= 0 1
+
+$(addprefix pattern-sim-fault-,$(BUILDS)): pattern-sim-fault-%:
+	@$(call pattern_setup,$*,$(call pattern_netlist,$*),$(CHECKS_DIR)/patterns_fault_$*)
+	@folder=$(CHECKS_DIR)/patterns_fault_$*; \
+	patterns=$(call pattern_folder,$*); \
+	for chain in $(PATTERN_SWAP_CHAINS); do \
+	  length=$$(awk -v chain=$$chain '$$1 == chain' $$folder/cells.txt | wc -l); \
+	  python3 tests/cases/faults/pattern_netlist.py --kit $(KIT_$*) --netlist $(call pattern_netlist,$*) \
+	    --cells $$folder/cells.txt --chain $$chain --out $$folder/swap_chain$$chain.v || exit 1; \
+	  if ( $(call pattern_sim,$*,$$folder/swap_chain$$chain.v,$$folder/swap_chain$$chain,$$patterns) ) \
+	      > $$folder/swap_chain$$chain.log 2>&1; then \
+	    echo "pattern-sim-fault-$* FAIL: the check passed with two cells exchanged on chain $$chain"; exit 1; fi; \
+	  grep -m 2 -E '^chain[0-9]+ position|FAIL' $$folder/swap_chain$$chain.log; \
+	  if ( $(call pattern_sim_set,$*,$$folder/swap_chain$$chain.v,$$folder/swap_chain$$chain,$$patterns,full,$$folder/cells.txt,$$patterns/full.stil,$$patterns/full_masked.txt,$$folder/swap_chain$$chain) ) \
+	      > $$folder/swap_chain$$chain.sim.log 2>&1; then \
+	    echo "pattern-sim-fault-$* FAIL: the simulation passed with two cells exchanged on chain $$chain"; exit 1; fi; \
+	  grep -q '^mismatch' $$folder/swap_chain$$chain.sim.log || { tail -5 $$folder/swap_chain$$chain.sim.log; \
+	    echo "pattern-sim-fault-$* FAIL: the simulation of chain $$chain's exchange failed without a mismatch"; exit 1; }; \
+	  grep -m 2 -E '^mismatch|^pattern sim' $$folder/swap_chain$$chain.sim.log; \
+	  echo "pattern-sim-fault-$*: two cells exchanged on chain $$chain ($$length cells) fail the check and the simulation"; \
+	done; \
+	python3 tests/cases/faults/pattern_files.py --fault flip-unload --input $$patterns/full.stil \
+	  --out $$folder/flipped.stil || exit 1; \
+	if ( $(call pattern_sim_set,$*,$(call pattern_netlist,$*),$$folder/flipped,$$patterns,full,$$folder/cells.txt,$$folder/flipped.stil,$$patterns/full_masked.txt,$$folder) ) \
+	    > $$folder/flipped.log 2>&1; then \
+	  echo "pattern-sim-fault-$* FAIL: the simulation passed with an expected bit flipped"; exit 1; fi; \
+	grep -q '^mismatch' $$folder/flipped.log || { tail -5 $$folder/flipped.log; \
+	  echo "pattern-sim-fault-$* FAIL: the flipped bit failed without a mismatch"; exit 1; }; \
+	grep -m 2 -E '^mismatch|^pattern sim' $$folder/flipped.log; \
+	echo "pattern-sim-fault-$*: the flipped expected bit fails the simulation"; \
+	set=$$(for set in full embedded; do grep -q -v '^#' $$patterns/$${set}_masked.txt 2> /dev/null && { echo $$set; break; }; done); \
+	if test -n "$$set"; then \
+	  python3 tests/cases/faults/pattern_files.py --fault drop-masked --input $$patterns/$${set}_masked.txt \
+	    --out $$folder/masked_short.txt || exit 1; \
+	  stil=$$patterns/$$set.stil; \
+	  masked=$$folder/masked_short.txt; \
+	else \
+	  set=full; \
+	  python3 tests/cases/faults/pattern_files.py --fault mask-unload --input $$patterns/full.stil \
+	    --out $$folder/masked.stil || exit 1; \
+	  stil=$$folder/masked.stil; \
+	  masked=$$patterns/full_masked.txt; \
+	fi; \
+	if ( $(call pattern_sim_set,$*,$(call pattern_netlist,$*),$$folder/masked,$$patterns,$$set,$$folder/cells.txt,$$stil,$$masked,$$folder) ) \
+	    > $$folder/masked.log 2>&1; then \
+	  echo "pattern-sim-fault-$* FAIL: the check passed with a masked bit of no cause"; exit 1; fi; \
+	grep -m 2 -E 'without a cause|have no line' $$folder/masked.log \
+	  || { tail -5 $$folder/masked.log; echo "pattern-sim-fault-$* FAIL: the short list failed for another reason"; exit 1; }; \
+	echo "pattern-sim-fault-$* PASS: every bad input fails the pattern check"
+
+# detection check: a fixed draw of the detected faults of each set, each injected into the
+# netlist and run through the capture of the pattern that the generator names
+# $(1) build, $(2) netlist, $(3) folder, $(4) pattern folder, $(5) set, $(6) faults file,
+# $(7) further arguments of the injection script, $(8) further arguments of the bench
+define detect_run
+mkdir -p $(3); \
+rm -f $(3)/sim.log; \
+start=$(stopwatch); \
+python3 scripts/fault_inject.py --netlist $(2) --models $(SCAN_MODELS_$(KIT_$(1))) --stil $(4)/$(5).stil \
+  --faults $(6) --set $(5) --period-ns $(SCAN_SHIFT_NS_$(KIT_$(1))) --draw $(DETECT_DRAW) --seed $(DETECT_SEED) \
+  $(7) --out $(3) || exit 1; \
+$(CHECKS_POPPY) -nospecify $(call pattern_models,$(1),$(3)/..) $(3)/injected.v +incdir+$(3) tb/pum_inject_tb.sv \
+  --top pum_inject_tb --seed 1 +shift_ns=$(SCAN_SHIFT_NS_$(KIT_$(1))) +data=$(3)/inject.dat \
+  $(if $(filter embedded,$(5)),+embedded) $(8) > $(3)/sim.log 2>&1; \
+status=$$?; \
+grep -h -E '^fault [0-9]+ .*: no observed|^pattern [0-9]+: |^fault-free|^detection' $(3)/sim.log | head -24; \
+echo "$(5) set: $(call seconds_since,$$start) s to draw, inject and simulate"; \
+test $$status -eq 0
+endef
+
+$(addprefix detect-check-,$(BUILDS)): detect-check-%:
+	@$(call pattern_setup,$*,$(call pattern_netlist,$*),$(CHECKS_DIR)/detect_$*)
+	@failed=0; \
+	for set in $(PATTERN_SETS); do \
+	  ( $(call detect_run,$*,$(call pattern_netlist,$*),$(CHECKS_DIR)/detect_$*/$$set,$(call pattern_folder,$*),$$set,$(call pattern_folder,$*)/$${set}_faults.txt) ) || failed=1; \
+	  grep -q '^detection check PASS' $(CHECKS_DIR)/detect_$*/$$set/sim.log || failed=1; \
+	done; \
+	test $$failed -eq 0 || { echo "detect-check-$* FAIL"; exit 1; }; \
+	echo "detect-check-$* PASS: $(PATTERN_SETS)"
+
+# the first drawn fault of the full set is run under other patterns of the set; the first that
+# changes no observed bit replaces its named pattern in a copy of the faults file, on which the
+# check must fail by that fault
+$(addprefix detect-check-fault-,$(BUILDS)): detect-check-fault-%:
+	@$(call pattern_setup,$*,$(call pattern_netlist,$*),$(CHECKS_DIR)/detect_fault_$*)
+	@folder=$(CHECKS_DIR)/detect_fault_$*; \
+	patterns=$(call pattern_folder,$*); \
+	( $(call detect_run,$*,$(call pattern_netlist,$*),$$folder/search,$$patterns,full,$$patterns/full_faults.txt,--search 0,+search) ) \
+	  > $$folder/search.log 2>&1 || { tail -5 $$folder/search.log; echo "detect-check-fault-$* FAIL: the search did not run"; exit 1; }; \
+	miss=$$(grep -m 1 -E '^fault 0 .* under pattern [0-9]+: 0 bits differ' $$folder/search/sim.log); \
+	test -n "$$miss" || { echo "detect-check-fault-$* FAIL: every pattern tried detects drawn fault 0"; exit 1; }; \
+	echo "$$miss"; \
+	site=$$(echo "$$miss" | awk '{ print $$3 }'); \
+	value=$$(echo "$$miss" | awk '{ print $$4 }'); \
+	pattern=$$(echo "$$miss" | sed -E 's/.* under pattern ([0-9]+):.*/\1/'); \
+	awk -v site="$$site" -v value="$$value" -v pattern="$$pattern" \
+	  '$$1 == site && $$2 == value && $$3 == "detected" { $$4 = pattern; changed++ } { print } \
+	   END { if (changed != 1) exit 1 }' $$patterns/full_faults.txt > $$folder/full_faults_moved.txt \
+	  || { echo "detect-check-fault-$* FAIL: $$site $$value is not one detected line of the faults file"; exit 1; }; \
+	if ( $(call detect_run,$*,$(call pattern_netlist,$*),$$folder/moved,$$patterns,full,$$folder/full_faults_moved.txt) ) \
+	    > $$folder/moved.log 2>&1; then \
+	  echo "detect-check-fault-$* FAIL: the check passed with $$site $$value named by pattern $$pattern"; exit 1; fi; \
+	grep -E "^fault 0 .*: no observed bit differs under pattern $$pattern$$" $$folder/moved/sim.log \
+	  || { tail -5 $$folder/moved.log; echo "detect-check-fault-$* FAIL: the check failed for another reason"; exit 1; }; \
+	grep -E '^detection check' $$folder/moved/sim.log; \
+	echo "detect-check-fault-$* PASS: the check failed on $$site $$value named by pattern $$pattern, which misses it"
