@@ -23,6 +23,13 @@ KITS = {
 # flop outputs and whether they invert
 FLOP_OUTPUTS = {"Q": 0, "QN": 1, "Q_N": 1}
 
+# whether a scan flop's state (the first variable of its Liberty ff group) is the inverse of
+# the bit at its scan input
+CAPTURE_INVERTS = {
+    r"^SDFHx\d+_ASAP7_75t_(L|R|SL)$": 1,
+    r"^sg13g2_sdfrbpq?_\d+$": 0,
+}
+
 TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][\w$]*)|(\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+)|(\S)")
 
 
@@ -244,6 +251,13 @@ class Netlist:
         return stops
 
 
+def capture_inversion(master):
+    for pattern, inverts in CAPTURE_INVERTS.items():
+        if re.match(pattern, master):
+            return inverts
+    raise Failure(f"the scan flop master {master} has no known capture polarity")
+
+
 def trace(netlist, clocks):
     problems = []
     chains = []
@@ -253,6 +267,7 @@ def trace(netlist, clocks):
         if port not in netlist.ports["input"]:
             raise Failure(f"the netlist has no port {port}")
         flops = []
+        parities = []
         inversions = 0
         stops = netlist.next_stops(port)
         ended = None
@@ -277,6 +292,7 @@ def trace(netlist, clocks):
                 break
             on_chain[name] = chain
             flops.append(name)
+            parities.append(inversions % 2)
             stops = netlist.flop_output(name)
 
         if ended is not None and ended != f"scan_out[{chain}]":
@@ -294,7 +310,8 @@ def trace(netlist, clocks):
             if source != "scan_en" or enable_inversions % 2:
                 problems.append(f"chain {chain}: the scan enable of {flop} does not come from scan_en")
         chains.append({"chain": chain, "clock": clock, "length": len(flops), "invert": inversions % 2,
-                       "first": flops[0] if flops else "", "last": flops[-1] if flops else ""})
+                       "first": flops[0] if flops else "", "last": flops[-1] if flops else "",
+                       "cells": list(zip(flops, parities))})
 
     # every scan flop on exactly one chain
     if not netlist.scan_flops:
@@ -329,6 +346,7 @@ def main():
     parser.add_argument("--clocks", required=True, help="the clock port of each chain, chain 0 first")
     parser.add_argument("--stitch-log", help="log of the stitching step, or 'none'")
     parser.add_argument("--plusargs", required=True, help="file to write the chain lengths and inversions to")
+    parser.add_argument("--cells", help="file to write each scan cell's position and load and unload parities to")
     arguments = parser.parse_args()
 
     try:
@@ -364,6 +382,16 @@ def main():
         lines = [f"+chain{chain['chain']}_length={chain['length']} +chain{chain['chain']}_invert={chain['invert']}"
                  for chain in chains]
         pathlib.Path(arguments.plusargs).write_text("\n".join(lines) + "\n")
+
+        # A state s in a cell of load parity p came from s ^ p at scan_in and leaves at
+        # scan_out as s ^ p ^ invert, since every link and capture on the chain is linear.
+        if arguments.cells:
+            cells = []
+            for chain in chains:
+                for position, (name, scan_input) in enumerate(chain["cells"]):
+                    load = scan_input ^ capture_inversion(netlist.masters[name])
+                    cells.append(f"{chain['chain']} {position} {name} {load} {load ^ chain['invert']}")
+            pathlib.Path(arguments.cells).write_text("\n".join(cells) + "\n")
     except (Failure, OSError, ValueError, IndexError) as error:
         print(f"scan chains FAIL: {error}")
         return 1
