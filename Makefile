@@ -18,6 +18,8 @@ include tools/checks.mk
 include scripts/checks.mk
 include flow/views.mk
 include flow/layer_rc.mk
+include dft/patterns.mk
+include scripts/test_checks.mk
 
 FLOW_PLATFORM_asap7 := asap7
 FLOW_PLATFORM_sg13g2 := ihp-sg13g2
@@ -305,14 +307,63 @@ signoff: $(addprefix final-,$(BUILDS))
 	$(MAKE) --no-print-directory signoff-own || failed=1; \
 	exit $$failed
 
+# Manufacturing test of a build: the two pattern sets of its final netlist, then the checks
+# that read them. Every build runs side by side, each logging to build/test/BUILD.log.
+.PHONY: $(addprefix test-patterns-,$(BUILDS)) test-patterns
+$(addprefix test-patterns-,$(BUILDS)): test-patterns-%:
+	@failed=0; \
+	$(MAKE) --no-print-directory patterns-$* || exit 1; \
+	$(MAKE) --no-print-directory pattern-sim-$* || failed=1; \
+	$(MAKE) --no-print-directory parity-compare-$* || failed=1; \
+	$(MAKE) --no-print-directory detect-check-$* || failed=1; \
+	$(MAKE) --no-print-directory fault-universe-$* || failed=1; \
+	$(MAKE) --no-print-directory redundancy-proof-$* || failed=1; \
+	exit $$failed
+
+test-patterns:
+	@mkdir -p build/test
+	@failed=0; \
+	jobs=; \
+	for build in $(BUILDS); do \
+	  $(MAKE) --no-print-directory test-patterns-$$build > build/test/$$build.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || failed=1; done; \
+	for build in $(BUILDS); do \
+	  echo "== $$build"; grep -E 'PASS|FAIL|^  test coverage|^set ' build/test/$$build.log \
+	    || echo "$$build: no verdict"; \
+	done; \
+	exit $$failed
+
+# The checks of a landing on the manufacturing test: the generator's selftest, a short run of
+# random patterns on the 1.0 GHz build's placed netlist with the serial simulation of its
+# patterns, the parities and the fault universe, and the bad input of every pattern check.
+CI_PATTERNS_BUILD := asap7
+CI_PATTERN_CHECKS := pattern-sim parity-compare fault-universe pattern-sim-fault parity-compare-fault \
+  detect-check-fault fault-universe-fault redundancy-proof-fault
+ci_patterns_args = NETLIST=$(call flow_results,$(CI_PATTERNS_BUILD))/3_place.v \
+  PATTERNS=$(PATTERNS_DIR)/short/pum_$(CI_PATTERNS_BUILD) PATTERN_SETS=full DFT_SETS=full
+.PHONY: ci-patterns
+ci-patterns:
+	$(MAKE) --no-print-directory patterns-selftest
+	$(MAKE) --no-print-directory patterns-short-$(CI_PATTERNS_BUILD)
+	@failed=0; \
+	$(foreach check,$(CI_PATTERN_CHECKS),$(MAKE) --no-print-directory $(check)-$(CI_PATTERNS_BUILD) \
+	  $(ci_patterns_args) || failed=1; ) \
+	exit $$failed
+
 # The own checks take the RTL, for the resets and the clock gates, and the layouts: the
 # floorplan check and the network's figures of the placed layouts, the clock arrival and
 # slew at each corner, the scan shift through the final netlists, the Vt mix of the final
 # ASAP7 layouts, TopMetal2 of the IHP GDS, equal latency from the reports, the compact
 # build's layer parasitics fitted again to the 1.0 GHz build's sign-off, the hand-off views
-# with the notch check, and the views' port arcs against sign-off's.
+# with the notch check, the views' port arcs against sign-off's, and the manufacturing test
+# patterns of every final netlist with their checks.
 signoff-own: $(SIGNOFF_OWN)
 	@failed=0; \
+	mkdir -p build/test; \
+	$(MAKE) --no-print-directory test-patterns > build/test/test_patterns.log 2>&1 & \
+	patterns=$$!; \
 	$(MAKE) --no-print-directory xcheck || failed=1; \
 	$(MAKE) --no-print-directory gating-check || failed=1; \
 	$(foreach build,$(BUILDS),$(MAKE) --no-print-directory place-report-$(build) || failed=1; ) \
@@ -327,4 +378,6 @@ signoff-own: $(SIGNOFF_OWN)
 	$(MAKE) --no-print-directory $(addprefix views-,$(BUILDS)) || failed=1; \
 	$(foreach build,$(BUILDS),$(MAKE) --no-print-directory views-compare-$(build) \
 	  VIEWS_SIGNOFF=build/signoff/pum_$(build) || failed=1; ) \
+	wait $$patterns || failed=1; \
+	cat build/test/test_patterns.log; \
 	exit $$failed

@@ -209,12 +209,14 @@ views-abstract-fault:
 	  echo "views-abstract-fault FAIL: the abstracts compared equal with $(VIEWS_ABSTRACT_FAULT_PIN) moved"; exit 1; fi
 	@echo "views-abstract-fault PASS: the abstract differs from a copy with $(VIEWS_ABSTRACT_FAULT_PIN) moved"
 
-# The hand-off set of every build: each build's views as its manifest lists them, the pin
-# orders, and the reference model with its vectors. HANDOFF_VIEWS gives the views' folders in
-# the order of BUILDS. Each set is written a second time first, and must agree.
+# The hand-off set of every build: each build's views as its manifest lists them, its test
+# patterns with their fault lists and summary, the pin orders, the reference model with its
+# vectors, and the integration notes with the test protocol. HANDOFF_VIEWS gives the views'
+# folders in the order of BUILDS. Each set's views and patterns are written a second time
+# first, and must agree.
 HANDOFF_VIEWS ?= $(foreach kit,$(BUILDS),build/views/pum_$(kit))
 HANDOFF_MANIFEST ?= build/views/handoff_manifest.txt
-HANDOFF_FILES ?= doc/pins/*.csv model/*.py model/README.rst tests/cases/*.hex
+HANDOFF_FILES ?= doc/pins/*.csv model/*.py model/README.rst tests/cases/*.hex doc/integration.rst
 handoff_sets = $(join $(addsuffix :,$(BUILDS)),$(HANDOFF_VIEWS))
 .PHONY: handoff-manifest
 handoff-manifest:
@@ -223,9 +225,12 @@ handoff-manifest:
 	@$(foreach set,$(handoff_sets),\
 	  $(MAKE) --no-print-directory views-repeat-$(call views_field,$(set),1) VIEWS_DIR=$(call views_field,$(set),2) \
 	    || exit 1;)
+	@$(MAKE) --no-print-directory -j $(words $(BUILDS)) $(addprefix patterns-repeat-,$(BUILDS))
 	@mkdir -p $(dir $(HANDOFF_MANIFEST))
 	@for views in $(HANDOFF_VIEWS); do \
 	  grep -v ' /' $$views/manifest.txt | sed "s#  #  $$views/#"; \
 	done > $(HANDOFF_MANIFEST)
+	@$(foreach build,$(BUILDS),sha256sum $(addprefix $(PATTERNS_DIR)/pum_$(build)/,$(PATTERNS_FILES)) \
+	  >> $(HANDOFF_MANIFEST) || exit 1;)
 	@sha256sum $(HANDOFF_FILES) >> $(HANDOFF_MANIFEST)
 	@cat $(HANDOFF_MANIFEST)

@@ -47,6 +47,10 @@ for level in LEVELS + [COMPACT_LEVEL]:
     step(f"{level} early sign-off of the placed layout", ["make", "--no-print-directory", f"early-{build}"],
          threads, [f"{level} flow through placement"])
 
+# the manufacturing test's short pattern run and bad inputs, on the 1.0 GHz build's placed netlist
+step("pum_asap7 test patterns of the placed netlist, pattern checks and their bad inputs",
+     ["make", "--no-print-directory", "ci-patterns"], threads, ["pum_asap7 flow through placement"])
+
 step("model tests", ["python3", "-m", "pytest", "-q", "-p", "no:cacheprovider", "model"])
 step("vector files", ["python3", "model/make_cases.py", "--check"])
 # the derivative's bench, the one run of the RTL that reads its build
