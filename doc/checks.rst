@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-The sign-off command does not measure every target of the specification. The short checks described here cover the rest: a four-state simulation of the resets, a scan shift simulation through every chain, the ASAP7 threshold-voltage mix, the TopMetal2 wide-line spacing of the IHP layout and the equal latency of every build. The make targets of the checks that run the simulator are in ``tools/checks.mk``, and the others in ``scripts/checks.mk``. Results and copies go to ``build/checks/``.
+The sign-off command does not measure every target of the specification. The short checks described here cover the rest: a four-state simulation of the resets, a scan shift simulation through every chain, the ASAP7 threshold-voltage mix, the TopMetal2 wide-line spacing of the IHP layout, the equal latency of every build and the manufacturing test patterns of every build. The make targets of the checks that run the simulator are in ``tools/checks.mk``, and the others in ``scripts/checks.mk``. Results and copies go to ``build/checks/``.
 
 Every check prints a last line ``NAME PASS`` or ``NAME FAIL`` and exits non-zero when it fails. A check that cannot run fails in the same way: a missing netlist, GDS, report, cell model or kit file, a line that the script cannot parse, a crash of the simulator or a run without a verdict line is never a pass.
 
@@ -109,11 +109,33 @@ Every check prints a last line ``NAME PASS`` or ``NAME FAIL`` and exits non-zero
      - ``make drc-windows DRC_FOLDERS=...``
      - places each clip of the ASAP7 sign-off DRC runs on the die's 10 x 10 grid and lists the windows read and not read, and fails on a clip that it cannot read or place
      - empty clips deep in the notch, which it counts without placing them
+   * - pattern generator selftest
+     - ``make patterns-selftest``
+     - every test of the generator passes
+     - what its tests leave out
+   * - pattern simulation and parities
+     - ``make pattern-sim-BUILD`` (fault: ``make pattern-sim-fault-BUILD``)
+     - every expected bit of every pattern of both sets matches in a serial simulation of the final netlist with the kit's cell models, every X has a listed cause, and every scan cell has the chain position and parities that the generator gives it
+     - the timing of the shift and capture cycles, faults other than stuck-at faults
+   * - detection check
+     - ``make detect-check-BUILD`` (fault: ``make detect-check-fault-BUILD``)
+     - each of 3,000 faults drawn among those called detected changes an observed bit of the pattern named for it
+     - detection claims outside the draw
+   * - fault universe
+     - ``make fault-universe-BUILD`` (fault: ``make fault-universe-fault-BUILD``)
+     - the faults counted from the netlist and the Liberty pin directions are those of each set's fault list, site by site
+     - the classes of the faults
+   * - redundancy proof
+     - ``make redundancy-proof-BUILD`` (fault: ``make redundancy-proof-fault-BUILD``)
+     - a second proof engine proves every redundancy claim of the generator
+     - the tied, unused, chain and untestable claims
 
 ``make signoff-own`` runs the four-state reset check, the clock gating check, the floorplan
 check, the clock report, the scan shift, the Vt mix, TopMetal2, latency, the layer
-parasitics of both kits, the views with the notch check and the comparison of the models with
-sign-off, on every build, after ``make signoff`` has signed off every level. The reports of
+parasitics of both kits, the views with the notch check, the comparison of the models with
+sign-off, and the pattern sets of every final netlist with their checks (``make
+test-patterns``, started first and run beside the others), on every build, after ``make
+signoff`` has signed off every level. The reports of
 size, hold, power, slack correlation, pinch and DRC windows are run by hand. The checks of the ECO stage of release
 1.1.1 are described at that release's commit, 7ed9b6b, and those of revision B of release 1.4
 at the commit of release 1.5, fe6ca97.
@@ -165,7 +187,7 @@ Scan shift
 
 The IHP cell models contain the scan flops and ``sg13g2_slgcp_1``, a latch that is open while the clock is low and takes the OR of ``GATE`` and ``SCE``, followed by an AND with the clock. The ASAP7 models cover only the RVT cells, including the ``ICGx`` gates, which have the same latch and AND with the OR of ``ENA`` and ``SE``. ``scripts/cell_wrappers.py`` therefore writes LVT and SLVT modules that instantiate the RVT model of the same cell (``build/checks/scan_asap7/vt_wrappers.v``). Without delays, a flop whose clock passes a clock gate or buffers still takes the value that the flop ahead of it held before the edge. This was seen on a small case with 40 buffers in one clock path.
 
-Not covered: shift and hold timing in the shift mode, which sign-off times, the capture cycle, the port timing of the scan pins, and the ten synchronizer flops that stay plain flops and are on no chain. The RVT models stand for the other threshold voltages.
+Not covered: shift and hold timing in the shift mode, which sign-off times, the capture cycle, the port timing of the scan pins, and the four flops of the reset synchronizers, which stay plain flops and are on no chain. The RVT models stand for the other threshold voltages.
 
 Threshold-voltage mix
 ---------------------
@@ -223,6 +245,45 @@ The table's summary (the same name with ``.summary``) gives for each clock the u
 The power is summed by unit, the top-level instance prefix (``u_framer``, ``u_regs`` and so on). Cells that synthesis placed in the top module itself (``_N_``) form the unit ``top level``, and cells of any other name, which the flow added (clock buffers, repair and hold buffers, fillers), form ``flow-added``. The classes are those of the walk, with two more classes of buffers taken by name from ``buffer``: hold buffers (``holdN``) and repair buffers (``rebufferN``, ``fanoutN``, ``inputN``, ``outputN``, ``max_capN``, ``load_slewN``, ``splitN``, ``wireN``, ``scan_in_N_buffer`` and ``scan_out_N_buffer``). The rest of ``buffer`` and ``logic`` is other logic, and physical cells stay a class of their own. The breakdown gives the report's split (internal, switching and leakage, then clock, sequential and combinational), the sums by unit and by class with their count, parts and share, a matrix of unit by class, and the registers grouped by name without their trailing indices (``u_regs.area_weight``, ``u_delay_line.half[0].stage[3].towers_q``), as the largest 15 groups of ``u_regs`` and the largest 25 of the design. It is written to ``build/pum_KIT/power_breakdown.txt``, and as CSV to the file that ``POWER_CSV`` names.
 
 Not covered: the power itself, which sign-off computes, and glitch power, which its activity leaves out. The report's clock group is printed beside the sum of clock buffers and gates and is not judged. A buffer on the clock network whose master name does not match fails the walk, like any other unexpected cell.
+
+Manufacturing test patterns
+---------------------------
+
+The pattern generator in ``dft/`` writes, for each build's final netlist, the two pattern sets, the fault lists, the masked bits, the chains file and the summary that the Almere-PUM specification, section Manufacturing test, and the integration notes describe. The checks after the generator's selftest read only those files, the netlist and the kit's files, and do not call the generator.
+
+Generator selftest
+~~~~~~~~~~~~~~~~~~
+
+``make patterns-selftest`` runs the generator's own tests. It passes when every test passes and fails when a test fails or cannot run.
+
+Pattern simulation and parities
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make pattern-sim-BUILD`` simulates every pattern of both sets on the build's final netlist with the kit's cell models, the ASAP7 models with the threshold-voltage wrappers of the scan shift check. The stimulus and the expected bits are read from the STIL file itself: its signals, its waveform table at the shift period, its procedures and each pattern's load, capture and unload strings, applied serially through ``scan_in`` and compared at ``scan_out`` and, in the full set, at the output strobes. Every expected 0 or 1 must match. Every X in an unload or a strobe must be listed in the set's masked-bit file with a cause, and an X without a cause fails the check. The chain test is simulated first in each set.
+
+The same target compares the parities. ``scripts/scan_chains.py`` traces the chains of the netlist as in the scan shift check and writes the position, load parity and unload parity of every scan cell, counting the inversion at each scan flop's capture, which every ASAP7 ``SDFH`` adds. The check fails where the generator's ``chains.txt`` gives another instance at a chain position, another parity, a cell that the trace does not find or a chain of another length.
+
+Detection check
+~~~~~~~~~~~~~~~
+
+``make detect-check-BUILD`` draws 3,000 faults, at a fixed seed, among those that the generator calls detected, and injects each alone into a simulation of the netlist with the kit's cell models. The scan cells are loaded in parallel with the pattern that the generator names for the fault, the pattern's capture cycle is clocked, and the captured states and the strobed outputs are compared with those of the fault-free netlist at the bits that the pattern observes. Each fault must change at least one observed bit. With none failing, the draw bounds the share of false detection claims to about 0.1% at 95% confidence.
+
+Fault universe
+~~~~~~~~~~~~~~
+
+``make fault-universe-BUILD`` counts the faults apart from the generator. It reads the netlist and the direction of every pin in the kit's Liberty files, gives two faults to every pin with direction input or output on every cell instance, connected or not, and two to every bit of every signal port, and compares the list site by site with each set's fault list. It fails on a fault that one list has and the other lacks, on a fault listed twice, on an instance whose cell is in no Liberty file and on a line that it cannot parse.
+
+Redundancy proof
+~~~~~~~~~~~~~~~~
+
+``make redundancy-proof-BUILD`` proves every fault that the generator classes as redundant again, with a proof engine other than the generator's. It proves, on the one-frame model with both clocks pulsed and every pin free, that no assignment makes an observed value of the faulty model differ from the fault-free one. A fault that the engine finds detectable fails the check, and so does a proof that ends undecided.
+
+Not covered:
+
+* The tied, unused, chain and untestable classes are not proven again by a second tool. A wrong tied or unused claim takes a fault out of the denominator unseen, and a wrong chain claim raises the coverage, while a wrong untestable or undetected claim can only lower it. On the full sets of release 1.7 that is 943, 940, 8,505 and 943 tied, 1,600, 1,628, 1,712 and 1,606 unused and 20,401, 20,592, 22,279 and 20,362 chain faults on ``pum_asap7``, the grade, IHP and the derivative (``runs/test_1_7.rst``).
+* Detection claims outside the draw of 3,000.
+* The timing of the shift and capture cycles, which the shift and functional modes of sign-off cover as far as the specification's section Manufacturing test gives, and at-speed faults, which release 1.7 does not test.
+* Faults other than single stuck-at faults, such as bridges and opens.
 
 Fault demonstrations
 --------------------
@@ -287,3 +348,20 @@ Each check has a bad input under ``tests/cases/faults/`` and a target that runs 
    * - ``make latency-equal-fault``
      - ``latency_reports.py`` writes three pairs of reports, copies of the ASAP7 report where it exists: latencies of 14 and 15 cycles, 17 in both, and one report without the figure
      - each pair fails, for the difference, the limit and the missing figure
+   * - ``make pattern-sim-fault-BUILD``
+     - a copy of the final netlist with two neighbouring cells exchanged on a chain of 808 cells and on a chain of 809, a copy of the full set's STIL file with one expected bit flipped, and a set with a masked bit whose cause is missing
+     - the exchanged cells in the STIL reader's comparison of the chains and, simulated with the unchanged chains' vectors, the wrong unload bits of their chains; the flipped bit by pattern, chain and position; the masked bit without a cause
+   * - ``make parity-compare-fault-BUILD``
+     - a copy of the generator's chains file with one cell's unload parity flipped
+     - that cell by chain and position
+   * - ``make fault-universe-fault-BUILD``
+     - a copy of a set's fault list without the faults of one cell's pins
+     - the missing faults of that instance
+   * - ``make redundancy-proof-fault-BUILD``
+     - a copy of a set's fault list in which a detected fault is listed as redundant
+     - that fault, which the second engine finds detectable
+   * - ``make detect-check-fault-BUILD``
+     - a copy of a set's fault list in which a drawn detected fault names another pattern, one that does not detect it
+     - that fault, which changes no observed bit of the named pattern
+
+The rows of release 1.7 were seen failing on their bad inputs in CI (``make ci-patterns`` on the 1.0 GHz build's placed netlist) and, before the release, on the final netlist of ``pum_asap7`` and, for the fault universe and the redundancy proof, of every build (``runs/test_1_7.rst``).

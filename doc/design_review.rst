@@ -415,3 +415,45 @@ The plan of release 1.6 takes the event rule of revision B into the RTL of every
      - The events run gains a reset at the last-ring beat, at each edge until the add and after a beat that broke a framing rule, each ended by an exact count and an access in the first cycle after the reset ends.
      - The events run of the main bench on every level, on the RTL and the netlists (``tb/README.rst``).
 
+
+Release 1.7
+-----------
+
+The plan of release 1.7, stuck-at manufacturing test of the four layouts of revision C without a change to them (Almere-PUM specification, section Manufacturing test), was reviewed in one round across ordinary operation, limits and mode changes, and the budgets. The one-clock capture, the clock gates' functional enable in capture, the unchanged layouts and the lock were worked and held. Rows T1 to T5 are the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - ASAP7's ``SDFH`` has only ``QN``, so each scan flop inverts. With one polarity for each chain, as the scan check traces it, the flop next to ``scan_out`` of a chain traced as true holds 1 and shows 0 at the first unload strobe, and about half the loaded and expected bits of every pattern would be wrong.
+     - serious
+     - Each cell has its own load and unload parity, which the pattern generator traces from the netlist and the Liberty functions and which must agree cell for cell with the scan check's trace.
+     - ``make pattern-sim-BUILD``, serial simulation of every pattern and the parity comparison on each final netlist, and its bad inputs, one chain's order swapped on a chain of each length parity (``make pattern-sim-fault-BUILD``). Runs: the release run of release 1.7 on both sets of every build, and CI (``runs/test_1_7.rst``).
+   * - T2
+     - The patterns set the 288 tower bits and the register interface and strobe the outputs, but in the product these pins face the link receiver, the jet stage and the chip's bus, and the block has no boundary wrapper. Applied as written, good dies fail. With those bits masked, about 5,000 boundary faults go untested and the coverage falls to about 96 to 97%.
+     - serious
+     - Two sets for each build. The full set drives and strobes the ports, as the chip's flat pattern generation sees the block, with a goal of 99%. The embedded set has the functional inputs at X and the outputs unobserved, is the hand-off pattern file, and has its figure recorded with the boundary faults listed by port. A boundary wrapper is the next base revision's test point if the chip needs it.
+     - The coverage of both sets and the boundary faults by port of every build in each build's ``summary.txt`` of the release run of release 1.7 (``runs/test_1_7.rst``).
+   * - T3
+     - Redundancy proven under the protocol's held pins overlaps ATPG untestability. The core reset synchronizer's input to the bypass multiplexer, stuck at 0, meets both rules, so its class depended on the order of the rules and it left the denominator. A claimed redundant fault injected into the set that left it undetected always passes, so a wrong proof would raise the figure unseen.
+     - serious
+     - Redundancy is proven with ``test_mode``, ``scan_en`` and every other pin free. Faults blocked only by the protocol are ATPG untestable. A second engine proves every redundancy claim again, and a detectable fault placed in the redundant list must fail that proof.
+     - ``make redundancy-proof-BUILD`` on every build, and its bad input (``make redundancy-proof-fault-BUILD``). Runs: the release run of release 1.7 on both sets of every build, and CI (``runs/test_1_7.rst``).
+   * - T4
+     - No check counted the fault universe, so a generator that drops the pins of a cell (clock gates, scan flops with ``QN`` only, full adders, tie cells) shrinks the denominator and passes the simulation, the injection draw and the repeat alike. The 44 clock gates alone carry about 350 faults.
+     - serious
+     - The fault universe is counted apart from the generator, from the netlist and the Liberty pin directions, and compared instance by instance. Its bad input is a fault list missing the pins of one cell.
+     - ``make fault-universe-BUILD`` on every build, and ``make fault-universe-fault-BUILD``. Runs: the release run of release 1.7 on both sets of every build, and CI (``runs/test_1_7.rst``).
+   * - T5
+     - A draw of 200 detected faults, none failing, bounds false detection claims only to about 1.5% at 95% confidence, more than the 1% of room that the goal leaves, and a generator that over-claims by 0.5% passes it 37% of the time. Serial injection of a larger draw costs about 810 shifts per pattern per fault.
+     - serious
+     - 3,000 drawn detected faults on each build, each injected into a simulation with the kit's cell models that loads the pattern that the generator names in parallel and clocks its capture cycle. The fault-free set is simulated serially in whole.
+     - ``make detect-check-BUILD`` on every build, and its bad input, a detected fault whose named pattern is replaced by one that misses it (``make detect-check-fault-BUILD``). Runs: the release run of release 1.7 on both sets of every build, and CI (``runs/test_1_7.rst``).
+
+Lesser points were taken into the plan as well. Detections by the chain test count as detected. A masked bit needs a cause. Proof and search limits are counts, not times, so that the bytes repeat under load. Each reset pin stays steady around the capture pulse, whose hold no mode times. The integration notes' chain lengths and polarities were those of the trial netlists, and now are revision C's.

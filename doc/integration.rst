@@ -13,6 +13,8 @@ Release 1.5 adds a third ASAP7 macro, the compact derivative ``pum_asap7_compact
 
 Release 1.6 lays out the four macros again from an RTL in which ``EVENT_COUNT`` counts complete events on every build, the rule that revision B of release 1.4 made in metal on builds 1 to 3 (Almere-PUM interface, section Event count). Ports, pins, pin order, outlines, clocks, modes and latency do not change, and the spare groups keep their grid and cells, except that each IHP group has two more tie-lows (Almere-PUM specification, section Spare groups). Every layout is new, so a chip takes the views of release 1.6 of each macro as a whole. The macros of release 1.6 read metal revision 0 and RTL release 1.6 in ``REVISION``: 0x01010600 on the ASAP7 1.0 GHz macro, 0x02010600 on the speed grade, 0x03010600 on the IHP macro and 0x04010600 on the compact derivative. A chip that took revision B of release 1.4 sees ``EVENT_COUNT`` count by the same rule in release 1.6, and tells the releases apart by ``REVISION``.
 
+Release 1.7 hands off stuck-at test patterns for the four macros of release 1.6 and changes no layout, so every view of release 1.6 stays as it is. Each hand-off set gains two pattern sets with their fault lists and summary and the parities of every scan cell (section Manufacturing test).
+
 A figure marked (layout of 56b00af) was measured on the routed layouts of the sign-off run recorded at commit 56b00af, or on the views written from them, and changes with the layout. A later commit that leaves the flow's inputs unchanged (the RTL, the constraints and the flow's scripts and settings) rebuilds these layouts byte for byte, with the same final DEF, whose SHA-256 the views' ``manifest.txt`` gives. The command that measures a figure again is given beside it.
 
 Views
@@ -50,6 +52,8 @@ The corners carry the kit's names: ``SS``, ``TT`` and ``FF`` on ASAP7, ``slow_1p
 No view holds a date or a path of the machine that wrote it, so the same layout always gives the same bytes. ``make views-repeat-KIT`` writes the set a second time into ``repeat/``, from the layout that the manifest names, and fails unless every checksum agrees. ``make handoff-manifest`` runs it for each build, then lists the views, the pin orders and the reference model with its vectors, with their SHA-256, in ``build/views/handoff_manifest.txt``. ``HANDOFF_VIEWS`` names the views' folders, one for each build in the order ``asap7``, ``sg13g2``, ``asap7_1g1``, ``asap7_compact``, ``HANDOFF_FILES`` the files listed after them and ``HANDOFF_MANIFEST`` another list. The flow's own ``6_final.gds``, which sign-off checked, keeps its dates. The hand-off copy differs from it in those bytes alone.
 
 A run takes about 30 seconds on either routed build, the notch check included, and a second build as long (layout of 56b00af, ``make views-KIT`` and ``make views-repeat-KIT``). It fails when the notch check fails, when the layout's pins differ from ``doc/pins/``, when the final stage has no GDS and when the constraints hold a derate that the models cannot carry. The scripts are in ``flow/views/``: ``abstract.tcl`` and ``abstract_outline.py`` for the LEF, ``parasitics.tcl`` for the SPEF files, ``timing.tcl`` for each corner's model, ``netlist.tcl`` for the netlists and the SDC, ``pin_order.py``, and ``compare_signoff.py`` with ``signoff_ports.tcl`` for the comparison with sign-off.
+
+The IHP abstract of release 1.6 differs from release 1.5's in the antenna statements of its signal pins alone, which follow the block's own routing to each pin, while its outline, pins and obstructions are unchanged. A chip-level antenna check therefore reads new figures at 695 of the 699 signal pins, a cumulative area ratio inside the block above 100 at 82 inputs in place of 49 (the largest 198.8, within the kit's 200), and the block's one input diode on ``apb_paddr[6]`` in place of ``tower_in_data[227]`` and ``tower_in_data[228]``, so it is run again with the abstract of release 1.6 (Almere-PUM release notes, section Release 1.7).
 
 Placement
 ---------
@@ -380,46 +384,152 @@ The chains are those of the Almere-PUM specification, section Scan and clock gat
 
    * - chain
      - clock
-     - flops, ASAP7
-     - flops, IHP
+     - cells, ASAP7
+     - cells, IHP
      - ``scan_out`` on ASAP7
-   * - 0, 1
+   * - 0
      - ``clk``
-     - 799 each
-     - 799 each
+     - 808
+     - 808
+     - true
+   * - 1
+     - ``clk``
+     - 809
+     - 809
      - inverted
    * - 2
      - ``clk``
-     - 800
-     - 800
+     - 808
+     - 808
      - true
    * - 3, 4
      - ``clk``
-     - 799 each
-     - 799 each
+     - 809 each
+     - 809 each
      - inverted
    * - 5
      - ``clk``
-     - 800
-     - 800
+     - 808
+     - 808
      - true
-   * - 6
+   * - 6, 7
      - ``clk``
-     - 799
-     - 799
+     - 809 each
+     - 809 each
      - inverted
-   * - 7
-     - ``clk``
-     - 800
-     - 800
-     - true
    * - 8
      - ``pclk``
      - 90
      - 90
      - true
 
-Every chain of IHP leaves at its true level. ASAP7's scan flops have an inverted output only, so a chain leaves at its true or inverted level as the inversions along it add up. The lengths and polarities were traced in the final netlists, 6,485 flops in all (layout of 56b00af, ``scripts/scan_chains.py --netlist 6_final.v --stitch-log none``).
+Every chain of IHP leaves at its true level. ASAP7's scan flops have an inverted output only, so a chain leaves at its true or inverted level as the inversions along it add up, and on these netlists a chain of odd length leaves inverted. The lengths and polarities were traced in the final netlists of release 1.6, 6,559 scan flops in all, by ``scripts/scan_chains.py`` in the release run of release 1.6 (``make scan-sim-BUILD NETLIST=build/pum_BUILD/flow/results/PLATFORM/almere_pum/base/6_final.v``, which writes them to ``build/checks/scan_BUILD/chains.f``). The three ASAP7 builds' files are equal byte for byte, and the IHP build's has the same lengths. The chains are stitched by location, so the order of the flops along a chain is each build's own.
+
+A chain's polarity at ``scan_out`` does not load or unload a pattern on ASAP7, since each scan flop inverts as it shifts. The load and unload parity of every cell are in ``chains.txt`` of the build's hand-off set (section Manufacturing test), and the scan check's trace agrees with it cell for cell on all four builds in the release run of release 1.7 (``make parity-compare-BUILD``, ``runs/test_1_7.rst``).
+
+Manufacturing test
+------------------
+
+Each macro of release 1.6 is handed off in release 1.7 with two sets of stuck-at patterns for its final netlist, written in IEEE 1450-1999 STIL. The protocol, the fault classes and the two sets are those of the Almere-PUM specification, section Manufacturing test. For the tester the block has nine scan chains of at most 809 cells (section Scan). The chip drives ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en``, ``test_mode`` and ``scan_in[8:0]`` from the tester and brings ``scan_out[8:0]`` back to it, and the embedded set needs no other pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - pins
+     - load and unload cycles
+     - capture cycle of a ``clk`` pattern
+     - capture cycle of a ``pclk`` pattern
+   * - ``test_mode``
+     - 1
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1
+     - 0
+     - 0
+   * - ``rst_n``, ``presetn``
+     - 1
+     - set by the pattern
+     - set by the pattern
+   * - ``clk``
+     - pulse
+     - pulse
+     - 0
+   * - ``pclk``
+     - pulse
+     - 0
+     - pulse
+   * - ``scan_in[8:0]``
+     - load data
+     - not used
+     - not used
+   * - ``scan_out[8:0]``
+     - unload data, strobed
+     - strobed in the full set
+     - strobed in the full set
+   * - functional inputs
+     - 0 in the full set, X in the embedded set
+     - set by the full set, X in the embedded set
+     - set by the full set, X in the embedded set
+   * - functional outputs
+     - not strobed
+     - strobed in the full set
+     - strobed in the full set
+
+Every cycle has the period ``T`` of the shift mode, 10 ns on the ASAP7 macros and 40 ns on the IHP macro, and one waveform table. Inputs change at 0, outputs are strobed at 0.4 ``T``, a pulsed ``clk`` rises at 0.5 ``T`` and a pulsed ``pclk`` at 0.75 ``T``, and both fall at the start of the next cycle. A pattern takes the longest chain's 809 shift cycles and the two cycles of its capture, 811 cycles or 8.11 us on ASAP7 and 32.44 us on IHP, and a set takes that for each pattern plus its chain test and the last unload. The block's sign-off times neither ``scan_en`` nor ``test_mode`` (section Timing views), so the protocol rests on ``scan_en`` settling at every scan flop and clock gate within half a period of the cycle start, before the earliest capture pulse. ``rst_n`` and ``presetn`` change only at the start of a capture and of the load after it, and are held steady in between, through the capture's second cycle, which has no pulse.
+
+A STIL file declares every port bit as a signal and each chain as a ``ScanChain`` with its length, its ports, its clock and its cells from ``scan_in`` to ``scan_out``, with ``!`` before a cell where the data is inverted from the element before it. Its procedures are ``load_unload``, ``capture_clk`` and ``capture_pclk``. Each set opens with the chain test, a load of 0011 repeated and its unload, which has no number, and the capture patterns are numbered from 0 in file order, each marked ``Ann {* pattern N *}``. A chain's load and unload strings are as long as the longest chain. Character ``i`` of a load string is driven at ``scan_in`` in shift cycle ``i``, and a chain shorter than the longest takes its padding of 0 first. Character ``i`` of an unload string is the value expected at ``scan_out`` in shift cycle ``i``, strobed before that cycle's pulse, and a chain of ``n`` cells has its cells' values in the first ``n`` characters, the cell next to ``scan_out`` first, and X after them.
+
+The embedded set is the tester's pattern file. It observes ``scan_out`` alone and takes the functional inputs as X in every cycle, so the chip may leave them to the link receiver and the chip's bus, and every bit that they reach is masked. Its functional outputs are not observed. The full set sets and strobes the functional ports as well, which is how the chip's own flat pattern generation sees the block, with the neighbours' scan flops on those ports. The faults that only the full set detects are the boundary faults, listed by port in the fault summary of the hand-off. The chip's own pattern generation can target them with the netlist of the hand-off. Release 1.7 changes no layout, so a boundary wrapper is the test point for the next base revision if the chip needs the embedded figure to rise. The chip must hold the test pins as the table above gives them. It need hold no functional input, but nearly all masked bits of the embedded set come from ``tower_in_valid`` at X, which reaches the clock gates of the input register and the stages behind it (740,969 of the 745,505 masked bits of ``pum_asap7``, ``runs/test_1_7.rst``); a chip that holds ``tower_in_valid`` low in test could unmask them with patterns of its own, which the embedded set does not assume.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file, ``SET`` being ``full`` or ``embedded``
+     - content
+   * - ``SET.stil``
+     - the patterns. ``embedded.stil`` is applied by the tester, and ``full.stil`` serves the chip's own flat pattern generation
+   * - ``SET_faults.txt``
+     - every uncollapsed fault as ``SITE VALUE CLASS PATTERN``, sorted by site and value, and for a detected fault the number of the first pattern that detects it
+   * - ``SET_masked.txt``
+     - every X in an unload or output strobe as ``PATTERN CHAIN_OR_PORT POSITION CAUSE``, with the X source that causes it
+   * - ``chains.txt``
+     - every scan cell as ``CHAIN POSITION INSTANCE LOAD_PARITY UNLOAD_PARITY``, position 0 next to ``scan_in``
+   * - ``summary.txt``, ``summary.json``
+     - for each set the faults by class, uncollapsed and collapsed, test and fault coverage, pattern count and test time, the largest groups of undetected and untestable faults by cell and by unit, the boundary faults by port, the generator's settings and the SHA-256 of the netlist
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``pum_asap7``
+     - ``pum_asap7_1g1``
+     - ``pum_sg13g2``
+     - ``pum_asap7_compact``
+   * - test coverage, embedded set
+     - 95.48%
+     - 95.52%
+     - 96.37%
+     - 95.53%
+   * - boundary faults
+     - 8,357
+     - 8,311
+     - 7,349
+     - 8,373
+   * - patterns, embedded set
+     - 2,598
+     - 2,535
+     - 2,439
+     - 2,605
+   * - test time, embedded set
+     - 21.07 ms
+     - 20.56 ms
+     - 79.12 ms
+     - 21.13 ms
+
+The figures come from each build's ``summary.txt`` in the release run of release 1.7 on commit 85c2268, ``make signoff SIGNOFF_ARGS="--release --record"`` (``runs/release_1_7.rst``, ``runs/test_1_7.rst``). At-speed (transition) patterns are not part of this release.
 
 Threshold voltages
 ------------------

@@ -1,7 +1,7 @@
 Almere-PUM release notes
 ========================
 
-Releases 1.0 to 1.6 of Almere-PUM, with their commits, sign-off runs and figures. The checkout
+Releases 1.0 to 1.7 of Almere-PUM, with their commits, sign-off runs and figures. The checkout
 of each release commit rebuilds that release with the commands of the table below. Since the
 bench, its vectors and the own-check benches of release 1.2 carry the phi-column mask, the
 checkouts of releases 1.0 and 1.1.1 no longer pass the sign-off command's lock check against
@@ -15,8 +15,10 @@ either, and its sign-off stands in its record too. The lock of release 1.5 adds 
 sign-off of release 1.4 stands in its record and in the section below. The lock of release 1.6
 no longer holds the revision B levels' limits, the main bench or ``framing_counts.hex``, and
 its open-item list has the one row ``*``; the checkout of release 1.5 has not been run against
-it. Release 1.6, the current release, lays out the four builds again as revision C (section
-Release 1.6).
+it. Release 1.6 lays out the four builds again as revision C (section Release 1.6). The lock of
+release 1.7 holds the main bench and ``framing_counts.hex`` again in their release 1.6 form, and
+its open-item list keeps the one row ``*``. Release 1.7, the current release, adds manufacturing
+test to revision C and changes no layout (section Release 1.7).
 
 .. list-table::
    :header-rows: 1
@@ -46,6 +48,148 @@ Release 1.6).
    * - 1.6
      - 0a9e354
      - ``make signoff``, then ``make handoff-manifest HANDOFF_MANIFEST=build/views/handoff_manifest_1_6.txt``
+   * - 1.7
+     - 85c2268
+     - ``make signoff``, then ``make handoff-manifest HANDOFF_MANIFEST=build/views/handoff_manifest_1_7.txt``
+
+Release 1.7
+-----------
+
+Release 1.7 adds stuck-at manufacturing test to the four levels of release 1.6, revision C, and
+changes no RTL, constraint, flow setting or layout. The four final DEF files are release 1.6's
+byte for byte: the release run rebuilt them from an empty build folder to 125efd88a2d1,
+b963eff5f842, bab39130b518 and 1b18f392772d (SHA-256, first 12 digits), release 1.6's, and the
+final netlists that the patterns are made from are release 1.6's as well. The release adds:
+
+- A pattern generator in ``dft/``, which writes a full and an embedded pattern set for each
+  build's final netlist in IEEE 1450 STIL, with the class of every uncollapsed fault, the
+  masked bits with their causes, the load and unload parity of every scan cell and a summary
+  (Almere-PUM specification, section Manufacturing test).
+- Checks of the patterns on each final netlist: every pattern simulated serially with the
+  kit's cell models, the parities set against the scan check's trace, 3,000 drawn detected
+  faults injected one at a time, the fault universe counted apart from the generator, every
+  redundancy claim proven again by a second engine, and the generator's selftest, each with a
+  bad input that it fails on (Almere-PUM project checks, section Manufacturing test patterns).
+- The test protocol, the pattern files of the hand-off and revision C's chain lengths in the
+  integration notes, in place of the lengths of the trial netlists.
+- The reading of the IHP abstract's change between releases 1.5 and 1.6, below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``pum_asap7``
+     - ``pum_asap7_1g1``
+     - ``pum_sg13g2``
+     - ``pum_asap7_compact``
+   * - test coverage, full set (goal 99%)
+     - 99.97%
+     - 99.97%
+     - 99.97%
+     - 99.97%
+   * - fault coverage, full set
+     - 93.26%
+     - 93.25%
+     - 94.92%
+     - 95.74%
+   * - faults, uncollapsed and collapsed
+     - 199,192 (175,782)
+     - 200,048 (175,574)
+     - 214,742 (188,408)
+     - 196,858 (171,954)
+   * - patterns, full set
+     - 2,635
+     - 2,576
+     - 2,455
+     - 2,552
+   * - sign-off verdict, release bars
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+
+The figures come from each build's ``summary.txt`` and sign-off report in the release run of release 1.7,
+``make signoff SIGNOFF_ARGS="--release --record"`` on a clean clone of 85c2268 (record "Release
+1.7", ``runs/release_1_7.rst``). The embedded set's coverage, pattern count, test time
+and boundary faults are given in the integration notes, section Manufacturing test. The faults
+outside the full set's test coverage are listed by class and cause in the record "Manufacturing test, release 1.7" (``runs/test_1_7.rst``). At-speed (transition) patterns are not part of this release.
+
+IHP abstract of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The IHP abstract of release 1.6 (``almere_pum.lef``, SHA-256 6c5856249839) differs from that of
+release 1.5 (e9181507b091), and release 1.6 did not read how. For release 1.7 the two hand-off
+files were compared statement by statement, by a script kept outside the repository. The three
+ASAP7 abstracts of release 1.6 have the bytes of release 1.5's, since ASAP7's cell LEFs carry no
+antenna figures.
+
+Everything but the antenna statements is unchanged. Both files have the same header and units,
+the macro's ``CLASS BLOCK``, ``FOREIGN`` and ``SIZE 1209.6 BY 1209.6``, the same 701 pins with
+the same names, directions and uses (353 inputs, 346 outputs, ``VDD`` and ``VSS``), the same
+port layers and rectangles on every pin (252 pins on ``Metal2``, 447 on ``Metal3``, the supplies
+on ``TopMetal1``) and the same ``OBS``, two rectangles on each of ``OVERLAP`` and ``Metal1`` to
+``TopMetal1``. ``ANTENNAMODEL OXIDE1`` stands on the same 353 inputs.
+
+The antenna statements changed on 695 of the 699 signal pins, 352 of the 353 inputs (all but
+``clk``) and 343 of the 346 outputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 50
+
+   * - statement
+     - pins, 1.5 and 1.6
+     - pins changed
+     - change
+   * - ``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALMETALSIDEAREA``
+     - 699, 699
+     - 692
+     - 1,312 statements of each kind become 1,318. The partial metal area summed over the
+       signal pins falls from 7,744.9 to 7,564.1 um2, larger on 357 pins and smaller on 335,
+       and the largest single figure rises from 50.0 to 66.2 um2.
+   * - ``ANTENNAPARTIALCUTAREA``
+     - 408, 396
+     - 291
+     - 613 statements become 619, and the largest figure rises from 0.0361 to 0.0722 um2.
+   * - ``ANTENNAGATEAREA``
+     - 353, 353
+     - 157
+     - The area changed on two pins, ``scan_en`` (0.6643 to 0.4836 um2) and ``scan_in[4]``
+       (0.1807 to 0.2132 um2). On the other 155 only the layer changed.
+   * - ``ANTENNAMAXAREACAR``
+     - 353, 353
+     - 351
+     - Larger on 221 inputs and smaller on 130. The median rises from 38.7 to 53.3, and the
+       inputs above 100 from 49 to 82 and above 150 from 17 to 26. The largest falls from 239.1
+       (``tower_in_data[227]``, which had a diode) to 198.8 (``tower_in_data[155]``), so no
+       input is above the kit's cumulative ratio of 200.
+   * - ``ANTENNAMAXSIDEAREACAR``
+     - 353, 353
+     - 351
+     - The median rises from 176.9 to 241.8 and the largest falls from 1,079.7 to 898.6.
+   * - ``ANTENNAMAXCUTCAR``
+     - 353, 353
+     - 157
+     - Changed on the same 157 pins as the gate area, in layer and value, with figures from
+       0.050 to 0.799 in both files.
+   * - ``ANTENNADIFFAREA``
+     - 348, 347
+     - 138
+     - Every output has one in both files. The area changed on ``scan_out[4]`` to
+       ``scan_out[6]`` (0.7086 to 0.7068 um2) and only the layer on 132 other outputs. Among
+       the inputs, ``tower_in_data[227]`` and ``tower_in_data[228]`` carried 2.0154 um2 in
+       release 1.5, and ``apb_paddr[6]`` carries it in release 1.6.
+
+The outline, pins and obstructions come from the floorplan, the pin order and the abstract's
+scripts, which release 1.6 did not change (``flow/views/``, ``tools/views.tcl`` and
+``doc/pins/`` are the same at fe6ca97 and 0a9e354). The antenna
+statements are computed from the wiring and the cells on each pin's net inside the block, and
+release 1.6 placed and routed the IHP build afresh from revision C's RTL, so they follow its new
+routing. The input diodes are those of the router's antenna repair. Release 1.5's final DEF has
+a diode cell on the nets of ``tower_in_data[227]`` and ``tower_in_data[228]``, and release 1.6's
+one on ``apb_paddr[6]``, beside the 80 diodes of the spare groups. A chip that takes the IHP
+macro of release 1.6 runs its antenna check again with this abstract (Almere-PUM integration
+notes, section Views).
 
 Release 1.6
 -----------

@@ -1,7 +1,7 @@
 Almere-PUM specification
 ========================
 
-Almere-PUM estimates the pileup density of each eta ring of calorimeter towers and subtracts it from every tower of the ring. In the Level-1 calorimeter trigger it sits between the link receiver, which delivers one ring of 32 phi towers per beat, and the jet stage, which takes the subtracted towers. One SystemVerilog RTL is hardened twice as a flat block without macros, on ASAP7 at 1.0 GHz and on IHP SG13G2 at 166 MHz. From release 1.3 on, the ASAP7 build has a second speed grade, signed off at 0.9 ns so that it runs at 1.1 GHz, with the outline, pins and pin order of the 1.0 GHz macro. From release 1.4 on, every layout holds spare cells and a metal-programmable ``REVISION`` register, so that a later change of function can be made in metal alone. Release 1.5 adds a compact derivative of the ASAP7 1.0 GHz macro for a second chip, laid out in a smaller box from the same RTL (section Compact derivative). Release 1.6 lays out every build again from an RTL that counts complete events in ``EVENT_COUNT``. All builds have the same ports, register map and latency.
+Almere-PUM estimates the pileup density of each eta ring of calorimeter towers and subtracts it from every tower of the ring. In the Level-1 calorimeter trigger it sits between the link receiver, which delivers one ring of 32 phi towers per beat, and the jet stage, which takes the subtracted towers. One SystemVerilog RTL is hardened twice as a flat block without macros, on ASAP7 at 1.0 GHz and on IHP SG13G2 at 166 MHz. From release 1.3 on, the ASAP7 build has a second speed grade, signed off at 0.9 ns so that it runs at 1.1 GHz, with the outline, pins and pin order of the 1.0 GHz macro. From release 1.4 on, every layout holds spare cells and a metal-programmable ``REVISION`` register, so that a later change of function can be made in metal alone. Release 1.5 adds a compact derivative of the ASAP7 1.0 GHz macro for a second chip, laid out in a smaller box from the same RTL (section Compact derivative). Release 1.6 lays out every build again from an RTL that counts complete events in ``EVENT_COUNT``. Release 1.7 adds stuck-at test patterns for the four layouts of release 1.6 and changes none of them (section Manufacturing test). All builds have the same ports, register map and latency.
 
 Everything seen at the ports and registers is given in the Almere-PUM interface document. This document describes the design behind it.
 
@@ -655,7 +655,7 @@ The multi-bit paths are launched at least two edges before the receiving logic u
 Scan and clock gating
 ---------------------
 
-Every flop is a scan flop except the four flops of the two reset synchronizers. Chains 0 to 7 hold the ``clk`` flops and chain 8 the ``pclk`` flops, so no chain crosses a clock domain and no lockup latch is needed. The flops are swapped to scan flops after the floorplan and stitched by location after the first global placement, so each ``clk`` chain collects the flops of one part of the L. The synthesized netlists of commit 3f5864e hold 6,485 flops to scan, 6,395 on ``clk`` and 90 on ``pclk`` (the bridge and its two synchronizers), so each ``clk`` chain holds 799 or 800 flops and chain 8 holds 90. ``scan_out`` is tied low in the RTL and connected when the chains are stitched. From release 1.4 on, the 40 spare flops (section Spare cells and metal revisions) join the ``clk`` chains by the same stitching, so the chains hold 6,557 flops, 808 or 809 on each ``clk`` chain and 90 on chain 8, as the floorplan check of the release 1.4 layouts counts them.
+Every flop is a scan flop except the four flops of the two reset synchronizers. Chains 0 to 7 hold the ``clk`` flops and chain 8 the ``pclk`` flops, so no chain crosses a clock domain and no lockup latch is needed. The flops are swapped to scan flops after the floorplan and stitched by location after the first global placement, so each ``clk`` chain collects the flops of one part of the L. The synthesized netlists of commit 3f5864e hold 6,485 flops to scan, 6,395 on ``clk`` and 90 on ``pclk`` (the bridge and its two synchronizers), so each ``clk`` chain holds 799 or 800 flops and chain 8 holds 90. ``scan_out`` is tied low in the RTL and connected when the chains are stitched. From release 1.4 on, the 40 spare flops (section Spare cells and metal revisions) join the ``clk`` chains by the same stitching, so the chains hold 6,557 flops, 808 or 809 on each ``clk`` chain and 90 on chain 8, as the floorplan check of the release 1.4 layouts counts them. Release 1.6 adds the two flops of the framer's event logic, and its final netlists hold 6,559 scan flops, 808 or 809 on each ``clk`` chain and 90 on chain 8 (release run of release 1.6, ``make scan-sim-BUILD`` on each final netlist).
 
 In the ``shift`` mode ``scan_en`` and ``test_mode`` are high by case analysis, every clock gate is open through its test enable, and ``test_mode`` bypasses the reset synchronizers.
 
@@ -700,6 +700,159 @@ The data registers of the input, of the network stages N1 to N7, of the delay li
 The registers behind the register file's first gate keep their hold multiplexers, so that they load only what their own condition selects, even where ``scan_en`` opens the gate. A counter loads its sum, which a step of 0 leaves as it was. The median, look-ahead, smoother, multiply and broadcast registers are not gated. The control pipeline, the handshake flops of the register file and the output valid and flags are never gated.
 
 The synchronized core reset is part of each register-file gate's enable, so the gated registers take their reset values. In the ``test_mode`` reset bypass that enable follows the ``rst_n`` pin within the cycle, so ``rst_n`` must not change within a setup or hold window of a ``clk`` edge while ``test_mode`` is high, as for every other flop that the bypass resets.
+
+Manufacturing test
+------------------
+
+The four layouts of release 1.6 are tested for stuck-at faults through their scan chains. The patterns are generated on each build's final netlist of release 1.6, and release 1.7 changes no RTL, constraint or layout to do so. A fault that the patterns cannot reach without a change of the design is listed for the next base revision.
+
+Scan cells
+~~~~~~~~~~
+
+The scan flops are ASAP7 ``SDFHx1`` to ``SDFHx4`` and IHP ``sg13g2_sdfrbpq_1``, ``sg13g2_sdfrbpq_2`` and, in the spare groups, ``sg13g2_sdfrbp_1``. The asynchronous clear of every IHP flop is tied high. The four flops of the reset synchronizers are plain flops (ASAP7 ``DFFHQNx1``, IHP ``sg13g2_dfrbpq_1``), whose outputs reach the logic only through the reset bypass that ``test_mode`` closes.
+
+The state of a flop is the first variable of the ``ff`` group of its Liberty cell. That is ``IQN`` for ``SDFH``, which ``QN`` shows, and ``IQ`` for the IHP flops, which ``Q`` shows. ``SDFH`` has no true output, and its next state is the inverse of the selected input, so each ASAP7 scan flop inverts the data once as it shifts. A single polarity per chain therefore cannot load or unload a pattern, and each cell has two parities of its own. Positions count from 0 at the cell next to ``scan_in``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - parity
+     - value of a cell
+   * - load parity
+     - the state that a 0 at ``scan_in`` leaves in the cell after the shifts that bring it there, 0 for the same value and 1 for the inverse, counting every inversion from ``scan_in`` up to and including the cell's own capture: the output functions of the cells before it, the buffers and inverters of the links and its own next-state function
+   * - unload parity
+     - the value at ``scan_out`` that a state of 0 in the cell gives once it has shifted there
+
+Where the links of a chain add no inversion or an even number, cell ``p`` of an ASAP7 chain of ``n`` cells has load parity ``(p + 1) mod 2`` and unload parity ``(n - 1 - p) mod 2``, and every IHP cell has 0 for both. The pattern generator traces the parities of each cell from the netlist and the Liberty functions, and the scan check's trace of the same netlist must agree with it cell for cell (Almere-PUM project checks, section Manufacturing test patterns).
+
+Test protocol
+~~~~~~~~~~~~~
+
+``test_mode`` is high throughout the test, so each reset pin bypasses its synchronizer and the synchronizer flops are never read. A pattern is a load, a capture of two cycles and an unload, and the unload of each pattern is the load of the next.
+
+1. Load. ``scan_en``, ``rst_n`` and ``presetn`` are high, and both clocks pulse in every cycle. Each chain takes one bit per cycle for as many cycles as the longest chain has cells. The functional inputs are held at 0 in the full set and are X in the embedded set.
+2. Capture. ``scan_en`` is low, and the pattern sets ``rst_n`` and ``presetn``, each high or low. In the full set the pattern also sets every functional input, and every output is strobed before the clock pulse. Then one clock pulses once, ``clk`` in a ``clk`` pattern and ``pclk`` in a ``pclk`` pattern. The other clock stays low and its flops hold. A second cycle follows without a pulse or a strobe, in which every input keeps its value.
+3. Unload. The captured states shift out while the next pattern shifts in.
+
+The clock gates keep their functional enable in the capture cycle, because their test enable is ``scan_en``. A gated flop captures where its gate's enable, the OR of ``ENA`` (IHP ``GATE``) and the test enable as the gate's latch holds it while the clock is low, is 1 in the capture cycle, and holds otherwise. The register-file gates take the synchronized core reset in their enable, which follows ``rst_n`` within the cycle in the bypass (section Scan and clock gating).
+
+Each set starts with a chain test, which loads the sequence 0011 repeated over the longest chain's length and unloads it with the next load, with no capture between.
+
+One waveform table serves the load, capture and unload cycles. The period ``T`` is the shift period of section Clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - event
+     - ASAP7 builds
+     - IHP SG13G2
+   * - period ``T``
+     - 10 ns
+     - 40 ns
+   * - inputs change
+     - 0
+     - 0
+   * - outputs strobed
+     - 0.4 ``T``, 4 ns
+     - 0.4 ``T``, 16 ns
+   * - ``clk`` rises, where it pulses
+     - 0.5 ``T``, 5 ns
+     - 0.5 ``T``, 20 ns
+   * - ``pclk`` rises, where it pulses
+     - 0.75 ``T``, 7.5 ns
+     - 0.75 ``T``, 30 ns
+   * - a pulsed clock falls
+     - 0 of the next cycle
+     - 0 of the next cycle
+
+``pclk`` rises a quarter period after ``clk``, as in the scan shift check. ``rst_n`` and ``presetn`` change only at the start of a capture and at the start of the load after its second cycle. They are therefore steady from 0.5 ``T`` before to 1.5 ``T`` after the rising edge of a ``clk`` pattern's pulse, and from 0.75 ``T`` before to 1.25 ``T`` after that of a ``pclk`` pattern, more than the half shift period on either side that the protocol asks.
+
+Capture timing
+~~~~~~~~~~~~~~
+
+With ``scan_en`` low and ``test_mode`` high, the capture paths within one clock are the functional paths, since ``test_mode`` changes only the reset bypass. Neither the functional nor the shift mode holds this setting, so each path of the capture cycle is timed by one of them or rests on the protocol.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - path in the capture cycle
+     - timing
+   * - register to register within ``clk`` or within ``pclk``
+     - the functional mode, at the build's ``clk`` and ``pclk`` periods, far shorter than ``T``
+   * - ``rst_n`` and ``presetn`` through the bypass to the registers and to the register-file gates' enables
+     - bounded to one shift period by the shift constraints (``constraints/shift.sdc``). The capture cycle leaves them 0.5 ``T`` to a ``clk`` pulse and 0.75 ``T`` to a ``pclk`` pulse, a margin that no mode checks against that bound
+   * - hold of ``rst_n`` and ``presetn`` at the capture edge
+     - not timed, since neither mode has a hold check from the reset pins. The protocol's steady window stands in for it
+   * - registers of one clock to those of the other
+     - bounded to one ``clk`` period in the functional mode. In a capture they carry only states set by the load, which last changed 0.75 ``T`` (``clk`` pattern) or 1.25 ``T`` (``pclk`` pattern) before the pulse. One capture pulses one clock, so no path between the clocks is launched and captured in the same pattern
+   * - ``scan_en`` falling to the capture pulse, and ``test_mode``
+     - not timed, since both modes hold them by case analysis. ``scan_en`` has 0.5 ``T`` (``clk``) or 0.75 ``T`` (``pclk``) to settle at every scan flop and clock gate
+
+The capture pulse follows the last shift pulse by one shift period, so the patterns test no path at the functional clock. At-speed (transition) patterns are not part of release 1.7.
+
+Faults and classes
+~~~~~~~~~~~~~~~~~~
+
+The fault model is a single stuck-at-0 or stuck-at-1 on every logic pin of every cell instance of the final netlist and on every bit of every signal port, counted uncollapsed, with the collapsed count given beside it. A logic pin is a pin whose direction in the kit's Liberty is input or output, whether or not the netlist connects it. Fill, tap and decap cells have none. A fault on a cell input affects that pin alone, a fault on a cell output affects the whole net that it drives, a fault on an input port affects the port's net and a fault on an output port affects the port alone.
+
+Redundancy and ATPG untestability are proven on a model of one capture frame. Its inputs are the input ports other than the clocks and the state of every flop, synchronizer flops included. It observes every output port with the clocks low and the next state of every flop, that is the Liberty next state where the flop's clock is pulsed and its state otherwise. A clock pin counts as pulsed when its net follows the pulsed clock port through buffers, inverters and clock gates, each gate passing the clock where ``ENA`` or ``SE`` (IHP ``GATE`` or ``SCE``) is 1 in the frame.
+
+Each fault is put in the first class of the table whose rule it meets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - class
+     - rule
+   * - tied
+     - a tie cell sets the site to the stuck value
+   * - unused
+     - no structural path leads from the site to a scan flop input or an output port, through any cells, plain flops included (the open outputs of the spare cells, for example)
+   * - redundant
+     - a complete SAT proof on the frame with both clocks pulsed together, and ``test_mode``, ``scan_en``, both resets, every other input and the synchronizer flops' states free, with their next states observed, shows that no assignment changes an observed value
+   * - detected
+     - a pattern of the set detects it in fault simulation of that set
+   * - chain
+     - the site is on the scan path or the clock tree, and a simulation of the chain test's load and unload with the fault present detects it
+   * - untestable
+     - complete proofs on the frame with ``test_mode`` high and ``scan_en`` low, once with ``clk`` pulsed alone and once with ``pclk`` pulsed alone, with the resets and functional inputs free and the synchronizer flops' next states not observed, show that no pattern of the protocol detects it
+   * - undetected
+     - every other fault, among them the faults whose proof reached its conflict limit, which are listed as ``aborted``
+
+Test coverage is the detected and chain faults over all faults less the tied, unused and redundant ones, so untestable, undetected and aborted faults count against it. Fault coverage is the detected and chain faults over all faults. A proof that does not end is never counted as redundant or untestable. The limits of proofs and searches are counts of conflicts and backtracks, not times, so that the classes and patterns repeat whatever the machine's load.
+
+Pattern sets
+~~~~~~~~~~~~
+
+The block has no boundary wrapper. In the product the tower inputs come from the link receiver, the tower outputs go to the jet stage and the register interface to the chip's bus, so a tester reaches only the test pins: the clocks, the resets, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``. Each build has two pattern sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 20 30 16
+
+   * - set
+     - functional inputs
+     - functional outputs
+     - use
+     - goal
+   * - full
+     - 0 while the chains shift, set by the pattern in each capture cycle
+     - strobed in each capture cycle
+     - the block as the chip's own flat pattern generation sees it, where the neighbours' scan flops drive and capture the ports
+     - test coverage of at least 99%
+   * - embedded
+     - X in every cycle
+     - not observed, only ``scan_out`` is
+     - the hand-off pattern file, applied through the test pins alone
+     - recorded, no goal
+
+A bit that the generator cannot predict, because an X reaches it, is written as X in the pattern file and listed with its cause. In the full set the synchronizer flops are the only X sources and ``test_mode`` blocks them, so no observed bit should be masked. In the embedded set the functional inputs are X sources, which reach the tower input registers and the APB bridge among others.
+
+The boundary faults are the faults that the full set detects and that the embedded set leaves outside the classes detected and chain. Each is listed by the ports whose setting or strobe its detecting pattern of the full set needs, the functional ports in the fault's input and output cones or the faulty port itself. The chip's own pattern generation can reach them, and a boundary wrapper is the test point for the next base revision if the chip needs the embedded figure to rise (Almere-PUM integration notes, section Manufacturing test).
 
 Floorplan
 ---------

@@ -674,3 +674,43 @@ commit that keeps the stage: 7ed9b6b for release 1.1.1 and fe6ca97 for revision 
      - 0 in each
      - 3,917, 3,957, 612,587, 3,960
      - release_1_6.rst
+   * - stuck-at patterns of ``pum_asap7``, random patterns alone: full-set test coverage 89.9%
+     - generator before 5375934
+     - patterns of the final netlist of release 1.6
+     - not timed
+     -
+     -
+     -
+     - not run
+     -
+     - test_1_7.rst
+   * - stuck-at patterns of ``pum_asap7``, SAT search and proofs (t1): 98.911%; chain test from known first states (t2): 99.974%
+     - generator before 5375934
+     - patterns of the final netlist of release 1.6
+     - not timed
+     -
+     -
+     -
+     - not run
+     -
+     - test_1_7.rst
+   * - stuck-at patterns of the four builds (t4): full-set test coverage 99.974%, 99.970%, 99.969% and 99.971%
+     - 5375934
+     - patterns of the final netlists of release 1.6
+     - not timed
+     -
+     -
+     -
+     - not run
+     -
+     - test_1_7.rst
+   * - DRC draws by seed on the three final ASAP7 layouts, seeds 10 to 12 and 28 run, 22 to 27 stopped after their draw: every window of the L read on each
+     - 7ff1098
+     - sign-off DRC of the final GDS
+     - not timed
+     -
+     -
+     -
+     - 0 in each complete draw
+     -
+     - release_1_7.rst

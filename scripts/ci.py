@@ -44,12 +44,13 @@ for level in LEVELS + [COMPACT_LEVEL]:
     build = level.removeprefix("pum_")
     after = ["pum_asap7 flow through placement"] if build == "asap7_1g1" else []
     step(f"{level} flow through placement", ["make", "--no-print-directory", f"ci-flow-{build}"], threads, after)
+    # the manufacturing test's short pattern run and bad inputs, on the 1.0 GHz build's placed
+    # netlist, ahead of the early sign-offs
+    if level == "pum_asap7":
+        step("pum_asap7 test patterns of the placed netlist, pattern checks and their bad inputs",
+             ["make", "--no-print-directory", "ci-patterns"], threads, ["pum_asap7 flow through placement"])
     step(f"{level} early sign-off of the placed layout", ["make", "--no-print-directory", f"early-{build}"],
          threads, [f"{level} flow through placement"])
-
-# the manufacturing test's short pattern run and bad inputs, on the 1.0 GHz build's placed netlist
-step("pum_asap7 test patterns of the placed netlist, pattern checks and their bad inputs",
-     ["make", "--no-print-directory", "ci-patterns"], threads, ["pum_asap7 flow through placement"])
 
 step("model tests", ["python3", "-m", "pytest", "-q", "-p", "no:cacheprovider", "model"])
 step("vector files", ["python3", "model/make_cases.py", "--check"])
