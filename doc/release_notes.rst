@@ -114,6 +114,14 @@ The figures come from each build's ``summary.txt`` and sign-off report in the re
 and boundary faults are given in the integration notes, section Manufacturing test. The faults
 outside the full set's test coverage are listed by class and cause in the record "Manufacturing test, release 1.7" (``runs/test_1_7.rst``). At-speed (transition) patterns are not part of this release.
 
+The hand-off of release 1.7, ``make handoff-manifest
+HANDOFF_MANIFEST=build/views/handoff_manifest_1_7.txt`` in the release clone brought to 4f29eda,
+lists 112 files: the 48 view files of release 1.6 byte for byte, each build's 10 pattern files
+(the embedded and full STIL files, their fault and masked-bit lists, the chains file with the
+per-cell parities, the boundary faults and the summaries), the pin orders, the reference model
+with its vectors, and the integration notes with the test protocol. Every set's views and
+patterns were written a second time to the same bytes.
+
 IHP abstract of release 1.6
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -714,3 +714,23 @@ commit that keeps the stage: 7ed9b6b for release 1.1.1 and fe6ca97 for revision 
      - 0 in each complete draw
      -
      - release_1_7.rst
+   * - release run of release 1.7, ``make signoff SIGNOFF_ARGS=--release`` from an empty build folder, four levels and the own checks with the pattern sets
+     - 85c2268
+     - GDS, sign-off of four levels
+     - +0.0825, +0.0276, +0.877, +0.0873
+     - 0
+     - +0.0044, +0.0026, +0.017, +0.0039
+     - 0 (IHP 1 track)
+     - 0 in each
+     - 3,917, 3,957, 612,587, 3,960
+     - release_1_7.rst
+   * - the four levels' final layouts recorded again, ``signoff run --record``
+     - 85c2268, working build
+     - GDS, sign-off of four levels
+     - +0.0825, +0.0276, +0.877, +0.0873
+     - 0
+     - +0.0044, +0.0026, +0.017, +0.0039
+     - 0 (IHP 1 track)
+     - 0 in each
+     - 3,917, 3,957, 612,587, 3,960
+     - release_1_7.rst
