@@ -529,7 +529,7 @@ The embedded set is the tester's pattern file. It observes ``scan_out`` alone an
      - 79.12 ms
      - 21.13 ms
 
-The figures come from each build's ``summary.txt`` in the release run of release 1.7 on commit 85c2268, ``make signoff SIGNOFF_ARGS="--release --record"`` (``runs/release_1_7.rst``, ``runs/test_1_7.rst``). At-speed (transition) patterns are not part of this release.
+The figures come from each build's ``summary.txt`` in the release run of release 1.7 on commit 85c2268, ``make signoff SIGNOFF_ARGS=--release`` (``runs/release_1_7.rst``, ``runs/test_1_7.rst``). At-speed (transition) patterns are not part of this release.
 
 Threshold voltages
 ------------------

@@ -109,7 +109,7 @@ final netlists that the patterns are made from are release 1.6's as well. The re
      - SIGNOFF PASS
 
 The figures come from each build's ``summary.txt`` and sign-off report in the release run of release 1.7,
-``make signoff SIGNOFF_ARGS="--release --record"`` on a clean clone of 85c2268 (record "Release
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of 85c2268 (record "Release
 1.7", ``runs/release_1_7.rst``). The embedded set's coverage, pattern count, test time
 and boundary faults are given in the integration notes, section Manufacturing test. The faults
 outside the full set's test coverage are listed by class and cause in the record "Manufacturing test, release 1.7" (``runs/test_1_7.rst``). At-speed (transition) patterns are not part of this release.

@@ -216,7 +216,9 @@ file, the boundary faults and both summaries), and listed 112 files with their S
      - 6ca161511eaa
 
 The IHP abstract is release 1.6's, whose change from release 1.5's the release notes read
-(Almere-PUM release notes, section Release 1.7).
+(Almere-PUM release notes, section Release 1.7). The integration notes in the hand-off are
+4f29eda's. A later commit corrected one line of them, which named the release run's command with
+``--record``; the release run was made with ``--release`` alone.
 
 DRC windows
 -----------

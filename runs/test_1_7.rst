@@ -5,7 +5,7 @@ Release 1.7 makes stuck-at patterns for the four final netlists of release 1.6 w
 project's own generator (``dft/``) and checks them apart from it (Almere-PUM specification,
 section Manufacturing test; Almere-PUM project checks, section Manufacturing test patterns).
 No RTL, constraint, flow setting or layout changed. The figures below are those of the release
-run of release 1.7 (``make signoff SIGNOFF_ARGS="--release --record"`` on a clean clone of
+run of release 1.7 (``make signoff SIGNOFF_ARGS=--release`` on a clean clone of
 85c2268, record "Release 1.7", ``runs/release_1_7.rst``), which wrote its pattern files
 with ``make test-patterns`` inside the own checks, seed 1 and 4 threads for each build, the four
 builds side by side. The generator of commit 5375934 on the final netlists of release 1.6's
