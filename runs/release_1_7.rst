@@ -169,8 +169,9 @@ build's placed netlist (the generator's selftest, a short run of 468 random patt
 serial simulation, parities and fault universe, and the bad input of every pattern check), took
 5.2 min; it started only after the early sign-offs. At 4f29eda it starts right after that
 build's placement, and ``.ci/run`` on a clean clone of 4f29eda, beside the release run's own
-checks, passed 15 of 15 in 13.3 min, the step in 5.3 min. Release 1.6's CI took 11.0 min for 14
-steps.
+checks, passed 15 of 15 in 13.3 min, the step in 5.3 min. On a clean clone of f0e9f9b, with the
+machine otherwise idle, it passed 15 of 15 in 10.5 min, the step in 4.1 min. Release 1.6's CI
+took 11.0 min for 14 steps.
 
 Hand-off
 --------
