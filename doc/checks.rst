@@ -168,7 +168,7 @@ The synchronized reset of a domain acts at the third or fourth edge after its po
 Not covered:
 
 * A four-state simulation is optimistic where a ``case`` selects on an unknown value, since the default branch then runs. A copy of the RTL in which ``apb_pslverr`` lost its reset passes the check, because the bridge's ``case`` on its unknown state takes the default branch before the reset asserts and clears the flag.
-* Data outputs (``tower_out_data``, ``tower_out_density``, ``apb_prdata``) are not judged, since the interface leaves them unspecified after a reset.
+* Data outputs (``tower_out_data``, ``tower_out_density``, ``apb_prdata``) are not judged. The interface document leaves ``tower_out_data`` and ``tower_out_density`` unspecified from edge ``R + 1`` of a core reset (its section Resets) until the next output beat, and ``apb_prdata`` without meaning outside the cycle in which ``apb_pready`` is high. Where they are specified they are not judged either.
 * Netlists, and resets applied after the first, which the testbench covers.
 
 Scan shift

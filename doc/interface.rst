@@ -134,7 +134,7 @@ While ``tower_out_valid`` is low:
 
 * ``tower_out_first`` and ``tower_out_last`` are low,
 * ``tower_out_data`` and ``tower_out_density`` hold the values of the last output beat,
-* after a reset, ``tower_out_data`` and ``tower_out_density`` are unspecified until the first output beat.
+* from edge ``R + 1`` of a core reset until the next output beat, ``tower_out_data`` and ``tower_out_density`` are unspecified.
 
 ``tower_out_valid``, ``tower_out_first`` and ``tower_out_last`` are known after the first ``clk`` edge at which the synchronized core reset is asserted.
 
@@ -269,6 +269,8 @@ The port is an APB3 slave and every access has wait states, because the bridge c
 
 ``apb_pready`` is high for exactly one ``pclk`` cycle at the end of each access and low at every other time. ``apb_pslverr`` is low whenever ``apb_pready`` is low. ``apb_prdata`` is valid in the cycle in which ``apb_pready`` is high.
 
+``pclk`` may stop while no access is in progress and neither reset is low.
+
 Edges of an access are named here as follows. ``S`` is the first ``pclk`` edge that samples the access phase (``apb_psel`` and ``apb_penable`` high), and ``E`` is the ``pclk`` edge at which ``apb_pready`` is sampled high.
 
 .. list-table::
@@ -320,11 +322,11 @@ Where a window is given, either outcome is correct inside it and the stated outc
    * - ``PHI_MASK`` written around a core reset
      - A write refused in the refusal window ends with ``apb_pslverr`` after one wait state, raises no request and leaves the mask at 0. A write in progress when ``rst_n`` falls ends as in the row for an access started before the refusal window, and a write performed before the synchronized core reset asserts is undone by it. A write whose access phase is sampled at the first ``pclk`` edge after ``rst_n`` rises is refused, since that edge lies before the window in the section Resets in which an access can first be performed. Every ring accepted after the reset uses mask 0 until the perform edge of the first write performed after it.
    * - ``PHI_MASK`` written around a ``presetn`` reset
-     - An APB reset alone keeps the mask. A write in progress when ``presetn`` falls is performed once or not at all, so the mask holds the old or the new value, and a read shows which. A write whose access phase is sampled in the first ``pclk`` cycle after ``presetn`` rises waits with ``apb_pready`` low. With no access left over it is started at the sixth or seventh ``pclk`` edge after ``presetn`` rises, and it is performed once. Rings sampled before that edge use the old mask.
+     - An APB reset alone keeps the mask. A write in progress when ``presetn`` falls is performed once or not at all, and started again after the release if the master keeps its access phase, so the mask holds the old or the new value, and a read shows which. A write whose access phase is sampled in the first ``pclk`` cycle after ``presetn`` rises waits with ``apb_pready`` low. With no access left over it is started at the sixth or seventh ``pclk`` edge after ``presetn`` rises, and it is performed once. Rings sampled before that edge use the old mask.
    * - access during a ``presetn`` reset
      - While the bridge's synchronized reset is asserted, ``apb_pready`` and ``apb_pslverr`` are low and no request is raised. The access waits.
    * - access in progress when ``presetn`` falls
-     - It ends normally if ``apb_pready`` is returned before the bridge's reset asserts. Otherwise it does not end at the port, and it is performed once, from the address and data of its access phase, or not at all. The stream and the other registers are not affected.
+     - It ends normally if ``apb_pready`` is returned before the bridge's reset asserts. Otherwise it does not end at the port, and it is performed once, from the address and data of its access phase, or not at all. A master that keeps the access phase through the reset has it started as a new access after the release, so a write can be performed twice. The stream and the other registers are not affected.
    * - access right after a ``presetn`` reset
      - Started once the bridge has seen the acknowledge low at three consecutive edges after its reset is released, then performed normally. See the section Resets for the cycles.
    * - beat right after a core reset
@@ -394,7 +396,7 @@ The bridge's synchronized reset asserts at the third or fourth ``pclk`` edge aft
    * - tower stream
      - Not affected.
    * - registers
-     - Not affected, ``PHI_MASK`` included, except that a write in progress when ``presetn`` fell is performed once or not at all.
+     - Not affected, ``PHI_MASK`` included, except that a write in progress when ``presetn`` fell is performed once or not at all, and started again after the release if the master keeps its access phase.
 
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~
