@@ -80,7 +80,7 @@ module pum_regs
   );
 
   // request fields taken into this clock domain
-  // The bridge holds them still from before the request rises until the acknowledge
+  // The bridge holds them still from the edge at which the request rises until the acknowledge
   // returns, so the capture edge, which follows the synchronized request, sees them settled.
   logic [ADDRESS_WIDTH-1:0] address_q;
   logic [DATA_WIDTH-1:0]    write_data_q;

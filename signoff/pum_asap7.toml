@@ -86,7 +86,7 @@ reason = "request, acknowledge and core-ready are levels of the four-phase hands
 scheme = "qualified"
 from = ["u_apb_bridge.request_write", "u_apb_bridge.request_address", "u_apb_bridge.request_write_data"]
 gated_by = ["u_regs.u_request_sync.stable_q"]
-reason = "the bridge holds the request fields from before the request rises until the acknowledge returns, and the register file captures them after the synchronized request"
+reason = "the bridge holds the request fields from the edge at which the request rises until the acknowledge returns, and the register file captures them after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
