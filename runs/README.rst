@@ -734,3 +734,13 @@ commit that keeps the stage: 7ed9b6b for release 1.1.1 and fe6ca97 for revision 
      - 0 in each
      - 3,917, 3,957, 612,587, 3,960
      - release_1_7.rst
+   * - ``make signoff`` after the interface text and the crossing reason changed, on a new machine from an empty build folder
+     - 6b0d94c
+     - GDS, sign-off of four levels
+     - +0.0825, +0.0276, +0.877, +0.0873
+     - 0
+     - +0.0044, +0.0026, +0.017, +0.0039
+     - 0 (IHP 1 track)
+     - 0 in each
+     - 3,917, 3,957, 612,587, 3,960
+     - interface_text.rst
